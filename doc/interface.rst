@@ -1,0 +1,321 @@
+Braniewo BPU interface
+======================
+
+The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Predictor clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Reset of the ``clk`` domain, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock, 10 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Reset of the ``cfg_clk`` domain, active low
+   * - ``lkp_valid``
+     - in
+     - 1
+     - ``clk``
+     - A lookup is presented in this cycle
+   * - ``lkp_pc``
+     - in
+     - 48
+     - ``clk``
+     - Branch address
+   * - ``lkp_type``
+     - in
+     - 2
+     - ``clk``
+     - Bit 0 is set for a backward branch (target below the branch). Bit 1 is set for a branch that compares against zero, as predecoded
+   * - ``lkp_tag``
+     - in
+     - 6
+     - ``clk``
+     - Tag of the lookup, allocated by the fetch unit
+   * - ``res_valid``
+     - in
+     - 1
+     - ``clk``
+     - A resolve is presented in this cycle
+   * - ``res_tag``
+     - in
+     - 6
+     - ``clk``
+     - Tag of the resolved branch
+   * - ``res_taken``
+     - in
+     - 1
+     - ``clk``
+     - Actual direction
+   * - ``res_mispredict``
+     - in
+     - 1
+     - ``clk``
+     - The branch was mispredicted and fetch is being redirected
+   * - ``prd_valid``
+     - out
+     - 1
+     - ``clk``
+     - A prediction is delivered in this cycle
+   * - ``prd_taken``
+     - out
+     - 1
+     - ``clk``
+     - Predicted direction
+   * - ``prd_conf``
+     - out
+     - 10
+     - ``clk``
+     - Confidence, the magnitude of the perceptron sum saturated to 1023
+   * - ``prd_tag``
+     - out
+     - 6
+     - ``clk``
+     - Tag of the lookup
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - Register request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - Write when high, read when low
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - Register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - One-cycle acknowledge of a request
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - Read data, valid with ``cfg_ack`` and held until the next acknowledge
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode, 0 in functional mode. Bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk`` (bits 0 to 7), ``cfg_clk`` (bit 8)
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk`` (bits 0 to 7), ``cfg_clk`` (bit 8)
+     - Scan chain outputs
+
+Every output is driven by a register. Outputs are 0 while their domain is in reset. In functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is ignored.
+
+Lookup and prediction
+---------------------
+
+A lookup is presented by holding ``lkp_valid`` high for one ``clk`` cycle together with ``lkp_pc``, ``lkp_type`` and ``lkp_tag``. The block accepts a lookup in every cycle in which it is out of reset and never stalls. A lookup sampled at the rising edge that ends cycle *c* gives its prediction in cycle *c* + 6: ``prd_valid`` is high for that one cycle with ``prd_taken``, ``prd_conf`` and ``prd_tag`` (equal to ``lkp_tag``). In a cycle without a prediction, ``prd_valid``, ``prd_taken``, ``prd_conf`` and ``prd_tag`` are all 0.
+
+``prd_taken`` is 1 when the perceptron sum is zero or positive. ``prd_conf`` is the magnitude of the sum, saturated to 1023. The design specification gives the sum. A prediction is delivered for every accepted lookup, including one that a repair squashed (see below), because the latency is fixed.
+
+Resolve
+-------
+
+The branch unit presents a resolve by holding ``res_valid`` high for one cycle with ``res_tag``, ``res_taken`` and ``res_mispredict``. A resolve is accepted when the tag's prediction has been registered (its *predicted* state is set) and the tag has not been resolved since. Any other resolve is ignored and has no effect.
+
+An accepted resolve with ``res_mispredict`` high, or of a branch whose prediction had low confidence (``prd_conf`` below the THRESHOLD register at the time of the prediction), schedules a training update toward ``res_taken``, unless CONTROL.TRAIN_ENABLE is 0.
+
+An accepted resolve with ``res_mispredict`` high in cycle *R* starts a repair:
+
+* At the end of cycle *R* every tag younger than the resolved one loses its predicted, resolved and pending state, so later resolves of those tags are ignored and their updates are never trained.
+* Every lookup sampled at the end of cycle *R* or earlier whose prediction is still in the pipeline is squashed. It still gives its prediction, but it changes no history, recency stack, counter or tag state from the end of cycle *R* on.
+* At the end of cycle *R* + 1 the global and path history, the recency stack and the loop and backward-branch counters are restored to their values just after the resolved branch's own lookup, with the branch's direction in the history corrected to ``res_taken``.
+* The first lookup presented in cycle *R* + 1 is hashed with the repaired state.
+
+Interface rules
+---------------
+
+The fetch unit and the branch unit keep to these rules. The testbench asserts each of them on its own models of the two units. The block's behaviour outside them is given where it is defined, and is otherwise not specified.
+
+1. After a reset of the ``clk`` domain, the first lookup carries tag 0, and every later lookup carries the tag after the previous lookup's, in ring order (ascending modulo 64), except after a repair.
+2. After a mispredicting resolve of tag *A* in cycle *R*, the fetch unit presents only corrected-path lookups from cycle *R* + 1 on, and the first of them carries tag *A* + 1.
+3. The fetch unit never allocates the tag of a branch that is unresolved. A branch squashed by a repair counts as resolved at that repair. A tag is reused only from the cycle after its resolve.
+4. A branch is resolved at most once, and only after its prediction has been delivered (in cycle *c* + 6 or later for a lookup sampled in cycle *c*).
+5. A resolve of a branch that a repair in cycle *R* has squashed arrives no later than cycle *R* + 5. From cycle *R* + 6 on the tag may be predicted again for a new branch, and a late resolve would be taken as that branch's.
+
+Rules 1 to 3 bound the lookups that can follow an unresolved branch to 63, which keeps the history windows that a repair or a training reads intact. Rule 3 also makes the set of tags younger than a resolved tag unambiguous: they are the tags after it in ring order up to the newest allocated tag.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A lookup and a training access on one large table
+     - The lookup wins. A training read or write of a large table takes only a cycle in which no valid lookup is in its cycle 1. A lookup that reads a row between a training read and the matching write sees the old weights.
+   * - A small-table read by a lookup and a training write of the same entry in one cycle
+     - The read returns the old weight.
+   * - A resolve and a lookup reusing its tag in the same cycle
+     - Outside rule 3. The block applies the resolve first and the reuse then clears the tag's state, so no update is trained.
+   * - A repair and the lookups in flight
+     - Lookups sampled in cycle *R* or earlier are squashed as described above; their predictions are still delivered.
+   * - Mispredicting resolves in consecutive cycles, older first
+     - The younger tag lost its predicted state at the end of the older one's cycle, so its resolve is ignored.
+   * - Mispredicting resolves in consecutive cycles, younger first
+     - Both are accepted. The younger one's repair is applied at the end of *R* + 1 and the older one's at the end of *R* + 2, which wins.
+   * - A register write and the predictions in flight
+     - A THRESHOLD write performed in ``clk`` cycle *W* applies to every prediction delivered in cycle *W* + 2 or later. A CONTROL write applies to resolves presented in cycle *W* + 1 or later.
+   * - A snapshot read by a resolve and a snapshot write by a lookup of the same tag
+     - Cannot meet under rules 3 and 4. A read in the cycle of the write returns the old snapshot.
+   * - A pending update and a lookup that reuses its tag
+     - The update is dropped. Writes of an update that has started but not completed are cancelled from the cycle in which the reusing lookup is in its cycle 1.
+
+Register port
+-------------
+
+The register port is a request and acknowledge interface on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until it samples ``cfg_ack`` high. In the cycle after ``cfg_ack``, ``cfg_req`` is low or carries a new request. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, and ``cfg_rdata`` is valid in that cycle and holds its value until the next acknowledge. For a write, ``cfg_rdata`` returns the register's value before the write.
+
+The request is captured in ``cfg_clk`` registers and passed to the ``clk`` domain through a two-flop synchronizer. The ``clk`` domain performs the access in the first cycle *W* in which its synchronized request is high and its acknowledge is low, and raises its acknowledge at the end of *W*. The acknowledge returns through a two-flop synchronizer in the ``cfg_clk`` domain, which then registers ``cfg_ack`` and ``cfg_rdata``. The ``clk`` domain drops its acknowledge once the synchronized request has fallen, and the ``cfg_clk`` side accepts a new request only once the synchronized acknowledge has fallen. A transfer therefore takes about three ``cfg_clk`` cycles plus three ``clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+
+Registers
+---------
+
+Addresses are word addresses. Reads of an unlisted address return 0 and writes to it are ignored. A write to a counter sets it; a write in the cycle of an increment wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x42505501
+     - Identification
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x00000001
+     - Bit 0 TRAIN_ENABLE. Other bits read 0
+   * - 0x02
+     - THRESHOLD
+     - RW
+     - 0x00000018
+     - Bits 9:0, the confidence below which a correctly predicted branch is still trained. Other bits read 0
+   * - 0x03
+     - CONFIG
+     - RO
+     - see contents
+     - Bits 4:0 the number of small tables, bits 11:8 the lookup latency (6)
+   * - 0x10
+     - LOOKUPS
+     - RW
+     - 0
+     - Accepted lookups
+   * - 0x11
+     - REPAIRS
+     - RW
+     - 0
+     - Accepted mispredicting resolves
+   * - 0x12
+     - TRAINED
+     - RW
+     - 0
+     - Updates taken by the trainer
+   * - 0x13
+     - DROPPED
+     - RW
+     - 0
+     - Pending updates dropped because their tag was reused before the trainer took them
+   * - 0x14 to 0x17
+     - LARGE_WRITES_0 to LARGE_WRITES_3
+     - RW
+     - 0
+     - Completed training writes of large table 0 to 3
+
+Counters are 32 bits wide and wrap. LOOKUPS counts every accepted lookup in its cycle 1, REPAIRS every accepted mispredicting resolve, TRAINED every update that the trainer starts, DROPPED every pending update lost at a reuse before the trainer started it, and LARGE_WRITES_T every row write of table T by the trainer.
+
+Resets
+------
+
+Each reset is asserted and released through a two-flop synchronizer in its own domain, so every register of the domain sees both edges at one timed clock edge. In test mode the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 260 ``clk`` cycles
+     - Clears the predictor state, the pipeline, the tag states, the trainer and its queues, and the ``clk`` side of the register port, and loads the registers' reset values. While it is held, a row counter writes zero weights into every SRAM row, small-table entry and history-buffer entry, which takes 256 cycles. A register request waiting in the ``cfg_clk`` domain is served once ``clk`` is out of reset. If the reset falls between the access and the acknowledge reaching ``cfg_clk``, the access is performed again after the reset, so the acknowledge always follows a complete access.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - Clears the ``cfg_clk`` side of the register port and drops a captured request. If the ``clk`` domain had not yet performed the access, it never does. If it had, the access stands. The ``clk`` side drops its acknowledge when it sees the request fall, and the ``cfg_clk`` side accepts no new request until that acknowledge has fallen.
+
+``rst_n`` is sampled at each rising edge of ``clk``. Counting as edge 1 the first edge that samples it high, the block is out of reset after edge 2, and the first lookup, resolve and register access that it accepts are those sampled at edge 3. ``cfg_rst_n`` is sampled likewise on ``cfg_clk``, and the first request accepted is one sampled at the third edge.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``cfg_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.25 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. The design specification gives the chains.

@@ -1,0 +1,273 @@
+Braniewo BPU design specification
+=================================
+
+The Braniewo BPU is the conditional branch direction predictor of one server core. It is a multiperspective perceptron. Each lookup reads one signed weight from each of 4 + N feature tables, passes the small-table weights through a transfer function, sums all of them and predicts taken when the sum is not negative. Four large tables of 8-bit weights are held in SRAM, and N small tables of 6-bit weights are held in flip-flops. The block is implemented flat in ASAP7 as the level ``bpu`` at 800 MHz. The ports, registers, interface rules and resets are given in the Braniewo BPU interface, which this document does not repeat.
+
+N is the parameter ``SMALL_TABLES`` of the top module, 12 by plan and allowed from 8 to 16. It is fixed at the first synthesis to come nearest 50,000 cells, and the value chosen is recorded in the run records and in the CONFIG register.
+
+Notation
+--------
+
+All indices count from 0. Ring arithmetic on tags is modulo 64 and on history-buffer slots modulo 256. ``x ^ y`` is a bitwise exclusive or, ``rotl(x, k)`` rotates a word of its own width left by *k* places, and ``{a, b}`` concatenates with ``a`` in the upper bits. A cycle is a ``clk`` cycle, and "at the end of cycle *c*" means at the rising edge that ends it.
+
+Lookup pipeline
+---------------
+
+A lookup sampled at the end of cycle *c* is in its cycle 1 during *c* + 1 and gives its prediction at the pins during cycle *c* + 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registered at its end
+   * - 0
+     - Pins sampled at the west edge
+     - Lookup input registers
+   * - 1
+     - PC hash, recency stack match and move-to-front, loop and backward-branch counters, every table index from the live history registers, SRAM address and enable, tag-state update for the reuse
+     - Live recency stack and counters, SRAM inputs (inside the macros), small-table indices, column and bank select, record fields of the lookup
+   * - 2
+     - SRAM read of one bank per large table, column select, bank select, small-table reads, snapshot write
+     - 4 + N weights
+   * - 3
+     - Transfer function, first adder levels
+     - Partial sums
+   * - 4
+     - Rest of the adder tree
+     - Sum
+   * - 5
+     - Sign, magnitude, saturation to 10 bits, threshold compare
+     - Prediction output registers at the east edge, history push, record fields of the prediction, predicted state of the tag
+
+Hashes
+------
+
+The PC hash of a lookup is the 16-bit word
+
+``pch = lkp_pc[17:2] ^ lkp_pc[33:18] ^ {2'b00, lkp_pc[47:34]}``.
+
+The stack hash is ``sh = pch[7:0] ^ pch[15:8]``, and the path bits of a branch are ``pb = pch[2:0]``.
+
+Large table *t* (0 to 3) uses the direction history of length ``L = 8, 16, 32, 64`` for *t* = 0 to 3. Its 12-bit index is
+
+``index = rotl(pch[11:0], 3*t) ^ fold(ghist, L) ^ {lkp_type, 6'b000000, pch[15:12]}``
+
+where ``fold(ghist, L)`` is the exclusive or of the 12-bit pieces ``ghist[12*j+11 : 12*j]`` of the newest *L* direction bits, the last piece padded with zeros above bit *L* - 1. The upper 8 bits of the index select the row, the lower 4 the column. Column bit 3 selects the bank and column bits 2:0 the byte lane within the 64-bit word.
+
+Small table *k* (0 to N - 1) has a 6-bit feature value ``F[k]`` and the index
+
+``index = F[k] ^ rotl(pch[5:0], k % 6) ^ (k >= 8 ? pch[11:6] : 6'b000000)``.
+
+The features are added in this order as N grows. ``pos`` is the recency position of the lookup (0 to 15, or 16 for a miss), ``loop`` and ``bwd`` the updated loop and backward-branch counts, ``ghist[i]`` the *i*-th newest direction bit and ``path[i]`` the path bits of the *i*-th newest history entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Feature ``F[k]``
+   * - 0
+     - ``{1'b0, pos}``
+   * - 1
+     - ``loop``
+   * - 2
+     - ``bwd``
+   * - 3
+     - ``ghist[5:0]``
+   * - 4
+     - ``{path[0], path[1]}``
+   * - 5
+     - ``ghist[11:6]``
+   * - 6
+     - ``{path[2], path[3]}``
+   * - 7
+     - ``ghist[17:12]``
+   * - 8
+     - ``{path[4], path[5]}``
+   * - 9
+     - ``ghist[23:18]``
+   * - 10
+     - ``ghist[29:24] ^ ghist[35:30] ^ ghist[41:36] ^ ghist[47:42]``
+   * - 11
+     - ``{path[6], path[7]}``
+   * - 12
+     - ``{pos[4:2], loop[2:0]}``
+   * - 13
+     - ``ghist[53:48] ^ ghist[59:54] ^ {2'b00, ghist[63:60]}``
+   * - 14
+     - ``{path[8], path[9]}``
+   * - 15
+     - ``{lkp_type, bwd[3:0]}``
+
+A trained update recomputes every index with a second hash unit of the same logic, from the branch record and the recorded history window, so it reaches exactly the weights that the lookup read.
+
+Sum, transfer function and threshold
+------------------------------------
+
+Large-table weights are signed 8-bit values from -128 to 127 and enter the sum as they are. Small-table weights are signed 6-bit values from -32 to 31 and enter through the transfer function
+
+* ``f(w) = w`` for -16 <= w <= 15,
+* ``f(w) = 2*w - 15`` for w >= 16, which gives 17 to 47,
+* ``f(w) = 2*w + 16`` for w <= -17, which gives -18 to -48.
+
+The sum ``S`` of the four large weights and the N transferred small weights lies within -1280 to 1260 and is held in 12 bits. ``prd_taken`` is ``S >= 0``, and ``prd_conf`` is ``|S|`` saturated to 1023. The prediction has low confidence when ``prd_conf`` is below THRESHOLD[9:0].
+
+Tables and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Storage
+     - Geometry
+   * - Large tables 0 to 3
+     - Two ``fakeram_256x64`` each, banks 0 and 1
+     - 256 rows of 16 weights of 8 bits
+   * - Small tables 0 to N - 1
+     - Flip-flops, one clock gate for each entry
+     - 64 weights of 6 bits
+   * - Recency stack snapshots
+     - Two ``fakeregfile_64x64`` used as one 64 x 128 array
+     - One entry per tag, 16 stack entries of 8 bits
+   * - Branch records
+     - Flip-flops, clock gates for each entry
+     - One entry per tag
+   * - History buffer
+     - Flip-flops
+     - 256 entries of 4 bits
+
+A large-table weight at row *r* and column *c* is held in bank ``c[3]`` at word *r*, bits ``8*c[2:0] + 7`` down to ``8*c[2:0]``. The Braniewo BPU rebank note gives the full map. A lookup enables only the addressed bank of each large table. The two banks' words are selected by column bits 2:0 and the bank by a registered copy of column bit 3, which adds one 2-to-1 multiplexer after the column select in cycle 2.
+
+Snapshot entry *t* holds the recency stack entries 0 to 7 in register file 0 and 8 to 15 in register file 1, entry *i* in bits ``8*(i%8) + 7`` down to ``8*(i%8)``. The read address of both register files is driven from ``res_tag`` and their read enable from ``res_valid``, so the snapshot of a resolving tag is read at the end of the resolve cycle.
+
+Every macro sits behind a wrapper module (``bpu_ram_256x64``, ``bpu_regfile_64x64``), as do the clock gates (``bpu_clock_gate``) and synchronizers (``bpu_sync``, ``bpu_reset_sync``). The kit's simulation model of the 256x64 RAM ORs each write into the old word, and the kit's register-file model has the ports of a single-port RAM. The project's own behavioural models of both macros replace them in simulation and sign-off. The 256x128 macro is removed from the flow's macro list at build time, so any stray instance fails the build.
+
+History
+-------
+
+The history buffer holds 256 entries of a direction bit and the three path bits of a branch, with a head pointer that names the slot of the next push. The live history registers hold the newest 64 direction bits (``ghist[0]`` newest) and the path bits of the newest 10 entries, so the cycle-1 hash never reads the buffer. At all times the live registers equal the 64 buffer entries below the head.
+
+At the end of its cycle 5 every lookup that is not squashed pushes its predicted direction and its path bits: it writes buffer slot ``head``, increments the head and shifts the live registers. The direction and path history therefore lack the up to four lookups still ahead in the pipeline when a lookup is hashed, and the reference model has the same lag.
+
+The buffer is read through two rotators, each of which selects the 64 entries below a given slot. One reloads the live registers at a repair, the other gives the trainer the window of a recorded lookup.
+
+Recency stack and counters
+--------------------------
+
+The recency stack holds 16 stack hashes, entry 0 the most recent. In its cycle 1 every valid lookup compares its ``sh`` with all 16 entries. ``pos`` is the lowest matching entry, or 16 if none matches. The lookup then moves its hash to the front. On a hit at ``pos`` the entries above ``pos`` move down by one, and on a miss every entry moves down and the last one is lost. A lookup in the next cycle sees the updated stack.
+
+Two 6-bit saturating counters and an 8-bit loop hash are updated in cycle 1 from the PC and type alone, so they need no direction and no correction at a repair beyond restoring them.
+
+* For a backward branch (``lkp_type[0] = 1``): if ``sh`` equals the loop hash, the loop count increments up to 63, otherwise it becomes 0 and the loop hash becomes ``sh``. The backward-branch count becomes 0.
+* For a forward branch: the backward-branch count, which is the number of lookups since the last backward branch, increments up to 63. The loop count and hash are unchanged.
+
+The features use the values after this update.
+
+Branch record and tag state
+---------------------------
+
+Each tag owns one record. In cycle 1 the lookup writes ``pch``, ``lkp_type``, the head pointer as it stands in cycle 1 (the hash pointer), ``pos`` and the updated loop hash, loop count and backward-branch count, and in cycle 2 it writes its updated recency stack into the snapshot array. At the end of cycle 5 the prediction writes its push pointer (the slot that it pushes into), its direction and its low-confidence flag. These writes are not observable for a lookup that is later squashed, because its tag is allocated again by the corrected path before it can be predicted.
+
+Each tag also has a predicted, a resolved and a pending state bit and an outcome bit, all cleared by reset.
+
+* A valid lookup that is not squashed clears the predicted, resolved and pending state of its tag at the end of its cycle 1. If the tag was still predicted, its previous branch is dropped: DROPPED counts it if it was pending, and if the retire pointer names the tag, the pointer advances by one. A tag that was not predicted leaves the pointer where it is.
+* At the end of cycle 5 a lookup that is not squashed sets its tag's predicted state, unless a repair clears it in the same cycle.
+* An accepted resolve sets the resolved state and the outcome, and sets the pending state when the resolve is mispredicted or the record's low-confidence flag is set, and CONTROL.TRAIN_ENABLE is 1.
+
+Repair
+------
+
+A mispredicting resolve of tag *A* accepted in cycle *R* clears the predicted, resolved and pending state of every tag from *A* + 1 up to the retire pointer minus 1, in ring order, at the end of cycle *R*. When the retire pointer equals *A*, that is every tag but *A*. These are the tags younger than *A*, together with free tags whose state is already clear. A clear wins over a predicted state set in the same cycle.
+
+Every lookup sampled at the end of cycle *R* or earlier is squashed from the end of cycle *R* on. A squashed lookup still delivers its prediction but from then on changes no tag state, pushes no history and writes no record fields that are read later. Its updates of the recency stack and counters in cycle *R* + 1 are overwritten by the restore.
+
+At the end of cycle *R* + 1 the repair restores the recency stack from the snapshot of *A*, the loop hash and both counters from the record of *A*, and the head to the record's push pointer plus 1. It rewrites the direction bit of the buffer slot at the push pointer with ``res_taken``, and reloads the live registers from the 64 entries up to and including that slot, with the corrected bit. A second repair accepted in cycle *R* + 1 is applied at the end of *R* + 2 and overrides the first.
+
+Training
+--------
+
+The trainer serves tags in ring order through the retire pointer, which names the oldest tag that is not yet retired and is 0 after reset. A tag is served only when every older tag has been resolved and retired, so an update of a branch on the wrong path of an older unresolved branch is never trained.
+
+In each cycle in which the trainer is idle, the tag at the retire pointer is both predicted and resolved, and no lookup that is not squashed has the same tag in its cycle 1:
+
+* If the tag is not pending, it is retired. Its predicted and resolved state are cleared and the pointer advances, at the end of the cycle.
+* If it is pending and every large-table queue holds fewer than 4 entries, it is retired in the same way and the trainer starts its update: TRAINED counts it, and the record and history window are read (step 0).
+* If it is pending and some queue is full, the trainer waits.
+
+An update then runs through fixed steps, and the trainer takes no other tag until step 3 has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - 0
+     - Read the record, the outcome and the 64-entry history window below the hash pointer
+   * - 1
+     - Recompute every index with the second hash unit. At the end of the step push one entry (row, column, direction, tag) into each large-table queue
+   * - 2
+     - Read the N small-table weights through the second read port
+   * - 3
+     - Move each small-table weight one step toward the outcome, saturating at -32 and 31, and write it at the end of the step
+
+From the cycle in which a lookup that is not squashed has the update's tag in its cycle 1, no write of that update takes place. No queue entry is pushed for it, an entry already queued leaves its queue at the end of that cycle whatever its phase, and the small-table writes are skipped.
+
+Each large table has a queue of 4 entries. Its head entry is served in three phases. In a cycle with no valid lookup in cycle 1 (a free cycle), both banks are read at the entry's row. In the next cycle the 128-bit row is registered with the addressed weight moved one step toward the outcome, saturating at -128 and 127. In the next free cycle after that, both banks are written with the row, LARGE_WRITES counts it, and the entry leaves the queue. Because every rule above is stated for the whole table, the flat reference model knows nothing of banks and still gives the same weights in the same cycles. Under lookups in every cycle the large tables do not train, exactly as with the single-port 256x128 macro, while the small tables still do.
+
+Reset
+-----
+
+The resets, their synchronizers and minimum lengths are given in the interface document. Registers use synchronous reset, since no ASAP7 scan flop has an asynchronous one. Reset clears the pipeline, the live history registers, the head, the recency stack, the loop hash and both counters, the tag states, the retire pointer, the trainer and its queues. While the ``clk`` domain is in reset an 8-bit row counter increments in every cycle from whatever value it holds. In every reset cycle, both banks of every large table are written with zero at the counter's row, every small table at the entry given by the counter's low six bits, and the history buffer at the counter's slot. After 256 reset cycles every weight and buffer entry is zero. The counter needs no reset value for this. Reset opens every entry clock gate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Predictor, tables, registers, ``clk`` side of the register port
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - Register port capture, ``cfg_ack`` and ``cfg_rdata``
+
+The two clocks are asynchronous. Only the registered request and acknowledge cross, each through a two-flop synchronizer. The captured address, write data and the held read data are stable while they are read in the other domain, and the flow bounds their paths by a maximum delay of one ``clk`` period.
+
+Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_en``. They gate the small-table entries, the record entries and the pipeline stages of the trainer. Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. No chain crosses a domain or ends on a synchronizer's first stage, and the reset synchronizers are bypassed by ``test_mode``.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long side from west to east, sized for 53% utilization of cells and macros over the core. Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West, about a third of the width
+     - Input registers, history buffer, recency stack, both hash units, record flops, trainer, and the two register files inset from the west edge with pins facing east, within 30 um of the resolve pins
+   * - Middle, about 100 um
+     - The eight RAMs in a north row (tables 0 and 1) and a south row (tables 2 and 3). Each table's two banks stand side by side with their pin edges facing a shared channel for that table's address, select and training logic. A horizontal band between the rows carries the indices east and the weights to the adder tree
+   * - East, the rest
+     - Small tables, transfer function, adder tree, threshold, output registers at the east edge
+   * - North-west corner
+     - Register port, synchronizers, reset synchronizers
+
+Lookup and resolve pins are on the west edge, prediction pins on the east edge, and the register port, clocks, resets and test pins on the north edge, with ``clk`` at its middle. Macros are placed R0 or MY, since their pins are on one vertical edge in M4. Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins are on M9. The power grid is designed for a static drop within 3% per rail with 2.0 mW for each 256x64 RAM and 0.8 mW for each 64x64 register file.
+
+Sizes and margins
+-----------------
+
+At the slow corner the period of 1,250 ps loses 30 ps to uncertainty and about 60 ps to the 5% derate. The SRAM read stage needs about 240 ps of clock to output (the typical-only view with its 10% derate) and about 150 ps of column select, bank select and wire. The resolve path into the register files' read address has about 490 ps after the 680 ps input delay, the uncertainty and the register file's setup, so the register files stand within 30 um of the resolve pins. Cycle 1 is the longest stage. The prediction outputs have 600 ps after the 620 ps output delay and leave registers at the east edge.
