@@ -1,0 +1,109 @@
+module bpu_regs #(
+  parameter SMALL_TABLES = 12
+) (
+  input clk,
+  input reset,
+  input request,
+  input hold_we,
+  input [7:0] hold_addr,
+  input [31:0] hold_wdata,
+  output reg acknowledge,
+  output reg [31:0] read_data,
+  output reg [9:0] threshold,
+  output reg train_enable,
+  input event_lookup,
+  input event_repair,
+  input event_trained,
+  input event_dropped,
+  input [3:0] event_large_write
+);
+
+  localparam [31:0] IDENTIFICATION = 32'h42505501;
+  localparam [31:0] LATENCY = 6;
+  localparam [31:0] CONFIGURATION = (LATENCY << 8) | SMALL_TABLES;
+
+  wire request_synced;
+  wire access;
+  wire write;
+  wire [7:0] events;
+  wire [255:0] counter_values;
+  reg [31:0] register_value;
+
+  bpu_sync u_request_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(request),
+    .q(request_synced)
+  );
+
+  assign access = request_synced & ~acknowledge;
+  assign write = access & hold_we;
+  assign events = {event_large_write, event_dropped, event_trained, event_repair, event_lookup};
+
+  // handshake
+  always @(posedge clk) begin
+    if (reset) begin
+      acknowledge <= 1'b0;
+    end else if (access) begin
+      acknowledge <= 1'b1;
+    end else if (!request_synced) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // control and threshold
+  always @(posedge clk) begin
+    if (reset) begin
+      train_enable <= 1'b1;
+      threshold <= 10'd24;
+    end else if (write) begin
+      if (hold_addr == 8'h01) begin
+        train_enable <= hold_wdata[0];
+      end
+      if (hold_addr == 8'h02) begin
+        threshold <= hold_wdata[9:0];
+      end
+    end
+  end
+
+  // event counters
+  genvar index;
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : counter
+      reg [31:0] count;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          count <= 32'd0;
+        end else if (write && hold_addr == 8'h10 + index) begin
+          count <= hold_wdata;
+        end else if (events[index]) begin
+          count <= count + 32'd1;
+        end
+      end
+
+      assign counter_values[32*index +: 32] = count;
+    end
+  endgenerate
+
+  // read
+  always @(*) begin
+    case (hold_addr)
+      8'h00: register_value = IDENTIFICATION;
+      8'h01: register_value = {31'd0, train_enable};
+      8'h02: register_value = {22'd0, threshold};
+      8'h03: register_value = CONFIGURATION;
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: register_value = counter_values[32*hold_addr[2:0] +: 32];
+      default: register_value = 32'd0;
+    endcase
+  end
+
+  // read data kept through reset, because a clk reset can end the
+  // acknowledge while cfg_clk is still capturing this word
+  always @(posedge clk) begin
+    if (access) begin
+      read_data <= register_value;
+    end
+  end
+
+endmodule
