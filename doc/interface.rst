@@ -164,7 +164,7 @@ An accepted resolve with ``res_mispredict`` high, or of a branch whose predictio
 An accepted resolve with ``res_mispredict`` high in cycle *R* starts a repair:
 
 * At the end of cycle *R* every tag younger than the resolved one loses its predicted, resolved and pending state, so later resolves of those tags are ignored and their updates are never trained.
-* Every lookup sampled at the end of cycle *R* or earlier whose prediction is still in the pipeline is squashed. It still gives its prediction, but it changes no history, recency stack, counter or tag state from the end of cycle *R* on.
+* Every lookup sampled at the end of cycle *R* or earlier whose prediction is still in the pipeline is squashed. Its changes at the end of cycle *R* itself still take place, and the younger-tag clear wins over a predicted state that it sets there. After the end of cycle *R* it still gives its prediction but changes no history, recency stack, counter or tag state.
 * At the end of cycle *R* + 1 the global and path history, the recency stack and the loop and backward-branch counters are restored to their values just after the resolved branch's own lookup, with the branch's direction in the history corrected to ``res_taken``.
 * The first lookup presented in cycle *R* + 1 is hashed with the repaired state.
 
@@ -176,8 +176,9 @@ The fetch unit and the branch unit keep to these rules. The testbench asserts ea
 1. After a reset of the ``clk`` domain, the first lookup carries tag 0, and every later lookup carries the tag after the previous lookup's, in ring order (ascending modulo 64), except after a repair.
 2. After a mispredicting resolve of tag *A* in cycle *R*, the fetch unit presents only corrected-path lookups from cycle *R* + 1 on, and the first of them carries tag *A* + 1.
 3. The fetch unit never allocates the tag of a branch that is unresolved. A branch squashed by a repair counts as resolved at that repair. A tag is reused only from the cycle after its resolve.
-4. A branch is resolved at most once, and only after its prediction has been delivered (in cycle *c* + 6 or later for a lookup sampled in cycle *c*).
+4. A branch that is not squashed is resolved exactly once, and only after its prediction has been delivered (in cycle *c* + 6 or later for a lookup sampled in cycle *c*). A squashed branch may receive one resolve within rule 5, which the block ignores.
 5. A resolve of a branch that a repair in cycle *R* has squashed arrives no later than cycle *R* + 5. From cycle *R* + 6 on the tag may be predicted again for a new branch, and a late resolve would be taken as that branch's.
+6. A reset of the ``clk`` domain ends every branch presented before it. Such branches count as resolved at the reset, and the branch unit presents no resolve of them from the first edge that samples ``rst_n`` low.
 
 Rules 1 to 3 bound the lookups that can follow an unresolved branch to 63, which keeps the history windows that a repair or a training reads intact. Rule 3 also makes the set of tags younger than a resolved tag unambiguous: they are the tags after it in ring order up to the newest allocated tag.
 
@@ -273,8 +274,13 @@ Addresses are word addresses. Reads of an unlisted address return 0 and writes t
      - RW
      - 0
      - Completed training writes of large table 0 to 3
+   * - 0x18
+     - LARGE_SKIPPED
+     - RW
+     - 0
+     - Updates whose large-table entries were not queued because the queues were full
 
-Counters are 32 bits wide and wrap. LOOKUPS counts every accepted lookup in its cycle 1, REPAIRS every accepted mispredicting resolve, TRAINED every update that the trainer starts, DROPPED every pending update lost at a reuse before the trainer started it, and LARGE_WRITES_T every row write of table T by the trainer.
+Counters are 32 bits wide and wrap. LOOKUPS counts every accepted lookup in its cycle 1, REPAIRS every accepted mispredicting resolve, TRAINED every update that the trainer starts, DROPPED every pending update lost at a reuse before the trainer started it, LARGE_WRITES_T every row write of table T by the trainer, and LARGE_SKIPPED every update started while the large-table queues were full.
 
 Resets
 ------
@@ -289,12 +295,14 @@ Each reset is asserted and released through a two-flop synchronizer in its own d
      - What it does alone
    * - ``rst_n``
      - 260 ``clk`` cycles
-     - Clears the predictor state, the pipeline, the tag states, the trainer and its queues, and the ``clk`` side of the register port, and loads the registers' reset values. While it is held, a row counter writes zero weights into every SRAM row, small-table entry and history-buffer entry, which takes 256 cycles. A register request waiting in the ``cfg_clk`` domain is served once ``clk`` is out of reset. If the reset falls between the access and the acknowledge reaching ``cfg_clk``, the access is performed again after the reset, so the acknowledge always follows a complete access.
+     - Clears the predictor state, the pipeline, the tag states, the trainer and its queues, and the handshake of the ``clk`` side of the register port, and loads the registers' reset values. The read data held for the ``cfg_clk`` side is kept. While it is held, a row counter writes zero weights into every SRAM row, small-table entry and history-buffer entry, which takes 256 cycles. A register request waiting in the ``cfg_clk`` domain is served once ``clk`` is out of reset. If the reset takes effect after the acknowledge has entered the ``cfg_clk`` synchronizer, the transfer completes with the data read before the reset, and a register that it wrote then holds its reset value. Otherwise the access is performed again after the reset, so the acknowledge always follows a complete access. The boundary between the two outcomes is asynchronous.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - Clears the ``cfg_clk`` side of the register port and drops a captured request. If the ``clk`` domain had not yet performed the access, it never does. If it had, the access stands. The ``clk`` side drops its acknowledge when it sees the request fall, and the ``cfg_clk`` side accepts no new request until that acknowledge has fallen.
+     - Clears the ``cfg_clk`` side of the register port and drops a captured request. A request that the ``clk`` side's synchronizer had not sampled before it fell is never performed. One that it had sampled may still be performed once, without an acknowledge, and stands. The ``clk`` side drops its acknowledge when it sees the request fall, and the ``cfg_clk`` side accepts no new request until that acknowledge has fallen. Both clocks must run during either reset.
 
-``rst_n`` is sampled at each rising edge of ``clk``. Counting as edge 1 the first edge that samples it high, the block is out of reset after edge 2, and the first lookup, resolve and register access that it accepts are those sampled at edge 3. ``cfg_rst_n`` is sampled likewise on ``cfg_clk``, and the first request accepted is one sampled at the third edge.
+``rst_n`` is sampled at each rising edge of ``clk``. Counting as edge 1 the first edge that samples it low, every register of the domain takes its reset value at edge 3 and at each later edge of the reset, and the outputs are 0 from edge 3 until the first prediction after the release. Lookups sampled at edge -2 or later deliver no prediction, and the effects of resolves and register accesses sampled up to edge 2 are overwritten at edge 3. Counting as edge 1 the first edge that samples ``rst_n`` high again, the block is out of reset after edge 2, and the first lookup, resolve and register access that it accepts are those sampled at edge 3. A register request waiting in the ``cfg_clk`` domain is sampled by the ``clk`` side's synchronizer at edge 3 and performed in the cycle that ends at edge 5. ``cfg_rst_n`` is sampled likewise on ``cfg_clk``, and the first request accepted is one sampled at the third edge after its release.
+
+In a four-state simulation the walk's row counter starts unknown, because it is cleared only while the domain is out of reset. The testbench therefore holds ``rst_n`` high for at least three ``clk`` edges before the first reset.
 
 Modes
 -----

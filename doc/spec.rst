@@ -180,7 +180,7 @@ Repair
 
 A mispredicting resolve of tag *A* accepted in cycle *R* clears the predicted, resolved and pending state of every tag from *A* + 1 up to the retire pointer minus 1, in ring order, at the end of cycle *R*. When the retire pointer equals *A*, that is every tag but *A*. These are the tags younger than *A*, together with free tags whose state is already clear. A clear wins over a predicted state set in the same cycle.
 
-Every lookup sampled at the end of cycle *R* or earlier is squashed from the end of cycle *R* on. A squashed lookup still delivers its prediction but from then on changes no tag state, pushes no history and writes no record fields that are read later. Its updates of the recency stack and counters in cycle *R* + 1 are overwritten by the restore.
+Every lookup sampled at the end of cycle *R* or earlier is squashed. Its changes at the end of cycle *R* still take place: a lookup in its cycle 1 during *R* takes the reuse actions for its tag, and a lookup in its cycle 5 during *R* pushes history and sets its tag's predicted state, which the younger-tag clear then overrides. After the end of cycle *R* a squashed lookup still delivers its prediction but changes no tag state, pushes no history and writes no record fields that are read later. Its updates of the recency stack and counters at the end of cycles *R* and *R* + 1 are overwritten by the restore.
 
 At the end of cycle *R* + 1 the repair restores the recency stack from the snapshot of *A*, the loop hash and both counters from the record of *A*, and the head to the record's push pointer plus 1. It rewrites the direction bit of the buffer slot at the push pointer with ``res_taken``, and reloads the live registers from the 64 entries up to and including that slot, with the corrected bit. A second repair accepted in cycle *R* + 1 is applied at the end of *R* + 2 and overrides the first.
 
@@ -192,8 +192,7 @@ The trainer serves tags in ring order through the retire pointer, which names th
 In each cycle in which the trainer is idle, the tag at the retire pointer is both predicted and resolved, and no lookup that is not squashed has the same tag in its cycle 1:
 
 * If the tag is not pending, it is retired. Its predicted and resolved state are cleared and the pointer advances, at the end of the cycle.
-* If it is pending and every large-table queue holds fewer than 4 entries, it is retired in the same way and the trainer starts its update: TRAINED counts it, and the record and history window are read (step 0).
-* If it is pending and some queue is full, the trainer waits.
+* If it is pending, it is retired in the same way and the trainer starts its update: TRAINED counts it, and the record and history window are read (step 0).
 
 An update then runs through fixed steps, and the trainer takes no other tag until step 3 has ended.
 
@@ -205,7 +204,7 @@ An update then runs through fixed steps, and the trainer takes no other tag unti
    * - 0
      - Read the record, the outcome and the 64-entry history window below the hash pointer
    * - 1
-     - Recompute every index with the second hash unit. At the end of the step push one entry (row, column, direction, tag) into each large-table queue
+     - Recompute every index with the second hash unit. At the end of the step push one entry (row, column, direction, tag) into each large-table queue. A queue that holds 4 entries during the step takes none, and LARGE_SKIPPED counts the update once
    * - 2
      - Read the N small-table weights through the second read port
    * - 3
@@ -213,12 +212,12 @@ An update then runs through fixed steps, and the trainer takes no other tag unti
 
 From the cycle in which a lookup that is not squashed has the update's tag in its cycle 1, no write of that update takes place. No queue entry is pushed for it, an entry already queued leaves its queue at the end of that cycle whatever its phase, and the small-table writes are skipped.
 
-Each large table has a queue of 4 entries. Its head entry is served in three phases. In a cycle with no valid lookup in cycle 1 (a free cycle), both banks are read at the entry's row. In the next cycle the 128-bit row is registered with the addressed weight moved one step toward the outcome, saturating at -128 and 127. In the next free cycle after that, both banks are written with the row, LARGE_WRITES counts it, and the entry leaves the queue. Because every rule above is stated for the whole table, the flat reference model knows nothing of banks and still gives the same weights in the same cycles. Under lookups in every cycle the large tables do not train, exactly as with the single-port 256x128 macro, while the small tables still do.
+Each large table has a queue of 4 entries. Its head entry is served in three phases. In a cycle with no valid lookup in cycle 1 (a free cycle), both banks are read at the entry's row. In the next cycle the 128-bit row is registered with the addressed weight moved one step toward the outcome, saturating at -128 and 127. In the next free cycle after that, both banks are written with the row, LARGE_WRITES counts it, and the entry leaves the queue. Because every rule above is stated for the whole table, the flat reference model knows nothing of banks and still gives the same weights in the same cycles. The four queues receive the same entries and serve them in the same cycles, so they are always equally full. Under lookups in every cycle the large tables do not train, exactly as with the single-port 256x128 macro. The queues then fill, later updates skip the large tables, and the small tables still train at the trainer's own rate of one update every four cycles. A full queue therefore never holds the trainer back, and a pending update is lost only when its tag is reused before the trainer reaches it.
 
 Reset
 -----
 
-The resets, their synchronizers and minimum lengths are given in the interface document. Registers use synchronous reset, since no ASAP7 scan flop has an asynchronous one. Reset clears the pipeline, the live history registers, the head, the recency stack, the loop hash and both counters, the tag states, the retire pointer, the trainer and its queues. While the ``clk`` domain is in reset an 8-bit row counter increments in every cycle from whatever value it holds. In every reset cycle, both banks of every large table are written with zero at the counter's row, every small table at the entry given by the counter's low six bits, and the history buffer at the counter's slot. After 256 reset cycles every weight and buffer entry is zero. The counter needs no reset value for this. Reset opens every entry clock gate.
+The resets, their synchronizers and minimum lengths are given in the interface document. Registers use synchronous reset, since no ASAP7 scan flop has an asynchronous one. Reset clears the pipeline, the live history registers, the head, the recency stack, the loop hash and both counters, the tag states, the retire pointer, the trainer and its queues. An 8-bit row counter is cleared in every cycle in which the ``clk`` domain is out of reset and increments in every reset cycle. In every reset cycle, both banks of every large table are written with zero at the counter's row, every small table at the entry given by the counter's low six bits, and the history buffer at the counter's slot. After 256 reset cycles every weight and buffer entry is zero. In silicon the counter may start anywhere at power-up, since 256 consecutive counts cover every row. In a four-state simulation it stays unknown until the domain has been out of reset once, which the interface document provides for. Reset opens every entry clock gate.
 
 Clocks and modes
 ----------------

@@ -15,7 +15,8 @@ module bpu_regs #(
   input event_repair,
   input event_trained,
   input event_dropped,
-  input [3:0] event_large_write
+  input [3:0] event_large_write,
+  input event_large_skipped
 );
 
   localparam [31:0] IDENTIFICATION = 32'h42505501;
@@ -25,8 +26,8 @@ module bpu_regs #(
   wire request_synced;
   wire access;
   wire write;
-  wire [7:0] events;
-  wire [255:0] counter_values;
+  wire [8:0] events;
+  wire [287:0] counter_values;
   reg [31:0] register_value;
 
   bpu_sync u_request_sync (
@@ -38,7 +39,7 @@ module bpu_regs #(
 
   assign access = request_synced & ~acknowledge;
   assign write = access & hold_we;
-  assign events = {event_large_write, event_dropped, event_trained, event_repair, event_lookup};
+  assign events = {event_large_skipped, event_large_write, event_dropped, event_trained, event_repair, event_lookup};
 
   // handshake
   always @(posedge clk) begin
@@ -69,7 +70,7 @@ module bpu_regs #(
   // event counters
   genvar index;
   generate
-    for (index = 0; index < 8; index = index + 1) begin : counter
+    for (index = 0; index < 9; index = index + 1) begin : counter
       reg [31:0] count;
 
       always @(posedge clk) begin
@@ -93,7 +94,7 @@ module bpu_regs #(
       8'h01: register_value = {31'd0, train_enable};
       8'h02: register_value = {22'd0, threshold};
       8'h03: register_value = CONFIGURATION;
-      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: register_value = counter_values[32*hold_addr[2:0] +: 32];
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18: register_value = counter_values[32*hold_addr[3:0] +: 32];
       default: register_value = 32'd0;
     endcase
   end
