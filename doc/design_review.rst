@@ -1,0 +1,137 @@
+Braniewo BPU design review
+==========================
+
+The architecture plan was reviewed against the requirements before design work began, and the specification was reviewed again after the trainer, the resets and the interface rules changed. Each finding below is a case that fails on the text as it then stood. Rows R1 to R10 and S1 to S9 come from the review of the plan. Rows C1 to C4 were found by reading the plan and the requirements, and rows N1 to N8 by working cases cycle by cycle through the Braniewo BPU design specification and the Braniewo BPU interface. These two documents are cited below as the specification and the interface. None of the cases was simulated. The last column names the testbench run that covers a finding by its plusargs, or the check that does, and says "planned" where that test does not yet exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1. With tags freed out of order, one branch waits on a miss while the other 63 tags rotate. About 235 pushes later the 256-entry history buffer has overwritten its 64-entry window, so its repair and its training read corrupt history.
+     - High
+     - Tags are allocated in ring order and never while their branch is unresolved (interface, Interface rules 1 to 3), so at most 63 lookups follow an unresolved branch. In the specification.
+     - planned
+   * - R2. A trained word in bank 1 waits for a lookup in bank 1 and passes under a lookup in bank 0, so two streams that differ only in column bit 3 give different ``prd_conf``, which a flat model cannot follow.
+     - High
+     - A large-table access takes only a cycle with no valid lookup in cycle 1 and reads and writes the whole row in both banks. Every rule is stated per table (specification, Training). In the specification.
+     - planned
+   * - R3. A one-branch loop fetched in every cycle never lets its large-table update reach the port, and the single trainer holds every other pending update behind it until tag reuse drops them.
+     - High
+     - Small-table updates commit at a fixed step and large-table updates wait in a queue of four per table (specification, Training). Under full traffic the large tables still do not train, as before the rebanking. In the specification, with the remaining limit in N8.
+     - planned
+   * - R4. A younger branch on the wrong path of an older mispredict resolves mispredicted one cycle later, still has its predicted bit, repairs the history back onto the wrong path and is trained.
+     - Medium
+     - A repair clears the state of every tag from the repaired one plus 1 up to the retire pointer minus 1 (specification, Repair). In the specification.
+     - planned
+   * - R5. ``cfg_req`` arrives early and ``cfg_wdata`` late within the 4 ns budget, the synchronized request reaches ``clk`` before the data settles, and THRESHOLD loads a wrong value. A ``cfg_rst_n`` with the request high is invisible to the ``clk`` side.
+     - Medium
+     - The port's inputs are captured in ``cfg_clk`` registers, only request and acknowledge cross through synchronizers, the held buses are bounded by one ``clk`` period, and each reset's effect on a transfer is stated (interface, Register port and Resets). In the specification.
+     - planned, and the sign-off crossings check
+   * - R6. A mispredicted loop exit restores the loop count from before its own lookup, and the count seen by each iteration shifts with fetch bubbles.
+     - Medium
+     - Both backward-branch counters are updated in cycle 1 from the PC and type, recorded after the update and restored exactly (specification, Recency stack and counters). In the specification.
+     - planned
+   * - R7. At a quarter of the core width the west region holds about 3,700 um2 of cells in 6,160 um2, near 74% with clock gates and hold buffers, against 53% overall.
+     - Medium
+     - The west region takes about a third of the width and the macro region about 100 um, and region widths are derived from unit areas at the first synthesis (specification, Floorplan). In the specification.
+     - planned (density per region after global placement)
+   * - R8. Each small table needs at least about 1,016 cells, the two history reads about 6,000 and the record reads and writes about 3,600, all above the plan's budget, and hold and macro-input buffers appear only after the clock tree.
+     - Medium
+     - The unit budget is corrected, cells are counted on the synthesized netlist, and the first synthesis decides N. In the plan.
+     - planned (cell count per module at the first synthesis)
+   * - R9. The outline was derived from the Liberty macro area and minimum cell areas. The LEF footprints are 6,086 um2 and a realistic mix gives about 8,000 um2 of cells, so the 222 by 111 um core would run at 55 to 58%.
+     - Medium
+     - The core is planned near 232 by 116 um, and the floorplan derives it again from the area of the scan netlist. In the specification.
+     - ``make check-floorplan`` (utilization)
+   * - R10. At N = 12 the small tables are about a third of the cell area, and the eight SRAMs are the largest single item, so the small tables do not set most of the area.
+     - Low
+     - None to the design. The requirements' figure is an estimate, and N is used as the knob for the cell count.
+     - planned (area per module at the first synthesis)
+   * - S1. The resolve path to the snapshot read address has about 490 ps after the input delay, uncertainty and setup, not 570 ps.
+     - Low
+     - The budget is corrected and the register files stand within 30 um of the resolve pins (specification, Sizes and margins). In the specification.
+     - planned (port budgets at sign-off)
+   * - S2. A lookup reads 4 + N weights, one per table.
+     - Low
+     - Corrected (specification, introduction). In the specification.
+     - planned
+   * - S3. After a mispredict the fetch unit must present only corrected-path lookups from the next cycle on.
+     - Low
+     - Interface rule 2. In the specification.
+     - planned
+   * - S4. A resolve and a lookup that reuses its tag can meet in one cycle, with no order given.
+     - Low
+     - The resolve applies first and the reuse then clears the tag (interface, Where requests meet). Rule 3 now keeps the case out of legal traffic (C3). In the specification.
+     - planned
+   * - S5. A gated row would keep its old contents through reset.
+     - Low
+     - Reset opens every entry clock gate (specification, Reset). In the specification.
+     - planned
+   * - S6. With ``scan_en`` tied off in optimization, shift paths through clock gates are neither timed nor hold-repaired.
+     - Low
+     - The flow leaves ``scan_en`` free while it optimizes. In the plan.
+     - planned (timing in mode ``shift`` at sign-off)
+   * - S7. The ``clk`` cycle in which a register write takes effect is not given.
+     - Low
+     - A THRESHOLD write in cycle W applies to predictions delivered from W + 2, a CONTROL write to resolves from W + 1 (interface, Where requests meet). In the specification.
+     - planned
+   * - S8. The first cycle after each reset in which each port accepts a transfer is not given.
+     - Low
+     - The first transfers accepted are those sampled at the third edge that samples the reset high (interface, Resets). In the specification.
+     - planned
+   * - S9. Whether a resolve in the cycle that sets the predicted bit counts is not given.
+     - Low
+     - A resolve is accepted only once the predicted state is set, which rule 4 matches (interface, Resolve). In the specification.
+     - planned
+   * - C1. A late resolve of a branch squashed by a repair arrives after the corrected path has reused its tag and is applied to the new branch.
+     - High
+     - Resolves of squashed branches arrive by R + 5, and the reused tag is first predicted at the end of R + 6 (interface, rule 5). The testbench asserts the rule on its branch-unit model. In the specification.
+     - planned
+   * - C2. An asynchronous reset assertion into flip-flops with synchronous reset clears part of the register port a cycle before the rest, so a half-cleared request can cross.
+     - Medium
+     - Both resets are synchronized on assertion and on release, and their synchronizer cycles are added to the minimum lengths, 260 ``clk`` and 4 ``cfg_clk`` cycles (interface, Resets). In the specification.
+     - planned
+   * - C3. A tag reused in its own resolve cycle makes the range of tags younger than a mispredicted branch ambiguous, so a repair may clear the new branch or keep a wrong-path one.
+     - Medium
+     - A tag is reused only from the cycle after its resolve (interface, rule 3), and the repair clears up to the retire pointer. In the specification.
+     - planned
+   * - C4. Branches on the wrong path of an older mispredict that resolve before it set their pending bits and are trained.
+     - High
+     - The trainer serves tags in ring order through the retire pointer, only when every older tag has resolved and retired (specification, Training). In the specification.
+     - planned
+   * - N1. In a repair cycle R, a wrong-path lookup in its cycle 1 reuses the tag at the retire pointer, whose resolved branch is pending. One reading of "squashed from the end of cycle R on" drops that branch and counts it in DROPPED, the other keeps it and trains it later, so model and RTL can disagree on DROPPED, TRAINED and the retire pointer.
+     - Medium
+     - The lookups in flight make their changes at the edge that ends R and are squashed after it. The younger clear and the restore at R + 1 undo them (specification, Repair, and interface, Resolve). In the specification.
+     - planned
+   * - N2. A read whose acknowledge has entered the ``cfg_clk`` synchronizer when a ``rst_n`` reset takes effect completes with ``cfg_rdata`` taken from the cleared read-data register (ID reads 0), and the access is not repeated.
+     - Medium
+     - The ``clk`` side's held read data is kept through ``rst_n``, and both outcomes at that boundary are stated (interface, Resets). In the specification.
+     - planned
+   * - N3. The reset assertion is not given at the ports. The prediction registered just before the reset takes effect is delivered while the domain is in reset, and the lookups sampled in the five edges before the reset clears the pipeline are accepted but never predicted.
+     - Medium
+     - The assertion edges are given as the release edges are, with the outputs 0 from the third edge that samples the reset low (interface, Resets). In the specification.
+     - planned
+   * - N4. The walk's row counter has no reset value, so in a four-state simulation it stays unknown, no table row is written and the first prediction after reset is unknown.
+     - Medium
+     - The counter is cleared while the domain is out of reset, and four-state runs start with ``rst_n`` high for three edges (specification, Reset, and interface, Resets). In the specification.
+     - planned (four-state reset run)
+   * - N5. A ``cfg_rst_n`` that drops a waiting request within two ``clk`` cycles after the ``clk`` domain leaves reset still lets the write through its synchronizer, and it is performed without acknowledge, against "if the ``clk`` domain had not yet performed the access, it never does".
+     - Low
+     - Such a request may still be performed once without acknowledge, and the interface states both outcomes (interface, Resets). In the specification.
+     - planned
+   * - N6. A ``rst_n`` in mid-traffic leaves branches unresolved. Rule 1 then requires their tags after release while rule 3 forbids them, and a late resolve of an old branch is taken as the new owner's.
+     - Low
+     - Interface rule 6: a ``clk`` reset ends every branch presented before it, and none of them is resolved afterwards. In the specification.
+     - planned
+   * - N7. Rule 3 counts a squashed branch as resolved at the repair and rule 5 allows its late resolve, which rule 4 ("resolved at most once") then forbids.
+     - Low
+     - Rule 4 applies to branches that are not squashed, and a squashed branch may receive one late resolve that the block ignores. In the specification.
+     - planned
+   * - N8. With lookups in every cycle and every branch to be trained, the queues stay full and empty only at tag reuse, so the trainer starts about 4 updates per 64 lookups and the small tables train on about one branch in sixteen.
+     - Low
+     - The trainer starts every pending update at the retire pointer. A full queue takes no entry for it, and LARGE_SKIPPED counts the update (specification, Training). The small tables then train at one update every four cycles under full traffic. In the specification.
+     - planned
