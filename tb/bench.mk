@@ -1,0 +1,57 @@
+include tools/sim.mk
+
+comma := ,
+BENCH_TOP = bpu_tb
+BENCH_DIR = build/tb
+BENCH_PERIOD = +period_ns=1.25
+BENCH_FILES = tb/bpu_ref.sv tb/bpu_tb.sv
+BENCH_DESIGN = $(sort $(wildcard rtl/*.v)) models/fakeram_256x64.v models/fakeregfile_64x64.v $(BENCH_DIR)/clock_gate_model.v
+BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=history test=bank \
+  test=starve test=repair test=loop test=regport test=reset test=transfer_reset
+
+.PHONY: bench bench-four-state
+
+# the clock gate is a kit cell; this behavioural model stands in for it in simulation
+$(BENCH_DIR)/clock_gate_model.v:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
+	  '  reg enable_latch;' '  always @(CLK or ENA or SE)' '    if (!CLK)' '      enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' 'endmodule' > $@
+
+$(BENCH_DIR)/fast/$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/fast
+	$(call BENCH_BUILD_FAST,$(BENCH_TOP),$(BENCH_DIR)/fast) $^ > $(BENCH_DIR)/build_fast.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build_fast.log; exit 1; }
+
+# every run from the project root; a run passes when its last line is BENCH PASS
+bench: $(BENCH_DIR)/fast/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; begin=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/logs/$$run.fast.log; \
+	  start=$$(date +%s.%N); \
+	  $(call BENCH_RUN_FAST,$(BENCH_TOP),$(BENCH_DIR)/fast) +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-24s %6.2f s  pass\n' $$run $$seconds; \
+	  else \
+	    printf '%-24s %6.2f s  FAIL  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; failed=1; \
+	  fi; \
+	done; \
+	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	exit $$failed
+
+bench-four-state: $(BENCH_DESIGN) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/logs $(BENCH_DIR)/four_state
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/logs/$$run.four_state.log; \
+	  $(call BENCH_RUN_FOUR_STATE,$(BENCH_TOP),$(BENCH_DIR)/four_state) $(BENCH_DESIGN) $(BENCH_FILES) \
+	    +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-24s pass\n' $$run; \
+	  else \
+	    printf '%-24s FAIL  %s\n' $$run "$$(grep -m1 'BENCH FAIL' $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
