@@ -1,0 +1,145 @@
+include flow/config.mk
+include tools/tools.mk
+
+RTL_DIR ?= rtl
+BUILD = build/bpu
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+SIGNOFF_SDC_DIR = /opt/signoff
+
+export DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS
+export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR
+
+.PHONY: all synth floorplan place cts route final gds views ir ci-flow check-floorplan early FORCE \
+        test-floorplan-check test-stray-macro
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps
+# A stage reruns when the checksums of its inputs change; dates alone never rebuild it.
+define stamp
+$(STAMPS)/$(1).sum: $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON = flow/config.mk flow/settings.tcl flow/setup.tcl tools/tools.mk
+SDC_FILES = constraints/bpu_func.sdc constraints/bpu_shift.sdc
+
+$(eval $(call stamp,synth,$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT),$(RTL_FILES) tools/synth.tcl constraints/bpu_func.sdc flow/config.mk))
+$(eval $(call stamp,floorplan,,$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl))
+$(eval $(call stamp,place,,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp,cts,,$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
+$(eval $(call stamp,route,,$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
+$(eval $(call stamp,final,,$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
+
+# synthesis
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/synth/synth.v: $(STAMPS)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/bpu_func.sdc \
+	  $(call SYNTH,$(LOGS)/1_synth) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+
+# floorplan, scan swap, power grid and pins
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/2_floorplan) flow/floorplan.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+
+# placement
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sum
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/3_place) flow/place.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/3_place.log; exit 1; }
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_DEF=$(BUILD)/3_place.def openroad -no_splash -exit checks/floorplan_check.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(LOGS)/check_floorplan.log; exit $$status
+
+# the floorplan check must fail on a pin placed on the wrong edge
+test-floorplan-check:
+	@mkdir -p $(LOGS)
+	@if CHECK_DEF=tests/cases/pin_wrong_edge/bpu.def openroad -no_splash -exit checks/floorplan_check.tcl \
+	    > $(LOGS)/test_floorplan_check.log 2>&1; then \
+	  echo "floorplan check passed a pin on the wrong edge"; exit 1; fi
+	@grep -q 'MISS pin lkp_valid is on the east edge, not west' $(LOGS)/test_floorplan_check.log \
+	  || { echo "floorplan check failed for another reason"; cat $(LOGS)/test_floorplan_check.log; exit 1; }
+	@echo "floorplan check refuses a pin on the wrong edge"
+
+# the technology setup must refuse an instance of the withdrawn 256x128 shape
+test-stray-macro:
+	@mkdir -p $(LOGS)
+	@if BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/test_stray_macro) tests/cases/stray_256x128/setup.tcl > /dev/null 2>&1; then \
+	  echo "technology setup linked a fakeram_256x128"; exit 1; fi
+	@grep -q 'fakeram_256x128' $(LOGS)/test_stray_macro.log \
+	  || { echo "technology setup failed for another reason"; tail $(LOGS)/test_stray_macro.log; exit 1; }
+	@echo "technology setup refuses fakeram_256x128"
+
+# clock tree, timing and hold repair
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/4_cts) flow/cts.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/4_cts.log; exit 1; }
+
+# global route, repair, detailed route and fill
+route: $(BUILD)/5_3_fill.odb
+
+$(BUILD)/5_3_fill.odb: $(STAMPS)/route.sum
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_route) flow/route.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/5_route.log; exit 1; }
+
+# extraction and final reports
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sum
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/6_final) flow/final.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/6_final.log; exit 1; }
+
+# GDS: the routed DEF with the cells' layouts; the memories have abstracts only
+GDS_CELLS = $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach shape,$(MACRO_SHAPES),$(PLATFORM_DIR)/lef/$(shape).lef)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(abspath $(KLAYOUT_LEFS)) --reference-dir $(BUILD) > $(LOGS)/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
+
+# layout pictures
+picture-%: $(BUILD)/%.def
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/$*.png PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+# continuous integration: the flow through placement and its checks
+ci-flow: check-floorplan test-floorplan-check test-stray-macro
+
+# constraints and taps of the placed layout, by the sign-off command
+early: $(BUILD)/3_place.odb
+	signoff run signoff/bpu.toml --early $(BUILD)/3_place.def --out build/signoff-early
+
+# hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints
+views: $(BUILD)/6_final.gds
+	BUILD_DIR=$(BUILD) VIEW_CORNER=slow $(call PNR,$(LOGS)/7_views_slow) flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/7_views_slow.log; exit 1; }
+	BUILD_DIR=$(BUILD) VIEW_CORNER=fast $(call PNR,$(LOGS)/7_views_fast) flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/7_views_fast.log; exit 1; }
+	cp $(BUILD)/6_final.gds $(BUILD)/views/bpu.gds
+
+# static drop at the slow corner, with the memories at their planned power
+ir: $(BUILD)/6_final.odb
+	BUILD_DIR=$(BUILD) IR_STAGE=6_final $(call PNR,$(LOGS)/6_ir) flow/ir.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/6_ir.log; exit 1; }
+	grep -A9 'IR report' $(LOGS)/6_ir.log

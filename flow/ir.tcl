@@ -1,0 +1,39 @@
+set start_db $::env(BUILD_DIR)/$::env(IR_STAGE).odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_constraints constraints/bpu_func.sdc
+
+# memories at their planned power
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner slow
+  }
+}
+
+# feed points on the M9 straps, at a quarter and three quarters of their height
+foreach net {VDD VSS} {
+  set sources [open $build_dir/reports/ir_$net.vsrc w]
+  foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+        continue
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set height [expr {[$box dy] / double($dbu)}]
+      foreach share {0.25 0.75} {
+        puts $sources [format "%.3f, %.3f, 1.6, %.2f" $x [expr {$y0 + $share * $height}] [expr {$net eq "VDD" ? $supply_voltage : 0.0}]]
+      }
+    }
+  }
+  close $sources
+}
+
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage -corner slow
+set_pdnsim_net_voltage -net VSS -voltage 0 -corner slow
+estimate_parasitics -placement
+report_power -corner slow
+analyze_power_grid -net VDD -corner slow -vsrc $build_dir/reports/ir_VDD.vsrc
+analyze_power_grid -net VSS -corner slow -vsrc $build_dir/reports/ir_VSS.vsrc

@@ -1,0 +1,9 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef [glob $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

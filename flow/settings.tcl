@@ -1,0 +1,88 @@
+set design_top $::env(DESIGN_TOP)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set asynchronous_inputs {rst_n cfg_rst_n}
+
+# technology
+set site asap7sc7p5t
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 0.5
+set core_margin 2.16
+set macro_grid_y 2.16
+set ram_halo 1.08
+set regfile_halo 1.08
+set table_channel 10.8
+set table_gap 10.8
+set west_share 0.55
+set regfile_center 0.38
+set regfile_gap 2.16
+set tap_distance 25
+set regfile_inset 3.24
+set pin_layer_west_east M4
+set pin_layer_north M5
+set register_port_share 0.33
+
+# scan
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set scan_chains_clk 8
+set scan_chains_cfg_clk 1
+set sync_first_stage stage_1
+set sync_next_stage stage_2
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set macro_m7_strap {width 0.544 spacing 0.256 pitch 4.32 offset 1.0}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set macro_power {fakeram_256x64 2.0e-3 fakeregfile_64x64 0.8e-3}
+set supply_voltage 0.63
+
+# placement
+set place_density 0.62
+set place_pad_left 0
+set place_pad_right 0
+set scan_band 5.4
+set slvt_share_limit 0.32
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx24_ASAP7_75t_R
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_wire_layer M5
+set hold_margin 15
+
+# routing
+set route_adjustment 0.25
+set route_iterations 64
+set routed_hold_margin 5
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# targets that the floorplan check holds the layout to
+set utilization_tolerance 3.0
+set top_signal_layer M7
+set supply_pin_layer M9
+set regfile_reach 32

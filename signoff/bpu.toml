@@ -1,0 +1,166 @@
+include = "signoff/bpu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bpu/synth/synth.v"
+def = "build/bpu/6_final.def"
+gds = "build/bpu/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are put in after synthesis, and test_mode only bypasses the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode takes both resets around their synchronizers, and the tester holds them steady"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous assertion, release through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+reason = "asynchronous assertion, release through the cfg_clk reset synchronizer"
+
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request*"]
+reason = "the register-port request, taken into clk by u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge*"]
+reason = "the register-port acknowledge, taken into cfg_clk by u_cfg_port.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_we*", "u_cfg_port.hold_addr*", "u_cfg_port.hold_wdata*"]
+reason = "held in cfg_clk while the request is up; clk reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data*"]
+reason = "held in clk while the acknowledge is up; cfg_clk loads it when the synchronized acknowledge rises"
+
+[[timing.port]]
+name = ["clk", "cfg_clk", "rst_n", "cfg_rst_n", "scan_en", "test_mode"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "prd_*"
+modes = ["shift"]
+output_ns = [0.0, 0.62]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Feed points stand for the bumps: two on each M9 strap, at a quarter and three quarters of its height.
+[power]
+sources.VDD = [
+  ["M9", 8.960, 30.236],
+  ["M9", 8.960, 86.404],
+  ["M9", 30.560, 30.236],
+  ["M9", 30.560, 86.404],
+  ["M9", 52.160, 30.236],
+  ["M9", 52.160, 86.404],
+  ["M9", 73.760, 30.236],
+  ["M9", 73.760, 86.404],
+  ["M9", 95.360, 30.236],
+  ["M9", 95.360, 86.404],
+  ["M9", 116.960, 30.236],
+  ["M9", 116.960, 86.404],
+  ["M9", 138.560, 30.236],
+  ["M9", 138.560, 86.404],
+  ["M9", 160.160, 30.236],
+  ["M9", 160.160, 86.404],
+  ["M9", 181.760, 30.236],
+  ["M9", 181.760, 86.404],
+  ["M9", 203.360, 30.236],
+  ["M9", 203.360, 86.404],
+  ["M9", 224.960, 30.236],
+  ["M9", 224.960, 86.404]
+]
+sources.VSS = [
+  ["M9", 6.160, 30.353],
+  ["M9", 6.160, 86.758],
+  ["M9", 27.760, 30.353],
+  ["M9", 27.760, 86.758],
+  ["M9", 49.360, 30.353],
+  ["M9", 49.360, 86.758],
+  ["M9", 70.960, 30.353],
+  ["M9", 70.960, 86.758],
+  ["M9", 92.560, 30.353],
+  ["M9", 92.560, 86.758],
+  ["M9", 114.160, 30.353],
+  ["M9", 114.160, 86.758],
+  ["M9", 135.760, 30.353],
+  ["M9", 135.760, 86.758],
+  ["M9", 157.360, 30.353],
+  ["M9", 157.360, 86.758],
+  ["M9", 178.960, 30.353],
+  ["M9", 178.960, 86.758],
+  ["M9", 200.560, 30.353],
+  ["M9", 200.560, 86.758],
+  ["M9", 222.160, 30.353],
+  ["M9", 222.160, 86.758]
+]
