@@ -143,3 +143,4 @@ ir: $(BUILD)/6_final.odb
 	BUILD_DIR=$(BUILD) IR_STAGE=6_final $(call PNR,$(LOGS)/6_ir) flow/ir.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/6_ir.log; exit 1; }
 	grep -A9 'IR report' $(LOGS)/6_ir.log
+include tb/bench.mk

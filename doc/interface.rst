@@ -212,7 +212,7 @@ Where requests meet
 Register port
 -------------
 
-The register port is a request and acknowledge interface on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until it samples ``cfg_ack`` high. In the cycle after ``cfg_ack``, ``cfg_req`` is low or carries a new request. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, and ``cfg_rdata`` is valid in that cycle and holds its value until the next acknowledge. For a write, ``cfg_rdata`` returns the register's value before the write.
+The register port is a request and acknowledge interface on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until it samples ``cfg_ack`` high. In the cycle after ``cfg_ack``, ``cfg_req`` is low or carries a new request. The request sampled at the end of the ``cfg_ack`` cycle is still the old one, and the block never takes it as new, even where a ``clk`` reset has already ended the acknowledge. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, and ``cfg_rdata`` is valid in that cycle and holds its value until the next acknowledge. For a write, ``cfg_rdata`` returns the register's value before the write.
 
 The request is captured in ``cfg_clk`` registers and passed to the ``clk`` domain through a two-flop synchronizer. The ``clk`` domain performs the access in the first cycle *W* in which its synchronized request is high and its acknowledge is low, and raises its acknowledge at the end of *W*. The acknowledge returns through a two-flop synchronizer in the ``cfg_clk`` domain, which then registers ``cfg_ack`` and ``cfg_rdata``. The ``clk`` domain drops its acknowledge once the synchronized request has fallen, and the ``cfg_clk`` side accepts a new request only once the synchronized acknowledge has fallen. A transfer therefore takes about three ``cfg_clk`` cycles plus three ``clk`` cycles from ``cfg_req`` to ``cfg_ack``.
 

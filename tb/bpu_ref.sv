@@ -303,10 +303,11 @@ module bpu_ref #(
       acknowledge_sync_1 <= acknowledge;
       acknowledge_sync_2 <= acknowledge_sync_1;
       cfg_ack <= request && acknowledge_sync_2;
+      // the master still holds the old request in the cfg_ack cycle
       if (request && acknowledge_sync_2) begin
         request <= 1'b0;
         cfg_rdata <= read_data;
-      end else if (!request && !acknowledge_sync_2 && cfg_req) begin
+      end else if (!request && !acknowledge_sync_2 && !cfg_ack && cfg_req) begin
         request <= 1'b1;
         hold_we <= cfg_we;
         hold_addr <= cfg_addr;
