@@ -1,5 +1,5 @@
 module bpu #(
-  parameter SMALL_TABLES = 12
+  parameter SMALL_TABLES = 16
 ) (
   input clk,
   input rst_n,

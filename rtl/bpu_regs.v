@@ -27,6 +27,7 @@ module bpu_regs #(
   wire access;
   wire write;
   wire [8:0] events;
+  reg [8:0] counted_events;
   wire [287:0] counter_values;
   reg [31:0] register_value;
 
@@ -67,6 +68,15 @@ module bpu_regs #(
     end
   end
 
+  // event strobes, registered so that the resolve pins drive no counter enable
+  always @(posedge clk) begin
+    if (reset) begin
+      counted_events <= 9'd0;
+    end else begin
+      counted_events <= events;
+    end
+  end
+
   // event counters
   genvar index;
   generate
@@ -78,7 +88,7 @@ module bpu_regs #(
           count <= 32'd0;
         end else if (write && hold_addr == 8'h10 + index) begin
           count <= hold_wdata;
-        end else if (events[index]) begin
+        end else if (counted_events[index]) begin
           count <= count + 32'd1;
         end
       end

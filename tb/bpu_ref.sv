@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module bpu_ref #(
-  parameter SMALL_TABLES = 12
+  parameter SMALL_TABLES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -256,6 +256,7 @@ module bpu_ref #(
   logic [31:0] counter_dropped;
   logic [31:0] counter_large_writes [0:3];
   logic [31:0] counter_large_skipped;
+  logic [8:0]  counted_events;
 
   // observation
   logic        repair_accepted;
@@ -420,6 +421,7 @@ module bpu_ref #(
       train_enable <= 1'b1;
       threshold <= 10'd24;
       counter_lookups <= 32'd0;
+      counted_events <= 9'd0;
       counter_repairs <= 32'd0;
       counter_trained <= 32'd0;
       counter_dropped <= 32'd0;
@@ -877,13 +879,15 @@ module bpu_ref #(
       end
 
       // event counters, a register write wins
-      counter_lookups <= counter_lookups + 32'(s1_valid);
-      counter_repairs <= counter_repairs + 32'(repair_now);
-      counter_trained <= counter_trained + 32'(event_trained);
-      counter_dropped <= counter_dropped + 32'(event_dropped);
+      // each event is counted at the end of the cycle after it
+      counted_events <= {event_large_skipped, event_large_write, event_dropped, event_trained, repair_now, s1_valid};
+      counter_lookups <= counter_lookups + 32'(counted_events[0]);
+      counter_repairs <= counter_repairs + 32'(counted_events[1]);
+      counter_trained <= counter_trained + 32'(counted_events[2]);
+      counter_dropped <= counter_dropped + 32'(counted_events[3]);
       for (int t = 0; t < 4; t++)
-        counter_large_writes[t] <= counter_large_writes[t] + 32'(event_large_write[t]);
-      counter_large_skipped <= counter_large_skipped + 32'(event_large_skipped);
+        counter_large_writes[t] <= counter_large_writes[t] + 32'(counted_events[4 + t]);
+      counter_large_skipped <= counter_large_skipped + 32'(counted_events[8]);
       large_skipped <= large_skipped + 32'(event_large_skipped);
       updates_started <= updates_started + 32'(event_trained);
       updates_dropped <= updates_dropped + 32'(event_dropped);
