@@ -23,6 +23,8 @@ module bpu_tb;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
+  bit side_done;
+  int side_offset;
   logic lkp_valid = 1'b0;
   logic [47:0] lkp_pc = '0;
   logic [1:0] lkp_type = '0;
@@ -1141,10 +1143,15 @@ module bpu_tb;
 
   // both resets at their minimum length together
   task automatic both_resets();
+    side_done = 1'b0;
     fork
-      clk_reset(260);
-      cfg_reset(4);
-    join
+      begin
+        cfg_reset(4);
+        side_done = 1'b1;
+      end
+    join_none
+    clk_reset(260);
+    wait (side_done);
     wait_cycles(3);
   endtask
 
@@ -1473,16 +1480,20 @@ module bpu_tb;
     for (int offset = 0; offset < 10; offset++) begin
       set_cfg_phase(offset);
       cfg_drop_on_reset = offset % 2 == 1;
+      side_done = 1'b0;
+      side_offset = offset;
       fork
-        cfg_write(8'h02, 32'(100 + offset));
         begin
           @(cfg_raised);
-          repeat (offset) @(posedge cfg_clk);
+          repeat (side_offset) @(posedge cfg_clk);
           #1.0;
           cfg_rst_n = 1'b0;
           cfg_reset_release(4);
+          side_done = 1'b1;
         end
-      join
+      join_none
+      cfg_write(8'h02, 32'(100 + offset));
+      wait (side_done);
       cfg_drop_on_reset = 1'b0;
       cfg_read(8'h02, value);
     end
@@ -1501,13 +1512,16 @@ module bpu_tb;
     wait_cycles(500);
 
     // rst_n alone, a register request waiting through it
+    side_done = 1'b0;
     fork
-      clk_reset(260);
       begin
-        wait_cycles(100);
-        cfg_read(8'h10, value);
+        clk_reset(260);
+        side_done = 1'b1;
       end
-    join
+    join_none
+    wait_cycles(100);
+    cfg_read(8'h10, value);
+    wait (side_done);
     traffic_profile(15, 0, 15, 3, 20);
     wait_cycles(400);
 
