@@ -280,7 +280,7 @@ Addresses are word addresses. Reads of an unlisted address return 0 and writes t
      - 0
      - Updates whose large-table entries were not queued because the queues were full
 
-Counters are 32 bits wide and wrap. Each event is counted at the end of the cycle after the one in which it occurs, so a read performed in that following cycle does not yet include it. LOOKUPS counts every accepted lookup in its cycle 1, REPAIRS every accepted mispredicting resolve, TRAINED every update that the trainer starts, DROPPED every pending update lost at a reuse before the trainer started it, LARGE_WRITES_T every row write of table T by the trainer, and LARGE_SKIPPED every update started while the large-table queues were full.
+Counters are 32 bits wide and wrap. Each event is counted at the end of the cycle after the one in which it occurs, so a read performed in that following cycle does not yet include it. LOOKUPS counts every accepted lookup in its cycle 1, REPAIRS every accepted mispredicting resolve, TRAINED every update that the trainer starts, DROPPED every pending update lost at a reuse before the trainer started it, LARGE_WRITES_T every row write of table T by the trainer, and LARGE_SKIPPED every update, not cancelled by a reuse of its tag, that found the large-table queues full.
 
 Resets
 ------

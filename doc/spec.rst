@@ -194,7 +194,7 @@ In each cycle in which the trainer is idle, the tag at the retire pointer is bot
 * If the tag is not pending, it is retired. Its predicted and resolved state are cleared and the pointer advances, at the end of the cycle.
 * If it is pending, it is retired in the same way and the trainer starts its update: TRAINED counts it, and the record and history window are read (step 0).
 
-An update then runs through fixed steps, and the trainer takes no other tag until step 3 has ended.
+An update then runs through fixed steps. Step 0 is the cycle in which the tag is taken, steps 1 to 3 are the three cycles after it, and the next tag can be taken in the cycle after step 3.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ An update then runs through fixed steps, and the trainer takes no other tag unti
    * - 0
      - Read the record, the outcome and the 64-entry history window below the hash pointer
    * - 1
-     - Recompute every index with the second hash unit. At the end of the step push one entry (row, column, direction, tag) into each large-table queue. A queue that holds 4 entries during the step takes none, and LARGE_SKIPPED counts the update once
+     - Recompute every index with the second hash unit. At the end of the step push one entry (row, column, direction, tag) into each large-table queue. A queue that holds 4 entries during the step takes none, and LARGE_SKIPPED counts the update once unless it has been cancelled by then
    * - 2
      - Read the N small-table weights through the second read port
    * - 3
