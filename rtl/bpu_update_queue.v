@@ -27,34 +27,10 @@ module bpu_update_queue (
   wire free;
   wire [3:0] keep;
   wire [4*ENTRY+3:0] queue;
+  wire [ENTRY-1:0] added;
+  wire [7:0] rank;
+  wire [2:0] kept_count;
 
-  function [4*ENTRY+3:0] compact;
-    input [4*ENTRY-1:0] old_entries;
-    input [3:0] kept;
-    input add;
-    input [ENTRY-1:0] added;
-    integer slot;
-    reg [1:0] count;
-    reg [3:0] filled;
-    reg [4*ENTRY-1:0] moved;
-    begin
-      moved = old_entries;
-      filled = 4'd0;
-      count = 2'd0;
-      for (slot = 0; slot < 4; slot = slot + 1) begin
-        if (kept[slot]) begin
-          moved[ENTRY*count +: ENTRY] = old_entries[ENTRY*slot +: ENTRY];
-          filled[count] = 1'b1;
-          count = count + 2'd1;
-        end
-      end
-      if (add) begin
-        moved[ENTRY*count +: ENTRY] = added;
-        filled[count] = 1'b1;
-      end
-      compact = {filled, moved};
-    end
-  endfunction
 
   // head service in free cycles, shared by the four tables
   assign free = ~lookup & ~reset;
@@ -73,7 +49,30 @@ module bpu_update_queue (
     end
   endgenerate
 
-  assign queue = compact(entries, keep, push, {push_tag, push_direction, push_index});
+  // compaction: output slot k takes the k-th kept entry, and the new entry goes behind the last
+  assign added = {push_tag, push_direction, push_index};
+  assign rank[1:0] = 2'd0;
+  assign rank[3:2] = {1'b0, keep[0]};
+  assign rank[5:4] = {1'b0, keep[0]} + {1'b0, keep[1]};
+  assign rank[7:6] = {1'b0, keep[0]} + {1'b0, keep[1]} + {1'b0, keep[2]};
+  assign kept_count = {2'd0, keep[0]} + {2'd0, keep[1]} + {2'd0, keep[2]} + {2'd0, keep[3]};
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : queue_output
+      wire [3:0] take;
+
+      assign take[0] = keep[0] & (rank[1:0] == slot);
+      assign take[1] = keep[1] & (rank[3:2] == slot);
+      assign take[2] = keep[2] & (rank[5:4] == slot);
+      assign take[3] = keep[3] & (rank[7:6] == slot);
+      assign queue[ENTRY*slot +: ENTRY] = take[0] ? entries[0 +: ENTRY] :
+                                          take[1] ? entries[ENTRY +: ENTRY] :
+                                          take[2] ? entries[2*ENTRY +: ENTRY] :
+                                          take[3] ? entries[3*ENTRY +: ENTRY] :
+                                          added;
+      assign queue[4*ENTRY+slot] = (kept_count > slot) | (push & (kept_count == slot));
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
