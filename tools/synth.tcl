@@ -25,7 +25,7 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # results
 write_netlist -flat -paths $out/synth.v
