@@ -64,8 +64,41 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 set target [expr {100.0 * $core_utilization}]
 puts [format "utilization %.1f%% (target %.0f%%, core %.2f x %.2f um)" $utilization $target $core_width $core_height]
-if {abs($utilization - $target) > $utilization_tolerance} {
-  miss [format "utilization %.1f%% is not within %.1f points of %.0f%%" $utilization $utilization_tolerance $target]
+
+# A routed layout also holds the clock tree and the hold and repair buffers. Its starting utilization is taken
+# from the synthesized netlist with scan flops and the macros, as the floorplan sized the core.
+proc netlist_area {netlist scan_masters} {
+  set channel [open $netlist]
+  set text [regsub -all {/\*.*?\*/} [regsub -all {//[^\n]*} [read $channel] {}] {}]
+  close $channel
+  set area 0.0
+  foreach statement [split $text {;}] {
+    set name [lindex [regexp -inline {^\S+} [string trim $statement]] 0]
+    if {$name eq "" || $name in {module input output inout wire assign endmodule}} {
+      continue
+    }
+    if {[dict exists $scan_masters $name]} {
+      set name [dict get $scan_masters $name]
+    }
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      miss "$netlist holds $name, which has no LEF"
+      continue
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+if {[info exists ::env(CHECK_NETLIST)]} {
+  set start_area [netlist_area $::env(CHECK_NETLIST) [dict create {*}$scan_flops]]
+  set start_utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+  puts [format "starting utilization %.1f%% (%s with scan flops)" $start_utilization $::env(CHECK_NETLIST)]
+} else {
+  set start_utilization $utilization
+}
+if {abs($start_utilization - $target) > $utilization_tolerance} {
+  miss [format "utilization %.1f%% is not within %.1f points of %.0f%%" $start_utilization $utilization_tolerance $target]
 }
 
 # macros: orientation, grid, halos and keep-outs
@@ -205,8 +238,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {!$supply && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {[$layer getRoutingLevel] > [routing_level $top_signal_layer]} {
         miss "net [$net getName] is routed on [$layer getName]"
         break
@@ -263,7 +298,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && ([regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]])} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -291,7 +326,8 @@ for {set chain 0} {$chain < $scan_chains_clk + $scan_chains_cfg_clk} {incr chain
   set length 0
   while {1} {
     set flops [lsearch -all -inline -index 0 $loads flop]
-    set ports [lsearch -all -inline -index 0 $loads port]
+    # a chain's last flop may also drive a functional output, which is no fork of the chain
+    set ports [lsearch -all -inline -glob -index 1 [lsearch -all -inline -index 0 $loads port] {scan_out*}]
     if {[llength $flops] == 1} {
       set flop [lindex $flops 0 1]
       set port [clock_port [[$flop findITerm CLK] getNet]]

@@ -1,0 +1,105 @@
+.PHONY: check-scan test-scan-check check-four-state test-four-state-check
+
+# scan shift through every chain of a netlist
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAINS = 9
+SCAN_CELLS = $(SCAN_DIR)/cells
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = models/fakeram_256x64.v models/fakeregfile_64x64.v
+
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+# The kit models its cells in RVT only and repeats its primitives in every file. The copies take the LVT
+# and SLVT names, and the primitives are kept once.
+$(SCAN_CELLS)/primitives.v:
+	@rm -rf $(SCAN_CELLS) && mkdir -p $(SCAN_CELLS)
+	@for vt in R L SL; do \
+	  for group in AO INVBUF OA SIMPLE; do \
+	    awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
+	      $(KIT_MODELS)/asap7sc7p5t_$${group}_RVT_TT_201020.v | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      > $(SCAN_CELLS)/$${group}_$$vt.v; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/empty.v > $(SCAN_CELLS)/physical_$$vt.v; \
+	done
+	@awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
+	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SCAN_CELLS)/SEQ_R.v
+	@awk '/^primitive/ { name = $$2; sub(/\(.*/, "", name); keep = !(name in seen); seen[name] = 1; inside = 1 } \
+	  inside && keep { print } /^endprimitive/ { inside = 0 }' \
+	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $@.new && mv $@.new $@
+
+# trace in folder $(1) of netlist $(2), then the shift; leaves the verdict in $(1)/verdict
+define scan_shift
+	@rm -rf $(1) && mkdir -p $(1)
+	@tclsh checks/scan_chains.tcl $(2) $(SCAN_CHAINS) $(1)/scan_chains.vh > $(1)/chains.log 2>&1; echo $$? > $(1)/chains.exit
+	@$(call NETLIST_RUN_FOUR_STATE,scan_shift_tb,$(SCAN_DIR)/cache,$(1)) $(sort $(wildcard $(SCAN_CELLS)/*.v)) \
+	  $(MACRO_MODELS) $(2) checks/scan_shift_tb.v > $(1)/shift.log 2>&1; echo $$? > $(1)/shift.exit
+	@grep '^MISS' $(1)/chains.log || true
+	@grep -E '^chain [0-9]+:|^SCAN' $(1)/shift.log || tail -20 $(1)/shift.log
+	@if [ "$$(cat $(1)/chains.exit)" = 0 ] && [ "$$(cat $(1)/shift.exit)" = 0 ] \
+	    && [ "$$(grep '^SCAN' $(1)/shift.log | tail -1)" = "SCAN PASS" ]; then \
+	  echo pass > $(1)/verdict; else echo fail > $(1)/verdict; fi
+endef
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CELLS)/primitives.v
+	$(call scan_shift,$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST))),$(SCAN_NETLIST))
+	@if [ "$$(cat $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))/verdict)" = pass ]; then \
+	  echo "scan shift: pass ($(SCAN_NETLIST))"; else echo "scan shift: FAIL ($(SCAN_NETLIST))"; exit 1; fi
+
+# one chain link cut, and one scan flop whose scan enable is tied off, must each fail one chain
+SCAN_CASES = scan_link_cut scan_enable_cut
+
+test-scan-check: $(SCAN_NETLIST) $(SCAN_CELLS)/primitives.v
+	@mkdir -p $(SCAN_DIR)/cases
+	@$(foreach case,$(SCAN_CASES),sed -f tests/cases/$(case)/cut.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cases/$(case).v;)
+	$(call scan_shift,$(SCAN_DIR)/scan_link_cut,$(SCAN_DIR)/cases/scan_link_cut.v)
+	$(call scan_shift,$(SCAN_DIR)/scan_enable_cut,$(SCAN_DIR)/cases/scan_enable_cut.v)
+	@status=0; for case in $(SCAN_CASES); do \
+	  if [ "$$(cat $(SCAN_DIR)/$$case/verdict)" = pass ]; then echo "scan shift passed $$case"; status=1; \
+	  elif ! grep -qx 'SCAN FAIL: 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)/$$case/shift.log; then \
+	    echo "scan shift failed $$case for another reason"; status=1; \
+	  else echo "scan shift refuses $$case"; fi; \
+	done; exit $$status
+
+# four-state runs of the bench on the RTL, with no output unknown from the third edge of each reset on
+FOUR_STATE_DIR ?= build/four-state
+FOUR_STATE_RUNS ?= $(BENCH_RUNS)
+
+# runs in folder $(1) of design files $(2); leaves the verdict in $(1)/verdict
+define four_state_runs
+	@mkdir -p $(1)
+	@failed=0; \
+	for run in $(FOUR_STATE_RUNS); do \
+	  log=$(1)/$$run.log; \
+	  $(call BENCH_RUN_FOUR_STATE,$(BENCH_TOP),$(FOUR_STATE_DIR)/cache) $(2) $(BENCH_FILES) checks/four_state_probe.sv \
+	    +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	      && [ "$$(grep '^FOUR-STATE [A-Z]' $$log | tail -1)" = "FOUR-STATE PASS" ]; then \
+	    printf '%-24s pass  %s\n' $$run "$$(grep -m1 'falling edges after reset' $$log | cut -d' ' -f2-)"; \
+	  else \
+	    printf '%-24s FAIL  %s\n' $$run "$$(grep -m1 -E 'FOUR-STATE unknown|BENCH FAIL|rror' $$log)"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo pass > $(1)/verdict; else echo fail > $(1)/verdict; fi
+endef
+
+check-four-state: $(BENCH_DESIGN) $(BENCH_FILES) checks/four_state_probe.sv
+	@rm -rf $(FOUR_STATE_DIR)/runs
+	$(call four_state_runs,$(FOUR_STATE_DIR)/runs,$(BENCH_DESIGN))
+	@if [ "$$(cat $(FOUR_STATE_DIR)/runs/verdict)" = pass ]; then echo "four-state: pass"; \
+	else echo "four-state: FAIL"; exit 1; fi
+
+# the cfg_ack register without its reset must show an unknown cfg_ack
+test-four-state-check: FOUR_STATE_RUNS = test=reset
+test-four-state-check: $(BENCH_DESIGN) $(BENCH_FILES) checks/four_state_probe.sv
+	@rm -rf $(FOUR_STATE_DIR)/no_reset && mkdir -p $(FOUR_STATE_DIR)/no_reset
+	@cp -r rtl $(FOUR_STATE_DIR)/no_reset/rtl
+	@patch -s -p1 -d $(FOUR_STATE_DIR)/no_reset < tests/cases/four_state_no_reset/cfg_ack_reset.patch
+	$(call four_state_runs,$(FOUR_STATE_DIR)/no_reset,$(patsubst rtl/%,$(FOUR_STATE_DIR)/no_reset/rtl/%,$(BENCH_DESIGN)))
+	@if [ "$$(cat $(FOUR_STATE_DIR)/no_reset/verdict)" = pass ]; then \
+	  echo "four-state check passed a cfg_ack without reset"; exit 1; fi
+	@grep -q 'FOUR-STATE unknown at [0-9]*: cfg_ack x' $(FOUR_STATE_DIR)/no_reset/test=reset.log \
+	  || { echo "four-state check failed for another reason"; exit 1; }
+	@echo "four-state check refuses a cfg_ack without reset"
