@@ -12,7 +12,8 @@ export DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SLOW_LIBS FAST_LIBS
 export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR
 
 .PHONY: all synth floorplan place cts route final gds views ir ci-flow check-floorplan early FORCE \
-        test-floorplan-check test-stray-macro
+        test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
+        test-floorplan-start
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,8 +124,59 @@ picture-%: $(BUILD)/%.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/$*.png PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 
+# the small picture of the final block that the run records show
+runs/bpu_layout.png: $(BUILD)/6_final.odb
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_layout.log 2>&1
+
+# the floorplan and scan targets on the final layout, with the starting utilization from the synthesized netlist
+CHECK_FLOORPLAN_FINAL = CHECK_DEF=$(BUILD)/6_final.def CHECK_NETLIST=$(BUILD)/synth/synth.v \
+  openroad -no_splash -exit checks/floorplan_check.tcl > $(LOGS)/check_floorplan_final.log 2>&1; \
+  check_status=$$?; grep -v '^\[INFO' $(LOGS)/check_floorplan_final.log; test $$check_status = 0
+
+check-floorplan-final: $(BUILD)/6_final.odb
+	$(CHECK_FLOORPLAN_FINAL)
+
+# a routed layout whose synthesized netlist fills far less than 53% of the core must fail
+test-floorplan-start:
+	@mkdir -p $(LOGS)
+	@if CHECK_DEF=tests/cases/pin_wrong_edge/bpu.def CHECK_NETLIST=tests/cases/start_utilization/bpu.v \
+	    openroad -no_splash -exit checks/floorplan_check.tcl > $(LOGS)/test_floorplan_start.log 2>&1; then \
+	  echo "floorplan check passed a starting utilization far from 53%"; exit 1; fi
+	@grep -q 'MISS utilization 1.7% is not within 3.0 points of 53%' $(LOGS)/test_floorplan_start.log \
+	  || { echo "floorplan check failed for another reason"; cat $(LOGS)/test_floorplan_start.log; exit 1; }
+	@echo "floorplan check refuses a starting utilization of 1.7%"
+
+# SLVT share of the final netlist's logic cells, within the core leakage budget
+SLVT_LIMIT_PCT = 32
+
+CHECK_SLVT = tclsh checks/vt_share.tcl $(BUILD)/6_final.v $(SLVT_LIMIT_PCT)
+
+check-slvt: $(BUILD)/6_final.odb
+	$(CHECK_SLVT)
+
+# the SLVT check must fail on a netlist with two SLVT cells of three
+test-slvt-check:
+	@mkdir -p $(LOGS)
+	@if tclsh checks/vt_share.tcl tests/cases/slvt_over/bpu.v $(SLVT_LIMIT_PCT) > $(LOGS)/test_slvt_check.log 2>&1; then \
+	  echo "SLVT check passed a netlist that is two thirds SLVT"; exit 1; fi
+	@grep -q 'FAIL SLVT share 66.67% is over 32%' $(LOGS)/test_slvt_check.log \
+	  || { echo "SLVT check failed for another reason"; cat $(LOGS)/test_slvt_check.log; exit 1; }
+	@echo "SLVT check refuses a netlist that is two thirds SLVT"
+
+# sign-off: the command's whole run on the final layout, then the project's own checks on that same layout
+# Every part runs, whatever an earlier one gave. No constraint sets set_max_transition -clock_path,
+# so the clock slew is judged by the command's clock check alone.
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run signoff/bpu.toml --out build/signoff/bpu || status=1; \
+	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
+	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
+	exit $$status
+
 # continuous integration: the flow through placement and its checks
-ci-flow: check-floorplan test-floorplan-check test-stray-macro
+ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-check test-stray-macro
 
 # constraints and taps of the placed layout, by the sign-off command
 early: $(BUILD)/3_place.odb
@@ -144,3 +196,5 @@ ir: $(BUILD)/6_final.odb
 	  || { tail -30 $(LOGS)/6_ir.log; exit 1; }
 	grep -A9 'IR report' $(LOGS)/6_ir.log
 include tb/bench.mk
+include tools/equivalence.mk
+include checks/checks.mk

@@ -59,13 +59,13 @@ set_output_delay {*}$outside -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[8]}]
 
 # resets
-# rst_n asserts asynchronously and its release is taken through a two-flop synchronizer, so only its delay is bounded
+# rst_n is asynchronous and reaches only the clk reset synchronizer, whose two flops take both its edges, so only its delay is bounded
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# no hold relation exists for an asynchronous reset input
+# rst_n is asynchronous to clk, so it has no hold relation
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n asserts asynchronously and its release is taken through a two-flop synchronizer, so only its delay is bounded
+# cfg_rst_n is asynchronous and reaches only the cfg_clk reset synchronizer, whose two flops take both its edges, so only its delay is bounded
 set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# no hold relation exists for an asynchronous reset input
+# cfg_rst_n is asynchronous to cfg_clk, so it has no hold relation
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register-port crossing

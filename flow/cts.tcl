@@ -7,8 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $cts_wire_layer
 
 # The tree builder would give the memories a tree of their own, clocked well ahead of the flops.
-# Their clock pins come off before the tree and hang on its nearest register leaf afterwards.
+# Their clock pins come off before the tree and join it at the level of the register leaves afterwards.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -51,20 +52,38 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
-  return {}
+  return ""
 }
 
+proc driver_location {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  return [[$driver getInst] getLocation]
+}
+
+# Each memory gets a buffer of its own, fed from the net that drives its nearest register leaf. It then sees
+# the registers' latency, and the registers on that leaf keep sharp edges. The buffer stands at the memory's
+# pin edge, because the clock pins' load is large and a long wire behind it blunts the edge.
+set memory_pins [dict create]
+set memory_roots [dict create]
 foreach {iterm root} $memory_clocks {
-  lassign [[$iterm getInst] getLocation] x y
+  dict lappend memory_pins [$iterm getInst] $iterm
+  dict set memory_roots [$iterm getInst] $root
+}
+set memory_index 0
+dict for {inst iterms} $memory_pins {
+  lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e30
-  foreach net [leaf_nets $root] {
+  foreach net [leaf_nets [dict get $memory_roots $inst]] {
     set location [driver_location $net]
     if {$location eq ""} {
       continue
@@ -76,10 +95,31 @@ foreach {iterm root} $memory_clocks {
     }
   }
   if {$best eq ""} {
-    error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
+    error "no register leaf of [[dict get $memory_roots $inst] getName] for [$inst getName]"
   }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set leaf_driver [[leaf_driver $best] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "clkbuf_memory_$memory_index"]
+  set memory_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  set box [$inst getBBox]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step [expr {round(($ram_halo + 1.0) * $dbu)}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $step - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $step}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $memory_net
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed beside the driver of [$best getName]"
+  }
+  incr memory_index
 }
 
 # port budgets follow the built tree

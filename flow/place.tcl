@@ -13,7 +13,7 @@ global_placement -timing_driven -density $place_density \
 
 # scan chains by location
 source flow/scan.tcl
-stitch_scan_chains [dict create clk $scan_chains_clk cfg_clk $scan_chains_cfg_clk] $sync_first_stage $sync_next_stage $scan_band
+stitch_scan_chains [dict create clk $scan_chains_clk cfg_clk $scan_chains_cfg_clk] $sync_first_stage $sync_next_stage $scan_band $scan_out_gate
 
 # port buffers and electrical repair
 estimate_parasitics -placement

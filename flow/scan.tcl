@@ -60,7 +60,7 @@ proc scan_clock_port {net} {
   return ""
 }
 
-proc stitch_scan_chains {chains first_stage next_stage band} {
+proc stitch_scan_chains {chains first_stage next_stage band gate_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -103,7 +103,15 @@ proc stitch_scan_chains {chains first_stage next_stage band} {
 
   set chain_index 0
   dict for {port count} $chains {
-    set flops [dict get $domains $port]
+    # A synchronizer's next stage is taken out of the strips and put back right after its first stage,
+    # so that it stands on the first stage's chain even where the two lie in different strips.
+    set next_stages [dict values $follower]
+    set flops {}
+    foreach inst [dict get $domains $port] {
+      if {$inst ni $next_stages} {
+        lappend flops $inst
+      }
+    }
 
     # strips west to east, rows north to south, alternating direction
     set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
@@ -122,16 +130,8 @@ proc stitch_scan_chains {chains first_stage next_stage band} {
       # each synchronizer's next stage follows its first stage, so no chain ends on a first stage
       dict for {first next} $follower {
         set at [lsearch -exact $ordered $first]
-        if {$at < 0} {
-          continue
-        }
-        set ordered [lsearch -all -inline -not -exact $ordered $next]
-        set at [lsearch -exact $ordered $first]
-        set ordered [linsert $ordered [expr {$at + 1}] $next]
-      }
-      dict for {first next} $follower {
-        if {[lsearch -exact $ordered $next] < 0 && [lindex $ordered end] eq $first} {
-          error "scan chain $chain_index ends on synchronizer stage [$first getName]"
+        if {$at >= 0} {
+          set ordered [linsert $ordered [expr {$at + 1}] $next]
         }
       }
 
@@ -156,7 +156,17 @@ proc stitch_scan_chains {chains first_stage next_stage band} {
       }
       $output disconnect
       odb::dbNet_destroy $old_net
-      $output connect $previous
+
+      # The chain reaches scan_out through an AND with scan_en. The port then stays at 0 in functional mode,
+      # as the RTL ties it, and does not follow the last flop there.
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] "scan_out_gate_$chain_index"]
+      set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [$block findNet scan_en]
+      [$gate findITerm Y] connect $gated
+      $gate setLocation {*}[[lindex $ordered end] getLocation]
+      $gate setPlacementStatus PLACED
+      $output connect $gated
       puts "scan: chain $chain_index on $port, [llength $ordered] flops"
       incr chain_index
     }

@@ -40,6 +40,7 @@ set scan_chains_clk 8
 set scan_chains_cfg_clk 1
 set sync_first_stage stage_1
 set sync_next_stage stage_2
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # power grid
 set rail_width 0.018
@@ -65,6 +66,7 @@ set slvt_share_limit 0.32
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx24_ASAP7_75t_R
+set memory_clock_buffer BUFx12_ASAP7_75t_R
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_wire_layer M5

@@ -28,22 +28,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after synthesis, and test_mode only bypasses the reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode takes both resets around their synchronizers, and the tester holds them steady"
+[[allow]]
+what = "unread_input"
+names = ["lkp_pc[0]", "lkp_pc[1]"]
+reason = "the PC hash of the specification starts at bit 2, so the two low bits of the branch address enter no hash"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asynchronous assertion, release through the clk reset synchronizer"
+reason = "assertion and release both pass the two flops of the clk reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-reason = "asynchronous assertion, release through the cfg_clk reset synchronizer"
-
+reason = "assertion and release both pass the two flops of the cfg_clk reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -70,6 +68,8 @@ name = ["clk", "cfg_clk", "rst_n", "cfg_rst_n", "scan_en", "test_mode"]
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 
+# The scan budgets are the project's own. In func the clk chains' ports take the lookup's 500 ps. In shift,
+# and on the cfg_clk chain, every scan port takes a quarter of the 10 ns shift period.
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 modes = ["func"]
