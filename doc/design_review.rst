@@ -14,27 +14,27 @@ The architecture plan was reviewed against the requirements before design work b
    * - R1. With tags freed out of order, one branch waits on a miss while the other 63 tags rotate. About 235 pushes later the 256-entry history buffer has overwritten its 64-entry window, so its repair and its training read corrupt history.
      - High
      - Tags are allocated in ring order and never while their branch is unresolved (interface, Interface rules 1 to 3), so at most 63 lookups follow an unresolved branch. In the specification.
-     - planned
+     - ``test=history``, and the window check in every run
    * - R2. A trained word in bank 1 waits for a lookup in bank 1 and passes under a lookup in bank 0, so two streams that differ only in column bit 3 give different ``prd_conf``, which a flat model cannot follow.
      - High
      - A large-table access takes only a cycle with no valid lookup in cycle 1 and reads and writes the whole row in both banks. Every rule is stated per table (specification, Training). In the specification.
-     - planned
+     - ``test=bank``, ``test=workload``
    * - R3. A one-branch loop fetched in every cycle never lets its large-table update reach the port, and the single trainer holds every other pending update behind it until tag reuse drops them.
      - High
      - Small-table updates commit at a fixed step and large-table updates wait in a queue of four per table (specification, Training). Under full traffic the large tables still do not train, as before the rebanking. In the specification, with the remaining limit in N8.
-     - planned
+     - ``test=starve``
    * - R4. A younger branch on the wrong path of an older mispredict resolves mispredicted one cycle later, still has its predicted bit, repairs the history back onto the wrong path and is trained.
      - Medium
      - A repair clears the state of every tag from the repaired one plus 1 up to the retire pointer minus 1 (specification, Repair). In the specification.
-     - planned
+     - ``test=repair``
    * - R5. ``cfg_req`` arrives early and ``cfg_wdata`` late within the 4 ns budget, the synchronized request reaches ``clk`` before the data settles, and THRESHOLD loads a wrong value. A ``cfg_rst_n`` with the request high is invisible to the ``clk`` side.
      - Medium
      - The port's inputs are captured in ``cfg_clk`` registers, only request and acknowledge cross through synchronizers, the held buses are bounded by one ``clk`` period, and each reset's effect on a transfer is stated (interface, Register port and Resets). In the specification.
-     - planned, and the sign-off crossings check
+     - ``test=regport``, ``test=transfer_reset``, and the sign-off crossings check
    * - R6. A mispredicted loop exit restores the loop count from before its own lookup, and the count seen by each iteration shifts with fetch bubbles.
      - Medium
      - Both backward-branch counters are updated in cycle 1 from the PC and type, recorded after the update and restored exactly (specification, Recency stack and counters). In the specification.
-     - planned
+     - ``test=loop``
    * - R7. At a quarter of the core width the west region holds about 3,700 um2 of cells in 6,160 um2, near 74% with clock gates and hold buffers, against 53% overall.
      - Medium
      - The west region takes about a third of the width and the macro region about 100 um, and region widths are derived from unit areas at the first synthesis (specification, Floorplan). In the specification.
@@ -58,19 +58,19 @@ The architecture plan was reviewed against the requirements before design work b
    * - S2. A lookup reads 4 + N weights, one per table.
      - Low
      - Corrected (specification, introduction). In the specification.
-     - planned
+     - Every run (predictions against the model)
    * - S3. After a mispredict the fetch unit must present only corrected-path lookups from the next cycle on.
      - Low
      - Interface rule 2. In the specification.
-     - planned
+     - Every run (rules 1 and 2 asserted on the fetch model)
    * - S4. A resolve and a lookup that reuses its tag can meet in one cycle, with no order given.
      - Low
      - The resolve applies first and the reuse then clears the tag (interface, Where requests meet). Rule 3 now keeps the case out of legal traffic (C3). In the specification.
-     - planned
+     - Every run (rule 3 asserted on the fetch model). The same-cycle case itself is not driven
    * - S5. A gated row would keep its old contents through reset.
      - Low
      - Reset opens every entry clock gate (specification, Reset). In the specification.
-     - planned
+     - ``test=reset``, ``test=bank``, ``test=loop`` (resets after training, predictions against the model)
    * - S6. With ``scan_en`` tied off in optimization, shift paths through clock gates are neither timed nor hold-repaired.
      - Low
      - The flow leaves ``scan_en`` free while it optimizes. In the plan.
@@ -78,31 +78,31 @@ The architecture plan was reviewed against the requirements before design work b
    * - S7. The ``clk`` cycle in which a register write takes effect is not given.
      - Low
      - A THRESHOLD write in cycle W applies to predictions delivered from W + 2, a CONTROL write to resolves from W + 1 (interface, Where requests meet). In the specification.
-     - planned
+     - ``test=regport``, ``test=random,seed=1`` to ``3``
    * - S8. The first cycle after each reset in which each port accepts a transfer is not given.
      - Low
      - The first transfers accepted are those sampled at the third edge that samples the reset high (interface, Resets). In the specification.
-     - planned
+     - ``test=reset``, ``test=transfer_reset``
    * - S9. Whether a resolve in the cycle that sets the predicted bit counts is not given.
      - Low
      - A resolve is accepted only once the predicted state is set, which rule 4 matches (interface, Resolve). In the specification.
-     - planned
+     - Every run (rule 4 asserted, resolves from the prediction cycle on)
    * - C1. A late resolve of a branch squashed by a repair arrives after the corrected path has reused its tag and is applied to the new branch.
      - High
      - Resolves of squashed branches arrive by R + 5, and the reused tag is first predicted at the end of R + 6 (interface, rule 5). The testbench asserts the rule on its branch-unit model. In the specification.
-     - planned
+     - ``test=repair``
    * - C2. An asynchronous reset assertion into flip-flops with synchronous reset clears part of the register port a cycle before the rest, so a half-cleared request can cross.
      - Medium
      - Both resets are synchronized on assertion and on release, and their synchronizer cycles are added to the minimum lengths, 260 ``clk`` and 4 ``cfg_clk`` cycles (interface, Resets). In the specification.
-     - planned
+     - ``test=transfer_reset``
    * - C3. A tag reused in its own resolve cycle makes the range of tags younger than a mispredicted branch ambiguous, so a repair may clear the new branch or keep a wrong-path one.
      - Medium
      - A tag is reused only from the cycle after its resolve (interface, rule 3), and the repair clears up to the retire pointer. In the specification.
-     - planned
+     - Every run (rule 3 asserted on the fetch model, including a reuse in the resolve cycle)
    * - C4. Branches on the wrong path of an older mispredict that resolve before it set their pending bits and are trained.
      - High
      - The trainer serves tags in ring order through the retire pointer, only when every older tag has resolved and retired (specification, Training). In the specification.
-     - planned
+     - ``test=history``
    * - N1. In a repair cycle R, a wrong-path lookup in its cycle 1 reuses the tag at the retire pointer, whose resolved branch is pending. One reading of "squashed from the end of cycle R on" drops that branch and counts it in DROPPED, the other keeps it and trains it later, so model and RTL can disagree on DROPPED, TRAINED and the retire pointer.
      - Medium
      - The lookups in flight make their changes at the edge that ends R and are squashed after it. The younger clear and the restore at R + 1 undo them (specification, Repair, and interface, Resolve). In the specification.
@@ -110,15 +110,15 @@ The architecture plan was reviewed against the requirements before design work b
    * - N2. A read whose acknowledge has entered the ``cfg_clk`` synchronizer when a ``rst_n`` reset takes effect completes with ``cfg_rdata`` taken from the cleared read-data register (ID reads 0), and the access is not repeated.
      - Medium
      - The ``clk`` side's held read data is kept through ``rst_n``, and both outcomes at that boundary are stated (interface, Resets). In the specification.
-     - planned
+     - ``test=transfer_reset``
    * - N3. The reset assertion is not given at the ports. The prediction registered just before the reset takes effect is delivered while the domain is in reset, and the lookups sampled in the five edges before the reset clears the pipeline are accepted but never predicted.
      - Medium
      - The assertion edges are given as the release edges are, with the outputs 0 from the third edge that samples the reset low (interface, Resets). In the specification.
-     - planned
+     - ``test=reset``, ``test=transfer_reset``
    * - N4. The walk's row counter has no reset value, so in a four-state simulation it stays unknown, no table row is written and the first prediction after reset is unknown.
      - Medium
      - The counter is cleared while the domain is out of reset, and four-state runs start with ``rst_n`` high for three edges (specification, Reset, and interface, Resets). In the specification.
-     - planned (four-state reset run)
+     - Every run in the four-state simulator (``make bench-four-state``)
    * - N5. A ``cfg_rst_n`` that drops a waiting request within two ``clk`` cycles after the ``clk`` domain leaves reset still lets the write through its synchronizer, and it is performed without acknowledge, against "if the ``clk`` domain had not yet performed the access, it never does".
      - Low
      - Such a request may still be performed once without acknowledge, and the interface states both outcomes (interface, Resets). In the specification.
@@ -126,12 +126,12 @@ The architecture plan was reviewed against the requirements before design work b
    * - N6. A ``rst_n`` in mid-traffic leaves branches unresolved. Rule 1 then requires their tags after release while rule 3 forbids them, and a late resolve of an old branch is taken as the new owner's.
      - Low
      - Interface rule 6: a ``clk`` reset ends every branch presented before it, and none of them is resolved afterwards. In the specification.
-     - planned
+     - ``test=reset``
    * - N7. Rule 3 counts a squashed branch as resolved at the repair and rule 5 allows its late resolve, which rule 4 ("resolved at most once") then forbids.
      - Low
      - Rule 4 applies to branches that are not squashed, and a squashed branch may receive one late resolve that the block ignores. In the specification.
-     - planned
+     - ``test=repair``, ``test=random,seed=1`` to ``3``
    * - N8. With lookups in every cycle and every branch to be trained, the queues stay full and empty only at tag reuse, so the trainer starts about 4 updates per 64 lookups and the small tables train on about one branch in sixteen.
      - Low
      - The trainer starts every pending update at the retire pointer. A full queue takes no entry for it, and LARGE_SKIPPED counts the update (specification, Training). The small tables then train at one update every four cycles under full traffic. In the specification.
-     - planned
+     - ``test=starve``

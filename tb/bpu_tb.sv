@@ -326,7 +326,7 @@ module bpu_tb;
         set_site(0, LOOP, 1000, 1'b1, 0, 0);
         set_site(1, BIAS, 50, 1'b0, 0, 0);
         set_site(2, BIAS, 50, 1'b0, 0, 0);
-        site_pc[2] = site_pc[1] ^ (48'h1 << 47);
+        site_pc[2] = site_pc[1] ^ (48'h1 << 33);
         site_type[2] = site_type[1];
       end
       default: begin
@@ -420,6 +420,18 @@ module bpu_tb;
   bit late_pred [64];
   bit late_delivered [64];
   longint late_deadline [64];
+  longint late_repair [64];
+
+  // a late resolve just presented, checked against the model's tag state in the next cycle
+  bit late_check = 1'b0;
+  int late_check_tag = 0;
+  longint late_ignored = 0;
+  bit [7:0] late_distances = '0;
+
+  // trainer starts seen in the model
+  bit started_watch = 1'b0;
+  int started_count = 0;
+  int started_tag [64];
 
   // lookups in the pipeline, by the cycle in which they were presented
   bit pipe_valid [8];
@@ -436,6 +448,7 @@ module bpu_tb;
 
   longint seq = 0;
   int next_tag = 0;
+  int rule_tag = 0;
   bit models_live = 1'b0;
   bit expect_on = 1'b0;
   longint head = 0;
@@ -482,7 +495,9 @@ module bpu_tb;
       pipe_delivered[i] = 1'b0;
     end
     manual_valid = 1'b0;
+    late_check = 1'b0;
     next_tag = 0;
+    rule_tag = 0;
     head = 0;
     restore_pending = 1'b0;
     program_site = 0;
@@ -587,6 +602,7 @@ module bpu_tb;
             late_pred[free_slot] = branch_pred[t];
             late_delivered[free_slot] = branch_delivered[t];
             late_deadline[free_slot] = cycle + 5;
+            late_repair[free_slot] = cycle;
           end
         end
         branch_held[t] = 1'b0;
@@ -631,17 +647,18 @@ module bpu_tb;
     compare_outputs("clk");
 
     // a clk reset ends every branch in flight, and resolves go only where the domain is surely in reset
-    if (!rst_n || rst_high_edges < 2 || !first_reset_seen) begin
+    // in test mode the reset pins act at the first edge that samples them
+    if (!rst_n || (!test_mode && rst_high_edges < 2) || !first_reset_seen) begin
       if (!rst_n && models_live)
         reset_models();
       if (!rst_n)
-        expect_on = (rst_low_edges >= 3);
+        expect_on = (rst_low_edges >= (test_mode ? 1 : 3));
       if (expect_on && (ref_prd_valid !== 1'b0 || ref_prd_conf !== 10'd0 || ref_prd_tag !== 6'd0 || ref_prd_taken !== 1'b0))
         fail("prediction outputs not 0 while the clk domain is in reset");
       drive_idle();
       if (junk_in_reset && first_reset_seen && fetch_chance(50)) begin
         lkp_valid = 1'b1;
-        res_valid = rst_n || rst_low_edges >= 3;
+        res_valid = rst_n || test_mode || rst_low_edges >= 3;
       end
       pipe_valid[cycle & 7] = 1'b0;
       return;
@@ -663,6 +680,21 @@ module bpu_tb;
       if (ref_model.repair_applied_distance > 192)
         fail($sformatf("history window: repair of tag %0d at %0d pushes past its push pointer",
                        ref_model.repair_applied_tag, ref_model.repair_applied_distance));
+    end
+
+    if (started_watch && ref_model.window_read === 1'b1) begin
+      if (started_count < 64)
+        started_tag[started_count] = int'(ref_model.window_read_tag);
+      started_count++;
+    end
+
+    // a squashed branch's late resolve leaves its tag unresolved and starts no repair
+    if (late_check) begin
+      late_check = 1'b0;
+      if (ref_model.tag_resolved[late_check_tag] !== 1'b0 || ref_model.tag_pending[late_check_tag] !== 1'b0
+          || ref_model.repair_accepted !== 1'b0)
+        fail($sformatf("late resolve of squashed tag %0d was accepted", late_check_tag));
+      late_ignored++;
     end
 
     observe();
@@ -728,8 +760,9 @@ module bpu_tb;
         if (mispredict && before_site[resolve_tag] < SITES && site_kind[before_site[resolve_tag]] == LOOP && !outcome)
           loop_exit_misses++;
       end else begin
-        if (cycle > late_deadline[late_index])
-          fail("rule 5: late resolve after the fifth cycle from the repair");
+        if (cycle > late_repair[late_index] + 5)
+          fail($sformatf("rule 5: late resolve of tag %0d in cycle %0d, %0d cycles after its repair",
+                         resolve_tag, cycle, cycle - late_repair[late_index]));
         if (cycle < late_cycle[late_index] + 6)
           fail("rule 4: late resolve before the prediction");
         outcome = late_outcome[late_index];
@@ -741,6 +774,9 @@ module bpu_tb;
         mispredict = outcome != late_pred[late_index];
         late_valid[late_index] = 1'b0;
         late_resolves++;
+        late_check = 1'b1;
+        late_check_tag = resolve_tag;
+        late_distances[(cycle - late_repair[late_index]) & 7] = 1'b1;
       end
       res_valid = 1'b1;
       res_tag = 6'(resolve_tag);
@@ -773,6 +809,11 @@ module bpu_tb;
 
     slot = int'(cycle & 7);
     if (do_lookup) begin
+      if (tag != rule_tag)
+        fail($sformatf("rules 1 and 2: lookup with tag %0d where the ring order gives %0d", tag, rule_tag));
+      rule_tag = (tag + 1) % 64;
+      if (busy[tag] && do_resolve && accepted && resolve_tag == tag)
+        fail($sformatf("rule 3: tag %0d reused in its resolve cycle", tag));
       if (busy[tag] || free_cycle[tag] > cycle)
         fail($sformatf("rule 3: tag %0d allocated while its branch is unresolved", tag));
       site = insert_site >= 0 ? insert_site : program_site;
@@ -876,6 +917,7 @@ module bpu_tb;
       restore_pending = 1'b1;
       restore_cycle = cycle + 1;
       restore_push = branch_push_head[resolve_tag];
+      rule_tag = (resolve_tag + 1) % 64;
       squash_younger(resolve_tag, taken);
     end
     if (do_lookup)
@@ -915,7 +957,7 @@ module bpu_tb;
         fail("cfg_ack high for more than one cfg_clk cycle");
       if (ref_cfg_ack === 1'b1 && !cfg_outstanding && cfg_rst_n && cfg_low_edges == 0)
         fail("cfg_ack without a request");
-      if (cfg_low_edges >= 3 && (ref_cfg_ack !== 1'b0 || ref_cfg_rdata !== 32'd0))
+      if (cfg_low_edges >= (test_mode ? 1 : 3) && (ref_cfg_ack !== 1'b0 || ref_cfg_rdata !== 32'd0))
         fail("register port outputs not 0 while cfg_clk is in reset");
       cfg_ack_last = ref_cfg_ack === 1'b1;
     end
@@ -1306,6 +1348,81 @@ module bpu_tb;
              window_max, window_reads, repairs_applied);
     if (window_reads == 0 || repairs_applied == 0)
       fail("the model shows no trainer read or no repair");
+    wrong_path_training();
+  endtask
+
+  // every resolved branch retired and the trainer idle, read from the model
+  task automatic wait_trainer_idle();
+    int waited;
+    waited = 0;
+    while (ref_model.retire_pointer !== 6'(next_tag) || ref_model.trainer_step !== 2'd0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000)
+        fail("the trainer did not catch up with the fetch unit");
+    end
+    wait_cycles(4);
+  endtask
+
+  // C4: younger branches resolve with low confidence and wait behind an older one, which then mispredicts
+  task automatic wrong_path_training();
+    localparam int WRONG_PATH = 20;
+    localparam int CORRECT_PATH = 24;
+    int older;
+    bit [31:0] trained_before;
+    bit [31:0] dropped_before;
+    bit [31:0] value;
+    drain(20);
+    wait_trainer_idle();
+    cfg_read(8'h12, trained_before);
+    cfg_read(8'h13, dropped_before);
+    older = next_tag;
+    hold_mask = 64'h1 << older;
+    force_mode = CORRECT;
+    traffic_profile(0, 0, 6, 0, 0);
+    fetch_budget = 1 + WRONG_PATH;
+    while (fetch_budget != 0 || busy_count() > 1)
+      @(posedge clk);
+    wait_delivered(older);
+    wait_cycles(20);
+    if (ref_model.retire_pointer !== 6'(older))
+      fail($sformatf("retire pointer %0d, not at the held tag %0d", ref_model.retire_pointer, older));
+    for (int i = 1; i <= WRONG_PATH; i++)
+      if (ref_model.tag_resolved[(older + i) % 64] !== 1'b1 || ref_model.tag_pending[(older + i) % 64] !== 1'b1)
+        fail($sformatf("younger tag %0d is not resolved and pending before the older mispredict", (older + i) % 64));
+
+    started_count = 0;
+    started_watch = 1'b1;
+    resolve_now(older, WRONG);
+    wait_cycles(60);
+    if (started_count != 1 || started_tag[0] != older)
+      fail($sformatf("%0d updates started after the mispredict of tag %0d, the first of tag %0d",
+                     started_count, older, started_tag[0]));
+    cfg_read(8'h12, value);
+    if (value - trained_before != 1)
+      fail($sformatf("TRAINED grew by %0d, only the mispredicted branch may train", value - trained_before));
+
+    // corrected path, every branch trained in ring order
+    traffic_profile(0, 0, 6, 0, 0);
+    fetch_budget = CORRECT_PATH;
+    while (fetch_budget != 0)
+      @(posedge clk);
+    drain(20);
+    wait_trainer_idle();
+    started_watch = 1'b0;
+    if (started_count != 1 + CORRECT_PATH)
+      fail($sformatf("%0d updates started, expected %0d", started_count, 1 + CORRECT_PATH));
+    for (int i = 1; i <= CORRECT_PATH; i++)
+      if (started_tag[i] != (older + i) % 64)
+        fail($sformatf("update %0d started for tag %0d, expected %0d", i, started_tag[i], (older + i) % 64));
+    cfg_read(8'h12, value);
+    if (value - trained_before != 1 + CORRECT_PATH)
+      fail($sformatf("TRAINED grew by %0d, expected %0d", value - trained_before, 1 + CORRECT_PATH));
+    cfg_read(8'h13, value);
+    if (value != dropped_before)
+      fail($sformatf("DROPPED grew by %0d", value - dropped_before));
+    $display("wrong-path training: %0d younger branches pending before the mispredict, TRAINED grew by %0d",
+             WRONG_PATH, 1 + CORRECT_PATH);
   endtask
 
   // R2: one stream, run twice, whose intervening lookups differ only in column bit 3
@@ -1378,8 +1495,43 @@ module bpu_tb;
     wait_cycles(80);
   endtask
 
+  // C1: late resolves of squashed branches in cycles R + 1 to R + 5, while the corrected path reuses their tags
+  task automatic late_after_repair(input bit reverse, input int late_mode);
+    int older;
+    int younger;
+    bit [31:0] repairs_before;
+    bit [31:0] repairs_after;
+    drain(10);
+    cfg_read(8'h11, repairs_before);
+    older = (next_tag + 3) % 64;
+    hold_mask = 64'h1 << older;
+    for (int i = 1; i <= 5; i++)
+      hold_mask[(older + i) % 64] = 1'b1;
+    force_mode = CORRECT;
+    traffic_profile(0, 0, 4, 0, 0);
+    for (int i = 0; i <= 5; i++)
+      wait_delivered((older + i) % 64);
+    resolve_now(older, WRONG);
+    for (int i = 1; i <= 5; i++) begin
+      younger = reverse ? (older + 6 - i) % 64 : (older + i) % 64;
+      resolve_now(younger, late_mode);
+    end
+    wait_cycles(60);
+    drain(40);
+    cfg_read(8'h11, repairs_after);
+    if (repairs_after - repairs_before != 1)
+      fail($sformatf("REPAIRS grew by %0d over one repair and five late resolves", repairs_after - repairs_before));
+  endtask
+
   task automatic test_repair();
     build_program(PROGRAM_MIXED);
+    late_ignored = 0;
+    late_distances = '0;
+    for (int round = 0; round < 4; round++)
+      late_after_repair(round % 2 == 1, round < 2 ? WRONG : CORRECT);
+    if (late_ignored < 20 || late_distances != 8'b0011_1110)
+      fail($sformatf("late resolves after a repair: %0d checked, cycles after the repair %b", late_ignored, late_distances));
+    $display("late resolves from R + 1 to R + 5: %0d ignored", late_ignored);
     for (int round = 0; round < 2; round++) begin
       mispredict_pair(3, 9, 1, 1'b0);
       mispredict_pair(3, 9, 3, 1'b0);
@@ -1567,6 +1719,50 @@ module bpu_tb;
     wait_cycles(300);
     drain(200);
     dump_registers("after the resets");
+    test_mode_resets();
+  endtask
+
+  // test mode without shift: the reset pins act at the first edge that samples them, with no synchronizer
+  task automatic test_mode_resets();
+    bit [31:0] value;
+    test_mode = 1'b1;
+    traffic_profile(15, 0, 15, 3, 20);
+    wait_cycles(300);
+
+    fork
+      clk_reset(260);
+      begin
+        wait_cycles(100);
+        cfg_read(8'h10, value);
+      end
+    join
+    traffic_profile(15, 0, 15, 3, 20);
+    wait_cycles(300);
+
+    fork
+      cfg_read(8'h01, value);
+      begin
+        @(cfg_raised);
+        cfg_reset(4);
+      end
+    join
+    cfg_reset(4);
+    cfg_read(8'h00, value);
+    if (value !== 32'h4250_5501)
+      fail("first access after cfg_rst_n in test mode");
+    wait_cycles(100);
+
+    fork
+      clk_reset(260);
+      cfg_reset(4);
+    join
+    traffic_profile(15, 0, 15, 3, 20);
+    wait_cycles(300);
+    drain(100);
+    dump_registers("test mode");
+    test_mode = 1'b0;
+    traffic_profile(15, 0, 15, 3, 20);
+    wait_cycles(200);
   endtask
 
   // a reset in each cycle of a register transfer
@@ -1625,9 +1821,76 @@ module bpu_tb;
       traffic_profile(30, 0, 10, 0, 10);
       wait_cycles(6);
     end
+    edge_reset_writes();
     cfg_write(8'h02, 32'h18);
     cfg_write(8'h01, 32'h1);
     drain(100);
+  endtask
+
+  // C2: cfg_rst_n falls within 0.1 ns of the cfg_clk edge that captures a THRESHOLD write, in every cfg_clk phase
+  // the write flips all ten bits, so a partly cleared transfer would read back as neither value
+  task automatic edge_reset_writes();
+    real shifts [6] = '{-0.1, -0.05, -0.002, 0.002, 0.05, 0.1};
+    bit [31:0] value;
+    bit [9:0] old_value;
+    bit [9:0] new_value;
+    int done;
+    int not_done;
+    done = 0;
+    not_done = 0;
+    for (int step = 0; step < 8; step++) begin
+      set_cfg_phase(step);
+      foreach (shifts[i]) begin
+        cfg_read(8'h02, value);
+        old_value = value[9:0];
+        new_value = ~old_value;
+        cfg_drop_on_reset = i % 2 == 1;
+        repeat (4) @(posedge cfg_clk);
+        side_done = 1'b0;
+        fork
+          edge_reset(shifts[i], new_value);
+        join_none
+        cfg_write(8'h02, 32'(new_value));
+        wait (side_done);
+        cfg_drop_on_reset = 1'b0;
+        cfg_read(8'h02, value);
+        if (value == 32'(new_value))
+          done++;
+        else if (value == 32'(old_value))
+          not_done++;
+        else
+          fail($sformatf("THRESHOLD reads %h after a write of %h over %h with cfg_rst_n falling %.3f ns from the capture edge",
+                         value, new_value, old_value, shifts[i]));
+      end
+    end
+    $display("cfg_rst_n at the capture edge: %0d writes done whole, %0d not done", done, not_done);
+  endtask
+
+  // the request rises 0.3 ns after an edge, so the capture edge is 10 ns after that edge
+  task automatic edge_reset(input real shift, input bit [9:0] data);
+    realtime fall_time;
+    realtime edge_time;
+    @(cfg_raised);
+    if (shift < 0.0) begin
+      #(9.7 + shift);
+      cfg_rst_n = 1'b0;
+      fall_time = $realtime;
+      @(posedge cfg_clk);
+      edge_time = $realtime;
+    end else begin
+      @(posedge cfg_clk);
+      edge_time = $realtime;
+      #(shift);
+      cfg_rst_n = 1'b0;
+      fall_time = $realtime;
+    end
+    #0.001;
+    if (fall_time - edge_time > shift + 0.0015 || fall_time - edge_time < shift - 0.0015)
+      fail($sformatf("cfg_rst_n fell %.4f ns from the capture edge, not %.3f", fall_time - edge_time, shift));
+    if (ref_model.request !== 1'b1 || ref_model.hold_wdata[9:0] !== data)
+      fail("the write was not captured at the edge next to the cfg_rst_n fall");
+    cfg_reset_release(4);
+    side_done = 1'b1;
   endtask
 
   initial begin
