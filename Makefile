@@ -13,7 +13,7 @@ export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR
 
 .PHONY: all synth floorplan place cts route final gds views ir ci-flow check-floorplan early FORCE \
         test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
-        test-floorplan-start
+        test-floorplan-start power-sources
 .DELETE_ON_ERROR:
 
 all: place
@@ -170,10 +170,14 @@ test-slvt-check:
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/bpu.toml --out build/signoff/bpu || status=1; \
+	signoff run signoff/bpu.toml $(SIGNOFF_FLAGS) --out build/signoff/bpu || status=1; \
 	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
 	exit $$status
+
+# the feed points of the sign-off drop analysis, in the configuration's form
+power-sources: $(BUILD)/6_final.odb
+	@SOURCES_DEF=$(BUILD)/6_final.def openroad -no_splash -exit flow/power_sources.tcl 2>&1 | grep -v '^\['
 
 # continuous integration: the flow through placement and its checks
 ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-check test-stray-macro

@@ -47,8 +47,8 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+set m8_strap {width 2.0 spacing 1.2 pitch 6.48 offset 4.0}
+set m9_strap {width 2.0 spacing 1.2 pitch 10.8 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set macro_m7_strap {width 0.544 spacing 0.256 pitch 4.32 offset 1.0}
 set v6_cut_pitch 0.078

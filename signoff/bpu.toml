@@ -114,53 +114,55 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Feed points stand for the bumps: two on each M9 strap, at a quarter and three quarters of its height.
+# Feed points stand for the bumps, 21.6 um apart across the block: on every other M9 strap of a net, at a
+# quarter and three quarters of its height. The lists are written by flow/power_sources.tcl (make power-sources)
+# from the final layout.
 [power]
 sources.VDD = [
-  ["M9", 8.960, 30.236],
-  ["M9", 8.960, 86.404],
-  ["M9", 30.560, 30.236],
-  ["M9", 30.560, 86.404],
-  ["M9", 52.160, 30.236],
-  ["M9", 52.160, 86.404],
-  ["M9", 73.760, 30.236],
-  ["M9", 73.760, 86.404],
-  ["M9", 95.360, 30.236],
-  ["M9", 95.360, 86.404],
-  ["M9", 116.960, 30.236],
-  ["M9", 116.960, 86.404],
-  ["M9", 138.560, 30.236],
-  ["M9", 138.560, 86.404],
-  ["M9", 160.160, 30.236],
-  ["M9", 160.160, 86.404],
-  ["M9", 181.760, 30.236],
-  ["M9", 181.760, 86.404],
-  ["M9", 203.360, 30.236],
-  ["M9", 203.360, 86.404],
-  ["M9", 224.960, 30.236],
-  ["M9", 224.960, 86.404]
+  ["M9", 9.360, 31.316],
+  ["M9", 9.360, 89.644],
+  ["M9", 30.960, 31.316],
+  ["M9", 30.960, 89.644],
+  ["M9", 52.560, 31.316],
+  ["M9", 52.560, 89.644],
+  ["M9", 74.160, 31.316],
+  ["M9", 74.160, 89.644],
+  ["M9", 95.760, 31.316],
+  ["M9", 95.760, 89.644],
+  ["M9", 117.360, 31.316],
+  ["M9", 117.360, 89.644],
+  ["M9", 138.960, 31.316],
+  ["M9", 138.960, 89.644],
+  ["M9", 160.560, 31.316],
+  ["M9", 160.560, 89.644],
+  ["M9", 182.160, 31.316],
+  ["M9", 182.160, 89.644],
+  ["M9", 203.760, 31.316],
+  ["M9", 203.760, 89.644],
+  ["M9", 225.360, 31.316],
+  ["M9", 225.360, 89.644]
 ]
 sources.VSS = [
-  ["M9", 6.160, 30.353],
-  ["M9", 6.160, 86.758],
-  ["M9", 27.760, 30.353],
-  ["M9", 27.760, 86.758],
-  ["M9", 49.360, 30.353],
-  ["M9", 49.360, 86.758],
-  ["M9", 70.960, 30.353],
-  ["M9", 70.960, 86.758],
-  ["M9", 92.560, 30.353],
-  ["M9", 92.560, 86.758],
-  ["M9", 114.160, 30.353],
-  ["M9", 114.160, 86.758],
-  ["M9", 135.760, 30.353],
-  ["M9", 135.760, 86.758],
-  ["M9", 157.360, 30.353],
-  ["M9", 157.360, 86.758],
-  ["M9", 178.960, 30.353],
-  ["M9", 178.960, 86.758],
-  ["M9", 200.560, 30.353],
-  ["M9", 200.560, 86.758],
-  ["M9", 222.160, 30.353],
-  ["M9", 222.160, 86.758]
+  ["M9", 6.160, 31.316],
+  ["M9", 6.160, 89.644],
+  ["M9", 27.760, 31.316],
+  ["M9", 27.760, 89.644],
+  ["M9", 49.360, 31.316],
+  ["M9", 49.360, 89.644],
+  ["M9", 70.960, 31.316],
+  ["M9", 70.960, 89.644],
+  ["M9", 92.560, 31.316],
+  ["M9", 92.560, 89.644],
+  ["M9", 114.160, 31.316],
+  ["M9", 114.160, 89.644],
+  ["M9", 135.760, 31.316],
+  ["M9", 135.760, 89.644],
+  ["M9", 157.360, 31.316],
+  ["M9", 157.360, 89.644],
+  ["M9", 178.960, 31.316],
+  ["M9", 178.960, 89.644],
+  ["M9", 200.560, 31.316],
+  ["M9", 200.560, 89.644],
+  ["M9", 222.160, 31.316],
+  ["M9", 222.160, 89.644]
 ]

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is a run of the flow. WNS and TNS are setup at the slow corner in mode func, and hold is at the
+fast corner, all from the flow's own report at the last stage reached (extracted from r3 on). Overflow is
+that of global routing and DRC the router's markers. Area is the standard cells and macros, utilization
+that area over the core. Runs r0 to r9 had 12 small tables and ran before the flow was committed. From r10
+on there are 16, and the commit named is that of the RTL, with the flow as it stood at that run. A dash
+marks a figure that the run did not give.
+
+=====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
+Run    Commit    Stage reached        WNS ps    TNS ps      Hold ps    Overflow  DRC    Area um2    Utilization
+=====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
+stub   none      detailed route       +25.7     0           +15.0      0         14     -           53.8%
+r0     none      placement            -195.2    -202,224    -          -         -      -           52.7%
+r0b    none      placement            -119.0    -75,312     -          -         -      -           52.7%
+r1     none      detailed route       -69.2     -           +15.0      0         0      -           52.8%
+r2     none      final                +44.5     0           +13.1      0         0      -           52.4%
+r3     none      final                -         -           +13.6      0         0      -           -
+r4     none      final                +23.6     0           +13.6      0         0      -           52.2%
+r5     none      drop analysis        +23.6     0           +13.6      0         0      -           52.2%
+r6     none      floorplan (stopped)  -         -           -          -         -      -           -
+r7     none      floorplan            -         -           -          -         -      -           -
+r8     none      GDS                  +43.1     0           +10.9      0         0      14,547      58%
+r9     none      GDS, views           +43.1     0           +10.9      0         0      14,547      58%
+r10    ba956ba   sign-off (whole)     +35.0     0           +12.9      0         0      15,632      57%
+r11    c279f55   GDS                  +52.8     0           +13.1      0         0      -           -
+r12    c279f55   GDS                  +64.0     0           +7.9       0         0      -           -
+r13    c279f55   sign-off (groups)    +45.1     0           +7.6       0         0      15,362      56%
+r14    c279f55   sign-off (whole)     +40.6     0           +7.8       0         0      15,362      56%
+=====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
+
+The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
+``r0.rst``. Records of the others: ``r10.rst`` (the first whole sign-off), ``r11.rst`` (scan chains cut at a
+synchronizer), ``r13.rst`` (r12 and r13, clock buffers for the memories) and ``r14.rst`` (supply straps on
+M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``signoff_r14.txt``.
+
+``bpu_layout.png`` shows the final block of r14 at 0.5 um a pixel, drawn by ``make runs/bpu_layout.png``
+from the final DEF.
+
+``signoff.csv`` holds the main figures of r14 as the sign-off command recorded them, written by ``make signoff
+SIGNOFF_FLAGS=--record``. Later whole runs are held to it within 2%.
