@@ -173,6 +173,8 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/bpu.toml $(SIGNOFF_FLAGS) --out build/signoff/bpu || status=1; \
 	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
+	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
+	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
 	exit $$status
 
 # the feed points of the sign-off drop analysis, in the configuration's form

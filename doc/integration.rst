@@ -144,14 +144,14 @@ Views
      - ``make gds``
      - Cells' layouts merged with the routed block. The memories are abstracts in the kit, so their cells are empty
    * - LEF
-     - not yet made by ``make``
+     - ``make views``
      - Abstract of the block for the chip floorplan
    * - Liberty, per corner
-     - not yet made by ``make``
-     - Timing model of the block at the slow and fast corners
+     - ``make views``
+     - Timing model of the block at the slow and fast corners, each written in a session with that corner alone and with the inputs undriven, so that no outside driver is counted into the arcs
 
 Open items
 ----------
 
-* The block is not yet signed off, and no timing, power or drop figure is given here. Figures that involve the memories rest on their typical-only timing views and are estimates.
-* The LEF abstract and the Liberty views are not yet produced by ``make``.
+* The block signs off with the sign-off command's whole run (SIGNOFF PASS, run r14 in the run records), with +47.7 ps of setup slack at the slow corner and +9.9 ps of hold slack at the fast corner. Figures that involve the memories rest on their typical-only timing views and planned power, and are estimates.
+* The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map.

@@ -270,3 +270,8 @@ Sizes and margins
 -----------------
 
 At the slow corner the period of 1,250 ps loses 30 ps to uncertainty and about 60 ps to the 5% derate. The SRAM read stage needs about 240 ps of clock to output (the typical-only view with its 10% derate) and about 150 ps of column select, bank select and wire. The resolve path into the register files' read address has about 490 ps after the 680 ps input delay, the uncertainty and the register file's setup, so the register files stand within 30 um of the resolve pins. Cycle 1 is the longest stage. The prediction outputs have 600 ps after the 620 ps output delay and leave registers at the east edge.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c279f55, after the first full pass through synthesis, layout and the whole sign-off. A later change to it needs a reason from a report, a review or a failing test.

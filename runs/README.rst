@@ -30,6 +30,8 @@ r13    c279f55   sign-off (groups)    +45.1     0           +7.6       0        
 r14    c279f55   sign-off (whole)     +40.6     0           +7.8       0         0      15,362      56%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
+After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
+
 The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
 ``r0.rst``. Records of the others: ``r10.rst`` (the first whole sign-off), ``r11.rst`` (scan chains cut at a
 synchronizer), ``r13.rst`` (r12 and r13, clock buffers for the memories) and ``r14.rst`` (supply straps on
