@@ -38,11 +38,11 @@ The architecture plan was reviewed against the requirements before design work b
    * - R7. At a quarter of the core width the west region holds about 3,700 um2 of cells in 6,160 um2, near 74% with clock gates and hold buffers, against 53% overall.
      - Medium
      - The west region takes about a third of the width and the macro region about 100 um, and region widths are derived from unit areas at the first synthesis (specification, Floorplan). In the specification.
-     - planned (density per region after global placement)
+     - Not measured per region. The placed block of run r14 starts at 52.2% overall and routes with no overflow (run records)
    * - R8. Each small table needs at least about 1,016 cells, the two history reads about 6,000 and the record reads and writes about 3,600, all above the plan's budget, and hold and macro-input buffers appear only after the clock tree.
      - Medium
      - The unit budget is corrected, cells are counted on the synthesized netlist, and the first synthesis decides N. In the plan.
-     - planned (cell count per module at the first synthesis)
+     - Cell count per module at the first synthesis, and N = 16 chosen from it (run records, first synthesis)
    * - R9. The outline was derived from the Liberty macro area and minimum cell areas. The LEF footprints are 6,086 um2 and a realistic mix gives about 8,000 um2 of cells, so the 222 by 111 um core would run at 55 to 58%.
      - Medium
      - The core is planned near 232 by 116 um, and the floorplan derives it again from the area of the scan netlist. In the specification.
@@ -50,11 +50,11 @@ The architecture plan was reviewed against the requirements before design work b
    * - R10. At N = 12 the small tables are about a third of the cell area, and the eight SRAMs are the largest single item, so the small tables do not set most of the area.
      - Low
      - None to the design. The requirements' figure is an estimate, and N is used as the knob for the cell count.
-     - planned (area per module at the first synthesis)
+     - Cell count per module at the first synthesis (run records, first synthesis)
    * - S1. The resolve path to the snapshot read address has about 490 ps after the input delay, uncertainty and setup, not 570 ps.
      - Low
      - The budget is corrected and the register files stand within 30 um of the resolve pins (specification, Sizes and margins). In the specification.
-     - planned (port budgets at sign-off)
+     - Whole sign-off of run r14: the worst setup path in mode ``func`` at the slow corner runs from ``res_tag`` to the record's restore fields, with +47.7 ps
    * - S2. A lookup reads 4 + N weights, one per table.
      - Low
      - Corrected (specification, introduction). In the specification.
@@ -74,7 +74,7 @@ The architecture plan was reviewed against the requirements before design work b
    * - S6. With ``scan_en`` tied off in optimization, shift paths through clock gates are neither timed nor hold-repaired.
      - Low
      - The flow leaves ``scan_en`` free while it optimizes. In the plan.
-     - planned (timing in mode ``shift`` at sign-off)
+     - Whole sign-off of run r14, mode ``shift``: setup +5.59 ns at the slow corner, hold as in ``func``
    * - S7. The ``clk`` cycle in which a register write takes effect is not given.
      - Low
      - A THRESHOLD write in cycle W applies to predictions delivered from W + 2, a CONTROL write to resolves from W + 1 (interface, Where requests meet). In the specification.

@@ -192,7 +192,7 @@ The project's behavioural model of ``fakeram_256x64`` stands in for the kit's mo
 
 The testbench checks every prediction against the model in every cycle: ``prd_valid``, ``prd_taken``, ``prd_conf`` and ``prd_tag``, with no tolerance. Two runs address the rebanking in particular. The bank run presents two streams from the same start that differ only in the column bit 3 of lookups inserted while training is under way, which is the failing case of R2 in the Braniewo BPU design review, and compares both with the model. The workload run presents the sustained workload with resolves, repairs and training, and compares every prediction. A single mismatch fails the run.
 
-.. list-table:: Results
+.. list-table:: Results (bench of commit 985dd5b on the RTL of commit c279f55, two-state simulator, seed 1)
    :header-rows: 1
 
    * - Run
@@ -201,12 +201,14 @@ The testbench checks every prediction against the model in every cycle: ``prd_va
      - Large-table writes
      - Mismatches
    * - Bank
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 5,924
+     - 1,878
+     - 65 per table in each of the two streams
+     - 0
    * - Workload
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 6,524
+     - 3,927
+     - 254 per table
+     - 0
+
+A copy of the model whose large-table training also went through under a lookup in the other bank, the fault that R2 describes, was built in place of the design and failed the bank run at cycle 343 on ``prd_conf``. The same runs pass on the final netlist in the sign-off command's gate-level check.

@@ -32,6 +32,8 @@ r14    c279f55   sign-off (whole)     +40.6     0           +7.8       0        
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
 
+``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
+
 The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
 ``r0.rst``. Records of the others: ``r10.rst`` (the first whole sign-off), ``r11.rst`` (scan chains cut at a
 synchronizer), ``r13.rst`` (r12 and r13, clock buffers for the memories) and ``r14.rst`` (supply straps on

@@ -12,7 +12,7 @@ Figures are from the sign-off command's whole run r14 on the routed block (RTL o
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r14, `runs/signoff_r14.txt` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the r14 layout with the final testbench | final whole run, `runs/signoff_final.txt` |
 | Clock | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +47.7 ps (func, SS) | r14 |
 | Hold | at every corner, 8 ps uncertainty | +9.9 ps (FF), +18.9 ps (TT), +30.1 ps (SS) | r14 |
 | Shift mode | 100 MHz | setup +5.59 ns at SS, hold as func | r14 |
@@ -23,11 +23,12 @@ Figures are from the sign-off command's whole run r14 on the routed block (RTL o
 | SLVT share | at most 32% of cells | 1.42% | `make signoff`, r14 |
 | Utilization | 53% at the start | 52.2% at the floorplan, 56.5% final | floorplan check, r14 |
 | Outline | 2:1, long side west to east | 233.3 x 116.6 um core | r14 |
-| Static IR drop | within 3% per rail | VDD 1.50%, VSS 1.23% (estimate) | r14 |
+| Static IR drop | within 3% per rail | VDD 1.50%, VSS 1.23% at 54.9 mW on the workload (estimate) | r14 |
 | Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | r14 |
 | DRC, LVS | clean | 0 router markers, DRC and LVS pass | r14 |
-| Coverage | 90% of lines and branches | 100% of lines, 96.9% of branches | sign-off run r10 |
-| Mutants | 26 of 30, 14 of 20 in control | met, three survivors, two since caught by `test=reset` | CI |
+| CI | about 20 minutes | 12 passed, 0 failed in 8 min 54 s (clean clone of commit aecf6bd, empty HOME) | `.ci/run` trial |
+| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | final whole run, `runs/signoff_final.txt` |
+| Mutants | 26 of 30, 14 of 20 in control | met, one survivor that no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | final whole run |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
