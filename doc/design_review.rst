@@ -106,7 +106,7 @@ The architecture plan was reviewed against the requirements before design work b
    * - N1. In a repair cycle R, a wrong-path lookup in its cycle 1 reuses the tag at the retire pointer, whose resolved branch is pending. One reading of "squashed from the end of cycle R on" drops that branch and counts it in DROPPED, the other keeps it and trains it later, so model and RTL can disagree on DROPPED, TRAINED and the retire pointer.
      - Medium
      - The lookups in flight make their changes at the edge that ends R and are squashed after it. The younger clear and the restore at R + 1 undo them (specification, Repair, and interface, Resolve). In the specification.
-     - planned
+     - ``test=repair``. In three rounds, with the trainer in step 2, in step 3 and idle in cycle *R*, the reusing lookup dropped the pending tag, DROPPED grew by exactly 1 and TRAINED by the count that the specification gives, in the design as in the model
    * - N2. A read whose acknowledge has entered the ``cfg_clk`` synchronizer when a ``rst_n`` reset takes effect completes with ``cfg_rdata`` taken from the cleared read-data register (ID reads 0), and the access is not repeated.
      - Medium
      - The ``clk`` side's held read data is kept through ``rst_n``, and both outcomes at that boundary are stated (interface, Resets). In the specification.
@@ -122,7 +122,7 @@ The architecture plan was reviewed against the requirements before design work b
    * - N5. A ``cfg_rst_n`` that drops a waiting request within two ``clk`` cycles after the ``clk`` domain leaves reset still lets the write through its synchronizer, and it is performed without acknowledge, against "if the ``clk`` domain had not yet performed the access, it never does".
      - Low
      - Such a request may still be performed once without acknowledge, and the interface states both outcomes (interface, Resets). In the specification.
-     - planned
+     - ``test=transfer_reset``. With ``cfg_rst_n`` clearing the waiting write at ``clk`` edges 1 to 8 after the release, the write was never performed for edges 1 to 3, and performed once, whole and without ``cfg_ack``, for edges 4 to 8, in the design as in the model
    * - N6. A ``rst_n`` in mid-traffic leaves branches unresolved. Rule 1 then requires their tags after release while rule 3 forbids them, and a late resolve of an old branch is taken as the new owner's.
      - Low
      - Interface rule 6: a ``clk`` reset ends every branch presented before it, and none of them is resolved afterwards. In the specification.

@@ -1523,6 +1523,92 @@ module bpu_tb;
       fail($sformatf("REPAIRS grew by %0d over one repair and five late resolves", repairs_after - repairs_before));
   endtask
 
+  // N1: a lookup that reuses the pending tag at the retire pointer is in its cycle 1 in the repair cycle R
+  // the held branch just before that tag keeps the pointer away until it resolves, and its own update keeps
+  // the trainer busy for three cycles after it, so the reused tag still waits pending when the lookup arrives
+  int reuse_trainer_steps [4] = '{0, 0, 0, 0};
+
+  task automatic reuse_in_repair_cycle(input int distance, input int delay);
+    localparam int CORRECT_PATH = 8;
+    int held;
+    int reused;
+    int younger;
+    int step_in_repair;
+    bit [31:0] trained_before;
+    bit [31:0] dropped_before;
+    bit [31:0] trained_after;
+    bit [31:0] dropped_after;
+    drain(20);
+    wait_trainer_idle();
+    cfg_read(8'h12, trained_before);
+    cfg_read(8'h13, dropped_before);
+    held = next_tag;
+    reused = (held + 1) % 64;
+    younger = (reused + distance) % 64;
+
+    // every tag allocated once, all resolved but the held one and the younger one
+    hold_mask = (64'h1 << held) | (64'h1 << younger);
+    force_mode = CORRECT;
+    traffic_profile(0, 0, 6, 0, 0);
+    fetch_budget = 65;
+    while (fetch_budget != 1 || busy_count() != 2)
+      @(posedge clk);
+    wait_delivered(held);
+    wait_delivered(younger);
+    wait_cycles(10);
+    if (ref_model.retire_pointer !== 6'(held) || ref_model.trainer_step !== 2'd0)
+      fail($sformatf("N1: retire pointer %0d and trainer step %0d before the held tag %0d resolves",
+                     ref_model.retire_pointer, ref_model.trainer_step, held));
+    for (int i = 0; i < distance; i++)
+      if (ref_model.tag_resolved[(reused + i) % 64] !== 1'b1 || ref_model.tag_pending[(reused + i) % 64] !== 1'b1)
+        fail($sformatf("N1: tag %0d is not resolved and pending", (reused + i) % 64));
+
+    // the held tag resolves in cycle Z, and the trainer takes it and the fetch unit reuses it in Z + 1
+    // the next tag is reused in Z + delay, and the younger branch mispredicts in R = Z + delay + 1
+    started_count = 0;
+    started_watch = 1'b1;
+    resolve_now(held, CORRECT);
+    repeat (delay) @(posedge clk);
+    fetch_budget = 1;
+    resolve_now(younger, WRONG);
+
+    // the case itself, read from the model in R and R + 1
+    @(negedge clk);
+    if (ref_model.s1_valid !== 1'b1 || ref_model.s1_live !== 1'b1 || ref_model.s1_tag !== 6'(reused))
+      fail($sformatf("N1: no lookup of tag %0d in its cycle 1 in the repair cycle", reused));
+    if (ref_model.retire_pointer !== 6'(reused) || ref_model.tag_predicted[reused] !== 1'b1
+        || ref_model.tag_resolved[reused] !== 1'b1 || ref_model.tag_pending[reused] !== 1'b1)
+      fail($sformatf("N1: tag %0d is not pending at the retire pointer in the repair cycle", reused));
+    step_in_repair = int'(ref_model.trainer_step);
+    @(negedge clk);
+    if (ref_model.repair_accepted !== 1'b1 || ref_model.repair_accepted_tag !== 6'(younger))
+      fail($sformatf("N1: no repair of tag %0d accepted in the cycle of the reuse", younger));
+    reuse_trainer_steps[step_in_repair] = reuse_trainer_steps[step_in_repair] + 1;
+
+    // corrected path, then the counters
+    fetch_budget = CORRECT_PATH;
+    while (fetch_budget != 0)
+      @(posedge clk);
+    drain(20);
+    wait_trainer_idle();
+    started_watch = 1'b0;
+    cfg_read(8'h12, trained_after);
+    cfg_read(8'h13, dropped_after);
+    if (dropped_after - dropped_before != 1)
+      fail($sformatf("N1: DROPPED grew by %0d, the reuse in the repair cycle drops tag %0d once",
+                     dropped_after - dropped_before, reused));
+    if (trained_after - trained_before != 1 + distance + CORRECT_PATH)
+      fail($sformatf("N1: TRAINED grew by %0d, expected %0d", trained_after - trained_before,
+                     1 + distance + CORRECT_PATH));
+    if (started_count != 1 + distance + CORRECT_PATH || started_tag[0] != held)
+      fail($sformatf("N1: %0d updates started in the model, the first of tag %0d", started_count, started_tag[0]));
+    for (int i = 1; i < started_count; i++)
+      if (started_tag[i] != (reused + i) % 64)
+        fail($sformatf("N1: update %0d started for tag %0d, expected %0d", i, started_tag[i], (reused + i) % 64));
+    $display("reuse in the repair cycle: tag %0d dropped with the trainer in step %0d, repair of tag %0d, TRAINED grew by %0d",
+             reused, step_in_repair, younger, trained_after - trained_before);
+  endtask
+
   task automatic test_repair();
     build_program(PROGRAM_MIXED);
     late_ignored = 0;
@@ -1543,6 +1629,16 @@ module bpu_tb;
       mispredict_pair(10, 11, 4, 1'b0);
       cfg_write(8'h02, 32'd200);
     end
+
+    // N1 with the trainer busy and idle in the repair cycle
+    cfg_write(8'h02, 32'h3ff);
+    reuse_in_repair_cycle(3, 2);
+    reuse_in_repair_cycle(1, 3);
+    reuse_in_repair_cycle(5, 4);
+    if (reuse_trainer_steps[0] == 0 || reuse_trainer_steps[2] + reuse_trainer_steps[3] == 0)
+      fail("N1: the trainer was not both busy and idle in the repair cycles");
+    cfg_write(8'h02, 32'd200);
+
     traffic_profile(20, 0, 10, 0, 40);
     force_mode = MIXED;
     wait_cycles(600);
@@ -1822,9 +1918,97 @@ module bpu_tb;
       wait_cycles(6);
     end
     edge_reset_writes();
+    reset_drops_waiting_write();
     cfg_write(8'h02, 32'h18);
     cfg_write(8'h01, 32'h1);
     drain(100);
+  endtask
+
+  // N5: a THRESHOLD write waits through rst_n, and cfg_rst_n drops it near the first clk edges out of reset
+  // cfg_rst_n falls 2 ns after a cfg_clk edge and clears the captured request 24 clk periods after that edge
+  // rst_n rises after the clk edge that ends the lead, which moves the clear over clk edges 1 to 8 of the release
+  bit dropped_ack_watch = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    #1.0;
+    if (dropped_ack_watch && (dut_cfg_ack !== 1'b0 || ref_cfg_ack !== 1'b0))
+      fail($sformatf("cfg_ack for a request that cfg_rst_n dropped (design %b, model %b)", dut_cfg_ack, ref_cfg_ack));
+  end
+
+  task automatic reset_drops_waiting_write();
+    localparam bit [9:0] RESET_THRESHOLD = 10'h018;
+    bit [31:0] value;
+    bit [9:0] new_value;
+    int lead;
+    int clear_edge;
+    int performed;
+    int never;
+    bit [8:0] clear_edges;
+    string outcomes;
+    drain(20);
+    new_value = ~RESET_THRESHOLD;
+    performed = 0;
+    never = 0;
+    clear_edges = '0;
+    outcomes = "";
+    for (int step = 0; step < 8; step++) begin
+      set_cfg_phase(step);
+      lead = 24 - step;
+      clk_reset_assert();
+      cfg_drop_on_reset = 1'b1;
+      dropped_ack_watch = 1'b1;
+      fork
+        cfg_write(8'h02, 32'(new_value));
+      join_none
+
+      // the write waits in the cfg_clk domain while the clk domain is in reset
+      while (rst_low_edges < 260 || ref_model.request !== 1'b1)
+        @(posedge clk);
+      if (ref_model.hold_we !== 1'b1 || ref_model.hold_addr !== 8'h02 || ref_model.hold_wdata[9:0] !== new_value)
+        fail("N5: the THRESHOLD write is not the captured request");
+      @(posedge cfg_clk);
+      clear_edge = 0;
+      fork
+        begin
+          #2.0;
+          cfg_rst_n = 1'b0;
+          cfg_reset_release(4);
+        end
+        begin
+          repeat (lead) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+          for (int n = 1; n <= 10; n++) begin
+            @(posedge clk);
+            if (clear_edge == 0 && ref_model.request !== 1'b1)
+              clear_edge = n;
+          end
+        end
+      join
+      if (clear_edge == 0)
+        fail("N5: cfg_rst_n did not clear the captured request");
+      clear_edges[clear_edge] = 1'b1;
+      repeat (6) @(posedge cfg_clk);
+      dropped_ack_watch = 1'b0;
+      cfg_drop_on_reset = 1'b0;
+
+      // performed once and whole, or never
+      cfg_read(8'h02, value);
+      if (value == 32'(new_value)) begin
+        performed++;
+        outcomes = {outcomes, $sformatf(" %0d:done", clear_edge)};
+      end else if (value == 32'(RESET_THRESHOLD)) begin
+        never++;
+        outcomes = {outcomes, $sformatf(" %0d:never", clear_edge)};
+      end else begin
+        fail($sformatf("N5: THRESHOLD reads %h after a write of %h over %h dropped at clk edge %0d of the release",
+                       value, new_value, RESET_THRESHOLD, clear_edge));
+      end
+      shadow_threshold = value;
+    end
+    if (clear_edges[3] !== 1'b1 || clear_edges[4] !== 1'b1)
+      fail($sformatf("N5: requests cleared at clk edges %b of the release, not at edges 3 and 4", clear_edges));
+    $display("cfg_rst_n after the rst_n release, clearing edge and outcome:%s (%0d done, %0d never)", outcomes, performed, never);
   endtask
 
   // C2: cfg_rst_n falls within 0.1 ns of the cfg_clk edge that captures a THRESHOLD write, in every cfg_clk phase
