@@ -12,7 +12,7 @@ Figures are from the sign-off command's whole run r14 on the routed block (RTL o
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the r14 layout with the final testbench | final whole run, `runs/signoff_final.txt` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the r14 layout with the bench of commit 985dd5b. The bench, coverage, mutant and gate-level checks pass again with the final bench of commit 9bf4d03 | final whole run and function group, `runs/signoff_final.txt` |
 | Clock | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +47.7 ps (func, SS) | r14 |
 | Hold | at every corner, 8 ps uncertainty | +9.9 ps (FF), +18.9 ps (TT), +30.1 ps (SS) | r14 |
 | Shift mode | 100 MHz | setup +5.59 ns at SS, hold as func | r14 |
