@@ -26,7 +26,7 @@ Figures are from the sign-off command's whole run r14 on the routed block (RTL o
 | Static IR drop | within 3% per rail | VDD 1.50%, VSS 1.23% at 54.9 mW on the workload (estimate) | r14 |
 | Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | r14 |
 | DRC, LVS | clean | 0 router markers, DRC and LVS pass | r14 |
-| CI | about 20 minutes | 12 passed, 0 failed in 8 min 54 s (clean clone of commit aecf6bd, empty HOME) | `.ci/run` trial |
+| CI | about 20 minutes | 12 passed, 0 failed in 8 min 53 s (clean clone of commit a0e23a7, empty HOME) | `.ci/run` trial |
 | Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | final whole run, `runs/signoff_final.txt` |
 | Mutants | 26 of 30, 14 of 20 in control | met, one survivor that no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | final whole run |
 
