@@ -67,3 +67,9 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: die 237.6 x 120.96 um, 2:1, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28739
+max = 28741
