@@ -26,17 +26,17 @@ foreach inst [$block getInsts] {
 
 # core outline
 # The height is a whole number of macro grid steps, so that rows, tracks and macro edges share one grid.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area * $core_aspect) / $macro_grid_y) * $macro_grid_y}]
-set core_width [expr {$core_height / $core_aspect}]
 set core_x0 $core_margin
 set core_y0 $core_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {abs($core_height / $macro_grid_y - round($core_height / $macro_grid_y)) > 1e-6} {
+  error "core height $core_height um is not a multiple of the macro grid step $macro_grid_y um"
+}
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_x1 $die_y1] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
@@ -125,8 +125,8 @@ set resolve_pins [get_ports {res_*}]
 set prediction_pins [get_ports {prd_*}]
 set register_port_pins [get_ports {cfg_*}]
 set north_pins [get_ports {rst_n scan_* test_mode}]
-set die_x_mid [expr {$die_x1 / 2}]
-place_pin -pin_name clk -layer $pin_layer_north -location [list [snap $die_x_mid 0.048] $die_y1] -force_to_die_boundary
+set die_x_mid [expr {$die_width / 2}]
+place_pin -pin_name clk -layer $pin_layer_north -location [list [snap $die_x_mid 0.048] $die_height] -force_to_die_boundary
 set_io_pin_constraint -pin_names $resolve_pins -region left:[expr {$resolve_y - 6}]-[expr {$resolve_y + 6}]
 set_io_pin_constraint -pin_names $lookup_pins -region left:[expr {$resolve_y + 10}]-[expr {$core_y1 - 2}]
 set_io_pin_constraint -pin_names $prediction_pins -region right:*

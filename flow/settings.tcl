@@ -13,9 +13,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
+# The outline was fixed at RTL freeze. It was derived from the synthesized netlist at 53% utilization and
+# 2:1, and a change of synthesis no longer moves it.
+set die_width 237.6
+set die_height 120.96
+set core_margin 2.16
 set core_utilization 0.53
 set core_aspect 0.5
-set core_margin 2.16
 set macro_grid_y 2.16
 set ram_halo 1.08
 set regfile_halo 1.08
