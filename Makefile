@@ -11,7 +11,7 @@ SIGNOFF_SDC_DIR = /opt/signoff
 export DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS
 export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR
 
-.PHONY: all synth floorplan place cts route final gds views ir ci-flow check-floorplan early FORCE \
+.PHONY: all synth floorplan place cts route eco final gds views ir ci-flow check-floorplan early FORCE \
         test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
         test-floorplan-start power-sources
 .DELETE_ON_ERROR:
@@ -35,7 +35,8 @@ $(eval $(call stamp,floorplan,,$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES
 $(eval $(call stamp,place,,$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,,$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
 $(eval $(call stamp,route,,$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
-$(eval $(call stamp,final,,$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
+$(eval $(call stamp,eco,,$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl))
+$(eval $(call stamp,final,,$(BUILD)/5_4_eco.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
 
 # synthesis
 synth: $(BUILD)/synth/synth.v
@@ -98,6 +99,14 @@ route: $(BUILD)/5_3_fill.odb
 $(BUILD)/5_3_fill.odb: $(STAMPS)/route.sum
 	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_route) flow/route.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/5_route.log; exit 1; }
+
+# repair of setup, hold, slew and capacitance on the routed block, incremental detailed route
+eco: $(BUILD)/5_4_eco.odb
+
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco.sum
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_4_eco) flow/eco.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/5_4_eco.log; exit 1; }
+	@grep '^eco' $(LOGS)/5_4_eco.log
 
 # extraction and final reports
 final: $(BUILD)/6_final.odb

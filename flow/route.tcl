@@ -34,11 +34,11 @@ detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_iterations
 
-# repair on extracted wires, with the port delays counted from the extracted tree
+# extracted timing
+# Repair on the extracted wires is the ECO stage's.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_constraints constraints/bpu_func.sdc
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -hold_margin $routed_hold_margin
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

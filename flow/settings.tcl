@@ -79,13 +79,16 @@ set hold_margin 15
 # routing
 set route_adjustment 0.25
 set route_iterations 64
-set routed_hold_margin 5
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ECO on the routed block
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # targets that the floorplan check holds the layout to
 set utilization_tolerance 3.0
