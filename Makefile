@@ -197,12 +197,18 @@ ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-che
 early: $(BUILD)/3_place.odb
 	signoff run signoff/bpu.toml --early $(BUILD)/3_place.def --out build/signoff-early
 
-# hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints
+# hand-off views: abstract, timing models at both corners, netlist, parasitics, standalone constraints by mode and corner
+VIEW_SESSIONS = func-slow shift-slow func-fast shift-fast
+
 views: $(BUILD)/6_final.gds
-	BUILD_DIR=$(BUILD) VIEW_CORNER=slow $(call PNR,$(LOGS)/7_views_slow) flow/views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(LOGS)/7_views_slow.log; exit 1; }
-	BUILD_DIR=$(BUILD) VIEW_CORNER=fast $(call PNR,$(LOGS)/7_views_fast) flow/views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(LOGS)/7_views_fast.log; exit 1; }
+	@mkdir -p $(LOGS)
+	rm -rf $(BUILD)/views $(BUILD)/views_work
+	@for session in $(VIEW_SESSIONS); do \
+	  echo "views: $$session"; \
+	  BUILD_DIR=$(BUILD) VIEW_MODE=$${session%-*} VIEW_CORNER=$${session#*-} \
+	    $(call PNR,$(LOGS)/7_views_$$session) flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(LOGS)/7_views_$$session.log; exit 1; }; \
+	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/bpu.gds
 
 # static drop at the slow corner, with the memories at their planned power
@@ -213,3 +219,4 @@ ir: $(BUILD)/6_final.odb
 include tb/bench.mk
 include tools/equivalence.mk
 include checks/checks.mk
+include flow/ir.mk
