@@ -1,4 +1,4 @@
-.PHONY: check-scan test-scan-check check-four-state test-four-state-check
+.PHONY: check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list
 
 # scan shift through every chain of a netlist
 SCAN_DIR ?= build/scan
@@ -103,3 +103,30 @@ test-four-state-check: $(BENCH_DESIGN) $(BENCH_FILES) checks/four_state_probe.sv
 	@grep -q 'FOUR-STATE unknown at [0-9]*: cfg_ack x' $(FOUR_STATE_DIR)/no_reset/test=reset.log \
 	  || { echo "four-state check failed for another reason"; exit 1; }
 	@echo "four-state check refuses a cfg_ack without reset"
+
+# macro instances of the RTL against the flow's macro list
+# Elaboration reads every memory shape of the platform, the withdrawn ones too, so that a stray instance is
+# named here instead of surfacing as an unknown module in synthesis or in the technology setup.
+include tools/elaborate.mk
+
+MACRO_DIR ?= build/macros
+PLATFORM_MACRO_LIBS = $(sort $(wildcard $(LIB_DIR)/fakeram*.lib $(LIB_DIR)/fakeregfile*.lib))
+
+check-macro-list:
+	@mkdir -p $(MACRO_DIR)
+	@rm -f $(MACRO_DIR)/$(DESIGN_TOP).v
+	@$(call ELABORATE,$(MACRO_DIR)/$(DESIGN_TOP).v,$(SYNTH_LIBS) $(PLATFORM_MACRO_LIBS)) $(RTL_FILES) \
+	  > $(MACRO_DIR)/elaborate.log 2>&1 || { tail -20 $(MACRO_DIR)/elaborate.log; exit 1; }
+	@tclsh checks/macro_list.tcl $(MACRO_DIR)/$(DESIGN_TOP).v "$(basename $(notdir $(PLATFORM_MACRO_LIBS)))" "$(MACRO_SHAPES)"
+
+# the large tables back on the withdrawn 256x128 shape must be refused
+test-macro-list:
+	@rm -rf $(MACRO_DIR)/table_256x128 && mkdir -p $(MACRO_DIR)/table_256x128
+	@cp -r rtl $(MACRO_DIR)/table_256x128/rtl
+	@patch -s -p1 -d $(MACRO_DIR)/table_256x128 < tests/cases/table_256x128/table_256x128.patch
+	@if $(MAKE) --no-print-directory check-macro-list RTL_DIR=$(MACRO_DIR)/table_256x128/rtl \
+	    MACRO_DIR=$(MACRO_DIR)/table_256x128/check > $(MACRO_DIR)/table_256x128/check.log 2>&1; then \
+	  echo "macro list check passed a table on fakeram_256x128"; exit 1; fi
+	@grep -qx 'FAIL u_large_0.u_sram is a fakeram_256x128, which is not in the macro list' $(MACRO_DIR)/table_256x128/check.log \
+	  || { echo "macro list check failed for another reason"; cat $(MACRO_DIR)/table_256x128/check.log; exit 1; }
+	@echo "macro list check refuses a table on fakeram_256x128"
