@@ -43,6 +43,7 @@ synth: $(BUILD)/synth/synth.v
 
 $(BUILD)/synth/synth.v: $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory check-macro-list
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/bpu_func.sdc \
 	  $(call SYNTH,$(LOGS)/1_synth) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
@@ -191,7 +192,7 @@ power-sources: $(BUILD)/6_final.odb
 	@SOURCES_DEF=$(BUILD)/6_final.def openroad -no_splash -exit flow/power_sources.tcl 2>&1 | grep -v '^\['
 
 # continuous integration: the flow through placement and its checks
-ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-check test-stray-macro
+ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-check test-stray-macro test-macro-list
 
 # constraints and taps of the placed layout, by the sign-off command
 early: $(BUILD)/3_place.odb
