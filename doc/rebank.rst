@@ -1,7 +1,7 @@
 Braniewo BPU rebank note
 ========================
 
-Each of the four large weight tables holds 4096 signed 8-bit weights, arranged as 256 rows of 16 weights. The table was planned as one 256x128 single-port macro, one row per word. That shape is withdrawn, and each table now stands on two ``fakeram_256x64`` macros, bank 0 and bank 1, which together keep the capacity, the single port per table and the lookup latency. The 256x128 macro is removed from the flow's macro list when the technology is set up, so any stray instance fails the build (``make test-stray-macro`` shows the refusal on a netlist that contains one).
+Each of the four large weight tables holds 4096 signed 8-bit weights, arranged as 256 rows of 16 weights. The table was planned as one 256x128 single-port macro, one row per word. That shape is withdrawn, and each table now stands on two ``fakeram_256x64`` macros, bank 0 and bank 1, which together keep the capacity, the single port per table and the lookup latency. The 256x128 macro is removed from the flow's macro list when the technology is set up, so any stray instance fails the build (``make test-stray-macro`` shows the refusal on a netlist that contains one). Synthesis also starts with the macro list check, which elaborates the RTL and refuses every memory instance whose shape is not in the flow's macro list, naming the instance (``make test-macro-list`` shows it on the large tables put back on ``fakeram_256x128``).
 
 Map
 ---
