@@ -1,20 +1,259 @@
-# One corner a session: with both loaded, a model takes the slow clock-to-output into the fast view.
+# One corner and one mode a session: with both corners loaded, a model takes the slow clock-to-output into the fast view.
 set corners [list $::env(VIEW_CORNER)]
+set mode $::env(VIEW_MODE)
 set start_db $::env(BUILD_DIR)/6_final.odb
 source flow/setup.tcl
-file mkdir $build_dir/views
+set views_dir $build_dir/views
+set work_dir $build_dir/views_work
+file mkdir $views_dir $work_dir
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
-read_constraints constraints/bpu_func.sdc
+read_constraints constraints/bpu_$mode.sdc
 
-# The model holds the block's own delays, so the inputs get no outside driver.
-set_drive 0 [all_inputs]
-write_timing_model -corner $::env(VIEW_CORNER) -library_name bpu_$::env(VIEW_CORNER) $build_dir/views/bpu_$::env(VIEW_CORNER).lib
+# constraints as the timer holds them
+set written $work_dir/bpu_${mode}_$::env(VIEW_CORNER).written.sdc
+write_sdc -no_timestamp -digits 4 $written
 
-if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/bpu.lef
-  write_verilog $build_dir/views/bpu.v
-  write_spef $build_dir/views/bpu.spef
-  file copy -force constraints/bpu_func.sdc constraints/bpu_shift.sdc $build_dir/views
+# the commands of an SDC file, continuation lines joined, each with the comment lines right above it
+proc sdc_commands {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set commands {}
+  set comment {}
+  set command ""
+  foreach line $lines {
+    if {$command eq ""} {
+      set trimmed [string trim $line]
+      if {[string match #* $trimmed]} {
+        lappend comment [string trim [string range $trimmed 1 end]]
+        continue
+      }
+      if {$trimmed eq ""} {
+        set comment {}
+        continue
+      }
+    }
+    if {[string index $line end] eq "\\"} {
+      append command [string range $line 0 end-1] " "
+      continue
+    }
+    append command $line
+    if {![info complete $command]} {
+      append command "\n"
+      continue
+    }
+    lappend commands [list [regsub -all {\s+} [string trim $command] " "] $comment]
+    set comment {}
+    set command ""
+  }
+  return $commands
+}
+
+# A command's words as the timer reads them: options, numbers, and objects by name.
+proc command_key {command} {
+  set name [lindex [regexp -inline {^\S+} $command] 0]
+  set words [uplevel #0 "list [string range $command [string length $name] end]"]
+  set takes_value {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through -clock -comment}
+  set key [dict create command $name flags {} numbers {} objects {}]
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    if {$word in $takes_value} {
+      incr i
+      dict set key objects $word [object_names [lindex $words $i]]
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      dict lappend key flags $word
+    } elseif {[string is double -strict $word]} {
+      dict lappend key numbers [expr {double($word)}]
+    } else {
+      set names [object_names $word]
+      if {[dict exists $key objects {}]} {
+        set names [concat [dict get $key objects {}] $names]
+      }
+      dict set key objects {} $names
+    }
+  }
+  dict set key flags [lsort [dict get $key flags]]
+  return $key
+}
+
+proc object_names {objects} {
+  lmap object $objects {
+    if {[catch {get_full_name $object} name]} {
+      if {[catch {get_name $object} name]} {
+        set name $object
+      }
+    }
+    set name
+  }
+}
+
+# Two commands match where they set the same options and values on objects that overlap.
+proc keys_match {written source} {
+  foreach field {command flags numbers} {
+    if {[dict get $written $field] ne [dict get $source $field]} {
+      return 0
+    }
+  }
+  set written_objects [dict get $written objects]
+  set source_objects [dict get $source objects]
+  if {[lsort [dict keys $written_objects]] ne [lsort [dict keys $source_objects]]} {
+    return 0
+  }
+  dict for {option names} $written_objects {
+    set shared 0
+    foreach name $names {
+      if {$name in [dict get $source_objects $option]} {
+        set shared 1
+        break
+      }
+    }
+    if {!$shared} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# reasons of the source constraints
+set exception_commands {
+  set_false_path set_max_delay set_min_delay set_multicycle_path set_clock_groups set_disable_timing
+  set_case_analysis set_clock_sense set_data_check
+}
+set source_keys {}
+foreach entry [sdc_commands constraints/bpu_$mode.sdc] {
+  lassign $entry command comment
+  set name [lindex [regexp -inline {^\S+} $command] 0]
+  if {$name in $exception_commands || $name eq "set_timing_derate"} {
+    lappend source_keys [list [command_key $command] $comment]
+  }
+}
+
+# Port delays that count from a reference register become numbers from the clock port. The -max delays
+# take the register's late arrival and the -min delays its early one, both derated, as the timer does.
+# Each corner gets its own file: the arrival at the slow corner is about 150 ps later than at the fast one,
+# so one file would shift the fast corner's setup budgets and the slow corner's hold budgets by that much.
+set sections [dict create clocks {} ports {} environment {} cases {} exceptions {} derates {}]
+set references {}
+foreach entry [sdc_commands $written] {
+  set command [lindex $entry 0]
+  set name [lindex [regexp -inline {^\S+} $command] 0]
+  switch -- $name {
+    current_design {
+    }
+    create_clock - create_generated_clock - set_clock_uncertainty - set_propagated_clock - set_clock_latency -
+    set_clock_transition {
+      dict lappend sections clocks $command
+    }
+    set_input_delay - set_output_delay {
+      if {[regexp {^(\S+) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $command -> name value before pin after]} {
+        set bound [expr {[string match "* -min *" " $before $after "] ? "min" : "max"}]
+        set arrival [get_property [get_pins $pin] arrival_${bound}_rise]
+        if {![string is double -strict $arrival]} {
+          error "no $bound arrival at reference pin $pin"
+        }
+        regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $command -> clock
+        dict set references $pin clock $clock
+        dict set references $pin $bound $arrival
+        set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
+        set command [format "%s %.4f %s%s" $name [expr {$value + $sign * $arrival}] $before $after]
+      }
+      dict lappend sections ports $command
+    }
+    set_driving_cell {
+      # the library is left to the timer, so that the same line serves any corner's libraries
+      dict lappend sections environment [regsub { -library \S+} $command {}]
+    }
+    set_load - set_input_transition - set_drive - set_fanout_load - set_max_transition - set_max_capacitance -
+    set_max_fanout {
+      dict lappend sections environment $command
+    }
+    set_timing_derate {
+      dict lappend sections derates $command
+    }
+    default {
+      if {$name ni $exception_commands} {
+        error "$written: no section for $name"
+      }
+      dict lappend sections [expr {$name eq "set_case_analysis" ? "cases" : "exceptions"}] $command
+    }
+  }
+}
+
+# the reason of each exception, from the source command that it came from
+proc with_reasons {commands source_keys required} {
+  set lines {}
+  foreach command $commands {
+    set reasons {}
+    set key [command_key $command]
+    foreach source $source_keys {
+      if {[keys_match $key [lindex $source 0]]} {
+        foreach line [lindex $source 1] {
+          if {$line ni $reasons} {
+            lappend reasons $line
+          }
+        }
+      }
+    }
+    if {$required && ![llength $reasons]} {
+      error "no reason in the source constraints for: $command"
+    }
+    foreach line $reasons {
+      lappend lines "# $line"
+    }
+    lappend lines $command
+  }
+  return $lines
+}
+
+set standalone $views_dir/bpu_${mode}_$::env(VIEW_CORNER).sdc
+set channel [open $standalone w]
+puts $channel "# Mode $mode of block $design_top at the $::env(VIEW_CORNER) corner, written by flow/views.tcl from the routed"
+puts $channel "# database and constraints/bpu_$mode.sdc. It reads with the Liberty of the same corner, the netlist and the SPEF."
+puts $channel "current_design $design_top"
+puts $channel "\n# clocks"
+puts $channel [join [dict get $sections clocks] \n]
+puts $channel "\n# port delays"
+puts $channel "# The budgets count from the clock arrival at a register near the mean of the extracted tree. Here each"
+puts $channel "# number holds that register's arrival at the $::env(VIEW_CORNER) corner, from the clock edge at the input of the"
+puts $channel "# clock port's driving cell, so it counts from the clock port: an input's budget plus the arrival, an output's"
+puts $channel "# budget minus it. -max delays take the late arrival and -min delays the early one, both derated."
+dict for {pin arrivals} $references {
+  puts $channel [format "# %s at %s: early %.1f ps, late %.1f ps" [dict get $arrivals clock] $pin \
+    [dict get $arrivals min] [dict get $arrivals max]]
+}
+puts $channel [join [dict get $sections ports] \n]
+puts $channel "\n# drivers and loads"
+puts $channel [join [dict get $sections environment] \n]
+puts $channel "\n# case analysis"
+puts $channel [join [with_reasons [dict get $sections cases] $source_keys 1] \n]
+puts $channel "\n# exceptions"
+puts $channel [join [with_reasons [dict get $sections exceptions] $source_keys 1] \n]
+puts $channel "\n# derates"
+puts $channel [join [with_reasons [dict get $sections derates] $source_keys 0] \n]
+close $channel
+
+# The timing model comes from the standalone constraints without their drivers: a driving cell on the clock
+# port would add its delay to every arc of the model.
+if {$mode eq "func"} {
+  set model_sdc $work_dir/bpu_func_$::env(VIEW_CORNER).model.sdc
+  set in [open $standalone]
+  set out [open $model_sdc w]
+  foreach line [split [read $in] \n] {
+    if {![string match set_driving_cell* $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  set_mode model
+  read_constraints $model_sdc
+  write_timing_model -corner $::env(VIEW_CORNER) -library_name bpu_$::env(VIEW_CORNER) $views_dir/bpu_$::env(VIEW_CORNER).lib
+}
+
+if {$mode eq "func" && $::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/bpu.lef
+  write_verilog $views_dir/bpu.v
+  write_spef $views_dir/bpu.spef
 }
