@@ -185,6 +185,7 @@ signoff: $(BUILD)/6_final.gds
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
 	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
+	echo "clock insertion and skew at each corner"; $(MAKE) --no-print-directory check-clock-insertion || status=1; \
 	exit $$status
 
 # the feed points of the sign-off drop analysis, in the configuration's form

@@ -95,3 +95,21 @@ set utilization_tolerance 3.0
 set top_signal_layer M7
 set supply_pin_layer M9
 set regfile_reach 32
+
+# clock insertion from each clock port, in ps, as the integration notes give it: the window that every register
+# and memory clock pin falls in, the skew over the registers, the skew with the memories, and the count of
+# memory clock pins; measured on sign-off run r14 and held a few ps wider
+set clock_insertion_limits {
+  SS {
+    clk {window {200 355} register_skew 70 total_skew 145 memory_pins 12}
+    cfg_clk {window {60 71} register_skew 5 total_skew 5 memory_pins 0}
+  }
+  TT {
+    clk {window {145 255} register_skew 50 total_skew 100 memory_pins 12}
+    cfg_clk {window {43 52} register_skew 5 total_skew 5 memory_pins 0}
+  }
+  FF {
+    clk {window {112 198} register_skew 38 total_skew 78 memory_pins 12}
+    cfg_clk {window {33 41} register_skew 5 total_skew 5 memory_pins 0}
+  }
+}

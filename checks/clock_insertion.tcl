@@ -1,0 +1,184 @@
+proc fail {message} {
+  puts "CLOCK INSERTION FAIL $message"
+  exit 1
+}
+
+# Every error below, the timer's own included, ends in a failure line.
+if {[catch {
+
+# inputs
+foreach name {CLOCK_CORNER CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK_LIMITS} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+foreach file [concat $::env(CLOCK_LIBS) $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_LIMITS)] {
+  if {![file readable $file]} {
+    fail "missing file $file"
+  }
+}
+source $::env(CLOCK_LIMITS)
+if {![info exists clock_insertion_limits] || ![dict exists $clock_insertion_limits $corner]} {
+  fail "no clock insertion limits for corner $corner in $::env(CLOCK_LIMITS)"
+}
+set limits [dict get $clock_insertion_limits $corner]
+
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CLOCK_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_spef $::env(CLOCK_SPEF)
+
+# The clocks start with an ideal edge at their ports and no derates, so that the figures are the tree's own.
+foreach clock [dict keys $limits] {
+  create_clock -name $clock -period 1000 [get_ports $clock]
+}
+set_propagated_clock [all_clocks]
+
+# functional mode, so that the clock gates pass the clock
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# A clock net without parasitics would read as a short wire.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially unannotated drivers\.} $annotation -> count listed]} {
+  fail "unparsed annotation report: [string range $annotation 0 200]"
+}
+set listed [split [string trim $listed] \n]
+if {[llength $listed] != $count} {
+  fail "unparsed annotation report: $count unannotated drivers, [llength $listed] listed"
+}
+set bare {}
+foreach name $listed {
+  set name [string trim $name]
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "unparsed annotation report: no pin $name"
+  }
+  if {[sta::is_clock $pin]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  fail "[llength $bare] clock net drivers without parasitics, such as [lrange $bare 0 4]"
+}
+
+# insertion at each register and memory clock pin
+set misses {}
+set rows {}
+set pins {}
+foreach clock [dict keys $limits] {
+  set limit [dict get $limits $clock]
+  set sinks {}
+  set memory_cells {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      dict set memory_cells [get_full_name $cell] $cell
+    } else {
+      lappend sinks register $pin
+    }
+  }
+
+  # a memory may have more clock pins than its timing checks name, the register file its read and write clocks
+  foreach cell [dict values $memory_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+        lappend sinks memory $pin
+      }
+    }
+  }
+
+  set insertion [dict create register {} memory {}]
+  foreach {kind pin} $sinks {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
+      fail "no arrival of $clock at [get_full_name $pin]"
+    }
+    dict lappend insertion $kind [list $early $late [get_full_name $pin]]
+  }
+
+  set registers [dict get $insertion register]
+  set memories [dict get $insertion memory]
+  if {![llength $registers]} {
+    fail "no register clock pins on $clock"
+  }
+  if {[llength $memories] != [dict get $limit memory_pins]} {
+    lappend misses "$clock has [llength $memories] memory clock pins, not [dict get $limit memory_pins]"
+  }
+
+  set figures {}
+  foreach kind {register memory} sinks [list $registers $memories] {
+    if {![llength $sinks]} {
+      dict set figures $kind {}
+      continue
+    }
+    set first [lindex [lsort -real -index 0 $sinks] 0]
+    set last [lindex [lsort -real -index 1 $sinks] end]
+    dict set figures $kind [list [lindex $first 0] [lindex $last 1] [lindex $first 2] [lindex $last 2]]
+  }
+  lassign [dict get $figures register] register_min register_max
+  set register_skew [expr {$register_max - $register_min}]
+  set total_min $register_min
+  set total_max $register_max
+  if {[llength $memories]} {
+    lassign [dict get $figures memory] memory_min memory_max
+    set total_min [expr {min($total_min, $memory_min)}]
+    set total_max [expr {max($total_max, $memory_max)}]
+  }
+  set total_skew [expr {$total_max - $total_min}]
+
+  lassign [dict get $limit window] low high
+  foreach kind {register memory} {
+    if {![llength [dict get $figures $kind]]} {
+      continue
+    }
+    lassign [dict get $figures $kind] kind_min kind_max min_pin max_pin
+    if {$kind_min < $low} {
+      lappend misses [format "%s %s insertion %.1f ps at %s is under %s ps" $clock $kind $kind_min $min_pin $low]
+    }
+    if {$kind_max > $high} {
+      lappend misses [format "%s %s insertion %.1f ps at %s is over %s ps" $clock $kind $kind_max $max_pin $high]
+    }
+  }
+  if {$register_skew > [dict get $limit register_skew]} {
+    lappend misses [format "%s register skew %.1f ps is over %s ps" $clock $register_skew [dict get $limit register_skew]]
+  }
+  if {$total_skew > [dict get $limit total_skew]} {
+    lappend misses [format "%s skew with memories %.1f ps is over %s ps" $clock $total_skew [dict get $limit total_skew]]
+  }
+
+  set memory_columns [expr {[llength $memories] ? [format "%4d %7.1f %7.1f" [llength $memories] $memory_min $memory_max] : [format "%4d %7s %7s" 0 - -]}]
+  foreach kind {register memory} {
+    if {[llength [dict get $figures $kind]]} {
+      lappend pins [format "%-8s %-8s earliest %s, latest %s" $clock $kind {*}[lrange [dict get $figures $kind] 2 3]]
+    }
+  }
+  lappend rows [format "%-8s %6d %7.1f %7.1f  %s  %7.1f %7.1f   %4s-%-4s %4s %4s" $clock [llength $registers] \
+    $register_min $register_max $memory_columns $register_skew $total_skew $low $high \
+    [dict get $limit register_skew] [dict get $limit total_skew]]
+}
+
+# table
+puts "clock insertion at $corner from an ideal edge at the clock port, no derates (ps)"
+puts [format "%-8s %6s %7s %7s  %4s %7s %7s  %7s %7s   %9s %4s %4s" clock flops min max mems min max skew "skew all" window skew all]
+foreach row $rows {
+  puts $row
+}
+foreach line $pins {
+  puts $line
+}
+foreach miss $misses {
+  puts "MISS $miss"
+}
+
+} message]} {
+  fail "error: $message"
+}
+
+if {[llength $misses]} {
+  fail [join $misses "; "]
+}
+puts "CLOCK INSERTION PASS"

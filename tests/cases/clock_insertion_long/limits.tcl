@@ -1,0 +1,8 @@
+# The clock reaches the near flop and the memory through one buffer and the far flop through six, the last
+# five on long wires. The window and skew bounds hold the short branch only.
+set clock_insertion_limits {
+  SS {
+    clk {window {0 150} register_skew 30 total_skew 30 memory_pins 1}
+    cfg_clk {window {0 150} register_skew 30 total_skew 30 memory_pins 0}
+  }
+}
