@@ -59,10 +59,13 @@ set_output_delay {*}$outside -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[8]}]
 
 # resets
+# test_mode takes rst_n to the data pins of the registers with a reset, to the clock gate enables and to the memory ports, and the bound stays on all of them
+# because a bound from a port without a clock relaxes no clocked check, while a narrower one would leave those paths unbounded
 # the tester holds rst_n steady while it shifts, and test_mode takes it around the synchronizer, so one shift period bounds it
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 # no hold relation exists for a reset that is held while the chains shift
 set_false_path -hold -from [get_ports rst_n]
+# test_mode takes cfg_rst_n to every register of the cfg_clk domain with a reset, and the bound stays on all of them for the same reason
 # the tester holds cfg_rst_n steady while it shifts, and test_mode takes it around the synchronizer, so one shift period bounds it
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # no hold relation exists for a reset that is held while the chains shift
