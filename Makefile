@@ -186,6 +186,8 @@ signoff: $(BUILD)/6_final.gds
 	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
 	echo "clock insertion and skew at each corner"; $(MAKE) --no-print-directory check-clock-insertion || status=1; \
+	echo "exception coverage"; $(MAKE) --no-print-directory report-exceptions || status=1; \
+	echo "slack of each risk and stage"; $(MAKE) --no-print-directory report-stages || status=1; \
 	exit $$status
 
 # the feed points of the sign-off drop analysis, in the configuration's form
@@ -222,3 +224,4 @@ include tb/bench.mk
 include tools/equivalence.mk
 include checks/checks.mk
 include flow/ir.mk
+include flow/reports.mk

@@ -1,5 +1,8 @@
 set mode $::env(REPORT_MODE)
 set sdc constraints/bpu_$mode.sdc
+if {[info exists ::env(REPORT_SDC)]} {
+  set sdc $::env(REPORT_SDC)
+}
 set netlist $::env(REPORT_NETLIST)
 set spef $::env(REPORT_SPEF)
 set libs $::env(REPORT_LIBS)

@@ -1,4 +1,4 @@
-.PHONY: report-exceptions report-stages
+.PHONY: report-exceptions report-stages test-report-exceptions
 
 REPORT_SPEF_DIR ?= build/signoff/bpu/parasitics
 REPORT_DIR ?= $(BUILD)/reports
@@ -49,3 +49,14 @@ report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LI
 	@echo >> $(REPORT_DIR)/stages.txt
 	@cat $(REPORT_DIR)/stages_FF.txt >> $(REPORT_DIR)/stages.txt
 	@grep -E '^block worst|^within' $(REPORT_DIR)/stages.txt
+
+# a false path between two registers of clk must fail the exception report
+test-report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
+	@mkdir -p $(REPORT_DIR)
+	@if REPORT_MODE=func REPORT_SDC=tests/cases/exception_same_clock/bpu_func.sdc REPORT_NETLIST=$(REPORT_NETLIST) \
+	    REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LIBS="$(REPORT_SLOW_LIBS)" REPORT_OUT=$(REPORT_DIR)/test_exceptions.txt \
+	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/test_exceptions.log 2>&1; then \
+	  echo "exception report passed a false path inside clk"; exit 1; fi
+	@grep -q '^func: FAIL an exception covers a same-clock path: lifting the exceptions changes the clk to clk path ends' $(REPORT_DIR)/test_exceptions.txt \
+	  || { echo "exception report failed for another reason"; tail -5 $(REPORT_DIR)/test_exceptions.log; exit 1; }
+	@echo "exception report refuses a false path inside clk"
