@@ -11,7 +11,7 @@ Standalone SDC
 --------------
 
 The source constraints give every port budget against the clock arrival at one register near the mean of the
-tree (``at_mean_arrival`` of the sign-off helper). The standalone files replace that reference by a number: an
+tree (``at_mean_arrival``, from the SDC procedures of the sign-off command). The standalone files replace that reference by a number: an
 input delay becomes the budget plus the register's clock arrival, an output delay the budget minus it, with
 the late arrival for ``-max`` and the early one for ``-min``, derated. The arrival of the reference register is
 about 302 ps early and 357 ps late at the slow corner, and 165 ps and 195 ps at the fast corner. One file for
@@ -19,7 +19,7 @@ both corners would therefore move the budgets of one of them by about 150 ps, so
 and corner.
 
 The routed block was timed in OpenSTA with the sign-off netlist and extraction, once with the source
-constraints and the sign-off helper and once with the standalone file alone. Worst slack per port group, in
+constraints and the sign-off command's SDC procedures and once with the standalone file alone. Worst slack per port group, in
 ps (source / standalone):
 
 =========  ============================================================  ===============================================================
@@ -30,7 +30,7 @@ func FF    lkp 561.9 / 562.7, res 268.0 / 268.7, prd 432.6 / 431.9       lkp 22.
 =========  ============================================================  ===============================================================
 
 Every port of mode ``func`` agrees within 1.0 ps, and every port of mode ``shift`` at the fast corner within
-2.0 ps. At the slow corner of mode ``shift`` the scan ports differ by up to 6.7 ps, because the helper picks
+2.0 ps. At the slow corner of mode ``shift`` the scan ports differ by up to 6.7 ps, because ``at_mean_arrival`` picks
 another reference register in a plain timer (``u_record.outcome_last[10]``) than in the layout session
 (``row_buffer[1]``), and the difference is that of their clock arrivals.
 
