@@ -5,7 +5,7 @@ EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 4
 
-.PHONY: equivalence eqcheck test-equivalence
+.PHONY: equivalence eqcheck test-equivalence final-equivalence
 
 # reference, netlist copy and job in $(1), from netlist $(2) changed by sed script $(3); leaves the exit code in $(1)/exit
 # eqcheck refuses inputs in its working folder and paths through the build link, so it runs in the real folder with inputs in in/.
@@ -45,3 +45,9 @@ test-equivalence: $(BUILD)/3_place.odb
 	@status=$$(cat $(EQUIV_DIR)/gate_swapped/exit); \
 	if [ "$$status" = 1 ]; then echo "equivalence refuses a netlist with one gate changed"; \
 	else echo "equivalence gave exit $$status on a netlist with one gate changed, not 1"; exit 1; fi
+
+# the final netlist against the RTL, for a layout that a functional ECO changed after routing
+final-equivalence: $(BUILD)/6_final.odb
+	$(call equivalence_run,$(EQUIV_DIR)/final,$(BUILD)/6_final.v,)
+	@status=$$(cat $(EQUIV_DIR)/final/exit); \
+	if [ "$$status" = 0 ]; then echo "final equivalence: pass"; else echo "final equivalence: FAIL (exit $$status)"; exit 1; fi
