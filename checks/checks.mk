@@ -132,7 +132,7 @@ test-macro-list:
 	@echo "macro list check refuses a table on fakeram_256x128"
 
 # clock insertion and skew at each corner, on the sign-off run's netlist and parasitics
-CLOCK_SIGNOFF ?= build/signoff/bpu
+CLOCK_SIGNOFF ?= $(SIGNOFF_OUT)
 CLOCK_LIMITS ?= flow/settings.tcl
 TYPICAL_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 CLOCK_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)

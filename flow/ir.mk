@@ -13,7 +13,7 @@ IR_FEEDS_VOLTAGE = 0.70
 IR_FEEDS_SHEET = M8 0.401 M9 0.401
 IR_FEEDS_ACTIVITY = 0.1
 IR_FEEDS_SOURCE_SIZE = strap
-IR_FEEDS_POWER ?= build/signoff/bpu/power/instances.tsv
+IR_FEEDS_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
 
 # feed patterns: name, then every Nth M9 strap of a net (or its two end straps), then shares of the strap height
 IR_FEED_PATTERNS = \

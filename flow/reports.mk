@@ -1,13 +1,13 @@
 .PHONY: report-exceptions report-stages test-report-exceptions
 
-REPORT_SPEF_DIR ?= build/signoff/bpu/parasitics
+REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 REPORT_DIR ?= $(BUILD)/reports
 REPORT_NETLIST = $(BUILD)/6_final.v
 REPORT_STA = sta -no_splash -threads 1 -exit
 
-# worst slack of the sign-off run r14, which the stage report must reproduce within 1 ps
-REPORT_SETUP_REFERENCE_PS = 47.667
-REPORT_HOLD_REFERENCE_PS = 9.9
+# worst slack of the sign-off run (r14 for release 1.0), which the stage report must reproduce within 3 ps
+REPORT_SETUP_REFERENCE_PS ?= 47.667
+REPORT_HOLD_REFERENCE_PS ?= 9.9
 
 # The timer drops the rising clock edge through the kit's clock gate when case analysis holds its test enable
 # at 1 (mode shift), because of the condition on the gate's falling arc. The reports read copies without it.
