@@ -7,7 +7,33 @@ set views_dir $build_dir/views
 set work_dir $build_dir/views_work
 file mkdir $views_dir $work_dir
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# parasitics as sign-off extracts them
+# The router's own extraction reads about 12% more wire capacitance than sign-off's, which every arc of a model
+# would carry. OpenROAD extracts the final DEF instead, as sign-off does, with the via resistance that the routed
+# database holds from the platform's RC settings, since the technology LEF has none.
+set session ${mode}_$::env(VIEW_CORNER)
+set spef $work_dir/bpu_$session.spef
+set extraction $work_dir/extract_$session.tcl
+set channel [open $extraction w]
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) [lmap shape $macro_shapes { file join $platform_dir lef $shape.lef }]] {
+  puts $channel [list read_lef $lef]
+}
+puts $channel [list read_def $build_dir/6_final.def]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    puts $channel "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
+  }
+}
+puts $channel "define_process_corner -ext_model_index 0 rules"
+puts $channel [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+puts $channel [list write_spef $spef]
+close $channel
+set log $work_dir/extract_$session.log
+if {[catch {exec openroad -no_splash -threads $::env(THREADS) -exit $extraction >& $log}]} {
+  error "extraction failed, see $log"
+}
+read_spef $spef
+
 set ::clock_tree_built 1
 read_constraints constraints/bpu_$mode.sdc
 
@@ -255,5 +281,5 @@ if {$mode eq "func"} {
 if {$mode eq "func" && $::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/bpu.lef
   write_verilog $views_dir/bpu.v
-  write_spef $views_dir/bpu.spef
+  file copy -force $spef $views_dir/bpu.spef
 }

@@ -64,3 +64,130 @@ corner. The clock to output arcs carry no derate of their own, so the chip appli
 
 These comparisons were run on the r14 layout from scripts that are not part of the repository, and the final
 layout of the release is identical to r14 (same DEF and netlist).
+
+Extraction of the views
+-----------------------
+
+The views of release 1.0 were written from the place-and-route tool's own extraction, run in each views
+session. Sign-off extracts the final DEF with OpenROAD's extractor, the platform's rules file, model 0 of that
+file, its default coupling threshold of 0.1 fF, and the platform's via resistance set on the cut layers. The
+router's extraction reads the same rules file, yet on the release layout (r15) it gives 56.80 pF of wire
+capacitance against 50.74 pF from sign-off, 12% more. The summed resistance differs by 2% (17.63 against
+17.99 Mohm).
+
+Each setting of sign-off was applied to the router's extraction, and each leaves its total unchanged. The
+router's extraction takes the rules (without them it gives 53.90 pF) and already holds the same via
+resistance, and the rules file has a single model. The power grid adds 3.33 pF to both extractions alike.
+None of the other options tried brings the two totals closer than 6%:
+
+==================================================================  ===========  ===========  ==========
+Extraction of the release layout (r15)                              Ground, pF   Coupling pF  Total, pF
+==================================================================  ===========  ===========  ==========
+Router, as the views of 1.0 ran it (couplings grounded)             56.80        0            56.80
+Router, couplings kept, model 0, sign-off's via resistance          46.71        10.09        56.80
+Router, coupling threshold 0.1 fF, or resistance from the LEF       46.71        10.09        56.80
+Router, without filler, decap and tap cells                         46.50        10.13        56.63
+Router, context depth of two layers                                 45.21        10.20        55.41
+Router, an older version of its engine                              43.91        10.48        54.39
+Router, without the power grid                                      42.84        10.63        53.47
+Sign-off                                                            28.25        22.49        50.74
+Sign-off, coupling threshold 0.001 fF                               27.42        24.14        51.57
+Sign-off, context depth of eight layers                             28.78        22.68        51.46
+Sign-off, without via resistance (total R 8.51 Mohm)                28.25        22.49        50.74
+Sign-off, without the power grid                                    23.27        24.13        47.40
+==================================================================  ===========  ===========  ==========
+
+Both SPEF files list no pin capacitance, and both timers ground the couplings at their full value, so the
+difference lies in how the router's engine turns the same rules into capacitance. It is spread over every
+net. Over the 23,455 nets above 0.5 fF the ratio of the router's figure to sign-off's has a median of 1.119
+(10th percentile 1.068, 90th 1.227), and no net differs by more than 1.9 fF. A least-squares fit of each
+net's capacitance to its routed length on each layer, its via count and a constant places the difference:
+
+=========  =================  ===========  ===========  ================
+Term       Length or count    Router       Sign-off     Difference, pF
+=========  =================  ===========  ===========  ================
+M2         57,737 um          181.5 aF/um  152.0 aF/um  +1.71
+M3         113,046 um         136.0 aF/um  124.3 aF/um  +1.32
+M4         73,112 um          157.8 aF/um  148.7 aF/um  +0.67
+M5         43,047 um          150.6 aF/um  139.4 aF/um  +0.48
+M6         31,808 um          135.8 aF/um  136.5 aF/um  -0.02
+M7         12,797 um          138.6 aF/um  144.1 aF/um  -0.07
+Vias       583,647            11.1 aF      8.2 aF       +1.73
+Each net   52,798             6.5 aF       1.8 aF       +0.25
+Total                                                   +6.06
+=========  =================  ===========  ===========  ================
+
+The excess sits on the lower layers and around vias, so short nets carry most of it: nets under 2 um read
+21% high, nets over 100 um 2%. Nets on the memories' pins read 7% high and the others 12%, so the macros are
+not the cause. The clock tree (2,818 nets driven by clock buffers or the clock ports) reads 4.21 pF against
+3.75 pF, 12.4% high. Which shapes the router counts near cell pins and vias was not traced further.
+
+The views session now writes a short script into ``views_work`` and runs OpenROAD on it: it reads the final
+DEF with the technology, cell and memory LEFs, sets on each cut layer the via resistance that the routed
+database holds from the platform's RC settings, chooses model 0 and extracts with the platform's rules. The
+session reads that SPEF in place of its own extraction, and the SPEF view is a copy of it. On the release
+layout the written SPEF equals the sign-off run's ``SS.spef`` past its header, with the same 771,255
+couplings. The netlist and LEF views are unchanged.
+
+The four sessions of ``make views`` were run on a copy of the release layout (r15) and compared as above,
+with the routed block timed in OpenSTA with sign-off's SPEF, the flow's libraries and the model's own
+constraints. Arcs in ps from an ideal edge at ``clk``, the difference positive where the model is
+pessimistic:
+
+=====================  ======  =========  ========  ======  ========  ======
+Arc                    Corner  Block      Model     Diff    Model     Diff
+                               sign-off   1.0                now
+=====================  ======  =========  ========  ======  ========  ======
+setup lkp_pc[3]        SS      -89.2      -87.2     +1.9    -89.0     +0.1
+setup lkp_type[1]      SS      -27.4      -19.4     +8.0    -27.5     -0.1
+setup res_tag[2]       SS      122.6      127.6     +5.0    122.8     +0.2
+setup res_tag[5]       SS      79.9       89.4      +9.5    83.2      +3.3
+setup res_mispredict   SS      93.6       97.8      +4.2    96.6      +3.0
+hold lkp_type[1]       SS      147.1      139.7     -7.3    147.1     +0.0
+hold lkp_pc[3]         SS      190.2      187.9     -2.3    190.0     -0.2
+hold cfg_req           SS      -21.2      -15.7     +5.6    -14.9     +6.3
+clk to prd_taken       SS      599.4      604.9     +5.5    600.0     +0.6
+clk to prd_conf[9]     SS      571.2      579.1     +7.9    571.5     +0.4
+clk to prd_tag[2]      SS      675.1      685.7     +10.6   675.2     +0.1
+min clk to prd_tag[2]  SS      568.6      576.8     -8.2    568.3     +0.3
+setup lkp_type[1]      FF      -33.1      -29.5     +3.6    -33.2     -0.1
+setup res_mispredict   FF      34.3       37.1      +2.8    36.1      +1.7
+hold lkp_type[1]       FF      94.3       90.7      -3.6    94.3      -0.1
+hold cfg_req           FF      -6.0       -3.5      +2.5    -3.1      +2.9
+clk to prd_conf[9]     FF      293.2      295.9     +2.7    293.5     +0.4
+min clk to prd_tag[2]  FF      294.9      297.4     -2.6    294.7     +0.1
+=====================  ======  =========  ========  ======  ========  ======
+
+Over all 106 inputs and 51 outputs of mode ``func``:
+
+=========================  ======  ===============  ===============
+Arcs                       Corner  Model 1.0        Model now
+=========================  ======  ===============  ===============
+Setup                      SS      -0.1 to +9.5     -0.1 to +3.3
+Hold                       SS      -7.3 to +5.6     -0.2 to +6.3
+Clock to output, late      SS      -1.7 to +10.6    +0.1 to +0.7
+Clock to output, early     SS      -8.2 to +2.4     0.0 to +0.7
+Setup                      FF      +0.1 to +5.0     -0.1 to +2.1
+Hold                       FF      -3.6 to +2.5     -0.1 to +2.9
+Clock to output, late      FF      -1.8 to +3.3     +0.1 to +0.4
+Clock to output, early     FF      -2.6 to +1.9     0.0 to +0.2
+=========================  ======  ===============  ===============
+
+The models are now at most 0.2 ps optimistic on any arc. The larger pessimism that remains (``res_tag[5]``
+and ``res_mispredict`` setup, ``cfg_req`` hold) stood against the layout's own extraction in 1.0 as well, so
+it comes from the model and not from the parasitics. It was not traced.
+
+The standalone SDC files now count their port delays from the register that the layout session picks on the
+new extraction, ``small_table[13].u_small.row[5].value[2]`` at SS (early 301.5 ps, late 359.6 ps), where
+sign-off's timer picks ``u_record.entry[57].lookup_value[9]`` (303.5 ps and 357.5 ps). Both lie within
+0.1 ps of the mean, but their early and late arrivals differ by 2 ps. Timed as in the first table of this
+record, the lookup, resolve and prediction ports of mode ``func`` now differ from the source constraints by
+2.0 to 2.1 ps at SS (0.8 ps for 1.0) and by 0.2 ps at FF (1.0 ps for 1.0), stricter on the inputs and looser
+on the outputs. The register port and scan ports agree within 0.1 ps, and mode ``shift`` shows the same
+differences as mode ``func``.
+
+Not checked: the typical corner, the mode ``shift`` models (none are written), the pin capacitances and
+limits in the Liberty, and a sign-off run on the new views. The block was timed with the flow's libraries,
+not with sign-off's run-time copies of the sequential libraries. The four sessions were run by a shell
+loop that repeats the ``views`` target, and the comparison scripts are not part of the repository. The
+flow's own reports at the final stage still come from the router's extraction.
