@@ -1,7 +1,7 @@
 Braniewo BPU interface
 ======================
 
-The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written.
+The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 1.1. Release 1.0 differs only in the ID register and in CONTROL bit 1, as the register table states.
 
 Ports
 -----
@@ -83,7 +83,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - Predicted direction
+     - Predicted direction, 0 while prediction is disabled
    * - ``prd_conf``
      - out
      - 10
@@ -152,7 +152,16 @@ Lookup and prediction
 
 A lookup is presented by holding ``lkp_valid`` high for one ``clk`` cycle together with ``lkp_pc``, ``lkp_type`` and ``lkp_tag``. The block accepts a lookup in every cycle in which it is out of reset and never stalls. A lookup sampled at the rising edge that ends cycle *c* gives its prediction in cycle *c* + 6: ``prd_valid`` is high for that one cycle with ``prd_taken``, ``prd_conf`` and ``prd_tag`` (equal to ``lkp_tag``). In a cycle without a prediction, ``prd_valid``, ``prd_taken``, ``prd_conf`` and ``prd_tag`` are all 0.
 
-``prd_taken`` is 1 when the perceptron sum is zero or positive. ``prd_conf`` is the magnitude of the sum, saturated to 1023. The design specification gives the sum. A prediction is delivered for every accepted lookup, including one that a repair squashed (see below), because the latency is fixed.
+``prd_taken`` is 1 when the perceptron sum is zero or positive and prediction is enabled. ``prd_conf`` is the magnitude of the sum, saturated to 1023. The design specification gives the sum. A prediction is delivered for every accepted lookup, including one that a repair squashed (see below), because the latency is fixed.
+
+Prediction disable
+------------------
+
+CONTROL.PREDICT_DISABLE lets the core be brought up with every conditional branch predicted not taken. It applies to a lookup sampled at the end of cycle *c* when it is 1 in cycle *c* + 5, the cycle in which the prediction is formed. A write performed in cycle *W* therefore first applies to the lookup sampled at the end of cycle *W* - 4, whose prediction is delivered in cycle *W* + 2.
+
+While it applies, ``prd_taken`` is 0, and ``prd_valid``, ``prd_tag`` and ``prd_conf`` are as they would be without it, so the confidence still shows the magnitude of the sum. The speculative global history records the delivered direction, not taken, for the branch. The path history, the recency stack, the loop and backward-branch counters and the branch record are unchanged by the bit, and so is the low-confidence flag, which compares ``prd_conf`` with THRESHOLD.
+
+The branch unit reports ``res_mispredict`` against the delivered direction, and training and repair follow it as described below. A branch that is actually taken therefore resolves as mispredicted while the bit applies, repairs the history with ``res_taken`` and trains toward taken. A branch that is not taken trains only when its prediction had low confidence, even where the sum favoured taken. Because the history holds the direction that the core fetched for every branch, with or without the bit, a mispredicting resolve restores it to the true path up to the resolved branch, as it does with prediction enabled. Software that must keep the weights while prediction is disabled also clears TRAIN_ENABLE.
 
 Resolve
 -------
@@ -203,7 +212,7 @@ Where requests meet
    * - Mispredicting resolves in consecutive cycles, younger first
      - Both are accepted. The younger one's repair is applied at the end of *R* + 1 and the older one's at the end of *R* + 2, which wins.
    * - A register write and the predictions in flight
-     - A THRESHOLD write performed in ``clk`` cycle *W* applies to every prediction delivered in cycle *W* + 2 or later. A CONTROL write applies to resolves presented in cycle *W* + 1 or later.
+     - A THRESHOLD write performed in ``clk`` cycle *W* applies to every prediction delivered in cycle *W* + 2 or later. So does the PREDICT_DISABLE bit of a CONTROL write, whose first affected lookup is the one sampled at the end of cycle *W* - 4. The TRAIN_ENABLE bit of a CONTROL write applies to resolves presented in cycle *W* + 1 or later.
    * - A snapshot read by a resolve and a snapshot write by a lookup of the same tag
      - Cannot meet under rules 3 and 4. A read in the cycle of the write returns the old snapshot.
    * - A pending update and a lookup that reuses its tag
@@ -232,13 +241,13 @@ Addresses are word addresses. Reads of an unlisted address return 0 and writes t
    * - 0x00
      - ID
      - RO
-     - 0x42505501
-     - Identification
+     - 0x42505502
+     - Identification. Bits 7:0 are the block's revision, 0x02 in release 1.1 (0x42505501, revision 0x01, in release 1.0)
    * - 0x01
      - CONTROL
      - RW
      - 0x00000001
-     - Bit 0 TRAIN_ENABLE. Other bits read 0
+     - Bit 0 TRAIN_ENABLE. Bit 1 PREDICT_DISABLE (release 1.1; in release 1.0 it reads 0 and a write to it is ignored). Other bits read 0
    * - 0x02
      - THRESHOLD
      - RW

@@ -112,7 +112,7 @@ Large-table weights are signed 8-bit values from -128 to 127 and enter the sum a
 * ``f(w) = 2*w - 15`` for w >= 16, which gives 17 to 47,
 * ``f(w) = 2*w + 16`` for w <= -17, which gives -18 to -48.
 
-The sum ``S`` of the four large weights and the N transferred small weights lies within -1280 to 1260 and is held in 12 bits. ``prd_taken`` is ``S >= 0``, and ``prd_conf`` is ``|S|`` saturated to 1023. The prediction has low confidence when ``prd_conf`` is below THRESHOLD[9:0].
+The sum ``S`` of the four large weights and the N transferred small weights lies within -1280 to 1260 and is held in 12 bits. The direction is ``S >= 0`` gated by CONTROL.PREDICT_DISABLE as it stands in cycle 5, and it is both ``prd_taken`` and the direction that the history push records. ``prd_conf`` is ``|S|`` saturated to 1023 whatever the bit. The prediction has low confidence when ``prd_conf`` is below THRESHOLD[9:0].
 
 Tables and memories
 -------------------
@@ -150,7 +150,7 @@ History
 
 The history buffer holds 256 entries of a direction bit and the three path bits of a branch, with a head pointer that names the slot of the next push. The live history registers hold the newest 64 direction bits (``ghist[0]`` newest) and the path bits of the newest 10 entries, so the cycle-1 hash never reads the buffer. At all times the live registers equal the 64 buffer entries below the head.
 
-At the end of its cycle 5 every lookup that is not squashed pushes its predicted direction and its path bits: it writes buffer slot ``head``, increments the head and shifts the live registers. The direction and path history therefore lack the up to four lookups still ahead in the pipeline when a lookup is hashed, and the reference model has the same lag.
+At the end of its cycle 5 every lookup that is not squashed pushes its delivered direction (``prd_taken``) and its path bits: it writes buffer slot ``head``, increments the head and shifts the live registers. The direction and path history therefore lack the up to four lookups still ahead in the pipeline when a lookup is hashed, and the reference model has the same lag.
 
 The buffer is read through two rotators, each of which selects the 64 entries below a given slot. One reloads the live registers at a repair, the other gives the trainer the window of a recorded lookup.
 
@@ -185,6 +185,15 @@ A mispredicting resolve of tag *A* accepted in cycle *R* clears the predicted, r
 Every lookup sampled at the end of cycle *R* or earlier is squashed. Its changes at the end of cycle *R* still take place: a lookup in its cycle 1 during *R* takes the reuse actions for its tag, and a lookup in its cycle 5 during *R* pushes history and sets its tag's predicted state, which the younger-tag clear then overrides. After the end of cycle *R* a squashed lookup still delivers its prediction but changes no tag state, pushes no history and writes no record fields that are read later. Its updates of the recency stack and counters at the end of cycles *R* and *R* + 1 are overwritten by the restore.
 
 At the end of cycle *R* + 1 the repair restores the recency stack from the snapshot of *A*, the loop hash and both counters from the record of *A*, and the head to the record's push pointer plus 1. It rewrites the direction bit of the buffer slot at the push pointer with ``res_taken``, and reloads the live registers from the 64 entries up to and including that slot, with the corrected bit. A second repair accepted in cycle *R* + 1 is applied at the end of *R* + 2 and overrides the first.
+
+Prediction disable
+------------------
+
+CONTROL.PREDICT_DISABLE is a register of the ``clk`` domain, loaded like TRAIN_ENABLE by a CONTROL write and cleared by reset. In cycle 5 it forces the direction to not taken ahead of both of its uses, the prediction output register and the history push, and it leaves the magnitude, the saturation and the threshold compare alone. One gate on the direction is the whole change to the pipeline, so the latency and the throughput stay as they are.
+
+The history stays on the path that the core fetches whatever the bit does. Each branch pushes the direction that it delivers, in the cycle in which it is registered for the pins, so the direction in the buffer and the one that the core followed are the same bit. The branch unit flags a mispredict when the delivered direction differs from the outcome, and a repair rewrites that branch's slot with ``res_taken`` and reloads the live registers from the slots up to it. After a repair the history therefore holds the true directions of every branch up to the resolved one, for branches predicted with the bit clear, set or changing between them, exactly as in release 1.0, where the delivered and the predicted direction were always equal. A branch delivered as not taken that turns out not taken needs no repair, since the history already holds not taken.
+
+The branch record keeps its hash pointer, push pointer and low-confidence flag as before. Training decides on ``res_mispredict`` and the low-confidence flag, so while the bit applies it trains the branches that the core found mispredicted, which are those actually taken, and the low-confidence ones.
 
 Training
 --------
@@ -358,3 +367,5 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit c279f55, after the first full pass through synthesis, layout and the whole sign-off. A later change to it needs a reason from a report, a review or a failing test.
+
+Release 1.1 changes the RTL after freeze for a change request of the core's bring-up: a bit that disables the predicted direction, and the block's revision in the ID register. The change is made as an ECO on the routed block of release 1.0. The frozen RTL and testbench stay as they are in ``rtl/`` and ``tb/`` and still build release 1.0. The change to the RTL, the reference model and the testbench is held as patches in ``eco/``, which make applies to a copy before synthesis and simulation of release 1.1. The changed modules are the register block (``bpu_regs``), the sum stage (``bpu_sum``) and their connection in the top module.
