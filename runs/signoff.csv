@@ -14,3 +14,18 @@ bpu,setup_slack_ns,0.047667
 bpu,synth_cells,40853
 bpu,timed_endpoints,56563
 bpu,wire_length_um,331547
+bpu-eco,bench_lookup_latency_cycles,6
+bpu-eco,bench_predictions_per_kcycle,1000
+bpu-eco,cell_area_um2,9131.82
+bpu-eco,core_area_um2,27209.8
+bpu-eco,die_area_um2,28740.1
+bpu-eco,excepted_endpoints,21568
+bpu-eco,exceptions,20
+bpu-eco,hold_slack_ns,0.009902
+bpu-eco,max_delays_ns,11.25
+bpu-eco,period_ns,1.25
+bpu-eco,power_mw,54.8368
+bpu-eco,setup_slack_ns,0.045133
+bpu-eco,synth_cells,40768
+bpu-eco,timed_endpoints,56567
+bpu-eco,wire_length_um,332005
