@@ -5,7 +5,7 @@ The Braniewo BPU is the conditional branch direction predictor of one server cor
 
 N is the parameter ``SMALL_TABLES`` of the top module, 12 by plan and allowed from 8 to 16. It is fixed at the first synthesis to come nearest 50,000 cells, and the value chosen is recorded in the run records and in the CONFIG register.
 
-The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
+The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 adds 18 cells to it by its ECO, 51,899 in all (run r17). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
 
 Notation
 --------

@@ -29,6 +29,8 @@ r12    c279f55   GDS                  +64.0     0           +7.9       0        
 r13    c279f55   sign-off (groups)    +45.1     0           +7.6       0         0      15,362      56%
 r14    c279f55   sign-off (whole)     +40.6     0           +7.8       0         0      15,362      56%
 r15    aaa6a11   release sign-off     +40.6     0           +7.8       0         0      15,362      56%
+r16    e73ed92   sign-off (whole)     +40.6     0           +7.8       0         0      15,364      56%
+r16f   e73ed92   final                +57.6     0           +13.6      0         0      15,473      57%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -38,6 +40,11 @@ the new ECO stage, and ran the whole sign-off with the release bars. Its routed 
 r14, and its record is ``r15.rst``, with the verdict lines in ``signoff_r15.txt``. ``views.rst`` compares the
 hand-off views with the routed block.
 
+Runs r16 and r17 are release 1.1, the functional ECO on r15's routed block, and r16f is the whole flow on the
+changed RTL (``make eco-full-flow``). From r16 on the commit named is that of the whole repository, since the
+RTL change is a patch in ``eco/``. Their record is ``r16.rst``, with the verdict lines in ``signoff_r17.txt``.
+``bpu_layout.png`` now shows the final block of release 1.1.
+
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
 
 The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
@@ -45,8 +52,8 @@ The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 ar
 synchronizer), ``r13.rst`` (r12 and r13, clock buffers for the memories) and ``r14.rst`` (supply straps on
 M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``signoff_r14.txt``.
 
-``bpu_layout.png`` shows the final block of r14 and r15 at 0.5 um a pixel, drawn by ``make runs/bpu_layout.png``
-from the final DEF.
+``bpu_layout.png`` shows the final block at 0.5 um a pixel, drawn by ``make runs/bpu_layout.png`` from the final
+DEF (``BUILD=build/eco`` for release 1.1).
 
 ``signoff.csv`` holds the main figures of r14 as the sign-off command recorded them, written by ``make signoff
 SIGNOFF_FLAGS=--record``. Later whole runs are held to it within 2%.
