@@ -135,3 +135,33 @@ The architecture plan was reviewed against the requirements before design work b
      - Low
      - The trainer starts every pending update at the retire pointer. A full queue takes no entry for it, and LARGE_SKIPPED counts the update (specification, Training). The small tables then train at one update every four cycles under full traffic. In the specification.
      - ``test=starve``
+
+Release 1.1
+-----------
+
+The change of release 1.1 (CONTROL.PREDICT_DISABLE and the revision in ID) was reviewed against the interface, the specification and the Braniewo BPU integration notes, and against the changed RTL, by working cases cycle by cycle. These held: a CONTROL write with a lookup in every stage, where the bit first gates the lookup sampled at the end of *W* - 4, delivered in *W* + 2, with the same bit at the pins and in the history push; the bit changed between a branch's prediction and its resolve, and repairs of branches predicted with the bit set among younger ones with it clear and the reverse, since the restore takes ``res_taken`` and never the bit; a repair in *W*, *W* + 1 and *W* + 2; squashed lookups; mispredicting resolves in consecutive cycles in both orders; the trainer's window, which holds the delivered directions that the lookup hashed; the crossing of ``hold_wdata[1]`` under the existing bound; and the write's own acknowledge, which returns CONTROL before the write. The write timing and the case of P1 were also run in a short directed simulation of the changed RTL, outside the testbench. The rows below are the findings, none of which needs a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1. With the bit set, tags 3 and 5 are delivered not taken and both are taken. The branch unit resolves tag 5 first, as the interface allows. Its repair leaves the slot of tag 3 at not taken until tag 3 resolves, so the history does not then hold "the true directions of every branch up to the resolved one" (specification, Prediction disable). "Every mispredicting resolve repairs it to the true path" (integration notes, Revision and bring-up) fails in the same case, and also for the resolve of a younger tag that an older repair has already cleared, which is ignored.
+     - Low
+     - None to the design, which behaves as in release 1.0. The text should say that a repair restores the directions that the core fetched, with the resolved branch corrected to ``res_taken``, and that an older branch still unresolved keeps its delivered direction until its own repair. Fixed in the interface (Prediction disable), the specification (Prediction disable) and the integration notes (Revision and bring-up).
+     - ``test=repair`` (pairs resolved younger first with the bit set, history against the model)
+   * - P2. The specification (Branch record and tag state) says that the prediction writes its direction into the record. The RTL and the reference model keep none, and the section Prediction disable lists the record's fields without it. A model written from the first text must choose between the sign of the sum and the delivered direction, and the second would make the record depend on the bit, against the interface (Prediction disable).
+     - Low
+     - The direction was removed from the record's fields in the specification (Branch record and tag state).
+     - Every run (record fields of the model and the RTL agree)
+   * - P3. With CONTROL at 0x00000003, a ``rst_n`` reset clears PREDICT_DISABLE and zeroes every weight, so each prediction after it has a sum of 0 and is delivered taken until CONTROL is written again, the opposite of the bring-up setting. The integration notes (Revision and bring-up) do not mention the reset.
+     - Low
+     - None to the design, since the reset value is given (interface, Registers). The integration notes should say that a ``clk`` reset clears the bit, and that a CONTROL write requested while ``rst_n`` is held is performed in the cycle that ends at edge 5 after the release, so it applies from the first accepted lookup (edge 3). Both are now in the integration notes (Revision and bring-up), the second marked as not simulated.
+     - ``test=reset`` (CONTROL reads 0x00000001 after ``rst_n`` with the bit set). A CONTROL write waiting through the reset is planned
+   * - P4. With CONTROL at 0x00000003, a not-taken branch whose sum is +200 is delivered not taken, resolves without a mispredict and above the threshold, and is never trained, so it mispredicts again once the bit is cleared. A taken branch whose sum is +200 resolves as mispredicted and is trained toward taken at every resolve, which it would not be with the bit clear. Training under the bit therefore moves weights only toward taken outside low confidence.
+     - Low
+     - None to the design. The rule is stated (interface, Prediction disable), and the perceptron's own rule would need the sign of the sum in every record, 64 more flops than the ECO adds. The integration notes now give 0x00000002 as the bring-up setting and say how 0x00000003 trains, and the specification (Prediction disable) states the effect.
+     - ``test=random,seed=1`` to ``3`` (CONTROL writes with the bit set, weights against the model)

@@ -161,7 +161,7 @@ CONTROL.PREDICT_DISABLE lets the core be brought up with every conditional branc
 
 While it applies, ``prd_taken`` is 0, and ``prd_valid``, ``prd_tag`` and ``prd_conf`` are as they would be without it, so the confidence still shows the magnitude of the sum. The speculative global history records the delivered direction, not taken, for the branch. The path history, the recency stack, the loop and backward-branch counters and the branch record are unchanged by the bit, and so is the low-confidence flag, which compares ``prd_conf`` with THRESHOLD.
 
-The branch unit reports ``res_mispredict`` against the delivered direction, and training and repair follow it as described below. A branch that is actually taken therefore resolves as mispredicted while the bit applies, repairs the history with ``res_taken`` and trains toward taken. A branch that is not taken trains only when its prediction had low confidence, even where the sum favoured taken. Because the history holds the direction that the core fetched for every branch, with or without the bit, a mispredicting resolve restores it to the true path up to the resolved branch, as it does with prediction enabled. Software that must keep the weights while prediction is disabled also clears TRAIN_ENABLE.
+The branch unit reports ``res_mispredict`` against the delivered direction, and training and repair follow it as described below. A branch that is actually taken therefore resolves as mispredicted while the bit applies, repairs the history with ``res_taken`` and trains toward taken. A branch that is not taken trains only when its prediction had low confidence, even where the sum favoured taken. Because the history holds the direction that the core fetched for every branch, with or without the bit, an accepted mispredicting resolve restores it to the path that the core fetches after the redirect, with the resolved branch's direction corrected, as it does with prediction enabled. Older branches keep their delivered directions until their own resolves. Software that must keep the weights while prediction is disabled also clears TRAIN_ENABLE.
 
 Resolve
 -------

@@ -169,7 +169,7 @@ The features use the values after this update.
 Branch record and tag state
 ---------------------------
 
-Each tag owns one record. In cycle 1 the lookup writes ``pch``, ``lkp_type``, the head pointer as it stands in cycle 1 (the hash pointer), ``pos`` and the updated loop hash, loop count and backward-branch count, and in cycle 2 it writes its updated recency stack into the snapshot array. At the end of cycle 5 the prediction writes its push pointer (the slot that it pushes into), its direction and its low-confidence flag. These writes are not observable for a lookup that is later squashed, because its tag is allocated again by the corrected path before it can be predicted.
+Each tag owns one record. In cycle 1 the lookup writes ``pch``, ``lkp_type``, the head pointer as it stands in cycle 1 (the hash pointer), ``pos`` and the updated loop hash, loop count and backward-branch count, and in cycle 2 it writes its updated recency stack into the snapshot array. At the end of cycle 5 the prediction writes its push pointer (the slot that it pushes into) and its low-confidence flag. The record keeps no direction. These writes are not observable for a lookup that is later squashed, because its tag is allocated again by the corrected path before it can be predicted.
 
 Each tag also has a predicted, a resolved and a pending state bit and an outcome bit, all cleared by reset.
 
@@ -191,9 +191,9 @@ Prediction disable
 
 CONTROL.PREDICT_DISABLE is a register of the ``clk`` domain, loaded like TRAIN_ENABLE by a CONTROL write and cleared by reset. In cycle 5 it forces the direction to not taken ahead of both of its uses, the prediction output register and the history push, and it leaves the magnitude, the saturation and the threshold compare alone. One gate on the direction is the whole change to the pipeline, so the latency and the throughput stay as they are.
 
-The history stays on the path that the core fetches whatever the bit does. Each branch pushes the direction that it delivers, in the cycle in which it is registered for the pins, so the direction in the buffer and the one that the core followed are the same bit. The branch unit flags a mispredict when the delivered direction differs from the outcome, and a repair rewrites that branch's slot with ``res_taken`` and reloads the live registers from the slots up to it. After a repair the history therefore holds the true directions of every branch up to the resolved one, for branches predicted with the bit clear, set or changing between them, exactly as in release 1.0, where the delivered and the predicted direction were always equal. A branch delivered as not taken that turns out not taken needs no repair, since the history already holds not taken.
+The history stays on the path that the core fetches whatever the bit does. Each branch pushes the direction that it delivers, in the cycle in which it is registered for the pins, so the direction in the buffer and the one that the core followed are the same bit. The branch unit flags a mispredict when the delivered direction differs from the outcome, and a repair rewrites that branch's slot with ``res_taken`` and reloads the live registers from the slots up to it. After a repair the history therefore holds the path that the core fetches after its redirect: the delivered directions of the older branches and the true direction of the resolved one. An older branch that is still unresolved keeps its delivered direction until its own resolve, which corrects it if it was wrong, so once every branch up to the resolved one has resolved the history holds their true directions. This holds for branches predicted with the bit clear, set or changing between them, exactly as in release 1.0, where the delivered and the predicted direction were always equal. A branch delivered as not taken that turns out not taken needs no repair, since the history already holds not taken.
 
-The branch record keeps its hash pointer, push pointer and low-confidence flag as before. Training decides on ``res_mispredict`` and the low-confidence flag, so while the bit applies it trains the branches that the core found mispredicted, which are those actually taken, and the low-confidence ones.
+The branch record keeps its hash pointer, push pointer and low-confidence flag as before. Training decides on ``res_mispredict`` and the low-confidence flag, so while the bit applies it trains the branches that the core found mispredicted, which are those actually taken, and the low-confidence ones. Outside low confidence it therefore moves weights only toward taken: a not-taken branch whose sum favours taken is not trained, and a taken branch is trained at every resolve. The perceptron's own rule would need the sign of the sum in every record, which the change does not add.
 
 Training
 --------
