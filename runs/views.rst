@@ -191,3 +191,65 @@ limits in the Liberty, and a sign-off run on the new views. The block was timed 
 not with sign-off's run-time copies of the sequential libraries. The four sessions were run by a shell
 loop that repeats the ``views`` target, and the comparison scripts are not part of the repository. The
 flow's own reports at the final stage still come from the router's extraction.
+
+Release 1.1
+~~~~~~~~~~~
+
+The views of release 1.1 were written by the committed views script from a copy of run r16's ECO layout,
+whose final DEF and netlist are identical to those of the release run r17. The four sessions ran one mode and
+one corner each, by the same shell loop as above, with 4 threads. The SPEF view equals the r16 sign-off run's
+``SS.spef`` past its date line, with 52,816 nets (18 more than 1.0), 771,788 couplings and 50.80 pF of wire
+capacitance (50.74 pF on 1.0). The sign-off run's ``SS.spef``, ``TT.spef`` and ``FF.spef`` are one file, as
+on 1.0, so the block was timed with ``SS.spef`` at the slow corner and ``FF.spef`` at the fast corner. The
+netlist view equals the final netlist, and the LEF view equals that of 1.0.
+
+The models were compared with the routed block of r16 as above, the block timed with the flow's libraries,
+the final netlist without filler, decap and tap cells, sign-off's SPEF and each model's own constraints. Over
+all 106 inputs and 51 outputs of mode ``func``, in ps, positive where the model is pessimistic:
+
+=========================  ======  ===============  ===============
+Arcs                       Corner  Model 1.0, r15   Model 1.1, r16
+=========================  ======  ===============  ===============
+Setup                      SS      -0.1 to +3.3     -0.1 to +3.3
+Hold                       SS      -0.2 to +6.3     -0.2 to +6.3
+Clock to output, late      SS      +0.1 to +0.7     +0.1 to +0.7
+Clock to output, early     SS      0.0 to +0.7      0.0 to +0.7
+Setup                      FF      -0.1 to +2.1     -0.1 to +2.1
+Hold                       FF      -0.1 to +2.9     -0.1 to +2.9
+Clock to output, late      FF      +0.1 to +0.4     +0.1 to +0.4
+Clock to output, early     FF      0.0 to +0.2      0.0 to +0.2
+=========================  ======  ===============  ===============
+
+The extremes sit on the same arcs as on 1.0 (``res_tag[5]`` setup, ``cfg_req`` hold). Against r15, no arc of
+the block or of the model moves by more than 0.4 ps, and the largest moves are on the register port
+(``cfg_rdata[10]`` clock to output, ``cfg_req`` setup), where the ECO added its logic. The lookup, resolve and
+prediction arcs move by at most 0.1 ps. ``lkp_pc[1:0]`` have no timed path on either release and are not
+among the 106 inputs.
+
+On r16 the views session takes ``small_table[14].u_small.row[20].value[4]`` as reference register at SS
+(early 301.5 ps, late 359.6 ps) and ``small_table[4].u_small.row[54].value[4]`` at FF (165.9 ps and
+195.7 ps). A plain timer reading the source constraints picks ``small_table[2].u_small.weight[5]`` at SS
+(302.1 ps and 359.0 ps) and ``small_table[1].u_small.row[42].value[1]`` at FF (166.2 ps and 195.4 ps). Timed
+as in the first table of this record, with the r16 sign-off run's netlist, libraries and SPEF, the
+standalone files differ from the source constraints as follows (worst slack, ps):
+
+=======  ====================================  ===============  ===============
+Corner   Ports                                 r15              r16
+=======  ====================================  ===============  ===============
+SS       lookup and resolve inputs             -2.0 to -2.1     -0.6 to -0.7
+SS       prediction outputs                    +2.0 to +2.1     +0.6 to +0.7
+FF       lookup, resolve, prediction           0.2              0.3
+SS, FF   register port, scan ports             within 0.1       within 0.1
+=======  ====================================  ===============  ===============
+
+At FF the standalone files are again stricter on the inputs and looser on the outputs. Mode ``shift`` shows
+the same differences as mode ``func``. The effective constraints of the r16 sign-off
+run name yet other registers (``u_record.entry[9].lookup_value[18]`` at SS, ``u_regs.counter[8].count[10]``
+at FF). In the plain timer their arrivals lie within 0.8 ps of those in the standalone files, and their
+arrivals in the sign-off session itself were not read.
+
+Not checked on 1.1, as on 1.0: the typical corner, the mode ``shift`` models (none are written), the pin
+capacitances and limits in the Liberty, and a sign-off run on the views. The model comparison used the flow's
+libraries, not sign-off's run-time copies of the sequential libraries. The GDS view was copied and not compared. The 127 and 129 drivers without
+parasitics in the block timing (the layout's and sign-off's SPEF) are the same count as on r15 and were not
+traced. The scripts of the comparison are not part of the repository.
