@@ -259,7 +259,7 @@ Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_e
 Timing exceptions
 -----------------
 
-Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r15, commit aaa6a11).
+Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r17 of release 1.1, commit 0b8a8cc). The ECO's new register adds one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -286,11 +286,11 @@ Both modes carry the same eight exceptions, on the two reset pins and on the cro
      - Asynchronous to ``cfg_clk``
    * - ``set_max_delay 1250 -ignore_clock_latency -from cfg_clk -to clk``
      - ``func``
-     - 332
+     - 333
      - The request passes a two-flop synchronizer, and the held address and write data are read only after it, so one ``clk`` period bounds their skew
    * - ``set_false_path -hold -from cfg_clk -to clk``
      - ``func``
-     - 332
+     - 333
      - Asynchronous clocks
    * - ``set_max_delay 1250 -ignore_clock_latency -from clk -to cfg_clk``
      - ``func``
@@ -302,11 +302,11 @@ Both modes carry the same eight exceptions, on the two reset pins and on the cro
      - Asynchronous clocks
    * - ``set_max_delay 10000 -ignore_clock_latency -from rst_n``
      - ``shift``
-     - 10,012
+     - 10,013
      - The tester holds ``rst_n`` steady while it shifts, and ``test_mode`` takes it around the synchronizer to every register with a reset, to the clock gate enables and to the memory ports (9,420 register and gate pins, 592 memory pins)
    * - ``set_false_path -hold -from rst_n``
      - ``shift``
-     - 10,012
+     - 10,013
      - Held steady while the chains shift
    * - ``set_max_delay 10000 -ignore_clock_latency -from cfg_rst_n``
      - ``shift``
@@ -318,11 +318,11 @@ Both modes carry the same eight exceptions, on the two reset pins and on the cro
      - Held steady while the chains shift
    * - ``set_max_delay 10000 -ignore_clock_latency -from cfg_clk -to clk``
      - ``shift``
-     - 332
+     - 333
      - The synchronizers stay in the path in shift, and the clocks stay asynchronous
    * - ``set_false_path -hold -from cfg_clk -to clk``
      - ``shift``
-     - 332
+     - 333
      - Asynchronous clocks
    * - ``set_max_delay 10000 -ignore_clock_latency -from clk -to cfg_clk``
      - ``shift``
@@ -333,7 +333,7 @@ Both modes carry the same eight exceptions, on the two reset pins and on the cro
      - 33
      - Asynchronous clocks
 
-In mode ``func`` 367 of 28,276 timed endpoints lie under an exception, and in mode ``shift`` 10,080 of 28,285. The sign-off command counts 21,562 excepted endpoints because it adds up the endpoints of every exception line over both modes, so an endpoint under a maximum delay and its paired false path counts twice, and because it also counts, in mode ``func``, the ``test_mode`` legs of the two reset bypass multiplexers, which case analysis holds off (20,824 in ``shift`` and 738 in ``func``). The report also shows that in mode ``func`` no exception covers a path launched and captured by ``clk`` (28,084 endpoints) or by ``cfg_clk`` (189 endpoints): each exception's own paths start at a port with no clock or at the other clock, and lifting every exception leaves the worst slack of each same-clock endpoint unchanged. ``make test-report-exceptions`` shows the report refusing a false path between two ``clk`` registers.
+In mode ``func`` 368 of 28,278 timed endpoints lie under an exception, and in mode ``shift`` 10,081 of 28,287. The sign-off command counts 21,568 excepted endpoints because it adds up the endpoints of every exception line over both modes, so an endpoint under a maximum delay and its paired false path counts twice, and because it also counts, in mode ``func``, the ``test_mode`` legs of the two reset bypass multiplexers, which case analysis holds off (20,828 in ``shift`` and 740 in ``func``). The report also shows that in mode ``func`` no exception covers a path launched and captured by ``clk`` (28,086 endpoints) or by ``cfg_clk`` (189 endpoints): each exception's own paths start at a port with no clock or at the other clock, and lifting every exception leaves the worst slack of each same-clock endpoint unchanged. ``make test-report-exceptions`` shows the report refusing a false path between two ``clk`` registers.
 
 The two reset exceptions of mode ``shift`` cover far more endpoints than those of mode ``func``, because ``test_mode`` takes the reset pins around their synchronizers. The wide form is kept on purpose. A maximum delay from a pin with no clock relaxes no clocked check and only adds a bound, and narrowing it to some of the pins would leave the paths to the others with no bound at all.
 

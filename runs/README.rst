@@ -31,6 +31,7 @@ r14    c279f55   sign-off (whole)     +40.6     0           +7.8       0        
 r15    aaa6a11   release sign-off     +40.6     0           +7.8       0         0      15,362      56%
 r16    e73ed92   sign-off (whole)     +40.6     0           +7.8       0         0      15,364      56%
 r16f   e73ed92   final                +57.6     0           +13.6      0         0      15,473      57%
+r17    0b8a8cc   release sign-off     +40.6     0           +7.8       0         0      15,364      56%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.

@@ -5,7 +5,8 @@ Release 1.1 adds CONTROL.PREDICT_DISABLE and the revision 0x02 in ID. It is an E
 release 1.0: every cell of 1.0 keeps its place, new cells go only on sites that filler cells give up, and only
 the nets that they touch are routed again. Run r16 was the first clean-checkout ``make signoff`` of the ECO
 (commit e73ed92), followed by a whole sign-off run that wrote the figures of the new configuration. Run r17 is
-the clean-checkout ``make signoff SIGNOFF_FLAGS="--release -v" THREADS=8`` of the release commit.
+the clean-checkout ``make signoff SIGNOFF_FLAGS="--release -v" THREADS=8`` of the release commit 0b8a8cc,
+followed by ``make views`` in the same checkout.
 
 The change
 ----------
@@ -125,7 +126,9 @@ sign-off figures. The post-route ECO stage found nothing to repair. This databas
 Views
 -----
 
-The views are now extracted as sign-off extracts, which the record on the views explains (``views.rst``).
+The views are now extracted as sign-off extracts, which the record on the views explains (``views.rst``). On the
+layout of release 1.1 the SPEF view equals sign-off's after its header, and the models are at most 0.2 ps
+optimistic on any arc at SS and FF, as on release 1.0.
 
 Record
 ------
@@ -143,9 +146,31 @@ figures that moved are the setup slack (45.1 against 47.7 ps, the port budget re
 cells (40,768 against 40,853, a new synthesis of the changed RTL), the timed and excepted endpoints (one
 register more) and, by less than 0.1%, the power, cell area and wire length.
 
+Release run r17
+---------------
+
+A clean clone of 0b8a8cc with ``build/`` linked to an empty folder and an empty HOME ran ``make signoff`` with
+the release bars. It rebuilt release 1.0 to the same final DEF as r15, made the same ECO as r16 (the ECO'd DEF
+and netlist equal r16's byte for byte), and ended with exit 0 after 29 min 16 s. The verdict lines and the own
+checks are in ``signoff_r17.txt``::
+
+    PASS  frozen       3 of 3 items passed, 189 s
+    PASS  faults       5 of 5 items passed, 114 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bpu-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure equals r16's. The five faults were caught: the three rebank faults by their bench runs, the
+256x128 table by the macro list check, and the late disable by ``test=regport``. The SLVT share (1.42%), the
+floorplan and scan targets, the scan shift through all nine chains (chain 3 now 1,638 flops and not inverting),
+the four-state outputs after reset in all twelve runs and the clock insertion at SS, TT and FF all passed.
+``stages_r17.txt`` and ``exceptions_r17.txt`` keep the two timing reports. ``make views`` then took 1 min 56 s.
+
+CI (``.ci/run``) on a clean clone of 0b8a8cc with an empty HOME, run beside r17, passed all 18 steps in
+19 min 32 s, the ECO from a clean build and its equivalence among them.
+
 Not checked
 -----------
 
 Timing and power through the memories rest on their typical-only views and planned power. The scan shift
-check is a zero-delay simulation, and no capture cycle is timed. The views' models were compared with the
-routed block on the 1.0 layout, not on that of 1.1. The whole flow on the changed RTL was not signed off.
+check is a zero-delay simulation, and no capture cycle is timed. The views' models were compared in mode
+``func`` at SS and FF only. The whole flow on the changed RTL was not signed off.

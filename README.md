@@ -6,7 +6,7 @@ The Braniewo BPU is the conditional branch direction predictor of one server cor
 
 The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge.
 
-Version 1.1 is released from the commit that its release record names. It adds CONTROL.PREDICT_DISABLE, which makes every prediction not taken for the core's bring-up, and the block's revision in the low byte of ID (0x42505502). It was made as a functional ECO on the routed block of version 1.0: 18 cells were added on sites that filler cells gave up, no cell of 1.0 was moved, removed or resized, and 38 nets were routed. A clean checkout of the release commit, with an empty `build/`, ran `make signoff` with the release bars (run r17) to SIGNOFF PASS, the frozen check included, and every check of the project's own passed. `make views` then wrote the hand-off views. Nothing is pending. The release record is `runs/r16.rst`.
+Version 1.1 is released from commit 0b8a8cc. It adds CONTROL.PREDICT_DISABLE, which makes every prediction not taken for the core's bring-up, and the block's revision in the low byte of ID (0x42505502). It was made as a functional ECO on the routed block of version 1.0: 18 cells were added on sites that filler cells gave up, no cell of 1.0 was moved, removed or resized, and 38 nets were routed. A clean checkout of the release commit, with an empty `build/`, ran `make signoff` with the release bars (run r17) to SIGNOFF PASS, the frozen check included, and every check of the project's own passed. `make views` then wrote the hand-off views. Nothing is pending. The release record is `runs/r16.rst`.
 
 Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Its RTL, testbench and scripts are still those of `rtl/`, `tb/` and `flow/`, so it stays buildable from this checkout as well as from its commit (see Building).
 
@@ -34,8 +34,8 @@ Figures are from run r17, the clean-checkout `make signoff` of the release commi
 | Clock insertion, `clk` | figures for the chip | 284.3 to 347.2 ps to registers at SS, 158.1 to 190.1 ps at FF, register skew 62.9 ps at SS | the same | `make check-clock-insertion`, r17 |
 | Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | r17 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same survivor | r17 |
-| Timing models | agree with the signed-off block | at most 0.2 ps optimistic on any arc, at SS and FF, against the sign-off extraction (on the 1.0 layout) | up to 7.3 ps optimistic for hold | `runs/views.rst` |
-| CI | about 20 minutes | CI_RESULT | 14 passed in 8 min 46 s | `.ci/run` trial |
+| Timing models | agree with the signed-off block | at most 0.2 ps optimistic on any arc, at SS and FF, against the routed block with the sign-off extraction; SPEF view equal to sign-off's | up to 7.3 ps optimistic for hold | `runs/views.rst` |
+| CI | about 20 minutes | 18 passed, 0 failed in 19 min 32 s on a clean clone of commit 0b8a8cc with an empty HOME, run beside the sign-off of r17 | 14 passed in 8 min 46 s | `.ci/run` trial |
 
 The whole flow was also run once on the changed RTL to the final database (`make eco-full-flow`, run r16 on commit e73ed92): 52,722 cells, setup +57.6 ps and hold +13.6 ps by the flow's own extraction (which gave +40.6 and +7.8 ps on release 1.0), 0 router markers. It is the start of the next release of the base layers and is not signed off.
 
@@ -128,7 +128,7 @@ Open:
 * Setup and hold margins are small (+45.1 ps at SS, +9.9 ps at FF). The tightest setup path runs from `res_tag` to the record's restore fields. Setup fell by 2.6 ps from 1.0 on the same path, because the port budget is now taken from another register near the mean clock arrival.
 * Timing and power through the memories rest on typical-only views and planned power, so those figures are estimates.
 * The static drop rests on the project's own feed points, two on each of every other M9 strap, 21.6 um apart, and not on the chip's bump map. The integration notes give the drop with fewer feeds from the project's own analysis, whose `VDD` figures read 0.32 points lower than sign-off's.
-* The views' models were compared with the routed block on the 1.0 layout only. The standalone SDC files agree with the source constraints within 2.1 ps at the slow corner, since the views session takes the port budgets from another register near the mean clock arrival than sign-off does.
+* The standalone SDC files agree with the source constraints within 0.7 ps on the layout of 1.1 (2.1 ps on that of 1.0), because the views session takes the port budgets from another register near the mean clock arrival than a timer reading the source constraints does. Another layout may show about 2 ps again.
 * The scan shift check is a zero-delay simulation. It shows that every chain returns its pattern and nothing about shift timing, which the sign-off command times in mode `shift`. No capture cycle (`scan_en` at 0, `test_mode` at 1) is timed.
 * The drop during the reset walk, in which all eight RAMs write in every cycle, was not analysed.
 * The testbench takes the cycle of a CONTROL write from the reference model's register access, not from a synchronizer model of its own, and checks only the newest history bit directly.
