@@ -8,7 +8,7 @@ The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um)
 
 Version 1.1 is released from commit 0b8a8cc. It adds CONTROL.PREDICT_DISABLE, which makes every prediction not taken for the core's bring-up, and the block's revision in the low byte of ID (0x42505502). It was made as a functional ECO on the routed block of version 1.0: 18 cells were added on sites that filler cells gave up, no cell of 1.0 was moved, removed or resized, and 38 nets were routed. A clean checkout of the release commit, with an empty `build/`, ran `make signoff` with the release bars (run r17) to SIGNOFF PASS, the frozen check included, and every check of the project's own passed. `make views` then wrote the hand-off views. Nothing is pending. The release record is `runs/r16.rst`.
 
-Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Its RTL, testbench and scripts are still those of `rtl/`, `tb/` and `flow/`, so it stays buildable from this checkout as well as from its commit (see Building).
+Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Its RTL and testbench are still those of `rtl/` and `tb/`, and this checkout rebuilds its final DEF to the bit, which `make eco-base` checks against run r15's SHA-256. It also builds from its own commit (see Building).
 
 ## Targets and results
 
