@@ -3,25 +3,8 @@ include tools/tools.mk
 
 BUILD ?= build/bpu
 
-# Release 1.1 is built from the patched sources, its layout from the functional ECO on release 1.0's, and
-# the whole flow on the same sources in a folder of its own.
-ifneq ($(filter build/eco build/eco-full,$(BUILD)),)
-RTL_DIR = build/eco/src/rtl
-TB_DIR = build/eco/src/tb
-endif
-ifeq ($(BUILD),build/eco)
-ECO_START = 5_3_change
-SIGNOFF_CONFIG = signoff/bpu_eco.toml
-SIGNOFF_OUT = build/signoff/bpu-eco
-SCAN_DIR = build/eco/scan
-FOUR_STATE_DIR = build/eco/four-state
-EQUIV_DIR = build/eco/eq
-REPORT_SETUP_REFERENCE_PS = 45.133
-REPORT_HOLD_REFERENCE_PS = 9.9
-endif
 RTL_DIR ?= rtl
 TB_DIR ?= tb
-ECO_START ?= 5_3_fill
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
@@ -30,8 +13,8 @@ SIGNOFF_SDC_DIR = /opt/signoff
 export DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS
 export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR
 
-.PHONY: all synth floorplan place cts route eco final gds layout-views ir ci-flow check-floorplan early FORCE \
-        test-floorplan-check test-stray-macro layout-signoff check-slvt check-floorplan-final test-slvt-check \
+.PHONY: all synth floorplan place cts route eco final gds views ir ci-flow check-floorplan early FORCE \
+        test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
         test-floorplan-start power-sources
 .DELETE_ON_ERROR:
 
@@ -55,7 +38,7 @@ $(eval $(call stamp,floorplan,threads $(THREADS),$(BUILD)/synth/synth.v $(FLOW_C
 $(eval $(call stamp,place,threads $(THREADS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,threads $(THREADS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
 $(eval $(call stamp,route,threads $(THREADS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
-$(eval $(call stamp,eco,threads $(THREADS),$(BUILD)/$(ECO_START).odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl))
+$(eval $(call stamp,eco,threads $(THREADS),$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl))
 $(eval $(call stamp,final,threads $(THREADS),$(BUILD)/5_4_eco.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
 
 # synthesis
@@ -122,11 +105,10 @@ $(BUILD)/5_3_fill.odb: $(STAMPS)/route.sum
 	  || { tail -30 $(LOGS)/5_route.log; exit 1; }
 
 # repair of setup, hold, slew and capacitance on the routed block, incremental detailed route
-# It starts from the filled route, or from the functional ECO of a later release.
 eco: $(BUILD)/5_4_eco.odb
 
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco.sum
-	BUILD_DIR=$(BUILD) ECO_START=$(ECO_START) $(call PNR,$(LOGS)/5_4_eco) flow/eco.tcl > /dev/null 2>&1 \
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_4_eco) flow/eco.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/5_4_eco.log; exit 1; }
 	@grep '^eco' $(LOGS)/5_4_eco.log
 
@@ -201,7 +183,7 @@ test-slvt-check:
 SIGNOFF_CONFIG ?= signoff/bpu.toml
 SIGNOFF_OUT ?= build/signoff/bpu
 
-layout-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -228,7 +210,7 @@ early: $(BUILD)/3_place.odb
 # hand-off views: abstract, timing models at both corners, netlist, parasitics, standalone constraints by mode and corner
 VIEW_SESSIONS = func-slow shift-slow func-fast shift-fast
 
-layout-views: $(BUILD)/6_final.gds
+views: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	rm -rf $(BUILD)/views $(BUILD)/views_work
 	@for session in $(VIEW_SESSIONS); do \
@@ -249,4 +231,3 @@ include tools/equivalence.mk
 include checks/checks.mk
 include flow/ir.mk
 include flow/reports.mk
-include eco/eco.mk

@@ -1,4 +1,4 @@
-set start_db $::env(BUILD_DIR)/$::env(ECO_START).odb
+set start_db $::env(BUILD_DIR)/5_3_fill.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 set block [ord::get_db_block]

@@ -42,6 +42,7 @@ module bpu #(
   wire [31:0] read_data;
   wire [9:0] threshold;
   wire train_enable;
+  wire predict_disable;
   reg [7:0] walk;
 
   wire valid_1;
@@ -159,6 +160,7 @@ module bpu #(
     .read_data(read_data),
     .threshold(threshold),
     .train_enable(train_enable),
+    .predict_disable(predict_disable),
     .event_lookup(valid_1),
     .event_repair(repair),
     .event_trained(start),
@@ -365,6 +367,7 @@ module bpu #(
     .valid_5(valid_5),
     .tag_5(tag_5),
     .threshold(threshold),
+    .predict_disable(predict_disable),
     .prd_valid(prd_valid),
     .prd_taken(prd_taken),
     .prd_conf(prd_conf),

@@ -11,6 +11,7 @@ module bpu_regs #(
   output reg [31:0] read_data,
   output reg [9:0] threshold,
   output reg train_enable,
+  output reg predict_disable,
   input event_lookup,
   input event_repair,
   input event_trained,
@@ -19,7 +20,7 @@ module bpu_regs #(
   input event_large_skipped
 );
 
-  localparam [31:0] IDENTIFICATION = 32'h42505501;
+  localparam [31:0] IDENTIFICATION = 32'h42505502;
   localparam [31:0] LATENCY = 6;
   localparam [31:0] CONFIGURATION = (LATENCY << 8) | SMALL_TABLES;
 
@@ -57,10 +58,12 @@ module bpu_regs #(
   always @(posedge clk) begin
     if (reset) begin
       train_enable <= 1'b1;
+      predict_disable <= 1'b0;
       threshold <= 10'd24;
     end else if (write) begin
       if (hold_addr == 8'h01) begin
         train_enable <= hold_wdata[0];
+        predict_disable <= hold_wdata[1];
       end
       if (hold_addr == 8'h02) begin
         threshold <= hold_wdata[9:0];
@@ -101,7 +104,7 @@ module bpu_regs #(
   always @(*) begin
     case (hold_addr)
       8'h00: register_value = IDENTIFICATION;
-      8'h01: register_value = {31'd0, train_enable};
+      8'h01: register_value = {30'd0, predict_disable, train_enable};
       8'h02: register_value = {22'd0, threshold};
       8'h03: register_value = CONFIGURATION;
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18: register_value = counter_values[32*hold_addr[3:0] +: 32];

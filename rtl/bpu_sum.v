@@ -8,6 +8,7 @@ module bpu_sum #(
   input valid_5,
   input [5:0] tag_5,
   input [9:0] threshold,
+  input predict_disable,
   output reg prd_valid,
   output reg prd_taken,
   output reg [9:0] prd_conf,
@@ -69,7 +70,9 @@ module bpu_sum #(
   end
 
   // cycle 5: sign, magnitude and threshold
-  assign taken = ~sum[11];
+  // A disabled prediction is not taken both at the pins and in the speculative history, so that the
+  // history follows the path that the core fetches.
+  assign taken = ~sum[11] & ~predict_disable;
   assign magnitude = sum[11] ? 12'd0 - sum : sum;
   assign confidence = |magnitude[11:10] ? 10'd1023 : magnitude[9:0];
   assign low_confidence = confidence < threshold;

@@ -249,6 +249,7 @@ module bpu_ref #(
 
   // registers
   logic        train_enable;
+  logic        predict_disable;
   logic [9:0]  threshold;
   logic [31:0] counter_lookups;
   logic [31:0] counter_repairs;
@@ -419,6 +420,7 @@ module bpu_ref #(
       request_sync_2 <= 1'b0;
       acknowledge <= 1'b0;
       train_enable <= 1'b1;
+      predict_disable <= 1'b0;
       threshold <= 10'd24;
       counter_lookups <= 32'd0;
       counted_events <= 9'd0;
@@ -785,8 +787,9 @@ module bpu_ref #(
       s5_sum <= s4_sum;
 
       // cycle 5: prediction, push, record
+      // the history takes the delivered direction, so it follows the path that the core fetches
       magnitude = int'(s5_sum);
-      taken = magnitude >= 0;
+      taken = magnitude >= 0 && !predict_disable;
       if (magnitude < 0)
         magnitude = -magnitude;
       confidence = (magnitude > 1023) ? 10'd1023 : 10'(magnitude);
@@ -856,8 +859,8 @@ module bpu_ref #(
       register_value = 32'd0;
       if (request_sync_2 && !acknowledge) begin
         case (hold_addr)
-          8'h00: register_value = 32'h42505501;
-          8'h01: register_value = {31'd0, train_enable};
+          8'h00: register_value = 32'h42505502;
+          8'h01: register_value = {30'd0, predict_disable, train_enable};
           8'h02: register_value = {22'd0, threshold};
           8'h03: register_value = {20'd0, 4'd6, 3'd0, 5'(SMALL_TABLES)};
           8'h10: register_value = counter_lookups;
@@ -894,7 +897,10 @@ module bpu_ref #(
 
       if (register_write) begin
         case (hold_addr)
-          8'h01: train_enable <= hold_wdata[0];
+          8'h01: begin
+            train_enable <= hold_wdata[0];
+            predict_disable <= hold_wdata[1];
+          end
           8'h02: threshold <= hold_wdata[9:0];
           8'h10: counter_lookups <= hold_wdata;
           8'h11: counter_repairs <= hold_wdata;
