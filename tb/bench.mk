@@ -9,7 +9,9 @@ BENCH_DESIGN = $(sort $(wildcard $(RTL_DIR)/*.v)) models/fakeram_256x64.v models
 BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=history test=bank \
   test=starve test=repair test=loop test=regport test=reset test=transfer_reset
 
-.PHONY: bench bench-four-state
+BENCH_PERIODS = 1.25 1.111 1.0
+
+.PHONY: bench bench-four-state bench-periods
 
 # the clock gate is a kit cell; this behavioural model stands in for it in simulation
 $(BENCH_DIR)/clock_gate_model.v:
@@ -23,22 +25,34 @@ $(BENCH_DIR)/fast/$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_FILES)
 	$(call BENCH_BUILD_FAST,$(BENCH_TOP),$(BENCH_DIR)/fast) $^ > $(BENCH_DIR)/build_fast.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build_fast.log; exit 1; }
 
-# every run from the project root; a run passes when its last line is BENCH PASS
+# every run from the project root at the period $(1), logs in $(2); a run passes when its last line is BENCH PASS
+define BENCH_FAST_RUNS
+mkdir -p $(2); failed=0; begin=$$(date +%s.%N); \
+for run in $(BENCH_RUNS); do \
+  log=$(2)/$$run.fast.log; \
+  start=$$(date +%s.%N); \
+  $(call BENCH_RUN_FAST,$(BENCH_TOP),$(BENCH_DIR)/fast) +$$(echo $$run | sed 's/$(comma)/ +/g') $(1) > $$log 2>&1; \
+  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+    printf '%-24s %6.2f s  pass\n' $$run $$seconds; \
+  else \
+    printf '%-24s %6.2f s  FAIL  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; failed=1; \
+  fi; \
+done; \
+printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$begin" | bc); \
+[ $$failed -eq 0 ]
+endef
+
 bench: $(BENCH_DIR)/fast/$(BENCH_TOP)
-	@mkdir -p $(BENCH_DIR)/logs
-	@failed=0; begin=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/logs/$$run.fast.log; \
-	  start=$$(date +%s.%N); \
-	  $(call BENCH_RUN_FAST,$(BENCH_TOP),$(BENCH_DIR)/fast) +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
-	    printf '%-24s %6.2f s  pass\n' $$run $$seconds; \
-	  else \
-	    printf '%-24s %6.2f s  FAIL  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; failed=1; \
-	  fi; \
+	@$(call BENCH_FAST_RUNS,$(BENCH_PERIOD),$(BENCH_DIR)/logs)
+
+# the same runs at each period of BENCH_PERIODS, so that no count in the bench holds at 1.25 ns alone
+bench-periods: $(BENCH_DIR)/fast/$(BENCH_TOP)
+	@failed=0; \
+	for period in $(BENCH_PERIODS); do \
+	  echo "period $$period ns"; \
+	  ( $(call BENCH_FAST_RUNS,+period_ns=$$period,$(BENCH_DIR)/logs/period_$$period) ) || failed=1; \
 	done; \
-	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	exit $$failed
 
 bench-four-state: $(BENCH_DESIGN) $(BENCH_FILES)

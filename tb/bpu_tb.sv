@@ -124,7 +124,32 @@ module bpu_tb;
   real period_ns = 1.25;
   real cfg_offset_ns = 0.3;
   bit setup_done = 1'b0;
-  longint watchdog_cycles = 60000;
+
+  // clk cycles that stand for a time, derived from the clk period and the 10 ns of cfg_clk
+  localparam longint CFG_NOMINAL_PS = 10000;
+  localparam real REQUEST_DELAY_NS = 0.3;
+  longint period_ps;
+  int cfg_cycles;
+  longint cfg_period_ps;
+  longint watchdog_cycles;
+  int transfer_cycles;
+
+  // cfg_clk takes the whole number of clk periods nearest 10 ns, so that its phase against clk stays where it is set
+  task automatic derive_counts();
+    period_ps = longint'(period_ns * 1000.0);
+    cfg_cycles = int'((CFG_NOMINAL_PS + period_ps / 2) / period_ps);
+    if (cfg_cycles < 1)
+      cfg_cycles = 1;
+    cfg_period_ps = cfg_cycles * period_ps;
+
+    // 60,000 cycles or 75 us, whichever is longer, since register transfers take more cycles at a faster clk
+    watchdog_cycles = (75_000_000 + period_ps - 1) / period_ps;
+    if (watchdog_cycles < 60000)
+      watchdog_cycles = 60000;
+
+    // a register transfer, up to the fall of its acknowledge, takes about five and a half cfg_clk periods
+    transfer_cycles = (11 * cfg_cycles + 1) / 2;
+  endtask
 
   // random streams, one for each process so that both simulators draw alike
   bit [31:0] rng_fetch = 32'h1;
@@ -163,11 +188,14 @@ module bpu_tb;
   endtask
 
   // clocks
+  // both halves are whole picoseconds, because a rounded half period would let cfg_clk drift against clk
   initial begin
+    longint low_ps;
     wait (setup_done);
+    low_ps = period_ps / 2;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #(period_ns / 2.0) clk = 1'b0;
+      #(real'(low_ps) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - low_ps) / 1000.0) clk = 1'b0;
     end
   end
 
@@ -175,18 +203,18 @@ module bpu_tb;
   // the generator keeps its own time, since $realtime after fractional delays is not exact in every simulator
   initial begin
     longint now_ps;
-    longint period_ps;
     longint offset_ps;
     longint rise_ps;
+    longint high_ps;
     now_ps = 0;
     wait (setup_done);
+    high_ps = cfg_period_ps / 2;
     forever begin
-      period_ps = longint'(period_ns * 1000.0);
       offset_ps = longint'(cfg_offset_ns * 1000.0);
-      rise_ps = ((now_ps + 5000 - offset_ps + period_ps - 1) / period_ps) * period_ps + offset_ps;
+      rise_ps = ((now_ps + cfg_period_ps - high_ps - offset_ps + period_ps - 1) / period_ps) * period_ps + offset_ps;
       #(real'(rise_ps - now_ps) / 1000.0) cfg_clk = 1'b1;
-      #5.0 cfg_clk = 1'b0;
-      now_ps = rise_ps + 5000;
+      #(real'(high_ps) / 1000.0) cfg_clk = 1'b0;
+      now_ps = rise_ps + high_ps;
     end
   end
 
@@ -1086,7 +1114,7 @@ module bpu_tb;
     cfg_lock = 1'b1;
     if (!cfg_req) begin
       @(posedge cfg_clk);
-      #0.3;
+      #(REQUEST_DELAY_NS);
     end
     cfg_aborted = 1'b0;
     cfg_req = 1'b1;
@@ -1133,7 +1161,7 @@ module bpu_tb;
     end
     if (!cfg_aborted) begin
       @(posedge cfg_clk);
-      #0.3;
+      #(REQUEST_DELAY_NS);
       cfg_outstanding = 1'b0;
       if (!cfg_keep_request) begin
         cfg_req = 1'b0;
@@ -1962,20 +1990,23 @@ module bpu_tb;
     wait_cycles(200);
 
     // both at their minimum lengths together, in traffic, in both release orders
+    // the read is raised once cfg_rst_n has ended, five cfg_clk periods in, and waits for clk
     fork
       clk_reset(260);
       cfg_reset(4);
       begin
-        wait_cycles(40);
+        wait_cycles(5 * cfg_cycles);
         cfg_read(8'h00, value);
       end
     join
     traffic_profile(15, 0, 15, 3, 20);
     wait_cycles(300);
+
+    // cfg_rst_n falls up to 1.2 cfg_clk periods after it is started, and still before rst_n rises
     fork
       clk_reset(260);
       begin
-        wait_cycles(258);
+        wait_cycles(260 - (6 * cfg_cycles + 4) / 5);
         cfg_reset(4);
       end
     join
@@ -2036,7 +2067,7 @@ module bpu_tb;
     force_mode = NATURAL;
     traffic_profile(30, 0, 10, 0, 10);
     wait_cycles(100);
-    for (int offset = 0; offset < 44; offset++) begin
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
       fork
         if (offset % 2 == 0)
           cfg_write(8'h02, 32'(offset * 7));
@@ -2093,8 +2124,9 @@ module bpu_tb;
   endtask
 
   // N5: a THRESHOLD write waits through rst_n, and cfg_rst_n drops it near the first clk edges out of reset
-  // cfg_rst_n falls 2 ns after a cfg_clk edge and clears the captured request 24 clk periods after that edge
-  // rst_n rises after the clk edge that ends the lead, which moves the clear over clk edges 1 to 8 of the release
+  // cfg_rst_n falls 2 ns after a cfg_clk edge and clears the captured request three cfg_clk periods after that edge,
+  // which is 3 * cfg_cycles clk edges later. rst_n rises after the clk edge that ends the lead, which moves the clear
+  // over clk edges 1 to 8 of the release
   bit dropped_ack_watch = 1'b0;
 
   always @(posedge cfg_clk) begin
@@ -2121,7 +2153,7 @@ module bpu_tb;
     outcomes = "";
     for (int step = 0; step < 8; step++) begin
       set_cfg_phase(step);
-      lead = 24 - step;
+      lead = 3 * cfg_cycles - step;
       clk_reset_assert();
       cfg_drop_on_reset = 1'b1;
       dropped_ack_watch = 1'b1;
@@ -2218,13 +2250,13 @@ module bpu_tb;
     $display("cfg_rst_n at the capture edge: %0d writes done whole, %0d not done", done, not_done);
   endtask
 
-  // the request rises 0.3 ns after an edge, so the capture edge is 10 ns after that edge
+  // the request rises shortly after an edge, and the capture edge is one cfg_clk period after that edge
   task automatic edge_reset(input real shift, input bit [9:0] data);
     realtime fall_time;
     realtime edge_time;
     @(cfg_raised);
     if (shift < 0.0) begin
-      #(9.7 + shift);
+      #(real'(cfg_period_ps) / 1000.0 - REQUEST_DELAY_NS + shift);
       cfg_rst_n = 1'b0;
       fall_time = $realtime;
       @(posedge cfg_clk);
@@ -2249,6 +2281,7 @@ module bpu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    derive_counts();
     rng_fetch = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
     rng_main = 32'h85eb_ca6b ^ (32'(seed) * 32'h0001_0001);
     rng_cfg = 32'hc2b2_ae35 ^ 32'(seed);
