@@ -1,7 +1,7 @@
 Braniewo BPU interface
 ======================
 
-The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 1.1. Release 1.0 differs only in the ID register and in CONTROL bit 1, as the register table states.
+The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes releases 1.1 and 1.2, which have the same function, registers and ID (0x42505502). The revision in ID counts changes of function, and release 1.2, a new layout of the same design, has none. Release 1.0 differs only in the ID register and in CONTROL bit 1, as the register table states.
 
 Ports
 -----
@@ -242,12 +242,12 @@ Addresses are word addresses. Reads of an unlisted address return 0 and writes t
      - ID
      - RO
      - 0x42505502
-     - Identification. Bits 7:0 are the block's revision, 0x02 in release 1.1 (0x42505501, revision 0x01, in release 1.0)
+     - Identification. Bits 7:0 are the block's revision, 0x02 in releases 1.1 and 1.2 (0x42505501, revision 0x01, in release 1.0)
    * - 0x01
      - CONTROL
      - RW
      - 0x00000001
-     - Bit 0 TRAIN_ENABLE. Bit 1 PREDICT_DISABLE (release 1.1; in release 1.0 it reads 0 and a write to it is ignored). Other bits read 0
+     - Bit 0 TRAIN_ENABLE. Bit 1 PREDICT_DISABLE (from release 1.1; in release 1.0 it reads 0 and a write to it is ignored). Other bits read 0
    * - 0x02
      - THRESHOLD
      - RW

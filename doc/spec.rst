@@ -368,4 +368,6 @@ RTL freeze
 
 The RTL was frozen at commit c279f55, after the first full pass through synthesis, layout and the whole sign-off. A later change to it needs a reason from a report, a review or a failing test.
 
-Release 1.1 changes the RTL after freeze for a change request of the core's bring-up: a bit that disables the predicted direction, and the block's revision in the ID register. The change is made as an ECO on the routed block of release 1.0. The frozen RTL and testbench stay as they are in ``rtl/`` and ``tb/`` and still build release 1.0. The change to the RTL, the reference model and the testbench is held as patches in ``eco/``, which make applies to a copy before synthesis and simulation of release 1.1. The changed modules are the register block (``bpu_regs``), the sum stage (``bpu_sum``) and their connection in the top module.
+Release 1.1 changed the RTL after freeze for a change request of the core's bring-up: a bit that disables the predicted direction, and the block's revision in the ID register. It was made as an ECO on the routed block of release 1.0, with the RTL and testbench changes held as patches beside the frozen sources. The changed modules are the register block (``bpu_regs``), the sum stage (``bpu_sum``) and their connection in the top module.
+
+Release 1.2 is the respin of the base layers that follows that ECO. The change of release 1.1 is part of the RTL and the testbench, and the whole flow builds the block again from them, with the floorplan, pins and outline of release 1.0. Its function is that of release 1.1, and no change is made for timing.
