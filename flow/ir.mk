@@ -1,4 +1,4 @@
-.PHONY: ir-feeds pin-table
+.PHONY: ir-feeds ir-reset-walk ir-reset-walk-study pin-table
 
 # supply feed study on the final layout
 # The study reads the routed database and writes only under IR_FEEDS_DIR; make final builds its input.
@@ -40,6 +40,91 @@ ir-feeds:
 	  sed "s/^/$$name /" $(IR_FEEDS_DIR)/$$name/result.txt >> $(IR_FEEDS_DIR)/table.txt; \
 	done
 	@cat $(IR_FEEDS_DIR)/table.txt
+
+# static drop of the reset walk on the final layout, by the flow's drop analysis
+# Each case names a factor on the planned power of every 256x64 RAM, and the register files keep theirs.
+# The analysis reads the routed database through a link and writes only under IR_WALK_DIR.
+IR_WALK_DIR ?= build/ir-reset-walk
+IR_WALK_DB ?= $(BUILD)/6_final.odb
+IR_WALK_CASES ?= planned:1 walk:2 walk-write-bound:4
+
+ir-reset-walk: THREADS = 4
+ir-reset-walk:
+	@test -f $(IR_WALK_DB) || { echo "no routed database $(IR_WALK_DB): run make final"; exit 1; }
+	@mkdir -p $(IR_WALK_DIR)
+	@rm -f $(IR_WALK_DIR)/table.txt
+	@for entry in $(IR_WALK_CASES); do \
+	  name=$${entry%%:*}; scale=$${entry#*:}; case_dir=$(IR_WALK_DIR)/$$name; \
+	  rm -rf $$case_dir; mkdir -p $$case_dir/reports; ln -s $(abspath $(IR_WALK_DB)) $$case_dir/6_final.odb; \
+	  BUILD_DIR=$$case_dir IR_STAGE=6_final IR_MACRO_SCALE="fakeram_256x64 $$scale" \
+	    $(call PNR,$$case_dir/ir) flow/ir.tcl > /dev/null 2>&1 \
+	    || { tail -20 $$case_dir/ir.log; exit 1; }; \
+	  awk -v name=$$name -v scale=$$scale ' \
+	    /^Net / { net = $$3 } \
+	    /^Total power/ { power = $$4 * 1e3 } \
+	    /^Worstcase IR drop/ { drop = $$4 * 1e3 } \
+	    /^Percentage drop/ { printf "%s ram_scale %s %s power_mw %.1f drop_mv %.2f drop_percent %s\n", name, scale, net, power, drop, $$4; count++ } \
+	    END { if (count != 2) exit 1 }' $$case_dir/ir.log >> $(IR_WALK_DIR)/table.txt \
+	    || { echo "no drop figures for both nets in $$case_dir/ir.log"; exit 1; }; \
+	done
+	@cat $(IR_WALK_DIR)/table.txt
+
+# static drop of the reset walk by the feed study's analysis on the signed-off pattern, and the walk's cell power
+# The walk cases read the instance power of the walk at the typical corner with sign-off's extraction, and the
+# workload case reads sign-off's instance power report. Each case names a factor on the planned power of every
+# 256x64 RAM, which the study adds to the file's. The slow corner's cell power is for the flow's analysis.
+IR_WALK_STUDY_DIR ?= build/ir-reset-walk-study
+IR_WALK_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+IR_WALK_STUDY_CASES ?= workload:signoff:1 walk:walk:2 walk-write-bound:walk:4
+IR_WALK_PATTERN = $(filter signed-off:%,$(IR_FEED_PATTERNS))
+
+# VDD drop of the sign-off analysis over the study's on the signed-off pattern (integration notes, Supply connection)
+IR_FEEDS_VDD_RATIO = 1.27
+
+ir-reset-walk-study: THREADS = 4
+ir-reset-walk-study:
+	@for input in $(IR_WALK_DB) $(IR_FEEDS_POWER) $(IR_WALK_SPEF); do \
+	  test -f $$input || { echo "no input $$input: run make final and make signoff"; exit 1; }; \
+	done
+	@rm -rf $(IR_WALK_STUDY_DIR)
+	@mkdir -p $(IR_WALK_STUDY_DIR)
+	@for run in typical:$(IR_WALK_SPEF) slow:; do \
+	  corner=$${run%%:*}; out=$(IR_WALK_STUDY_DIR)/power-$$corner; \
+	  BUILD_DIR=$$out WALK_OUT=$$out WALK_DB=$(IR_WALK_DB) WALK_CORNER=$$corner WALK_SPEF=$${run#*:} \
+	    $(call PNR,$$out) flow/walk_power.tcl > /dev/null 2>&1 \
+	    || { tail -20 $$out.log; exit 1; }; \
+	  awk -v corner=$$corner '$$2 == corner && $$3 == "cells_mw" && $$4 ~ /^[0-9.]+$$/ { print "cell_power", $$0; count++ } \
+	    END { if (count != 2) exit 1 }' $$out/result.txt >> $(IR_WALK_STUDY_DIR)/table.txt \
+	    || { echo "no cell power figures in $$out/result.txt"; exit 1; }; \
+	done
+	@pattern=$(IR_WALK_PATTERN); rest=$${pattern#*:}; stride=$${rest%%:*}; shares=$$(echo $${rest#*:} | tr , ' '); \
+	for entry in $(IR_WALK_STUDY_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%%:*}; scale=$${rest#*:}; case_dir=$(IR_WALK_STUDY_DIR)/$$name; \
+	  case $$source in \
+	    signoff) power=$(IR_FEEDS_POWER) ;; \
+	    walk) power=$(IR_WALK_STUDY_DIR)/power-typical/instances.tsv ;; \
+	    *) echo "case $$entry: power file is signoff or walk"; exit 1 ;; \
+	  esac; \
+	  BUILD_DIR=$$case_dir IR_OUT=$$case_dir IR_DB=$(IR_WALK_DB) \
+	    IR_CORNER=$(IR_FEEDS_CORNER) IR_VOLTAGE=$(IR_FEEDS_VOLTAGE) IR_SHEET="$(IR_FEEDS_SHEET)" \
+	    IR_ACTIVITY=$(IR_FEEDS_ACTIVITY) IR_SOURCE_SIZE=$(IR_FEEDS_SOURCE_SIZE) IR_POWER_FILE=$$power \
+	    IR_MACRO_SCALE="fakeram_256x64 $$scale" IR_PATTERN="stride $$stride shares {$$shares}" \
+	    $(call PNR,$$case_dir) flow/ir_feeds.tcl > /dev/null 2>&1 \
+	    || { tail -20 $$case_dir.log; exit 1; }; \
+	  awk -v name=$$name -v source=$$source -v scale=$$scale -v ratio=$(IR_FEEDS_VDD_RATIO) ' \
+	    FNR == NR { if ($$0 ~ /^power file: [0-9.]+ mW in all, [0-9.]+ mW in the cells$$/) { total = $$3; cells = $$7 } next } \
+	    $$2 == "strap_count" { \
+	      for (i = 2; i < NF; i += 2) field[$$i] = $$(i + 1); \
+	      if (total == "" || field["drop_percent"] !~ /^[0-9.]+$$/) exit 1; \
+	      split(field["worst_pin"], pin, ","); \
+	      scaled = $$1 == "VDD" ? sprintf(" scaled_percent %.2f", field["drop_percent"] * ratio) : ""; \
+	      printf "%s power %s ram_scale %s power_mw %.1f cells_mw %.1f %s drop_percent %s%s worst %s\n", \
+	        name, source, scale, total, cells, $$1, field["drop_percent"], scaled, pin[1]; \
+	      count++ } \
+	    END { if (count != 2) exit 1 }' $$case_dir.log $$case_dir/result.txt >> $(IR_WALK_STUDY_DIR)/table.txt \
+	    || { echo "no power or drop figures for both nets in $$case_dir.log and $$case_dir/result.txt"; exit 1; }; \
+	done
+	@cat $(IR_WALK_STUDY_DIR)/table.txt
 
 # pin table of the integration notes, from the final DEF
 PIN_TABLE_DEF ?= $(BUILD)/6_final.def

@@ -4,10 +4,25 @@ set ::clock_tree_built 1
 read_constraints constraints/bpu_func.sdc
 
 # memories at their planned power
+# IR_MACRO_SCALE (shape and factor pairs) multiplies the planned power of the named shapes, for a mode of
+# operation whose memory activity differs from the one that the planned power stands for.
+set macro_scale {}
+if {[info exists ::env(IR_MACRO_SCALE)]} {
+  set macro_scale $::env(IR_MACRO_SCALE)
+}
+dict for {shape factor} $macro_scale {
+  if {![dict exists $macro_power $shape] || ![string is double -strict $factor]} {
+    error "IR_MACRO_SCALE: $shape $factor is not a memory with planned power and a factor"
+  }
+}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner slow
+    set power [dict get $macro_power $master]
+    if {[dict exists $macro_scale $master]} {
+      set power [expr {$power * [dict get $macro_scale $master]}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $power -corner slow
   }
 }
 

@@ -21,11 +21,23 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # Without a power file the cells take the timer's power at a global activity and the memories their planned
 # power. A power file (instance, cell, three parts, total in watts, tab separated, with a title line) gives
 # every instance its own power, and the memories get their planned power on top of it.
+# IR_MACRO_SCALE (shape and factor pairs) multiplies the planned power of the named shapes.
+set macro_scale {}
+if {[info exists ::env(IR_MACRO_SCALE)]} {
+  set macro_scale $::env(IR_MACRO_SCALE)
+}
+dict for {shape factor} $macro_scale {
+  if {![dict exists $macro_power $shape] || ![string is double -strict $factor]} {
+    error "IR_MACRO_SCALE: $shape $factor is not a memory with planned power and a factor"
+  }
+  dict set macro_power $shape [expr {[dict get $macro_power $shape] * $factor}]
+}
 set_power_activity -global -activity $::env(IR_ACTIVITY)
 if {$::env(IR_POWER_FILE) ne ""} {
   set file [open $::env(IR_POWER_FILE)]
   gets $file
   set total 0.0
+  set cells 0.0
   set given 0
   while {[gets $file line] >= 0} {
     lassign [split $line \t] name cell internal switching leakage power
@@ -35,6 +47,8 @@ if {$::env(IR_POWER_FILE) ne ""} {
     set master [[[$block findInst $name] getMaster] getName]
     if {[dict exists $macro_power $master]} {
       set power [expr {$power + [dict get $macro_power $master]}]
+    } else {
+      set cells [expr {$cells + $power}]
     }
     set total [expr {$total + $power}]
     set_pdnsim_inst_power -inst $name -power $power -corner $corner
@@ -44,7 +58,7 @@ if {$::env(IR_POWER_FILE) ne ""} {
   if {$given != [llength [$block getInsts]]} {
     error "the power file gives $given of [llength [$block getInsts]] instances"
   }
-  puts [format "power file: %.2f mW in all" [expr {$total * 1e3}]]
+  puts [format "power file: %.2f mW in all, %.2f mW in the cells" [expr {$total * 1e3}] [expr {$cells * 1e3}]]
 } else {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
