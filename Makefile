@@ -34,7 +34,7 @@ FLOW_COMMON = flow/config.mk flow/settings.tcl flow/setup.tcl tools/tools.mk
 SDC_FILES = constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
 $(eval $(call stamp,synth,$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT),$(RTL_FILES) tools/synth.tcl constraints/bpu_func.sdc flow/config.mk))
-$(eval $(call stamp,floorplan,threads $(THREADS),$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl))
+$(eval $(call stamp,floorplan,threads $(THREADS),$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/pin_plan.tcl flow/scan.tcl flow/pdn.tcl))
 $(eval $(call stamp,place,threads $(THREADS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,threads $(THREADS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
 $(eval $(call stamp,route,threads $(THREADS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
@@ -189,6 +189,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
+	echo "pins of the pin plan"; $(MAKE) --no-print-directory check-pin-plan || status=1; \
 	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
 	echo "clock insertion and skew at each corner"; $(MAKE) --no-print-directory check-clock-insertion || status=1; \

@@ -1,4 +1,4 @@
-.PHONY: check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list check-clock-insertion test-clock-insertion
+.PHONY: check-pin-plan test-pin-plan check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list check-clock-insertion test-clock-insertion
 
 # scan shift through every chain of a netlist
 SCAN_DIR ?= build/scan
@@ -165,3 +165,32 @@ test-clock-insertion:
 	@grep -q '^CLOCK INSERTION FAIL clk register insertion [0-9.]* ps at far/CLK is over 150 ps' $(LOGS)/test_clock_insertion.log \
 	  || { echo "clock insertion check failed for another reason"; grep -v '^Warning' $(LOGS)/test_clock_insertion.log; exit 1; }
 	@echo "clock insertion check refuses a register behind a six-buffer chain"
+
+# every signal pin of a layout where the pin plan puts it
+PIN_CHECK_DEF ?= $(BUILD)/6_final.def
+PIN_CHECK_DIR ?= $(BUILD)/pin-check
+
+define pin_plan_check
+mkdir -p $(PIN_CHECK_DIR); \
+$(MAKE) --no-print-directory pin-plan PIN_PLAN_DEF=$(1) PIN_PLAN=$(PIN_CHECK_DIR)/$(2).tcl > $(PIN_CHECK_DIR)/$(2).log 2>&1 \
+  || { cat $(PIN_CHECK_DIR)/$(2).log; exit 1; }; \
+tail -n +2 flow/pin_plan.tcl | sort > $(PIN_CHECK_DIR)/$(2).plan; \
+tail -n +2 $(PIN_CHECK_DIR)/$(2).tcl | sort > $(PIN_CHECK_DIR)/$(2).layout; \
+test -s $(PIN_CHECK_DIR)/$(2).plan && test -s $(PIN_CHECK_DIR)/$(2).layout || { echo "FAIL no pins read"; exit 1; }; \
+moved=$$(comm -13 $(PIN_CHECK_DIR)/$(2).plan $(PIN_CHECK_DIR)/$(2).layout | wc -l); \
+if [ $$moved -ne 0 ]; then \
+  echo "FAIL $$moved pins differ from the pin plan, such as $$(comm -13 $(PIN_CHECK_DIR)/$(2).plan $(PIN_CHECK_DIR)/$(2).layout | head -1)"; exit 1; \
+fi; \
+echo "PASS $$(wc -l < $(PIN_CHECK_DIR)/$(2).layout) pins where the pin plan puts them"
+endef
+
+check-pin-plan:
+	@$(call pin_plan_check,$(PIN_CHECK_DEF),layout)
+
+# the pin check must fail on a layout with a pin on the wrong edge
+test-pin-plan:
+	@if ( $(call pin_plan_check,tests/cases/pin_wrong_edge/bpu.def,wrong_edge) ) > $(PIN_CHECK_DIR).test.log 2>&1; then \
+	  echo "pin check passed a layout with a pin on the wrong edge"; exit 1; fi
+	@grep -q '^FAIL [0-9]* pins differ from the pin plan' $(PIN_CHECK_DIR).test.log \
+	  || { echo "pin check failed for another reason"; cat $(PIN_CHECK_DIR).test.log; exit 1; }
+	@grep '^FAIL' $(PIN_CHECK_DIR).test.log

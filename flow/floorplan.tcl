@@ -100,7 +100,6 @@ if {[llength $regfiles] != 2} {
 }
 set regfile_x [expr {$core_x0 + $regfile_inset}]
 set regfile_y [expr {$core_y0 + [snap [expr {$core_height * $regfile_center - $regfile_height - $regfile_gap / 2}] $macro_grid_y]}]
-set resolve_y [expr {$regfile_y + $regfile_height + $regfile_gap / 2}]
 foreach inst $regfiles {
   place_on_grid $inst $regfile_x $regfile_y MY $regfile_halo
   set regfile_y [expr {$regfile_y + [snap_up [expr {$regfile_height + $regfile_gap}] $macro_grid_y]}]
@@ -120,19 +119,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # pins
-set lookup_pins [get_ports {lkp_*}]
-set resolve_pins [get_ports {res_*}]
-set prediction_pins [get_ports {prd_*}]
-set register_port_pins [get_ports {cfg_*}]
-set north_pins [get_ports {rst_n scan_* test_mode}]
-set die_x_mid [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_north -location [list [snap $die_x_mid 0.048] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names $resolve_pins -region left:[expr {$resolve_y - 6}]-[expr {$resolve_y + 6}]
-set_io_pin_constraint -pin_names $lookup_pins -region left:[expr {$resolve_y + 10}]-[expr {$core_y1 - 2}]
-set_io_pin_constraint -pin_names $prediction_pins -region right:*
-set_io_pin_constraint -pin_names $register_port_pins -region top:[expr {$core_x0 + 2}]-[expr {$core_x0 + $core_width * $register_port_share}]
-set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_north -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Every signal pin keeps the place that it had in release 1.0, so the chip's routing to the block stays as it
+# is. The plan was made by the pin placer within the edge regions of the floorplan (lookup and resolve west,
+# the resolve pins beside the register files, prediction east, the rest north, clk at the middle of the
+# north edge) and is written out by make pin-plan.
+source flow/pin_plan.tcl
 
 write_db $build_dir/2_floorplan.odb
 write_def $build_dir/2_floorplan.def

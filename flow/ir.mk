@@ -1,4 +1,4 @@
-.PHONY: ir-feeds ir-reset-walk ir-reset-walk-study pin-table
+.PHONY: pin-plan ir-feeds ir-reset-walk ir-reset-walk-study pin-table
 
 # supply feed study on the final layout
 # The study reads the routed database and writes only under IR_FEEDS_DIR; make final builds its input.
@@ -132,3 +132,12 @@ PIN_TABLE_DEF ?= $(BUILD)/6_final.def
 pin-table:
 	@test -f $(PIN_TABLE_DEF) || { echo "no final DEF $(PIN_TABLE_DEF): run make final"; exit 1; }
 	@PIN_DEF=$(PIN_TABLE_DEF) openroad -no_splash -exit -threads 4 flow/pin_table.tcl 2>&1 | grep -v '^\[INFO'
+
+# pin plan of the floorplan, written from a final DEF whose pins the later releases keep
+PIN_PLAN = flow/pin_plan.tcl
+PIN_PLAN_SOURCE ?= the final DEF of release 1.0 (run r15, commit aaa6a11)
+
+pin-plan:
+	@test -n "$(PIN_PLAN_DEF)" && test -f "$(PIN_PLAN_DEF)" || { echo "give PIN_PLAN_DEF, the final DEF whose pins to keep"; exit 1; }
+	@PIN_DEF=$(PIN_PLAN_DEF) PIN_SOURCE="$(PIN_PLAN_SOURCE)" PIN_PLAN=$(PIN_PLAN) \
+	  openroad -no_splash -exit -threads 4 flow/write_pin_plan.tcl 2>&1 | grep -v '^\[INFO'

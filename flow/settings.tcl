@@ -30,9 +30,6 @@ set regfile_center 0.38
 set regfile_gap 2.16
 set tap_distance 25
 set regfile_inset 3.24
-set pin_layer_west_east M4
-set pin_layer_north M5
-set register_port_share 0.33
 
 # scan
 set scan_flops {
