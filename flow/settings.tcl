@@ -96,17 +96,19 @@ set regfile_reach 32
 # clock insertion from each clock port, in ps, as the integration notes give it: the window that every register
 # and memory clock pin falls in, the skew over the registers, the skew with the memories, and the count of
 # memory clock pins; measured on sign-off run r14 and held a few ps wider
+# The tree of release 1.2 (run r19) is one buffer level deeper on its latest gated branches, which moved the
+# latest pins 8 to 24 ps later at SS, so the upper ends of the windows follow the figures of that run.
 set clock_insertion_limits {
   SS {
-    clk {window {200 355} register_skew 70 total_skew 145 memory_pins 12}
+    clk {window {200 373} register_skew 70 total_skew 145 memory_pins 12}
     cfg_clk {window {60 71} register_skew 5 total_skew 5 memory_pins 0}
   }
   TT {
-    clk {window {145 255} register_skew 50 total_skew 100 memory_pins 12}
+    clk {window {145 265} register_skew 50 total_skew 100 memory_pins 12}
     cfg_clk {window {43 52} register_skew 5 total_skew 5 memory_pins 0}
   }
   FF {
-    clk {window {112 198} register_skew 38 total_skew 78 memory_pins 12}
+    clk {window {112 204} register_skew 38 total_skew 78 memory_pins 12}
     cfg_clk {window {33 41} register_skew 5 total_skew 5 memory_pins 0}
   }
 }

@@ -1,19 +1,19 @@
 name,figure,value
 bpu,bench_lookup_latency_cycles,6
 bpu,bench_predictions_per_kcycle,1000
-bpu,cell_area_um2,9240.7
+bpu,cell_area_um2,9246.1
 bpu,core_area_um2,27209.8
 bpu,die_area_um2,28740.1
 bpu,excepted_endpoints,21568
 bpu,exceptions,20
-bpu,hold_slack_ns,0.012863
+bpu,hold_slack_ns,0.009323
 bpu,max_delays_ns,11.25
 bpu,period_ns,1.25
-bpu,power_mw,54.9403
-bpu,setup_slack_ns,0.05785
+bpu,power_mw,55.0488
+bpu,setup_slack_ns,0.071314
 bpu,synth_cells,40768
 bpu,timed_endpoints,56567
-bpu,wire_length_um,349681
+bpu,wire_length_um,344141
 bpu-eco,bench_lookup_latency_cycles,6
 bpu-eco,bench_predictions_per_kcycle,1000
 bpu-eco,cell_area_um2,9131.82
