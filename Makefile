@@ -232,3 +232,4 @@ include tools/equivalence.mk
 include checks/checks.mk
 include flow/ir.mk
 include flow/reports.mk
+include flow/views.mk

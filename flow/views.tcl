@@ -260,6 +260,35 @@ puts $channel "\n# derates"
 puts $channel [join [with_reasons [dict get $sections derates] $source_keys 0] \n]
 close $channel
 
+# index of the brace that closes the group opened at index open, quoted strings and comments skipped
+proc group_end {text open} {
+  set depth 0
+  for {set index $open} {$index >= 0 && $index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\"" {
+        set index [string first "\"" $text [expr {$index + 1}]]
+      }
+      / {
+        if {[string index $text [expr {$index + 1}]] eq "*"} {
+          set index [string first "*/" $text [expr {$index + 2}]]
+          if {$index >= 0} {
+            incr index
+          }
+        }
+      }
+      "\{" {
+        incr depth
+      }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return $index
+        }
+      }
+    }
+  }
+  return -1
+}
+
 # The timing model comes from the standalone constraints without their drivers: a driving cell on the clock
 # port would add its delay to every arc of the model.
 if {$mode eq "func"} {
@@ -275,7 +304,55 @@ if {$mode eq "func"} {
   close $out
   set_mode model
   read_constraints $model_sdc
-  write_timing_model -corner $::env(VIEW_CORNER) -library_name bpu_$::env(VIEW_CORNER) $views_dir/bpu_$::env(VIEW_CORNER).lib
+  set liberty $views_dir/bpu_$::env(VIEW_CORNER).lib
+  write_timing_model -corner $::env(VIEW_CORNER) -library_name bpu_$::env(VIEW_CORNER) $liberty
+
+  # every timing group of rst_n and cfg_rst_n is removed, because the resets are asynchronous and synchronized
+  # inside the block, so the chip bounds them by a maximum delay and the integration notes give the block's own path
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  foreach {port clock} {rst_n clk cfg_rst_n cfg_clk} {
+    set pins [regexp -all -inline -indices "pin\\(\"$port\"\\)\\s*\\\{" $text]
+    if {[llength $pins] != 1} {
+      error "$liberty: [llength $pins] pins $port, not one"
+    }
+    set pin_open [lindex $pins 0 1]
+    set pin_close [group_end $text $pin_open]
+    if {$pin_close < 0} {
+      error "$liberty: pin $port is not closed"
+    }
+    set removed {}
+    set position [expr {$pin_open + 1}]
+    while {[regexp -start $position -indices {(\w+)\s*\([^()]*\)\s*\{} $text group name] && [lindex $group 0] < $pin_close} {
+      set group_open [lindex $group 1]
+      set group_close [group_end $text $group_open]
+      if {$group_close < 0 || $group_close > $pin_close} {
+        error "$liberty: a group of pin $port is not closed"
+      }
+      set body [string range $text $group_open $group_close]
+      if {[string range $text {*}$name] eq "timing"} {
+        if {![regexp "\n\\s*related_pin : \"$clock\";" $body] || ![regexp {\n\s*timing_type : setup_rising;} $body]} {
+          error "$liberty: pin $port has a timing group other than setup to $clock"
+        }
+        set first [expr {[string last \n $text [lindex $group 0]] + 1}]
+        set last [string first \n $text $group_close]
+        lappend removed [list $first $last]
+      }
+      set position [expr {$group_close + 1}]
+    }
+    if {![llength $removed]} {
+      error "$liberty: pin $port has no timing group"
+    }
+    foreach range [lreverse $removed] {
+      set text [string replace $text {*}$range]
+    }
+    puts "model: timing groups removed from pin $port: [llength $removed]"
+  }
+  set channel [open $liberty.new w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $liberty.new $liberty
 }
 
 if {$mode eq "func" && $::env(VIEW_CORNER) eq "slow"} {

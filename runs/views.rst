@@ -253,3 +253,170 @@ capacitances and limits in the Liberty, and a sign-off run on the views. The mod
 libraries, not sign-off's run-time copies of the sequential libraries. The GDS view was copied and not compared. The 127 and 129 drivers without
 parasitics in the block timing (the layout's and sign-off's SPEF) are the same count as on r15 and were not
 traced. The scripts of the comparison are not part of the repository.
+
+Release 1.2
+~~~~~~~~~~~
+
+The views of release 1.2 were written by ``make views`` with 4 threads on a copy of the final layout of run
+r18, and compared with the routed block by ``make -j 4 check-views`` on that copy, with the r18 sign-off run's
+SPEF. The SPEF view equals the sign-off run's ``SS.spef`` past its header, with 53,631 nets and 54.04 pF of wire
+capacitance (52,816 nets and 50.80 pF on 1.1), and the netlist view equals the final netlist. The pin placer
+had moved the pins, so the LEF view places 163 pin rectangles differently from that of 1.1. The layout was
+then rebuilt with the pin plan of release 1.0 and signed off as run r19. Its views, written by ``make views``
+in the build folder, were compared in the same way on a copy, with the r19 sign-off run's SPEF. There the SPEF
+view equals the sign-off run's ``SS.spef`` past its header (54,120 nets, 52.79 pF), the netlist view equals the
+final netlist and the LEF view equals that of 1.1.
+
+``make check-views`` times every port arc of mode ``func`` at SS and FF from an ideal edge at the port's clock,
+with port delays of zero and the model's own constraints, once on the routed block (final netlist, the flow's
+libraries, sign-off's SPEF of the corner) and once on the model in a wrapper that takes its ports from the
+Liberty. The difference of an arc is the block's slack minus the model's, positive where the model is
+pessimistic. The check fails where a model is more than 1 ps optimistic on an arc, where a port or an arc is
+found on one side only, where an arc has no path on either side without a listed reason, and where a session's
+file is missing or does not parse. The listed arcs are those of ``lkp_pc[1:0]``, which no hash reads, of
+``scan_en`` and ``test_mode``, which case analysis holds, of the scan outputs, which ``scan_en`` gates, and hold
+at the two resets. ``make test-check-views`` shows the check failing on a copy of the slow model whose hold arc
+at ``lkp_valid`` reads 0 ps (optimistic by 220.50 ps on r18), on the same arc left out, on a figure that does
+not parse and on a missing session. Arcs of r18 in ps:
+
+=======================  ======  ========  ========  ========
+Arc                      Corner  Block     Model     Diff
+=======================  ======  ========  ========  ========
+setup lkp_pc[3]          SS      -80.6     -80.5     +0.0
+setup lkp_type[1]        SS      -69.5     -69.4     +0.1
+setup res_tag[5]         SS      63.8      63.8      +0.1
+setup res_mispredict     SS      50.1      50.4      +0.3
+hold lkp_type[1]         SS      172.8     172.7     -0.1
+hold res_tag[5]          SS      185.7     185.6     -0.2
+hold cfg_req             SS      -42.3     -36.5     +5.8
+clk to prd_taken         SS      588.0     588.7     +0.7
+clk to prd_tag[2]        SS      593.7     594.5     +0.8
+min clk to prd_tag[2]    SS      508.2     508.0     +0.2
+maximum delay rst_n      SS      159.3     -136.3    -295.6
+maximum delay cfg_rst_n  SS      53.3      -7.2      -60.5
+setup lkp_type[1]        FF      -52.2     -52.2     +0.0
+setup res_mispredict     FF      7.5       7.6       +0.1
+hold cfg_req             FF      -15.8     -13.1     +2.7
+clk to prd_conf[9]       FF      298.3     298.7     +0.3
+min clk to prd_tag[2]    FF      261.9     261.8     +0.1
+maximum delay rst_n      FF      80.3      -81.2     -161.5
+maximum delay cfg_rst_n  FF      28.1      -6.1      -34.3
+=======================  ======  ========  ========  ========
+
+Over every port of mode ``func`` (on 1.2, the 106 inputs of 1.1, the nine scan inputs, the two resets and the
+51 outputs), in ps, positive where the model is pessimistic:
+
+=========================  ======  ===============  ===============  ===============
+Arcs                       Corner  Model 1.1, r16   Model 1.2, r18   Model 1.2, r19
+=========================  ======  ===============  ===============  ===============
+Setup                      SS      -0.1 to +3.3     -0.1 to +0.4     0.0 to +0.3
+Hold                       SS      -0.2 to +6.3     -0.2 to +5.8     -0.2 to +6.3
+Clock to output, late      SS      +0.1 to +0.7     +0.1 to +0.8     +0.1 to +0.7
+Clock to output, early     SS      0.0 to +0.7      0.0 to +0.5      0.0 to +0.6
+Maximum delay, resets      SS      -289.5 to -60.6  -295.6 to -60.5  -306.5 to -61.1
+Setup                      FF      -0.1 to +2.1     -0.1 to +0.1     -0.1 to +0.3
+Hold                       FF      -0.1 to +2.9     -0.1 to +2.7     -0.2 to +2.9
+Clock to output, late      FF      +0.1 to +0.4     +0.1 to +0.4     +0.1 to +0.3
+Clock to output, early     FF      0.0 to +0.2      0.0 to +0.3      0.0 to +0.2
+Maximum delay, resets      FF      not compared     -161.5 to -34.3  -165.0 to -34.6
+=========================  ======  ===============  ===============  ===============
+
+The 1.1 column is that of the record above, but for the resets, which ``make check-views`` gave on the views of
+1.1 at SS alone. There it also gave the other ranges of 1.1 within 0.05 ps. The worst data arc is hold at
+``res_tag[5]`` on r18 (0.17 ps optimistic at SS) and hold at ``scan_in[6]`` on r19 (0.23 ps at SS), and the
+largest pessimism is again hold at ``cfg_req`` (5.84 ps on r18, 6.32 ps on r19).
+
+With the models as first written, the check failed on both layouts of 1.2, as it did on 1.1, at the two
+resets. The constraints bound ``rst_n`` and ``cfg_rst_n`` with a maximum delay that ignores clock latency, but
+the model wrote each bound as a setup arc to its clock that still took off the early clock arrival at the
+synchronizer's first register. On r18 at SS the block's bound leaves ``rst_n`` 1090.7 ps at the port (1250 ps
+less 124.8 ps of path and 34.5 ps of setup), where the model left 1386.3 ps, and the early clock arrival at
+``u_clk_reset_sync.stage_1`` is 295.7 ps. A chip that timed the resets by those models was therefore up to
+306.5 ps optimistic at SS and 165.0 ps at FF.
+
+A setup arc against the clock is the wrong model for an asynchronous input that the block synchronizes itself.
+The views script now takes every timing group of ``rst_n`` and ``cfg_rst_n`` out of each Liberty model once it
+is written, and the pins keep their capacitances and transition limits. The session fails where either pin is
+not found exactly once, has no timing group, or has one that is not a setup arc to its own clock (``clk`` for
+``rst_n``, ``cfg_clk`` for ``cfg_rst_n``). The chip bounds each reset by a maximum delay to the pin, and the
+integration notes give the block's own path from the pin. The standalone SDC files keep the block's bound of
+1250 ps.
+
+``make check-views`` now treats the two resets as asynchronous inputs. For setup, the model must hold no arc at
+either reset, or the check fails with "the model times the asynchronous reset", and the block must have a
+maximum delay from the pin to a register, whose bound, path, setup and slack the check reports. Hold at the
+resets stays among the untimed arcs. A timer that reads a model without the arc still applies the bound, but
+the path then ends at the model's own input pin, where there is no check. The arcs file calls such an end
+``unchecked``, and the check counts it as no arc at a reset and as a fault on any other port.
+``make test-check-views`` has a sixth case, a copy of the new slow model with a setup arc at ``rst_n`` put back by
+``reset_arc.sed``, and it fails with ``FAIL slow: the model times the asynchronous reset rst_n`` and no other
+fault. The check was also run once, with the constraint modes left out, on the models written before the
+change, and failed with the same fault at both resets and both corners.
+
+The views were then written again by ``make views`` with 4 threads on the r19 layout in the build folder. Make
+was given ``-o build/bpu/6_final.gds``, because the layout's stamps record the 8 threads that built it and any
+other count reruns the flow from the floorplan. The stamps were left unchanged, and the final DEF and netlist
+still have run r19's SHA-256. Against the views written before the change, each Liberty model differs by the
+two timing groups alone (48 lines), and the LEF, netlist, SDC files and SPEF (past its date) are the same.
+``make -j 4 check-views`` on these views, with the r19 sign-off run's SPEF, passes (``views check: pass``). Its
+ranges over the data arcs and its standalone differences are those of the r19 columns below and above, the
+worst data arc again being hold at ``scan_in[6]`` (0.23 ps optimistic at SS). At the resets, in ps on r19, the
+block's path runs from an ideal edge at the pin, without a driver, to the synchronizer's first register, and
+the model before the change held a setup arc of the value given, optimistic by the amount beside it:
+
+=============  ======  ======  ======  =========  ============  ==========  =========
+Reset          Corner  Path    Setup   Slack      Model before  Optimism    Model now
+=============  ======  ======  ======  =========  ============  ==========  =========
+``rst_n``      SS      40.25   41.60   +1168.15   -224.69       306.54      no arc
+``cfg_rst_n``  SS      13.35   33.96   +1202.68   -13.80        61.12       no arc
+``rst_n``      FF      26.36   22.25   +1201.39   -116.41       165.02      no arc
+``cfg_rst_n``  FF      8.57    17.25   +1224.18   -8.76         34.58       no arc
+=============  ======  ======  ======  =========  ============  ==========  =========
+
+Each slack is against the bound of 1250 ps, which the check reads back as 1250.00 ps (1249.99 ps for
+``cfg_rst_n`` at SS). The path of ``rst_n`` on r19 is shorter than the 124.8 ps of r18 at SS, whose pins the pin
+placer had moved. That difference was not traced.
+
+The standalone files were compared with the source constraints as before, on the final netlist with sign-off's
+SPEF and with the flow's libraries in the copies that the reports read (the kit's clock gate without its
+condition on the falling arc), where 1.1 used sign-off's netlist and run-time libraries. The reference
+registers, with their early and late clock arrivals in ps, are:
+
+======  ======  ==================================================  ==============================================
+Layout  Corner  Views session                                       Timer reading the source constraints
+======  ======  ==================================================  ==============================================
+r18     SS      ``u_history.path_bits[508]``, 306.2, 358.9          ``small_table[8].u_small.row[5].value[4]``,
+                                                                    304.2, 361.1
+r18     FF      ``u_history.path_bits[750]``, 166.8, 192.7          ``u_large_3.row_buffer[83]``, 165.8, 193.8
+r19     SS      ``u_record.entry[30].lookup_value[49]``, 314.6,     ``u_update_queue.entries[87]``, 318.9, 368.9
+                373.5
+r19     FF      ``u_regs.threshold[6]``, 172.7, 199.5               ``u_history.history[53]``, 173.0, 199.1
+======  ======  ==================================================  ==============================================
+
+Worst slack, standalone minus source, in ps:
+
+=======  ==========================  ===============  ===============  ===============
+Corner   Ports                       r16              r18              r19
+=======  ==========================  ===============  ===============  ===============
+SS       lookup and resolve inputs   -0.6 to -0.7     +1.9 to +2.2     -4.3 to -4.6
+SS       prediction outputs          +0.6 to +0.7     -1.9 to -2.2     +4.3 to +4.6
+FF       lookup and resolve inputs   -0.3             +1.0 to +1.2     -0.4
+FF       prediction outputs          +0.3             -1.0 to -1.2     +0.4
+SS, FF   register port               within 0.1       within 0.1       within 0.1
+=======  ==========================  ===============  ===============  ===============
+
+The sign of the difference follows the two picks. On r18 the standalone files are up to 2.2 ps looser than the
+source constraints on the lookup and resolve inputs and as much stricter on the prediction outputs, and on r19
+they are up to 4.6 ps stricter on the inputs and as much looser on the outputs. The scan groups, which hold
+ports of both clocks, follow the lookup and prediction ports or stay within 0.1 ps, and the scan outputs have
+no path in mode ``func``. Mode ``shift`` shows the same differences as mode ``func``. The check reports these
+differences and sets no bound on them.
+
+Not checked on 1.2: the typical corner, the mode ``shift`` models (none are written), the pin capacitances and
+limits in the Liberty, a sign-off run on the views and the GDS view, which is a copy. The drivers without
+parasitics in the block timing (133 on r18, 125 on r19) are ``lkp_pc[1:0]`` and cell outputs that drive
+nothing, so they lie on no timed port arc. A chip that times the block by the models alone leaves the resets
+untimed unless it sets its own maximum delay, and nothing here checks that it does. The reset paths above
+take no input slew, so a slow driver on the chip adds to them. The ``unchecked`` kind rests on the timer
+giving no target clock for a maximum delay that ends at a pin without a check, which was seen on the models
+before and after the change and on no other case.

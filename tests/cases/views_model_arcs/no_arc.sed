@@ -1,0 +1,1 @@
+s/^\(lkp_valid\thold\)\t.*/\1\tnone/

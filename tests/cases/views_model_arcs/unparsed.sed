@@ -1,0 +1,1 @@
+/^prd_taken\tlate\t/ s/\./,/
