@@ -5,7 +5,7 @@ The Braniewo BPU is the conditional branch direction predictor of one server cor
 
 N is the parameter ``SMALL_TABLES`` of the top module, 12 by plan and allowed from 8 to 16. It is fixed at the first synthesis to come nearest 50,000 cells, and the value chosen is recorded in the run records and in the CONFIG register.
 
-The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 adds 18 cells to it by its ECO, 51,899 in all (run r17). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
+The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 added 18 cells to it by its ECO, 51,899 in all (run r17). Release 1.2, the same RTL built again by the whole flow, gives 40,768 cells at synthesis and 53,198 in the final netlist (run r20). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
 
 Notation
 --------
@@ -259,7 +259,7 @@ Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_e
 Timing exceptions
 -----------------
 
-Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r17 of release 1.1, commit 0b8a8cc). The ECO's new register adds one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
+Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r20 of release 1.2, the same counts as release 1.1). The CONTROL.PREDICT_DISABLE register of release 1.1 added one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +362,405 @@ Sizes and margins
 -----------------
 
 At the slow corner the period of 1,250 ps loses 30 ps to uncertainty and about 60 ps to the 5% derate. The SRAM read stage needs about 240 ps of clock to output (the typical-only view with its 10% derate) and about 150 ps of column select, bank select and wire. The resolve path into the register files' read address has about 490 ps after the 680 ps input delay, the uncertainty and the register file's setup, so the register files stand within 30 um of the resolve pins. Cycle 1 is the longest stage. The prediction outputs have 600 ps after the 620 ps output delay and leave registers at the east edge.
+
+Plan for the 1 GHz speed grade
+------------------------------
+
+The next speed grade runs ``clk`` at 1.0 ns at the slow corner, with the same 30 ps setup uncertainty, 5% derates and extraction as this release. No timing change is made in this release. The constraints, the RTL and the layout stay as they are, and this section is a plan built on a study of the routed block of release 1.2 with its sign-off extraction (the layout of run r19). The 1.0 ns figures come from ``make report-gap`` and the 1.25 ns figures from ``make report-stages``, both on that block. Figures said to be measured on run r19 come from timing sessions on the same netlist and sign-off extraction, with the derived or the functional constraints, or from its final DEF.
+
+The study reads the functional constraints with the period and the budgets that follow it changed, in a derived copy in the report folder. The budgets of ``clk`` keep their share of the period, the register port keeps its ``cfg_clk`` budgets, and the maximum delays of one ``clk`` period follow the period. The resolve inputs are timed twice: at their share of the period, and at the 680 ps that a wire across the core keeps whatever the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.25 ns
+     - 1.0 ns
+   * - Lookup input delay
+     - 500 ps
+     - 400 ps
+   * - Resolve input delay
+     - 680 ps
+     - 544 ps, or 680 ps
+   * - Prediction output delay
+     - 620 ps
+     - 496 ps
+   * - Scan ports of ``clk``
+     - 500 ps
+     - 400 ps
+   * - Maximum delay on the crossings and resets
+     - 1,250 ps
+     - 1,000 ps
+
+Gap of each stage
+~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup slack of each risk and stage at SS on run r19, with the threshold flavours of the cells on the data path of the worst path at 1.0 ns (launch register included, capture register not). The clock paths of these worst paths are all RVT, 7 to 13 cells from the ``clk`` pin to the registers. Paths into the register files rest on their typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk or stage
+     - 1.25 ns (ps)
+     - 1.0 ns, resolve 544 ps
+     - 1.0 ns, resolve 680 ps
+     - Worst path at 1.0 ns
+     - Data path RVT/LVT/SLVT
+   * - Recency stack and its restore
+     - +83.4
+     - -154.2
+     - -166.6
+     - ``u_lookup.pc_1[4]`` to ``u_recency.stack[120]`` (544 ps), ``res_tag[0]`` to ``u_record.restore_fields[3]`` (680 ps)
+     - 22/2/0, 1/3/7
+   * - Tables into the adder tree
+     - +117.4
+     - -132.6
+     - -132.6
+     - ``u_sum.partial[1]`` to ``u_sum.sum[11]``
+     - 17/5/0
+   * - Bank select in the RAM read cycle
+     - +411.1
+     - +161.1
+     - +161.1
+     - ``u_large_2.column_2[0]`` to ``u_large_2.weight[6]``
+     - 9/0/0
+   * - Cycle 0, lookup input registers
+     - +457.5
+     - +307.5
+     - +307.5
+     - ``lkp_type[1]`` to ``u_lookup.type_1[1]``
+     - 3/0/0
+   * - Cycle 1, hash, recency stack, RAM inputs, indices
+     - +95.8
+     - -154.2
+     - -154.2
+     - ``u_lookup.pc_1[4]`` to ``u_recency.stack[120]``
+     - 22/2/0
+   * - Cycle 2, RAM read, column and bank select, snapshot write
+     - +288.6
+     - +38.6
+     - +38.6
+     - ``small_table[9].u_small.index_2[3]`` to ``small_table[9].u_small.weight[4]``
+     - 11/0/0
+   * - Cycle 3, transfer function, first adder levels
+     - +118.6
+     - -131.4
+     - -131.4
+     - ``small_table[11].u_small.weight[4]`` to ``u_sum.partial[37]``
+     - 15/0/1
+   * - Cycle 4, rest of the adder tree
+     - +117.4
+     - -132.6
+     - -132.6
+     - ``u_sum.partial[1]`` to ``u_sum.sum[11]``
+     - 17/5/0
+   * - Cycle 5, threshold, prediction registers, history push
+     - +102.6
+     - -147.4
+     - -147.4
+     - ``u_record.restore_fields[4]`` to ``u_history.path[5]``
+     - 10/2/10
+   * - Prediction outputs
+     - +311.8
+     - +185.8
+     - +185.8
+     - ``u_sum.prd_tag[5]`` to ``prd_tag[5]``
+     - 3/0/1
+   * - Squash of lookups in flight
+     - +71.3
+     - -42.7
+     - -178.7
+     - ``res_tag[0]`` to ``u_lookup.live_3``
+     - 0/0/14
+   * - Snapshot read from ``res_tag``
+     - +132.1
+     - +18.1
+     - -117.9
+     - ``res_tag[5]`` to ``raddr_in[5]`` of ``u_snapshot.u_rf_1``
+     - 5/2/1
+   * - Register port, ``cfg_clk`` to ``clk``
+     - +449.6
+     - +199.6
+     - +199.6
+     - ``u_cfg_port.hold_addr[5]`` to ``u_regs.counter[1].count[0]``
+     - 11/0/0
+   * - Register port, ``clk`` to ``cfg_clk``
+     - +1,043.6
+     - +793.6
+     - +793.6
+     - ``u_regs.read_data[13]`` to ``u_cfg_port.cfg_rdata[13]``
+     - 3/0/0
+   * - Scan inputs
+     - +367.3
+     - +217.3
+     - +217.3
+     - ``scan_in[6]`` to ``small_table[7].u_small.row[53].value[3]``
+     - 3/1/0
+   * - CONTROL.PREDICT_DISABLE to prediction and history
+     - +403.4
+     - +153.4
+     - +153.4
+     - ``u_regs.predict_disable`` to ``u_history.direction[91]``
+     - 10/0/0
+
+At 1.0 ns, 1,070 endpoints miss with the resolve inputs at 544 ps and 1,084 at 680 ps, of which 18 and 33 start at a resolve pin. The block's worst path at 544 ps is the trainer's read of the history window (-168.0 ps), which none of the rows above covers and which is planned in its own subsection below. At 680 ps it is the squash from ``res_tag`` (-178.7 ps). The failing paths of the lookup pipeline are mostly RVT, as synthesis and repair left them at 1.25 ns, while the timing repair of run r19 has already put the squash, the record read and the reload of cycle R + 1 largely in LVT and SLVT.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+LVT stays unrestricted, and SLVT stays within 32% of the cells. The grade uses the flavours as follows.
+
+* Logic: every cell on a path that misses at 1.0 ns is LVT, and SLVT where LVT does not close the path.
+* Flip-flops: RVT, except the launch and capture registers of the paths that still miss once the logic has changed. These are chiefly the trainer's window registers (``u_trainer.history_0``, ``u_trainer.path_0``), the retire pointer, the live bits (``u_lookup.live_*``) and the record's restore registers (``u_record.restore``, ``u_record.restore_fields``), which go to LVT or SLVT.
+* Clock tree: RVT, as in this release. Its 2,960 buffers and 1,159 clock gates in LVT gain another 10 to 13 ps on the paths that still miss, for 11.8 uW, and are held in reserve for the resolve side.
+
+The policy was estimated on the routed block of run r19 without moving a cell, since the flavours of a cell share its footprint, pins and wires. For each step in turn (logic to LVT, logic to SLVT, registers to LVT, registers to SLVT), the cells of that kind on the worst path to every failing endpoint changed flavour, and the block was timed again, for up to 20 rounds a step. The whole clock tree was then changed to LVT on top. At the 680 ps budget the logic step to LVT was still finding cells after 20 rounds. A cell changed in two steps counts in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells changed, resolve 544 ps
+     - Cells changed, resolve 680 ps
+   * - Logic to LVT
+     - 2,951
+     - 2,899
+   * - Logic to SLVT
+     - 1,215
+     - 1,291
+   * - Flip-flops to LVT
+     - 50
+     - 61
+   * - Flip-flops to SLVT
+     - 10
+     - 22
+   * - Cells changed in all, once each
+     - 3,612
+     - 3,593
+   * - SLVT share before the policy
+     - 1.78%
+     - 1.78%
+   * - SLVT share after the policy
+     - 4.09%
+     - 4.25%
+   * - Clock tree to LVT, not adopted
+     - 4,119
+     - 4,119
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack after the policy (ps)
+     - Resolve 544 ps
+     - Resolve 680 ps
+     - With the clock tree in LVT, 544 ps
+     - With the clock tree in LVT, 680 ps
+   * - Recency stack and its restore
+     - -7.2
+     - -143.4
+     - +5.8
+     - -130.4
+   * - Tables into the adder tree
+     - +9.7
+     - +9.7
+     - +13.9
+     - +13.9
+   * - Cycle 1
+     - +12.8
+     - +12.8
+     - +16.2
+     - +16.2
+   * - Cycle 3
+     - +9.7
+     - +9.7
+     - +23.5
+     - +23.5
+   * - Cycle 4
+     - +11.3
+     - +11.3
+     - +13.9
+     - +13.9
+   * - Cycle 5
+     - +1.4
+     - +45.3
+     - +12.6
+     - +55.9
+   * - Squash of lookups in flight
+     - -29.0
+     - -165.2
+     - -16.9
+     - -153.1
+   * - Snapshot read from ``res_tag``
+     - +18.1
+     - -14.8
+     - +27.7
+     - -5.2
+   * - Block worst
+     - -29.0
+     - -165.2
+     - -16.9
+     - -153.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing endpoints at 1.0 ns
+     - Resolve 544 ps, all
+     - Resolve 544 ps, from a resolve pin
+     - Resolve 680 ps, all
+     - Resolve 680 ps, from a resolve pin
+   * - Before the policy
+     - 1,070
+     - 18
+     - 1,084
+     - 33
+   * - After the policy
+     - 7
+     - 7
+     - 24
+     - 24
+   * - With the clock tree in LVT
+     - 5
+     - 5
+     - 20
+     - 20
+
+With the policy the lookup pipeline and the trainer meet 1.0 ns at either resolve budget, and only paths from the resolve pins still miss. The study times setup only. Faster cells also shorten the hold paths through them, so hold at the fast corner must be timed again after the change, which the study did not do.
+
+The leakage that the policy costs is an estimate. For each changed cell, the Liberty state-independent leakage of its old flavour at TT, the corner of the power figure, is subtracted from that of its new flavour, and the differences are summed. On the same values the standard cells of the netlist of run r19 leak 24.13 uW, while the sign-off power analysis of run r19 gives 20.2 uW (its 1.309 mW of leakage less the 1.289 mW of the ten memory views), so the estimate errs high by about a fifth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Leakage added at TT (estimate)
+   * - Policy, resolve 544 ps
+     - 3,612
+     - +16.9 uW
+   * - Policy, resolve 680 ps
+     - 3,593
+     - +18.3 uW
+   * - Clock tree to LVT, on top
+     - 4,119
+     - +11.8 uW
+
+The policy adds 70 to 76% to the standard cells' leakage estimate, about 1.3 to 1.4% to the block's leakage figure of run r19 and less than 0.1% to its power of 55.05 mW, because the memory views carry most of the leakage.
+
+Trainer's read of the history window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's worst path at 1.0 ns before the policy runs from ``u_record.retire_pointer[2]`` to ``u_trainer.history_0[0]``. It is the read of step 0 of an update (see Training), which selects the record at the retire pointer, takes its hash pointer and rotates the history buffer to the 64 entries below it. No stage row ends on the trainer's registers, so none of them covers it. Measured on run r19, its cells take 1,064 ps and its nets 20 ps over 151 um, from the retire pointer (x 47.6 to 53.5 um) to the window registers (x 136.7 to 149.3 um) beside the history buffer. The gap is therefore one of logic depth. Its data path is 6/9/9 RVT/LVT/SLVT before the policy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trainer paths, run r19 (ps)
+     - 1.25 ns
+     - 1.0 ns, before the policy
+     - 1.0 ns, after the policy
+     - 1.0 ns, with the clock tree in LVT
+   * - Into ``u_trainer.history_0``
+     - +82.0
+     - -168.0
+     - +8.4
+     - +16.7
+   * - Worst into the trainer
+     - +82.0
+     - -168.0
+     - +2.5
+     - +11.1
+
+The figures are the same at both resolve budgets. The 1.25 ns figure was measured with the functional constraints, and the figures after the policy by applying the report's lists of changed cells to the block in a separate timing session, which gives the report's block worst slacks again. After the policy the worst trainer path is the path bits of the same window (``u_record.retire_pointer[1]`` to ``u_trainer.path_0[28]``). The policy closes the trainer, as ``make report-gap`` shows, since every endpoint that still misses after it starts at a resolve pin (7 at 544 ps, 24 at 680 ps).
+
+With 2.5 ps to spare, a register stage between the record read and the window rotation is planned in reserve. The trainer has no fixed latency to the pins, so the stage leaves the six-cycle lookup latency and the prediction throughput as they are. The Training section fixes the trainer's steps, however. With the stage, the index recompute, the queue push and the small-table read and write each move one cycle later, an update takes five cycles, and the trainer takes a tag every five cycles unless two updates overlap. The reference model and the testbench follow those steps, and the buffer is read one cycle later, so the change must show that no push or repair reaches the window in that cycle. It is a change of the specification and is reviewed as an architecture change before it is made.
+
+Repair chain
+~~~~~~~~~~~~
+
+A mispredicting resolve in cycle R is restored at the end of cycle R + 1 (see Repair). The chain from ``res_tag`` through the record read into ``u_record.restore_fields``, and from there to the history, the recency stack and the counters, therefore holds exactly two cycles, and no other stage can lend it time. Cycle R also carries the snapshot read address and the squash of the lookups in flight, which both start at the resolve pins. The chain is planned as one item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Resolve 544 ps
+     - Resolve 680 ps
+     - After the policy, 544 ps
+     - After the policy, 680 ps
+   * - R
+     - Resolve pins to the record read (``u_record.restore*``)
+     - -30.6
+     - -166.6
+     - -7.2
+     - -143.4
+   * - R
+     - ``res_tag`` to the squash (``u_lookup.live_*``)
+     - -42.7
+     - -178.7
+     - -29.0
+     - -165.2
+   * - R
+     - Resolve pins to the snapshot read address and enable
+     - +6.9
+     - -129.1
+     - +6.9
+     - -14.8
+   * - R + 1
+     - Record read to the history, recency stack and counters
+     - -147.4
+     - -147.4
+     - +1.4
+     - +42.8
+   * - R + 1
+     - Snapshot read data to the recency stack
+     - +535.4
+     - +535.4
+     - +540.1
+     - +540.1
+
+Time can move between the two cycles only by the clocks of the registers between them, and a later clock costs hold margin at FF. Measured on run r19, the paths that the live bits launch have +146.8 ps after the policy at either budget (+56.6 ps before it). At FF the hold slack into the live bits is 22.7 ps from the lookup pins and 36.5 ps from the resolve pins, and into the restore registers 12.6 ps from the resolve pins. Beyond these margins hold repair adds delay on the paths from the resolve pins, whose minimum input delay is zero, and takes back the setup time that the skew gave, unless the chip provides a minimum input delay.
+
+At 544 ps the policy leaves the record read 7 ps short and the squash 29 ps short (17 ps with the clock tree in LVT), and cycle R + 1 with 1.4 ps to spare. The record read can gain its 7 ps from placement. The squash is SLVT throughout and its nets add 13.8 ps, so it also needs a later clock on the live bits, of about 30 ps, which is near their hold margin. At 680 ps the policy puts the restore registers in SLVT, which gives cycle R + 1 43 ps. A later clock on those registers can pass that to the record read, which would still lack about 100 ps. The live bits would need a clock about 156 ps later, far beyond their hold margin, and the squash and the paths that they launch would still both be about 9 ps short (2 ps with the clock tree in LVT). Flavours, skew and placement therefore do not close the resolve side at 680 ps. The grade needs the resolve inputs at about their share of the period, which the chip must provide, or an architecture change to the work of cycle R, which is then reviewed as such.
+
+Placement of the resolve side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The positions were measured on the final layout of run r19. The RAMs stand in a north row (y 75.6 to 117.6 um) and a south row (y 2.2 to 44.2 um), both from x 75.8 to 175.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Position on the final layout of run r19
+   * - Resolve pins
+     - West edge, y 46.0 to 52.3 um
+   * - Register files (``u_snapshot``)
+     - x 5.4 to 13.8 um, y 17.3 to 75.5 um
+   * - Recency stack (``u_recency.stack``)
+     - x 15.0 to 21.8 um, y 20.8 to 61.6 um
+   * - Record entries (``u_record.entry*``)
+     - x 8.0 to 78.8 um, y 23.8 to 102.3 um
+   * - Restore registers (``u_record.restore``, ``u_record.restore_fields``)
+     - x 41.5 to 60.4 um, y 71.8 to 91.0 um
+   * - Restored direction (``u_record.restore_taken``)
+     - x 100.5 um, y 66.4 um
+   * - Live bits (``u_lookup.live_*``)
+     - x 41.5 to 46.5 um, y 75.9 to 83.2 um
+   * - Live history registers (``u_history.history``, ``u_history.path``)
+     - x 113.9 to 126.1 um, y 53.7 to 67.2 um, and x 159.8 to 165.5 um, y 60.5 to 70.2 um
+   * - History buffer (``u_history.direction``, ``u_history.path_bits``)
+     - x 126.0 to 154.4 um, y 43.5 to 74.0 um, and x 115.6 to 174.2 um, y 42.4 to 110.4 um, in the band between the RAM rows and the channels between the RAMs
+
+The register files stand beside the resolve pins. Measured on run r19, the worst record read (``res_tag[0]`` to ``u_record.restore_fields[3]``) runs 118 um. Of this, 58 um lie between the pin buffers and the tag decode and 29 um between the decode and the record's read multiplexer, and the path's nets add 18.6 ps of wire delay in all. The squash shares the first 58 um, and its nets add 13.8 ps. Placement can therefore recover little more than these wire delays and the load that they drive. For the grade the record's read multiplexer, the restore registers and the live bits are placed beside the resolve pins and the register files. The live history registers and the history buffer, which stand in the middle of the block on run r19, are moved into the west region, as the floorplan intends, so that the reload of cycle R + 1 does not cross to the middle. On run r19 the reload's worst path (``u_record.restore_fields[4]`` to ``u_history.path[5]``) runs 189 um, and its nets add 23.3 ps.
+
+The snapshot read address path holds five buffers that hold repair added against the register files' hold time, since the resolve inputs have a minimum input delay of zero. On run r19 they take 244.6 ps at SS on the worst path (``res_tag[5]`` to ``raddr_in[5]`` of ``u_snapshot.u_rf_1``), more than that path misses by at 680 ps (117.9 ps before the policy). The grade's budgets give the resolve inputs a minimum delay from the chip, which a wire across the core has, so that the register files' hold needs fewer of them.
+
+Stage balance
+~~~~~~~~~~~~~
+
+With the flavour policy no stage of the lookup pipeline has to move, but cycle 5 closes with 1.4 ps at 544 ps, cycle 3 with 9.7 ps, cycle 4 with 11.3 ps and cycle 1 with 12.8 ps. Cycle 5's worst path is the reload of cycle R + 1, which belongs to the repair chain. Time is spare in cycle 0 (308 ps, since the pins are registered with no logic before them), in cycle 2 (39 ps) and at the prediction outputs (186 ps). If the grade's layout falls short, the PC hash moves ahead of the lookup input registers into cycle 0 to relieve cycle 1, and the transfer function moves behind the small-table read into cycle 2 to relieve cycle 3, as far as cycle 2's 39 ps allow. Both keep the six cycles and the latency.
 
 RTL freeze
 ----------
