@@ -165,3 +165,37 @@ The change of release 1.1 (CONTROL.PREDICT_DISABLE and the revision in ID) was r
      - Low
      - None to the design. The rule is stated (interface, Prediction disable), and the perceptron's own rule would need the sign of the sum in every record, 64 more flops than the ECO adds. The integration notes now give 0x00000002 as the bring-up setting and say how 0x00000003 trains, and the specification (Prediction disable) states the effect.
      - ``test=random,seed=1`` to ``3`` (CONTROL writes with the bit set, weights against the model)
+
+Release 1.2
+-----------
+
+Release 1.2 builds the RTL of release 1.1 by the whole flow and changes no function, so the architecture was not reviewed again. The rows below are findings against the testbench, the flow and the analyses of earlier releases, with the check that now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1. At ``+period_ns=1.0`` the N5 phase of ``test=transfer_reset`` fails: it leads the ``rst_n`` release by 24 - *s* ``clk`` cycles, which equals the three ``cfg_clk`` periods to the clear only at 1.25 ns, so the clear falls on release edges 7 to 14 and edges 3 and 4 are never reached. At 1.111 ns the clock generators let ``cfg_clk`` drift against ``clk`` and the C2 phase misses its 0.1 ns window.
+     - Medium
+     - Every count of the bench that stands for a time is derived from the two periods, and both clocks are generated in whole picoseconds (Braniewo BPU testbench, Clock periods). The twelve runs pass at 1.25, 1.111 and 1.0 ns, and N5 reaches release edges 1 to 8 at each.
+     - ``make bench-periods``, in CI
+   * - T2. The whole flow on a new netlist moves the signal pins, since the pin placer orders them by connectivity within each edge region. On the RTL of release 1.1 it moved 163 of the 183 pins of release 1.0 (run r18), so a chip routed to release 1.0 would not connect to the respin.
+     - High
+     - The floorplan places every signal pin from a pin plan written from the final DEF of release 1.0.
+     - ``make check-pin-plan`` in ``make signoff``, and on the placed layout in CI
+   * - T3. The drop during the reset walk, in which all eight RAMs write in every cycle, was never analysed, and a workload of the walk would show nothing, since the memories' Liberty draws the same energy on every clock edge and their power is a fixed planned figure.
+     - Low
+     - The planned power is taken to stand for one lookup a cycle (half a read for each RAM), against one write for each RAM in the walk. The drop with the RAMs' power scaled by 2, and by 4 as a bound, stays within 3% (integration notes, Drop during the reset walk). Estimates only.
+     - ``make ir-reset-walk``, ``make ir-reset-walk-study``
+   * - T4. The timing models of releases 1.0 and 1.1 carried a setup arc against the clock at ``rst_n`` and ``cfg_rst_n``. It took off the clock arrival at the reset synchronizer, which the block's own bound ignores, so a chip timing the block by the models would allow the resets up to 307 ps more than the block does. The comparisons of those releases left the resets out.
+     - Medium
+     - The models carry no arc at the two resets, and the integration notes (Hand-off views) give the chip the bound to apply and the block's own path to the synchronizer.
+     - ``make check-views`` (fails where a model times a reset, and where any arc is more than 1 ps optimistic), ``make test-check-views``
+   * - T5. The stage report read its port budgets from another register than sign-off, 1.4 ps from sign-off's block total, and its tolerance had been widened to 3 ps. Its timer read no LEF, so the mean clock arrival of the sign-off procedures counted the memories' clock pins.
+     - Low
+     - The report's timer reads the LEFs, and the report equals sign-off's block totals, held to 1 ps.
+     - ``make report-stages`` in ``make signoff``

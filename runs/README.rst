@@ -32,6 +32,9 @@ r15    aaa6a11   release sign-off     +40.6     0           +7.8       0        
 r16    e73ed92   sign-off (whole)     +40.6     0           +7.8       0         0      15,364      56%
 r16f   e73ed92   final                +57.6     0           +13.6      0         0      15,473      57%
 r17    0b8a8cc   release sign-off     +40.6     0           +7.8       0         0      15,364      56%
+r18    e52ab86   sign-off (whole)     +57.6     0           +13.6      0         0      15,473      57%
+r19    59129cc   sign-off (whole)     +68.7     0           +10.3      0         0      15,478      57%
+r20    9990712   release sign-off     +68.7     0           +10.3      0         0      15,478      57%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -46,6 +49,11 @@ changed RTL (``make eco-full-flow``). From r16 on the commit named is that of th
 RTL change is a patch in ``eco/``. Their record is ``r16.rst``, with the verdict lines in ``signoff_r17.txt``.
 ``bpu_layout.png`` now shows the final block of release 1.1.
 
+Runs r18 to r20 are release 1.2, the whole flow on the RTL of release 1.1. r18 moved the pins, r19 keeps those
+of release 1.0 through the pin plan, and r20 is the release run on a clean checkout. Their record is ``r18.rst``,
+with the verdict lines in ``signoff_r20.txt``, the stage report in ``stages_r20.txt`` and the gap at 1.0 ns in
+``gap_r19.txt``. ``bpu_layout.png`` now shows the final block of release 1.2.
+
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
 
 The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
@@ -54,7 +62,8 @@ synchronizer), ``r13.rst`` (r12 and r13, clock buffers for the memories) and ``r
 M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``signoff_r14.txt``.
 
 ``bpu_layout.png`` shows the final block at 0.5 um a pixel, drawn by ``make runs/bpu_layout.png`` from the final
-DEF (``BUILD=build/eco`` for release 1.1).
+DEF.
 
-``signoff.csv`` holds the main figures of r14 as the sign-off command recorded them, written by ``make signoff
-SIGNOFF_FLAGS=--record``. Later whole runs are held to it within 2%.
+``signoff.csv`` holds the main figures as the sign-off command recorded them, written by ``make signoff
+SIGNOFF_FLAGS=--record``: those of ``bpu`` from r19 (release 1.2), and those of ``bpu-eco``, the configuration
+of release 1.1, from r16. Later whole runs are held to them within 2%.

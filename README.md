@@ -2,133 +2,128 @@
 
 The Braniewo BPU is the conditional branch direction predictor of one server core: a multiperspective perceptron that takes one lookup per cycle from the fetch unit and returns its prediction exactly six cycles later. Four large tables of 8-bit weights sit in eight 256x64 SRAMs (two banks per table), sixteen small tables of 6-bit weights sit in flip-flops, and two 64x64 register files hold the recency-stack snapshots used to repair the speculative history after a mispredict. Resolves from the branch unit repair the history and train the weights in ring order. The block is built flat as level `bpu` in ASAP7 at 800 MHz, from RTL to GDS and hand-off views by `make`.
 
-![Routed block of release 1.1, run r17](runs/bpu_layout.png)
+![Routed block of release 1.2, run r19](runs/bpu_layout.png)
 
 The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge.
 
-Version 1.1 is released from commit 0b8a8cc. It adds CONTROL.PREDICT_DISABLE, which makes every prediction not taken for the core's bring-up, and the block's revision in the low byte of ID (0x42505502). It was made as a functional ECO on the routed block of version 1.0: 18 cells were added on sites that filler cells gave up, no cell of 1.0 was moved, removed or resized, and 38 nets were routed. A clean checkout of the release commit, with an empty `build/`, ran `make signoff` with the release bars (run r17) to SIGNOFF PASS, the frozen check included, and every check of the project's own passed. `make views` then wrote the hand-off views. Nothing is pending. The release record is `runs/r16.rst`.
+Version 1.2 is released from commit 9990712. It is the respin of the base layers that follows the functional ECO of 1.1: the RTL and testbench of 1.1 are now those of `rtl/` and `tb/`, and the whole flow builds the block from them, with the floorplan, macro places, power grid, outline and pins of 1.0. Its function, registers and ID (0x42505502) are those of 1.1, and no change was made for timing. A clean checkout of the release commit, with an empty `build/` and an empty HOME, ran `make signoff` with the release bars (run r20) to SIGNOFF PASS, and every check of the project's own passed. The release record is `runs/r18.rst`.
 
-Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Its RTL and testbench are still those of `rtl/` and `tb/`, and this checkout rebuilds its final DEF to the bit, which `make eco-base` checks against run r15's SHA-256. It also builds from its own commit (see Building).
+Version 1.1 was released from commit 0b8a8cc (run r17, `runs/r16.rst`), a functional ECO on the routed block of 1.0 that added CONTROL.PREDICT_DISABLE and the revision in ID. Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Both build from their own commits (see Building).
 
 ## Targets and results
 
-Figures are from run r17, the clean-checkout `make signoff` of the release commit, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The column for 1.0 gives run r15.
+Figures are from run r20, the clean-checkout `make signoff` of the release commit, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The column for 1.1 gives run r17.
 
-| Target | Specification | Result, 1.1 (r17) | 1.0 (r15) | Source |
+| Target | Specification | Result, 1.2 (r20) | 1.1 (r17) | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 31 checks passed, the five project faults caught | SIGNOFF PASS, 30 checks | `runs/signoff_r17.txt` |
-| Frozen layout | placement, pins and outline of 1.0 kept | 18 cells added, 0 removed, 0 resized, 0 moved, 38 nets routed | - | frozen check, r17 |
-| Clock | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +45.1 ps (func, SS), +197.9 ps (TT), +267.1 ps (FF), TNS 0 | +47.7, +198.0, +268.0 | r17 |
-| Hold | at every corner, 8 ps uncertainty | +9.9 ps (FF), +18.9 ps (TT), +30.1 ps (SS), TNS 0 | the same | r17 |
-| Shift mode | 100 MHz | setup +5.59 ns at SS, hold +9.9 ps at FF | the same | r17 |
-| Latency | at most 6 cycles, fixed | 6 cycles | 6 | bench `test=workload`, r17 |
-| Throughput | one prediction per cycle | 1000 predictions per 1000 cycles | 1000 | bench `test=workload`, r17 |
-| Cells | about 50,000, ceiling 100,000 | 40,768 synthesized from the changed RTL, 51,899 in the final netlist (fill, decap and taps aside) | 40,853 and 51,881 | r17 |
+| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 29 checks passed, the five project faults caught | SIGNOFF PASS, 31 checks with the frozen check | `runs/signoff_r20.txt` |
+| Pins | those of 1.0 | 183 of 183 signal pins where the pin plan of 1.0 puts them | unchanged by the ECO | `make check-pin-plan`, r20 |
+| Clock | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +71.3 ps (func, SS), +207.6 ps (TT), +275.5 ps (FF), TNS 0 | +45.1, +197.9, +267.1 | r20 |
+| Hold | at every corner, 8 ps uncertainty | +9.3 ps (FF), +20.2 ps (TT), +33.4 ps (SS), TNS 0 | +9.9, +18.9, +30.1 | r20 |
+| Shift mode | 100 MHz | setup +5.58 ns at SS, hold +9.3 ps at FF | +5.59 ns, +9.9 ps | r20 |
+| Latency | at most 6 cycles, fixed | 6 cycles | 6 | bench `test=workload`, r20 |
+| Throughput | one prediction per cycle | 1000 predictions per 1000 cycles | 1000 | bench `test=workload`, r20 |
+| Cells | about 50,000, ceiling 100,000 | 40,768 synthesized, 53,198 in the final netlist (fill, decap and taps aside) | 40,768 and 51,899 | r20 |
 | Small tables | 8 to 16 | 16, chosen at the first synthesis (about 1,010 cells each) | 16 | `runs/synthesis.rst` |
-| SLVT share | at most 32% of cells | 1.42% | 1.42% | `make signoff`, r17 |
-| Outline | 2:1, long side west to east, 53% at the start, fixed at RTL freeze | die 28,740 um2 (goal 28,739 to 28,741), 52.1% at the start, 56.5% final | the same | r17 |
-| Static IR drop | within 3% per rail | VDD 1.50% at 54.8 mW on the workload (estimate) | 1.50% at 54.9 mW | r17 |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | the same | r17 |
-| DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | r17 |
-| Timing exceptions | each with a written reason, none a blanket | 8 a mode; 368 of 28,278 endpoints excepted in func, 10,081 of 28,287 in shift; none covers a same-clock path in func | 367 and 10,080 | `make report-exceptions`, r17 |
-| Clock insertion, `clk` | figures for the chip | 284.3 to 347.2 ps to registers at SS, 158.1 to 190.1 ps at FF, register skew 62.9 ps at SS | the same | `make check-clock-insertion`, r17 |
-| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | r17 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same survivor | r17 |
-| Timing models | agree with the signed-off block | at most 0.2 ps optimistic on any arc, at SS and FF, against the routed block with the sign-off extraction; SPEF view equal to sign-off's | up to 7.3 ps optimistic for hold | `runs/views.rst` |
-| CI | about 20 minutes | 18 passed, 0 failed in 19 min 32 s on a clean clone of commit 0b8a8cc with an empty HOME, run beside the sign-off of r17 | 14 passed in 8 min 46 s | `.ci/run` trial |
-
-The whole flow was also run once on the changed RTL to the final database (`make eco-full-flow`, run r16 on commit e73ed92): 52,722 cells, setup +57.6 ps and hold +13.6 ps by the flow's own extraction (which gave +40.6 and +7.8 ps on release 1.0), 0 router markers. It is the start of the next release of the base layers and is not signed off.
+| SLVT share | at most 32% of cells | 1.78% | 1.42% | `make signoff`, r20 |
+| Outline | 2:1, long side west to east, 53% at the start, fixed at RTL freeze | die 28,740 um2 (goal 28,739 to 28,741), 52.1% at the start, 56.9% final | 52.1%, 56.5% | r20 |
+| Static IR drop | within 3% per rail | VDD 1.51%, VSS 1.24% at 55.0 mW on the workload (estimate) | 1.50%, 1.23% at 54.8 mW | r20 |
+| Drop in the reset walk | within 3% per rail | at most VDD 1.74% and VSS 1.38%, with the RAMs at four times their planned power (estimate) | not analysed | `make ir-reset-walk-study`, r19 layout |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | the same | r20 |
+| DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | r20 |
+| Timing exceptions | each with a written reason, none a blanket | 8 a mode; 368 of 28,278 endpoints excepted in func, 10,081 of 28,287 in shift; none covers a same-clock path in func | the same | `make report-exceptions`, r20 |
+| Clock insertion, `clk` | figures for the chip | 303.4 to 356.1 ps to registers at SS, 163.7 to 193.4 ps at FF, register skew 52.7 ps at SS | 284.3 to 347.2, 158.1 to 190.1, 62.9 | `make check-clock-insertion`, r20 |
+| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | r20 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same survivor | r20 |
+| Testbench periods | holds at any `clk` period | the twelve runs pass at 1.25, 1.111 and 1.0 ns | 1.25 ns only | `make bench-periods` |
+| Timing models | agree with the signed-off block | at most 0.23 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction; no arc at the asynchronous resets, whose setup arcs were up to 307 ps optimistic in 1.0 and 1.1 | at most 0.2 ps optimistic, resets not compared | `make check-views`, `runs/views.rst` |
+| CI | about 20 minutes | see the run record | 18 passed in 19 min 32 s | `.ci/run` trial |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Slack of each risk and stage
 
-Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-stages` on the final layout of release 1.1 with the sign-off extraction (r17). Paths through a memory are estimates, since its timing view is typical only. The report's block totals lie within 1.4 ps of sign-off's, because the two timers take the port budgets from different registers near the mean clock arrival.
+Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-stages` on the final layout of release 1.2 with the sign-off extraction (r20), and the setup slack of the same rows at a 1.0 ns period from `make report-gap` (r19 layout), with the lookup, resolve and prediction budgets at their share of the period (400, 544 and 496 ps) and with the resolve inputs at 680 ps. Paths through a memory are estimates, since its timing view is typical only. The report's block totals equal sign-off's.
 
-| Risk or stage | Setup, SS (ps) | Setup path | Hold, FF (ps) | Hold path |
-|---|---|---|---|---|
-| Recency stack and its restore | +46.5 | `res_tag[0]` to `u_record.restore_fields[0]` | +33.3 | `res_taken` to `u_record.restore_taken` |
-| Tables into the adder tree | +105.8 | `u_sum.partial[10]` to `u_sum.sum[11]` | +34.8 | `u_sum.partial[30]` to `u_sum.sum[0]` |
-| Bank select in the RAM read cycle | +384.3 | `u_large_2.column_2[2]` to `u_large_2.weight[0]` | +100.5 | `u_large_0.column_2[3]` to `u_large_0.weight[0]` |
-| Cycle 0, lookup input registers | +397.2 | `lkp_type[1]` to `u_lookup.type_1[1]` | +22.5 | `lkp_pc[10]` to `u_lookup.pc_1[10]` |
-| Cycle 1, hash, recency stack, RAM inputs, indices | +170.4 | `u_lookup.pc_1[18]` to `small_table[0].u_small.index_2[2]` | +18.1 (estimate) | `u_large_1.row_buffer[41]` to the `wd_in[41]` pin of `u_large_1.u_bank_0` |
-| Cycle 2, RAM read, column and bank select, snapshot write | +314.4 | `small_table[7].u_small.index_2[2]` to `small_table[7].u_small.weight[2]` | +17.5 (estimate) | `u_recency.stack[22]` to the `wdata_in[22]` pin of `u_snapshot.u_rf_0` |
-| Cycle 3, transfer function, first adder levels | +121.8 | `small_table[4].u_small.weight[4]` to `u_sum.partial[27]` | +29.5 | `u_lookup.path_3[0]` to `u_lookup.path_4[0]` |
-| Cycle 4, rest of the adder tree | +105.8 | `u_sum.partial[10]` to `u_sum.sum[11]` | +30.4 | `u_lookup.path_4[0]` to `u_lookup.path_5[0]` |
-| Cycle 5, threshold, prediction registers, history push | +85.2 | `u_record.restore_fields[5]` to `u_history.history[57]` | +33.7 | `u_lookup.tag_5[3]` to `u_lookup.tag_6[3]` |
-| Prediction outputs | +218.1 | `u_sum.prd_tag[1]` to `prd_tag[1]` | +50.7 | `u_sum.prd_valid` to `prd_valid` |
-| Squash of lookups in flight | +54.9 | `res_tag[3]` to `u_lookup.live_5` | +26.8 | `lkp_valid` to `u_lookup.live_1` |
-| Snapshot read from `res_tag` | +84.2 (estimate) | `res_tag[4]` to the `raddr_in[4]` pin of `u_snapshot.u_rf_0` | +28.2 (estimate) | `res_tag[5]` to the `raddr_in[5]` pin of `u_snapshot.u_rf_1` |
-| Register port, `cfg_clk` to `clk` | +301.3 | `u_cfg_port.hold_addr[4]` to `u_regs.counter[8].count[30]` | no hold check | asynchronous crossing |
-| Register port, `clk` to `cfg_clk` | +1,067.6 | `u_regs.read_data[9]` to `u_cfg_port.cfg_rdata[9]` | no hold check | asynchronous crossing |
-| Scan inputs | +388.1 | `scan_in[1]` to `u_regs.read_data[25]` | +9.9 | `scan_in[8]` to `u_cfg_reset_sync.stage_1` |
-| CONTROL.PREDICT_DISABLE to prediction and history (new in 1.1) | +388.1 | `u_regs.predict_disable` to `u_history.direction[58]` | +68.8 | `u_regs.predict_disable` to the scan input of `u_update_queue.entries[0]` |
+| Risk or stage | Setup, SS (ps) | Setup path | Hold, FF (ps) | 1.0 ns, resolve 544 ps | 1.0 ns, resolve 680 ps |
+|---|---|---|---|---|---|
+| Recency stack and its restore | +83.4 | `res_tag[0]` to `u_record.restore_fields[3]` | +12.6 | -154.2 | -166.6 |
+| Tables into the adder tree | +117.4 | `u_sum.partial[1]` to `u_sum.sum[11]` | +41.8 | -132.6 | -132.6 |
+| Bank select in the RAM read cycle | +411.1 | `u_large_2.column_2[0]` to `u_large_2.weight[6]` | +103.4 | +161.1 | +161.1 |
+| Cycle 0, lookup input registers | +457.5 | `lkp_type[1]` to `u_lookup.type_1[1]` | +14.7 | +307.5 | +307.5 |
+| Cycle 1, hash, recency stack, RAM inputs, indices | +95.8 | `u_lookup.pc_1[4]` to `u_recency.stack[120]` | +19.6 (estimate) | -154.2 | -154.2 |
+| Cycle 2, RAM read, column and bank select, snapshot write | +288.6 | `small_table[9].u_small.index_2[3]` to `small_table[9].u_small.weight[4]` | +19.9 (estimate) | +38.6 | +38.6 |
+| Cycle 3, transfer function, first adder levels | +118.6 | `small_table[11].u_small.weight[4]` to `u_sum.partial[37]` | +21.1 | -131.4 | -131.4 |
+| Cycle 4, rest of the adder tree | +117.4 | `u_sum.partial[1]` to `u_sum.sum[11]` | +22.5 | -132.6 | -132.6 |
+| Cycle 5, threshold, prediction registers, history push | +102.6 | `u_record.restore_fields[4]` to `u_history.path[5]` | +38.0 | -147.4 | -147.4 |
+| Prediction outputs | +311.8 | `u_sum.prd_tag[5]` to `prd_tag[5]` | +51.3 | +185.8 | +185.8 |
+| Squash of lookups in flight | +71.3 | `res_tag[0]` to `u_lookup.live_3` | +22.7 | -42.7 | -178.7 |
+| Snapshot read from `res_tag` | +132.1 (estimate) | `res_tag[5]` to the `raddr_in[5]` pin of `u_snapshot.u_rf_1` | +12.4 (estimate) | +18.1 (estimate) | -117.9 (estimate) |
+| Register port, `cfg_clk` to `clk` | +449.6 | `u_cfg_port.hold_addr[5]` to `u_regs.counter[1].count[0]` | no hold check | +199.6 | +199.6 |
+| Register port, `clk` to `cfg_clk` | +1,043.6 | `u_regs.read_data[13]` to `u_cfg_port.cfg_rdata[13]` | no hold check | +793.6 | +793.6 |
+| Scan inputs | +367.3 | `scan_in[6]` to `small_table[7].u_small.row[53].value[3]` | +9.3 | +217.3 | +217.3 |
+| CONTROL.PREDICT_DISABLE to prediction and history | +403.4 | `u_regs.predict_disable` to `u_history.direction[91]` | +32.0 | +153.4 | +153.4 |
 
-The ECO left every stage within 1.5 ps of release 1.0. The resolve side limits a faster clock. The restore of the recency stack from `res_tag` (+46.5 ps, 3.7% of the period) fails first, then the squash of lookups in flight (+55 ps) and the snapshot read (+84 ps), all under the fixed 680 ps resolve budget. Of the lookup pipeline, cycle 5 (+85 ps) is the next limit, then the adder tree of cycle 4 (+106 ps). The new register's paths have over 380 ps of setup slack, and the gate that it adds on the direction leaves cycle 5 where it was.
+The new placement moved every stage's slack. The resolve side still limits a faster clock: the squash of lookups in flight from `res_tag` (+71.3 ps) fails first, then cycle 1 (+95.8 ps) and cycle 5 (+102.6 ps). At 1.0 ns the lookup pipeline misses by up to 154 ps (cycle 1), the resolve paths by up to 179 ps with the resolve inputs at 680 ps, and the block's worst path (-168.0 ps) is the trainer's read of the history window, which no row of the table covers. The specification's plan for the 1 GHz grade (Plan for the 1 GHz speed grade) gives the flavour policy, the repair chain, the placement of the resolve side and the stage balance that would close it. No timing change is made in this release.
 
 ## Hand-off
 
-The hand-off of release 1.1 is built in `build/eco`; that of release 1.0 in `build/bpu`.
-
 | Item | Where | Built or checked by |
 |---|---|---|
-| RTL and memory models | `rtl/` (release 1.0), `eco/predict_disable_rtl.patch` (the change of 1.1), `models/` | `make synth` for 1.0, `make eco-synth` for 1.1; synthesis first refuses any memory shape not in the macro list |
-| Testbench and reference model | `tb/` (1.0), `eco/predict_disable_bench.patch` (1.1) | `make bench`; the patched copy in `build/eco/src` |
+| RTL and memory models | `rtl/`, `models/` | `make synth`; synthesis first refuses any memory shape not in the macro list |
+| Testbench and reference model | `tb/` | `make bench`, `make bench-periods` |
 | Constraints by mode | `constraints/bpu_func.sdc`, `constraints/bpu_shift.sdc` | read by every flow stage and by sign-off |
-| Flow library | `flow/`: setup, settings, floorplan, scan, power grid, placement, clock tree, routing, ECO, functional ECO (`flow/change.tcl`), final, views | `make floorplan` to `make final`, `make eco-layout` |
+| Flow library | `flow/`: setup, settings, floorplan, pin plan, scan, power grid, placement, clock tree, routing, ECO, final, views | `make floorplan` to `make final` |
 | Rebank note | [doc/rebank.rst](doc/rebank.rst) | bench run `test=bank` against the flat reference model |
-| GDS | `build/eco/6_final.gds`, `build/eco/views/bpu.gds` | `make eco-layout`, `make views` |
-| LEF, Liberty (slow and fast), netlist, SPEF, SDC per mode and corner | `build/eco/views/` | `make views` |
-| Sign-off configurations | `signoff/bpu_eco.toml` (1.1, with the frozen check against 1.0), `signoff/bpu.toml` (1.0) | `make signoff`, `make signoff-1.0` |
+| GDS | `build/bpu/6_final.gds`, `build/bpu/views/bpu.gds` | `make gds`, `make views` |
+| LEF, Liberty (slow and fast), netlist, SPEF, SDC per mode and corner | `build/bpu/views/` | `make views`, compared with the routed block by `make check-views` |
+| Sign-off configuration | `signoff/bpu.toml` | `make signoff` |
 | Run records | `runs/` | |
 
 ## RTL freeze
 
-The RTL was frozen at commit c279f55, after the first full pass through the flow and the whole sign-off, and `rtl/` has not changed since. Release 1.1 changes the RTL after freeze for a change request of the core's bring-up (prediction disable and a revision in ID). As a block whose layout is frozen is changed, the change is an ECO: the RTL, model and testbench changes are patches in `eco/` that make applies to a copy in `build/eco/src`, and the layout is release 1.0's routed block changed by `flow/change.tcl`.
+The RTL was frozen at commit c279f55, after the first full pass through the flow and the whole sign-off. Release 1.1 changed it after freeze for a change request of the core's bring-up, as an ECO on the routed block of 1.0 with the RTL and testbench changes held as patches. Release 1.2 takes that change into `rtl/` and `tb/` and builds the block again by the whole flow. Its RTL differs from that of commit c279f55 only by the change of 1.1.
 
 ## Building
 
-The sign-off command `signoff` is a tool that this project needs; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in the tools notes, [tools/README.rst](tools/README.rst). OpenROAD, OpenSTA, KLayout, Yosys and Verilator do the rest, and the ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Build results go under `build/`, which may be a link to a cache folder. A stage is redone when the content of its inputs or the thread count changes. The layout repeats exactly only at a fixed thread count, and release 1.0's final DEF was built at 8 threads, the default.
+The sign-off command `signoff` is a tool that this project needs; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in the tools notes, [tools/README.rst](tools/README.rst). OpenROAD, OpenSTA, KLayout, Yosys and Verilator do the rest, and the ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Build results go under `build/`, which may be a link to a cache folder. A stage is redone when the content of its inputs or the thread count changes. The layout repeats exactly only at a fixed thread count, and the release's final DEF was built at 8 threads, the default.
 
 | Command | Result |
 |---|---|
-| `make bench` | The twelve testbench runs of release 1.0 against its reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | The stages of release 1.0, each saving a database and a DEF under `build/bpu`. The ECO stage repairs setup, hold, slew and capacitance on the routed block where they miss, and reports each change |
-| `make eco-sources`, `eco-synth` | The sources of release 1.1 in `build/eco/src`, and their synthesis |
-| `make eco-base` | Release 1.0's final layout, rebuilt, and stopped unless its DEF has the SHA-256 of run r15 |
-| `make eco-layout` | The functional ECO on that layout (`build/eco/5_3_change.odb`), the ECO stage, extraction and GDS of release 1.1 |
-| `make eco-equivalence` | The final netlist of release 1.1 proved equal to the changed RTL |
-| `make eco-full-flow` | The whole flow on the changed RTL to the final database, in `build/eco-full` |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and standalone SDC of each mode and corner of release 1.1 (`make views-1.0` for 1.0) |
-| `make signoff` | Everything of release 1.1 from a clean checkout, the whole sign-off on its routed block, then the project's own checks (SLVT share, floorplan and scan targets, scan shift through every chain, four-state outputs after reset, clock insertion and skew) and the reports of exception coverage and of the slack of each risk and stage |
-| `make signoff-1.0` | The same for release 1.0, with `signoff/bpu.toml` |
-| `make ir-feeds`, `make pin-table` | The supply feed study and the pin table of the integration notes |
-| `CI=true bash .ci/run` | The test command: sign-off of lock, design, bench, coverage and mutants of both releases, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, the project's checks with their bad inputs, and the ECO of release 1.1 with its equivalence |
+| `make bench` | The twelve testbench runs against the reference model at 1.25 ns; `make bench-periods` runs them at 1.25, 1.111 and 1.0 ns |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | The stages of the flow, each saving a database and a DEF under `build/bpu`. The ECO stage repairs setup, hold, slew and capacitance on the routed block where they miss, and reports each change |
+| `make signoff` | Everything from a clean checkout, the whole sign-off on the routed block, then the project's own checks (SLVT share, floorplan and scan targets, pins of the pin plan, scan shift through every chain, four-state outputs after reset, clock insertion and skew) and the reports of exception coverage and of the slack of each risk and stage |
+| `make views`, `make check-views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and standalone SDC of each mode and corner, and their comparison with the routed block |
+| `make report-gap` | The slack of each risk and stage at a 1.0 ns period, for the plan of the next speed grade |
+| `make ir-feeds`, `make ir-reset-walk`, `make ir-reset-walk-study`, `make pin-table` | The supply feed study, the drop during the reset walk and the pin table of the integration notes |
+| `make pin-plan PIN_PLAN_DEF=...` | The pin plan of the floorplan, written from a final DEF (release 1.0's, for the plan in `flow/pin_plan.tcl`) |
+| `CI=true bash .ci/run` | The test command: sign-off of lock, design, bench, coverage and mutants, the bench at three periods, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, and the project's checks with their bad inputs |
 
-Release 1.0 is also built from its own commit: `git checkout aaa6a11` in a clean clone, then `make signoff` there.
+Releases 1.0 and 1.1 build from their own commits: `git checkout aaa6a11` or `git checkout 0b8a8cc` in a clean clone, then `make signoff` there. Release 1.1's `make signoff` first rebuilds release 1.0 and checks its final DEF against run r15 before it applies the ECO.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [Braniewo BPU design specification](doc/spec.rst) | Pipeline, hashes, tables, history, prediction disable, repair, training, reset, clocks, timing exceptions, floorplan |
+| [Braniewo BPU design specification](doc/spec.rst) | Pipeline, hashes, tables, history, prediction disable, repair, training, reset, clocks, timing exceptions, floorplan, plan for the 1 GHz grade |
 | [Braniewo BPU interface](doc/interface.rst) | Ports, registers, interface rules, orderings, resets |
 | [Braniewo BPU rebank note](doc/rebank.rst) | Map of each large table to its two banks |
 | [Braniewo BPU design review](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
-| [Braniewo BPU integration notes](doc/integration.rst) | Pins, clocks and insertion delay, reset sequence, revision and bring-up, supply connection, scan chains, views, estimates |
-| [Braniewo BPU testbench](tb/README.rst) | Testbench runs and checks, and what the patched bench of 1.1 adds |
+| [Braniewo BPU integration notes](doc/integration.rst) | Pins, clocks and insertion delay, reset sequence, revision and bring-up, supply connection, drop during the reset walk, scan chains, views, estimates |
+| [Braniewo BPU testbench](tb/README.rst) | Testbench runs and checks, clock periods, prediction disable |
 | [Runs](runs/README.rst) | Table of runs and their records |
 
 ## Closed and open
 
-Closed in version 1.1: the prediction disable and the revision, as a functional ECO that keeps every cell of 1.0 in place and passes the frozen check; the views' parasitics and timing models from the extraction that signs off.
+Closed in version 1.2: the RTL and testbench of 1.1 in `rtl/` and `tb/`, built by the whole flow with the pins of 1.0 and signed off; a testbench that holds at any `clk` period; the stage report taking its port budgets as sign-off does, within 1 ps; the drop during the reset walk; the gap of each stage at 1 GHz, with a plan in the specification.
 
 Open:
 
-* Setup and hold margins are small (+45.1 ps at SS, +9.9 ps at FF). The tightest setup path runs from `res_tag` to the record's restore fields. Setup fell by 2.6 ps from 1.0 on the same path, because the port budget is now taken from another register near the mean clock arrival.
-* Timing and power through the memories rest on typical-only views and planned power, so those figures are estimates.
-* The static drop rests on the project's own feed points, two on each of every other M9 strap, 21.6 um apart, and not on the chip's bump map. The integration notes give the drop with fewer feeds from the project's own analysis, whose `VDD` figures read 0.32 points lower than sign-off's.
-* The standalone SDC files agree with the source constraints within 0.7 ps on the layout of 1.1 (2.1 ps on that of 1.0), because the views session takes the port budgets from another register near the mean clock arrival than a timer reading the source constraints does. Another layout may show about 2 ps again.
-* The scan shift check is a zero-delay simulation. It shows that every chain returns its pattern and nothing about shift timing, which the sign-off command times in mode `shift`. No capture cycle (`scan_en` at 0, `test_mode` at 1) is timed.
-* The drop during the reset walk, in which all eight RAMs write in every cycle, was not analysed.
-* The testbench takes the cycle of a CONTROL write from the reference model's register access, not from a synchronizer model of its own, and checks only the newest history bit directly.
+* Hold margin is small (+9.3 ps at FF, on a scan input in mode `func`), and 0.6 ps below that of 1.1. Setup has +71.3 ps at SS.
+* The clock tree of 1.2 is one buffer level deeper on its latest gated branches than that of 1.1, so insertion at SS is 8 to 24 ps later. The integration notes give the new figures, and a chip balanced to those of 1.1 must be balanced again.
+* Timing and power through the memories rest on typical-only views and planned power, so those figures are estimates. The drop in the reset walk rests on a stated reading of the planned power (one lookup a cycle) and a bound on the write energy.
+* The static drop rests on the project's own feed points, two on each of every other M9 strap, 21.6 um apart, and not on the chip's bump map. The project's own analysis reads `VDD` 0.32 points below sign-off's, for a cause not found, and its figures are scaled by 1.27.
+* The scan shift check is a zero-delay simulation, and no capture cycle (`scan_en` at 0, `test_mode` at 1) is timed.
+* The testbench keeps `cfg_clk` at a whole number of `clk` periods (9.999 ns at 1.111 ns), so the two clocks never drift against each other, and it was run at three periods only. It takes the cycle of a CONTROL write from the reference model, checks only the newest history bit directly, and no CONTROL write waits through `rst_n`.
+* The 1 GHz study times setup only, and estimates leakage from the Liberty tables.
+* The standalone SDC files differ from the source constraints by up to 4.6 ps at SS on the lookup, resolve and prediction ports, because the views session takes its port budgets from another register near the mean clock arrival.
