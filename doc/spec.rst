@@ -5,7 +5,7 @@ The Braniewo BPU is the conditional branch direction predictor of one server cor
 
 N is the parameter ``SMALL_TABLES`` of the top module, 12 by plan and allowed from 8 to 16. It is fixed at the first synthesis to come nearest 50,000 cells, and the value chosen is recorded in the run records and in the CONFIG register.
 
-The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 added 18 cells to it by its ECO, 51,899 in all (run r17). Release 1.2, the same RTL built again by the whole flow, gives 40,768 cells at synthesis and 53,198 in the final netlist (run r20). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
+The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 added 18 cells to it by its ECO, 51,899 in all (run r17). Release 1.2, the same RTL built again by the whole flow, gives 40,768 cells at synthesis and 53,198 in the final netlist (run r21). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
 
 Notation
 --------
@@ -259,7 +259,7 @@ Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_e
 Timing exceptions
 -----------------
 
-Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r20 of release 1.2, the same counts as release 1.1). The CONTROL.PREDICT_DISABLE register of release 1.1 added one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
+Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r21 of release 1.2, the same counts as release 1.1). The CONTROL.PREDICT_DISABLE register of release 1.1 added one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
 
 .. list-table::
    :header-rows: 1

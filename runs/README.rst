@@ -35,6 +35,7 @@ r17    0b8a8cc   release sign-off     +40.6     0           +7.8       0        
 r18    e52ab86   sign-off (whole)     +57.6     0           +13.6      0         0      15,473      57%
 r19    59129cc   sign-off (whole)     +68.7     0           +10.3      0         0      15,478      57%
 r20    9990712   release sign-off     +68.7     0           +10.3      0         0      15,478      57%
+r21    9043d9a   release sign-off     +68.7     0           +10.3      0         0      15,478      57%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -49,10 +50,10 @@ changed RTL (``make eco-full-flow``). From r16 on the commit named is that of th
 RTL change is a patch in ``eco/``. Their record is ``r16.rst``, with the verdict lines in ``signoff_r17.txt``.
 ``bpu_layout.png`` now shows the final block of release 1.1.
 
-Runs r18 to r20 are release 1.2, the whole flow on the RTL of release 1.1. r18 moved the pins, r19 keeps those
-of release 1.0 through the pin plan, and r20 is the release run on a clean checkout. Their record is ``r18.rst``,
-with the verdict lines in ``signoff_r20.txt``, the stage report in ``stages_r20.txt`` and the gap at 1.0 ns in
-``gap_r19.txt``. ``bpu_layout.png`` now shows the final block of release 1.2.
+Runs r18 to r21 are release 1.2, the whole flow on the RTL of release 1.1. r18 moved the pins, r19 keeps those
+of release 1.0 through the pin plan, and r20 and r21 are release runs on a clean checkout, r21 of the release
+commit. Their record is ``r18.rst``, with the verdict lines in ``signoff_r21.txt``, the stage report in
+``stages_r21.txt``, the exception report in ``exceptions_r21.txt`` and the gap at 1.0 ns in ``gap_r19.txt``. ``bpu_layout.png`` now shows the final block of release 1.2.
 
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
 

@@ -1,4 +1,4 @@
-Runs r18 to r20: release 1.2, the respin of the base layers
+Runs r18 to r21: release 1.2, the respin of the base layers
 ============================================================
 
 Release 1.2 builds the RTL of release 1.1 by the whole flow. The RTL and testbench changes that release 1.1
@@ -9,8 +9,10 @@ script and its sign-off configuration left the checkout, so ``make signoff`` aga
 
 Run r18 was the first ``make signoff SIGNOFF_FLAGS="--record -v -j 8" THREADS=8`` of the new sources. Run r19
 repeated it once the pins were held to those of release 1.0, and renewed the ``bpu`` rows of ``signoff.csv``.
-Run r20 is the release run: ``make signoff THREADS=8 SIGNOFF_FLAGS="--release -v -j 8"`` on a clean clone of
-commit 9990712 with an empty ``build/`` and an empty HOME.
+Runs r20 and r21 are release runs: ``make signoff THREADS=8 SIGNOFF_FLAGS="--release -v -j 8"`` on a clean
+clone with an empty ``build/`` and an empty HOME, r20 of commit 9990712 and r21 of the release commit 9043d9a,
+which adds the fix of the timing models at the resets (views record) and the documents. r21 was followed by
+``make views`` and ``make -j 4 check-views`` in the same checkout.
 
 r18: the whole flow moves the pins
 ----------------------------------
@@ -58,15 +60,35 @@ of 5). Two of the project's own checks failed in that ``make signoff``:
 The rebuilt layout after the settings change (the bounds are part of the flow's settings, so the stages ran
 again) gave the same final DEF and netlist, byte for byte.
 
-r20: release run
-----------------
+r20 and r21: release runs
+--------------------------
 
-TODO
+Both gave SIGNOFF PASS with the release bars, 30 checks passed (the record among them, 17 of 17 against the
+rows of r19), not applicable frozen, antenna, rebuilt and levels, and every check of the project's own passed.
+Both rebuilt the same final DEF as r19 (SHA-256 f6f98178...), and every figure equals r19's.
+
+::
+
+    SIGNOFF PASS bpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS SLVT share 1.78% is within 32%
+    PASS 183 pins where the pin plan puts them
+    clock insertion: pass
+    within 1 ps of the sign-off run's +71.3 ps
+    within 1 ps of the sign-off run's +9.3 ps
+
+r20 took 32 min 27 s and r21 29 min 32 s, from an empty ``build/`` to the last report. In r21's checkout
+``make views`` then took 1 min 37 s and ``make -j 4 check-views`` 2 min 21 s and passed: the models at most
+0.23 ps optimistic on any arc (hold at ``scan_in[6]`` at SS), no arc at the two resets, whose block paths to
+the synchronizer are 40.25 ps (``rst_n``) and 13.35 ps (``cfg_rst_n``) at SS against the 1,250 ps bound, and
+the standalone SDC files within 4.62 ps of the source constraints at SS and 0.38 ps at FF.
+
+CI (``.ci/run``) on a clean clone of 9043d9a with an empty HOME and ``THREADS=4``, run beside r21: 17 passed,
+0 failed in 14 min 38 s. On 9990712, beside r20: 17 passed in 17 min 10 s.
 
 Setup and hold per mode and corner
 ----------------------------------
 
-Sign-off slack in ps, release 1.1 (r17) against release 1.2 (r20). TNS is 0 everywhere.
+Sign-off slack in ps, release 1.1 (r17) against release 1.2 (r21). TNS is 0 everywhere.
 
 =========  ==============  ==============  ==============  ==============
 Mode       Corner          Setup, 1.1      Setup, 1.2      Hold, 1.1 / 1.2

@@ -420,3 +420,7 @@ untimed unless it sets its own maximum delay, and nothing here checks that it do
 take no input slew, so a slow driver on the chip adds to them. The ``unchecked`` kind rests on the timer
 giving no target clock for a maximum delay that ends at a pin without a check, which was seen on the models
 before and after the change and on no other case.
+
+In the release run r21, on a clean checkout of the release commit, ``make views`` and ``make -j 4 check-views``
+were run after ``make signoff`` in the same build folder. The check passed with the figures of the r19 columns
+above, the resets as in the table before them, and a largest standalone difference of 4.62 ps at SS.

@@ -6,44 +6,44 @@ The Braniewo BPU is the conditional branch direction predictor of one server cor
 
 The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge.
 
-Version 1.2 is released from commit 9990712. It is the respin of the base layers that follows the functional ECO of 1.1: the RTL and testbench of 1.1 are now those of `rtl/` and `tb/`, and the whole flow builds the block from them, with the floorplan, macro places, power grid, outline and pins of 1.0. Its function, registers and ID (0x42505502) are those of 1.1, and no change was made for timing. A clean checkout of the release commit, with an empty `build/` and an empty HOME, ran `make signoff` with the release bars (run r20) to SIGNOFF PASS, and every check of the project's own passed. The release record is `runs/r18.rst`.
+Version 1.2 is released from commit 9043d9a. It is the respin of the base layers that follows the functional ECO of 1.1: the RTL and testbench of 1.1 are now those of `rtl/` and `tb/`, and the whole flow builds the block from them, with the floorplan, macro places, power grid, outline and pins of 1.0. Its function, registers and ID (0x42505502) are those of 1.1, and no change was made for timing. A clean checkout of the release commit, with an empty `build/` and an empty HOME, ran `make signoff` with the release bars (run r21) to SIGNOFF PASS, and every check of the project's own passed. `make views` then wrote the hand-off views, and `make check-views` compared them with the routed block. The release record is `runs/r18.rst`.
 
 Version 1.1 was released from commit 0b8a8cc (run r17, `runs/r16.rst`), a functional ECO on the routed block of 1.0 that added CONTROL.PREDICT_DISABLE and the revision in ID. Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Both build from their own commits (see Building).
 
 ## Targets and results
 
-Figures are from run r20, the clean-checkout `make signoff` of the release commit, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The column for 1.1 gives run r17.
+Figures are from run r21, the clean-checkout `make signoff` of the release commit, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The column for 1.1 gives run r17.
 
-| Target | Specification | Result, 1.2 (r20) | 1.1 (r17) | Source |
+| Target | Specification | Result, 1.2 (r21) | 1.1 (r17) | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 29 checks passed, the five project faults caught | SIGNOFF PASS, 31 checks with the frozen check | `runs/signoff_r20.txt` |
-| Pins | those of 1.0 | 183 of 183 signal pins where the pin plan of 1.0 puts them | unchanged by the ECO | `make check-pin-plan`, r20 |
-| Clock | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +71.3 ps (func, SS), +207.6 ps (TT), +275.5 ps (FF), TNS 0 | +45.1, +197.9, +267.1 | r20 |
-| Hold | at every corner, 8 ps uncertainty | +9.3 ps (FF), +20.2 ps (TT), +33.4 ps (SS), TNS 0 | +9.9, +18.9, +30.1 | r20 |
-| Shift mode | 100 MHz | setup +5.58 ns at SS, hold +9.3 ps at FF | +5.59 ns, +9.9 ps | r20 |
-| Latency | at most 6 cycles, fixed | 6 cycles | 6 | bench `test=workload`, r20 |
-| Throughput | one prediction per cycle | 1000 predictions per 1000 cycles | 1000 | bench `test=workload`, r20 |
-| Cells | about 50,000, ceiling 100,000 | 40,768 synthesized, 53,198 in the final netlist (fill, decap and taps aside) | 40,768 and 51,899 | r20 |
+| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 30 checks passed, the five project faults caught | SIGNOFF PASS, 31 checks with the frozen check | `runs/signoff_r21.txt` |
+| Pins | those of 1.0 | 183 of 183 signal pins where the pin plan of 1.0 puts them | unchanged by the ECO | `make check-pin-plan`, r21 |
+| Clock | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +71.3 ps (func, SS), +207.6 ps (TT), +275.5 ps (FF), TNS 0 | +45.1, +197.9, +267.1 | r21 |
+| Hold | at every corner, 8 ps uncertainty | +9.3 ps (FF), +20.2 ps (TT), +33.4 ps (SS), TNS 0 | +9.9, +18.9, +30.1 | r21 |
+| Shift mode | 100 MHz | setup +5.58 ns at SS, hold +9.3 ps at FF | +5.59 ns, +9.9 ps | r21 |
+| Latency | at most 6 cycles, fixed | 6 cycles | 6 | bench `test=workload`, r21 |
+| Throughput | one prediction per cycle | 1000 predictions per 1000 cycles | 1000 | bench `test=workload`, r21 |
+| Cells | about 50,000, ceiling 100,000 | 40,768 synthesized, 53,198 in the final netlist (fill, decap and taps aside) | 40,768 and 51,899 | r21 |
 | Small tables | 8 to 16 | 16, chosen at the first synthesis (about 1,010 cells each) | 16 | `runs/synthesis.rst` |
-| SLVT share | at most 32% of cells | 1.78% | 1.42% | `make signoff`, r20 |
-| Outline | 2:1, long side west to east, 53% at the start, fixed at RTL freeze | die 28,740 um2 (goal 28,739 to 28,741), 52.1% at the start, 56.9% final | 52.1%, 56.5% | r20 |
-| Static IR drop | within 3% per rail | VDD 1.51%, VSS 1.24% at 55.0 mW on the workload (estimate) | 1.50%, 1.23% at 54.8 mW | r20 |
+| SLVT share | at most 32% of cells | 1.78% | 1.42% | `make signoff`, r21 |
+| Outline | 2:1, long side west to east, 53% at the start, fixed at RTL freeze | die 28,740 um2 (goal 28,739 to 28,741), 52.1% at the start, 56.9% final | 52.1%, 56.5% | r21 |
+| Static IR drop | within 3% per rail | VDD 1.51%, VSS 1.24% at 55.0 mW on the workload (estimate) | 1.50%, 1.23% at 54.8 mW | r21 |
 | Drop in the reset walk | within 3% per rail | at most VDD 1.74% and VSS 1.38%, with the RAMs at four times their planned power (estimate) | not analysed | `make ir-reset-walk-study`, r19 layout |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | the same | r20 |
-| DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | r20 |
-| Timing exceptions | each with a written reason, none a blanket | 8 a mode; 368 of 28,278 endpoints excepted in func, 10,081 of 28,287 in shift; none covers a same-clock path in func | the same | `make report-exceptions`, r20 |
-| Clock insertion, `clk` | figures for the chip | 303.4 to 356.1 ps to registers at SS, 163.7 to 193.4 ps at FF, register skew 52.7 ps at SS | 284.3 to 347.2, 158.1 to 190.1, 62.9 | `make check-clock-insertion`, r20 |
-| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | r20 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same survivor | r20 |
-| Testbench periods | holds at any `clk` period | the twelve runs pass at 1.25, 1.111 and 1.0 ns | 1.25 ns only | `make bench-periods` |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | the same | r21 |
+| DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | r21 |
+| Timing exceptions | each with a written reason, none a blanket | 8 a mode; 368 of 28,278 endpoints excepted in func, 10,081 of 28,287 in shift; none covers a same-clock path in func | the same | `make report-exceptions`, r21 |
+| Clock insertion, `clk` | figures for the chip | 303.4 to 356.1 ps to registers at SS, 163.7 to 193.4 ps at FF, register skew 52.7 ps at SS | 284.3 to 347.2, 158.1 to 190.1, 62.9 | `make check-clock-insertion`, r21 |
+| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | r21 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same survivor | r21 |
+| Testbench periods | holds at any `clk` period | the twelve runs pass at 1.25, 1.111 and 1.0 ns | 1.25 ns only | `make bench-periods`, CI trial of 9043d9a |
 | Timing models | agree with the signed-off block | at most 0.23 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction; no arc at the asynchronous resets, whose setup arcs were up to 307 ps optimistic in 1.0 and 1.1 | at most 0.2 ps optimistic, resets not compared | `make check-views`, `runs/views.rst` |
-| CI | about 20 minutes | see the run record | 18 passed in 19 min 32 s | `.ci/run` trial |
+| CI | about 20 minutes | 17 passed, 0 failed in 14 min 38 s on a clean clone of commit 9043d9a with an empty HOME and 4 threads, run beside the sign-off of r21 | 18 passed in 19 min 32 s | `.ci/run` trial |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Slack of each risk and stage
 
-Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-stages` on the final layout of release 1.2 with the sign-off extraction (r20), and the setup slack of the same rows at a 1.0 ns period from `make report-gap` (r19 layout), with the lookup, resolve and prediction budgets at their share of the period (400, 544 and 496 ps) and with the resolve inputs at 680 ps. Paths through a memory are estimates, since its timing view is typical only. The report's block totals equal sign-off's.
+Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-stages` on the final layout of release 1.2 with the sign-off extraction (r21), and the setup slack of the same rows at a 1.0 ns period from `make report-gap` (r19 layout), with the lookup, resolve and prediction budgets at their share of the period (400, 544 and 496 ps) and with the resolve inputs at 680 ps. Paths through a memory are estimates, since its timing view is typical only. The report's block totals equal sign-off's.
 
 | Risk or stage | Setup, SS (ps) | Setup path | Hold, FF (ps) | 1.0 ns, resolve 544 ps | 1.0 ns, resolve 680 ps |
 |---|---|---|---|---|---|
