@@ -69,7 +69,7 @@ puts -nonewline $channel $text
 close $channel
 
 # routed block at SS, mode func, at the new period
-# As in the stage report, the LEFs let the sign-off helper leave the memories out of the mean clock arrival.
+# As in the stage report, the LEFs let the SDC procedures of sign-off leave the memories out of the mean clock arrival.
 foreach lef $lefs {
   read_lef $lef
 }

@@ -23,7 +23,7 @@ foreach file [concat $lefs $libs [list $netlist $spef $sdc]] {
 }
 
 # final layout at one corner, mode func
-# The sign-off helper leaves the memories out of the mean clock arrival only where it finds their LEF masters,
+# The SDC procedures of sign-off leave the memories out of the mean clock arrival only where they find their LEF masters,
 # as in sign-off's own session. Without the LEFs the port budgets counted from another register, 1.4 ps later
 # on the layout of release 1.1.
 foreach lef $lefs {
