@@ -64,7 +64,7 @@ Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-s
 | Scan inputs | +367.3 | `scan_in[6]` to `small_table[7].u_small.row[53].value[3]` | +9.3 | +217.3 | +217.3 |
 | CONTROL.PREDICT_DISABLE to prediction and history | +403.4 | `u_regs.predict_disable` to `u_history.direction[91]` | +32.0 | +153.4 | +153.4 |
 
-The new placement moved every stage's slack. The resolve side still limits a faster clock: the squash of lookups in flight from `res_tag` (+71.3 ps) fails first, then cycle 1 (+95.8 ps) and cycle 5 (+102.6 ps). At 1.0 ns the lookup pipeline misses by up to 154 ps (cycle 1), the resolve paths by up to 179 ps with the resolve inputs at 680 ps, and the block's worst path (-168.0 ps) is the trainer's read of the history window, which no row of the table covers. The specification's plan for the 1 GHz grade (Plan for the 1 GHz speed grade) gives the flavour policy, the repair chain, the placement of the resolve side and the stage balance that would close it. No timing change is made in this release.
+The new placement moved every stage's slack. The resolve side still limits a faster clock: the squash of lookups in flight from `res_tag` (+71.3 ps) fails first, then cycle 1 (+95.8 ps) and cycle 5 (+102.6 ps). At 1.0 ns the lookup pipeline misses by up to 154 ps (cycle 1), the resolve paths by up to 179 ps with the resolve inputs at 680 ps, and with the resolve inputs at 544 ps the block's worst path (-168.0 ps) is the trainer's read of the history window, which no row of the table covers. The specification's plan for the 1 GHz grade (Plan for the 1 GHz speed grade) gives the flavour policy, the repair chain, the placement of the resolve side and the stage balance that would close it. No timing change is made in this release.
 
 ## Hand-off
 
