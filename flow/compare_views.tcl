@@ -150,6 +150,14 @@ if {$step eq "arcs"} {
 if {$step eq "slack"} {
   set out $::env(VIEWS_OUT)
   need [list $::env(VIEWS_SDC)]
+
+  # The SDC procedures of sign-off leave the memories out of the mean clock arrival only where they find their
+  # LEF masters, so the source constraints take the reference register of sign-off and the views session only
+  # with the LEFs read.
+  need $::env(VIEWS_LEFS)
+  foreach lef $::env(VIEWS_LEFS) {
+    read_lef $lef
+  }
   read_libraries $::env(VIEWS_LIBS)
   read_block $top
   set clock_tree_built 1

@@ -65,7 +65,7 @@ $(VIEWS_CHECK_DIR)/slack_%.tsv: FORCE $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW
 	@VIEWS_STEP=slack VIEWS_TOP=$(DESIGN_TOP) VIEWS_LIBS="$(views_report_libs_$(call views_slack_field,2))" \
 	  VIEWS_SDC=$(if $(filter source,$(call views_slack_field,3)),constraints/bpu_$(call views_slack_field,1).sdc,$(VIEWS_MODEL_DIR)/bpu_$(call views_slack_field,1)_$(call views_slack_field,2).sdc) \
 	  VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$(views_spef_$(call views_slack_field,2)).spef VIEWS_OUT=$@ \
-	  $(VIEWS_STA) flow/compare_views.tcl > $(basename $@).log 2>&1 \
+	  VIEWS_LEFS="$(REPORT_LEFS)" $(REPORT_TIMER) flow/compare_views.tcl > $(basename $@).log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(basename $@).log || tail -5 $(basename $@).log; exit 1; }
 
 # The check must refuse a slow model whose hold arc at lkp_valid reads 0 ps, a model without that arc, a model

@@ -424,3 +424,13 @@ before and after the change and on no other case.
 In the release run r21, on a clean checkout of the release commit, ``make views`` and ``make -j 4 check-views``
 were run after ``make signoff`` in the same build folder. The check passed with the figures of the r19 columns
 above, the resets as in the table before them, and a largest standalone difference of 4.62 ps at SS.
+
+The timer that reads the source constraints in ``make check-views`` read no LEF, so the SDC procedures of
+sign-off counted the memories' clock pins in the mean clock arrival and picked another reference register than
+sign-off, as the stage report had done (run record r18). That timer now reads the LEFs, as the stage report's
+does. On the r19 layout it then picks ``u_history.path_bits[321]`` at SS (318.6 ps early, 369.2 ps late) and
+``small_table[1].u_small.row[14].value[2]`` at FF (171.1 ps, 201.3 ps), and the standalone files, whose views
+session picks ``u_record.entry[30].lookup_value[49]`` and ``u_regs.threshold[6]``, differ from the source
+constraints by up to 4.33 ps at SS and 1.76 ps at FF, stricter on the lookup and resolve inputs at SS and looser
+at FF. The views session times the block in the place-and-route tool, whose arrivals near the mean differ from
+OpenSTA's by enough to choose another register. The check passes, and the difference stays an open item.

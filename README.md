@@ -126,4 +126,4 @@ Open:
 * The scan shift check is a zero-delay simulation, and no capture cycle (`scan_en` at 0, `test_mode` at 1) is timed.
 * The testbench keeps `cfg_clk` at a whole number of `clk` periods (9.999 ns at 1.111 ns), so the two clocks never drift against each other, and it was run at three periods only. It takes the cycle of a CONTROL write from the reference model, checks only the newest history bit directly, and no CONTROL write waits through `rst_n`.
 * The 1 GHz study times setup only, and estimates leakage from the Liberty tables.
-* The standalone SDC files differ from the source constraints by up to 4.6 ps at SS on the lookup, resolve and prediction ports, because the views session takes its port budgets from another register near the mean clock arrival.
+* The standalone SDC files differ from the source constraints by up to 4.3 ps at SS and 1.8 ps at FF on the lookup, resolve and prediction ports, because the views session, timed in the place-and-route tool, takes its port budgets from another register near the mean clock arrival than sign-off.
