@@ -80,7 +80,8 @@ r20 took 32 min 27 s and r21 29 min 32 s, from an empty ``build/`` to the last r
 ``make views`` then took 1 min 37 s and ``make -j 4 check-views`` 2 min 21 s and passed: the models at most
 0.23 ps optimistic on any arc (hold at ``scan_in[6]`` at SS), no arc at the two resets, whose block paths to
 the synchronizer are 40.25 ps (``rst_n``) and 13.35 ps (``cfg_rst_n``) at SS against the 1,250 ps bound, and
-the standalone SDC files within 4.62 ps of the source constraints at SS and 0.38 ps at FF.
+the standalone SDC files within 4.62 ps of the source constraints at SS and 0.38 ps at FF (4.33 and 1.76 ps once the
+check's timer read the LEFs and took sign-off's reference register, views record).
 
 CI (``.ci/run``) on a clean clone of 9043d9a with an empty HOME and ``THREADS=4``, run beside r21: 17 passed,
 0 failed in 14 min 38 s. On 9990712, beside r20: 17 passed in 17 min 10 s.
