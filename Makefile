@@ -11,9 +11,9 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 SIGNOFF_SDC_DIR = /opt/signoff
 
 export DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS
-export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR
+export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR CLK_PERIOD_PS
 
-.PHONY: all synth floorplan place cts route eco final gds views ir ci-flow check-floorplan early FORCE \
+.PHONY: all synth floorplan place cts route flavours eco final gds views ir ci-flow check-floorplan early FORCE \
         test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
         test-floorplan-start power-sources
 .DELETE_ON_ERROR:
@@ -33,13 +33,14 @@ endef
 FLOW_COMMON = flow/config.mk flow/settings.tcl flow/setup.tcl tools/tools.mk
 SDC_FILES = constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
-$(eval $(call stamp,synth,$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT),$(RTL_FILES) tools/synth.tcl constraints/bpu_func.sdc flow/config.mk))
-$(eval $(call stamp,floorplan,threads $(THREADS),$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/pin_plan.tcl flow/scan.tcl flow/pdn.tcl))
-$(eval $(call stamp,place,threads $(THREADS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
-$(eval $(call stamp,cts,threads $(THREADS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
-$(eval $(call stamp,route,threads $(THREADS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
-$(eval $(call stamp,eco,threads $(THREADS),$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl))
-$(eval $(call stamp,final,threads $(THREADS),$(BUILD)/5_4_eco.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
+$(eval $(call stamp,synth,period $(CLK_PERIOD_PS) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT),$(RTL_FILES) tools/synth.tcl constraints/bpu_func.sdc flow/config.mk))
+$(eval $(call stamp,floorplan,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/pin_plan.tcl flow/scan.tcl flow/pdn.tcl))
+$(eval $(call stamp,place,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp,cts,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
+$(eval $(call stamp,route,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
+$(eval $(call stamp,flavours,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/flavours.tcl))
+$(eval $(call stamp,eco,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_4_flavours.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl))
+$(eval $(call stamp,final,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_5_eco.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
 
 # synthesis
 synth: $(BUILD)/synth/synth.v
@@ -104,13 +105,24 @@ $(BUILD)/5_3_fill.odb: $(STAMPS)/route.sum
 	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_route) flow/route.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/5_route.log; exit 1; }
 
-# repair of setup, hold, slew and capacitance on the routed block, incremental detailed route
-eco: $(BUILD)/5_4_eco.odb
+# threshold flavours of the cells on the paths that still miss, on the routed block
+# The flavours of a cell share its footprint and pins, so no wire changes.
+FLAVOUR_LEAKAGE_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(call seq_libs,TT,$(LAYOUT_VTS))
 
-$(BUILD)/5_4_eco.odb: $(STAMPS)/eco.sum
-	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_4_eco) flow/eco.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(LOGS)/5_4_eco.log; exit 1; }
-	@grep '^eco' $(LOGS)/5_4_eco.log
+flavours: $(BUILD)/5_4_flavours.odb
+
+$(BUILD)/5_4_flavours.odb: $(STAMPS)/flavours.sum
+	BUILD_DIR=$(BUILD) FLAVOUR_LEAKAGE_LIBS="$(FLAVOUR_LEAKAGE_LIBS)" $(call PNR,$(LOGS)/5_4_flavours) flow/flavours.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/5_4_flavours.log; exit 1; }
+	@grep '^flavours' $(LOGS)/5_4_flavours.log
+
+# repair of setup, hold, slew and capacitance on the routed block, incremental detailed route
+eco: $(BUILD)/5_5_eco.odb
+
+$(BUILD)/5_5_eco.odb: $(STAMPS)/eco.sum
+	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_5_eco) flow/eco.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/5_5_eco.log; exit 1; }
+	@grep '^eco' $(LOGS)/5_5_eco.log
 
 # extraction and final reports
 final: $(BUILD)/6_final.odb
@@ -177,24 +189,36 @@ test-slvt-check:
 	  || { echo "SLVT check failed for another reason"; cat $(LOGS)/test_slvt_check.log; exit 1; }
 	@echo "SLVT check refuses a netlist that is two thirds SLVT"
 
-# sign-off of one layout: the command's whole run, then the project's own checks on that same layout
+# speed grades
+# One layout, built to the 1 GHz constraints, is signed off at each grade: level bpu_1000 at 1.0 ns and level
+# bpu at 1.25 ns. GRADE picks the level of the reports and checks that depend on the clk period.
+GRADES = bpu_1000 bpu
+GRADE ?= bpu_1000
+GRADE_PERIOD_PS = $(if $(filter bpu,$(GRADE)),1250,1000)
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_OUT = build/signoff/$(GRADE)
+
+# sign-off of the layout at both grades: the command's whole run at each, then the project's own checks on that
+# same layout, once for those that do not depend on the period and at each grade for the others
 # Every part runs, whatever an earlier one gave. No constraint sets set_max_transition -clock_path,
 # so the clock slew is judged by the command's clock check alone.
-SIGNOFF_CONFIG ?= signoff/bpu.toml
-SIGNOFF_OUT ?= build/signoff/bpu
-
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out build/signoff/$$grade || status=1; \
+	done; \
 	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
 	echo "pins of the pin plan"; $(MAKE) --no-print-directory check-pin-plan || status=1; \
 	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
-	echo "clock insertion and skew at each corner"; $(MAKE) --no-print-directory check-clock-insertion || status=1; \
-	echo "exception coverage"; $(MAKE) --no-print-directory report-exceptions || status=1; \
-	echo "slack of each risk and stage"; $(MAKE) --no-print-directory report-stages || status=1; \
+	for grade in $(GRADES); do \
+	  echo "$$grade: clock insertion and skew at each corner"; \
+	  $(MAKE) --no-print-directory check-clock-insertion GRADE=$$grade || status=1; \
+	  echo "$$grade: exception coverage"; $(MAKE) --no-print-directory report-exceptions GRADE=$$grade || status=1; \
+	  echo "$$grade: slack of each risk and stage"; $(MAKE) --no-print-directory report-stages GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
 # the feed points of the sign-off drop analysis, in the configuration's form
@@ -206,7 +230,7 @@ ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-che
 
 # constraints and taps of the placed layout, by the sign-off command
 early: $(BUILD)/3_place.odb
-	signoff run signoff/bpu.toml --early $(BUILD)/3_place.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff-early/$(GRADE)
 
 # hand-off views: abstract, timing models at both corners, netlist, parasitics, standalone constraints by mode and corner
 VIEW_SESSIONS = func-slow shift-slow func-fast shift-fast

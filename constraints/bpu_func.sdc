@@ -1,5 +1,8 @@
 # clk domain
-create_clock -name clk -period 1250 [get_ports clk]
+# The speed grade sets the period: 1250 ps for 800 MHz, 1000 ps for 1 GHz. The lookup, resolve, prediction and
+# scan budgets keep their share of it, and the crossings and resets are bounded by one period.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # cfg_clk domain
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
@@ -26,21 +29,21 @@ source /opt/signoff/sdc.tcl
 
 # lookup and resolve
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 [get_ports {lkp_*}]
+set_input_delay {*}$outside -max [expr {$clk_period * 400 / 1000.0}] [get_ports {lkp_*}]
 set_input_delay {*}$outside -min 0 [get_ports {lkp_*}]
-set_input_delay {*}$outside -max 680 [get_ports {res_*}]
+set_input_delay {*}$outside -max [expr {$clk_period * 544 / 1000.0}] [get_ports {res_*}]
 set_input_delay {*}$outside -min 0 [get_ports {res_*}]
 
 # prediction
-set_output_delay {*}$outside -max 620 [get_ports {prd_*}]
+set_output_delay {*}$outside -max [expr {$clk_period * 496 / 1000.0}] [get_ports {prd_*}]
 set_output_delay {*}$outside -min 0 [get_ports {prd_*}]
 
 # scan chains on clk
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$outside -max 500 $chain_inputs
+set_input_delay {*}$outside -max [expr {$clk_period * 400 / 1000.0}] $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
-set_output_delay {*}$outside -max 500 $chain_outputs
+set_output_delay {*}$outside -max [expr {$clk_period * 400 / 1000.0}] $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # register port
@@ -60,21 +63,21 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[8]}]
 
 # resets
 # rst_n is asynchronous and reaches only the clk reset synchronizer, whose two flops take both its edges, so only its delay is bounded
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n is asynchronous and reaches only the cfg_clk reset synchronizer, whose two flops take both its edges, so only its delay is bounded
-set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # cfg_rst_n is asynchronous to cfg_clk, so it has no hold relation
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register-port crossing
 # request and acknowledge pass two-flop synchronizers, and the address, data and read data stay held while the request is up, so one clk period bounds their skew
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # the clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # the acknowledge passes a two-flop synchronizer and the read data stays held until it is taken, so one clk period bounds their skew
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # the clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 

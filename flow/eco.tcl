@@ -1,4 +1,4 @@
-set start_db $::env(BUILD_DIR)/5_3_fill.odb
+set start_db $::env(BUILD_DIR)/5_4_flavours.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -127,5 +127,5 @@ if {!$needed} {
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $build_dir/5_4_eco.odb
-write_def $build_dir/5_4_eco.def
+write_db $build_dir/5_5_eco.odb
+write_def $build_dir/5_5_eco.def

@@ -1,4 +1,4 @@
-set start_db $::env(BUILD_DIR)/5_4_eco.odb
+set start_db $::env(BUILD_DIR)/5_5_eco.odb
 source flow/setup.tcl
 
 # extracted timing

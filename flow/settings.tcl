@@ -83,6 +83,10 @@ foreach vt {R L SL} {
   }
 }
 
+# threshold flavours on the routed block
+set flavour_setup_margin 0
+set flavour_rounds 20
+
 # ECO on the routed block
 set eco_setup_margin 0
 set eco_hold_margin 5

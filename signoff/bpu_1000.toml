@@ -1,0 +1,17 @@
+# The 1 GHz grade of the block, on the layout that also signs off at 800 MHz (bpu).
+include = ["signoff/bpu_1000.limits.toml", "signoff/bpu_tables.toml"]
+design = "designs/bpu_1000.json"
+
+[files]
+synth = "build/bpu/synth/synth.v"
+def = "build/bpu/6_final.def"
+gds = "build/bpu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu_shift.sdc"]
