@@ -154,6 +154,11 @@ runs/bpu_layout.png: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_layout.log 2>&1
 
+# the placed block beside it, cells coloured by unit, with macros and pins and no routing
+runs/bpu_units.png: $(BUILD)/6_final.odb flow/picture_units.py
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_LEFS="$(KLAYOUT_LEFS)" \
+	  $(PYTHON_EXE) flow/picture_units.py > $(LOGS)/picture_units.log 2>&1
+
 # the floorplan and scan targets on the final layout, with the starting utilization from the synthesized netlist
 CHECK_FLOORPLAN_FINAL = CHECK_DEF=$(BUILD)/6_final.def CHECK_NETLIST=$(BUILD)/synth/synth.v \
   openroad -no_splash -exit checks/floorplan_check.tcl > $(LOGS)/check_floorplan_final.log 2>&1; \
