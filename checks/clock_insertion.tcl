@@ -7,12 +7,16 @@ proc fail {message} {
 if {[catch {
 
 # inputs
-foreach name {CLOCK_CORNER CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK_LIMITS} {
+foreach name {CLOCK_CORNER CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK_LIMITS CLK_PERIOD_PS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
 }
 set corner $::env(CLOCK_CORNER)
+set period $::env(CLK_PERIOD_PS)
+if {![string is double -strict $period] || $period <= 0} {
+  fail "CLK_PERIOD_PS is not a period: $period"
+}
 foreach file [concat $::env(CLOCK_LIBS) $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_LIMITS)] {
   if {![file readable $file]} {
     fail "missing file $file"
@@ -32,8 +36,13 @@ link_design $::env(DESIGN_TOP)
 read_spef $::env(CLOCK_SPEF)
 
 # The clocks start with an ideal edge at their ports and no derates, so that the figures are the tree's own.
+# clk takes the grade's period and cfg_clk its 100 MHz, although neither moves an insertion figure.
+set periods [dict create clk $period cfg_clk 10000]
 foreach clock [dict keys $limits] {
-  create_clock -name $clock -period 1000 [get_ports $clock]
+  if {![dict exists $periods $clock]} {
+    fail "no period for clock $clock"
+  }
+  create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
 }
 set_propagated_clock [all_clocks]
 
@@ -162,7 +171,7 @@ foreach clock [dict keys $limits] {
 }
 
 # table
-puts "clock insertion at $corner from an ideal edge at the clock port, no derates (ps)"
+puts "clock insertion at $corner, clk period $period ps, from an ideal edge at the clock port, no derates (ps)"
 puts [format "%-8s %6s %7s %7s  %4s %7s %7s  %7s %7s   %9s %4s %4s" clock flops min max mems min max skew "skew all" window skew all]
 foreach row $rows {
   puts $row

@@ -188,7 +188,7 @@ foreach pin [dict keys $covered_all] {
   }
 }
 
-puts $out "mode $mode, [file tail $sdc], slow corner, parasitics $spef"
+puts $out "mode $mode, [file tail $sdc], clk period [format %.0f [get_property [get_clocks clk] period]] ps, slow corner, parasitics $spef"
 puts $out ""
 puts $out [format "%9s  %s" endpoints exception]
 foreach row $rows {

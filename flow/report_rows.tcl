@@ -37,6 +37,12 @@ set rows [list \
   "prediction outputs" [list -to [get_ports prd_*]] \
   "squash of lookups in flight (live bits)" [list -to [data_pins u_lookup.live_*]] \
   "snapshot read from res_tag" [list -from [get_ports res_tag*] -to [memory_inputs $regfiles {raddr_in* ren_in}]] \
+  "repair cycle R: resolve pins to the record read" [list -from [get_ports res_*] -to [data_pins u_record.restore*]] \
+  "repair cycle R: resolve pins to the snapshot read address" [list -from [get_ports res_*] \
+    -to [memory_inputs $regfiles {raddr_in* ren_in}]] \
+  "repair cycle R+1: record read to history, stack and counters" [list -from [get_cells u_record.restore*]] \
+  "repair cycle R+1: snapshot read data to the recency stack" [list -from [get_cells $regfiles] -to [data_pins u_recency.*]] \
+  "trainer: record and history window read" [list -to [data_pins u_trainer.*]] \
   "register port, cfg_clk to clk" [list -from [get_clocks cfg_clk] -to [get_clocks clk]] \
   "register port, clk to cfg_clk" [list -from [get_clocks clk] -to [get_clocks cfg_clk]] \
   "scan chains (scan inputs)" [list -to [get_pins -quiet */SI]] \

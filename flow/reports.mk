@@ -1,15 +1,13 @@
-.PHONY: report-exceptions report-stages report-gap report-gap-session test-report-exceptions
+.PHONY: report-exceptions report-stages test-report-exceptions test-report-stages
 
+# Both reports time the layout at the clk period of GRADE, which overrides the flow's own CLK_PERIOD_PS.
 REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+REPORT_REFERENCE ?= $(SIGNOFF_OUT)/report.json
 REPORT_DIR ?= $(BUILD)/reports
 REPORT_NETLIST ?= $(BUILD)/6_final.v
-REPORT_STA = sta -no_splash -threads 1 -exit
-REPORT_TIMER = openroad -no_splash -no_init -threads 1 -exit
+REPORT_STA = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) sta -no_splash -threads 1 -exit
+REPORT_TIMER = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) openroad -no_splash -no_init -threads 1 -exit
 REPORT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach shape,$(MACRO_SHAPES),$(PLATFORM_DIR)/lef/$(shape).lef)
-
-# worst slack of the sign-off run (r19 for release 1.2), which the stage report must reproduce within 1 ps
-REPORT_SETUP_REFERENCE_PS ?= 71.314
-REPORT_HOLD_REFERENCE_PS ?= 9.323
 
 # The timer drops the rising clock edge through the kit's clock gate when case analysis holds its test enable
 # at 1 (mode shift), because of the condition on the gate's falling arc. The reports read copies without it.
@@ -17,7 +15,6 @@ REPORT_LIB_DIR = $(REPORT_DIR)/liberty
 report_lib = $(if $(findstring _SEQ_,$(1)),$(REPORT_LIB_DIR)/$(notdir $(1)),$(1))
 REPORT_SLOW_LIBS = $(foreach lib,$(SLOW_LIBS),$(call report_lib,$(lib))) $(MACRO_LIBS)
 REPORT_FAST_LIBS = $(foreach lib,$(FAST_LIBS),$(call report_lib,$(lib))) $(MACRO_LIBS)
-REPORT_FLOP_LIBS = $(foreach vt,LVT SLVT,$(REPORT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 $(REPORT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(REPORT_LIB_DIR)
@@ -28,64 +25,76 @@ report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	@mkdir -p $(REPORT_DIR)
 	@for mode in func shift; do \
 	  REPORT_MODE=$$mode REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef \
-	    REPORT_LIBS="$(REPORT_SLOW_LIBS)" REPORT_OUT=$(REPORT_DIR)/exceptions_$$mode.txt \
-	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/exceptions_$$mode.log 2>&1 \
-	    || { grep -v '^Warning' $(REPORT_DIR)/exceptions_$$mode.log | tail -5; exit 1; }; \
+	    REPORT_LIBS="$(REPORT_SLOW_LIBS)" REPORT_OUT=$(REPORT_DIR)/exceptions_$(GRADE)_$$mode.txt \
+	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/exceptions_$(GRADE)_$$mode.log 2>&1 \
+	    || { grep -v '^Warning' $(REPORT_DIR)/exceptions_$(GRADE)_$$mode.log | tail -5; exit 1; }; \
 	done
-	@cat $(REPORT_DIR)/exceptions_func.txt > $(REPORT_DIR)/exceptions.txt
-	@echo >> $(REPORT_DIR)/exceptions.txt
-	@cat $(REPORT_DIR)/exceptions_shift.txt >> $(REPORT_DIR)/exceptions.txt
-	@grep -E '^(func|shift):' $(REPORT_DIR)/exceptions.txt
+	@cat $(REPORT_DIR)/exceptions_$(GRADE)_func.txt > $(REPORT_DIR)/exceptions_$(GRADE).txt
+	@echo >> $(REPORT_DIR)/exceptions_$(GRADE).txt
+	@cat $(REPORT_DIR)/exceptions_$(GRADE)_shift.txt >> $(REPORT_DIR)/exceptions_$(GRADE).txt
+	@grep -E '^(func|shift):' $(REPORT_DIR)/exceptions_$(GRADE).txt
 
-# worst setup at SS and hold at FF of each risk and pipeline stage in mode func
+# stage report at corner $(1) with libraries $(2) and reference $(3), written to $(4).txt and $(4).log
+define stage_report
+REPORT_CORNER=$(1) REPORT_REFERENCE=$(3) REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/$(1).spef \
+  REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(2)" REPORT_OUT=$(4).txt \
+  $(REPORT_TIMER) flow/report_stages.tcl > $(4).log 2>&1
+endef
+
+# worst setup at SS and hold at FF of each risk and pipeline stage in mode func, against the sign-off run
 report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS))
 	@mkdir -p $(REPORT_DIR)
-	@REPORT_CORNER=SS REPORT_REFERENCE_PS=$(REPORT_SETUP_REFERENCE_PS) REPORT_NETLIST=$(REPORT_NETLIST) \
-	  REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(REPORT_SLOW_LIBS)" \
-	  REPORT_OUT=$(REPORT_DIR)/stages_SS.txt $(REPORT_TIMER) flow/report_stages.tcl > $(REPORT_DIR)/stages_SS.log 2>&1 \
-	  || { grep -v '^\[' $(REPORT_DIR)/stages_SS.log | tail -5; exit 1; }
-	@REPORT_CORNER=FF REPORT_REFERENCE_PS=$(REPORT_HOLD_REFERENCE_PS) REPORT_NETLIST=$(REPORT_NETLIST) \
-	  REPORT_SPEF=$(REPORT_SPEF_DIR)/FF.spef REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(REPORT_FAST_LIBS)" \
-	  REPORT_OUT=$(REPORT_DIR)/stages_FF.txt $(REPORT_TIMER) flow/report_stages.tcl > $(REPORT_DIR)/stages_FF.log 2>&1 \
-	  || { grep -v '^\[' $(REPORT_DIR)/stages_FF.log | tail -5; exit 1; }
-	@cat $(REPORT_DIR)/stages_SS.txt > $(REPORT_DIR)/stages.txt
-	@echo >> $(REPORT_DIR)/stages.txt
-	@cat $(REPORT_DIR)/stages_FF.txt >> $(REPORT_DIR)/stages.txt
-	@grep -E '^block worst|^within' $(REPORT_DIR)/stages.txt
-
-# Worst setup of each risk and stage at a shorter clk period, on the routed block at SS, for the plan of the next
-# speed grade. Each session writes a copy of the functional constraints into the report folder with the clk budgets
-# at the new period's share and the resolve inputs either at that share or at their own budget, times it, and then
-# tries the flavour policy on the netlist in memory. Nothing is written back.
-REPORT_GAP_PERIOD_PS ?= 1000
-REPORT_LEAKAGE_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) \
-  $(foreach vt,$(LAYOUT_VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-
-report-gap: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS)) $(REPORT_FLOP_LIBS)
-	@mkdir -p $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/gap.txt $(REPORT_DIR)/gap_*
-	@$(MAKE) --no-print-directory -j 2 $(REPORT_DIR)/gap_scaled.tsv $(REPORT_DIR)/gap_kept.tsv
-	@REPORT_LEAKAGE_LIBS="$(REPORT_LEAKAGE_LIBS)" tclsh flow/report_gap_table.tcl \
-	  $(REPORT_DIR)/gap_scaled.tsv $(REPORT_DIR)/gap_kept.tsv > $(REPORT_DIR)/gap.txt.new
-	@mv $(REPORT_DIR)/gap.txt.new $(REPORT_DIR)/gap.txt
-	@grep '^block worst' $(REPORT_DIR)/gap.txt
-
-# one session for each resolve budget, both at once
-$(REPORT_DIR)/gap_%.tsv: report-gap-session
-	@REPORT_GAP_PERIOD_PS=$(REPORT_GAP_PERIOD_PS) REPORT_GAP_RESOLVE=$* REPORT_GAP_SDC=$(REPORT_DIR)/gap_$*.sdc \
-	  REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LEFS="$(REPORT_LEFS)" \
-	  REPORT_LIBS="$(REPORT_SLOW_LIBS) $(REPORT_FLOP_LIBS)" REPORT_OUT=$@.new REPORT_SWAPS=$(REPORT_DIR)/gap_$*_swaps.txt \
-	  $(REPORT_TIMER) flow/report_gap.tcl > $(REPORT_DIR)/gap_$*.log 2>&1 \
-	  || { grep -v '^\[' $(REPORT_DIR)/gap_$*.log | tail -5; exit 1; }
-	@mv $@.new $@
+	@rm -f $(REPORT_DIR)/stages_$(GRADE).txt $(REPORT_DIR)/stages_$(GRADE)_SS.* $(REPORT_DIR)/stages_$(GRADE)_FF.*
+	@status=0; \
+	{ $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(REPORT_DIR)/stages_$(GRADE)_SS); } || status=1; \
+	{ $(call stage_report,FF,$(REPORT_FAST_LIBS),$(REPORT_REFERENCE),$(REPORT_DIR)/stages_$(GRADE)_FF); } || status=1; \
+	for corner in SS FF; do \
+	  test -f $(REPORT_DIR)/stages_$(GRADE)_$$corner.txt && cat $(REPORT_DIR)/stages_$(GRADE)_$$corner.txt; echo; \
+	done > $(REPORT_DIR)/stages_$(GRADE).txt; \
+	for corner in SS FF; do \
+	  log=$(REPORT_DIR)/stages_$(GRADE)_$$corner.log; text=$(REPORT_DIR)/stages_$(GRADE)_$$corner.txt; \
+	  grep -E '^block worst|^within' $$text 2>/dev/null; \
+	  grep '^FAIL' $$log || grep -q '^within' $$text 2>/dev/null || grep -v '^\[' $$log | tail -5; \
+	done; \
+	if [ $$status = 0 ]; then echo "stage report $(GRADE): pass"; else echo "stage report $(GRADE): FAIL"; fi; \
+	exit $$status
 
 # a false path between two registers of clk must fail the exception report
 test-report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	@mkdir -p $(REPORT_DIR)
 	@if REPORT_MODE=func REPORT_SDC=tests/cases/exception_same_clock/bpu_func.sdc REPORT_NETLIST=$(REPORT_NETLIST) \
-	    REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LIBS="$(REPORT_SLOW_LIBS)" REPORT_OUT=$(REPORT_DIR)/test_exceptions.txt \
-	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/test_exceptions.log 2>&1; then \
+	    REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LIBS="$(REPORT_SLOW_LIBS)" \
+	    REPORT_OUT=$(REPORT_DIR)/test_exceptions_$(GRADE).txt \
+	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/test_exceptions_$(GRADE).log 2>&1; then \
 	  echo "exception report passed a false path inside clk"; exit 1; fi
-	@grep -q '^func: FAIL an exception covers a same-clock path: lifting the exceptions changes the clk to clk path ends' $(REPORT_DIR)/test_exceptions.txt \
-	  || { echo "exception report failed for another reason"; tail -5 $(REPORT_DIR)/test_exceptions.log; exit 1; }
+	@grep -q '^func: FAIL an exception covers a same-clock path: lifting the exceptions changes the clk to clk path ends' \
+	    $(REPORT_DIR)/test_exceptions_$(GRADE).txt \
+	  || { echo "exception report failed for another reason"; tail -5 $(REPORT_DIR)/test_exceptions_$(GRADE).log; exit 1; }
 	@echo "exception report refuses a false path inside clk"
+
+# a sign-off report with its setup slack 2 ps above the real one, one without the hold figure and one of another
+# clk period must each fail the stage report
+STAGE_CASES = tests/cases/stage_reference
+TEST_STAGES = $(REPORT_DIR)/test_stages_$(GRADE)
+
+test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS))
+	@rm -rf $(TEST_STAGES) && mkdir -p $(TEST_STAGES)
+	@test -f $(REPORT_REFERENCE) || { echo "no sign-off report $(REPORT_REFERENCE) to derive the cases from"; exit 1; }
+	@tclsh $(STAGE_CASES)/move_setup.tcl 0.002 < $(REPORT_REFERENCE) > $(TEST_STAGES)/setup_off.json
+	@sed -f $(STAGE_CASES)/drop_hold.sed $(REPORT_REFERENCE) > $(TEST_STAGES)/hold_missing.json
+	@sed -f $(STAGE_CASES)/period_2500.sed $(REPORT_REFERENCE) > $(TEST_STAGES)/period_2500.json
+	@if $(call stage_report,FF,$(REPORT_FAST_LIBS),$(TEST_STAGES)/hold_missing.json,$(TEST_STAGES)/hold_missing); then \
+	  echo "stage report passed a sign-off report without its hold figure"; exit 1; fi
+	@grep -q '^FAIL .* has no figure hold_slack_func_FF_ns' $(TEST_STAGES)/hold_missing.log \
+	  || { echo "stage report failed for another reason without the hold figure"; tail -5 $(TEST_STAGES)/hold_missing.log; exit 1; }
+	@echo "stage report refuses a sign-off report without its hold figure"
+	@if $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(TEST_STAGES)/period_2500.json,$(TEST_STAGES)/period_2500); then \
+	  echo "stage report passed a sign-off report of clk at 2.5 ns"; exit 1; fi
+	@grep -q '^FAIL the sign-off run of .* timed clk at 2500 ps, not $(GRADE_PERIOD_PS) ps' $(TEST_STAGES)/period_2500.log \
+	  || { echo "stage report failed for another reason on clk at 2.5 ns"; tail -5 $(TEST_STAGES)/period_2500.log; exit 1; }
+	@echo "stage report refuses a sign-off report of clk at 2.5 ns"
+	@if $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(TEST_STAGES)/setup_off.json,$(TEST_STAGES)/setup_off); then \
+	  echo "stage report passed a sign-off setup slack 2 ps off"; exit 1; fi
+	@grep -q '^FAIL worst setup .* is not within 1 ps of the sign-off' $(TEST_STAGES)/setup_off.log \
+	  || { echo "stage report failed for another reason on a setup slack 2 ps off"; grep -v '^\[' $(TEST_STAGES)/setup_off.log | tail -5; exit 1; }
+	@echo "stage report refuses a sign-off setup slack 2 ps off"
