@@ -35,7 +35,7 @@ SDC_FILES = constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
 $(eval $(call stamp,synth,period $(CLK_PERIOD_PS) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT),$(RTL_FILES) tools/synth.tcl constraints/bpu_func.sdc flow/config.mk))
 $(eval $(call stamp,floorplan,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/pin_plan.tcl flow/scan.tcl flow/pdn.tcl))
-$(eval $(call stamp,place,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp,place,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/regions.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
 $(eval $(call stamp,route,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
 $(eval $(call stamp,flavours,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/flavours.tcl))

@@ -6,10 +6,14 @@ read_constraints constraints/bpu_func.sdc
 # Layout times the shift paths too: scan_en stays free, so scan muxes and clock gates get hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# resolve side and history regions
+source flow/regions.tcl
+
 # global placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density \
   -pad_left $place_pad_left -pad_right $place_pad_right
+join_regions
 
 # scan chains by location
 source flow/scan.tcl
@@ -29,6 +33,7 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement
+remove_regions
 
 # placed timing at the slow corner
 estimate_parasitics -placement

@@ -63,6 +63,9 @@ set place_pad_left 0
 set place_pad_right 0
 set scan_band 5.4
 set slvt_share_limit 0.32
+# regions of the resolve side and the history, width and height in um
+set resolve_region {10.0 20.0}
+set history_region {36.0 50.0}
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
