@@ -71,6 +71,18 @@ proc census {} {
 }
 
 # cells of one role on the worst path to each endpoint that misses; for registers, the launch and capture flops
+# A faster cell also shortens the hold paths through it, so a cell with little hold slack at its outputs keeps its
+# flavour. Hold buffers on the paths from the resolve pins are such cells.
+proc hold_guarded {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $::flavour_hold_guard} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc failing {wanted} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $::flavour_setup_margin \
@@ -82,7 +94,7 @@ proc failing {wanted} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      if {[role $cell] eq $wanted} {
+      if {[role $cell] eq $wanted && ![hold_guarded $cell]} {
         dict set cells [get_full_name $cell] $cell
       }
     }

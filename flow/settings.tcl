@@ -87,7 +87,8 @@ foreach vt {R L SL} {
 }
 
 # threshold flavours on the routed block
-set flavour_setup_margin 0
+set flavour_setup_margin 20
+set flavour_hold_guard 20
 set flavour_rounds 20
 
 # ECO on the routed block
