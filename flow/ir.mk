@@ -1,8 +1,13 @@
 .PHONY: pin-plan ir-feeds ir-reset-walk ir-reset-walk-study pin-table
 
+# static drop of make ir at the grade's clk period
+# The period is private to the target, so a rebuild of the layout that make ir starts keeps the build's period.
+ir: private CLK_PERIOD_PS = $(GRADE_PERIOD_PS)
+
 # supply feed study on the final layout
-# The study reads the routed database and writes only under IR_FEEDS_DIR; make final builds its input.
-IR_FEEDS_DIR ?= build/ir-feeds
+# The study reads the routed database and writes only under IR_FEEDS_DIR; make final builds its input. Every IR
+# target takes the memories' planned power, the sign-off results and the clk period of the grade, GRADE.
+IR_FEEDS_DIR ?= build/ir-feeds/$(GRADE)
 IR_FEEDS_DB ?= $(BUILD)/6_final.odb
 TYPICAL_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 export TYPICAL_LIBS
@@ -28,11 +33,13 @@ IR_FEED_PATTERNS = \
 ir-feeds: THREADS = 4
 ir-feeds:
 	@test -f $(IR_FEEDS_DB) || { echo "no routed database $(IR_FEEDS_DB): run make final"; exit 1; }
+	@test -z "$(IR_FEEDS_POWER)" || test -f $(IR_FEEDS_POWER) \
+	  || { echo "no power file $(IR_FEEDS_POWER): run the sign-off of $(GRADE)"; exit 1; }
 	@mkdir -p $(IR_FEEDS_DIR)
 	@rm -f $(IR_FEEDS_DIR)/table.txt
 	@for entry in $(IR_FEED_PATTERNS); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; stride=$${rest%%:*}; shares=$$(echo $${rest#*:} | tr , ' '); \
-	  BUILD_DIR=$(IR_FEEDS_DIR)/$$name IR_OUT=$(IR_FEEDS_DIR)/$$name IR_DB=$(IR_FEEDS_DB) \
+	  BUILD_DIR=$(IR_FEEDS_DIR)/$$name IR_OUT=$(IR_FEEDS_DIR)/$$name IR_DB=$(IR_FEEDS_DB) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	    IR_CORNER=$(IR_FEEDS_CORNER) IR_VOLTAGE=$(IR_FEEDS_VOLTAGE) IR_SHEET="$(IR_FEEDS_SHEET)" \
 	    IR_ACTIVITY=$(IR_FEEDS_ACTIVITY) IR_SOURCE_SIZE=$(IR_FEEDS_SOURCE_SIZE) IR_POWER_FILE=$(IR_FEEDS_POWER) IR_PATTERN="stride $$stride shares {$$shares}" \
 	    $(call PNR,$(IR_FEEDS_DIR)/$$name) flow/ir_feeds.tcl > /dev/null 2>&1 \
@@ -44,7 +51,7 @@ ir-feeds:
 # static drop of the reset walk on the final layout, by the flow's drop analysis
 # Each case names a factor on the planned power of every 256x64 RAM, and the register files keep theirs.
 # The analysis reads the routed database through a link and writes only under IR_WALK_DIR.
-IR_WALK_DIR ?= build/ir-reset-walk
+IR_WALK_DIR ?= build/ir-reset-walk/$(GRADE)
 IR_WALK_DB ?= $(BUILD)/6_final.odb
 IR_WALK_CASES ?= planned:1 walk:2 walk-write-bound:4
 
@@ -56,14 +63,16 @@ ir-reset-walk:
 	@for entry in $(IR_WALK_CASES); do \
 	  name=$${entry%%:*}; scale=$${entry#*:}; case_dir=$(IR_WALK_DIR)/$$name; \
 	  rm -rf $$case_dir; mkdir -p $$case_dir/reports; ln -s $(abspath $(IR_WALK_DB)) $$case_dir/6_final.odb; \
-	  BUILD_DIR=$$case_dir IR_STAGE=6_final IR_MACRO_SCALE="fakeram_256x64 $$scale" \
+	  BUILD_DIR=$$case_dir IR_STAGE=6_final IR_MACRO_SCALE="fakeram_256x64 $$scale" CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	    $(call PNR,$$case_dir/ir) flow/ir.tcl > /dev/null 2>&1 \
 	    || { tail -20 $$case_dir/ir.log; exit 1; }; \
 	  awk -v name=$$name -v scale=$$scale ' \
+	    /^planned power fakeram_256x64 [0-9.]+ mW$$/ { ram = $$4 } \
 	    /^Net / { net = $$3 } \
 	    /^Total power/ { power = $$4 * 1e3 } \
 	    /^Worstcase IR drop/ { drop = $$4 * 1e3 } \
-	    /^Percentage drop/ { printf "%s ram_scale %s %s power_mw %.1f drop_mv %.2f drop_percent %s\n", name, scale, net, power, drop, $$4; count++ } \
+	    /^Percentage drop/ { if (ram == "") exit 1; \
+	      printf "%s ram_scale %s ram_mw %s %s power_mw %.1f drop_mv %.2f drop_percent %s\n", name, scale, ram, net, power, drop, $$4; count++ } \
 	    END { if (count != 2) exit 1 }' $$case_dir/ir.log >> $(IR_WALK_DIR)/table.txt \
 	    || { echo "no drop figures for both nets in $$case_dir/ir.log"; exit 1; }; \
 	done
@@ -73,7 +82,7 @@ ir-reset-walk:
 # The walk cases read the instance power of the walk at the typical corner with sign-off's extraction, and the
 # workload case reads sign-off's instance power report. Each case names a factor on the planned power of every
 # 256x64 RAM, which the study adds to the file's. The slow corner's cell power is for the flow's analysis.
-IR_WALK_STUDY_DIR ?= build/ir-reset-walk-study
+IR_WALK_STUDY_DIR ?= build/ir-reset-walk-study/$(GRADE)
 IR_WALK_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
 IR_WALK_STUDY_CASES ?= workload:signoff:1 walk:walk:2 walk-write-bound:walk:4
 IR_WALK_PATTERN = $(filter signed-off:%,$(IR_FEED_PATTERNS))
@@ -84,18 +93,19 @@ IR_FEEDS_VDD_RATIO = 1.27
 ir-reset-walk-study: THREADS = 4
 ir-reset-walk-study:
 	@for input in $(IR_WALK_DB) $(IR_FEEDS_POWER) $(IR_WALK_SPEF); do \
-	  test -f $$input || { echo "no input $$input: run make final and make signoff"; exit 1; }; \
+	  test -f $$input || { echo "no input $$input: run make final and the sign-off of $(GRADE)"; exit 1; }; \
 	done
 	@rm -rf $(IR_WALK_STUDY_DIR)
 	@mkdir -p $(IR_WALK_STUDY_DIR)
 	@for run in typical:$(IR_WALK_SPEF) slow:; do \
 	  corner=$${run%%:*}; out=$(IR_WALK_STUDY_DIR)/power-$$corner; \
-	  BUILD_DIR=$$out WALK_OUT=$$out WALK_DB=$(IR_WALK_DB) WALK_CORNER=$$corner WALK_SPEF=$${run#*:} \
+	  BUILD_DIR=$$out WALK_OUT=$$out WALK_DB=$(IR_WALK_DB) WALK_CORNER=$$corner WALK_SPEF=$${run#*:} CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	    $(call PNR,$$out) flow/walk_power.tcl > /dev/null 2>&1 \
 	    || { tail -20 $$out.log; exit 1; }; \
-	  awk -v corner=$$corner '$$2 == corner && $$3 == "cells_mw" && $$4 ~ /^[0-9.]+$$/ { print "cell_power", $$0; count++ } \
+	  awk -v corner=$$corner -v period=$(GRADE_PERIOD_PS) '$$2 == corner && $$3 == "cells_mw" && $$4 ~ /^[0-9.]+$$/ && \
+	    $$7 == "clk_period_ps" && $$8 + 0 == period { print "cell_power", $$0; count++ } \
 	    END { if (count != 2) exit 1 }' $$out/result.txt >> $(IR_WALK_STUDY_DIR)/table.txt \
-	    || { echo "no cell power figures in $$out/result.txt"; exit 1; }; \
+	    || { echo "no cell power figures at $(GRADE_PERIOD_PS) ps in $$out/result.txt"; exit 1; }; \
 	done
 	@pattern=$(IR_WALK_PATTERN); rest=$${pattern#*:}; stride=$${rest%%:*}; shares=$$(echo $${rest#*:} | tr , ' '); \
 	for entry in $(IR_WALK_STUDY_CASES); do \
@@ -105,21 +115,22 @@ ir-reset-walk-study:
 	    walk) power=$(IR_WALK_STUDY_DIR)/power-typical/instances.tsv ;; \
 	    *) echo "case $$entry: power file is signoff or walk"; exit 1 ;; \
 	  esac; \
-	  BUILD_DIR=$$case_dir IR_OUT=$$case_dir IR_DB=$(IR_WALK_DB) \
+	  BUILD_DIR=$$case_dir IR_OUT=$$case_dir IR_DB=$(IR_WALK_DB) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	    IR_CORNER=$(IR_FEEDS_CORNER) IR_VOLTAGE=$(IR_FEEDS_VOLTAGE) IR_SHEET="$(IR_FEEDS_SHEET)" \
 	    IR_ACTIVITY=$(IR_FEEDS_ACTIVITY) IR_SOURCE_SIZE=$(IR_FEEDS_SOURCE_SIZE) IR_POWER_FILE=$$power \
 	    IR_MACRO_SCALE="fakeram_256x64 $$scale" IR_PATTERN="stride $$stride shares {$$shares}" \
 	    $(call PNR,$$case_dir) flow/ir_feeds.tcl > /dev/null 2>&1 \
 	    || { tail -20 $$case_dir.log; exit 1; }; \
 	  awk -v name=$$name -v source=$$source -v scale=$$scale -v ratio=$(IR_FEEDS_VDD_RATIO) ' \
-	    FNR == NR { if ($$0 ~ /^power file: [0-9.]+ mW in all, [0-9.]+ mW in the cells$$/) { total = $$3; cells = $$7 } next } \
+	    FNR == NR { if ($$0 ~ /^power file: [0-9.]+ mW in all, [0-9.]+ mW in the cells$$/) { total = $$3; cells = $$7 } \
+	      if ($$0 ~ /^planned power fakeram_256x64 [0-9.]+ mW$$/) ram = $$4; next } \
 	    $$2 == "strap_count" { \
 	      for (i = 2; i < NF; i += 2) field[$$i] = $$(i + 1); \
-	      if (total == "" || field["drop_percent"] !~ /^[0-9.]+$$/) exit 1; \
+	      if (total == "" || ram == "" || field["drop_percent"] !~ /^[0-9.]+$$/) exit 1; \
 	      split(field["worst_pin"], pin, ","); \
 	      scaled = $$1 == "VDD" ? sprintf(" scaled_percent %.2f", field["drop_percent"] * ratio) : ""; \
-	      printf "%s power %s ram_scale %s power_mw %.1f cells_mw %.1f %s drop_percent %s%s worst %s\n", \
-	        name, source, scale, total, cells, $$1, field["drop_percent"], scaled, pin[1]; \
+	      printf "%s power %s ram_scale %s ram_mw %s power_mw %.1f cells_mw %.1f %s drop_percent %s%s worst %s\n", \
+	        name, source, scale, ram, total, cells, $$1, field["drop_percent"], scaled, pin[1]; \
 	      count++ } \
 	    END { if (count != 2) exit 1 }' $$case_dir.log $$case_dir/result.txt >> $(IR_WALK_STUDY_DIR)/table.txt \
 	    || { echo "no power or drop figures for both nets in $$case_dir.log and $$case_dir/result.txt"; exit 1; }; \

@@ -3,9 +3,14 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints constraints/bpu_func.sdc
 
-# memories at their planned power
+# memories at the planned power of the clk period
 # IR_MACRO_SCALE (shape and factor pairs) multiplies the planned power of the named shapes, for a mode of
 # operation whose memory activity differs from the one that the planned power stands for.
+set period $::env(CLK_PERIOD_PS)
+if {![dict exists $macro_power $period]} {
+  error "no planned memory power for a clk period of $period ps"
+}
+set macro_power [dict get $macro_power $period]
 set macro_scale {}
 if {[info exists ::env(IR_MACRO_SCALE)]} {
   set macro_scale $::env(IR_MACRO_SCALE)
@@ -14,15 +19,15 @@ dict for {shape factor} $macro_scale {
   if {![dict exists $macro_power $shape] || ![string is double -strict $factor]} {
     error "IR_MACRO_SCALE: $shape $factor is not a memory with planned power and a factor"
   }
+  dict set macro_power $shape [expr {[dict get $macro_power $shape] * $factor}]
+}
+dict for {shape power} $macro_power {
+  puts [format "planned power %s %.2f mW" $shape [expr {$power * 1e3}]]
 }
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set power [dict get $macro_power $master]
-    if {[dict exists $macro_scale $master]} {
-      set power [expr {$power * [dict get $macro_scale $master]}]
-    }
-    set_pdnsim_inst_power -inst [$inst getName] -power $power -corner slow
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner slow
   }
 }
 

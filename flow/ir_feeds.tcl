@@ -21,7 +21,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # Without a power file the cells take the timer's power at a global activity and the memories their planned
 # power. A power file (instance, cell, three parts, total in watts, tab separated, with a title line) gives
 # every instance its own power, and the memories get their planned power on top of it.
-# IR_MACRO_SCALE (shape and factor pairs) multiplies the planned power of the named shapes.
+# The planned power is that of the clk period, and IR_MACRO_SCALE (shape and factor pairs) multiplies it for
+# the named shapes.
+set period $::env(CLK_PERIOD_PS)
+if {![dict exists $macro_power $period]} {
+  error "no planned memory power for a clk period of $period ps"
+}
+set macro_power [dict get $macro_power $period]
 set macro_scale {}
 if {[info exists ::env(IR_MACRO_SCALE)]} {
   set macro_scale $::env(IR_MACRO_SCALE)
@@ -31,6 +37,9 @@ dict for {shape factor} $macro_scale {
     error "IR_MACRO_SCALE: $shape $factor is not a memory with planned power and a factor"
   }
   dict set macro_power $shape [expr {[dict get $macro_power $shape] * $factor}]
+}
+dict for {shape power} $macro_power {
+  puts [format "planned power %s %.2f mW" $shape [expr {$power * 1e3}]]
 }
 set_power_activity -global -activity $::env(IR_ACTIVITY)
 if {$::env(IR_POWER_FILE) ne ""} {

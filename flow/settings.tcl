@@ -54,7 +54,11 @@ set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set macro_m7_strap {width 0.544 spacing 0.256 pitch 4.32 offset 1.0}
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
-set macro_power {fakeram_256x64 2.0e-3 fakeregfile_64x64 0.8e-3}
+# planned power of the memories in W, by clk period in ps
+set macro_power {
+  1000 {fakeram_256x64 2.5e-3 fakeregfile_64x64 1.0e-3}
+  1250 {fakeram_256x64 2.0e-3 fakeregfile_64x64 0.8e-3}
+}
 set supply_voltage 0.63
 
 # placement

@@ -7,6 +7,7 @@ set corner [lindex $corners 0]
 set block [ord::get_db_block]
 set out_dir $::env(WALK_OUT)
 file mkdir $out_dir
+set period [get_property [get_clocks clk] period]
 
 # parasitics: an extraction where one is given, else the flow's estimate
 # The extraction leaves out drivers without a load (unused carry outputs and inputs). Any other driver
@@ -56,7 +57,8 @@ proc power_split {} {
 report_power -corner $corner
 set results [open $out_dir/result.txt w]
 lassign [power_split] cells memories
-puts $results [format "default %s cells_mw %.2f memories_mw %.2f" $corner [expr {$cells * 1e3}] [expr {$memories * 1e3}]]
+puts $results [format "default %s cells_mw %.2f memories_mw %.2f clk_period_ps %s" $corner [expr {$cells * 1e3}] \
+  [expr {$memories * 1e3}] $period]
 
 # reset walk
 # Reset opens every entry clock gate, so every clock pin toggles at its clock's rate. The data and the
@@ -65,7 +67,8 @@ set_power_activity -global -activity 0 -duty 0.5
 set_power_activity -input -activity 0 -duty 0.5
 report_power -corner $corner
 lassign [power_split] cells memories
-puts $results [format "walk %s cells_mw %.2f memories_mw %.2f" $corner [expr {$cells * 1e3}] [expr {$memories * 1e3}]]
+puts $results [format "walk %s cells_mw %.2f memories_mw %.2f clk_period_ps %s" $corner [expr {$cells * 1e3}] \
+  [expr {$memories * 1e3}] $period]
 close $results
 
 # instance power file of the walk, in the form of the sign-off power report
