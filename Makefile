@@ -237,20 +237,6 @@ ci-flow: check-floorplan test-floorplan-check test-floorplan-start test-slvt-che
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff-early/$(GRADE)
 
-# hand-off views: abstract, timing models at both corners, netlist, parasitics, standalone constraints by mode and corner
-VIEW_SESSIONS = func-slow shift-slow func-fast shift-fast
-
-views: $(BUILD)/6_final.gds
-	@mkdir -p $(LOGS)
-	rm -rf $(BUILD)/views $(BUILD)/views_work
-	@for session in $(VIEW_SESSIONS); do \
-	  echo "views: $$session"; \
-	  BUILD_DIR=$(BUILD) VIEW_MODE=$${session%-*} VIEW_CORNER=$${session#*-} \
-	    $(call PNR,$(LOGS)/7_views_$$session) flow/views.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(LOGS)/7_views_$$session.log; exit 1; }; \
-	done
-	cp $(BUILD)/6_final.gds $(BUILD)/views/bpu.gds
-
 # static drop at the slow corner, with the memories at their planned power
 ir: $(BUILD)/6_final.odb
 	BUILD_DIR=$(BUILD) IR_STAGE=6_final $(call PNR,$(LOGS)/6_ir) flow/ir.tcl > /dev/null 2>&1 \

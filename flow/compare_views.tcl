@@ -211,8 +211,11 @@ if {$step eq "slack"} {
 if {$step eq "table"} {
   set directory $::env(VIEWS_CHECK_DIR)
   set bound $::env(VIEWS_OPTIMISM_PS)
-  if {![string is double -strict $bound]} {
-    fail "bound '$bound' is not a number"
+  set sdc_bound $::env(VIEWS_SDC_BOUND_PS)
+  foreach value [list $bound $sdc_bound] {
+    if {![string is double -strict $value]} {
+      fail "bound '$value' is not a number"
+    }
   }
   set failures {}
   set report {}
@@ -458,6 +461,10 @@ if {$step eq "table"} {
         if {![llength $largest] || abs($difference) > abs([lindex $largest 0])} {
           set largest [list $difference $mode $corner $group $side]
         }
+        if {abs($difference) > $sdc_bound} {
+          lappend failures [format "%s %s: %s %s, the standalone constraints move the worst slack by %+.2f ps" \
+            $mode $corner $group $side $difference]
+        }
       }
       dict for {span differences} $spans {
         set differences [lsort -real $differences]
@@ -467,7 +474,8 @@ if {$step eq "table"} {
   }
   if {[llength $largest]} {
     lassign $largest difference mode corner group side
-    lappend summary [format "largest difference: %s %s of %s at %s, %+.2f ps" $group $side $mode $corner $difference]
+    lappend summary [format "largest difference: %s %s of %s at %s, %+.2f ps (bound %.2f ps)" $group $side $mode $corner \
+      $difference $sdc_bound]
   }
 
   set channel [open $::env(VIEWS_REPORT) w]

@@ -1,45 +1,4 @@
-# One corner and one mode a session: with both corners loaded, a model takes the slow clock-to-output into the fast view.
-set corners [list $::env(VIEW_CORNER)]
-set mode $::env(VIEW_MODE)
-set start_db $::env(BUILD_DIR)/6_final.odb
-source flow/setup.tcl
-set views_dir $build_dir/views
-set work_dir $build_dir/views_work
-file mkdir $views_dir $work_dir
-
-# parasitics as sign-off extracts them
-# The router's own extraction reads about 12% more wire capacitance than sign-off's, which every arc of a model
-# would carry. OpenROAD extracts the final DEF instead, as sign-off does, with the via resistance that the routed
-# database holds from the platform's RC settings, since the technology LEF has none.
-set session ${mode}_$::env(VIEW_CORNER)
-set spef $work_dir/bpu_$session.spef
-set extraction $work_dir/extract_$session.tcl
-set channel [open $extraction w]
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) [lmap shape $macro_shapes { file join $platform_dir lef $shape.lef }]] {
-  puts $channel [list read_lef $lef]
-}
-puts $channel [list read_def $build_dir/6_final.def]
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    puts $channel "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
-  }
-}
-puts $channel "define_process_corner -ext_model_index 0 rules"
-puts $channel [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
-puts $channel [list write_spef $spef]
-close $channel
-set log $work_dir/extract_$session.log
-if {[catch {exec openroad -no_splash -threads $::env(THREADS) -exit $extraction >& $log}]} {
-  error "extraction failed, see $log"
-}
-read_spef $spef
-
-set ::clock_tree_built 1
-read_constraints constraints/bpu_$mode.sdc
-
-# constraints as the timer holds them
-set written $work_dir/bpu_${mode}_$::env(VIEW_CORNER).written.sdc
-write_sdc -no_timestamp -digits 4 $written
+set step $::env(VIEW_STEP)
 
 # the commands of an SDC file, continuation lines joined, each with the comment lines right above it
 proc sdc_commands {file} {
@@ -142,71 +101,6 @@ proc keys_match {written source} {
   return 1
 }
 
-# reasons of the source constraints
-set exception_commands {
-  set_false_path set_max_delay set_min_delay set_multicycle_path set_clock_groups set_disable_timing
-  set_case_analysis set_clock_sense set_data_check
-}
-set source_keys {}
-foreach entry [sdc_commands constraints/bpu_$mode.sdc] {
-  lassign $entry command comment
-  set name [lindex [regexp -inline {^\S+} $command] 0]
-  if {$name in $exception_commands || $name eq "set_timing_derate"} {
-    lappend source_keys [list [command_key $command] $comment]
-  }
-}
-
-# Port delays that count from a reference register become numbers from the clock port. The -max delays
-# take the register's late arrival and the -min delays its early one, both derated, as the timer does.
-# Each corner gets its own file: the arrival at the slow corner is about 150 ps later than at the fast one,
-# so one file would shift the fast corner's setup budgets and the slow corner's hold budgets by that much.
-set sections [dict create clocks {} ports {} environment {} cases {} exceptions {} derates {}]
-set references {}
-foreach entry [sdc_commands $written] {
-  set command [lindex $entry 0]
-  set name [lindex [regexp -inline {^\S+} $command] 0]
-  switch -- $name {
-    current_design {
-    }
-    create_clock - create_generated_clock - set_clock_uncertainty - set_propagated_clock - set_clock_latency -
-    set_clock_transition {
-      dict lappend sections clocks $command
-    }
-    set_input_delay - set_output_delay {
-      if {[regexp {^(\S+) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $command -> name value before pin after]} {
-        set bound [expr {[string match "* -min *" " $before $after "] ? "min" : "max"}]
-        set arrival [get_property [get_pins $pin] arrival_${bound}_rise]
-        if {![string is double -strict $arrival]} {
-          error "no $bound arrival at reference pin $pin"
-        }
-        regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $command -> clock
-        dict set references $pin clock $clock
-        dict set references $pin $bound $arrival
-        set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
-        set command [format "%s %.4f %s%s" $name [expr {$value + $sign * $arrival}] $before $after]
-      }
-      dict lappend sections ports $command
-    }
-    set_driving_cell {
-      # the library is left to the timer, so that the same line serves any corner's libraries
-      dict lappend sections environment [regsub { -library \S+} $command {}]
-    }
-    set_load - set_input_transition - set_drive - set_fanout_load - set_max_transition - set_max_capacitance -
-    set_max_fanout {
-      dict lappend sections environment $command
-    }
-    set_timing_derate {
-      dict lappend sections derates $command
-    }
-    default {
-      if {$name ni $exception_commands} {
-        error "$written: no section for $name"
-      }
-      dict lappend sections [expr {$name eq "set_case_analysis" ? "cases" : "exceptions"}] $command
-    }
-  }
-}
-
 # the reason of each exception, from the source command that it came from
 proc with_reasons {commands source_keys required} {
   set lines {}
@@ -232,33 +126,6 @@ proc with_reasons {commands source_keys required} {
   }
   return $lines
 }
-
-set standalone $views_dir/bpu_${mode}_$::env(VIEW_CORNER).sdc
-set channel [open $standalone w]
-puts $channel "# Mode $mode of block $design_top at the $::env(VIEW_CORNER) corner, written by flow/views.tcl from the routed"
-puts $channel "# database and constraints/bpu_$mode.sdc. It reads with the Liberty of the same corner, the netlist and the SPEF."
-puts $channel "current_design $design_top"
-puts $channel "\n# clocks"
-puts $channel [join [dict get $sections clocks] \n]
-puts $channel "\n# port delays"
-puts $channel "# The budgets count from the clock arrival at a register near the mean of the extracted tree. Here each"
-puts $channel "# number holds that register's arrival at the $::env(VIEW_CORNER) corner, from the clock edge at the input of the"
-puts $channel "# clock port's driving cell, so it counts from the clock port: an input's budget plus the arrival, an output's"
-puts $channel "# budget minus it. -max delays take the late arrival and -min delays the early one, both derated."
-dict for {pin arrivals} $references {
-  puts $channel [format "# %s at %s: early %.1f ps, late %.1f ps" [dict get $arrivals clock] $pin \
-    [dict get $arrivals min] [dict get $arrivals max]]
-}
-puts $channel [join [dict get $sections ports] \n]
-puts $channel "\n# drivers and loads"
-puts $channel [join [dict get $sections environment] \n]
-puts $channel "\n# case analysis"
-puts $channel [join [with_reasons [dict get $sections cases] $source_keys 1] \n]
-puts $channel "\n# exceptions"
-puts $channel [join [with_reasons [dict get $sections exceptions] $source_keys 1] \n]
-puts $channel "\n# derates"
-puts $channel [join [with_reasons [dict get $sections derates] $source_keys 0] \n]
-close $channel
 
 # index of the brace that closes the group opened at index open, quoted strings and comments skipped
 proc group_end {text open} {
@@ -289,23 +156,195 @@ proc group_end {text open} {
   return -1
 }
 
-# The timing model comes from the standalone constraints without their drivers: a driving cell on the clock
-# port would add its delay to every arc of the model.
-if {$mode eq "func"} {
-  set model_sdc $work_dir/bpu_func_$::env(VIEW_CORNER).model.sdc
-  set in [open $standalone]
-  set out [open $model_sdc w]
-  foreach line [split [read $in] \n] {
-    if {![string match set_driving_cell* $line]} {
-      puts $out $line
+# Extraction, abstract and netlist, in one session, since none depends on a corner or a grade.
+if {$step eq "layout"} {
+  set corners {slow}
+  set start_db $::env(BUILD_DIR)/6_final.odb
+  source flow/setup.tcl
+  set views_dir $build_dir/views
+  set work_dir $build_dir/views_work
+  file mkdir $views_dir $work_dir
+
+  # parasitics as sign-off extracts them
+  # The router's own extraction reads about 12% more wire capacitance than sign-off's, which every arc of a model
+  # would carry. OpenROAD extracts the final DEF instead, as sign-off does, with the via resistance that the routed
+  # database holds from the platform's RC settings, since the technology LEF has none.
+  set spef $work_dir/bpu.spef
+  set extraction $work_dir/extract.tcl
+  set channel [open $extraction w]
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) [lmap shape $macro_shapes { file join $platform_dir lef $shape.lef }]] {
+    puts $channel [list read_lef $lef]
+  }
+  puts $channel [list read_def $build_dir/6_final.def]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      puts $channel "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
     }
   }
-  close $in
-  close $out
-  set_mode model
-  read_constraints $model_sdc
-  set liberty $views_dir/bpu_$::env(VIEW_CORNER).lib
-  write_timing_model -corner $::env(VIEW_CORNER) -library_name bpu_$::env(VIEW_CORNER) $liberty
+  puts $channel "define_process_corner -ext_model_index 0 rules"
+  puts $channel [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+  puts $channel [list write_spef $spef]
+  close $channel
+  set log $work_dir/extract.log
+  if {[catch {exec openroad -no_splash -threads $::env(THREADS) -exit $extraction >& $log}]} {
+    error "extraction failed, see $log"
+  }
+  file copy -force $spef $views_dir/bpu.spef
+
+  write_abstract_lef -bloat_occupied_layers $views_dir/bpu.lef
+  write_verilog $views_dir/bpu.v
+}
+
+# Standalone constraints of one grade, mode and corner.
+# This step runs in OpenROAD, with the kit's clock gate read without the condition on its falling arc, as sign-off
+# times the block, so that the SDC procedures of sign-off pick the same reference register for the port budgets.
+# In the place-and-route tool they picked another register near the mean clock arrival, and the budgets moved by
+# up to 4.3 ps at SS.
+if {$step eq "constraints"} {
+  source flow/settings.tcl
+  set grade $::env(VIEW_GRADE)
+  set mode $::env(VIEW_MODE)
+  set corner $::env(VIEW_CORNER)
+  set views_dir $build_dir/views
+  set work_dir $build_dir/views_work
+
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $build_dir/6_final.def
+  read_spef $work_dir/bpu.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/bpu_$mode.sdc
+
+  # constraints as the timer holds them
+  set written $work_dir/${grade}_${mode}_$corner.written.sdc
+  write_sdc -no_timestamp -digits 4 $written
+
+  # reasons of the source constraints
+  set exception_commands {
+    set_false_path set_max_delay set_min_delay set_multicycle_path set_clock_groups set_disable_timing
+    set_case_analysis set_clock_sense set_data_check
+  }
+  set source_keys {}
+  foreach entry [sdc_commands constraints/bpu_$mode.sdc] {
+    lassign $entry command comment
+    set name [lindex [regexp -inline {^\S+} $command] 0]
+    if {$name in $exception_commands || $name eq "set_timing_derate"} {
+      lappend source_keys [list [command_key $command] $comment]
+    }
+  }
+
+  # Port delays that count from a reference register become numbers from the clock port. The -max delays
+  # take the register's late arrival and the -min delays its early one, both derated, as the timer does.
+  # Each corner gets its own file: the arrival at the slow corner is about 150 ps later than at the fast one,
+  # so one file would shift the fast corner's setup budgets and the slow corner's hold budgets by that much.
+  set sections [dict create clocks {} ports {} environment {} cases {} exceptions {} derates {}]
+  set references {}
+  foreach entry [sdc_commands $written] {
+    set command [lindex $entry 0]
+    set name [lindex [regexp -inline {^\S+} $command] 0]
+    switch -- $name {
+      current_design {
+      }
+      create_clock - create_generated_clock - set_clock_uncertainty - set_propagated_clock - set_clock_latency -
+      set_clock_transition {
+        dict lappend sections clocks $command
+      }
+      set_input_delay - set_output_delay {
+        if {[regexp {^(\S+) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $command -> name value before pin after]} {
+          set bound [expr {[string match "* -min *" " $before $after "] ? "min" : "max"}]
+          set arrival [get_property [get_pins $pin] arrival_${bound}_rise]
+          if {![string is double -strict $arrival]} {
+            error "no $bound arrival at reference pin $pin"
+          }
+          regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $command -> clock
+          dict set references $pin clock $clock
+          dict set references $pin $bound $arrival
+          set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
+          set command [format "%s %.4f %s%s" $name [expr {$value + $sign * $arrival}] $before $after]
+        }
+        dict lappend sections ports $command
+      }
+      set_driving_cell {
+        # the library is left to the timer, so that the same line serves any corner's libraries
+        dict lappend sections environment [regsub { -library \S+} $command {}]
+      }
+      set_load - set_input_transition - set_drive - set_fanout_load - set_max_transition - set_max_capacitance -
+      set_max_fanout {
+        dict lappend sections environment $command
+      }
+      set_timing_derate {
+        dict lappend sections derates $command
+      }
+      default {
+        if {$name ni $exception_commands} {
+          error "$written: no section for $name"
+        }
+        dict lappend sections [expr {$name eq "set_case_analysis" ? "cases" : "exceptions"}] $command
+      }
+    }
+  }
+
+  set standalone $views_dir/${grade}_${mode}_$corner.sdc
+  set channel [open $standalone w]
+  set frequency [expr {1000000 / $::env(CLK_PERIOD_PS)}]
+  puts $channel "# Mode $mode of block $design_top, grade $grade ($frequency MHz), at the $corner corner, written by flow/views.tcl"
+  puts $channel "# from the routed block and constraints/bpu_$mode.sdc. It reads with the Liberty of the same corner, the netlist"
+  puts $channel "# and the SPEF."
+  puts $channel "current_design $design_top"
+  puts $channel "\n# clocks"
+  puts $channel [join [dict get $sections clocks] \n]
+  puts $channel "\n# port delays"
+  puts $channel "# The budgets count from the clock arrival at the register nearest the mean of the extracted tree. Here each"
+  puts $channel "# number holds that register's arrival at the $corner corner, from the clock edge at the input of the"
+  puts $channel "# clock port's driving cell, so it counts from the clock port: an input's budget plus the arrival, an output's"
+  puts $channel "# budget minus it. -max delays take the late arrival and -min delays the early one, both derated."
+  dict for {pin arrivals} $references {
+    puts $channel [format "# %s at %s: early %.1f ps, late %.1f ps" [dict get $arrivals clock] $pin \
+      [dict get $arrivals min] [dict get $arrivals max]]
+  }
+  puts $channel [join [dict get $sections ports] \n]
+  puts $channel "\n# drivers and loads"
+  puts $channel [join [dict get $sections environment] \n]
+  puts $channel "\n# case analysis"
+  puts $channel [join [with_reasons [dict get $sections cases] $source_keys 1] \n]
+  puts $channel "\n# exceptions"
+  puts $channel [join [with_reasons [dict get $sections exceptions] $source_keys 1] \n]
+  puts $channel "\n# derates"
+  puts $channel [join [with_reasons [dict get $sections derates] $source_keys 0] \n]
+  close $channel
+
+  # The timing model comes from the standalone constraints without their drivers: a driving cell on the clock
+  # port would add its delay to every arc of the model.
+  if {$mode eq "func"} {
+    set in [open $standalone]
+    set out [open $work_dir/${grade}_func_$corner.model.sdc w]
+    foreach line [split [read $in] \n] {
+      if {![string match set_driving_cell* $line]} {
+        puts $out $line
+      }
+    }
+    close $in
+    close $out
+  }
+}
+
+# Timing model of one corner, in a session that loads that corner alone: with both corners loaded, a model takes
+# the slow clock-to-output into the fast view.
+if {$step eq "model"} {
+  set corner $::env(VIEW_CORNER)
+  set corners [list $corner]
+  set start_db $::env(BUILD_DIR)/6_final.odb
+  source flow/setup.tcl
+  set views_dir $build_dir/views
+  set work_dir $build_dir/views_work
+  read_spef $work_dir/bpu.spef
+  read_constraints $work_dir/$::env(VIEW_GRADE)_func_$corner.model.sdc
+  set liberty $views_dir/bpu_$corner.lib
+  write_timing_model -corner $corner -library_name bpu_$corner $liberty
 
   # every timing group of rst_n and cfg_rst_n is removed, because the resets are asynchronous and synchronized
   # inside the block, so the chip bounds them by a maximum delay and the integration notes give the block's own path
@@ -353,10 +392,4 @@ if {$mode eq "func"} {
   puts -nonewline $channel $text
   close $channel
   file rename -force $liberty.new $liberty
-}
-
-if {$mode eq "func" && $::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/bpu.lef
-  write_verilog $views_dir/bpu.v
-  file copy -force $spef $views_dir/bpu.spef
 }
