@@ -1,4 +1,4 @@
-.PHONY: report-exceptions report-stages test-report-exceptions test-report-stages
+.PHONY: report-exceptions report-stages report-resolve test-report-exceptions test-report-stages
 
 # Both reports time the layout at the clk period of GRADE, which overrides the flow's own CLK_PERIOD_PS.
 REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -98,3 +98,16 @@ test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FA
 	@grep -q '^FAIL worst setup .* is not within 1 ps of the sign-off' $(TEST_STAGES)/setup_off.log \
 	  || { echo "stage report failed for another reason on a setup slack 2 ps off"; grep -v '^\[' $(TEST_STAGES)/setup_off.log | tail -5; exit 1; }
 	@echo "stage report refuses a sign-off setup slack 2 ps off"
+
+# Setup of the routed block at GRADE's period with the resolve inputs at a fixed delay, for the budget that
+# a branch unit across the core would keep (680 ps) against the grade's share of the period.
+REPORT_RESOLVE_PS ?= 680
+
+report-resolve: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
+	@mkdir -p $(REPORT_DIR)
+	@REPORT_RESOLVE_PS=$(REPORT_RESOLVE_PS) REPORT_SDC=$(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).sdc \
+	  REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LEFS="$(REPORT_LEFS)" \
+	  REPORT_LIBS="$(REPORT_SLOW_LIBS)" REPORT_OUT=$(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).txt \
+	  $(REPORT_TIMER) flow/report_resolve.tcl > $(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).log 2>&1 \
+	  || { grep -v '^\[' $(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).log | tail -5; exit 1; }
+	@cat $(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).txt
