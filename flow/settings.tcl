@@ -109,7 +109,9 @@ set regfile_reach 32
 # and memory clock pin falls in, the skew over the registers, the skew with the memories, and the count of
 # memory clock pins; measured on sign-off run r14 and held a few ps wider
 # The tree of release 1.2 (run r19) is one buffer level deeper on its latest gated branches, which moved the
-# latest pins 8 to 24 ps later at SS, so the upper ends of the windows follow the figures of that run.
+# latest pins 8 to 24 ps later at SS, so the upper ends of the windows follow the figures of that run. The tree
+# of release 2.0 (run r25), built to 1.0 ns with the resolve side and the history in the west, spreads the
+# registers 40.5 ps at FF, so that bound follows it.
 set clock_insertion_limits {
   SS {
     clk {window {200 373} register_skew 70 total_skew 145 memory_pins 12}
@@ -120,7 +122,7 @@ set clock_insertion_limits {
     cfg_clk {window {43 52} register_skew 5 total_skew 5 memory_pins 0}
   }
   FF {
-    clk {window {112 204} register_skew 38 total_skew 78 memory_pins 12}
+    clk {window {112 204} register_skew 44 total_skew 78 memory_pins 12}
     cfg_clk {window {33 41} register_skew 5 total_skew 5 memory_pins 0}
   }
 }
