@@ -82,7 +82,7 @@ views_arcs = VIEWS_STEP=arcs VIEWS_TOP=$(DESIGN_TOP) VIEWS_LIBS="$(views_libs_$(
 views_slack = CLK_PERIOD_PS=$(call views_period,$(2)) VIEWS_STEP=slack VIEWS_TOP=$(DESIGN_TOP) \
   VIEWS_LIBS="$(views_report_libs_$(4))" VIEWS_SDC=$(5) VIEWS_NETLIST=$(VIEWS_NETLIST) \
   VIEWS_SPEF=$(call views_spef_dir,$(2))/$(views_spef_$(4)).spef VIEWS_OUT=$(1) VIEWS_LEFS="$(REPORT_LEFS)" \
-  $(REPORT_TIMER) flow/compare_views.tcl > $(basename $(1)).log 2>&1 \
+  $(VIEWS_TIMER) flow/compare_views.tcl > $(basename $(1)).log 2>&1 \
   || { grep -E '^(FAIL|Error)' $(basename $(1)).log || tail -5 $(basename $(1)).log; exit 1; }
 
 # table and verdict over folder $(1), report $(2), corners $(3), constraint modes $(4)
