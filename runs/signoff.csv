@@ -9,7 +9,7 @@ bpu,exceptions,20
 bpu,hold_slack_ns,0.012246
 bpu,max_delays_ns,11.25
 bpu,period_ns,1.25
-bpu,power_mw,55.0182
+bpu,power_mw,54.8317
 bpu,setup_slack_ns,0.13734
 bpu,synth_cells,41651
 bpu,timed_endpoints,56567
@@ -39,7 +39,7 @@ bpu_1000,exceptions,20
 bpu_1000,hold_slack_ns,0.012246
 bpu_1000,max_delays_ns,11
 bpu_1000,period_ns,1
-bpu_1000,power_mw,68.4182
+bpu_1000,power_mw,68.2091
 bpu_1000,setup_slack_ns,0.02334
 bpu_1000,synth_cells,41651
 bpu_1000,timed_endpoints,56567

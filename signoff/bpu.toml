@@ -15,3 +15,10 @@ vars = { CLK_PERIOD_PS = "1250" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/bpu_shift.sdc"]
+
+# Power is taken over the 2,000 cycles of the workload's sustained window, the same cycles at both grades, since
+# the later register traffic runs on the 10 ns cfg_clk and takes more clk cycles at 1 GHz. The times are those
+# that make power-window prints for this grade's period.
+[power]
+from_ns = 709.375
+to_ns = 3209.375

@@ -11,7 +11,7 @@ BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,see
 
 BENCH_PERIODS = 1.25 1.111 1.0
 
-.PHONY: bench bench-four-state bench-periods
+.PHONY: bench bench-four-state bench-periods power-window
 
 # the clock gate is a kit cell; this behavioural model stands in for it in simulation
 $(BENCH_DIR)/clock_gate_model.v:
@@ -69,3 +69,20 @@ bench-four-state: $(BENCH_DESIGN) $(BENCH_FILES)
 	  fi; \
 	done; \
 	exit $$failed
+
+# Times of the sustained window of test=workload at each grade's period, over which sign-off takes the power.
+# The register traffic of the later phase runs on the 10 ns cfg_clk and takes more clk cycles at a shorter
+# period, so only this window holds the same cycles at both grades.
+POWER_WINDOW_PERIODS = 1.0 1.25
+
+power-window: $(BENCH_DESIGN) $(BENCH_FILES) $(TB_DIR)/power_window_probe.sv
+	@mkdir -p $(BENCH_DIR)/power_window
+	@$(call BENCH_BUILD_FAST,$(BENCH_TOP),$(BENCH_DIR)/power_window) $^ > $(BENCH_DIR)/power_window/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/power_window/build.log; exit 1; }
+	@for period in $(POWER_WINDOW_PERIODS); do \
+	  log=$(BENCH_DIR)/power_window/workload_$$period.log; \
+	  $(call BENCH_RUN_FAST,$(BENCH_TOP),$(BENCH_DIR)/power_window) +test=workload +period_ns=$$period > $$log 2>&1; \
+	  grep -qx 'BENCH PASS' $$log || { echo "test=workload failed at $$period ns"; exit 1; }; \
+	  grep -E '^POWER WINDOW from_ns [0-9.]+ to_ns [0-9.]+ edges 2000$$' $$log | sed "s/^/period $$period ns: /" \
+	    || { echo "no window of 2000 clk edges at $$period ns"; exit 1; }; \
+	done
