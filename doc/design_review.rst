@@ -1,7 +1,7 @@
 Braniewo BPU design review
 ==========================
 
-The architecture plan was reviewed against the requirements before design work began, and the specification was reviewed again after the trainer, the resets and the interface rules changed. Each finding below is a case that fails on the text as it then stood. Rows R1 to R10 and S1 to S9 come from the review of the plan. Rows C1 to C4 were found by reading the plan and the requirements, and rows N1 to N8 by working cases cycle by cycle through the Braniewo BPU design specification and the Braniewo BPU interface. These two documents are cited below as the specification and the interface. None of the cases was simulated. The last column names the testbench run that covers a finding by its plusargs, or the check that does, and says "planned" where that test does not yet exist.
+The architecture plan was reviewed against the requirements before design work began, and the specification was reviewed again after the trainer, the resets and the interface rules changed. Each finding below is a case that fails on the text as it then stood. Rows R1 to R10 and S1 to S9 come from the review of the plan of release 1.0. Rows C1 to C4 were found by reading the plan and the requirements, and rows N1 to N8 by working cases cycle by cycle through the Braniewo BPU design specification and the Braniewo BPU interface. These two documents are cited below as the specification and the interface. None of the cases was simulated. The last column names the testbench run that covers a finding by its plusargs, or the check that does, and says "planned" where that test does not yet exist. The findings of later releases follow in a section for each release.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The architecture plan was reviewed against the requirements before design work b
    * - R7. At a quarter of the core width the west region holds about 3,700 um2 of cells in 6,160 um2, near 74% with clock gates and hold buffers, against 53% overall.
      - Medium
      - The west region takes about a third of the width and the macro region about 100 um, and region widths are derived from unit areas at the first synthesis (specification, Floorplan). In the specification.
-     - Not measured per region. The placed block of run r14 starts at 52.2% overall and routes with no overflow (run records)
+     - The placed block of run r14 starts at 52.2% overall and routes with no overflow (run records). On the final layout of release 2.0 the west region is 48.6% full after placement (specification, Speed grades)
    * - R8. Each small table needs at least about 1,016 cells, the two history reads about 6,000 and the record reads and writes about 3,600, all above the plan's budget, and hold and macro-input buffers appear only after the clock tree.
      - Medium
      - The unit budget is corrected, cells are counted on the synthesized netlist, and the first synthesis decides N. In the plan.
@@ -199,3 +199,61 @@ Release 1.2 builds the RTL of release 1.1 by the whole flow and changes no funct
      - Low
      - The report's timer reads the LEFs, and the report equals sign-off's block totals, held to 1 ps.
      - ``make report-stages`` in ``make signoff``
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 1 GHz speed grade and changes no function. The plan of the grade was reviewed against the requirements and the figures of release 1.2, and rows G1 to G5 are its findings. Rows G6 to G11 were found while the grade was built. The outcomes are those of the final layout, timed at both grades in run r25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1. The N5 phase of ``test=transfer_reset`` counts its lead for a 1.25 ns period, so at 1.0 ns the clear falls on release edges 7 to 14 and the run fails. A testbench locked in that form could not pass at the faster grade.
+     - High
+     - Closed in release 1.2 (T1). The counts are derived from the two periods, and the testbench was then locked for the grade. The level ``bpu_1000`` runs it at 1.0 ns.
+     - ``make bench-periods``, in CI. The twelve runs pass at 1.0 ns in the whole sign-off of ``bpu_1000`` and at 1.25 ns in that of ``bpu``
+   * - G2. The requirements place the branch unit across the core. If its 680 ps is mostly wire, a resolve budget of 54.4% of 1.0 ns (544 ps) gives the block 136 ps that the chip does not have.
+     - Medium
+     - The gap was taken under both budgets. At 680 ps no flavour, skew or placement closes cycle R: the study of release 1.2 gave -165.2 ps after the flavour policy, and the final layout gives -112.7 ps with 35 endpoints failing (``res_tag[2]`` to ``u_lookup.live_2``). The grade keeps the resolve budget at 544 ps, which the interface states as a requirement on the branch unit (interface, Port timing, and specification, Speed grades).
+     - ``make report-resolve`` on the final layout, run r25. Sign-off of ``bpu_1000`` at 544 ps: +23.3 ps at SS
+   * - G3. The worst paths of cycle 5 (``u_record.restore_fields`` to the history) and of the resolve (``res_tag`` to ``u_record.restore_fields``) are the two cycles of one repair chain that no other stage can lend time to, and useful skew on the restore registers only trades one end against the other.
+     - Medium
+     - The chain is one item of the grade. Placement regions put the restore registers, the live bits and the record's read multiplexer beside the register files and the history against the first RAM column, and the flavour stage takes the rest. No skew is used (specification, Speed grades). At 1.0 and 1.25 ns the record read has +24.3 and +138.3 ps, the squash +23.3 and +137.3 ps, the snapshot read address +25.2 and +139.2 ps (estimate) and cycle R + 1 +48.8 and +298.8 ps, where the layout of release 1.2 missed cycle R + 1 by 147.4 ps at 1.0 ns.
+     - ``make report-stages`` at both grades, rows of cycles R and R + 1, run r25
+   * - G4. The memories' Liberty draws the same energy on every clock edge whatever the access, and their planned power is fixed, so the drop with a workload of the reset walk equals the normal one.
+     - Medium
+     - Closed at 800 MHz in release 1.2 (T3). At 1 GHz the analysis takes the grade's planned power (2.5 and 1.0 mW) with the RAMs scaled by 2, and by 4 as a bound, as estimates (integration notes, Drop during the reset walk). On the final layout the walk gives VDD 1.99% (scaled) and VSS 1.56% at 105.9 mW, and at most VDD 2.37% and VSS 1.76% with the write-energy bound at 145.9 mW, within 3%.
+     - ``make ir-reset-walk-study`` at ``GRADE=bpu_1000``
+   * - G5. A pending list in the testbench beside another in the sign-off configuration stops the sign-off command, and a grade released with a row open contradicts the release bars.
+     - Medium
+     - While the testbench is locked, the grade's one pending list is ``tb/pending``, and a grade that does not sign off is not released. Both levels of the final layout give SIGNOFF PASS with nothing pending, so neither list exists.
+     - Lock check of the whole sign-off of the final layout at both levels (0 pending rows)
+   * - G6. The stage report had no row that ends on the trainer's registers. On the layout of release 1.2 at 1.0 ns the block's worst path, the trainer's read of the history window (-168.0 ps), appeared in no row.
+     - Medium
+     - The report gains a trainer row, the two cycles of the repair chain and a last row for every endpoint in no row above, so its worst equals sign-off's at each grade. It takes its reference from the grade's sign-off report and fails on another period or a missing figure.
+     - ``make report-stages`` at both grades in ``make signoff``, ``make test-report-stages``
+   * - G7. The standalone SDC files of release 1.2 differed from their source constraints by up to 4.33 ps at SS and 1.76 ps at FF on the lookup, resolve and prediction ports, because the views session took its port budgets from another reference register.
+     - Low
+     - The standalone files are written by the sign-off timer from the DEF with the sign-off extraction. They agree with their sources within 0.00 ps at SS and FF at both grades on the layout of release 1.2, and within 0.01 ps at both grades on the final layout.
+     - ``make check-views`` (fails on a port group's worst slack moved by over 1 ps), ``make test-check-views``
+   * - G8. The README's picture of the routed block at 0.5 um a pixel showed mostly routing, so neither the units' places nor the pin sides could be read.
+     - Low
+     - A second picture shows the placed block with the cells coloured by unit, the macros labelled, the pins coloured by interface and no routing.
+     - ``make runs/bpu_units.png``
+   * - G9. The flavour stage took the hold buffers on the paths from the resolve pins to LVT, and the flow's hold slack fell from +12.1 to +2.6 ps.
+     - Medium
+     - A cell with less than 20 ps of hold slack at its outputs keeps its flavour (specification, Speed grades). On the final layout the stage changed three hold buffers with over 20 ps of hold slack, and the flow's hold slack stayed at +12.1 ps.
+     - Flavour stage of the final layout, run r25. Sign-off hold +12.2 ps at FF
+   * - G10. The clock check holds the port registers within 5% of the period, 50 ps at 1.0 ns, while the register skew of release 1.2 was 52.7 ps at SS.
+     - Low
+     - None needed. The check measures the port registers alone, and these sit on few leaves of the tree: within 22.1 ps of the mean clock arrival on the layout of release 1.2 at 1.0 ns (run r22), and within 19.6 ps on the final layout.
+     - Port skew check of the sign-off at both levels, run r25
+   * - G11. With one supply feed at mid-height on every fourth M9 strap, the static drop at 1 GHz is no longer within 3%. The feed study on the final layout reads 2.78% on ``VDD``, which is over 3% once scaled to sign-off's reading, where the same pattern gave 2.76% scaled at 800 MHz.
+     - Low
+     - None to the block, which is signed off at both grades with two feeds on every other strap. The chip must feed at least those points (integration notes, Supply connection).
+     - ``make ir-feeds`` at ``GRADE=bpu_1000``

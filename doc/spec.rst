@@ -1,11 +1,11 @@
 Braniewo BPU design specification
 =================================
 
-The Braniewo BPU is the conditional branch direction predictor of one server core. It is a multiperspective perceptron. Each lookup reads one signed weight from each of 4 + N feature tables, passes the small-table weights through a transfer function, sums all of them and predicts taken when the sum is not negative. Four large tables of 8-bit weights are held in SRAM, and N small tables of 6-bit weights are held in flip-flops. The block is implemented flat in ASAP7 as the level ``bpu`` at 800 MHz. The ports, registers, interface rules and resets are given in the Braniewo BPU interface, which this document does not repeat.
+The Braniewo BPU is the conditional branch direction predictor of one server core. It is a multiperspective perceptron. Each lookup reads one signed weight from each of 4 + N feature tables, passes the small-table weights through a transfer function, sums all of them and predicts taken when the sum is not negative. Four large tables of 8-bit weights are held in SRAM, and N small tables of 6-bit weights are held in flip-flops. The block is implemented flat in ASAP7, and one layout is signed off at two speed grades: as the level ``bpu`` at 800 MHz and as the level ``bpu_1000`` at 1 GHz (see Speed grades). The ports, registers, interface rules and resets are given in the Braniewo BPU interface, which this document does not repeat.
 
 N is the parameter ``SMALL_TABLES`` of the top module, 12 by plan and allowed from 8 to 16. It is fixed at the first synthesis to come nearest 50,000 cells, and the value chosen is recorded in the run records and in the CONFIG register.
 
-The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 added 18 cells to it by its ECO, 51,899 in all (run r17). Release 1.2, the same RTL built again by the whole flow, gives 40,768 cells at synthesis and 53,198 in the final netlist (run r21). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
+The plan estimated about 50,000 cells. The specification's ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move the count by about half. At the first synthesis the block gave 40,853 cells with N = 16, the top of the accepted range, and the final netlist of run r15 (release 1.0, commit aaa6a11, the same as that of run r14) holds 51,881 cells once scan, the clock trees and timing repair are added (fill, decap and tap cells aside). Release 1.1 added 18 cells to it by its ECO, 51,899 in all (run r17). Release 1.2, the same RTL built again by the whole flow, gives 40,768 cells at synthesis and 53,198 in the final netlist (run r21). Release 2.0, the same RTL built to the constraints of the 1 GHz grade, gives 41,661 cells at synthesis and 53,328 in the final netlist (run r25). The estimate is corrected to these measured sizes. No cell was added to reach it, and no function was left out to stay under it.
 
 Notation
 --------
@@ -243,7 +243,7 @@ Clocks and modes
      - Domain
    * - ``clk``
      - ``clk``
-     - 1.25 ns
+     - 1.25 ns (``bpu``), 1.0 ns (``bpu_1000``)
      - 10 ns
      - Predictor, tables, registers, ``clk`` side of the register port
    * - ``cfg_clk``
@@ -252,84 +252,103 @@ Clocks and modes
      - 10 ns
      - Register port capture, ``cfg_ack`` and ``cfg_rdata``
 
-The two clocks are asynchronous. Only the registered request and acknowledge cross, each through a two-flop synchronizer. The captured address, write data and the held read data are stable while they are read in the other domain, and the flow bounds their paths by a maximum delay of one ``clk`` period.
+The functional constraints take the ``clk`` period from the sign-off mode of each level, and every budget of ``clk`` follows it (see Speed grades). The layout is built to 1.0 ns.
+
+The two clocks are asynchronous. Only the registered request and acknowledge cross, each through a two-flop synchronizer. The captured address, write data and the held read data are stable while they are read in the other domain, and the constraints bound their paths by a maximum delay of one ``clk`` period, 1,250 ps at 800 MHz and 1,000 ps at 1 GHz.
 
 Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_en``. They gate the small-table entries, the record entries and the pipeline stages of the trainer. Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. No chain crosses a domain or ends on a synchronizer's first stage, and the reset synchronizers are bypassed by ``test_mode``.
 
 Timing exceptions
 -----------------
 
-Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them (release run r21 of release 1.2, the same counts as release 1.1). The CONTROL.PREDICT_DISABLE register of release 1.1 added one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
+Both modes carry the same eight exceptions, on the two reset pins and on the crossings of the register port. Each bounds an asynchronous path by a maximum delay and lifts its hold check, since no hold relation exists between unrelated clocks or from an asynchronous pin. No multicycle path is used. The counts below are endpoints (register and clock-gate data pins, memory input pins, output ports) that each exception covers on the final layout at the slow corner, as ``make report-exceptions`` gives them at 1 GHz (run r25). They are the counts of releases 1.1 and 1.2, since the exceptions and the logic behind them are unchanged and only the bounds of mode ``func`` follow the period. The CONTROL.PREDICT_DISABLE register of release 1.1 added one endpoint to the crossings from ``cfg_clk`` and to the reset bound in mode ``shift``.
 
 .. list-table::
    :header-rows: 1
 
    * - Exception
      - Mode
+     - Bound
      - Endpoints
      - Reason
-   * - ``set_max_delay 1250 -ignore_clock_latency -from rst_n``
+   * - ``set_max_delay -ignore_clock_latency -from rst_n``
      - ``func``
+     - 1,250 ps at 800 MHz, 1,000 ps at 1 GHz
      - 1
      - Asynchronous reset, taken only by the first flop of the ``clk`` reset synchronizer, which passes both edges on, so only its delay is bounded
    * - ``set_false_path -hold -from rst_n``
      - ``func``
+     - Hold check lifted
      - 1
      - Asynchronous to ``clk``, so no hold relation
-   * - ``set_max_delay 1250 -ignore_clock_latency -from cfg_rst_n``
+   * - ``set_max_delay -ignore_clock_latency -from cfg_rst_n``
      - ``func``
+     - 1,250 ps at 800 MHz, 1,000 ps at 1 GHz
      - 1
      - As ``rst_n``, for the ``cfg_clk`` reset synchronizer
    * - ``set_false_path -hold -from cfg_rst_n``
      - ``func``
+     - Hold check lifted
      - 1
      - Asynchronous to ``cfg_clk``
-   * - ``set_max_delay 1250 -ignore_clock_latency -from cfg_clk -to clk``
+   * - ``set_max_delay -ignore_clock_latency -from cfg_clk -to clk``
      - ``func``
+     - 1,250 ps at 800 MHz, 1,000 ps at 1 GHz
      - 333
      - The request passes a two-flop synchronizer, and the held address and write data are read only after it, so one ``clk`` period bounds their skew
    * - ``set_false_path -hold -from cfg_clk -to clk``
      - ``func``
+     - Hold check lifted
      - 333
      - Asynchronous clocks
-   * - ``set_max_delay 1250 -ignore_clock_latency -from clk -to cfg_clk``
+   * - ``set_max_delay -ignore_clock_latency -from clk -to cfg_clk``
      - ``func``
+     - 1,250 ps at 800 MHz, 1,000 ps at 1 GHz
      - 33
      - The acknowledge passes a two-flop synchronizer, and the 32 read-data bits stay held until they are taken
    * - ``set_false_path -hold -from clk -to cfg_clk``
      - ``func``
+     - Hold check lifted
      - 33
      - Asynchronous clocks
-   * - ``set_max_delay 10000 -ignore_clock_latency -from rst_n``
+   * - ``set_max_delay -ignore_clock_latency -from rst_n``
      - ``shift``
+     - 10,000 ps
      - 10,013
      - The tester holds ``rst_n`` steady while it shifts, and ``test_mode`` takes it around the synchronizer to every register with a reset, to the clock gate enables and to the memory ports (9,420 register and gate pins, 592 memory pins)
    * - ``set_false_path -hold -from rst_n``
      - ``shift``
+     - Hold check lifted
      - 10,013
      - Held steady while the chains shift
-   * - ``set_max_delay 10000 -ignore_clock_latency -from cfg_rst_n``
+   * - ``set_max_delay -ignore_clock_latency -from cfg_rst_n``
      - ``shift``
+     - 10,000 ps
      - 35
      - As ``rst_n``, for the registers of the ``cfg_clk`` domain with a reset
    * - ``set_false_path -hold -from cfg_rst_n``
      - ``shift``
+     - Hold check lifted
      - 35
      - Held steady while the chains shift
-   * - ``set_max_delay 10000 -ignore_clock_latency -from cfg_clk -to clk``
+   * - ``set_max_delay -ignore_clock_latency -from cfg_clk -to clk``
      - ``shift``
+     - 10,000 ps
      - 333
      - The synchronizers stay in the path in shift, and the clocks stay asynchronous
    * - ``set_false_path -hold -from cfg_clk -to clk``
      - ``shift``
+     - Hold check lifted
      - 333
      - Asynchronous clocks
-   * - ``set_max_delay 10000 -ignore_clock_latency -from clk -to cfg_clk``
+   * - ``set_max_delay -ignore_clock_latency -from clk -to cfg_clk``
      - ``shift``
+     - 10,000 ps
      - 33
      - As above
    * - ``set_false_path -hold -from clk -to cfg_clk``
      - ``shift``
+     - Hold check lifted
      - 33
      - Asynchronous clocks
 
@@ -356,411 +375,399 @@ The outline is 2:1 with the long side from west to east, sized for 53% utilizati
    * - North-west corner
      - Register port, synchronizers, reset synchronizers
 
-Lookup and resolve pins are on the west edge, prediction pins on the east edge, and the register port, clocks, resets and test pins on the north edge, with ``clk`` at its middle. Macros are placed R0 or MY, since their pins are on one vertical edge in M4. Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins are on M9. The power grid is designed for a static drop within 3% per rail with 2.0 mW for each 256x64 RAM and 0.8 mW for each 64x64 register file.
+Lookup and resolve pins are on the west edge, prediction pins on the east edge, and the register port, clocks, resets and test pins on the north edge, with ``clk`` at its middle. Macros are placed R0 or MY, since their pins are on one vertical edge in M4. Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins are on M9. The power grid is designed for a static drop within 3% per rail with the memories' planned power, which scales with the clock: 2.0 mW for each 256x64 RAM and 0.8 mW for each 64x64 register file at 800 MHz, and 2.5 and 1.0 mW at 1 GHz.
+
+Two placement regions in the west hold the cells of the repair chain and of the history during placement (see Speed grades, Placement of the resolve side and history). They are set before global placement and removed once placement is legal, because a region left in the layout would be written into the GDS. The later stages keep the cells where they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size and place on the final layout (um)
+     - Contents
+   * - Resolve side
+     - 10 x 20, at x 14.84 and y 37.95, beside the register files at the height of the resolve pins
+     - Restore registers, live bits, the event register that counts repairs, and the logic between them and the resolve pins (the record's read multiplexer and the repair decision)
+   * - History
+     - 36 x 50, at x 38.74 and y 34.88, against the first RAM column and level with the band between the RAM rows
+     - History buffer, live history registers, head, the trainer's window registers, and the logic that feeds only these (rotators and write decode)
+
+On the final layout the resolve region took 458 cells (34% of its area) and the history region 7,715 cells (62%) before global placement, and 69 and 186 cells that global placement left inside them joined them before legalization (run r25).
 
 Sizes and margins
 -----------------
 
-At the slow corner the period of 1,250 ps loses 30 ps to uncertainty and about 60 ps to the 5% derate. The SRAM read stage needs about 240 ps of clock to output (the typical-only view with its 10% derate) and about 150 ps of column select, bank select and wire. The resolve path into the register files' read address has about 490 ps after the 680 ps input delay, the uncertainty and the register file's setup, so the register files stand within 30 um of the resolve pins. Cycle 1 is the longest stage. The prediction outputs have 600 ps after the 620 ps output delay and leave registers at the east edge.
+At the slow corner the period loses 30 ps to uncertainty and about 5% to the derate, which is about 60 ps at 1,250 ps and 50 ps at 1,000 ps. The SRAM read stage needs about 240 ps of clock to output (the typical-only view with its 10% derate) and about 150 ps of column select, bank select and wire. The resolve path into the register files' read address has about 490 ps at 1.25 ns after the 680 ps input delay, the uncertainty and the register file's setup, and about 375 ps at 1.0 ns after 544 ps, so the register files stand within 30 um of the resolve pins. The prediction outputs have 600 ps after the 620 ps output delay at 1.25 ns and 474 ps after 496 ps at 1.0 ns, and they leave registers at the east edge.
 
-Plan for the 1 GHz speed grade
-------------------------------
+Speed grades
+------------
 
-The next speed grade runs ``clk`` at 1.0 ns at the slow corner, with the same 30 ps setup uncertainty, 5% derates and extraction as this release. No timing change is made in this release. The constraints, the RTL and the layout stay as they are, and this section is a plan built on a study of the routed block of release 1.2 with its sign-off extraction (the layout of run r19). The 1.0 ns figures come from ``make report-gap`` and the 1.25 ns figures from ``make report-stages``, both on that block. Figures said to be measured on run r19 come from timing sessions on the same netlist and sign-off extraction, with the derived or the functional constraints, or from its final DEF.
+Release 2.0 adds a 1 GHz speed grade. The block is built once, to the constraints of 1.0 ns, and the same layout is signed off twice: as the level ``bpu_1000`` with ``clk`` at 1.0 ns and as the level ``bpu`` with ``clk`` at 1.25 ns. Both grades have the corners, derates, uncertainty, function, registers, ID (0x42505502), six-cycle latency, outline, pins and testbench of release 1.2, and the testbench runs at the period of each level. Figures of the final layout come from the timing of run r25 with the sign-off extraction. Paths through a memory rest on its typical-only view and are estimates.
 
-The study reads the functional constraints with the period and the budgets that follow it changed, in a derived copy in the report folder. The budgets of ``clk`` keep their share of the period, the register port keeps its ``cfg_clk`` budgets, and the maximum delays of one ``clk`` period follow the period. The resolve inputs are timed twice: at their share of the period, and at the 680 ps that a wire across the core keeps whatever the period.
+Budgets
+~~~~~~~
+
+The budgets of ``clk`` are shares of the period, so one set of functional constraints serves both grades. The minimum input and output delays stay 0, those of the resolve inputs included. The register port keeps its 4 ns budgets on ``cfg_clk``, and mode ``shift`` is the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - 1.25 ns
-     - 1.0 ns
+     - Share of the period
+     - ``bpu``, 1.25 ns
+     - ``bpu_1000``, 1.0 ns
    * - Lookup input delay
+     - 40%
      - 500 ps
      - 400 ps
    * - Resolve input delay
+     - 54.4%
      - 680 ps
-     - 544 ps, or 680 ps
+     - 544 ps
    * - Prediction output delay
+     - 49.6%
      - 620 ps
      - 496 ps
-   * - Scan ports of ``clk``
+   * - Scan ports of ``clk`` in mode ``func``
+     - 40%
      - 500 ps
      - 400 ps
-   * - Maximum delay on the crossings and resets
+   * - Maximum delay on the crossings and the resets
+     - One period
      - 1,250 ps
      - 1,000 ps
+   * - Register port, on ``cfg_clk``
+     - Not a share
+     - 4 ns
+     - 4 ns
+   * - Memories' planned power, each 256x64 and 64x64
+     - Scales with the clock
+     - 2.0 and 0.8 mW
+     - 2.5 and 1.0 mW
 
-Gap of each stage
-~~~~~~~~~~~~~~~~~
+The resolve budget of 544 ps at 1 GHz is a requirement on the branch unit of the core (Braniewo BPU interface, Port timing). The block cannot meet 1.0 ns with the 680 ps that a wire across the core would keep at any period (see Repair chain and the resolve budget).
 
-The table gives the worst setup slack of each risk and stage at SS on run r19, with the threshold flavours of the cells on the data path of the worst path at 1.0 ns (launch register included, capture register not). The clock paths of these worst paths are all RVT, 7 to 13 cells from the ``clk`` pin to the registers. Paths into the register files rest on their typical-only view and are estimates.
+Sign-off of both grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode ``func``, final layout, run r25
+     - ``bpu_1000``, 1.0 ns
+     - ``bpu``, 1.25 ns
+   * - Setup at SS
+     - +23.3 ps (``res_tag[2]`` to ``u_lookup.live_2``)
+     - +137.3 ps (the same path)
+   * - Setup at TT
+     - +141.3 ps
+     - +255.3 ps
+   * - Setup at FF
+     - +205.1 ps
+     - +319.1 ps
+   * - Hold at SS, TT and FF
+     - +32.4, +22.5 and +12.2 ps
+     - +32.4, +22.5 and +12.2 ps
+   * - Port registers from the mean clock arrival, SS
+     - 19.6 ps (at most 50 ps, 5% of the period)
+     - 19.6 ps (at most 62.5 ps)
+
+The whole sign-off of the final layout gives SIGNOFF PASS at both levels. Mode ``shift`` gives +5.55 ns of setup at SS and the hold slacks of mode ``func`` at both grades. The layout of release 1.2, timed by the same sign-off at 1.0 ns (run r22), missed setup by 168.0 ps at SS (``u_record.retire_pointer[2]`` to ``u_trainer.history_0[0]``), with 1,070 of 28,229 endpoints failing and a total negative slack of -61.45 ns. Its hold slack was +9.3 ps at FF and its port registers lay within 22.1 ps of the mean clock arrival.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+SLVT may take at most 32% of the cells, and LVT and RVT are free. Synthesis and the repair steps of the layout use LVT and RVT only, and SLVT is kept out of them. A flavour stage between fill and the ECO then works on the routed block with extracted wires. For every endpoint with less than 20 ps of setup slack, it changes the cells on the worst path in four steps of up to 20 rounds each:
+
+#. Logic cells from RVT to LVT.
+#. Logic cells from LVT to SLVT.
+#. Launch and capture flip-flops from RVT to LVT.
+#. Launch and capture flip-flops from LVT to SLVT.
+
+The 20 ps margin covers the difference between the flow's extraction and sign-off's. A cell with less than 20 ps of hold slack at its outputs keeps its flavour, because a faster cell also shortens the hold paths through it. Without this guard the stage took the hold buffers on the paths from the resolve pins to LVT, and the flow's hold slack fell from +12.1 to +2.6 ps. The clock tree stays RVT, and an LVT tree was not needed. The flavours of a cell share its footprint and pins, so no cell moves, and the layout reads the LVT and SLVT flip-flop libraries for the stage. The stage lists every cell that it changes, with the leakage added at TT estimated from the Liberty values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build at 1.0 ns
+     - Cells changed
+     - Flow's worst setup, before and after the stage
+     - Leakage added at TT (estimate)
+   * - Run r23, without the placement regions, no margin
+     - 21, logic LVT to SLVT
+     - -8.2 ps (7 endpoints, all from ``res_tag[0]``) to +6.1 ps
+     - +0.37 uW
+   * - Run r24, 20 ps margin
+     - 12 to LVT and 109 to SLVT (0.20% of the cells)
+     - +21.3 ps after the stage
+     - +1.55 uW
+   * - Final layout, run r25, with the regions, the margin and the hold guard
+     - 3, hold buffers ``hold9539``, ``hold9549`` and ``hold5815`` (``BUFx2``) RVT to LVT, each with over 20 ps of hold slack
+     - +14.3 to +20.4 ps, hold +12.1 ps before and after
+     - Under 0.01 uW
+
+On the final layout no cell went to SLVT, and the ECO that follows found nothing to repair. Sign-off of run r23 gave +7.6 ps of setup at SS and +12.6 ps of hold at FF at 1.0 ns. The study of release 1.2 had estimated 3,612 changes and an SLVT share of 4.09% on the layout of run r19, which was built for 1.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final netlist, fill, decap and taps aside
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - Release 1.2, run r21
+     - 53,198
+     - 50,880
+     - 1,369
+     - 949 (1.78%)
+   * - Release 2.0, run r25
+     - 53,328
+     - 45,743
+     - 7,585
+     - 0 (0.00%)
+
+Placement of the resolve side and history
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mispredicting resolve reads the record in cycle R and restores the recency stack, the counters and the history at the end of cycle R + 1 (see Repair). Without placement regions, the 1.0 ns layout spread this chain over half the block, with the restore registers 62 to 95 um and the history buffer 123 to 199 um from the west edge, where the resolve pins are. Two placement regions now hold it together (see Floorplan). Their members are found by query before global placement.
+
+* The resolve region holds the restore registers (``u_record.restore*``), the live bits (``u_lookup.live_*``), the repair event register (``u_regs.counted_events``), and every logic cell that lies both in the fan-in of these registers and in the fan-out of the resolve pins. These are the record's read multiplexer and the repair decision. The region stands beside the register files at the height of the resolve pins.
+* The history region holds the history buffer, the live history registers, the head and the trainer's window registers (``u_trainer.history_0``, ``u_trainer.path_0``), and the logic cells that feed only these, which are the rotators and the write decode. The region stands against the first RAM column, level with the band between the RAM rows.
+
+Cells that global placement leaves inside a region join it before legalization, and the regions are removed once placement is legal. The table compares the 1.0 ns layouts without and with the regions, timed by the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the regions
+     - With the regions
+   * - Restore registers, x
+     - 62 to 95 um
+     - 15 to 24 um
+   * - Live bits, x
+     - 60 to 68 um
+     - 17 to 21 um
+   * - History buffer and live history registers, x
+     - 123 to 199 um
+     - 39 to 74 um
+   * - Trainer's window registers, x
+     - 136 to 181 um
+     - 61 to 74 um
+   * - Record read path, length
+     - 77 um
+     - 28 um
+   * - Reload of cycle R + 1, length
+     - 130 um
+     - 66 um
+   * - Worst setup before the placement repair
+     - -29.4 ps (48 endpoints)
+     - +9.3 ps
+   * - Flow's worst setup after routing
+     - -8.0 ps
+     - +14.3 ps
+   * - Fill of the west region after placement
+     - 42.8%
+     - 48.6%
+
+The regions cost up to 16.8 um of legalization displacement and 7% more estimated wire length. These variants were tried and not kept:
+
+* A resolve region of 20 x 24 um, which split the recency stack.
+* The record's read multiplexer outside the resolve group, where it drifted up to 87 um away.
+* A history region of 42 x 56 um, or one in the south-west, which crowded the record and overflowed.
+* Regions kept through routing, which would be written into the GDS.
+
+Useful skew and stage balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither is used. With the flavour stage and the regions, every path meets 1.0 ns at sign-off with the clock tree as built. No clock of the live bits or of the restore registers was moved, so hold at FF keeps its margin on the paths from the resolve pins, whose minimum input delay is 0. No stage moved within the six cycles. The RTL, the reference model and the testbench are those of release 1.2, and the architecture needed no new review. Moving the PC hash into cycle 0 or the transfer function into cycle 2, which the study held in reserve, was not needed.
+
+Trainer
+~~~~~~~
+
+The trainer's read of the history window (step 0 of an update, see Training) selects the record at the retire pointer, takes its hash pointer and rotates the history buffer to the 64 entries below it. On the layout of release 1.2 it was the block's worst path at 1.0 ns, at -168.0 ps from ``u_record.retire_pointer[2]`` to ``u_trainer.history_0[0]`` (run r22). Measured on run r19, its cells took 1,064 ps and its nets 20 ps over 151 um, so the gap was one of logic depth. The trainer has no fixed latency to the pins, but its steps are part of the specification and the reference model. On the final layout the window registers stand in the history region, and the trainer closes with +46.9 ps at 1.0 ns (``u_record.retire_pointer[0]`` to ``u_trainer.path_0[6]``, run r25). The register stage between the record read and the window rotation that the study held in reserve is not used, so the steps stay as Training gives them.
+
+Repair chain and the resolve budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair chain holds exactly two cycles. In cycle R the resolve pins drive the record read into the restore registers, the snapshot read address and the squash of the lookups in flight (the live bits). In cycle R + 1 the restore registers and the snapshot read data reload the history, the recency stack and the counters. No other stage can lend the chain time, and time moves between its two cycles only by the clocks of the restore registers and the live bits. A later clock on them costs hold margin at FF on the paths from the resolve pins, whose minimum input delay is 0, and hold repair would then add delay that takes back the setup time that the skew gave.
+
+On the routed block of release 1.2 (run r19) the study timed the resolve inputs at both budgets. At 680 ps, after the flavour policy, the restore registers in SLVT gave cycle R + 1 about 43 ps. A later clock on them could pass that to the record read, which would still lack about 100 ps. The live bits would need a clock about 156 ps later, far beyond their hold margin at FF (22.7 ps from the lookup pins and 36.5 ps from the resolve pins). Flavours, skew and placement therefore do not close the resolve side at 680 ps. A change to the work of cycle R that would accept 680 ps would change the function at the pins, which release 2.0 keeps as in release 1.2. The grade therefore keeps the resolve budget at its share of the period, 544 ps, and the chip must provide it.
+
+On the final layout at 1.0 ns, the same timing with the resolve inputs at 680 ps fails 35 endpoints. The worst is the squash, -112.7 ps from ``res_tag[2]`` to ``u_lookup.live_2``, which has +23.3 ps at 544 ps. This is 52.5 ps better than the study's -165.2 ps after the policy, but far from closing (``make report-resolve``, run r25).
+
+Slack of each risk and stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup slack of each risk and stage at SS and the worst hold slack at FF, in mode ``func`` and in ps, from ``make report-stages`` at each grade with that grade's sign-off extraction. The report's worst equals sign-off's at each grade, because its last row takes every endpoint that no other row holds. The hold figures are the same at both grades. The figures of release 1.2 at 1.0 ns are from run r22, except those of the register port, the scan inputs and CONTROL.PREDICT_DISABLE, which come from the gap study of the same layout (run r19).
 
 .. list-table::
    :header-rows: 1
 
    * - Risk or stage
-     - 1.25 ns (ps)
-     - 1.0 ns, resolve 544 ps
-     - 1.0 ns, resolve 680 ps
-     - Worst path at 1.0 ns
-     - Data path RVT/LVT/SLVT
+     - Release 1.2, 1.0 ns (r22)
+     - Release 1.2, 1.25 ns (r21)
+     - Final, 1.0 ns
+     - Final, 1.25 ns
+     - Final, hold at FF
+     - Worst setup path of the final layout
    * - Recency stack and its restore
+     - -154.2
      - +83.4
-     - -154.2
-     - -166.6
-     - ``u_lookup.pc_1[4]`` to ``u_recency.stack[120]`` (544 ps), ``res_tag[0]`` to ``u_record.restore_fields[3]`` (680 ps)
-     - 22/2/0, 1/3/7
+     - +24.3
+     - +138.3
+     - +19.7
+     - ``res_tag[2]`` to ``u_record.restore``
    * - Tables into the adder tree
+     - -132.6
      - +117.4
-     - -132.6
-     - -132.6
-     - ``u_sum.partial[1]`` to ``u_sum.sum[11]``
-     - 17/5/0
+     - +59.2
+     - +309.2
+     - +30.5
+     - ``u_sum.partial[21]`` to ``u_sum.sum[11]``
    * - Bank select in the RAM read cycle
+     - +161.1
      - +411.1
-     - +161.1
-     - +161.1
-     - ``u_large_2.column_2[0]`` to ``u_large_2.weight[6]``
-     - 9/0/0
+     - +301.5
+     - +551.5
+     - +101.9
+     - ``u_large_2.column_2[2]`` to ``u_large_2.weight[2]``
    * - Cycle 0, lookup input registers
+     - +307.5
      - +457.5
-     - +307.5
-     - +307.5
-     - ``lkp_type[1]`` to ``u_lookup.type_1[1]``
-     - 3/0/0
+     - +281.4
+     - +431.4
+     - +15.3
+     - ``lkp_valid`` to ``u_lookup.valid_1``
    * - Cycle 1, hash, recency stack, RAM inputs, indices
+     - -154.2
      - +95.8
-     - -154.2
-     - -154.2
-     - ``u_lookup.pc_1[4]`` to ``u_recency.stack[120]``
-     - 22/2/0
+     - +110.3
+     - +360.3
+     - +16.0 (estimate)
+     - ``u_recency.stack[92]`` to ``u_recency.stack[122]``
    * - Cycle 2, RAM read, column and bank select, snapshot write
+     - +38.6
      - +288.6
-     - +38.6
-     - +38.6
-     - ``small_table[9].u_small.index_2[3]`` to ``small_table[9].u_small.weight[4]``
-     - 11/0/0
+     - +147.3
+     - +397.3
+     - +20.5 (estimate)
+     - ``small_table[7].u_small.index_2[1]`` to ``small_table[7].u_small.weight[2]``
    * - Cycle 3, transfer function, first adder levels
+     - -131.4
      - +118.6
-     - -131.4
-     - -131.4
-     - ``small_table[11].u_small.weight[4]`` to ``u_sum.partial[37]``
-     - 15/0/1
+     - +70.8
+     - +320.8
+     - +20.8
+     - ``small_table[0].u_small.weight[4]`` to ``u_sum.partial[17]``
    * - Cycle 4, rest of the adder tree
+     - -132.6
      - +117.4
-     - -132.6
-     - -132.6
-     - ``u_sum.partial[1]`` to ``u_sum.sum[11]``
-     - 17/5/0
+     - +59.2
+     - +309.2
+     - +23.7
+     - ``u_sum.partial[21]`` to ``u_sum.sum[11]``
    * - Cycle 5, threshold, prediction registers, history push
+     - -147.4
      - +102.6
-     - -147.4
-     - -147.4
-     - ``u_record.restore_fields[4]`` to ``u_history.path[5]``
-     - 10/2/10
+     - +48.8
+     - +298.8
+     - +36.9
+     - ``u_record.restore_fields[0]`` to ``u_history.path[15]``
    * - Prediction outputs
+     - +185.8
      - +311.8
-     - +185.8
-     - +185.8
-     - ``u_sum.prd_tag[5]`` to ``prd_tag[5]``
-     - 3/0/1
-   * - Squash of lookups in flight
+     - +208.3
+     - +334.3
+     - +55.6
+     - ``u_sum.prd_tag[0]`` to ``prd_tag[0]``
+   * - Squash of lookups in flight (live bits)
+     - -42.7
      - +71.3
-     - -42.7
-     - -178.7
-     - ``res_tag[0]`` to ``u_lookup.live_3``
-     - 0/0/14
-   * - Snapshot read from ``res_tag``
+     - +23.3
+     - +137.3
+     - +26.4
+     - ``res_tag[2]`` to ``u_lookup.live_2``
+   * - Snapshot read from ``res_tag`` (estimate)
+     - +18.1
      - +132.1
-     - +18.1
-     - -117.9
-     - ``res_tag[5]`` to ``raddr_in[5]`` of ``u_snapshot.u_rf_1``
-     - 5/2/1
-   * - Register port, ``cfg_clk`` to ``clk``
-     - +449.6
-     - +199.6
-     - +199.6
-     - ``u_cfg_port.hold_addr[5]`` to ``u_regs.counter[1].count[0]``
-     - 11/0/0
-   * - Register port, ``clk`` to ``cfg_clk``
-     - +1,043.6
-     - +793.6
-     - +793.6
-     - ``u_regs.read_data[13]`` to ``u_cfg_port.cfg_rdata[13]``
-     - 3/0/0
-   * - Scan inputs
-     - +367.3
-     - +217.3
-     - +217.3
-     - ``scan_in[6]`` to ``small_table[7].u_small.row[53].value[3]``
-     - 3/1/0
-   * - CONTROL.PREDICT_DISABLE to prediction and history
-     - +403.4
-     - +153.4
-     - +153.4
-     - ``u_regs.predict_disable`` to ``u_history.direction[91]``
-     - 10/0/0
-
-At 1.0 ns, 1,070 endpoints miss with the resolve inputs at 544 ps and 1,084 at 680 ps, of which 18 and 33 start at a resolve pin. The block's worst path at 544 ps is the trainer's read of the history window (-168.0 ps), which none of the rows above covers and which is planned in its own subsection below. At 680 ps it is the squash from ``res_tag`` (-178.7 ps). The failing paths of the lookup pipeline are mostly RVT, as synthesis and repair left them at 1.25 ns, while the timing repair of run r19 has already put the squash, the record read and the reload of cycle R + 1 largely in LVT and SLVT.
-
-Threshold flavours
-~~~~~~~~~~~~~~~~~~
-
-LVT stays unrestricted, and SLVT stays within 32% of the cells. The grade uses the flavours as follows.
-
-* Logic: every cell on a path that misses at 1.0 ns is LVT, and SLVT where LVT does not close the path.
-* Flip-flops: RVT, except the launch and capture registers of the paths that still miss once the logic has changed. These are chiefly the trainer's window registers (``u_trainer.history_0``, ``u_trainer.path_0``), the retire pointer, the live bits (``u_lookup.live_*``) and the record's restore registers (``u_record.restore``, ``u_record.restore_fields``), which go to LVT or SLVT.
-* Clock tree: RVT, as in this release. Its 2,960 buffers and 1,159 clock gates in LVT gain another 10 to 13 ps on the paths that still miss, for 11.8 uW, and are held in reserve for the resolve side.
-
-The policy was estimated on the routed block of run r19 without moving a cell, since the flavours of a cell share its footprint, pins and wires. For each step in turn (logic to LVT, logic to SLVT, registers to LVT, registers to SLVT), the cells of that kind on the worst path to every failing endpoint changed flavour, and the block was timed again, for up to 20 rounds a step. The whole clock tree was then changed to LVT on top. At the 680 ps budget the logic step to LVT was still finding cells after 20 rounds. A cell changed in two steps counts in both.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Cells changed, resolve 544 ps
-     - Cells changed, resolve 680 ps
-   * - Logic to LVT
-     - 2,951
-     - 2,899
-   * - Logic to SLVT
-     - 1,215
-     - 1,291
-   * - Flip-flops to LVT
-     - 50
-     - 61
-   * - Flip-flops to SLVT
-     - 10
-     - 22
-   * - Cells changed in all, once each
-     - 3,612
-     - 3,593
-   * - SLVT share before the policy
-     - 1.78%
-     - 1.78%
-   * - SLVT share after the policy
-     - 4.09%
-     - 4.25%
-   * - Clock tree to LVT, not adopted
-     - 4,119
-     - 4,119
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slack after the policy (ps)
-     - Resolve 544 ps
-     - Resolve 680 ps
-     - With the clock tree in LVT, 544 ps
-     - With the clock tree in LVT, 680 ps
-   * - Recency stack and its restore
-     - -7.2
-     - -143.4
-     - +5.8
-     - -130.4
-   * - Tables into the adder tree
-     - +9.7
-     - +9.7
-     - +13.9
-     - +13.9
-   * - Cycle 1
-     - +12.8
-     - +12.8
-     - +16.2
-     - +16.2
-   * - Cycle 3
-     - +9.7
-     - +9.7
-     - +23.5
-     - +23.5
-   * - Cycle 4
-     - +11.3
-     - +11.3
-     - +13.9
-     - +13.9
-   * - Cycle 5
-     - +1.4
-     - +45.3
-     - +12.6
-     - +55.9
-   * - Squash of lookups in flight
-     - -29.0
-     - -165.2
-     - -16.9
-     - -153.1
-   * - Snapshot read from ``res_tag``
-     - +18.1
-     - -14.8
-     - +27.7
-     - -5.2
-   * - Block worst
-     - -29.0
-     - -165.2
-     - -16.9
-     - -153.1
-
-.. list-table::
-   :header-rows: 1
-
-   * - Failing endpoints at 1.0 ns
-     - Resolve 544 ps, all
-     - Resolve 544 ps, from a resolve pin
-     - Resolve 680 ps, all
-     - Resolve 680 ps, from a resolve pin
-   * - Before the policy
-     - 1,070
-     - 18
-     - 1,084
-     - 33
-   * - After the policy
-     - 7
-     - 7
-     - 24
-     - 24
-   * - With the clock tree in LVT
-     - 5
-     - 5
-     - 20
-     - 20
-
-With the policy the lookup pipeline and the trainer meet 1.0 ns at either resolve budget, and only paths from the resolve pins still miss. The study times setup only. Faster cells also shorten the hold paths through them, so hold at the fast corner must be timed again after the change, which the study did not do.
-
-The leakage that the policy costs is an estimate. For each changed cell, the Liberty state-independent leakage of its old flavour at TT, the corner of the power figure, is subtracted from that of its new flavour, and the differences are summed. On the same values the standard cells of the netlist of run r19 leak 24.13 uW, while the sign-off power analysis of run r19 gives 20.2 uW (its 1.309 mW of leakage less the 1.289 mW of the ten memory views), so the estimate errs high by about a fifth.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Cells
-     - Leakage added at TT (estimate)
-   * - Policy, resolve 544 ps
-     - 3,612
-     - +16.9 uW
-   * - Policy, resolve 680 ps
-     - 3,593
-     - +18.3 uW
-   * - Clock tree to LVT, on top
-     - 4,119
-     - +11.8 uW
-
-The policy adds 70 to 76% to the standard cells' leakage estimate, about 1.3 to 1.4% to the block's leakage figure of run r19 and less than 0.1% to its power of 55.05 mW, because the memory views carry most of the leakage.
-
-Trainer's read of the history window
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The block's worst path at 1.0 ns before the policy runs from ``u_record.retire_pointer[2]`` to ``u_trainer.history_0[0]``. It is the read of step 0 of an update (see Training), which selects the record at the retire pointer, takes its hash pointer and rotates the history buffer to the 64 entries below it. No stage row ends on the trainer's registers, so none of them covers it. Measured on run r19, its cells take 1,064 ps and its nets 20 ps over 151 um, from the retire pointer (x 47.6 to 53.5 um) to the window registers (x 136.7 to 149.3 um) beside the history buffer. The gap is therefore one of logic depth. Its data path is 6/9/9 RVT/LVT/SLVT before the policy.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Trainer paths, run r19 (ps)
-     - 1.25 ns
-     - 1.0 ns, before the policy
-     - 1.0 ns, after the policy
-     - 1.0 ns, with the clock tree in LVT
-   * - Into ``u_trainer.history_0``
-     - +82.0
-     - -168.0
-     - +8.4
-     - +16.7
-   * - Worst into the trainer
-     - +82.0
-     - -168.0
-     - +2.5
-     - +11.1
-
-The figures are the same at both resolve budgets. The 1.25 ns figure was measured with the functional constraints, and the figures after the policy by applying the report's lists of changed cells to the block in a separate timing session, which gives the report's block worst slacks again. After the policy the worst trainer path is the path bits of the same window (``u_record.retire_pointer[1]`` to ``u_trainer.path_0[28]``). The policy closes the trainer, as ``make report-gap`` shows, since every endpoint that still misses after it starts at a resolve pin (7 at 544 ps, 24 at 680 ps).
-
-With 2.5 ps to spare, a register stage between the record read and the window rotation is planned in reserve. The trainer has no fixed latency to the pins, so the stage leaves the six-cycle lookup latency and the prediction throughput as they are. The Training section fixes the trainer's steps, however. With the stage, the index recompute, the queue push and the small-table read and write each move one cycle later, an update takes five cycles, and the trainer takes a tag every five cycles unless two updates overlap. The reference model and the testbench follow those steps, and the buffer is read one cycle later, so the change must show that no push or repair reaches the window in that cycle. It is a change of the specification and is reviewed as an architecture change before it is made.
-
-Repair chain
-~~~~~~~~~~~~
-
-A mispredicting resolve in cycle R is restored at the end of cycle R + 1 (see Repair). The chain from ``res_tag`` through the record read into ``u_record.restore_fields``, and from there to the history, the recency stack and the counters, therefore holds exactly two cycles, and no other stage can lend it time. Cycle R also carries the snapshot read address and the squash of the lookups in flight, which both start at the resolve pins. The chain is planned as one item.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Path
-     - Resolve 544 ps
-     - Resolve 680 ps
-     - After the policy, 544 ps
-     - After the policy, 680 ps
-   * - R
-     - Resolve pins to the record read (``u_record.restore*``)
+     - +27.2
+     - +141.2
+     - +12.9 (estimate)
+     - ``res_tag[4]`` to ``raddr_in[4]`` of ``u_snapshot.u_rf_0.u_rf``
+   * - Repair cycle R, resolve pins to the record read
      - -30.6
-     - -166.6
-     - -7.2
-     - -143.4
-   * - R
-     - ``res_tag`` to the squash (``u_lookup.live_*``)
-     - -42.7
-     - -178.7
-     - -29.0
-     - -165.2
-   * - R
-     - Resolve pins to the snapshot read address and enable
+     - +83.4
+     - +24.3
+     - +138.3
+     - +19.7
+     - ``res_tag[2]`` to ``u_record.restore``
+   * - Repair cycle R, resolve pins to the snapshot read address and enable (estimate)
      - +6.9
-     - -129.1
-     - +6.9
-     - -14.8
-   * - R + 1
-     - Record read to the history, recency stack and counters
+     - +120.9
+     - +25.2
+     - +139.2
+     - +12.9 (estimate)
+     - ``res_valid`` to ``ren_in`` of ``u_snapshot.u_rf_0.u_rf``
+   * - Repair cycle R + 1, record read to the history, recency stack and counters
      - -147.4
-     - -147.4
-     - +1.4
-     - +42.8
-   * - R + 1
-     - Snapshot read data to the recency stack
+     - +102.6
+     - +48.8
+     - +298.8
+     - +27.1
+     - ``u_record.restore_fields[0]`` to ``u_history.path[15]``
+   * - Repair cycle R + 1, snapshot read data to the recency stack (estimate)
      - +535.4
-     - +535.4
-     - +540.1
-     - +540.1
+     - +785.4
+     - +535.8
+     - +785.8
+     - +175.2 (estimate)
+     - ``rdata_out[34]`` of ``u_snapshot.u_rf_1.u_rf`` to ``u_recency.stack[98]``
+   * - Trainer, record and history window read
+     - -168.0
+     - +82.0
+     - +46.9
+     - +296.9
+     - +30.1
+     - ``u_record.retire_pointer[0]`` to ``u_trainer.path_0[6]``
+   * - Register port, ``cfg_clk`` to ``clk``
+     - +199.6
+     - +449.6
+     - +249.5
+     - +499.5
+     - No hold check
+     - ``u_cfg_port.hold_addr[7]`` to ``u_regs.counter[2].count[23]``
+   * - Register port, ``clk`` to ``cfg_clk``
+     - +793.6
+     - +1,043.6
+     - +821.4
+     - +1,071.4
+     - No hold check
+     - ``u_regs.read_data[19]`` to ``u_cfg_port.cfg_rdata[19]``
+   * - Scan inputs
+     - +217.3
+     - +367.3
+     - +290.8
+     - +440.8
+     - +12.2
+     - ``scan_in[0]`` to ``u_record.predicted_last[3]``
+   * - CONTROL.PREDICT_DISABLE to prediction and history
+     - +153.4
+     - +403.4
+     - +273.3
+     - +523.3
+     - +24.9
+     - ``u_regs.predict_disable`` to ``u_history.direction[1]``
+   * - Other paths, in no row above
+     - -161.0
+     - +81.9
+     - +24.3
+     - +138.3
+     - +12.9 (estimate)
+     - ``res_tag[2]`` to ``u_regs.counted_events[1]``
 
-Time can move between the two cycles only by the clocks of the registers between them, and a later clock costs hold margin at FF. Measured on run r19, the paths that the live bits launch have +146.8 ps after the policy at either budget (+56.6 ps before it). At FF the hold slack into the live bits is 22.7 ps from the lookup pins and 36.5 ps from the resolve pins, and into the restore registers 12.6 ps from the resolve pins. Beyond these margins hold repair adds delay on the paths from the resolve pins, whose minimum input delay is zero, and takes back the setup time that the skew gave, unless the chip provides a minimum input delay.
-
-At 544 ps the policy leaves the record read 7 ps short and the squash 29 ps short (17 ps with the clock tree in LVT), and cycle R + 1 with 1.4 ps to spare. The record read can gain its 7 ps from placement. The squash is SLVT throughout and its nets add 13.8 ps, so it also needs a later clock on the live bits, of about 30 ps, which is near their hold margin. At 680 ps the policy puts the restore registers in SLVT, which gives cycle R + 1 43 ps. A later clock on those registers can pass that to the record read, which would still lack about 100 ps. The live bits would need a clock about 156 ps later, far beyond their hold margin, and the squash and the paths that they launch would still both be about 9 ps short (2 ps with the clock tree in LVT). Flavours, skew and placement therefore do not close the resolve side at 680 ps. The grade needs the resolve inputs at about their share of the period, which the chip must provide, or an architecture change to the work of cycle R, which is then reviewed as such.
-
-Placement of the resolve side
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The positions were measured on the final layout of run r19. The RAMs stand in a north row (y 75.6 to 117.6 um) and a south row (y 2.2 to 44.2 um), both from x 75.8 to 175.0 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Position on the final layout of run r19
-   * - Resolve pins
-     - West edge, y 46.0 to 52.3 um
-   * - Register files (``u_snapshot``)
-     - x 5.4 to 13.8 um, y 17.3 to 75.5 um
-   * - Recency stack (``u_recency.stack``)
-     - x 15.0 to 21.8 um, y 20.8 to 61.6 um
-   * - Record entries (``u_record.entry*``)
-     - x 8.0 to 78.8 um, y 23.8 to 102.3 um
-   * - Restore registers (``u_record.restore``, ``u_record.restore_fields``)
-     - x 41.5 to 60.4 um, y 71.8 to 91.0 um
-   * - Restored direction (``u_record.restore_taken``)
-     - x 100.5 um, y 66.4 um
-   * - Live bits (``u_lookup.live_*``)
-     - x 41.5 to 46.5 um, y 75.9 to 83.2 um
-   * - Live history registers (``u_history.history``, ``u_history.path``)
-     - x 113.9 to 126.1 um, y 53.7 to 67.2 um, and x 159.8 to 165.5 um, y 60.5 to 70.2 um
-   * - History buffer (``u_history.direction``, ``u_history.path_bits``)
-     - x 126.0 to 154.4 um, y 43.5 to 74.0 um, and x 115.6 to 174.2 um, y 42.4 to 110.4 um, in the band between the RAM rows and the channels between the RAMs
-
-The register files stand beside the resolve pins. Measured on run r19, the worst record read (``res_tag[0]`` to ``u_record.restore_fields[3]``) runs 118 um. Of this, 58 um lie between the pin buffers and the tag decode and 29 um between the decode and the record's read multiplexer, and the path's nets add 18.6 ps of wire delay in all. The squash shares the first 58 um, and its nets add 13.8 ps. Placement can therefore recover little more than these wire delays and the load that they drive. For the grade the record's read multiplexer, the restore registers and the live bits are placed beside the resolve pins and the register files. The live history registers and the history buffer, which stand in the middle of the block on run r19, are moved into the west region, as the floorplan intends, so that the reload of cycle R + 1 does not cross to the middle. On run r19 the reload's worst path (``u_record.restore_fields[4]`` to ``u_history.path[5]``) runs 189 um, and its nets add 23.3 ps.
-
-The snapshot read address path holds five buffers that hold repair added against the register files' hold time, since the resolve inputs have a minimum input delay of zero. On run r19 they take 244.6 ps at SS on the worst path (``res_tag[5]`` to ``raddr_in[5]`` of ``u_snapshot.u_rf_1``), more than that path misses by at 680 ps (117.9 ps before the policy). The grade's budgets give the resolve inputs a minimum delay from the chip, which a wire across the core has, so that the register files' hold needs fewer of them.
-
-Stage balance
-~~~~~~~~~~~~~
-
-With the flavour policy no stage of the lookup pipeline has to move, but cycle 5 closes with 1.4 ps at 544 ps, cycle 3 with 9.7 ps, cycle 4 with 11.3 ps and cycle 1 with 12.8 ps. Cycle 5's worst path is the reload of cycle R + 1, which belongs to the repair chain. Time is spare in cycle 0 (308 ps, since the pins are registered with no logic before them), in cycle 2 (39 ps) and at the prediction outputs (186 ps). If the grade's layout falls short, the PC hash moves ahead of the lookup input registers into cycle 0 to relieve cycle 1, and the transfer function moves behind the small-table read into cycle 2 to relieve cycle 3, as far as cycle 2's 39 ps allow. Both keep the six cycles and the latency.
+On the final layout the resolve side sets the limit at both grades. The squash (+23.3 ps at 1.0 ns), the record read and the repair event register (+24.3 ps) and the snapshot read address (+25.2 ps) would fail first, below a period of about 975 ps. The trainer (+46.9 ps) and cycle 5, whose worst path is cycle R + 1 of the repair chain (+48.8 ps), come next. Against the layout of release 1.2 at 1.0 ns, cycle 1 gains 264.5 ps and the trainer 214.9 ps, while cycle 0 and the prediction outputs, which have time to spare, change by less than 30 ps. The worst hold path at FF is a scan connection between two small tables (+12.2 ps), and the paths from the resolve pins keep at least +12.9 ps.
 
 RTL freeze
 ----------
@@ -770,3 +777,5 @@ The RTL was frozen at commit c279f55, after the first full pass through synthesi
 Release 1.1 changed the RTL after freeze for a change request of the core's bring-up: a bit that disables the predicted direction, and the block's revision in the ID register. It was made as an ECO on the routed block of release 1.0, with the RTL and testbench changes held as patches beside the frozen sources. The changed modules are the register block (``bpu_regs``), the sum stage (``bpu_sum``) and their connection in the top module.
 
 Release 1.2 is the respin of the base layers that follows that ECO. The change of release 1.1 is part of the RTL and the testbench, and the whole flow builds the block again from them, with the floorplan, pins and outline of release 1.0. Its function is that of release 1.1, and no change is made for timing.
+
+Release 2.0 changes no RTL. It builds the RTL of release 1.2 to the constraints of the 1 GHz grade, with the floorplan, pins and outline of release 1.0 and the placement regions given under Floorplan, and its layout is signed off at both speed grades.

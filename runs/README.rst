@@ -36,6 +36,10 @@ r18    e52ab86   sign-off (whole)     +57.6     0           +13.6      0        
 r19    59129cc   sign-off (whole)     +68.7     0           +10.3      0         0      15,478      57%
 r20    9990712   release sign-off     +68.7     0           +10.3      0         0      15,478      57%
 r21    9043d9a   release sign-off     +68.7     0           +10.3      0         0      15,478      57%
+r22    9043d9a   sign-off (timing)    -168.0    -61,450     +9.3       -         -      -           -
+r23    f1aab7e   sign-off (timing)    +7.6      0           +12.6      0         0      15,569      57%
+r24    f1aab7e   sign-off (whole)     +22.8     0           +12.6      0         0      15,552      57%
+r25    dc0d405   sign-off (whole)     +23.3     0           +12.2      0         0      15,527      57%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -54,6 +58,12 @@ Runs r18 to r21 are release 1.2, the whole flow on the RTL of release 1.1. r18 m
 of release 1.0 through the pin plan, and r20 and r21 are release runs on a clean checkout, r21 of the release
 commit. Their record is ``r18.rst``, with the verdict lines in ``signoff_r21.txt``, the stage report in
 ``stages_r21.txt``, the exception report in ``exceptions_r21.txt`` and the gap at 1.0 ns in ``gap_r19.txt``. ``bpu_layout.png`` now shows the final block of release 1.2.
+
+Runs r22 to r26 are release 2.0, the 1 GHz speed grade. r22 is the final layout of release 1.2 timed by
+sign-off at 1.0 ns, and r23 to r25 are whole-flow builds to 1.0 ns. From r22 on, WNS, TNS and hold are
+sign-off's at 1.0 ns. Their record is ``r22.rst``,
+with the verdict lines in ``signoff_r25.txt`` and the stage report of both grades in ``stages_r25.txt``.
+``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 2.0.
 
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
 

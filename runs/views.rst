@@ -434,3 +434,28 @@ session picks ``u_record.entry[30].lookup_value[49]`` and ``u_regs.threshold[6]`
 constraints by up to 4.33 ps at SS and 1.76 ps at FF, stricter on the lookup and resolve inputs at SS and looser
 at FF. The views session times the block in the place-and-route tool, whose arrivals near the mean differ from
 OpenSTA's by enough to choose another register. The check passes, and the difference stays an open item.
+
+Release 2.0
+-----------
+
+The views of release 2.0 are one GDS, LEF, netlist, SPEF and Liberty at SS and FF, and a standalone SDC for
+each grade, mode and corner (``bpu_1000_func_slow.sdc`` to ``bpu_shift_fast.sdc``). The standalone files are
+now written by the same timer as sign-off, from the final DEF with the sign-off extraction, so they take their
+port budgets from sign-off's reference register. Each model is written in a session with its corner alone.
+
+On the layout of release 1.2 the new files agree with their source constraints within 0.00 ps at SS and FF at
+both grades, where the files of 1.2 were 4.33 ps off at SS and 1.76 ps at FF. The check now fails on a port
+group whose worst slack a standalone file moves by more than 1 ps, and ``make test-check-views`` shows that
+refusal on a file with 1.5 ps more setup uncertainty on ``clk``, beside the five refusals of the models.
+
+On the final layout of run r25, ``make -j 4 views`` and ``make -j 4 check-views`` gave at both grades::
+
+    worst arc: hold of lkp_tag[5] at slow, -0.22 ps (bound -1.00 ps)
+    largest difference: scan_out max of shift at fast, +0.01 ps (bound 1.00 ps)
+    views check: pass
+
+The first run of the check on r25 failed at the 800 MHz grade, with the standalone files 114 to 150 ps from
+their sources on the ``clk`` ports: its sessions for the source constraints took the 1.0 ns period of the
+default grade from the report timer's own setting, which came later on the command line than the grade's.
+They now run their timer with the grade's period alone. The models are the same at both grades, since their
+arcs do not depend on the period, and are at most 0.22 ps optimistic on any arc (0.23 ps on release 1.2).
