@@ -40,6 +40,7 @@ r22    9043d9a   sign-off (timing)    -168.0    -61,450     +9.3       -        
 r23    f1aab7e   sign-off (timing)    +7.6      0           +12.6      0         0      15,569      57%
 r24    f1aab7e   sign-off (whole)     +22.8     0           +12.6      0         0      15,552      57%
 r25    dc0d405   sign-off (whole)     +23.3     0           +12.2      0         0      15,527      57%
+r26    c880321   release sign-off     +23.3     0           +12.2      0         0      15,527      57%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -60,9 +61,11 @@ commit. Their record is ``r18.rst``, with the verdict lines in ``signoff_r21.txt
 ``stages_r21.txt``, the exception report in ``exceptions_r21.txt`` and the gap at 1.0 ns in ``gap_r19.txt``. ``bpu_layout.png`` now shows the final block of release 1.2.
 
 Runs r22 to r26 are release 2.0, the 1 GHz speed grade. r22 is the final layout of release 1.2 timed by
-sign-off at 1.0 ns, and r23 to r25 are whole-flow builds to 1.0 ns. From r22 on, WNS, TNS and hold are
+sign-off at 1.0 ns, r23 to r25 are whole-flow builds to 1.0 ns, and r26 is the release run of commit c880321 on a
+clean checkout. From r22 on, WNS, TNS and hold are
 sign-off's at 1.0 ns. Their record is ``r22.rst``,
-with the verdict lines in ``signoff_r25.txt`` and the stage report of both grades in ``stages_r25.txt``.
+with the verdict lines in ``signoff_r25.txt`` and ``signoff_r26.txt`` and the stage report of both grades in
+``stages_r25.txt``.
 ``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 2.0.
 
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.

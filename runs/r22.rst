@@ -13,7 +13,7 @@ r22    ea01a8b   layout of 1.2 (r21) at 1.0 ns   -168.0 ps    +9.3 ps     1,070 
 r23    f1aab7e   first 1 GHz build               +7.6 ps      +12.6 ps    0 miss       timing group passes
 r24    f1aab7e   flavour margin 20 ps            +22.8 ps     +12.6 ps    0 miss       whole run at 1 GHz, see below
 r25    dc0d405   regions, hold guard             +23.3 ps     +12.2 ps    0 miss       SIGNOFF PASS, both grades
-r26    RELEASE   release run                     R26_SETUP    R26_HOLD                 R26_VERDICT
+r26    c880321   release run, clean checkout      +23.3 ps     +12.2 ps    0 miss       SIGNOFF PASS, both grades
 =====  ========  ==============================  ===========  ==========  ===========  =======================
 
 Figures are sign-off's at 1.0 ns. The commit of r24 and r25 is that of the flow; r24 ran with the one setting
@@ -194,6 +194,29 @@ Clock insertion
 The FF register skew exceeded its bound of 38 ps, which was set on the tree of release 1.0, so the bound
 follows the new tree (44 ps). The figures are the same at both grades, since the insertion does not depend on
 the period.
+
+r26: the release run
+--------------------
+
+A clean clone of the release commit c880321, with an empty ``build/`` and an empty HOME, ran
+``make signoff THREADS=8 SIGNOFF_FLAGS="--release -v -j 8"`` in 55 min 40 s and exited 0. The flow rebuilt
+the final DEF of r25 exactly (SHA-256 99c748eb...), and both levels passed with the release bars::
+
+    SIGNOFF PASS bpu_1000: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bpu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The record check passed 17 of 17 figures at each level against ``signoff.csv``, and the faults check caught
+the five project faults at each. The lock check had nothing to compare in the clone, whose folder has no
+specification lock beside it; ``signoff lock`` passes in the working checkout. Every own check passed in the
+same run: SLVT share 0.00%, floorplan and scan targets (57.1% final, 52.4% at the start, nine chains), 183 pins
+where the pin plan puts them, scan shift through every chain, four-state outputs in the twelve runs, and at each
+grade the clock insertion, the exception report (368 of 28,278 endpoints excepted in func, 10,081 of 28,287 in
+shift, none on a same-clock path) and the stage report, equal to sign-off's block worst (+23.3 and +137.3 ps
+setup, +12.2 ps hold). Its lines are in ``signoff_r26.txt``. ``make -j 4 views`` and ``make -j 4 check-views``
+then ran in the same checkout (see the views record).
+
+A CI trial (``.ci/run`` with ``CI=true``, an empty HOME and ``THREADS=4``) on a clean clone of the same commit,
+run beside r26, gave 19 passed, 0 failed in 17 min 46 s.
 
 What limits a faster clock next
 -------------------------------

@@ -459,3 +459,7 @@ their sources on the ``clk`` ports: its sessions for the source constraints took
 default grade from the report timer's own setting, which came later on the command line than the grade's.
 They now run their timer with the grade's period alone. The models are the same at both grades, since their
 arcs do not depend on the period, and are at most 0.22 ps optimistic on any arc (0.23 ps on release 1.2).
+
+In the release run r26, on a clean checkout of the release commit, ``make -j 4 views`` (2 min 44 s) and
+``make -j 4 check-views`` (5 min 37 s) ran after ``make signoff`` in the same build folder and passed at both
+grades with the figures above.

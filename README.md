@@ -10,17 +10,17 @@ One layout serves two speed grades. It is built to a 1.0 ns `clk` and signed off
 
 The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge. The second picture shows the standard cells coloured by unit: the record (red) and the recency stack beside the register files at the resolve pins, the history buffer and the trainer's window (orange and pink) in the west against the first RAM column, each large table's logic in the channel between its two banks, and the small tables and the adder tree in the east.
 
-Version 2.0 is the 1 GHz speed grade of release 1.2's design: the same RTL, testbench, pins and outline, built again to 1.0 ns. Its layout signs off whole at both grades (run r25, SIGNOFF PASS at `bpu_1000` and at `bpu`), and the release run repeats that from a clean checkout of the release commit with the release bars (run r26). The release record is `runs/r22.rst`.
+Version 2.0, the 1 GHz speed grade of release 1.2's design with the same RTL, testbench, pins and outline, is released from commit c880321. A clean checkout of it, with an empty `build/` and an empty HOME, ran `make signoff` with the release bars (run r26): SIGNOFF PASS at `bpu_1000` and at `bpu` on the same final DEF, and every check of the project's own passed at both grades. `make views` then wrote the hand-off views, and `make check-views` compared them with the routed block at both grades. The release record is `runs/r22.rst`.
 
 Version 1.2 was released from commit 9043d9a (run r21, `runs/r18.rst`), the respin of the base layers after the functional ECO of 1.1. Version 1.1 was released from commit 0b8a8cc (run r17, `runs/r16.rst`), a functional ECO on the routed block of 1.0 that added CONTROL.PREDICT_DISABLE and the revision in ID. Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Each builds from its own commit (see Building).
 
 ## Targets and results
 
-Figures are from run r25, the whole sign-off of the release layout at both grades, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The last column gives release 1.2 (run r21 at 800 MHz, and run r22 for its layout timed at 1 GHz).
+Figures are from run r25, the whole sign-off of the release layout at both grades, which the release run r26 repeated on the same final DEF, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The last column gives release 1.2 (run r21 at 800 MHz, and run r22 for its layout timed at 1 GHz).
 
 | Target | Specification | 2.0 at 1 GHz (`bpu_1000`) | 2.0 at 800 MHz (`bpu`) | 1.2 | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks passed, the five project faults caught | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS at 800 MHz; at 1 GHz its layout misses setup by 168.0 ps (r22) | `runs/signoff_r25.txt` |
+| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 29 checks passed, the five project faults caught (r26) | the same (r26) | SIGNOFF PASS at 800 MHz; at 1 GHz its layout misses setup by 168.0 ps (r22) | `runs/signoff_r26.txt` |
 | Clock | 1.0 ns or 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +23.3 ps (func, SS), +141.3 ps (TT), +205.1 ps (FF), TNS 0 | +137.3, +255.3, +319.1 ps | +71.3, +207.6, +275.5 ps at 1.25 ns; -168.0 ps at SS at 1.0 ns, 1,070 endpoints | r25, r21, r22 |
 | Hold | at every corner, 8 ps uncertainty | +12.2 ps (FF), +22.5 ps (TT), +32.4 ps (SS), TNS 0 | the same | +9.3, +20.2, +33.4 ps | r25, r21 |
 | Port budgets | lookup, resolve and prediction at 40, 54.4 and 49.6% of the period | 400, 544 and 496 ps | 500, 680 and 620 ps | 500, 680 and 620 ps | `constraints/bpu_func.sdc` |
@@ -43,7 +43,7 @@ Figures are from run r25, the whole sign-off of the release layout at both grade
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same | the same survivor | r25 |
 | Timing models | agree with the signed-off block | at most 0.22 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction | the same models | at most 0.23 ps optimistic | `make check-views`, r25 layout |
 | Standalone SDC | agree with the source constraints | within 0.01 ps of the source constraints, every mode and corner | the same | up to 4.33 ps at SS and 1.76 ps at FF | `make check-views`, r25 layout |
-| CI | about 20 minutes | 19 passed, 0 failed in 17 min 27 s on a clean clone with an empty HOME and 4 threads | | 17 passed in 14 min 38 s | `.ci/run` trial |
+| CI | about 20 minutes | 19 passed, 0 failed in 17 min 46 s on a clean clone of commit c880321 with an empty HOME and 4 threads, run beside r26 | | 17 passed in 14 min 38 s | `.ci/run` trial |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
