@@ -600,7 +600,7 @@ On the final layout at 1.0 ns, the same timing with the resolve inputs at 680 ps
 Slack of each risk and stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst setup slack of each risk and stage at SS and the worst hold slack at FF, in mode ``func`` and in ps, from ``make report-stages`` at each grade with that grade's sign-off extraction. The report's worst equals sign-off's at each grade, because its last row takes every endpoint that no other row holds. The hold figures are the same at both grades. The figures of release 1.2 at 1.0 ns are from run r22, except those of the register port, the scan inputs and CONTROL.PREDICT_DISABLE, which come from the gap study of the same layout (run r19).
+The table gives the worst setup slack of each risk and stage at SS and the worst hold slack at FF, in mode ``func`` and in ps, from ``make report-stages`` at each grade with that grade's sign-off extraction. The report's worst equals sign-off's at each grade, because its last row takes every endpoint that no other row holds. The hold figures are the same at both grades. The figures of release 1.2 at 1.0 ns are from the same report on the layout and extraction of run r22.
 
 .. list-table::
    :header-rows: 1
