@@ -218,6 +218,7 @@ signoff: $(BUILD)/6_final.gds
 	echo "pins of the pin plan"; $(MAKE) --no-print-directory check-pin-plan || status=1; \
 	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
+	echo "power window of each grade"; $(MAKE) --no-print-directory check-power-window || status=1; \
 	for grade in $(GRADES); do \
 	  echo "$$grade: clock insertion and skew at each corner"; \
 	  $(MAKE) --no-print-directory check-clock-insertion GRADE=$$grade || status=1; \

@@ -1,4 +1,5 @@
-.PHONY: check-pin-plan test-pin-plan check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list check-clock-insertion test-clock-insertion
+.PHONY: check-pin-plan test-pin-plan check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list check-clock-insertion test-clock-insertion \
+        check-power-window test-power-window
 
 # scan shift through every chain of a netlist
 SCAN_DIR ?= build/scan
@@ -194,3 +195,21 @@ test-pin-plan:
 	@grep -q '^FAIL [0-9]* pins differ from the pin plan' $(PIN_CHECK_DIR).test.log \
 	  || { echo "pin check failed for another reason"; cat $(PIN_CHECK_DIR).test.log; exit 1; }
 	@grep '^FAIL' $(PIN_CHECK_DIR).test.log
+
+# power window of each grade's configuration against the bench at that grade's period
+check-power-window: $(POWER_WINDOW_LOGS)
+	@python3 checks/power_window.py $(foreach grade,$(GRADES),\
+	  $(grade) $(foreach GRADE,$(grade),$(GRADE_PERIOD_PS)) signoff/$(grade).toml $(POWER_WINDOW_DIR)/workload_$(grade).log)
+
+# the 1 GHz window moved one clk cycle late must be refused
+POWER_WINDOW_CASE = tests/cases/power_window_shifted
+
+test-power-window: $(POWER_WINDOW_DIR)/workload_bpu_1000.log
+	@if python3 checks/power_window.py bpu_1000 1000 $(POWER_WINDOW_CASE)/bpu_1000.toml $< \
+	    > $(POWER_WINDOW_DIR)/shifted.log 2>&1; then \
+	  echo "power window check passed a shifted window"; exit 1; fi
+	@grep -qx 'bpu_1000: FAIL, window 568.500 to 2568.500 ns in $(POWER_WINDOW_CASE)/bpu_1000.toml, 567.500 to 2567.500 ns from the bench at 1.000 ns' \
+	  $(POWER_WINDOW_DIR)/shifted.log && grep -qx 'POWER WINDOW FAIL: 1 of 1 grades' $(POWER_WINDOW_DIR)/shifted.log \
+	  || { echo "power window check failed for another reason"; cat $(POWER_WINDOW_DIR)/shifted.log; exit 1; }
+	@grep '^bpu_1000: FAIL' $(POWER_WINDOW_DIR)/shifted.log
+	@echo "power window check refuses a window one cycle late"

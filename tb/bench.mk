@@ -73,16 +73,28 @@ bench-four-state: $(BENCH_DESIGN) $(BENCH_FILES)
 # Times of the sustained window of test=workload at each grade's period, over which sign-off takes the power.
 # The register traffic of the later phase runs on the 10 ns cfg_clk and takes more clk cycles at a shorter
 # period, so only this window holds the same cycles at both grades.
-POWER_WINDOW_PERIODS = 1.0 1.25
+POWER_WINDOW_DIR = $(BENCH_DIR)/power_window
+POWER_WINDOW_LOGS = $(foreach grade,$(GRADES),$(POWER_WINDOW_DIR)/workload_$(grade).log)
 
-power-window: $(BENCH_DESIGN) $(BENCH_FILES) $(TB_DIR)/power_window_probe.sv
-	@mkdir -p $(BENCH_DIR)/power_window
-	@$(call BENCH_BUILD_FAST,$(BENCH_TOP),$(BENCH_DIR)/power_window) $^ > $(BENCH_DIR)/power_window/build.log 2>&1 \
-	  || { tail -20 $(BENCH_DIR)/power_window/build.log; exit 1; }
-	@for period in $(POWER_WINDOW_PERIODS); do \
-	  log=$(BENCH_DIR)/power_window/workload_$$period.log; \
-	  $(call BENCH_RUN_FAST,$(BENCH_TOP),$(BENCH_DIR)/power_window) +test=workload +period_ns=$$period > $$log 2>&1; \
-	  grep -qx 'BENCH PASS' $$log || { echo "test=workload failed at $$period ns"; exit 1; }; \
-	  grep -E '^POWER WINDOW from_ns [0-9.]+ to_ns [0-9.]+ edges 2000$$' $$log | sed "s/^/period $$period ns: /" \
-	    || { echo "no window of 2000 clk edges at $$period ns"; exit 1; }; \
-	done
+# the clk period of grade $(1) in ns, as the bench takes it
+grade_period_ns = $(shell awk 'BEGIN { printf "%.3f", $(foreach GRADE,$(1),$(GRADE_PERIOD_PS)) / 1000 }')
+
+$(POWER_WINDOW_DIR)/$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_FILES) $(TB_DIR)/power_window_probe.sv
+	@mkdir -p $(POWER_WINDOW_DIR)
+	@$(call BENCH_BUILD_FAST,$(BENCH_TOP),$(POWER_WINDOW_DIR)) $^ > $(POWER_WINDOW_DIR)/build.log 2>&1 \
+	  || { tail -20 $(POWER_WINDOW_DIR)/build.log; exit 1; }
+
+# The runs also follow the make files, which hold the period of each grade. A run that exits with an error
+# keeps its output in the .run file, so that it is not taken for a log.
+$(POWER_WINDOW_DIR)/workload_%.log: $(POWER_WINDOW_DIR)/$(BENCH_TOP) Makefile $(TB_DIR)/bench.mk
+	@$(call BENCH_RUN_FAST,$(BENCH_TOP),$(POWER_WINDOW_DIR)) +test=workload +period_ns=$(call grade_period_ns,$*) \
+	  > $@.run 2>&1 || { echo "test=workload failed at $(call grade_period_ns,$*) ns ($@.run)"; exit 1; }
+	@mv $@.run $@
+
+power-window: $(POWER_WINDOW_LOGS)
+	@$(foreach grade,$(GRADES),\
+	  grep -qx 'BENCH PASS' $(POWER_WINDOW_DIR)/workload_$(grade).log \
+	    || { echo "test=workload failed at $(call grade_period_ns,$(grade)) ns"; exit 1; }; \
+	  grep -E '^POWER WINDOW from_ns [0-9.]+ to_ns [0-9.]+ edges 2000$$' $(POWER_WINDOW_DIR)/workload_$(grade).log \
+	    | sed 's/^/$(grade), period $(call grade_period_ns,$(grade)) ns: /' | grep . \
+	    || { echo "no window of 2000 clk edges at $(call grade_period_ns,$(grade)) ns"; exit 1; };)
