@@ -95,6 +95,9 @@ foreach path_end [find_timing_paths -path_delay $side -group_path_count 10000000
 if {![dict size $endpoints]} {
   fail "no timed endpoint"
 }
+if {![info exists ::env(REPORT_ROWS)] || $::env(REPORT_ROWS) eq ""} {
+  fail "REPORT_ROWS does not name the rows file"
+}
 
 # A row that names only its endpoints holds every path to them. The last row takes the endpoints that no
 # such row holds, so the worst of all rows is the block's worst.
@@ -124,6 +127,7 @@ puts $out ""
 puts $out [format "%-62s %9s %7s  %s" "risk or stage" "slack ps" period "start -> end"]
 set ranking {}
 set row_worst {}
+set row_lines {}
 lappend rows "other paths ($other_count endpoints in no row above)" other
 foreach {name spec} $rows {
   if {$spec eq "other"} {
@@ -131,12 +135,15 @@ foreach {name spec} $rows {
   } else {
     set result [worst $spec]
   }
+  set key [expr {$spec eq "other" ? "other paths" : $name}]
   if {![llength $result] && $side eq "min" && [string match "register port*" $name]} {
     puts $out [format "%-62s %9s %7s  %s" $name none "" "set_false_path -hold lifts the crossing's hold check"]
+    lappend row_lines [join [list stage $key none "" ""] \t]
     continue
   }
   if {![llength $result] && $spec eq "other"} {
     puts $out [format "%-62s %9s %7s  %s" $name none "" "every endpoint is in a row above"]
+    lappend row_lines [join [list stage $key none "" ""] \t]
     continue
   }
   if {![llength $result]} {
@@ -149,6 +156,7 @@ foreach {name spec} $rows {
     set note "  (estimate: typical-only memory view)"
   }
   puts $out [format "%-62s %+9.1f %6.1f%%  %s -> %s%s" $name $slack [expr {100 * $slack / $period_ps}] $start $end $note]
+  lappend row_lines [join [list stage $key [format %.1f $slack] $start $end] \t]
   if {![llength $row_worst] || $slack < [lindex $row_worst 0]} {
     set row_worst $result
   }
@@ -176,4 +184,149 @@ if {$side eq "max"} {
     puts $out [format "  %-62s %+9.1f ps, fails below a period of about %.0f ps" $name $slack [expr {$period_ps - $slack}]]
   }
 }
+
+# Units are the top-level instances, named by the instance name ahead of the first '.'. An array of them
+# (small_table[0] to small_table[15]) is one row. The ports and the cells outside every unit form the top level.
+proc unit_of {instance} {
+  set dot [string first . $instance]
+  if {$dot < 0} {
+    return [expr {[string match spare_* $instance] ? "spare cells" : "top level"}]
+  }
+  regsub {\[[0-9]+\]$} [string range $instance 0 [expr {$dot - 1}]] {[*]} unit
+  return $unit
+}
+set unit_cells [dict create]
+set unit_members [dict create]
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set unit [unit_of $name]
+  dict lappend unit_cells $unit $cell
+  dict set unit_members $unit [lindex [split $name .] 0] 1
+}
+
+# every endpoint with a timed path into exactly one unit row
+set graph_endpoints [dict create]
+foreach pin [sta::endpoints] {
+  dict set graph_endpoints [get_full_name $pin] 1
+}
+set unit_endpoints [dict create]
+dict for {pin result} $endpoints {
+  if {![dict exists $graph_endpoints $pin]} {
+    close $out
+    fail "$pin ends a timed path but is no endpoint of the timer's graph"
+  }
+  set slash [string last / $pin]
+  set unit [expr {$slash < 0 ? "top level" : [unit_of [string range $pin 0 [expr {$slash - 1}]]]}]
+  if {![dict exists $unit_cells $unit]} {
+    close $out
+    fail "endpoint $pin is in no unit row"
+  }
+  dict lappend unit_endpoints $unit $result
+}
+
+# The second figure is the worst path through any data pin of the unit's cells, so it also holds the paths
+# that start in the unit or only pass through it. Clock network pins are left out, and so are the ports,
+# because the timer gave an input port a slack with no path behind it (-761.5 ps on lkp_pc[0] of the
+# release 2.0 layout). Every port path passes a pin of the port's buffer or of the cell it drives.
+set property [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+puts $out ""
+puts $out "units: worst $check over the endpoints of each unit, over those that are no scan input, and over every data pin of its cells"
+puts $out ""
+puts $out [format "%-28s %9s %9s %9s %9s  %s" unit endpoints "ends ps" "no SI ps" "thru ps" "start -> end (thru pin where worse)"]
+set units {}
+foreach unit [lsort [dict keys $unit_cells]] {
+  if {$unit ni {"top level" "spare cells"}} {
+    lappend units $unit
+  }
+}
+foreach unit {"top level" "spare cells"} {
+  if {[dict exists $unit_cells $unit]} {
+    lappend units $unit
+  }
+}
+set total 0
+set through_worst {}
+foreach unit $units {
+  set through {}
+  foreach pin [get_pins -quiet -of_objects [dict get $unit_cells $unit]] {
+    if {[llength [get_property $pin clocks]]} {
+      continue
+    }
+    set slack [get_property $pin $property]
+    if {$slack eq "INF" || $slack eq "-INF"} {
+      continue
+    }
+    if {![string is double -strict $slack]} {
+      close $out
+      fail "unparsed $property '$slack' at [get_full_name $pin]"
+    }
+    if {![llength $through] || $slack < [lindex $through 0]} {
+      set through [list $slack [get_full_name $pin]]
+    }
+  }
+  if {[llength $through] && (![llength $through_worst] || [lindex $through 0] < [lindex $through_worst 0])} {
+    set through_worst $through
+  }
+  set results [expr {[dict exists $unit_endpoints $unit] ? [dict get $unit_endpoints $unit] : {}}]
+  set count [llength $results]
+  incr total $count
+  set worst {}
+  set data none
+  foreach result $results {
+    if {![llength $worst] || [lindex $result 0] < [lindex $worst 0]} {
+      set worst $result
+    }
+    if {![string match */SI [lindex $result 2]] && ($data eq "none" || [lindex $result 0] < $data)} {
+      set data [lindex $result 0]
+    }
+  }
+  if {$data ne "none"} {
+    set data [format %.1f $data]
+  }
+  set members [dict size [dict get $unit_members $unit]]
+  set label [expr {[string match {*\[\*\]} $unit] ? "$unit ($members)" : $unit}]
+  if {![llength $worst]} {
+    lassign {none "" ""} slack start end
+  } else {
+    lassign $worst slack start end
+    set slack [format %.1f $slack]
+  }
+  if {![llength $through]} {
+    lassign {none ""} through_slack through_pin
+  } else {
+    lassign $through through_slack through_pin
+    set through_slack [format %.1f $through_slack]
+  }
+  # pin and path slack agree to rounding, so 0.1 ps is allowed
+  if {$slack ne "none" && ($through_slack eq "none" || $through_slack > $slack + 0.1)} {
+    close $out
+    fail "$unit: the worst $check through its pins ($through_slack ps) is above the worst at its endpoints ($slack ps)"
+  }
+  set where [expr {$slack eq "none" ? "no timed endpoint" : "$start -> $end"}]
+  if {$through_slack ne "none" && ($slack eq "none" || $through_slack < $slack - 0.05)} {
+    append where " (thru $through_pin)"
+  }
+  puts $out [format "%-28s %9d %9s %9s %9s  %s" $label $count $slack $data $through_slack $where]
+  lappend row_lines [join [list unit $label $count $slack $start $end $data $through_slack $through_pin] \t]
+}
+if {$total != [dict size $endpoints]} {
+  close $out
+  fail "the unit rows hold $total endpoints, not the [dict size $endpoints] with a timed path"
+}
+if {![llength $through_worst] || abs([lindex $through_worst 0] - [lindex $row_worst 0]) > 0.1} {
+  close $out
+  fail [format "the worst %s through any pin (%s) is not the block's worst %+.1f ps" $check [join $through_worst " ps at "] [lindex $row_worst 0]]
+}
+puts $out [format "every one of the %d timed endpoints is in exactly one unit row; %d endpoints of the timer's graph have no timed path" \
+  $total [expr {[dict size $graph_endpoints] - $total}]]
 close $out
+
+# rows for the reserve table
+set rows_file [open $::env(REPORT_ROWS) w]
+puts $rows_file [join [list corner $corner $check [format %.0f $period_ps] $netlist $spef] \t]
+foreach line $row_lines {
+  puts $rows_file $line
+}
+puts $rows_file [join [list total $total] \t]
+puts $rows_file end
+close $rows_file

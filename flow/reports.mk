@@ -1,4 +1,5 @@
-.PHONY: report-exceptions report-stages report-resolve test-report-exceptions test-report-stages
+.PHONY: report-exceptions report-stages report-reserve report-resolve test-report-exceptions test-report-stages \
+        test-report-reserve
 
 # Both reports time the layout at the clk period of GRADE, which overrides the flow's own CLK_PERIOD_PS.
 REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -34,17 +35,19 @@ report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	@cat $(REPORT_DIR)/exceptions_$(GRADE)_shift.txt >> $(REPORT_DIR)/exceptions_$(GRADE).txt
 	@grep -E '^(func|shift):' $(REPORT_DIR)/exceptions_$(GRADE).txt
 
-# stage report at corner $(1) with libraries $(2) and reference $(3), written to $(4).txt and $(4).log
+# stage report at corner $(1) with libraries $(2) and reference $(3), written to $(4).txt, $(4).rows and $(4).log
 define stage_report
 REPORT_CORNER=$(1) REPORT_REFERENCE=$(3) REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/$(1).spef \
-  REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(2)" REPORT_OUT=$(4).txt \
+  REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(2)" REPORT_OUT=$(4).txt REPORT_ROWS=$(4).rows \
   $(REPORT_TIMER) flow/report_stages.tcl > $(4).log 2>&1
 endef
 
-# worst setup at SS and hold at FF of each risk and pipeline stage in mode func, against the sign-off run
+# worst setup at SS and hold at FF of each risk and pipeline stage and of each unit in mode func, against
+# the sign-off run, and the reserve table that joins both corners
 report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS))
 	@mkdir -p $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/stages_$(GRADE).txt $(REPORT_DIR)/stages_$(GRADE)_SS.* $(REPORT_DIR)/stages_$(GRADE)_FF.*
+	@rm -f $(REPORT_DIR)/stages_$(GRADE).txt $(REPORT_DIR)/stages_$(GRADE)_SS.* $(REPORT_DIR)/stages_$(GRADE)_FF.* \
+	  $(REPORT_DIR)/reserve_$(GRADE).txt
 	@status=0; \
 	{ $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(REPORT_DIR)/stages_$(GRADE)_SS); } || status=1; \
 	{ $(call stage_report,FF,$(REPORT_FAST_LIBS),$(REPORT_REFERENCE),$(REPORT_DIR)/stages_$(GRADE)_FF); } || status=1; \
@@ -53,9 +56,11 @@ report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LI
 	done > $(REPORT_DIR)/stages_$(GRADE).txt; \
 	for corner in SS FF; do \
 	  log=$(REPORT_DIR)/stages_$(GRADE)_$$corner.log; text=$(REPORT_DIR)/stages_$(GRADE)_$$corner.txt; \
-	  grep -E '^block worst|^within' $$text 2>/dev/null; \
-	  grep '^FAIL' $$log || grep -q '^within' $$text 2>/dev/null || grep -v '^\[' $$log | tail -5; \
+	  grep -E '^block worst|^within|^every one' $$text 2>/dev/null; \
+	  grep '^FAIL' $$log || grep -q '^every one' $$text 2>/dev/null || grep -v '^\[' $$log | tail -5; \
 	done; \
+	tclsh flow/report_reserve.tcl $(REPORT_DIR)/stages_$(GRADE)_SS.rows $(REPORT_DIR)/stages_$(GRADE)_FF.rows \
+	  $(REPORT_DIR)/reserve_$(GRADE).txt && echo "reserve table $(REPORT_DIR)/reserve_$(GRADE).txt" || status=1; \
 	if [ $$status = 0 ]; then echo "stage report $(GRADE): pass"; else echo "stage report $(GRADE): FAIL"; fi; \
 	exit $$status
 
@@ -98,6 +103,35 @@ test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FA
 	@grep -q '^FAIL worst setup .* is not within 1 ps of the sign-off' $(TEST_STAGES)/setup_off.log \
 	  || { echo "stage report failed for another reason on a setup slack 2 ps off"; grep -v '^\[' $(TEST_STAGES)/setup_off.log | tail -5; exit 1; }
 	@echo "stage report refuses a sign-off setup slack 2 ps off"
+
+report-reserve: report-stages
+	@cat $(REPORT_DIR)/reserve_$(GRADE).txt
+
+# hold rows without one unit, whose endpoints then no longer add up, and setup rows with a slack that is no
+# plain number must each fail the reserve table
+RESERVE_CASES = tests/cases/reserve_rows
+TEST_RESERVE = $(REPORT_DIR)/test_reserve_$(GRADE)
+
+test-report-reserve:
+	@rm -rf $(TEST_RESERVE) && mkdir -p $(TEST_RESERVE)
+	@for corner in SS FF; do \
+	  test -f $(REPORT_DIR)/stages_$(GRADE)_$$corner.rows \
+	    || { echo "no stage report rows $(REPORT_DIR)/stages_$(GRADE)_$$corner.rows to derive the cases from"; exit 1; }; \
+	done
+	@sed -f $(RESERVE_CASES)/drop_unit.sed $(REPORT_DIR)/stages_$(GRADE)_FF.rows > $(TEST_RESERVE)/unit_missing.rows
+	@sed -f $(RESERVE_CASES)/slack_with_unit.sed $(REPORT_DIR)/stages_$(GRADE)_SS.rows > $(TEST_RESERVE)/slack_unparsed.rows
+	@if tclsh flow/report_reserve.tcl $(REPORT_DIR)/stages_$(GRADE)_SS.rows $(TEST_RESERVE)/unit_missing.rows \
+	    $(TEST_RESERVE)/unit_missing.txt > $(TEST_RESERVE)/unit_missing.log; then \
+	  echo "reserve table passed hold rows without u_lookup"; exit 1; fi
+	@grep -q '^FAIL the unit rows of .* hold [0-9]* endpoints, not its total of [0-9]*$$' $(TEST_RESERVE)/unit_missing.log \
+	  || { echo "reserve table failed for another reason without u_lookup"; cat $(TEST_RESERVE)/unit_missing.log; exit 1; }
+	@echo "reserve table refuses hold rows whose endpoints do not add up"
+	@if tclsh flow/report_reserve.tcl $(TEST_RESERVE)/slack_unparsed.rows $(REPORT_DIR)/stages_$(GRADE)_FF.rows \
+	    $(TEST_RESERVE)/slack_unparsed.txt > $(TEST_RESERVE)/slack_unparsed.log; then \
+	  echo "reserve table passed a slack written with its unit"; exit 1; fi
+	@grep -q '^FAIL unparsed stage row in .*: stage.squash of lookups in flight' $(TEST_RESERVE)/slack_unparsed.log \
+	  || { echo "reserve table failed for another reason on a slack written with its unit"; cat $(TEST_RESERVE)/slack_unparsed.log; exit 1; }
+	@echo "reserve table refuses a slack that is no plain number"
 
 # Setup of the routed block at GRADE's period with the resolve inputs at a fixed delay, for the budget that
 # a branch unit across the core would keep (680 ps) against the grade's share of the period.
