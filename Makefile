@@ -35,7 +35,7 @@ SDC_FILES = constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
 $(eval $(call stamp,synth,period $(CLK_PERIOD_PS) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT),$(RTL_FILES) tools/synth.tcl constraints/bpu_func.sdc flow/config.mk))
 $(eval $(call stamp,floorplan,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/synth/synth.v $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl flow/pin_plan.tcl flow/scan.tcl flow/pdn.tcl))
-$(eval $(call stamp,place,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/regions.tcl flow/scan.tcl))
+$(eval $(call stamp,place,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/2_floorplan.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_groups.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
 $(eval $(call stamp,route,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
 $(eval $(call stamp,flavours,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/flavours.tcl))
@@ -217,6 +217,7 @@ signoff: $(BUILD)/6_final.gds
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
 	echo "pins of the pin plan"; $(MAKE) --no-print-directory check-pin-plan || status=1; \
 	echo "scan shift through every chain"; $(MAKE) --no-print-directory check-scan || status=1; \
+	echo "spare cells against the placed layout"; $(MAKE) --no-print-directory check-spares || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
 	echo "power window of each grade"; $(MAKE) --no-print-directory check-power-window || status=1; \
 	for grade in $(GRADES); do \

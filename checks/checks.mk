@@ -1,5 +1,5 @@
 .PHONY: check-pin-plan test-pin-plan check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list check-clock-insertion test-clock-insertion \
-        check-power-window test-power-window
+        check-power-window test-power-window check-spares test-spare-check
 
 # scan shift through every chain of a netlist
 SCAN_DIR ?= build/scan
@@ -213,3 +213,45 @@ test-power-window: $(POWER_WINDOW_DIR)/workload_bpu_1000.log
 	  || { echo "power window check failed for another reason"; cat $(POWER_WINDOW_DIR)/shifted.log; exit 1; }
 	@grep '^bpu_1000: FAIL' $(POWER_WINDOW_DIR)/shifted.log
 	@echo "power window check refuses a window one cycle late"
+
+# spare cells of a layout against the placed layout in which they were created
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_REFERENCE ?= $(BUILD)/3_place.def
+SPARE_DIR ?= $(BUILD)/spare-check
+
+# the check of layout $(1) against reference $(2), its log in $(3)
+define spare_check
+SPARE_DEF=$(1) SPARE_REFERENCE=$(2) openroad -no_splash -exit checks/spare_check.tcl > $(3) 2>&1 \
+  && [ "$$(tail -1 $(3))" = "spare check: pass" ]
+endef
+
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@{ $(call spare_check,$(SPARE_DEF),$(SPARE_REFERENCE),$(SPARE_DIR)/check.log); }; status=$$?; \
+	grep -v '^\[INFO' $(SPARE_DIR)/check.log; \
+	if [ $$status != 0 ] && ! grep -q '^spare check: FAIL' $(SPARE_DIR)/check.log; then \
+	  echo "spare check: FAIL, stopped without a verdict"; fi; \
+	exit $$status
+
+# a spare moved by ten sites, a spare deleted and a spare output on a functional net, each derived from the placed
+# layout, must each fail with its own line
+SPARE_CASE_REFERENCE ?= $(BUILD)/3_place.def
+SPARE_CASES = spare_moved spare_deleted spare_output_used
+
+# case $(1) must fail with a line that matches $(2) in full
+define spare_case
+	@if $(call spare_check,$(SPARE_DIR)/cases/$(1).def,$(SPARE_CASE_REFERENCE),$(SPARE_DIR)/cases/$(1).log); then \
+	  echo "spare check passed $(1)"; exit 1; fi
+	@grep -qx '$(2)' $(SPARE_DIR)/cases/$(1).log \
+	  || { echo "spare check failed $(1) for another reason"; grep -v '^\[INFO' $(SPARE_DIR)/cases/$(1).log | tail -5; exit 1; }
+	@echo "spare check refuses $(1): $$(grep -x '$(2)' $(SPARE_DIR)/cases/$(1).log)"
+endef
+
+test-spare-check:
+	@rm -rf $(SPARE_DIR)/cases && mkdir -p $(SPARE_DIR)/cases
+	@test -f $(SPARE_CASE_REFERENCE) || { echo "no placed layout $(SPARE_CASE_REFERENCE) to derive the cases from"; exit 1; }
+	@$(foreach case,$(SPARE_CASES),awk -f tests/cases/$(case)/edit.awk $(SPARE_CASE_REFERENCE) > $(SPARE_DIR)/cases/$(case).def \
+	  || { echo "cannot derive $(case) from $(SPARE_CASE_REFERENCE)"; exit 1; };)
+	$(call spare_case,spare_moved,MISS spare_c00_inv_0 stands at .*$(comma) not at .* as in the reference)
+	$(call spare_case,spare_deleted,MISS spare_c00_inv_0 of the reference is missing from the layout)
+	$(call spare_case,spare_output_used,MISS output Y of spare_c00_inv_0 is on net lkp_valid)

@@ -55,6 +55,7 @@ def text(string, colour, x, y, size, centred=False, rotation=0):
 
 # unit of each instance, first match wins
 units = [
+    ("spare cells, ringed", r"spare_", "#000000"),
     ("u_lookup", r"u_lookup\.", "#1f77b4"),
     ("u_recency", r"u_recency\.", "#9467bd"),
     ("u_snapshot", r"u_snapshot\.", "#8c564b"),
@@ -91,6 +92,7 @@ draw("#f0f0f0", core, level=0)
 macros = []
 small_tables = defaultdict(list)
 synchronizers = defaultdict(list)
+spare_clusters = defaultdict(list)
 for words in statements("COMPONENTS"):
     name = words[1].replace("\\", "")
     master = words[2]
@@ -105,6 +107,10 @@ for words in statements("COMPONENTS"):
     unit, pattern, colour = next(unit for unit in units if re.match(unit[1], name))
     if height > 5 * microns:
         macros.append((name, unit, box))
+        continue
+    if unit.startswith("spare"):
+        draw(colour, box, level=3)
+        spare_clusters[name.split("_")[1]].append(box.center())
         continue
     draw(colour, box)
     if unit.startswith("small_table"):
@@ -133,6 +139,12 @@ for points in synchronizers.values():
     centre = points[0]
     ring = db.Region(db.Polygon.ellipse(db.Box(centre, centre).enlarged(3 * microns, 3 * microns), 48))
     draw("#000000", ring - ring.sized(-600), level=3)
+
+# a ring around each spare cluster
+for points in spare_clusters.values():
+    centre = db.Point(sum(point.x for point in points) // len(points), sum(point.y for point in points) // len(points))
+    ring = db.Region(db.Polygon.ellipse(db.Box(centre, centre).enlarged(4 * microns, 4 * microns), 48))
+    draw("#000000", ring - ring.sized(-400), level=3)
 
 # pins on the outside of their edge
 pin_groups = [

@@ -15,6 +15,9 @@ global_placement -timing_driven -density $place_density \
   -pad_left $place_pad_left -pad_right $place_pad_right
 join_regions
 
+# spare cells at fixed sites, ahead of the chains so that their flip-flops join them
+source flow/spares.tcl
+
 # scan chains by location
 source flow/scan.tcl
 stitch_scan_chains [dict create clk $scan_chains_clk cfg_clk $scan_chains_cfg_clk] $sync_first_stage $sync_next_stage $scan_band $scan_out_gate

@@ -1,5 +1,5 @@
 .PHONY: report-exceptions report-stages report-reserve report-resolve test-report-exceptions test-report-stages \
-        test-report-reserve
+        test-report-reserve report-spares
 
 # Both reports time the layout at the clk period of GRADE, which overrides the flow's own CLK_PERIOD_PS.
 REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -145,3 +145,15 @@ report-resolve: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	  $(REPORT_TIMER) flow/report_resolve.tcl > $(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).log 2>&1 \
 	  || { grep -v '^\[' $(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).log | tail -5; exit 1; }
 	@cat $(REPORT_DIR)/resolve_$(GRADE)_$(REPORT_RESOLVE_PS).txt
+
+# spare clusters, kinds, reach and the change of release 1.1 on the final layout, with leakage and an estimate of
+# the spare instances' power from the typical libraries
+SPARE_REPORT_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(call seq_libs,TT,$(LAYOUT_VTS)) $(MACRO_LIBS)
+
+report-spares:
+	@mkdir -p $(REPORT_DIR)
+	@REPORT_DEF=$(BUILD)/6_final.def REPORT_SPEF=$(BUILD)/6_final.spef SPARE_TABLE=$(REPORT_DIR)/spares.tsv \
+	  REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(SPARE_REPORT_LIBS)" REPORT_OUT=$(REPORT_DIR)/spares.txt \
+	  openroad -no_splash -threads 1 -exit flow/report_spares.tcl > $(REPORT_DIR)/spares.log 2>&1 \
+	  || { grep -v '^\[' $(REPORT_DIR)/spares.log | tail -5; exit 1; }
+	@cat $(REPORT_DIR)/spares.txt

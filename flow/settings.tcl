@@ -71,6 +71,51 @@ set slvt_share_limit 0.32
 set resolve_region {10.0 20.0}
 set history_region {36.0 50.0}
 
+# spare cells
+# A cluster holds the kinds of the change of release 1.1 and of common small fixes, with LVT copies of the
+# simplest gates for a path with little slack. The clusters at the interface registers hold twice the change.
+set spare_pitch 20.0
+set spare_reach 25.0
+set spare_reach_margin 3.0
+set spare_line_width 4.0
+set spare_search 20.0
+set spare_kinds {
+  sdff SDFHx1_ASAP7_75t_R 1
+  inv INVx1_ASAP7_75t_R 3
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2 NOR2x1_ASAP7_75t_R 1
+  and2 AND2x2_ASAP7_75t_R 1
+  or2 OR2x2_ASAP7_75t_R 1
+  and3 AND3x1_ASAP7_75t_R 1
+  and4 AND4x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  oa21 OA21x2_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  buf BUFx12f_ASAP7_75t_R 1
+  hold HB4xp67_ASAP7_75t_R 1
+  inv_lvt INVx1_ASAP7_75t_L 1
+  nand2_lvt NAND2x1_ASAP7_75t_L 1
+  nor2_lvt NOR2x1_ASAP7_75t_L 1
+}
+set spare_interface_kinds {
+  sdff SDFHx1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 10
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  and2 AND2x2_ASAP7_75t_R 4
+  or2 OR2x2_ASAP7_75t_R 4
+  and3 AND3x1_ASAP7_75t_R 4
+  and4 AND4x1_ASAP7_75t_R 4
+  ao22 AO22x1_ASAP7_75t_R 2
+  oa21 OA21x2_ASAP7_75t_R 2
+  xor2 XOR2x1_ASAP7_75t_R 1
+  buf BUFx12f_ASAP7_75t_R 1
+  hold HB4xp67_ASAP7_75t_R 1
+  inv_lvt INVx1_ASAP7_75t_L 1
+  nand2_lvt NAND2x1_ASAP7_75t_L 1
+  nor2_lvt NOR2x1_ASAP7_75t_L 1
+}
+
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx24_ASAP7_75t_R

@@ -1,0 +1,470 @@
+set misses 0
+
+proc miss {text} {
+  incr ::misses
+  puts "MISS $text"
+}
+
+# A check that cannot read its inputs fails at once, with the reason.
+proc give_up {text} {
+  miss $text
+  puts "spare check: FAIL, cannot run"
+  exit 1
+}
+
+foreach variable {SPARE_DEF SPARE_REFERENCE} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    give_up "$variable names no DEF"
+  }
+  if {![file isfile $::env($variable)] || ![file readable $::env($variable)]} {
+    give_up "cannot read $::env($variable)"
+  }
+}
+foreach variable {TECH_LEF CELL_LEFS PLATFORM_DIR DESIGN_TOP} {
+  if {![info exists ::env($variable)]} {
+    give_up "$variable is not set"
+  }
+}
+set layout_def $::env(SPARE_DEF)
+set reference_def $::env(SPARE_REFERENCE)
+set ::env(BUILD_DIR) [file dirname $layout_def]
+source flow/settings.tcl
+
+# libraries, the layout, and the reference in a database of its own
+set lefs [list $::env(TECH_LEF) {*}$::env(CELL_LEFS)]
+foreach shape {fakeram_256x64 fakeregfile_64x64} {
+  lappend lefs $platform_dir/lef/$shape.lef
+}
+foreach lef $lefs {
+  if {![file readable $lef]} {
+    give_up "cannot read $lef"
+  }
+  read_lef $lef
+}
+if {[catch {read_def $layout_def} message] || [ord::get_db_block] eq "NULL"} {
+  give_up "cannot read $layout_def: $message"
+}
+set block [ord::get_db_block]
+
+set reference_db [odb::dbDatabase_create]
+if {[catch {
+  odb::read_lef $reference_db [lindex $lefs 0]
+  foreach lef [lrange $lefs 1 end] {
+    odb::read_lef $reference_db $lef
+  }
+  odb::read_def [$reference_db getTech] $reference_def
+} message] || [$reference_db getChip] eq "NULL" || [[$reference_db getChip] getBlock] eq "NULL"} {
+  give_up "cannot read $reference_def: $message"
+}
+set reference [[$reference_db getChip] getBlock]
+
+# cluster kinds from the settings
+proc read_kinds {variable} {
+  set kinds [dict create]
+  if {![info exists ::$variable]} {
+    give_up "flow/settings.tcl sets no $variable"
+  }
+  set text [set ::$variable]
+  if {[catch {llength $text} length] || $length == 0 || $length % 3} {
+    give_up "$variable is not a list of kind, master and count"
+  }
+  foreach {kind master count} $text {
+    if {![regexp {^[a-z][a-z0-9_]*$} $kind] || [dict exists $kinds $kind] || ![string is integer -strict $count] || $count < 1} {
+      give_up "$variable has an unreadable entry '$kind $master $count'"
+    }
+    if {[[ord::get_db] findMaster $master] eq "NULL"} {
+      give_up "$variable names $master, which has no LEF"
+    }
+    dict set kinds $kind [list $master $count]
+  }
+  return $kinds
+}
+
+set templates [dict create spare_kinds [read_kinds spare_kinds] spare_interface_kinds [read_kinds spare_interface_kinds]]
+lassign $tie_low tie_master tie_pin
+
+# spares by name: cluster, kind and index
+proc spares_of {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+      dict set found $name $inst
+    }
+  }
+  return $found
+}
+
+proc name_parts {name} {
+  if {[regexp {^spare_(c[0-9]+)_tielo$} $name -> cluster]} {
+    return [list $cluster tielo 0]
+  }
+  if {[regexp {^spare_(c[0-9]+)_([a-z][a-z0-9_]*)_([0-9]+)$} $name -> cluster kind index]} {
+    return [list $cluster $kind $index]
+  }
+  return {}
+}
+
+# orientations as DEF names them
+set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+
+proc place_text {inst} {
+  lassign [$inst getLocation] x y
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  format "(%.3f, %.3f) %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $::def_orients [$inst getOrient]]
+}
+
+set layout_spares [spares_of $block]
+set reference_spares [spares_of $reference]
+if {![dict size $reference_spares]} {
+  miss "the reference $reference_def holds no spare cells"
+}
+if {![dict size $layout_spares]} {
+  miss "the layout $layout_def holds no spare cells"
+}
+
+# the reference: legal sites, fixed
+set rows [dict create]
+foreach row [$reference getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+dict for {name inst} $reference_spares {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    miss "$name is [$inst getPlacementStatus] in the reference, not FIXED"
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set legal 0
+  if {[dict exists $rows $y]} {
+    foreach row [dict get $rows $y] {
+      lassign $row x0 x1 orient site
+      if {$x >= $x0 && $x + $width <= $x1 && ($x - $x0) % $site == 0 && [$inst getOrient] eq $orient} {
+        set legal 1
+      }
+    }
+  }
+  if {!$legal} {
+    miss "$name stands at [place_text $inst] in the reference, which is not a legal site"
+  }
+}
+
+# the layout against the reference: every spare kept, none added, nothing moved
+dict for {name inst} $reference_spares {
+  if {![dict exists $layout_spares $name]} {
+    miss "$name of the reference is missing from the layout"
+    continue
+  }
+  set placed [dict get $layout_spares $name]
+  set master [[$inst getMaster] getName]
+  if {[[$placed getMaster] getName] ne $master} {
+    miss "$name is a [[$placed getMaster] getName], not the $master of the reference"
+  }
+  if {[$placed getLocation] ne [$inst getLocation] || [$placed getOrient] ne [$inst getOrient]} {
+    miss "$name stands at [place_text $placed], not at [place_text $inst] as in the reference"
+  }
+  if {[$placed getPlacementStatus] ne "FIRM"} {
+    miss "$name is [$placed getPlacementStatus] in the layout, not FIXED"
+  }
+}
+dict for {name inst} $layout_spares {
+  if {![dict exists $reference_spares $name]} {
+    miss "$name is in the layout but not in the reference"
+  }
+}
+
+# clusters of the layout
+set clusters [dict create]
+dict for {name inst} $layout_spares {
+  set parts [name_parts $name]
+  if {![llength $parts]} {
+    miss "cannot read cluster and kind from the spare name $name"
+    continue
+  }
+  lassign $parts cluster kind index
+  dict lappend clusters $cluster [list $kind $index $inst]
+}
+
+# The nearer template names the differences, so a cluster that lost one cell is reported by that cell's kind.
+proc kind_differences {counts template} {
+  set differences {}
+  foreach kind [lsort -unique [concat [dict keys $counts] [dict keys $template]]] {
+    set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    set want [expr {[dict exists $template $kind] ? [lindex [dict get $template $kind] 1] : 0}]
+    if {$have != $want} {
+      lappend differences "$have $kind, not $want"
+    }
+  }
+  return $differences
+}
+
+proc signal_pins {master direction} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq $direction} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+set flops {}
+set template_use [dict create spare_kinds 0 spare_interface_kinds 0]
+dict for {cluster members} $clusters {
+  set counts [dict create]
+  set tie ""
+  foreach member $members {
+    lassign $member kind index inst
+    if {$kind eq "tielo"} {
+      set tie $inst
+    } else {
+      dict incr counts $kind
+    }
+  }
+  set best ""
+  foreach {template_name template} $templates {
+    set differences [kind_differences $counts $template]
+    if {$best eq "" || [llength $differences] < [llength $best_differences]} {
+      set best $template_name
+      set best_differences $differences
+    }
+  }
+  if {[llength $best_differences]} {
+    miss "cluster $cluster holds [join $best_differences {; }] as $best gives"
+  } else {
+    dict incr template_use $best
+  }
+  set template [dict get $templates $best]
+
+  # tie cell and tie net
+  set tie_net_name spare_${cluster}_low
+  set tie_net [$block findNet $tie_net_name]
+  if {$tie eq ""} {
+    miss "cluster $cluster has no tie cell spare_${cluster}_tielo"
+  } elseif {[[$tie getMaster] getName] ne $tie_master} {
+    miss "spare_${cluster}_tielo is a [[$tie getMaster] getName], not $tie_master"
+  } else {
+    set output [$tie findITerm $tie_pin]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getName] ne $tie_net_name} {
+      miss "spare_${cluster}_tielo/$tie_pin does not drive $tie_net_name"
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    miss "cluster $cluster has no tie net $tie_net_name"
+  }
+
+  # pins of each spare
+  set tied [dict create]
+  foreach member $members {
+    lassign $member kind index inst
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {$kind eq "tielo"} {
+      continue
+    }
+    if {![dict exists $template $kind]} {
+      miss "$name is of kind $kind, which $best does not hold"
+      continue
+    }
+    lassign [dict get $template $kind] wanted_master count
+    if {[$master getName] ne $wanted_master} {
+      miss "$name is a [$master getName], not the $wanted_master that $best gives for $kind"
+      continue
+    }
+    if {$index >= $count} {
+      miss "$name is number $index of kind $kind, beyond the $count that $best gives"
+    }
+    set flop [expr {[$master findMTerm SI] ne "NULL"}]
+    set inputs [expr {$flop ? {D} : [signal_pins $master INPUT]}]
+    foreach pin $inputs {
+      set net [[$inst findITerm $pin] getNet]
+      dict set tied "$name/$pin" 1
+      if {$net eq "NULL"} {
+        miss "input $pin of $name is open, not on $tie_net_name"
+      } elseif {[$net getName] ne $tie_net_name} {
+        miss "input $pin of $name is on [$net getName], not on $tie_net_name"
+      }
+    }
+    if {$flop} {
+      lappend flops $inst
+      continue
+    }
+    foreach pin [concat [signal_pins $master OUTPUT] [signal_pins $master INOUT]] {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        miss "output $pin of $name is on net [$net getName]"
+      }
+    }
+  }
+
+  # the tie net reaches the tied inputs of its own cluster and nothing else
+  if {$tie_net ne "NULL"} {
+    foreach bterm [$tie_net getBTerms] {
+      miss "tie net $tie_net_name reaches port [$bterm getName]"
+    }
+    foreach iterm [$tie_net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$pin eq "spare_${cluster}_tielo/$tie_pin" || [dict exists $tied $pin]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        miss "tie net $tie_net_name has another driver, $pin"
+      } else {
+        miss "tie net $tie_net_name has another load, $pin"
+      }
+    }
+  }
+}
+
+# Clock, scan enable and scan input are followed back to their source, through the cells that may stand
+# between: clock buffers and inverters for CLK, buffers for SE (an inverter would invert the enable), and
+# buffers, inverters and hold buffers for SI. The result is {port NAME}, {pin ITERM} or {fault TEXT}.
+proc drivers {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found [list pin $iterm]
+    }
+  }
+  return $found
+}
+
+proc source_of {iterm passing} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list fault "an open input"]
+    }
+    set found [drivers $net]
+    if {[llength $found] != 1} {
+      return [list fault "net [$net getName] with [llength $found] drivers"]
+    }
+    lassign [lindex $found 0] type object
+    if {$type eq "port"} {
+      return [lindex $found 0]
+    }
+    set inst [$object getInst]
+    set input [$inst findITerm A]
+    if {![regexp $passing [[$inst getMaster] getName]] || $input eq "NULL"} {
+      return [lindex $found 0]
+    }
+    set net [$input getNet]
+  }
+  return [list fault "more than 64 stages"]
+}
+
+proc pin_text {iterm} {
+  format "%s/%s (%s)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]
+}
+
+proc source_text {found} {
+  lassign $found type object
+  switch -- $type {
+    port { return "port $object" }
+    pin { return [pin_text $object] }
+    default { return $object }
+  }
+}
+
+proc scan_flop {inst} {
+  expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm QN] ne "NULL"}
+}
+
+# loads reached from a net through buffers, inverters and hold buffers
+proc chain_loads {net} {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[llength [drivers $net]] != 1} {
+      lappend found [list fault "net [$net getName] with [llength [drivers $net]] drivers"]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+        continue
+      }
+      lappend found [list pin $iterm]
+    }
+  }
+  return $found
+}
+
+foreach inst $flops {
+  set name [$inst getName]
+
+  set found [source_of [$inst findITerm CLK] {^(BUF|INV|CKINV)}]
+  if {$found ne {port clk}} {
+    miss "CLK of $name is driven by [source_text $found], not by port clk through clock buffers and inverters"
+  }
+
+  set found [source_of [$inst findITerm SE] {^BUF}]
+  if {$found ne {port scan_en}} {
+    miss "SE of $name is driven by [source_text $found], not by port scan_en through buffers"
+  }
+
+  set found [source_of [$inst findITerm SI] {^(BUF|INV|HB)}]
+  lassign $found type object
+  set chained [expr {($type eq "port" && [string match {scan_in\[*\]} $object]) \
+    || ($type eq "pin" && [[$object getMTerm] getName] eq "QN" && [scan_flop [$object getInst]])}]
+  if {!$chained} {
+    miss "SI of $name is driven by [source_text $found], not by a scan flop's QN or a scan_in port"
+  }
+
+  set output [$inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    miss "QN of $name is open, not on a scan chain"
+    continue
+  }
+  set loads [chain_loads [$output getNet]]
+  set links 0
+  foreach load $loads {
+    lassign $load type object
+    if {$type eq "pin" && (([[$object getMTerm] getName] eq "SI" && [scan_flop [$object getInst]]) \
+        || ([[$object getMTerm] getName] eq "A" && [string match scan_out_gate_* [[$object getInst] getName]]))} {
+      incr links
+      continue
+    }
+    miss "QN of $name reaches [source_text $load], which is no scan input"
+  }
+  if {$links != 1} {
+    miss "QN of $name reaches $links scan inputs, not one"
+  }
+}
+
+puts [format "spare check: %d clusters (%d of spare_kinds, %d of spare_interface_kinds), %d spare cells, %d flip-flops traced" \
+  [dict size $clusters] [dict get $template_use spare_kinds] [dict get $template_use spare_interface_kinds] \
+  [dict size $layout_spares] [llength $flops]]
+puts "spare check: layout $layout_def, reference $reference_def"
+if {$misses} {
+  puts "spare check: FAIL, $misses [expr {$misses == 1 ? {miss} : {misses}}]"
+  exit 1
+}
+puts "spare check: pass"
+exit 0
