@@ -69,18 +69,31 @@ proc driver_location {net} {
   return [[$driver getInst] getLocation]
 }
 
-# Each memory gets a buffer of its own, fed from the net that drives its nearest register leaf. It then sees
-# the registers' latency, and the registers on that leaf keep sharp edges. The buffer stands at the memory's
-# pin edge, because the clock pins' load is large and a long wire behind it blunts the edge.
+# Each memory gets a buffer of its own, fed from the net that drives the register leaf nearest that buffer. It
+# then sees the registers' latency, and the registers on that leaf keep sharp edges. The buffer stands at the
+# memory's pin edge, because the clock pins' load is large and a long wire behind it blunts the edge. A tap
+# chosen by the memory's corner instead left up to 85 um of wire on a balanced net, and its registers late.
 set memory_pins [dict create]
 set memory_roots [dict create]
 foreach {iterm root} $memory_clocks {
   dict lappend memory_pins [$iterm getInst] $iterm
   dict set memory_roots [$iterm getInst] $root
 }
+set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
 set memory_index 0
 dict for {inst iterms} $memory_pins {
-  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step [expr {round(($ram_halo + 1.0) * $dbu)}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $step - [$memory_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $step}]
+  }
+  set y $pin_y
+
   set best ""
   set best_distance 1e30
   foreach net [leaf_nets [dict get $memory_roots $inst]] {
@@ -98,22 +111,12 @@ dict for {inst iterms} $memory_pins {
     error "no register leaf of [[dict get $memory_roots $inst] getName] for [$inst getName]"
   }
   set leaf_driver [[leaf_driver $best] getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "clkbuf_memory_$memory_index"]
+  set buffer [odb::dbInst_create $block $memory_master "clkbuf_memory_$memory_index"]
   set memory_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
   $memory_net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$buffer findITerm Y] connect $memory_net
-  set box [$inst getBBox]
-  set pin_box [[lindex $iterms 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set step [expr {round(($ram_halo + 1.0) * $dbu)}]
-  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMin] - $step - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $step}]
-  }
-  $buffer setLocation $x $pin_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm connect $memory_net
@@ -121,6 +124,44 @@ dict for {inst iterms} $memory_pins {
   }
   incr memory_index
 }
+
+# The register port's tree builds leaves of about twenty registers, whose edges alone take up most of its 5 ps
+# skew bound. Each of its leaves is split in two by location, the new half on a copy of the leaf buffer.
+set split 0
+foreach net [leaf_nets [[$block findBTerm cfg_clk] getNet]] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $sinks] <= $cfg_clk_leaf_size} {
+    continue
+  }
+  set driver [[leaf_driver $net] getInst]
+  set span_x [expr {[tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 1 }]] - [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 1 }]]}]
+  set span_y [expr {[tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]] - [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 2 }]]}]
+  set sinks [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+  set half [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
+  set copy_net [odb::dbNet_create $block "clknet_split_$split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $half {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+  incr split
+}
+puts "cts: $split leaves of cfg_clk split"
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

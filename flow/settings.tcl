@@ -123,6 +123,7 @@ set memory_clock_buffer BUFx12_ASAP7_75t_R
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_wire_layer M5
+set cfg_clk_leaf_size 12
 set hold_margin 15
 
 # routing
