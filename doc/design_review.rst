@@ -257,3 +257,65 @@ Release 2.0 adds the 1 GHz speed grade and changes no function. The plan of the 
      - Low
      - None to the block, which is signed off at both grades with two feeds on every other strap. The chip must feed at least those points (integration notes, Supply connection).
      - ``make ir-feeds`` at ``GRADE=bpu_1000``
+
+Release 2.1
+-----------
+
+Release 2.1 is a respin of the base layers of release 2.0 that adds spare cells for later metal-only changes and changes no function. The plan of the spare cells was reviewed against the requirements, the figures of release 2.0 and the change of release 1.1, and rows U1 to U5 are its findings. Rows V1 to V7 were found while the release was built. The outcomes are those of the final layout, timed at both grades in run r28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - U1. A spare flip-flop with its clock pin tied low is a register that no clock reaches. The timer reports it as unclocked, so sign-off's constraint check fails at both grades, and a metal-only change that used it would also have to hang it on a balanced clock leaf.
+     - High
+     - The spare flip-flops are clocked by ``clk`` before the tree is built, so the tree balances them on ordinary leaves, and only their data input is tied. No spare clock gate is provided. On the final layout each of the 71 spare flip-flops is on a clock leaf, and no sign-off check needed an exception for a spare.
+     - ``make check-spares`` (traces each spare flip-flop to a clock leaf) in ``make signoff``. Clocks and constraint checks of the whole sign-off at both levels, run r28
+   * - U2. The register skew of release 2.0 was 68.9 ps at SS against a bound of 70 ps, and 40.5 ps at FF against 44 ps, a bound raised from 38 ps in that release. The tree built for the placement of release 2.0 clocked the earliest registers 18 ps earlier than in release 1.2, so a tree built again for the spares would likely leave the windows, and raising them again would break a chip balanced to release 2.0.
+     - High
+     - The windows and bounds of release 2.0 are held by a failing check, and none was raised. The late end of the skew was removed (V2) and the register port's leaves were split (V3), while the early end was not (V1). On the final layout the register skew is 66.0, 46.1 and 36.0 ps at SS, TT and FF against 70, 50 and 44 ps, and every register and memory clock pin lies within the windows of release 2.0. The 52.7 ps of release 1.2 at SS was not reached.
+     - ``make check-clock-insertion`` at both levels in ``make signoff``, run r28
+   * - U3. A spare flip-flop outside the chains would have to be stitched in by the metal-only change that uses it. That changes the length of a chain and, since ``SDFHx1`` has only QN, the polarity at its output, and it adds shift hold paths across leaves with up to 40.5 ps of skew at FF, where shift hold was the block's worst (+12.2 ps).
+     - High
+     - The spare flip-flops are stitched into the ``clk`` chains by location with their data input tied low, so a later change rewires only their data input and output. Chains 0 to 7 hold 1,642 to 1,645 flops and chain 8 holds 79, 13,231 in all, and chains 3, 4 and 8 invert. 51 of the 71 spare flip-flops' scan links carry a hold buffer.
+     - ``make check-scan``, chain trace and shift simulation through all nine chains, run r28. Mode ``shift`` in the whole sign-off: setup +5,553 ps at SS, hold +9.9 ps at FF
+   * - U4. The planned clusters held no AND, OR, AO or OA cell, while the change of release 1.1 used an ``SDFHx1``, five inverters, two each of AND4, AND3, AND2 and OR2, and one each of NAND2, NOR2, AO22 and OA21. That change would have needed about 30 NAND, NOR and inverter cells from five clusters 40 um or more apart.
+     - Medium
+     - Every cluster holds each kind of that change (19 cells a cluster), and the doubled cluster beside each of the four interface groups holds 43. Each group has twice the change within 25 um of its middle register, and every register of the four groups but one has it within 25 um of itself (V6).
+     - ``make report-spares`` maps the change of release 1.1 onto the spares of the final layout, each cell to the nearest unused spare of its kind: 18 cells, at most 14.3 um and 7.3 um on average, run r28
+   * - U5. Sign-off's comparison with the base layers forbids resizing, flavour swaps and new buffers, which closed release 2.0 at +23.3 ps of setup and +12.2 ps of hold. One RVT spare with a detour of wire costs some 40 ps at SS, so a fix on cycle 1, on cycle 5 or on the resolve side would miss 1 GHz.
+     - Medium
+     - Every cluster holds LVT copies of an inverter, a NAND2 and a NOR2, a strong buffer (``BUFx12f``) and a hold delay cell (``HB4xp67``). The run record gives the setup slack at 1 GHz and the hold slack at FF by stage and unit. The least is on the snapshot read address from the resolve pins, +26.8 ps of setup and +9.9 ps of hold, both on a memory pin and so estimates. The record read of cycle R has +29.2 ps, the squash of the live bits +30.4 ps, cycle 5 +48.2 ps, the adder tree +52.1 ps and cycle 1 +113.1 ps, and every unit but ``u_snapshot`` has at least +12.4 ps of hold.
+     - Reserve table of run r28 (``make report-reserve GRADE=bpu_1000``), in the run records
+   * - V1. The tree builder hangs leaves of ungated registers on tree buffers that also drive clock gates, so those registers are clocked a gate's delay (8 to 23 ps) ahead of the gated registers beside them. Release 2.0 had 21 such buffers carrying 876 registers, where release 1.2 had one carrying 71, and its ungated registers were 6 cells from the port against 7 to 8 in release 1.2. This is the early end of the register skew of release 2.0, and on the final layout about 340 registers below 285 ps at SS sit on such leaves.
+     - Medium
+     - Not removed. Five remedies were built on the placement of release 2.1 and measured against 65.2 ps, the register skew at SS with the memory taps fixed alone (flow extraction): the ungated leaf buffers under mixed buffers set to ``BUFx4`` (68.9 ps), a further ``BUFx4`` in front of those already ``BUFx4`` (73.1 ps), a ``BUFx4`` or ``BUFx12`` in front of each leaf that the placement estimate showed 12 ps early (65.9 and 72.0 ps), the early leaves one size smaller (72.9 ps), and the ungated leaves of each mixed buffer moved to a copy of it (142.5 ps). Clusters of 16 sinks instead of 24 gave 60.8 ps but clocked a memory at 192.6 ps, below its 200 ps window. The placement estimate does not predict the routed early end well enough, and a buffer in front of a leaf adds 25 to 45 ps where 8 to 23 ps are needed. The skew stays within the bounds of release 2.0 (U2).
+     - ``make check-clock-insertion`` at both levels, run r28: 66.0 ps at SS
+   * - V2. Each memory's clock buffer took its clock from the register leaf whose driver stood nearest the memory's lower-left corner, while the buffer stands at the memory's pin edge. Its input wire, up to about 85 um, loaded a leaf net that the tree had balanced, so the 2,681 registers behind those nets were clocked at 354.0 ps at SS against 344.7 ps elsewhere (356.1 against 347.2 ps in release 1.2). This is the late end of the register skew of release 2.0.
+     - Medium
+     - Each memory's clock buffer takes the leaf nearest its own place. On the placement of release 2.1 this took the register skew at SS from 71.8 to 65.2 ps (flow extraction). On the final layout the latest register is clocked at 339.4 ps at SS.
+     - ``make check-clock-insertion`` at both levels, run r28
+   * - V3. On the placement of release 2.1 the ``cfg_clk`` tree came out with four leaves of about twenty registers each, where release 2.0 had seven smaller ones, and its skew reached 5.0 to 5.1 ps at SS against its bound of 5 ps.
+     - Medium
+     - Each ``cfg_clk`` leaf of more than 12 registers is split in two by location. On the final layout the ``cfg_clk`` skew is 4.7 ps at SS.
+     - ``make check-clock-insertion`` at both levels, run r28
+   * - V4. The clock insertion check takes the latest late arrival against the earliest early arrival at one corner. With no derates each register clock pin of ``clk`` shows about 23 ps between its early and its late arrival at SS (up to 30 ps behind clock gates), and about 4 ps on ``cfg_clk``, so this gap sits inside every skew figure of the check, those of releases 1.2 and 2.0 included.
+     - Low
+     - None. The gap was not explained, because the timer crashed on the path reports that would show it. It is listed in the integration notes (Open items).
+     - ``make check-clock-insertion``, run r28
+   * - V5. The power window of each grade's sign-off configuration was typed in by hand from the testbench's window, so a change of the testbench or of the period could move the power figures onto other cycles with no check failing.
+     - Low
+     - ``make check-power-window`` runs the workload at each grade's period and compares its window, to the picosecond, with the configuration. It also fails on a window of other than 2,000 ``clk`` edges, on a configuration that times mode ``func`` at another period than the run, and on a file that it cannot read. It passes on both grades.
+     - ``make check-power-window`` in ``make signoff`` and CI, ``make test-power-window`` (a 1 GHz window one cycle late)
+   * - V6. ``u_regs.threshold[0]`` stands at (96.8, 86.5) beside the adder tree, 38.3 um from the middle of the CONTROL and ID registers, and has no twice the change of release 1.1 within 25 um of itself. The other 11 registers of the group have it.
+     - Low
+     - None. The group has twice the change within 25 um of its middle register, and the register has a full cluster within 25 um, as every functional cell has. It is listed in the integration notes (Open items).
+     - ``make report-spares``, run r28
+   * - V7. The doubled cluster of the prediction outputs stands at the east edge beside the group's middle register, while the registers of ``prd_tag`` (near x = 93 um) and ``prd_taken`` (near x = 140 um) stand 50 to 103 um from it.
+     - Low
+     - None. Each of those registers has twice the change within 25 um of itself from the grid clusters. The integration notes (Port timing) give their places.
+     - ``make report-spares``, run r28

@@ -769,6 +769,147 @@ The table gives the worst setup slack of each risk and stage at SS and the worst
 
 On the final layout the resolve side sets the limit at both grades. The squash (+23.3 ps at 1.0 ns), the record read and the repair event register (+24.3 ps) and the snapshot read address (+25.2 ps) would fail first, below a period of about 975 ps. The trainer (+46.9 ps) and cycle 5, whose worst path is cycle R + 1 of the repair chain (+48.8 ps), come next. Against the layout of release 1.2 at 1.0 ns, cycle 1 gains 264.5 ps and the trainer 214.9 ps, while cycle 0 and the prediction outputs, which have time to spare, change by less than 30 ps. The worst hold path at FF is a scan connection between two small tables (+12.2 ps), and the paths from the resolve pins keep at least +12.9 ps.
 
+Spare cells
+-----------
+
+Release 2.1 adds spare cells to the base layers of release 2.0, so that a later fix can reach the block as a change of metal and vias alone, with every cell and its place unchanged. The function, registers, ID, pins, outline, placement regions and both speed grades are those of release 2.0. The spares are a provision of the layout. They are not in the RTL or the synthesized netlist, the flow adds them during placement, and every figure of the functional cells is given apart from them.
+
+Kinds
+~~~~~
+
+A cluster holds the kinds of the change of release 1.1 and of common small fixes. Its LVT copies serve a fix on a path with little slack, and the strong buffer and the hold delay cell stand in for the resizing and the buffers that a metal-only change cannot add. Every other spare is RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In a doubled cluster
+   * - ``sdff``
+     - SDFHx1 (scan flip-flop, output QN)
+     - 1
+     - 2
+   * - ``inv``
+     - INVx1
+     - 3
+     - 10
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 1 each
+     - 2 each
+   * - ``and2``, ``or2``, ``and3``, ``and4``
+     - AND2x2, OR2x2, AND3x1, AND4x1
+     - 1 each
+     - 4 each
+   * - ``ao22``, ``oa21``
+     - AO22x1, OA21x2
+     - 1 each
+     - 2 each
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - 1
+   * - ``buf``
+     - BUFx12f, the strong buffer
+     - 1
+     - 1
+   * - ``hold``
+     - HB4xp67, the hold delay cell
+     - 1
+     - 1
+   * - ``inv_lvt``, ``nand2_lvt``, ``nor2_lvt``
+     - INVx1, NAND2x1 and NOR2x1 in LVT
+     - 1 each
+     - 1 each
+   * - ``tielo``
+     - TIELOx1, which holds every spare input low
+     - 1
+     - 1
+
+There is no spare clock gate. A register with an enable is built from an AO22 in front of a spare flip-flop, as the change of release 1.1 built CONTROL.PREDICT_DISABLE.
+
+Places
+~~~~~~
+
+The clusters are placed after global placement at fixed legal sites and keep them to the final layout. A grid of 12 columns and 6 rows, 19.44 um apart, covers the core. A point inside a macro or its halo takes no cluster, and a point inside a placement region moves out past the region's nearest edge. Each cluster takes the nearest free stretch of up to 4 um in consecutive rows. A doubled cluster stands at the middle register of each interface group, where interface changes land: the registers fed from the lookup pins, the registers that drive the prediction pins, the register port decode (the hold registers of the port and the read data, acknowledge and request registers of ``u_regs``) and the CONTROL and ID registers. A further cluster is added wherever a functional cell stands more than 22 um from one, so that every functional cell lies within 25 um of a full cluster once placement is legal. On the final layout there are 53 clusters on the grid, 4 doubled clusters and 10 added for reach: 67 clusters and 1,369 cells (147.4 um2), 2.53% as many as the 53,999 functional cells (run r28).
+
+Connection and names
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the data input of each spare flip-flop sit on the net of the cluster's tie-low cell, and the gates' outputs are open. The spare flip-flops are connected to ``clk`` before the clock tree is built, so the tree balances them like every register and sign-off times them, and to ``scan_en``. They are stitched into the scan chains by location like every other register, so the chains already count them. The gates, the tie cells and their nets are marked dont_touch, and the flip-flops are not, because the tree builder must connect their clock pins. A spare is named ``spare_<cluster>_<kind>_<index>`` (``spare_c12_nand2_0``), its cluster's tie cell ``spare_<cluster>_tielo`` and the tie net ``spare_<cluster>_low``. ``make check-spares`` holds the final layout to the placed one: a spare that is missing, moved, of another cell, or connected to anything but its tie net, its clock leaf, ``scan_en`` and its chain fails it. ``make report-spares`` lists the clusters, the cells by kind and flavour and the distances.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change after release 2.1 keeps the base layers, pins and outline, and sign-off's frozen check holds it to them. It takes spares of the kinds it needs from the clusters nearest the logic it changes, disconnects their inputs from the tie net, and wires them with the metal and vias of the changed nets. A register is made from a spare flip-flop by rewiring its data input and output only. Its clock, scan enable and chain stay as they are, so the chain lengths, their polarity and the shift timing do not change. A fix cannot resize a cell, change a flavour or add a buffer, so its timing must fit the reserve of the part of the block it touches, with an LVT copy or the strong buffer where a spare in RVT is too slow and the hold delay cell where hold is short. The reserve of release 2.1 at 1 GHz is the setup slack at SS and the hold slack at FF below, from the stage report of run r28. Hold in mode ``func`` includes the scan inputs, which a fix outside the chains does not touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or unit
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Repair cycle R, snapshot read address
+     - +26.8
+     - +9.9
+   * - Repair cycle R, record read
+     - +29.2
+     - +18.7
+   * - Squash (live bits)
+     - +30.4
+     - +23.8
+   * - Trainer
+     - +43.6
+     - +29.8
+   * - Cycle 5 and repair cycle R + 1
+     - +48.2
+     - +37.5 and +23.5
+   * - Cycle 4 and the adder tree
+     - +52.1
+     - +21.0
+   * - Cycle 3
+     - +62.6
+     - +22.1
+   * - Cycle 1
+     - +113.1
+     - +16.9
+   * - Cycle 2
+     - +130.3
+     - +19.0
+   * - Prediction outputs
+     - +172.8
+     - +51.3
+   * - Cycle 0, lookup input registers
+     - +308.0
+     - +15.0
+   * - Register port (``u_cfg_port``, the crossings)
+     - +219.5
+     - +17.6
+   * - ``u_regs``
+     - +29.9
+     - +14.4 (+26.5 outside the chains)
+   * - ``u_record``
+     - +29.2
+     - +12.4 (+16.4 outside the chains)
+   * - ``u_lookup``
+     - +30.4
+     - +14.4
+   * - ``u_history``
+     - +48.2
+     - +14.5 (+37.5 outside the chains)
+   * - Small tables
+     - +113.1
+     - +12.5 (+34.5 outside the chains)
+   * - ``u_large_0`` to ``u_large_3``
+     - +77.9 to +149.0
+     - +16.9 to +18.9
+   * - ``u_snapshot`` (register files)
+     - +26.8
+     - +9.9
+
+At 800 MHz a path between two registers of ``clk`` has 250 ps more, since the layout is the same, and a path from or to a pin gains less, because its budget is a share of the period. The resolve side and the snapshot read leave a metal-only change at 1 GHz about 27 to 30 ps, which is less than an RVT spare with a detour of wire costs at SS, so a fix there needs the LVT copies and a short route. The lookup pipeline from cycle 1 to cycle 5 has 48 ps and more, and the prediction outputs have 172 ps.
+
 RTL freeze
 ----------
 
@@ -779,3 +920,5 @@ Release 1.1 changed the RTL after freeze for a change request of the core's brin
 Release 1.2 is the respin of the base layers that follows that ECO. The change of release 1.1 is part of the RTL and the testbench, and the whole flow builds the block again from them, with the floorplan, pins and outline of release 1.0. Its function is that of release 1.1, and no change is made for timing.
 
 Release 2.0 changes no RTL. It builds the RTL of release 1.2 to the constraints of the 1 GHz grade, with the floorplan, pins and outline of release 1.0 and the placement regions given under Floorplan, and its layout is signed off at both speed grades.
+
+Release 2.1 changes no RTL. It is the layout of release 2.0 built again with the spare cells added after global placement and a clock tree built for the new placement, and it is signed off at both speed grades.

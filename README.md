@@ -2,91 +2,88 @@
 
 The Braniewo BPU is the conditional branch direction predictor of one server core: a multiperspective perceptron that takes one lookup per cycle from the fetch unit and returns its prediction exactly six cycles later. Four large tables of 8-bit weights sit in eight 256x64 SRAMs (two banks per table), sixteen small tables of 6-bit weights sit in flip-flops, and two 64x64 register files hold the recency-stack snapshots used to repair the speculative history after a mispredict. Resolves from the branch unit repair the history and train the weights in ring order. The block is built flat in ASAP7, from RTL to GDS and hand-off views by `make`.
 
-One layout serves two speed grades. It is built to a 1.0 ns `clk` and signed off as level `bpu_1000` at 1 GHz and as level `bpu` at 800 MHz, with the same function, registers, pins and outline at both. At 1 GHz the lookup, resolve and prediction budgets keep their share of the period (400, 544 and 496 ps), so the branch unit must deliver a resolve 544 ps after the clock edge.
+One layout serves two speed grades. It is built to a 1.0 ns `clk` and signed off as level `bpu_1000` at 1 GHz and as level `bpu` at 800 MHz, with the same function, registers, pins and outline at both. At 1 GHz the lookup, resolve and prediction budgets keep their share of the period (400, 544 and 496 ps), so the branch unit must deliver a resolve 544 ps after the clock edge. The base layers hold 67 clusters of spare cells (1,369 cells), so that a later fix can reach the block as a change of metal and vias alone.
 
-![Routed block of release 2.0, run r25](runs/bpu_layout.png)
+![Routed block of release 2.1, run r28](runs/bpu_layout.png)
 
-![Placed block of release 2.0 by unit, run r25](runs/bpu_units.png)
+![Placed block of release 2.1 by unit, with the spare clusters ringed, run r28](runs/bpu_units.png)
 
-The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge. The second picture shows the standard cells coloured by unit: the record (red) and the recency stack beside the register files at the resolve pins, the history buffer and the trainer's window (orange and pink) in the west against the first RAM column, each large table's logic in the channel between its two banks, and the small tables and the adder tree in the east.
+The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge. The second picture shows the standard cells coloured by unit: the record (red) and the recency stack beside the register files at the resolve pins, the history buffer and the trainer's window (orange and pink) in the west against the first RAM column, each large table's logic in the channel between its two banks, and the small tables and the adder tree in the east. The black rings mark the spare clusters: a grid about 20 um apart, a doubled cluster at each group of interface registers, and a few more where a cell stood too far from the grid.
 
-Version 2.0, the 1 GHz speed grade of release 1.2's design with the same RTL, testbench, pins and outline, is released from commit c880321. A clean checkout of it, with an empty `build/` and an empty HOME, ran `make signoff` with the release bars (run r26): SIGNOFF PASS at `bpu_1000` and at `bpu` on the same final DEF, and every check of the project's own passed at both grades. `make views` then wrote the hand-off views, and `make check-views` compared them with the routed block at both grades. The release record is `runs/r22.rst`.
+Version 2.1, the base layers of release 2.0 with spare cells and the same RTL, testbench, pins and outline, is the current release. The whole sign-off of its final layout passed at both grades with the recorded figures renewed (run r29), and every check of the project's own passed on the same layout (run r28). The release record is `runs/r27.rst`. The final DEF of 2.1, built at 8 threads, has the SHA-256 `6b482cf1e8f551c254cc956405ce9cc36fdeb1541b0c8771fad8a344ed36c0f0`, so that a metal-only change can rebuild it from the release commit, check it and start from it.
 
-Version 1.2 was released from commit 9043d9a (run r21, `runs/r18.rst`), the respin of the base layers after the functional ECO of 1.1. Version 1.1 was released from commit 0b8a8cc (run r17, `runs/r16.rst`), a functional ECO on the routed block of 1.0 that added CONTROL.PREDICT_DISABLE and the revision in ID. Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Each builds from its own commit (see Building).
+Version 2.0 was released from commit c880321 (run r26, `runs/r22.rst`), the 1 GHz grade. Version 1.2 was released from commit 9043d9a (run r21, `runs/r18.rst`), the respin of the base layers after the functional ECO of 1.1. Version 1.1 was released from commit 0b8a8cc (run r17, `runs/r16.rst`), a functional ECO on the routed block of 1.0 that added CONTROL.PREDICT_DISABLE and the revision in ID. Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Each builds from its own commit (see Building).
 
 ## Targets and results
 
-Figures are from run r25, the whole sign-off of the release layout at both grades, which the release run r26 repeated on the same final DEF, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The last column gives release 1.2 (run r21 at 800 MHz, and run r22 for its layout timed at 1 GHz).
+Figures are from run r28, the whole sign-off of the final layout at both grades, which run r29 repeated on the same final DEF to renew the recorded figures, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The last column gives release 2.0 (run r25, the same at both grades unless two figures are given).
 
-| Target | Specification | 2.0 at 1 GHz (`bpu_1000`) | 2.0 at 800 MHz (`bpu`) | 1.2 | Source |
+| Target | Specification | 2.1 at 1 GHz (`bpu_1000`) | 2.1 at 800 MHz (`bpu`) | 2.0 | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 29 checks passed, the five project faults caught (r26) | the same (r26) | SIGNOFF PASS at 800 MHz; at 1 GHz its layout misses setup by 168.0 ps (r22) | `runs/signoff_r26.txt` |
-| Clock | 1.0 ns or 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +23.3 ps (func, SS), +141.3 ps (TT), +205.1 ps (FF), TNS 0 | +137.3, +255.3, +319.1 ps | +71.3, +207.6, +275.5 ps at 1.25 ns; -168.0 ps at SS at 1.0 ns, 1,070 endpoints | r25, r21, r22 |
-| Hold | at every corner, 8 ps uncertainty | +12.2 ps (FF), +22.5 ps (TT), +32.4 ps (SS), TNS 0 | the same | +9.3, +20.2, +33.4 ps | r25, r21 |
-| Port budgets | lookup, resolve and prediction at 40, 54.4 and 49.6% of the period | 400, 544 and 496 ps | 500, 680 and 620 ps | 500, 680 and 620 ps | `constraints/bpu_func.sdc` |
-| Resolve inputs at 680 ps | not a target at 1 GHz | -112.7 ps, 35 endpoints from the resolve pins | met (the budget of the grade) | | `make report-resolve`, r25 |
-| Port registers | within 5% of the period of the mean clock arrival | within 19.6 ps (bar 50 ps) | within 19.6 ps (bar 62.5 ps) | 22.1 ps at 1.0 ns | sign-off's clock check, r25, r22 |
-| Shift mode | 100 MHz | setup +5.55 ns at SS, hold +12.2 ps at FF | the same | +5.58 ns, +9.3 ps | r25, r21 |
-| Latency | at most 6 cycles, fixed | 6 cycles | 6 cycles | 6 | bench `test=workload` at the grade's period, r25 |
-| Throughput | one prediction per cycle | 1000 predictions per 1000 cycles | 1000 | 1000 | bench `test=workload`, r25 |
-| Cells | about 50,000, ceiling 100,000 | 41,651 synthesized, 53,328 in the final netlist (fill, decap and taps aside) | the same layout | 40,768 and 53,198 | r25 |
-| Threshold flavours | SLVT at most 32% of cells | RVT 45,743, LVT 7,585, SLVT 0 (0.00%); the flavour stage changed 3 cells | the same | RVT 50,880, LVT 1,369, SLVT 949 (1.78%) | `make check-slvt`, `build/bpu/reports/5_4_flavours.tsv`, r25 |
-| Power | memories at their planned power (2.5 and 1.0 mW at 1 GHz, 2.0 and 0.8 mW at 800 MHz) | 68.2 mW over the workload's 2,000 sustained cycles, leakage 1.30 mW at TT (estimate) | 54.8 mW over the same cycles, leakage 1.30 mW | 55.05 mW over the whole workload run, leakage 1.31 mW | sign-off power, r25, r21 |
-| Static IR drop | within 3% per rail | VDD 1.92%, VSS 1.57% | VDD 1.54%, VSS 1.26% | 1.51%, 1.24% | sign-off drop, r25 |
-| Drop in the reset walk | within 3% per rail | at most VDD 2.37% and VSS 1.76%, with the RAMs at four times their planned power (estimate) | at most VDD 1.91% and VSS 1.41% | at most VDD 1.74%, VSS 1.38% | `make ir-reset-walk-study`, r25 layout |
-| Outline | 2:1, long side west to east, 53% at the start, fixed at RTL freeze | die 28,740 um2 (goal 28,739 to 28,741), 57.1% final | the same | 56.9% final | r25 |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | the same | the same | r25 |
-| DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | the same | r25 |
-| Timing exceptions | each with a written reason, none a blanket | 8 a mode; 368 of 28,278 endpoints excepted in func, 10,081 of 28,287 in shift; none covers a same-clock path in func | the same | 8 a mode, 368 of 28,278 endpoints excepted in func | `make report-exceptions`, r25 |
-| Clock insertion, `clk` | figures for the chip | 285.1 to 354.0 ps to registers at SS, 153.3 to 193.8 ps at FF, register skew 68.9 ps at SS and 40.5 ps at FF | the same tree | 303.4 to 356.1, 163.7 to 193.4, skew 52.7 ps at SS | `make check-clock-insertion`, r25 |
-| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | the same | r25 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the one survivor no test at the pins can see (the walk counter stepping by 3 still visits all 256 rows) | the same | the same survivor | r25 |
-| Timing models | agree with the signed-off block | at most 0.22 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction | the same models | at most 0.23 ps optimistic | `make check-views`, r25 layout |
-| Standalone SDC | agree with the source constraints | within 0.01 ps of the source constraints, every mode and corner | the same | up to 4.33 ps at SS and 1.76 ps at FF | `make check-views`, r25 layout |
-| CI | about 20 minutes | 19 passed, 0 failed in 17 min 46 s on a clean clone of commit c880321 with an empty HOME and 4 threads, run beside r26 | | 17 passed in 14 min 38 s | `.ci/run` trial |
+| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks passed, the five project faults caught (r29) | the same (r29) | SIGNOFF PASS at both grades (r26) | `runs/signoff_r29.txt` |
+| Clock | 1.0 ns or 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +26.8 ps (func, SS), +141.7 ps (TT), +204.5 ps (FF), TNS 0 | +140.8, +255.7, +318.5 ps | +23.3, +141.3, +205.1 ps at 1 GHz; +137.3, +255.3, +319.1 ps at 800 MHz | r28, r25 |
+| Hold | at every corner, 8 ps uncertainty | +9.9 ps (FF, estimate: a register file's read address), +21.6 ps (TT), +32.9 ps (SS), TNS 0 | the same | +12.2, +22.5, +32.4 ps | r28, r25 |
+| Port budgets | lookup, resolve and prediction at 40, 54.4 and 49.6% of the period | 400, 544 and 496 ps | 500, 680 and 620 ps | the same | `constraints/bpu_func.sdc` |
+| Port registers | within 5% of the period of the mean clock arrival | within 20.9 ps (bar 50 ps) | within 20.9 ps (bar 62.5 ps) | 19.6 ps | sign-off's clock check, r28 |
+| Shift mode | 100 MHz | setup +5.55 ns at SS, hold +9.9 ps at FF | the same | +5.55 ns, +12.2 ps | r28 |
+| Latency and throughput | 6 cycles, one prediction per cycle | 6 cycles, 1000 predictions per 1000 cycles | the same | the same | bench `test=workload` at the grade's period, r28 |
+| Cells | about 50,000, ceiling 100,000 | 41,651 synthesized; 53,999 functional and 1,369 spare cells in the final netlist (fill, decap and taps aside) | the same layout | 41,651 and 53,328 | r28, `make report-spares` |
+| Spare cells | about 2% of the final cells, a full cluster within 25 um of every cell, twice the change of 1.1 within 25 um of each interface group | 67 clusters, 1,369 cells (2.53% of the functional cells), 147.4 um2, RVT 1,168 and LVT 201; every cell within 22.5 um of a full cluster; each interface group holds twice the change of 1.1 within 25 um, which maps onto the spares at most 14.3 um from its place | the same | none | `make report-spares`, `make check-spares`, r28 |
+| Threshold flavours | SLVT at most 32% of cells | RVT 47,435, LVT 7,874, SLVT 59 (0.11%), spares included | the same | RVT 45,743, LVT 7,585, SLVT 0 | `make check-slvt`, r28 |
+| Power | memories at their planned power (2.5 and 1.0 mW at 1 GHz, 2.0 and 0.8 mW at 800 MHz) | 68.27 mW over the workload's 2,000 sustained cycles, of which the spares 86.5 uW; leakage 1.306 mW at TT (estimate) | 54.88 mW, of which the spares 69.3 uW | 68.21 and 54.83 mW, leakage 1.305 mW | sign-off power, r28, r25 |
+| Static IR drop | within 3% per rail | VDD 1.92%, VSS 1.56% | VDD 1.54%, VSS 1.26% | 1.92% and 1.57%; 1.54% and 1.26% | sign-off drop, r28 |
+| Outline | 2:1, long side west to east, 53% at the start, fixed at RTL freeze | die 28,740 um2, 57.9% final, 52.4% at the start | the same | 57.1% final | r28 |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal above M7, supply pins on M9 | the same | the same | r28 |
+| DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | the same | r28 |
+| Timing exceptions | each with a written reason, none a blanket | 8 a mode; 368 of 28,349 endpoints excepted in func, 10,081 of 28,358 in shift; none covers a same-clock path in func | the same | 368 of 28,278 in func | `make report-exceptions`, r28 |
+| Clock insertion, `clk` | the windows and skew bounds of 2.0, none raised | 273.4 to 339.4 ps to registers at SS, 155.8 to 191.7 ps at FF; register skew 66.0 ps at SS (bound 70), 46.1 ps at TT (50), 36.0 ps at FF (44) | the same tree | 285.1 to 354.0 ps and 153.3 to 193.8 ps; skew 68.9 ps at SS and 40.5 ps at FF | `make check-clock-insertion`, r28 |
+| Clock insertion, `cfg_clk` | the same | 63.9 to 68.6 ps at SS, skew 4.7 ps (bound 5) | the same | 63.8 to 67.5 ps, 3.7 ps | `make check-clock-insertion`, r28 |
+| Coverage | 90% of lines and branches | 100% of lines, 97.7% of branches | the same | the same | r28 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 | the same | the same | r28 |
+| Timing models | agree with the signed-off block | at most 0.15 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction; the pins and arcs of 2.0, with the values of the new layout | the same models | at most 0.22 ps optimistic | `make check-views`, r28 layout |
+| Standalone SDC | agree with the source constraints | within 0.00 ps of the source constraints, every mode and corner | the same | within 0.01 ps | `make check-views`, r28 layout |
+| CI | about 20 minutes | 23 steps, the spare check and the power window check with their bad inputs among them | | 19 passed in 17 min 46 s | `.ci/run` |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
-## How the grade was closed
+## Spare cells and the clock tree
 
-The layout of release 1.2 timed at 1.0 ns missed by 168.0 ps on 1,070 endpoints (run r22), most of them on the lookup pipeline in RVT cells and the worst on the trainer's read of the history window. Three changes of the flow close it, in the order of the specification's plan (Braniewo BPU design specification, Speed grades):
+Each cluster holds one scan flip-flop, three inverters, one each of NAND2, NOR2, AND2, OR2, AND3, AND4, AO22, OA21 and XOR2, a strong buffer, a hold delay cell, LVT copies of an inverter, a NAND2 and a NOR2, and a tie-low cell that holds every spare input. The four clusters at the interface registers hold twice the change of release 1.1. The stage that places them, `flow/spares.tcl`, finds its grid, macros, halos, regions and interface registers by query, after global placement and ahead of the scan stitching, so the spare flip-flops are clocked by `clk` when the tree is built and sit in the chains. `make check-spares` fails on a spare that is missing, moved or connected to anything but its tie cell, its clock leaf, the scan enable and its chain, and CI shows it refusing three bad layouts. The specification describes them and how a metal-only change uses them (Braniewo BPU design specification, Spare cells).
 
-1. The flow is built to 1.0 ns. Synthesis and the repair steps of layout use LVT and RVT cells, and at 1.0 ns they alone bring the lookup pipeline and the trainer within the period. The first build missed by 8.2 ps in the flow's own timing, on seven endpoints, all from `res_tag[0]` (run r23).
-2. A flavour stage after routing (`flow/flavours.tcl`) changes the cells on the worst path to each endpoint with less than 20 ps of setup slack: logic RVT to LVT, then LVT to SLVT, then the launch and capture flops, with the clock tree kept in RVT and no cell changed whose outputs have less than 20 ps of hold slack. On the first build it changed 21 cells to SLVT and sign-off met 1.0 ns with +7.6 ps (run r23).
-3. Placement regions (`flow/regions.tcl`) put the record's read multiplexer, the restore registers, the live bits and the repair event register beside the resolve pins and the register files, and the history buffer, the live history and the trainer's window in the west against the first RAM column. The record read shrank from 77 to 28 um and the reload of cycle R + 1 from 130 to 66 um. With them the flavour stage changes only 3 cells and no SLVT is needed, and sign-off gives +23.3 ps at 1.0 ns (run r25).
+The tree is built again for the new placement and held to the insertion windows and skew bounds of release 2.0, none raised. The skew of 2.0 had two causes. Each memory's clock buffer tapped a register leaf chosen by the memory's corner, which left a long wire on a balanced net, and the tree builder hangs plain register leaves on buffers that also drive clock gates, so those registers arrive a gate's delay early. The first is removed: each memory's buffer now taps the leaf nearest it. The second is not: every remedy tried on this placement widened the spread (run record r27 to r30). With the register port's leaves split as well, the register skew is 66.0 ps at SS and 36.0 ps at FF, down from 68.9 and 40.5 ps, and above the 52.7 ps of release 1.2.
 
-No useful skew was applied and no stage was moved inside the six cycles, so the RTL, the reference model and the testbench are those of release 1.2.
+The reserve that a metal-only change would have to live with at 1 GHz is the stage report's, per stage and unit (specification, Spare cells). The resolve side is the tightest: the snapshot read address has +26.8 ps of setup and +9.9 ps of hold (estimates), the record read +29.2 and +18.7 ps, the squash +30.4 and +23.8 ps.
 
 ## Slack of each risk and stage
 
-Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-stages` on the final layout with the sign-off extraction at each grade (r25, `runs/stages_r25.txt`), against the same rows on the layout of release 1.2 at 1.0 ns (r22) and at 1.25 ns (r21). Hold is the same at both grades. Paths through a memory are estimates, since its timing view is typical only. The last row takes every endpoint that no other row covers, so the report's worst equals sign-off's block worst at each grade, which the report checks within 1 ps.
+Worst setup slack at SS and hold slack at FF in mode `func`, from `make report-stages` on the final layout with the sign-off extraction at each grade (r28, `runs/stages_r28.txt`), against the same rows of release 2.0 (r25). Hold is the same at both grades. Paths through a memory are estimates, since its timing view is typical only. The last row takes every endpoint that no other row covers, so the report's worst equals sign-off's block worst at each grade, which the report checks within 1 ps. The same report gives each unit's worst setup and hold, which is the reserve of a metal-only change (`runs/reserve_r28.txt`).
 
-| Risk or stage | 1 GHz, setup SS (ps) | Worst setup path at 1 GHz | Hold FF (ps) | 800 MHz, setup SS (ps) | 1.2 at 1.0 ns (r22) | 1.2 at 1.25 ns (r21) |
+| Risk or stage | 1 GHz, setup SS (ps) | Worst setup path at 1 GHz | Hold FF (ps) | 800 MHz, setup SS (ps) | 2.0 at 1 GHz (r25) | 2.0 at 800 MHz (r25) |
 |---|---|---|---|---|---|---|
-| Risk: recency stack and its restore | +24.3 | `res_tag[2]` to `u_record.restore/D` | +19.7 | +138.3 | -154.2 | +83.4 |
-| Risk: tables into the adder tree | +59.2 | `u_sum.partial[21]/QN` to `u_sum.sum[11]/D` | +30.5 | +309.2 | -132.6 | +117.4 |
-| Risk: bank select in the RAM read cycle | +301.5 | `u_large_2.column_2[2]/QN` to `u_large_2.weight[2]/D` | +101.9 | +551.5 | +161.1 | +411.1 |
-| Cycle 0: lookup input registers | +281.4 | `lkp_valid` to `u_lookup.valid_1/D` | +15.3 | +431.4 | +307.5 | +457.5 |
-| Cycle 1: hash, recency stack, RAM inputs, indices | +110.3 | `u_recency.stack[92]/QN` to `u_recency.stack[122]/D` | +16.0 (estimate) | +360.3 | -154.2 | +95.8 |
-| Cycle 2: RAM read, column and bank select, snapshot write | +147.3 | `small_table[7].u_small.index_2[1]/QN` to `small_table[7].u_small.weight[2]/D` | +20.5 (estimate) | +397.3 | +38.6 | +288.6 |
-| Cycle 3: transfer function, first adder levels | +70.8 | `small_table[0].u_small.weight[4]/QN` to `u_sum.partial[17]/D` | +20.8 | +320.8 | -131.4 | +118.6 |
-| Cycle 4: rest of the adder tree | +59.2 | `u_sum.partial[21]/QN` to `u_sum.sum[11]/D` | +23.7 | +309.2 | -132.6 | +117.4 |
-| Cycle 5: threshold, prediction registers, history push | +48.8 | `u_record.restore_fields[0]/QN` to `u_history.path[15]/D` | +36.9 | +298.8 | -147.4 | +102.6 |
-| Prediction outputs | +208.3 | `u_sum.prd_tag[0]/QN` to `prd_tag[0]` | +55.6 | +334.3 | +185.8 | +311.8 |
-| Squash of lookups in flight (live bits) | +23.3 | `res_tag[2]` to `u_lookup.live_2/D` | +26.4 | +137.3 | -42.7 | +71.3 |
-| Snapshot read from res_tag | +27.2 (estimate) | `res_tag[4]` to `u_snapshot.u_rf_0.u_rf/raddr_in[4]` | +12.9 (estimate) | +141.2 (estimate) | +18.1 (estimate) | +132.1 (estimate) |
-| Repair cycle R: resolve pins to the record read | +24.3 | `res_tag[2]` to `u_record.restore/D` | +19.7 | +138.3 | -30.6 | +83.4 |
-| Repair cycle R: resolve pins to the snapshot read address | +25.2 (estimate) | `res_valid` to `u_snapshot.u_rf_0.u_rf/ren_in` | +12.9 (estimate) | +139.2 (estimate) | +6.9 (estimate) | +120.9 (estimate) |
-| Repair cycle R+1: record read to history, stack and counters | +48.8 | `u_record.restore_fields[0]/QN` to `u_history.path[15]/D` | +27.1 | +298.8 | -147.4 | +102.6 |
-| Repair cycle R+1: snapshot read data to the recency stack | +535.8 (estimate) | `u_snapshot.u_rf_1.u_rf/rdata_out[34]` to `u_recency.stack[98]/D` | +175.2 (estimate) | +785.8 (estimate) | +535.4 (estimate) | +785.4 (estimate) |
-| Trainer: record and history window read | +46.9 | `u_record.retire_pointer[0]/QN` to `u_trainer.path_0[6]/D` | +30.1 | +296.9 | -168.0 | +82.0 |
-| Register port, cfg_clk to clk | +249.5 | `u_cfg_port.hold_addr[7]/QN` to `u_regs.counter[2].count[23]/D` | no hold check | +499.5 | +199.6 | +449.6 |
-| Register port, clk to cfg_clk | +821.4 | `u_regs.read_data[19]/QN` to `u_cfg_port.cfg_rdata[19]/D` | no hold check | +1,071.4 | +793.6 | +1,043.6 |
-| Scan chains (scan inputs) | +290.8 | `scan_in[0]` to `u_record.predicted_last[3]/SI` | +12.2 | +440.8 | +217.3 | +367.3 |
-| CONTROL.PREDICT_DISABLE to prediction and history | +273.3 | `u_regs.predict_disable/QN` to `u_history.direction[1]/D` | +24.9 | +523.3 | +153.4 | +403.4 |
-| Other paths | +24.3 | `res_tag[2]` to `u_regs.counted_events[1]/D` | +12.9 (estimate) | +138.3 | -161.0 | +81.9 |
+| Risk: recency stack and its restore | +29.2 | `res_tag[2]` to `u_record.restore_fields[2]/D` | +18.7 | +143.2 | +24.3 | +138.3 |
+| Risk: tables into the adder tree | +52.1 | `u_sum.partial[21]/QN` to `u_sum.sum[11]/D` | +25.6 | +302.1 | +59.2 | +309.2 |
+| Risk: bank select in the RAM read cycle | +304.7 | `u_large_2.column_2[2]/QN` to `u_large_2.weight[2]/D` | +100.1 | +554.7 | +301.5 | +551.5 |
+| Cycle 0: lookup input registers | +308.0 | `lkp_pc[15]` to `u_lookup.pc_1[15]/D` | +15.0 | +458.0 | +281.4 | +431.4 |
+| Cycle 1: hash, recency stack, RAM inputs, indices | +113.1 | `u_lookup.pc_1[5]/QN` to `small_table[0].u_small.index_2[1]/D` | +16.9 (estimate) | +363.1 | +110.3 | +360.3 |
+| Cycle 2: RAM read, column and bank select, snapshot write | +130.3 | `small_table[7].u_small.index_2[4]/QN` to `small_table[7].u_small.weight[2]/D` | +19.0 (estimate) | +380.3 | +147.3 | +397.3 |
+| Cycle 3: transfer function, first adder levels | +62.6 | `small_table[15].u_small.weight[5]/QN` to `u_sum.partial[47]/D` | +22.1 | +312.6 | +70.8 | +320.8 |
+| Cycle 4: rest of the adder tree | +52.1 | `u_sum.partial[21]/QN` to `u_sum.sum[11]/D` | +21.0 | +302.1 | +59.2 | +309.2 |
+| Cycle 5: threshold, prediction registers, history push | +48.2 | `u_record.restore_fields[0]/QN` to `u_history.path[23]/D` | +37.5 | +298.2 | +48.8 | +298.8 |
+| Prediction outputs | +172.8 | `u_sum.prd_tag[0]/QN` to `prd_tag[0]` | +51.3 | +298.8 | +208.3 | +334.3 |
+| Squash of lookups in flight (live bits) | +30.4 | `res_tag[0]` to `u_lookup.live_3/D` | +23.8 | +144.4 | +23.3 | +137.3 |
+| Snapshot read from res_tag | +27.0 (estimate) | `res_tag[5]` to `u_snapshot.u_rf_0.u_rf/raddr_in[5]` | +9.9 (estimate) | +141.0 (estimate) | +27.2 | +141.2 |
+| Repair cycle R: resolve pins to the record read | +29.2 | `res_tag[2]` to `u_record.restore_fields[2]/D` | +18.7 | +143.2 | +24.3 | +138.3 |
+| Repair cycle R: resolve pins to the snapshot read address | +26.8 (estimate) | `res_valid` to `u_snapshot.u_rf_0.u_rf/ren_in` | +9.9 (estimate) | +140.8 (estimate) | +25.2 | +139.2 |
+| Repair cycle R+1: record read to history, stack and counters | +48.2 | `u_record.restore_fields[0]/QN` to `u_history.path[23]/D` | +23.5 | +298.2 | +48.8 | +298.8 |
+| Repair cycle R+1: snapshot read data to the recency stack | +564.4 (estimate) | `u_snapshot.u_rf_0.u_rf/rdata_out[41]` to `u_recency.stack[41]/D` | +145.2 (estimate) | +814.4 (estimate) | +535.8 | +785.8 |
+| Trainer: record and history window read | +43.6 | `u_record.retire_pointer[5]/QN` to `u_trainer.path_0[16]/D` | +29.8 | +293.6 | +46.9 | +296.9 |
+| Register port, cfg_clk to clk | +219.5 | `u_cfg_port.hold_addr[5]/QN` to `u_regs.counter[5].count[12]/D` | no hold check | +469.5 | +249.5 | +499.5 |
+| Register port, clk to cfg_clk | +799.3 | `u_regs.read_data[4]/QN` to `u_cfg_port.cfg_rdata[4]/D` | no hold check | +1049.3 | +821.4 | +1071.4 |
+| Scan chains (scan inputs) | +275.0 | `scan_in[7]` to `spare_c51_sdff_0/SI` | +12.4 | +425.0 | +290.8 | +440.8 |
+| CONTROL.PREDICT_DISABLE to prediction and history | +304.2 | `u_regs.predict_disable/QN` to `u_history.direction[209]/D` | +28.5 | +554.2 | +273.3 | +523.3 |
+| Other paths | +26.8 (estimate) | `res_valid` to `u_snapshot.u_rf_0.u_rf/ren_in` | +9.9 (estimate) | +140.8 (estimate) | +24.3 | +138.3 |
 
-At 1.0 ns the resolve side limits the block: the squash of lookups in flight (+23.3 ps), the record read and the repair event register (+24.3 ps) and the snapshot read (+25.2 to +27.2 ps, estimates) all start at `res_tag` or `res_valid`. The trainer's window read (+46.9 ps) and the reload of cycle R + 1 (+48.8 ps) follow, then the adder tree (+59.2 ps). With the resolve inputs at 680 ps the block misses by 112.7 ps (`make report-resolve`).
+At 1.0 ns the resolve side limits the block: the snapshot read address (+26.8 ps, estimate), the record read (+29.2 ps) and the squash of lookups in flight (+30.4 ps) all start at `res_tag` or `res_valid`. The trainer's window read (+43.6 ps) and the reload of cycle R + 1 (+48.2 ps) follow, then the adder tree (+52.1 ps). Against release 2.0 the squash and the record read gained 5 to 7 ps, the adder tree lost 7 ps, and the prediction outputs lost 35.5 ps but keep +172.8 ps.
 
 ## Hand-off
 
@@ -95,7 +92,8 @@ At 1.0 ns the resolve side limits the block: the squash of lookups in flight (+2
 | RTL and memory models | `rtl/`, `models/` | `make synth`; synthesis first refuses any memory shape not in the macro list |
 | Testbench and reference model | `tb/` | `make bench`, `make bench-periods` |
 | Constraints by mode, for both grades | `constraints/bpu_func.sdc` (period from `CLK_PERIOD_PS`), `constraints/bpu_shift.sdc` | read by every flow stage and by sign-off |
-| Flow library | `flow/`: setup, settings, floorplan, pin plan, scan, power grid, placement regions, placement, clock tree, routing, threshold flavours, ECO, final, views | `make floorplan` to `make final` |
+| Flow library | `flow/`: setup, settings, floorplan, pin plan, scan, power grid, placement regions, placement, spare cells, clock tree, routing, threshold flavours, ECO, final, views | `make floorplan` to `make final` |
+| Spare cells | placed by `flow/spares.tcl` in the placement stage | `make check-spares`, `make report-spares` |
 | Rebank note | [doc/rebank.rst](doc/rebank.rst) | bench run `test=bank` against the flat reference model |
 | GDS | `build/bpu/6_final.gds`, `build/bpu/views/bpu.gds` | `make gds`, `make views` |
 | LEF, Liberty (slow and fast), netlist, SPEF | `build/bpu/views/` | `make views`, compared with the routed block at both grades by `make check-views` |
@@ -105,7 +103,7 @@ At 1.0 ns the resolve side limits the block: the squash of lookups in flight (+2
 
 ## RTL freeze
 
-The RTL was frozen at commit c279f55, after the first full pass through the flow and the whole sign-off. Release 1.1 changed it after freeze for a change request of the core's bring-up, as an ECO on the routed block of 1.0 with the RTL and testbench changes held as patches. Release 1.2 took that change into `rtl/` and `tb/` and built the block again by the whole flow. Release 2.0 changes no RTL: its RTL differs from that of commit c279f55 only by the change of 1.1.
+The RTL was frozen at commit c279f55, after the first full pass through the flow and the whole sign-off. Release 1.1 changed it after freeze for a change request of the core's bring-up, as an ECO on the routed block of 1.0 with the RTL and testbench changes held as patches. Release 1.2 took that change into `rtl/` and `tb/` and built the block again by the whole flow. Releases 2.0 and 2.1 change no RTL: their RTL differs from that of commit c279f55 only by the change of 1.1. The spare cells of 2.1 are a provision of the layout, outside the RTL and the synthesized netlist.
 
 ## Building
 
@@ -115,39 +113,42 @@ The sign-off command `signoff` is a tool that this project needs; only its SIGNO
 |---|---|
 | `make bench` | The twelve testbench runs against the reference model at 1.25 ns; `make bench-periods` runs them at 1.25, 1.111 and 1.0 ns |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `flavours`, `eco`, `final`, `gds` | The stages of the flow, each saving a database and a DEF under `build/bpu`. The flavour stage changes the threshold flavour of cells on the paths that still miss and lists each change; the ECO stage repairs setup, hold, slew and capacitance on the routed block where they miss, and reports each change |
-| `make signoff` | Everything from a clean checkout, the whole sign-off of the routed block at both grades, then the project's own checks (SLVT share, floorplan and scan targets, pins of the pin plan, scan shift through every chain, four-state outputs after reset) and, at each grade, clock insertion and skew and the reports of exception coverage and of the slack of each risk and stage |
+| `make signoff` | Everything from a clean checkout, the whole sign-off of the routed block at both grades, then the project's own checks (SLVT share, floorplan and scan targets, pins of the pin plan, scan shift through every chain, the spare cells against the placed layout, four-state outputs after reset, the power window of each grade against the testbench) and, at each grade, clock insertion and skew against the windows of release 2.0 and the reports of exception coverage and of the slack of each risk, stage and unit |
 | `make views`, `make check-views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and standalone SDC of each grade, mode and corner, and their comparison with the routed block |
+| `make report-spares` | Clusters, spare cells by kind and flavour, distances to the functional cells and interface registers, and the change of release 1.1 mapped onto the spares |
 | `make report-resolve GRADE=...` | Setup of the routed block with the resolve inputs at 680 ps in place of the grade's budget |
 | `make ir`, `make ir-feeds`, `make ir-reset-walk`, `make ir-reset-walk-study`, each with `GRADE=...` | The static drop, the supply feed study and the drop during the reset walk, with the memories' planned power of the grade |
 | `make pin-table`, `make pin-plan PIN_PLAN_DEF=...` | The pin table of the integration notes, and the pin plan of the floorplan written from a final DEF (release 1.0's, for the plan in `flow/pin_plan.tcl`) |
 | `make runs/bpu_layout.png`, `make runs/bpu_units.png` | The pictures above, from the final DEF |
-| `CI=true bash .ci/run` | The test command: sign-off of lock, design and bench at both grades, coverage and mutants once, the bench at three periods, the flow through placement at 1.0 ns with its checks, equivalence of the placed netlist with the RTL, the early sign-off of both grades, and the project's checks with their bad inputs |
+| `CI=true bash .ci/run` | The test command: sign-off of lock, design and bench at both grades, coverage and mutants once, the bench at three periods, the flow through placement at 1.0 ns with its checks, equivalence of the placed netlist with the RTL, the early sign-off of both grades, and the project's checks with their bad inputs, the spare check and the power window check among them |
 
-Releases 1.0, 1.1 and 1.2 build from their own commits: `git checkout aaa6a11`, `git checkout 0b8a8cc` or `git checkout 9043d9a` in a clean clone, then `make signoff` there. Release 1.1's `make signoff` first rebuilds release 1.0 and checks its final DEF against run r15 before it applies the ECO.
+Releases 1.0, 1.1, 1.2 and 2.0 build from their own commits: `git checkout aaa6a11`, `0b8a8cc`, `9043d9a` or `c880321` in a clean clone, then `make signoff` there. Release 1.1's `make signoff` first rebuilds release 1.0 and checks its final DEF against run r15 before it applies the ECO.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [Braniewo BPU design specification](doc/spec.rst) | Pipeline, hashes, tables, history, prediction disable, repair, training, reset, clocks of both grades, timing exceptions, floorplan, speed grades |
+| [Braniewo BPU design specification](doc/spec.rst) | Pipeline, hashes, tables, history, prediction disable, repair, training, reset, clocks of both grades, timing exceptions, floorplan, speed grades, spare cells and the reserve of a metal-only change |
 | [Braniewo BPU interface](doc/interface.rst) | Ports and their budgets at both grades, registers, interface rules, orderings, resets |
 | [Braniewo BPU rebank note](doc/rebank.rst) | Map of each large table to its two banks |
 | [Braniewo BPU design review](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
-| [Braniewo BPU integration notes](doc/integration.rst) | Pins, clocks and insertion delay, reset sequence, revision and bring-up, power and supply connection at both grades, drop during the reset walk, scan chains, views, estimates |
+| [Braniewo BPU integration notes](doc/integration.rst) | Pins, clocks and insertion delay, reset sequence, revision and bring-up, power and supply connection at both grades, drop during the reset walk, scan chains, spare cells, views, estimates |
 | [Braniewo BPU testbench](tb/README.rst) | Testbench runs and checks, clock periods, prediction disable |
 | [Runs](runs/README.rst) | Table of runs and their records |
 
 ## Closed and open
 
-Closed in version 2.0: the 1 GHz grade, signed off on the layout that also signs off at 800 MHz; the flavour policy as a stage of the flow; the resolve side and the history placed in the west; a stage report whose rows cover every endpoint at each grade; standalone SDC files within 0.00 ps of their source constraints; a picture of the placed block by unit.
+Closed in version 2.1: spare cells in the base layers for a metal-only change, with their own check and report; the clock tree built again within the windows and bounds of release 2.0, with the long memory taps removed; the register port's leaves split; a reserve per stage and unit in the stage report; a check of each configuration's power window against the testbench.
 
 Open:
 
-* At 1 GHz the margins are small: setup +23.3 ps at SS on the squash from `res_tag`, hold +12.2 ps at FF on a scan path.
-* The 1 GHz grade holds only with the resolve inputs at 544 ps. With 680 ps the block misses by 112.7 ps, so the branch unit must meet the new budget, which the interface states.
-* The clock tree spreads the registers 68.9 ps at SS (52.7 ps in 1.2), and the registers are clocked up to 18 ps earlier than in 1.2 at SS. The integration notes give the new figures, and a chip balanced to those of 1.2 must be balanced again.
-* Timing and power through the memories rest on typical-only views and planned power, so those figures are estimates. The drop in the reset walk rests on a stated reading of the planned power (one lookup a cycle) and a bound on the write energy.
-* The static drop rests on the project's own feed points, two on each of every other M9 strap, 21.6 um apart, and not on the chip's bump map. The project's own analysis reads `VDD` below sign-off's by a ratio of 1.27, measured again at 1 GHz, for a cause not found. At 1 GHz one feed on every fourth strap no longer keeps the drop within 3%.
+* At 1 GHz the margins are small: setup +26.8 ps at SS on the snapshot read address from `res_valid`, hold +9.9 ps at FF on the read address of a register file from `res_tag[3]`, both estimates through a typical-only memory view. A metal-only change on the resolve side has about 27 to 30 ps.
+* The tree builder still hangs plain register leaves on buffers that drive clock gates, so the register skew is 66.0 ps at SS (bound 70 ps), not the 52.7 ps of release 1.2. Each skew figure also holds a gap of about 23 ps between the early and the late arrival of a single pin at SS, whose cause was not found.
+* `u_regs.threshold[0]`, one CONTROL register placed 38.3 um from the others, has a full cluster but not twice the change of release 1.1 within 25 um of itself. The prediction output registers away from the east edge are covered by the grid's clusters, not by their doubled cluster.
+* The spare check compares the final layout with the placed layout of the same build; a metal-only change must point it at the placed layout of release 2.1.
+* The 1 GHz grade holds only with the resolve inputs at 544 ps. With 680 ps the layout of release 2.0 missed by 112.7 ps, so the branch unit must meet the new budget, which the interface states.
+* Timing and power through the memories rest on typical-only views and planned power, so those figures are estimates. The drop in the reset walk rests on a stated reading of the planned power and a bound on the write energy, measured on the layout of release 2.0.
+* The static drop rests on the project's own feed points, not on the chip's bump map, and the feed study was not repeated on release 2.1.
 * The scan shift check is a zero-delay simulation, and no capture cycle (`scan_en` at 0, `test_mode` at 1) is timed.
-* The testbench keeps `cfg_clk` at a whole number of `clk` periods, so the two clocks never drift against each other, and it was run at three periods only. It takes the cycle of a CONTROL write from the reference model, checks only the newest history bit directly, and no CONTROL write waits through `rst_n`. It is locked for this release, so none of this changed.
-* The flavour stage works on the flow's own timing, which reads up to 3 ps below sign-off's on this layout, and its leakage figures are estimates from the Liberty tables.
+* The testbench keeps `cfg_clk` at a whole number of `clk` periods and was run at three periods only. It is locked for this release, so none of this changed.
+* The flavour stage works on the flow's own timing, and its leakage figures are estimates from the Liberty tables.
