@@ -44,6 +44,8 @@ r26    c880321   release sign-off     +23.3     0           +12.2      0        
 r27    cae6711   sign-off (whole)     +25.0     0           +10.9      0         0      15,805      58%
 r28    b01bae9   sign-off (whole)     +26.8     0           +9.9       0         0      15,762      58%
 r29    b01bae9   sign-off (record)    +26.8     0           +9.9       0         0      15,762      58%
+r30    1cd3b28   release sign-off     +26.8     0           +9.9       0         0      15,762      58%
+r31    1cd3b28   release sign-off     +26.8     0           +9.9       0         0      15,762      58%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -70,10 +72,12 @@ sign-off's at 1.0 ns. Their record is ``r22.rst``,
 with the verdict lines in ``signoff_r25.txt`` and ``signoff_r26.txt`` and the stage report of both grades in
 ``stages_r25.txt``.
 
-Runs r27 to r30 are release 2.1, the base layers of release 2.0 with spare cells. r27 is the first build with
+Runs r27 to r31 are release 2.1, the base layers of release 2.0 with spare cells. r27 is the first build with
 the spares on the clock tree script of release 2.0 (1 GHz only), r28 the final layout at both grades, r29 the
-same layout again with ``--record``, and r30 the release run on a clean checkout. Their record is
-``r27.rst``, with the verdict lines of r28 and r29 in ``signoff_r29.txt`` and of r30 in ``signoff_r30.txt``, the stage report of both grades in
+same layout again with ``--record``, and r30 and r31 the release runs of commit 1cd3b28 on a clean checkout. r30
+stopped because the disk was full, and r31 gave SIGNOFF PASS at both grades. Their record is
+``r27.rst``, with the verdict lines of r28 and r29 in ``signoff_r29.txt``, of r30 in ``signoff_r30.txt`` and of r31 in
+``signoff_r31.txt``, the stage report of both grades in
 ``stages_r28.txt``, the reserve table in ``reserve_r28.txt`` and the spare report in ``spares_r28.txt``.
 ``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 2.1, the spare clusters ringed in the
 second.

@@ -1,4 +1,4 @@
-Runs r27 to r30: release 2.1, spare cells
+Runs r27 to r31: release 2.1, spare cells
 =========================================
 
 Release 2.1 is the layout of release 2.0 built again with 67 clusters of spare cells (1,369 cells) placed after
@@ -12,10 +12,12 @@ Run    Commit    What                                    Setup, SS    Hold, FF  
 r27    cae6711   spares, clock tree script of 2.0         +25.0 ps     +10.9 ps    record fails; tree over its bound
 r28    b01bae9   spares, memory taps, cfg_clk leaves      +26.8 ps     +9.9 ps     record fails, all else passes
 r29    b01bae9   r28 again with ``--record``              +26.8 ps     +9.9 ps     SIGNOFF PASS, both grades
+r30    1cd3b28   release run, clean checkout              +26.8 ps     +9.9 ps     faults could not run, disk full
+r31    1cd3b28   release run, clean checkout, again       +26.8 ps     +9.9 ps     SIGNOFF PASS, both grades
 =====  ========  ======================================  ===========  ==========  =================================
 
 Figures are sign-off's at 1.0 ns (level ``bpu_1000``); hold is the same at both grades. r27 ran at 1 GHz only,
-r28 to r30 at both grades. The commit of r27 is that of the spare stage, built with the clock tree script as
+r28 to r31 at both grades (r30 stopped in its second). The commit of r27 is that of the spare stage, built with the clock tree script as
 it stood in release 2.0.
 
 r27: spares on the tree of release 2.0
@@ -186,8 +188,32 @@ Figure                2.0 (r25)       2.1 (r29)       Reason
 ``wire_length_um``    378,874         378,905         the new placement and tree
 ====================  ==============  ==============  ==================================================
 
-The release run r30 repeats the whole sign-off with the release bars on a clean checkout of the release
-commit, and its verdict lines go in ``signoff_r30.txt``.
+r30 and r31: the release runs
+------------------------------
+
+The release commit is 1cd3b28. r30 ran ``make signoff THREADS=8 SIGNOFF_FLAGS="--release -v -j 8"`` on a clean
+clone of it with an empty HOME. At 1 GHz every check passed but the faults, which could not run: the command
+copies the project for each fault, and the machine's disk, filled by the builds of the trees tried above, had
+no room (``[Errno 28] No space left on device``). The run was stopped during the 800 MHz grade, the builds of
+the trees were removed, and r31 ran the same command again on a fresh clone of the same commit.
+
+r31 gave, in 54 min 25 s with exit 0 (``signoff_r31.txt``)::
+
+    SIGNOFF PASS bpu_1000: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bpu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+with the record of 17 figures and the five faults passed at both grades, and every check of the project's own
+passed: SLVT share 0.11%, floorplan and scan targets, 183 pins of the pin plan, scan shift through all nine
+chains, the spare check (67 clusters, 1,369 cells, 71 flip-flops traced), four-state outputs in twelve runs,
+the power window of both grades, and at each grade clock insertion, exception coverage and the stage report.
+Its final DEF has the SHA-256 of r28, ``6b482cf1e8f551c254cc956405ce9cc36fdeb1541b0c8771fad8a344ed36c0f0``.
+In the same checkout ``make -j 4 views`` (2 min 30 s) and ``make -j 4 check-views`` (5 min 31 s) passed at both
+grades: the models are at most 0.15 ps optimistic on any arc (setup at ``lkp_tag[4]`` at SS), and the
+standalone SDC files within 0.00 ps of the source constraints. The CI trial (``.ci/run`` with ``CI=true``, an empty HOME and 4 threads) on a clean clone of the same
+commit, run beside r30, gave 23 passed and 0 failed in 18 min 4 s.
+
+Not run in r30 or r31: the lock check (the clone had no lock folder beside it; ``signoff lock`` passes in the
+working checkout) and the drop studies of the integration notes, which were not repeated on release 2.1.
 
 Not run or not checked
 ----------------------

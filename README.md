@@ -10,17 +10,17 @@ One layout serves two speed grades. It is built to a 1.0 ns `clk` and signed off
 
 The outline, fixed at RTL freeze, is 237.6 x 120.96 um (core 233.28 x 116.64 um), with the lookup and resolve pins on the west edge, the prediction pins on the east edge and the register port, clocks, resets and test pins on the north edge. The second picture shows the standard cells coloured by unit: the record (red) and the recency stack beside the register files at the resolve pins, the history buffer and the trainer's window (orange and pink) in the west against the first RAM column, each large table's logic in the channel between its two banks, and the small tables and the adder tree in the east. The black rings mark the spare clusters: a grid about 20 um apart, a doubled cluster at each group of interface registers, and a few more where a cell stood too far from the grid.
 
-Version 2.1, the base layers of release 2.0 with spare cells and the same RTL, testbench, pins and outline, is the current release. The whole sign-off of its final layout passed at both grades with the recorded figures renewed (run r29), and every check of the project's own passed on the same layout (run r28). The release record is `runs/r27.rst`. The final DEF of 2.1, built at 8 threads, has the SHA-256 `6b482cf1e8f551c254cc956405ce9cc36fdeb1541b0c8771fad8a344ed36c0f0`, so that a metal-only change can rebuild it from the release commit, check it and start from it.
+Version 2.1, the base layers of release 2.0 with spare cells and the same RTL, testbench, pins and outline, is released from commit 1cd3b28. A clean checkout of it, with an empty `build/` and an empty HOME, ran `make signoff` with the release bars (run r31): SIGNOFF PASS at `bpu_1000` and at `bpu` on the same final DEF, and every check of the project's own passed at both grades. `make views` then wrote the hand-off views, and `make check-views` compared them with the routed block at both grades. The release record is `runs/r27.rst`. The final DEF of 2.1, built at 8 threads, has the SHA-256 `6b482cf1e8f551c254cc956405ce9cc36fdeb1541b0c8771fad8a344ed36c0f0`, so that a metal-only change can rebuild it from commit 1cd3b28, check it and start from it.
 
 Version 2.0 was released from commit c880321 (run r26, `runs/r22.rst`), the 1 GHz grade. Version 1.2 was released from commit 9043d9a (run r21, `runs/r18.rst`), the respin of the base layers after the functional ECO of 1.1. Version 1.1 was released from commit 0b8a8cc (run r17, `runs/r16.rst`), a functional ECO on the routed block of 1.0 that added CONTROL.PREDICT_DISABLE and the revision in ID. Version 1.0 was released from commit aaa6a11 (run r15, `runs/r15.rst`). Each builds from its own commit (see Building).
 
 ## Targets and results
 
-Figures are from run r28, the whole sign-off of the final layout at both grades, which run r29 repeated on the same final DEF to renew the recorded figures, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The last column gives release 2.0 (run r25, the same at both grades unless two figures are given).
+Figures are from run r28, the whole sign-off of the final layout at both grades, which run r29 repeated on the same final DEF to renew the recorded figures and the release run r31 repeated with the release bars, unless the row says otherwise. The memories have typical-only timing views and planned power, so timing and power figures that include them are estimates. The last column gives release 2.0 (run r25, the same at both grades unless two figures are given).
 
 | Target | Specification | 2.1 at 1 GHz (`bpu_1000`) | 2.1 at 800 MHz (`bpu`) | 2.0 | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks passed, the five project faults caught (r29) | the same (r29) | SIGNOFF PASS at both grades (r26) | `runs/signoff_r29.txt` |
+| Sign-off verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS with the release bars, 29 checks passed, the five project faults caught (r31) | the same (r31) | SIGNOFF PASS at both grades (r26) | `runs/signoff_r31.txt` |
 | Clock | 1.0 ns or 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +26.8 ps (func, SS), +141.7 ps (TT), +204.5 ps (FF), TNS 0 | +140.8, +255.7, +318.5 ps | +23.3, +141.3, +205.1 ps at 1 GHz; +137.3, +255.3, +319.1 ps at 800 MHz | r28, r25 |
 | Hold | at every corner, 8 ps uncertainty | +9.9 ps (FF, estimate: a register file's read address), +21.6 ps (TT), +32.9 ps (SS), TNS 0 | the same | +12.2, +22.5, +32.4 ps | r28, r25 |
 | Port budgets | lookup, resolve and prediction at 40, 54.4 and 49.6% of the period | 400, 544 and 496 ps | 500, 680 and 620 ps | the same | `constraints/bpu_func.sdc` |
@@ -42,7 +42,7 @@ Figures are from run r28, the whole sign-off of the final layout at both grades,
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 | the same | the same | r28 |
 | Timing models | agree with the signed-off block | at most 0.15 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction; the pins and arcs of 2.0, with the values of the new layout | the same models | at most 0.22 ps optimistic | `make check-views`, r28 layout |
 | Standalone SDC | agree with the source constraints | within 0.00 ps of the source constraints, every mode and corner | the same | within 0.01 ps | `make check-views`, r28 layout |
-| CI | about 20 minutes | 23 steps, the spare check and the power window check with their bad inputs among them | | 19 passed in 17 min 46 s | `.ci/run` |
+| CI | about 20 minutes | 23 passed, 0 failed in 18 min 4 s on a clean clone of commit 1cd3b28 with an empty HOME and 4 threads; the spare check and the power window check with their bad inputs among them | | 19 passed in 17 min 46 s | `.ci/run` trial |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
