@@ -1,5 +1,5 @@
 # The 800 MHz grade of the block. It signs off the same layout as the 1 GHz grade (bpu_1000).
-include = ["signoff/bpu.limits.toml", "signoff/bpu_tables.toml"]
+include = ["signoff/bpu.limits.toml", "signoff/bpu_tables.toml", "signoff/bpu_faults.toml"]
 design = "design.json"
 
 [files]

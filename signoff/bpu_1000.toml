@@ -1,5 +1,5 @@
 # The 1 GHz grade of the block, on the layout that also signs off at 800 MHz (bpu).
-include = ["signoff/bpu_1000.limits.toml", "signoff/bpu_tables.toml"]
+include = ["signoff/bpu_1000.limits.toml", "signoff/bpu_tables.toml", "signoff/bpu_faults.toml"]
 design = "designs/bpu_1000.json"
 
 [files]
