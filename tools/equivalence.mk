@@ -47,7 +47,44 @@ test-equivalence: $(BUILD)/3_place.odb
 	else echo "equivalence gave exit $$status on a netlist with one gate changed, not 1"; exit 1; fi
 
 # the final netlist against the RTL, for a layout that a functional ECO changed after routing
-final-equivalence: $(BUILD)/6_final.odb
-	$(call equivalence_run,$(EQUIV_DIR)/final,$(BUILD)/6_final.v,)
+FINAL_EQUIV_SED ?=
+
+final-equivalence: $(BUILD)/6_final.odb $(FINAL_EQUIV_SED)
+	$(call equivalence_run,$(EQUIV_DIR)/final,$(BUILD)/6_final.v,$(FINAL_EQUIV_SED))
 	@status=$$(cat $(EQUIV_DIR)/final/exit); \
 	if [ "$$status" = 0 ]; then echo "final equivalence: pass"; else echo "final equivalence: FAIL (exit $$status)"; exit 1; fi
+
+# netlist $(2), changed by sed script $(3), against the netlist $(4) as golden, both without scan_out; the job in $(1)
+define netlist_equivalence_run
+	@test -f $(2) || { echo "no netlist $(2)"; exit 1; }
+	@test -f $(4) || { echo "no golden netlist $(4)"; exit 1; }
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	@for pair in "$(4) golden" "$(2) netlist"; do set -- $$pair; \
+	  sed -f $(if $(3),$(3),/dev/null) $$1 | perl -0777 -pe \
+	  's/^(module\s+\w+\s*\()([^;]*?)\);/$$1 . join(",", grep { !\/^\s*scan_out\s*$$\/ } split(\/,\/, $$2)) . ");"/me; \
+	   s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m or die "no scan_out port\n"' \
+	  > $(1)/in/$$2.v || exit 1; done
+	@sed -e 's|@TOP@|$(DESIGN_TOP)|' -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBS) | sed 's/ /, /g')|" \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e "s|in/ref.v', 'in/ref.v.boxes'\]$$|in/golden.v', 'in/ref.v.boxes']|" \
+	  -e '/^hints:/d' tools/equivalence.yaml > $(1)/job.yaml
+	@grep -q "in/golden.v" $(1)/job.yaml || { echo "the job does not read the golden netlist"; exit 1; }
+	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit; }
+	@grep -h 'Verdict:' $(1)/run.log | sed 's/.*Verdict: //' | cut -c1-400
+endef
+
+.PHONY: synth-equivalence layout-equivalence
+
+# the synthesized netlist against the RTL
+synth-equivalence: $(BUILD)/synth/synth.v
+	$(call equivalence_run,$(EQUIV_DIR)/synth,$(BUILD)/synth/synth.v,)
+	@status=$$(cat $(EQUIV_DIR)/synth/exit); \
+	if [ "$$status" = 0 ]; then echo "synthesis equivalence: pass"; else echo "synthesis equivalence: FAIL (exit $$status)"; exit 1; fi
+
+# the final netlist against the synthesized one, for a layout that a change made after routing
+layout-equivalence: $(BUILD)/6_final.odb $(BUILD)/synth/synth.v $(FINAL_EQUIV_SED)
+	$(call netlist_equivalence_run,$(EQUIV_DIR)/layout,$(BUILD)/6_final.v,$(FINAL_EQUIV_SED),$(BUILD)/synth/synth.v)
+	@status=$$(cat $(EQUIV_DIR)/layout/exit); \
+	if [ "$$status" = 0 ]; then echo "layout equivalence: pass"; else echo "layout equivalence: FAIL (exit $$status)"; exit 1; fi
