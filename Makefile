@@ -10,6 +10,15 @@ RTL_DIR = $(ECO_BUILD)/src/rtl
 TB_DIR = $(ECO_BUILD)/src/tb
 SIGNOFF_SUFFIX = _eco
 SIGNOFF_OUT_SUFFIX = -eco
+SPARE_REFERENCE = build/bpu/3_place.def
+SPARE_USED = $(ECO_BUILD)/reports/change_spares.txt
+SPARE_DONT_TOUCH = $(ECO_BUILD)/reports/spare_dont_touch.txt
+SCAN_DIR = $(ECO_BUILD)/scan
+FOUR_STATE_DIR = $(ECO_BUILD)/four-state
+EQUIV_DIR = $(ECO_BUILD)/eq
+override BENCH_DIR = $(ECO_BUILD)/tb
+override BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=history test=bank \
+  test=starve test=repair test=loop test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
 endif
 
 RTL_DIR ?= rtl

@@ -1,5 +1,5 @@
 .PHONY: check-pin-plan test-pin-plan check-scan test-scan-check check-four-state test-four-state-check check-macro-list test-macro-list check-clock-insertion test-clock-insertion \
-        check-power-window test-power-window check-spares test-spare-check
+        check-power-window test-power-window check-spares test-spare-check test-spare-used
 
 # scan shift through every chain of a netlist
 SCAN_DIR ?= build/scan
@@ -199,7 +199,7 @@ test-pin-plan:
 # power window of each grade's configuration against the bench at that grade's period
 check-power-window: $(POWER_WINDOW_LOGS)
 	@python3 checks/power_window.py $(foreach grade,$(GRADES),\
-	  $(grade) $(foreach GRADE,$(grade),$(GRADE_PERIOD_PS)) signoff/$(grade).toml $(POWER_WINDOW_DIR)/workload_$(grade).log)
+	  $(grade) $(foreach GRADE,$(grade),$(GRADE_PERIOD_PS)) signoff/$(grade)$(SIGNOFF_SUFFIX).toml $(POWER_WINDOW_DIR)/workload_$(grade).log)
 
 # the 1 GHz window moved one clk cycle late must be refused
 POWER_WINDOW_CASE = tests/cases/power_window_shifted
@@ -215,19 +215,22 @@ test-power-window: $(POWER_WINDOW_DIR)/workload_bpu_1000.log
 	@echo "power window check refuses a window one cycle late"
 
 # spare cells of a layout against the placed layout in which they were created
+# A metal-only change also gives the list of the spares that it uses and the dont_touch table of its database.
 SPARE_DEF ?= $(BUILD)/6_final.def
 SPARE_REFERENCE ?= $(BUILD)/3_place.def
+SPARE_USED ?=
+SPARE_DONT_TOUCH ?=
 SPARE_DIR ?= $(BUILD)/spare-check
 
-# the check of layout $(1) against reference $(2), its log in $(3)
+# the check of layout $(1) against reference $(2), its log in $(3), with list $(4) and table $(5) where given
 define spare_check
-SPARE_DEF=$(1) SPARE_REFERENCE=$(2) openroad -no_splash -exit checks/spare_check.tcl > $(3) 2>&1 \
+SPARE_DEF=$(1) SPARE_REFERENCE=$(2) SPARE_USED=$(4) SPARE_DONT_TOUCH=$(5) openroad -no_splash -exit checks/spare_check.tcl > $(3) 2>&1 \
   && [ "$$(tail -1 $(3))" = "spare check: pass" ]
 endef
 
 check-spares:
 	@mkdir -p $(SPARE_DIR)
-	@{ $(call spare_check,$(SPARE_DEF),$(SPARE_REFERENCE),$(SPARE_DIR)/check.log); }; status=$$?; \
+	@{ $(call spare_check,$(SPARE_DEF),$(SPARE_REFERENCE),$(SPARE_DIR)/check.log,$(SPARE_USED),$(SPARE_DONT_TOUCH)); }; status=$$?; \
 	grep -v '^\[INFO' $(SPARE_DIR)/check.log; \
 	if [ $$status != 0 ] && ! grep -q '^spare check: FAIL' $(SPARE_DIR)/check.log; then \
 	  echo "spare check: FAIL, stopped without a verdict"; fi; \
@@ -255,3 +258,58 @@ test-spare-check:
 	$(call spare_case,spare_moved,MISS spare_c00_inv_0 stands at .*$(comma) not at .* as in the reference)
 	$(call spare_case,spare_deleted,MISS spare_c00_inv_0 of the reference is missing from the layout)
 	$(call spare_case,spare_output_used,MISS output Y of spare_c00_inv_0 is on net lkp_valid)
+
+# A layout in which a change uses three spares of cluster c55, derived from the final layout (or the placed one in
+# CI), must pass with its list and table. Without one of them in the list, with a wrong list or table, with the
+# flip-flops taken out of their chain places, or with an unreadable list or an empty table it must fail with the
+# lines of each case.
+SPARE_USED_CASE_DEF ?= $(BUILD)/6_final.def
+SPARE_USED_DIR = $(SPARE_DIR)/used
+SPARE_MOVES = tests/cases/spare_used_unlisted/move_pins.awk
+
+# case $(1) on layout $(2) with list $(3) and table $(4) must fail with exactly the lines of its expected.txt
+define spare_used_case
+	@if $(call spare_check,$(SPARE_USED_DIR)/$(2),$(SPARE_CASE_REFERENCE),$(SPARE_USED_DIR)/$(1).log,$(3),$(4)); then \
+	  echo "spare check passed $(1)"; exit 1; fi
+	@grep '^MISS' $(SPARE_USED_DIR)/$(1).log | sort > $(SPARE_USED_DIR)/$(1).misses
+	@sort tests/cases/$(1)/expected.txt > $(SPARE_USED_DIR)/$(1).expected
+	@diff $(SPARE_USED_DIR)/$(1).expected $(SPARE_USED_DIR)/$(1).misses > $(SPARE_USED_DIR)/$(1).diff \
+	  || { echo "spare check failed $(1) otherwise than expected (< expected, > given)"; cat $(SPARE_USED_DIR)/$(1).diff; exit 1; }
+	@echo "spare check refuses $(1):"; sed 's/^/  /' $(SPARE_USED_DIR)/$(1).misses
+endef
+
+# case $(1) with list $(2) and table $(3) must stop before the layout is read, with the line $(4)
+define spare_list_case
+	@if $(call spare_check,$(SPARE_USED_CASE_DEF),$(SPARE_CASE_REFERENCE),$(SPARE_USED_DIR)/$(1).log,$(2),$(3)); then \
+	  echo "spare check passed $(1)"; exit 1; fi
+	@grep -Fxq -- "$(4)" $(SPARE_USED_DIR)/$(1).log && [ "$$(tail -1 $(SPARE_USED_DIR)/$(1).log)" = "spare check: FAIL, cannot run" ] \
+	  || { echo "spare check failed $(1) for another reason"; grep -v '^\[INFO' $(SPARE_USED_DIR)/$(1).log | tail -5; exit 1; }
+	@echo "spare check refuses $(1): $(4)"
+endef
+
+test-spare-used:
+	@rm -rf $(SPARE_USED_DIR) && mkdir -p $(SPARE_USED_DIR)
+	@test -f $(SPARE_USED_CASE_DEF) || { echo "no layout $(SPARE_USED_CASE_DEF) to derive the cases from"; exit 1; }
+	@awk -v pins=$(SPARE_USED_DIR)/used.pins -f $(SPARE_MOVES) tests/cases/spare_used_unlisted/moves.txt \
+	  $(SPARE_USED_CASE_DEF) > $(SPARE_USED_DIR)/used.def \
+	  || { echo "cannot derive the used spares from $(SPARE_USED_CASE_DEF)"; exit 1; }
+	@awk -v pins=$(SPARE_USED_DIR)/chain_cut.pins -f $(SPARE_MOVES) tests/cases/spare_used_chain_cut/moves.txt \
+	  $(SPARE_USED_CASE_DEF) > $(SPARE_USED_DIR)/chain_cut.def \
+	  || { echo "cannot derive spare_used_chain_cut from $(SPARE_USED_CASE_DEF)"; exit 1; }
+	@cat tests/cases/spare_used_unlisted/used.txt $(SPARE_USED_DIR)/used.pins > $(SPARE_USED_DIR)/listed.txt
+	@grep -v '^spare_c55_and2_0 ' $(SPARE_USED_DIR)/listed.txt > $(SPARE_USED_DIR)/unlisted.txt
+	@cat tests/cases/spare_used_wrong_list/used.txt $(SPARE_USED_DIR)/used.pins > $(SPARE_USED_DIR)/wrong_list.txt
+	@cat tests/cases/spare_used_chain_cut/used.txt $(SPARE_USED_DIR)/chain_cut.pins > $(SPARE_USED_DIR)/chain_cut.txt
+	@awk -f tests/cases/spare_used_unlisted/dont_touch.awk $(SPARE_USED_DIR)/listed.txt $(SPARE_USED_DIR)/used.def \
+	  > $(SPARE_USED_DIR)/dont_touch.txt || { echo "cannot write the dont_touch table of the used spares"; exit 1; }
+	@sed -f tests/cases/spare_used_dont_touch/edit.sed $(SPARE_USED_DIR)/dont_touch.txt > $(SPARE_USED_DIR)/wrong_dont_touch.txt
+	@: > $(SPARE_USED_DIR)/empty.txt
+	@$(call spare_check,$(SPARE_USED_DIR)/used.def,$(SPARE_CASE_REFERENCE),$(SPARE_USED_DIR)/listed.log,$(SPARE_USED_DIR)/listed.txt,$(SPARE_USED_DIR)/dont_touch.txt) \
+	  || { echo "spare check refused the used spares with their list"; grep -v '^\[INFO' $(SPARE_USED_DIR)/listed.log | tail -8; exit 1; }
+	@echo "spare check passes the used spares with their list:"; grep '^spare check: used' $(SPARE_USED_DIR)/listed.log | sed 's/^/  /'
+	$(call spare_used_case,spare_used_unlisted,used.def,$(SPARE_USED_DIR)/unlisted.txt,$(SPARE_USED_DIR)/dont_touch.txt)
+	$(call spare_used_case,spare_used_wrong_list,used.def,$(SPARE_USED_DIR)/wrong_list.txt,)
+	$(call spare_used_case,spare_used_dont_touch,used.def,$(SPARE_USED_DIR)/listed.txt,$(SPARE_USED_DIR)/wrong_dont_touch.txt)
+	$(call spare_used_case,spare_used_chain_cut,chain_cut.def,$(SPARE_USED_DIR)/chain_cut.txt,)
+	$(call spare_list_case,spare_used_format,tests/cases/spare_used_format/used.txt,,MISS line 2 of tests/cases/spare_used_format/used.txt does not read as instance$(comma) pin and net: 'spare_c55_and2_0 B')
+	$(call spare_list_case,spare_used_empty_table,$(SPARE_USED_DIR)/listed.txt,$(SPARE_USED_DIR)/empty.txt,MISS $(SPARE_USED_DIR)/empty.txt is empty)

@@ -29,6 +29,18 @@ set layout_def $::env(SPARE_DEF)
 set reference_def $::env(SPARE_REFERENCE)
 set ::env(BUILD_DIR) [file dirname $layout_def]
 source flow/settings.tcl
+source flow/spare_lists.tcl
+
+# list of used spares and dont_touch table of a metal-only change, both optional
+set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set dont_touch_path [expr {[info exists ::env(SPARE_DONT_TOUCH)] ? $::env(SPARE_DONT_TOUCH) : ""}]
+set listed [dict create]
+if {$used_path ne "" && [catch {read_used_spares $used_path} listed]} {
+  give_up $listed
+}
+if {$dont_touch_path ne "" && [catch {read_dont_touch $dont_touch_path} dont_touch]} {
+  give_up $dont_touch
+}
 
 # libraries, the layout, and the reference in a database of its own
 set lefs [list $::env(TECH_LEF) {*}$::env(CELL_LEFS)]
@@ -173,6 +185,29 @@ dict for {name inst} $layout_spares {
   }
 }
 
+# the used spares must exist and be spares that a change can use
+set used [dict create]
+dict for {name pins} $listed {
+  if {![dict exists $layout_spares $name]} {
+    miss "the list of used spares names $name, which is no spare of the layout"
+  } elseif {[lindex [name_parts $name] 1] eq "tielo"} {
+    miss "the list of used spares names the tie cell $name"
+  } else {
+    dict set used $name $pins
+  }
+}
+
+# An unused spare that breaks a rule is reported pin by pin, and once more by name when a list of used spares
+# is given, so that a change that forgot to list a spare shows it.
+set broken [dict create]
+
+proc rule_break {name text} {
+  miss $text
+  if {![dict exists $::broken $name]} {
+    dict set ::broken $name $text
+  }
+}
+
 # clusters of the layout
 set clusters [dict create]
 dict for {name inst} $layout_spares {
@@ -211,7 +246,16 @@ proc signal_pins {master direction} {
   return $pins
 }
 
+proc net_name {net} {
+  expr {$net eq "NULL" ? "-" : [$net getName]}
+}
+
+proc net_text {name} {
+  expr {$name eq "-" ? "open" : "on $name"}
+}
+
 set flops {}
+set used_flops {}
 set template_use [dict create spare_kinds 0 spare_interface_kinds 0]
 dict for {cluster members} $clusters {
   set counts [dict create]
@@ -278,14 +322,54 @@ dict for {cluster members} $clusters {
       miss "$name is number $index of kind $kind, beyond the $count that $best gives"
     }
     set flop [expr {[$master findMTerm SI] ne "NULL"}]
+
+    # a used spare: exactly the connections of the list
+    if {[dict exists $used $name]} {
+      set pins [dict get $used $name]
+      set inputs [signal_pins $master INPUT]
+      set all [concat $inputs [signal_pins $master OUTPUT] [signal_pins $master INOUT]]
+      set unchanged [expr {!$flop}]
+      foreach pin $all {
+        if {[net_name [[$inst findITerm $pin] getNet]] ne [expr {$pin in $inputs ? $tie_net_name : "-"}]} {
+          set unchanged 0
+        }
+      }
+      if {$unchanged} {
+        miss "used spare $name is connected as an unused one"
+      }
+      foreach pin $all {
+        if {![dict exists $pins $pin]} {
+          miss "the list of used spares gives no net for $pin of $name"
+          continue
+        }
+        set wanted [dict get $pins $pin]
+        set have [net_name [[$inst findITerm $pin] getNet]]
+        if {$have ne $wanted} {
+          miss "$pin of used spare $name is [net_text $have], not [net_text $wanted] as the list of used spares gives"
+        }
+        if {$wanted eq $tie_net_name} {
+          dict set tied "$name/$pin" 1
+        }
+      }
+      dict for {pin net} $pins {
+        if {$pin ni $all} {
+          miss "the list of used spares gives pin $pin of $name, which [$master getName] does not have"
+        }
+      }
+      if {$flop} {
+        lappend used_flops [list $inst $tie_net_name]
+      }
+      continue
+    }
+
     set inputs [expr {$flop ? {D} : [signal_pins $master INPUT]}]
     foreach pin $inputs {
       set net [[$inst findITerm $pin] getNet]
       dict set tied "$name/$pin" 1
       if {$net eq "NULL"} {
-        miss "input $pin of $name is open, not on $tie_net_name"
+        rule_break $name "input $pin of $name is open, not on $tie_net_name"
       } elseif {[$net getName] ne $tie_net_name} {
-        miss "input $pin of $name is on [$net getName], not on $tie_net_name"
+        rule_break $name "input $pin of $name is on [$net getName], not on $tie_net_name"
       }
     }
     if {$flop} {
@@ -295,7 +379,7 @@ dict for {cluster members} $clusters {
     foreach pin [concat [signal_pins $master OUTPUT] [signal_pins $master INOUT]] {
       set net [[$inst findITerm $pin] getNet]
       if {$net ne "NULL"} {
-        miss "output $pin of $name is on net [$net getName]"
+        rule_break $name "output $pin of $name is on net [$net getName]"
       }
     }
   }
@@ -361,6 +445,10 @@ proc source_of {iterm passing} {
   return [list fault "more than 64 stages"]
 }
 
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc pin_text {iterm} {
   format "%s/%s (%s)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]
 }
@@ -416,51 +504,230 @@ proc chain_loads {net} {
   return $found
 }
 
+proc scan_link {load} {
+  lassign $load type object
+  if {$type ne "pin"} {
+    return 0
+  }
+  set pin [[$object getMTerm] getName]
+  set inst [$object getInst]
+  expr {($pin eq "SI" && [scan_flop $inst]) || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])}
+}
+
+proc chained {found} {
+  lassign $found type object
+  expr {($type eq "port" && [string match {scan_in\[*\]} $object]) \
+    || ($type eq "pin" && [[$object getMTerm] getName] eq "QN" && [scan_flop [$object getInst]])}
+}
+
+# chain neighbours by name alone, since a neighbour may have changed flavour since placement
+proc link_name {found} {
+  lassign $found type object
+  switch -- $type {
+    port { return "port $object" }
+    pin { return [pin_name $object] }
+    default { return $object }
+  }
+}
+
+proc scan_links {iterm} {
+  if {[$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  set links {}
+  foreach load [chain_loads [$iterm getNet]] {
+    if {[scan_link $load]} {
+      lappend links $load
+    }
+  }
+  return $links
+}
+
 foreach inst $flops {
   set name [$inst getName]
 
   set found [source_of [$inst findITerm CLK] {^(BUF|INV|CKINV)}]
   if {$found ne {port clk}} {
-    miss "CLK of $name is driven by [source_text $found], not by port clk through clock buffers and inverters"
+    rule_break $name "CLK of $name is driven by [source_text $found], not by port clk through clock buffers and inverters"
   }
 
   set found [source_of [$inst findITerm SE] {^BUF}]
   if {$found ne {port scan_en}} {
-    miss "SE of $name is driven by [source_text $found], not by port scan_en through buffers"
+    rule_break $name "SE of $name is driven by [source_text $found], not by port scan_en through buffers"
   }
 
   set found [source_of [$inst findITerm SI] {^(BUF|INV|HB)}]
-  lassign $found type object
-  set chained [expr {($type eq "port" && [string match {scan_in\[*\]} $object]) \
-    || ($type eq "pin" && [[$object getMTerm] getName] eq "QN" && [scan_flop [$object getInst]])}]
-  if {!$chained} {
-    miss "SI of $name is driven by [source_text $found], not by a scan flop's QN or a scan_in port"
+  if {![chained $found]} {
+    rule_break $name "SI of $name is driven by [source_text $found], not by a scan flop's QN or a scan_in port"
   }
 
   set output [$inst findITerm QN]
   if {[$output getNet] eq "NULL"} {
-    miss "QN of $name is open, not on a scan chain"
+    rule_break $name "QN of $name is open, not on a scan chain"
     continue
   }
-  set loads [chain_loads [$output getNet]]
   set links 0
-  foreach load $loads {
-    lassign $load type object
-    if {$type eq "pin" && (([[$object getMTerm] getName] eq "SI" && [scan_flop [$object getInst]]) \
-        || ([[$object getMTerm] getName] eq "A" && [string match scan_out_gate_* [[$object getInst] getName]]))} {
+  foreach load [chain_loads [$output getNet]] {
+    if {[scan_link $load]} {
       incr links
       continue
     }
-    miss "QN of $name reaches [source_text $load], which is no scan input"
+    rule_break $name "QN of $name reaches [source_text $load], which is no scan input"
   }
   if {$links != 1} {
-    miss "QN of $name reaches $links scan inputs, not one"
+    rule_break $name "QN of $name reaches $links scan inputs, not one"
   }
+}
+
+# A used flip-flop keeps its clock, scan enable and place in the chain: its SI follows and its QN leads to the
+# same chain neighbours as in the reference. Only D leaves the tie net, and QN gains functional loads.
+foreach entry $used_flops {
+  lassign $entry inst tie_net_name
+  set name [$inst getName]
+  set original [$reference findInst $name]
+
+  set found [source_of [$inst findITerm CLK] {^(BUF|INV|CKINV)}]
+  if {$found ne {port clk}} {
+    miss "CLK of used flip-flop $name is driven by [source_text $found], not by port clk through clock buffers and inverters"
+  }
+
+  set found [source_of [$inst findITerm SE] {^BUF}]
+  if {$found ne {port scan_en}} {
+    miss "SE of used flip-flop $name is driven by [source_text $found], not by port scan_en through buffers"
+  }
+
+  set found [source_of [$inst findITerm SI] {^(BUF|INV|HB)}]
+  if {![chained $found]} {
+    miss "SI of used flip-flop $name is driven by [source_text $found], not by a scan flop's QN or a scan_in port"
+  } elseif {$original ne "NULL"} {
+    set before [source_of [$original findITerm SI] {^(BUF|INV|HB)}]
+    if {[link_name $found] ne [link_name $before]} {
+      miss "SI of used flip-flop $name follows [link_name $found], not [link_name $before] as in the reference"
+    }
+  }
+
+  if {[net_name [[$inst findITerm D] getNet]] eq $tie_net_name} {
+    miss "D of used flip-flop $name is still on its tie net $tie_net_name"
+  }
+
+  set output [$inst findITerm QN]
+  set links [scan_links $output]
+  set functional 0
+  if {[$output getNet] ne "NULL"} {
+    foreach load [chain_loads [$output getNet]] {
+      if {[lindex $load 0] eq "fault"} {
+        miss "QN of used flip-flop $name reaches [source_text $load]"
+      } elseif {![scan_link $load]} {
+        incr functional
+      }
+    }
+  }
+  if {[llength $links] != 1} {
+    miss "QN of used flip-flop $name reaches [llength $links] scan inputs, not one"
+  } elseif {$original ne "NULL"} {
+    set before [scan_links [$original findITerm QN]]
+    if {[llength $before] == 1 && [link_name [lindex $links 0]] ne [link_name [lindex $before 0]]} {
+      miss "QN of used flip-flop $name leads to [link_name [lindex $links 0]], not to [link_name [lindex $before 0]] as in the reference"
+    }
+  }
+  if {!$functional} {
+    miss "QN of used flip-flop $name reaches no functional load"
+  }
+}
+
+# spares that break a rule of an unused spare but are not in the list
+if {$used_path ne ""} {
+  dict for {name text} $broken {
+    miss "$name is connected otherwise than an unused spare may be ($text), but is not in the list of used spares"
+  }
+}
+
+# dont_touch as the spare stage set it: gates, tie cells and tie nets on, flip-flops off
+# A used spare may have lost it, and so may a tie net that gave up a pin to the change.
+if {$dont_touch_path ne ""} {
+  dict for {name inst} $layout_spares {
+    if {![dict exists $dont_touch inst $name]} {
+      miss "the dont_touch table has no entry for $name"
+      continue
+    }
+    set flag [dict get $dont_touch inst $name]
+    if {[dict exists $used $name]} {
+      continue
+    }
+    set flop [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
+    if {$flop && $flag} {
+      miss "unused flip-flop $name is dont_touch, which the spare stage leaves off"
+    } elseif {!$flop && !$flag} {
+      miss "unused spare $name is not dont_touch"
+    }
+  }
+  dict for {name flag} [dict get $dont_touch inst] {
+    if {![dict exists $layout_spares $name]} {
+      miss "the dont_touch table names instance $name, which is no spare of the layout"
+    }
+  }
+
+  set tie_nets [dict create]
+  foreach cluster [dict keys $clusters] {
+    set net [$block findNet spare_${cluster}_low]
+    if {$net ne "NULL"} {
+      dict set tie_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $tie_nets {
+    if {![dict exists $dont_touch net $name]} {
+      miss "the dont_touch table has no entry for tie net $name"
+      continue
+    }
+    if {[dict get $dont_touch net $name]} {
+      continue
+    }
+    set kept [lmap iterm [$net getITerms] { pin_name $iterm }]
+    set lost {}
+    set original [$reference findNet $name]
+    if {$original ne "NULL"} {
+      foreach iterm [$original getITerms] {
+        if {[pin_name $iterm] ni $kept} {
+          lappend lost [pin_name $iterm]
+        }
+      }
+    }
+    if {![llength $lost]} {
+      miss "tie net $name is not dont_touch, though it kept every pin of the reference"
+    }
+  }
+  dict for {name flag} [dict get $dont_touch net] {
+    if {![dict exists $tie_nets $name]} {
+      miss "the dont_touch table names net $name, which is no spare tie net of the layout"
+    }
+  }
+}
+
+# used spares with their connections
+dict for {name pins} $used {
+  set inst [dict get $layout_spares $name]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend connections "[[$iterm getMTerm] getName] [net_name [$iterm getNet]]"
+  }
+  puts "spare check: used $name ([[$inst getMaster] getName]): [join $connections {, }]"
 }
 
 puts [format "spare check: %d clusters (%d of spare_kinds, %d of spare_interface_kinds), %d spare cells, %d flip-flops traced" \
   [dict size $clusters] [dict get $template_use spare_kinds] [dict get $template_use spare_interface_kinds] \
-  [dict size $layout_spares] [llength $flops]]
+  [dict size $layout_spares] [expr {[llength $flops] + [llength $used_flops]}]]
+if {$used_path ne ""} {
+  puts "spare check: [dict size $used] used spares of $used_path, every other spare held to the rules of an unused one"
+}
+if {$dont_touch_path ne ""} {
+  puts [format "spare check: dont_touch of %d spares and %d tie nets from %s" \
+    [dict size [dict get $dont_touch inst]] [dict size [dict get $dont_touch net]] $dont_touch_path]
+} else {
+  puts "spare check: dont_touch not checked, no table given"
+}
 puts "spare check: layout $layout_def, reference $reference_def"
 if {$misses} {
   puts "spare check: FAIL, $misses [expr {$misses == 1 ? {miss} : {misses}}]"

@@ -910,6 +910,10 @@ A change after release 2.1 keeps the base layers, pins and outline, and sign-off
 
 At 800 MHz a path between two registers of ``clk`` has 250 ps more, since the layout is the same, and a path from or to a pin gains less, because its budget is a share of the period. The resolve side and the snapshot read leave a metal-only change at 1 GHz about 27 to 30 ps, which is less than an RVT spare with a detour of wire costs at SS, so a fix there needs the LVT copies and a short route. The lookup pipeline from cycle 1 to cycle 5 has 48 ps and more, and the prediction outputs have 172 ps.
 
+The spare check judges a changed layout against the placed layout of release 2.1 with two more files from the change (make variables ``SPARE_USED`` and ``SPARE_DONT_TOUCH``). The list of used spares has one line for each signal pin of each spare that the change uses, with the instance, the pin and the net as the DEF writes it, or ``-`` for an open pin (``spare_c55_and2_0 A _00105_``). The dont_touch table has a line ``inst <name> <0 or 1>`` for every spare instance and ``net <name> <0 or 1>`` for every tie net of the changed database, because a DEF does not carry the flag. Fields are separated by spaces or tabs. An unreadable or empty file, or any line that does not parse, blank lines included, fails the check.
+
+Every spare of the placed layout must still stand at its place with its cell. A listed spare must have exactly the listed connections, which the check prints, and a listed gate that still has every input on the tie net and its output open fails. A used flip-flop must still be clocked by ``clk`` through the tree and take ``scan_en``, and it keeps its place in the chain, with the same scan neighbours at SI and QN as in the placed layout, while its D leaves the tie net and its QN gains at least one functional load. Every other spare is held to the rules of Connection and names, and one that breaks them fails the check once more by name, as a used spare that the list leaves out. Unused gates and tie cells must stay dont_touch and unused flip-flops free. A used spare may have lost the flag, and so may a tie net that gave up a pin to the change, but every other tie net must keep it. With the same list, ``make report-spares`` gives the used spares by kind and cluster and the free spares of each kind at every interface cluster and over the whole block.
+
 RTL freeze
 ----------
 

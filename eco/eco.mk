@@ -88,9 +88,10 @@ eco-synth: eco-sources
 eco-layout: build/bpu/6_final.gds eco-base eco-synth
 	@$(ECO_MAKE) gds
 
-# the changed netlist against the changed RTL
+# the changed netlist against the changed RTL, by way of the changed RTL's own synthesis: the RTL against
+# that netlist, and that netlist against the changed layout's
 eco-equivalence: eco-layout
-	@$(ECO_MAKE) final-equivalence
+	@$(ECO_MAKE) synth-equivalence layout-equivalence
 
 signoff: eco-layout
 	@$(ECO_MAKE) layout-signoff
@@ -109,4 +110,14 @@ views-2.1:
 
 check-views-2.1:
 	@$(MAKE) --no-print-directory layout-check-views
+endif
+
+# The spare flip-flop that holds the new CONTROL bit keeps its spare's name in the layout. The proofs read a
+# copy of the netlist in which it carries the RTL register's name.
+ifeq ($(BUILD),$(ECO_BUILD))
+FINAL_EQUIV_SED = $(ECO_BUILD)/eq_names.sed
+
+$(ECO_BUILD)/eq_names.sed: $(ECO_BUILD)/5_5_eco.odb
+	@awk '$$1 == "register" { printf "s/ %s / \\\\u_regs.train_mispredict_only$$_DFFE_PP_  /\n", $$3; found = 1 } \
+	  END { exit !found }' $(ECO_BUILD)/reports/change_places.txt > $@ || { rm -f $@; echo "no register in the change's places"; exit 1; }
 endif

@@ -150,7 +150,8 @@ proc move_load {iterm net} {
 set register_port {register_port_decode control_and_id}
 
 # CONTROL.TRAIN_MISPREDICT_ONLY: a spare flip-flop whose QN gives the complement, loaded from write data bit 2
-# with CONTROL's load enable, which the reset also raises while the write data is gated by the reset
+# with CONTROL's load enable, which the reset also raises while the write data is gated by the reset. The
+# gated write data of the other CONTROL bits has wire on M5, so the bit takes a gate of its own.
 set control_place [middle [list [register u_regs.predict_disable] [register u_regs.train_enable]]]
 set flag_register [take_spare register sdff $control_place $register_port]
 set register_place [centre $flag_register]
@@ -158,8 +159,9 @@ set state_n [pin_net $flag_register QN]
 note_net $state_n tapped
 set next [new_net train_mispredict_only_next]
 set state [new_net train_mispredict_only]
-set write_data [pin_net [find_cell AND2* [list A $write_data_2 B $reset_n] {write data bit 2 gated by the reset}] Y]
+set write_data [new_net train_mispredict_only_data]
 connect_spare $flag_register [list D $next]
+connect_spare [take_spare write_data and2 $register_place $register_port] [list A $write_data_2 B $reset_n Y $write_data]
 connect_spare [take_spare state_inverter inv $register_place $register_port] [list A $state_n Y $state]
 connect_spare [take_spare next_state ao22 $register_place $register_port] \
   [list A1 $control_load A2 $write_data B1 $control_hold B2 $state Y $next]
@@ -212,8 +214,9 @@ close $channel
 set channel [open $build_dir/reports/change_spares.txt w]
 foreach inst $used {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
-    puts $channel "[$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]"
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+    puts $channel "[$inst getName] [[$iterm getMTerm] getName] $net"
   }
 }
 close $channel

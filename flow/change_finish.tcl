@@ -127,6 +127,20 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# dont_touch of every spare and tie net, which the DEF does not carry, for the spare check
+set channel [open $build_dir/reports/spare_dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    puts $channel "inst [$inst getName] [$inst isDoNotTouch]"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    puts $channel "net [$net getName] [$net isDoNotTouch]"
+  }
+}
+close $channel
+
 # layers of the change's wiring
 set layers [dict create]
 set shape [odb::new_dbShape]

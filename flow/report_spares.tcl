@@ -15,6 +15,14 @@ foreach file [list $::env(REPORT_DEF) $::env(REPORT_SPEF) $::env(SPARE_TABLE) {*
 }
 set ::env(BUILD_DIR) [file dirname $::env(REPORT_DEF)]
 source flow/settings.tcl
+source flow/spare_lists.tcl
+
+# spares that a metal-only change uses, where it gives its list
+set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used_names {}
+if {$used_path ne "" && [catch {dict keys [read_used_spares $used_path]} used_names]} {
+  fail $used_names
+}
 
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
@@ -99,6 +107,19 @@ foreach inst [$block getInsts] {
 }
 if {![llength $spares]} {
   fail "$::env(REPORT_DEF) holds no spare cells"
+}
+set used [dict create]
+foreach name $used_names {
+  set inst [$block findInst $name]
+  set index [lsearch -exact -index 0 $spares $inst]
+  if {$inst eq "NULL" || $index < 0} {
+    fail "the list of used spares names $name, which is no spare of $::env(REPORT_DEF)"
+  }
+  lassign [lindex $spares $index] inst cluster kind
+  if {$kind eq "tielo"} {
+    fail "the list of used spares names the tie cell $name"
+  }
+  dict set used $name [list $cluster $kind]
 }
 
 # cluster centres as the stage takes them, the mean of its cells' centres; a cluster is full when it holds at
@@ -254,6 +275,59 @@ foreach vt [lsort [dict keys $by_flavour]] {
 }
 puts $out ""
 
+# spares used by a change, and what is left
+if {$used_path ne ""} {
+  puts $out "Spares used by the change, from $used_path"
+  puts $out [format "  %-8s %-22s %-10s %5s  %s" cluster role kind used cells]
+  set by_cluster [dict create]
+  dict for {name entry} $used {
+    dict lappend by_cluster $entry $name
+  }
+  foreach key [lsort -index 0 [lsort -index 1 [dict keys $by_cluster]]] {
+    lassign $key cluster kind
+    set names [lsort [dict get $by_cluster $key]]
+    puts $out [format "  %-8s %-22s %-10s %5d  %s" $cluster [dict get $roles $cluster] $kind [llength $names] [join $names {, }]]
+  }
+  puts $out [format "  %-8s %-22s %-10s %5d" total "" "" [dict size $used]]
+  set by_kind [dict create]
+  dict for {name entry} $used {
+    dict incr by_kind [lindex $entry 1]
+  }
+  puts $out "  by kind: [join [lmap kind [lsort [dict keys $by_kind]] { format "%s %d" $kind [dict get $by_kind $kind] }] {, }]"
+  puts $out ""
+
+  # free and held cells by kind at each interface cluster and over all clusters
+  set interface_clusters [lsort [dict keys [dict filter $roles script {cluster role} { expr {$role ni {grid reach}} }]]]
+  set held [dict create]
+  set free [dict create]
+  foreach spare $spares {
+    lassign $spare inst cluster kind
+    foreach place [list $cluster all] {
+      dict incr held [list $place $kind]
+      if {![dict exists $used [$inst getName]]} {
+        dict incr free [list $place $kind]
+      }
+    }
+  }
+  puts $out "Spares left by kind: free of held, at each interface cluster and over all clusters"
+  foreach cluster $interface_clusters {
+    puts $out [format "  %-8s %s" $cluster [dict get $roles $cluster]]
+  }
+  set line [format "  %-10s" kind]
+  foreach place [concat $interface_clusters all] {
+    append line [format " %9s" $place]
+  }
+  puts $out $line
+  foreach {kind master count} $spare_kinds {
+    set line [format "  %-10s" $kind]
+    foreach place [concat $interface_clusters all] {
+      append line [format " %9s" "[value_or $free 0 [list $place $kind]]/[value_or $held 0 [list $place $kind]]"]
+    }
+    puts $out $line
+  }
+  puts $out ""
+}
+
 # share of the final cell count
 set spare_count [llength $spares]
 puts $out "Share of the final cells"
@@ -309,6 +383,9 @@ puts $out "Interface groups: spares within [format %.0f $spare_reach] um of the 
 puts $out "  Metric: Euclidean, from the centre of the middle register (the register nearest the median x and median y"
 puts $out "  of the group, as the spare stage takes it) to the centre of each spare cell. Needed: twice the change of"
 puts $out "  release 1.1."
+if {[dict size $used]} {
+  puts $out "  The spares in the list of used spares are left out."
+}
 dict for {group members} $interface_groups {
   if {![llength $members]} {
     fail "no registers of $group"
@@ -346,7 +423,7 @@ dict for {group members} $interface_groups {
   foreach spare $spares {
     lassign $spare inst cluster kind
     lassign [centre $inst] x y
-    if {$kind ne "tielo" && hypot($x - $mx, $y - $my) <= $spare_reach} {
+    if {$kind ne "tielo" && ![dict exists $used [$inst getName]] && hypot($x - $mx, $y - $my) <= $spare_reach} {
       dict incr near $kind
     }
   }
@@ -382,7 +459,7 @@ dict for {group members} $interface_groups {
     foreach spare $spares {
       lassign $spare spare_inst cluster kind
       lassign [centre $spare_inst] x y
-      if {hypot($x - $rx, $y - $ry) <= $spare_reach} {
+      if {![dict exists $used [$spare_inst getName]] && hypot($x - $rx, $y - $ry) <= $spare_reach} {
         dict incr around $kind
       }
     }
@@ -476,9 +553,15 @@ if {$moved >= 0.001} {
 
 # Each cell takes the nearest unused spare of its kind. An LVT copy stands in for an inverter, NAND2 or NOR2
 # only where it is nearer than every unused RVT spare of the kind.
-set used [dict create]
+set taken [dict create]
+dict for {name entry} $used {
+  dict set taken [$block findInst $name] 1
+}
 set distances {}
 puts $out "The change of release 1.1 on these spares (cells in the order of the change script)"
+if {[dict size $used]} {
+  puts $out "  The spares in the list of used spares are taken already and left out."
+}
 puts $out "  Target: the mean of the registers that the cell connects to and of the targets of the change's other cells"
 puts $out "  that it connects to, repeated until settled. Distance: Euclidean, target to the spare's centre."
 puts $out [format "  %-30s %-6s %16s  %-24s %8s" cell kind target spare distance]
@@ -487,7 +570,7 @@ foreach {cell kind named neighbours} $change {
   set best ""
   foreach spare $spares {
     lassign $spare inst cluster spare_kind
-    if {$spare_kind ni [list $kind ${kind}_lvt] || [dict exists $used $inst]} {
+    if {$spare_kind ni [list $kind ${kind}_lvt] || [dict exists $taken $inst]} {
       continue
     }
     lassign [centre $inst] x y
@@ -500,7 +583,7 @@ foreach {cell kind named neighbours} $change {
     fail "no unused spare of kind $kind for $cell"
   }
   lassign $best inst distance spare_kind
-  dict set used $inst 1
+  dict set taken $inst 1
   lappend distances $distance
   puts $out [format "  %-30s %-6s %16s  %-24s %8.1f%s" $cell $kind [format "(%.1f, %.1f)" $tx $ty] [$inst getName] $distance \
     [expr {$spare_kind ne $kind ? "  (LVT copy, nearer than every RVT one)" : ""}]]

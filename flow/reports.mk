@@ -148,11 +148,16 @@ report-resolve: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 
 # spare clusters, kinds, reach and the change of release 1.1 on the final layout, with leakage and an estimate of
 # the spare instances' power from the typical libraries
+# With the list of used spares of a metal-only change (SPARE_USED, as the spare check takes it), the report also
+# gives the used spares by kind and cluster and the free ones at each interface cluster.
 SPARE_REPORT_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(call seq_libs,TT,$(LAYOUT_VTS)) $(MACRO_LIBS)
+SPARE_REPORT_DEF ?= $(BUILD)/6_final.def
+SPARE_REPORT_SPEF ?= $(BUILD)/6_final.spef
+SPARE_TABLE ?= $(REPORT_DIR)/spares.tsv
 
 report-spares:
 	@mkdir -p $(REPORT_DIR)
-	@REPORT_DEF=$(BUILD)/6_final.def REPORT_SPEF=$(BUILD)/6_final.spef SPARE_TABLE=$(REPORT_DIR)/spares.tsv \
+	@REPORT_DEF=$(SPARE_REPORT_DEF) REPORT_SPEF=$(SPARE_REPORT_SPEF) SPARE_TABLE=$(SPARE_TABLE) SPARE_USED=$(SPARE_USED) \
 	  REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(SPARE_REPORT_LIBS)" REPORT_OUT=$(REPORT_DIR)/spares.txt \
 	  openroad -no_splash -threads 1 -exit flow/report_spares.tcl > $(REPORT_DIR)/spares.log 2>&1 \
 	  || { grep -v '^\[' $(REPORT_DIR)/spares.log | tail -5; exit 1; }

@@ -45,7 +45,7 @@ to_ns = 2567.5
 # the change reroutes only its own nets, which the change stage reports (build/eco/reports/change_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 21
 
 [[goal]]
 figure = "cells_added"

@@ -48,7 +48,7 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Spare cells and the clock tree
 
-Each cluster holds one scan flip-flop, three inverters, one each of NAND2, NOR2, AND2, OR2, AND3, AND4, AO22, OA21 and XOR2, a strong buffer, a hold delay cell, LVT copies of an inverter, a NAND2 and a NOR2, and a tie-low cell that holds every spare input. The four clusters at the interface registers hold twice the change of release 1.1. The stage that places them, `flow/spares.tcl`, finds its grid, macros, halos, regions and interface registers by query, after global placement and ahead of the scan stitching, so the spare flip-flops are clocked by `clk` when the tree is built and sit in the chains. `make check-spares` fails on a spare that is missing, moved or connected to anything but its tie cell, its clock leaf, the scan enable and its chain, and CI shows it refusing three bad layouts. The specification describes them and how a metal-only change uses them (Braniewo BPU design specification, Spare cells).
+Each cluster holds one scan flip-flop, three inverters, one each of NAND2, NOR2, AND2, OR2, AND3, AND4, AO22, OA21 and XOR2, a strong buffer, a hold delay cell, LVT copies of an inverter, a NAND2 and a NOR2, and a tie-low cell that holds every spare input. The four clusters at the interface registers hold twice the change of release 1.1. The stage that places them, `flow/spares.tcl`, finds its grid, macros, halos, regions and interface registers by query, after global placement and ahead of the scan stitching, so the spare flip-flops are clocked by `clk` when the tree is built and sit in the chains. `make check-spares` fails on a spare that is missing, moved or connected to anything but its tie cell, its clock leaf, the scan enable and its chain, and CI shows it refusing three bad layouts. For a metal-only change it also takes the change's list of used spares and dont_touch table, holds each used spare to its listed connections and every other spare to these rules, and CI shows it refusing a used spare left out of the list among six bad inputs. The specification describes them and how a metal-only change uses them (Braniewo BPU design specification, Spare cells).
 
 The tree is built again for the new placement and held to the insertion windows and skew bounds of release 2.0, none raised. The skew of 2.0 had two causes. Each memory's clock buffer tapped a register leaf chosen by the memory's corner, which left a long wire on a balanced net, and the tree builder hangs plain register leaves on buffers that also drive clock gates, so those registers arrive a gate's delay early. The first is removed: each memory's buffer now taps the leaf nearest it. The second is not: every remedy tried on this placement widened the spread (run record r27 to r30). With the register port's leaves split as well, the register skew is 66.0 ps at SS and 36.0 ps at FF, down from 68.9 and 40.5 ps, and above the 52.7 ps of release 1.2.
 
@@ -115,7 +115,7 @@ The sign-off command `signoff` is a tool that this project needs; only its SIGNO
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `flavours`, `eco`, `final`, `gds` | The stages of the flow, each saving a database and a DEF under `build/bpu`. The flavour stage changes the threshold flavour of cells on the paths that still miss and lists each change; the ECO stage repairs setup, hold, slew and capacitance on the routed block where they miss, and reports each change |
 | `make signoff` | Everything from a clean checkout, the whole sign-off of the routed block at both grades, then the project's own checks (SLVT share, floorplan and scan targets, pins of the pin plan, scan shift through every chain, the spare cells against the placed layout, four-state outputs after reset, the power window of each grade against the testbench) and, at each grade, clock insertion and skew against the windows of release 2.0 and the reports of exception coverage and of the slack of each risk, stage and unit |
 | `make views`, `make check-views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and standalone SDC of each grade, mode and corner, and their comparison with the routed block |
-| `make report-spares` | Clusters, spare cells by kind and flavour, distances to the functional cells and interface registers, and the change of release 1.1 mapped onto the spares |
+| `make report-spares` | Clusters, spare cells by kind and flavour, distances to the functional cells and interface registers, and the change of release 1.1 mapped onto the spares. With a metal-only change's list of used spares (`SPARE_USED=...`), also the spares used by kind and cluster and those left at each interface cluster |
 | `make report-resolve GRADE=...` | Setup of the routed block with the resolve inputs at 680 ps in place of the grade's budget |
 | `make ir`, `make ir-feeds`, `make ir-reset-walk`, `make ir-reset-walk-study`, each with `GRADE=...` | The static drop, the supply feed study and the drop during the reset walk, with the memories' planned power of the grade |
 | `make pin-table`, `make pin-plan PIN_PLAN_DEF=...` | The pin table of the integration notes, and the pin plan of the floorplan written from a final DEF (release 1.0's, for the plan in `flow/pin_plan.tcl`) |
