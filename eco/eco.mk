@@ -121,3 +121,10 @@ $(ECO_BUILD)/eq_names.sed: $(ECO_BUILD)/5_5_eco.odb
 	@awk '$$1 == "register" { printf "s/ %s / \\\\u_regs.train_mispredict_only$$_DFFE_PP_  /\n", $$3; found = 1 } \
 	  END { exit !found }' $(ECO_BUILD)/reports/change_places.txt > $@ || { rm -f $@; echo "no register in the change's places"; exit 1; }
 endif
+
+# the changed block with the spares and wiring of the change drawn over faint cells
+runs/bpu_change.png: $(ECO_BUILD)/6_final.odb flow/picture_change.py
+	PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_LEFS="$(KLAYOUT_LEFS)" \
+	  PICTURE_NETS=$(ECO_BUILD)/reports/change_nets.txt PICTURE_SPARES=$(ECO_BUILD)/reports/change_spares.txt \
+	  $(PYTHON_EXE) flow/picture_change.py > $(ECO_BUILD)/logs/picture_change.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/logs/picture_change.log; exit 1; }
