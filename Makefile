@@ -248,6 +248,7 @@ layout-signoff: $(BUILD)/6_final.gds
 	  echo "$$grade: exception coverage"; $(MAKE) --no-print-directory report-exceptions GRADE=$$grade || status=1; \
 	  echo "$$grade: slack of each risk and stage"; $(MAKE) --no-print-directory report-stages GRADE=$$grade || status=1; \
 	done; \
+	$(if $(SIGNOFF_SUFFIX),echo "endpoint slacks against release 2.1"; $(MAKE) --no-print-directory compare-with-2.1 || status=1;) \
 	exit $$status
 
 # the feed points of the sign-off drop analysis, in the configuration's form
@@ -273,3 +274,4 @@ include flow/ir.mk
 include flow/reports.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/compare.mk

@@ -70,7 +70,9 @@
       "+test=loop",
       "+test=regport",
       "+test=reset",
-      "+test=transfer_reset"
+      "+test=transfer_reset",
+      "+test=mispredict_only",
+      "+test=regport_phase"
     ]
   },
   "spec": "doc/spec.rst",

@@ -128,3 +128,21 @@ runs/bpu_change.png: $(ECO_BUILD)/6_final.odb flow/picture_change.py
 	  PICTURE_NETS=$(ECO_BUILD)/reports/change_nets.txt PICTURE_SPARES=$(ECO_BUILD)/reports/change_spares.txt \
 	  $(PYTHON_EXE) flow/picture_change.py > $(ECO_BUILD)/logs/picture_change.log 2>&1 \
 	  || { tail -5 $(ECO_BUILD)/logs/picture_change.log; exit 1; }
+
+# every endpoint's slack on the changed layout against release 2.1's, at both grades, with the sign-off
+# extraction of each layout; the extraction of release 2.1 serves both grades
+ifeq ($(BUILD),$(ECO_BUILD))
+BASE_SIGNOFF = build/signoff/base-2.1
+
+.PHONY: compare-with-2.1
+
+compare-with-2.1:
+	@signoff run signoff/bpu_1000.toml --only parasitics -j $(THREADS) --out $(BASE_SIGNOFF) > $(BASE_SIGNOFF).txt 2>&1 \
+	  || { tail -5 $(BASE_SIGNOFF).txt; exit 1; }
+	@grep -q '^PASS  parasitics' $(BASE_SIGNOFF).txt || { tail -5 $(BASE_SIGNOFF).txt; exit 1; }
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory report-slack-compare GRADE=$$grade COMPARE_BEFORE=$(BASE_SIGNOFF) \
+	    COMPARE_AFTER=build/signoff/$$grade-eco > $(LOGS)/slack_compare_$$grade.log 2>&1 || status=1; \
+	  tail -1 $(LOGS)/slack_compare_$$grade.log | sed "s/^/$$grade: /"; \
+	done; exit $$status
+endif

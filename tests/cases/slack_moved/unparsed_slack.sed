@@ -1,0 +1,2 @@
+# deliberate test input: the first endpoint slack of a session written with its unit
+2s/$/ps/
