@@ -13,6 +13,7 @@ SIGNOFF_OUT_SUFFIX = -eco
 SPARE_REFERENCE = build/bpu/3_place.def
 SPARE_USED = $(ECO_BUILD)/reports/change_spares.txt
 SPARE_DONT_TOUCH = $(ECO_BUILD)/reports/spare_dont_touch.txt
+SPARE_TABLE = build/bpu/reports/spares.tsv
 SCAN_DIR = $(ECO_BUILD)/scan
 FOUR_STATE_DIR = $(ECO_BUILD)/four-state
 EQUIV_DIR = $(ECO_BUILD)/eq

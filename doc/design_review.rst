@@ -319,3 +319,49 @@ Release 2.1 is a respin of the base layers of release 2.0 that adds spare cells 
      - Low
      - None. Each of those registers has twice the change within 25 um of itself from the grid clusters. The integration notes (Port timing) give their places.
      - ``make report-spares``, run r28
+
+Release 2.2
+-----------
+
+Release 2.2 is the first metal-only change on the base layers of release 2.1. It adds CONTROL.TRAIN_MISPREDICT_ONLY and raises the ID to 0x42505503. The plan of the change was reviewed against the requirements, the spare-cell plan, the register, sum and record RTL, the reserve and spare reports of run r28 and the change script of release 1.1, and rows W1 to W3 are its findings. Rows X1 to X5 were found while the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - W1. The spare stage sets dont_touch on every spare gate and tie net, and the routed database keeps the flag, so moving the first spare input off its tie net stops with the database's refusal.
+     - Medium
+     - The change stage clears dont_touch only on the spares that it uses and on the tie nets that it edits. Every unused gate, tie cell and tie net keeps it, and the unused flip-flops stay free as in release 2.1.
+     - The change stage on the rebuilt layout of release 2.1. ``make check-spares`` on the changed layout reads the dont_touch table of the changed database and holds every unused spare to it, run r32
+   * - W2. With only the new and cut nets routed and every other net held, the held branch of a tie net still covers the input that the change moved onto a functional net, which is a short to the tie cell.
+     - High
+     - Every tie net that gives up a pin is a net of the change. Its wiring is removed and routed again, and the change stage lists it (3 tie nets of 21 nets).
+     - Routing, LVS and the frozen check of the sign-off at both grades, run r32. ``make check-spares`` finds every unused input still on its tie net
+   * - W3. The nets that the change taps gain pins and wire, so paths from them move by several ps although they pass no changed cell, and a bound of 1 ps on every other endpoint fails on a layout that meets timing.
+     - Medium
+     - Every path through a net whose pins or wiring change is a path of the change and is judged against the reserve of release 2.1. Only endpoints whose paths touch no such net are held to 1 ps, and coupling victims are listed with the extractor's figures.
+     - ``make compare-with-2.1`` (in ``make signoff``), every endpoint at SS and FF in both modes at both grades, run r32. ``make test-slack-compare`` refuses a layout with capacitance added to nets that no change lists
+   * - X1. The gated write data of the other CONTROL bits (``u_regs._0562_``) has a via to M5 and wire on M5 in release 2.1. Tapping it for the new bit removed that wire, and the frozen check failed on M5 and V4.
+     - Medium
+     - The new bit takes a spare AND2 of its own on write data bit 2 and the reset's complement, whose wires lie on M4 and below. Every net of the change had its wire on M4 and below in release 2.1, and is routed on M2 to M4, so the masks of V4 to M9 are those of release 2.1.
+     - Frozen check at both grades (layers V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 unchanged), run r32
+   * - X2. The flag that the records keep leaves the threshold compare on a net of 55 um with wire on M4 to M6. A gate on that net would change the masks of M5 and M6.
+     - Low
+     - The bit joins the compare's own output, the complement of the flag, by a spare OR2 beside the compare, ahead of the inverter that drives the flag. That net has wire on M4 and below. The bit is carried there from the register port by a spare strong buffer over about 141 um, a quasi-static path.
+     - ``make report-change-survey`` (slack and free spares at the points of the change on release 2.1), run r32
+   * - X3. The proof of the changed layout's netlist against the changed RTL ended with no answer (exit 2), with or without the synthesis stages of release 2.1 or of the changed RTL as hints and with the resets named, because the generated names of the changed RTL's reference differ from those that the stages of release 2.1 give.
+     - Medium
+     - The equivalence is proved in two steps that each pass: the changed RTL against its own synthesis, and that synthesis against the changed layout's netlist, with the spare flip-flop renamed to its RTL register in the copy that the proof reads. The sign-off command's equivalence and RTL checks, which compare the changed layout with the resynthesized netlist and with the changed RTL, pass at both grades.
+     - ``make eco-equivalence``, run r32. Sign-off equiv and rtl checks, run r32
+   * - X4. The constraints take the port budgets from the register nearest the mean clock arrival. The change's wire next to the clock tree moved the mean by less than 0.1 ps, the constraints picked another register at 1 GHz, and every port path moved by about 1.1 ps at SS although no net of it changed.
+     - Low
+     - None in the design. The slack comparison reads the reference register and its early and late arrivals on each layout and accepts a port path that moves by no more than that register's change.
+     - ``make compare-with-2.1``, run r32
+   * - X5. The sign-off command allows at most 12 testbench runs, and the changed bench had 14.
+     - Low
+     - The patched bench runs the three seeds of ``test=random`` in one run, each seed from both resets at the ``clk`` cycle and ``cfg_clk`` phase of a run of its own, so the changed copy has 12 runs with the stimulus of all 14. The summary line of each seed equals that of the separate run at 1.25, 1.111 and 1.0 ns. Under the sign-off command's gate-level simulation the later seeds start from the state that the earlier left, cleared by the resets, and not from a random or all-ones state of their own.
+     - Sign-off design and bench checks on the changed copy, run r33

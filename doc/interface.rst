@@ -1,7 +1,7 @@
 Braniewo BPU interface
 ======================
 
-The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes releases 1.1, 1.2 and 2.0, which have the same function, registers and ID (0x42505502). The revision in ID counts changes of function. Release 1.2, a new layout of the same design, has none, and neither has release 2.0, which is one layout signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz) and at 1.25 ns (800 MHz). The two grades differ only in the ``clk`` period and the port timing that follows it. Release 1.0 differs only in the ID register and in CONTROL bit 1, as the register table states.
+The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 2.2, the current revision, whose ID reads 0x42505503 (revision 3). Release 2.2 adds CONTROL bit 2, TRAIN_MISPREDICT_ONLY, to the function of releases 1.1 to 2.1 and raises the revision. Nothing else changes at the pins, cycle for cycle. Releases 1.1 to 2.1 read 0x42505502 in ID and 0 in CONTROL bit 2, and ignore a write to that bit. The revision in ID counts changes of function. Release 1.2, a new layout of the same design, has none, and neither have release 2.0, which is one layout signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz) and at 1.25 ns (800 MHz), nor release 2.1, which adds spare cells to that layout. The two grades differ only in the ``clk`` period and the port timing that follows it. Release 1.0 differs from release 1.1 only in the ID register and in CONTROL bit 1, as the register table states.
 
 Ports
 -----
@@ -216,7 +216,7 @@ Resolve
 
 The branch unit presents a resolve by holding ``res_valid`` high for one cycle with ``res_tag``, ``res_taken`` and ``res_mispredict``. A resolve is accepted when the tag's prediction has been registered (its *predicted* state is set) and the tag has not been resolved since. Any other resolve is ignored and has no effect.
 
-An accepted resolve with ``res_mispredict`` high, or of a branch whose prediction had low confidence (``prd_conf`` below the THRESHOLD register at the time of the prediction), schedules a training update toward ``res_taken``, unless CONTROL.TRAIN_ENABLE is 0.
+An accepted resolve with ``res_mispredict`` high, or of a branch whose prediction had low confidence (``prd_conf`` below the THRESHOLD register at the time of the prediction), schedules a training update toward ``res_taken``, unless CONTROL.TRAIN_ENABLE is 0. A prediction formed while CONTROL.TRAIN_MISPREDICT_ONLY applies never counts as low confidence (see Training on mispredicts only).
 
 An accepted resolve with ``res_mispredict`` high in cycle *R* starts a repair:
 
@@ -224,6 +224,39 @@ An accepted resolve with ``res_mispredict`` high in cycle *R* starts a repair:
 * Every lookup sampled at the end of cycle *R* or earlier whose prediction is still in the pipeline is squashed. Its changes at the end of cycle *R* itself still take place, and the younger-tag clear wins over a predicted state that it sets there. After the end of cycle *R* it still gives its prediction but changes no history, recency stack, counter or tag state.
 * At the end of cycle *R* + 1 the global and path history, the recency stack and the loop and backward-branch counters are restored to their values just after the resolved branch's own lookup, with the branch's direction in the history corrected to ``res_taken``.
 * The first lookup presented in cycle *R* + 1 is hashed with the repaired state.
+
+Training on mispredicts only
+----------------------------
+
+CONTROL.TRAIN_MISPREDICT_ONLY lets software keep the weights of branches that are already predicted correctly, and cut the training writes that share the memories' single ports with lookups. While it applies, a correctly predicted branch is not trained even when its prediction had low confidence. A mispredicting resolve trains as before.
+
+The bit acts on the prediction, as PREDICT_DISABLE does. The block keeps a low-confidence flag for every prediction in the branch's record, and the bit clears that flag for a prediction formed while it is 1. It applies to a lookup sampled at the end of cycle *c* when it is 1 in cycle *c* + 5. A write performed in cycle *W* therefore first applies to the lookup sampled at the end of cycle *W* - 4, and not to the one sampled at the end of *W* - 5. The resolve finds the flag as the prediction left it. A prediction formed before the write keeps its flag and trains on it, even when it resolves after the write, and a prediction formed while the bit was 1 does not train on low confidence after the bit is cleared.
+
+TRAIN_ENABLE is still taken at the resolve, so the two bits combine as follows for an accepted resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRAIN_ENABLE at the resolve
+     - TRAIN_MISPREDICT_ONLY at the prediction
+     - Mispredicting resolve
+     - Correct resolve of a prediction with low confidence
+   * - 0
+     - 0 or 1
+     - Not trained
+     - Not trained
+   * - 1
+     - 0
+     - Trained
+     - Trained
+   * - 1
+     - 1
+     - Trained
+     - Not trained
+
+PREDICT_DISABLE does not change these rules. Because ``res_mispredict`` is reported against the delivered direction, a taken branch whose prediction was disabled resolves as mispredicted and trains toward taken with either value of TRAIN_MISPREDICT_ONLY, and a branch that is not taken resolves as correct and follows the last column.
+
+The event counters keep their definitions and count what takes place. While the bit applies only mispredicting resolves schedule updates, so TRAINED, DROPPED, LARGE_WRITES_0 to LARGE_WRITES_3 and LARGE_SKIPPED grow more slowly. LOOKUPS and REPAIRS do not depend on the bit. A reset of the ``clk`` domain clears the bit with the other CONTROL bits, so the predictions formed after the reset keep their flags until the bit is written again.
 
 Interface rules
 ---------------
@@ -260,7 +293,7 @@ Where requests meet
    * - Mispredicting resolves in consecutive cycles, younger first
      - Both are accepted. The younger one's repair is applied at the end of *R* + 1 and the older one's at the end of *R* + 2, which wins.
    * - A register write and the predictions in flight
-     - A THRESHOLD write performed in ``clk`` cycle *W* applies to every prediction delivered in cycle *W* + 2 or later. So does the PREDICT_DISABLE bit of a CONTROL write, whose first affected lookup is the one sampled at the end of cycle *W* - 4. The TRAIN_ENABLE bit of a CONTROL write applies to resolves presented in cycle *W* + 1 or later.
+     - A THRESHOLD write performed in ``clk`` cycle *W* applies to every prediction delivered in cycle *W* + 2 or later. So do the PREDICT_DISABLE and TRAIN_MISPREDICT_ONLY bits of a CONTROL write, whose first affected lookup is the one sampled at the end of cycle *W* - 4. The TRAIN_ENABLE bit of a CONTROL write applies to resolves presented in cycle *W* + 1 or later.
    * - A snapshot read by a resolve and a snapshot write by a lookup of the same tag
      - Cannot meet under rules 3 and 4. A read in the cycle of the write returns the old snapshot.
    * - A pending update and a lookup that reuses its tag
@@ -289,18 +322,18 @@ Addresses are word addresses. Reads of an unlisted address return 0 and writes t
    * - 0x00
      - ID
      - RO
-     - 0x42505502
-     - Identification. Bits 7:0 are the block's revision, 0x02 in releases 1.1, 1.2 and 2.0 (0x42505501, revision 0x01, in release 1.0)
+     - 0x42505503
+     - Identification. Bits 7:0 are the block's revision, 0x03 in release 2.2 (0x42505502 in releases 1.1 to 2.1, 0x42505501 in release 1.0)
    * - 0x01
      - CONTROL
      - RW
      - 0x00000001
-     - Bit 0 TRAIN_ENABLE. Bit 1 PREDICT_DISABLE (from release 1.1; in release 1.0 it reads 0 and a write to it is ignored). Other bits read 0
+     - Bit 0 TRAIN_ENABLE. Bit 1 PREDICT_DISABLE (from release 1.1, in release 1.0 it reads 0 and a write to it is ignored). Bit 2 TRAIN_MISPREDICT_ONLY (from release 2.2, in earlier releases it reads 0 and a write to it is ignored). Other bits read 0
    * - 0x02
      - THRESHOLD
      - RW
      - 0x00000018
-     - Bits 9:0, the confidence below which a correctly predicted branch is still trained. Other bits read 0
+     - Bits 9:0, the confidence below which a correctly predicted branch is still trained while TRAIN_MISPREDICT_ONLY is 0. Other bits read 0
    * - 0x03
      - CONFIG
      - RO

@@ -195,6 +195,13 @@ The history stays on the path that the core fetches whatever the bit does. Each 
 
 The branch record keeps its hash pointer, push pointer and low-confidence flag as before. Training decides on ``res_mispredict`` and the low-confidence flag, so while the bit applies it trains the branches that the core found mispredicted, which are those actually taken, and the low-confidence ones. Outside low confidence it therefore moves weights only toward taken: a not-taken branch whose sum favours taken is not trained, and a taken branch is trained at every resolve. The perceptron's own rule would need the sign of the sum in every record, which the change does not add.
 
+Training on mispredicts only
+----------------------------
+
+Release 2.2 adds CONTROL.TRAIN_MISPREDICT_ONLY, a register of the ``clk`` domain loaded by a CONTROL write from write data bit 2 and cleared by reset, as the other CONTROL bits are. It acts where PREDICT_DISABLE does, in cycle 5: while it is 1 the low-confidence flag that the record keeps for the prediction is written as 0, so the branch trains only if it resolves as mispredicted. The magnitude, the threshold compare and the output ``prd_conf`` are left alone. A write in cycle *W* therefore first applies to the lookup sampled at the end of cycle *W* - 4, and a prediction formed before the write keeps the flag that it was given. TRAIN_ENABLE is still taken at the resolve, and the event counters count what takes place. The Braniewo BPU interface (Training on mispredicts only) gives the combinations.
+
+The logic is one gate on the flag, the bit's register and its read-back, and bit 0 of ID. Release 2.2 builds it from spare cells on the base layers of release 2.1 (see The first metal-only change), and the RTL of release 2.1 with a patch stands for it in simulation, synthesis and equivalence.
+
 Training
 --------
 
@@ -913,6 +920,57 @@ At 800 MHz a path between two registers of ``clk`` has 250 ps more, since the la
 The spare check judges a changed layout against the placed layout of release 2.1 with two more files from the change (make variables ``SPARE_USED`` and ``SPARE_DONT_TOUCH``). The list of used spares has one line for each signal pin of each spare that the change uses, with the instance, the pin and the net as the DEF writes it, or ``-`` for an open pin (``spare_c55_and2_0 A _00105_``). The dont_touch table has a line ``inst <name> <0 or 1>`` for every spare instance and ``net <name> <0 or 1>`` for every tie net of the changed database, because a DEF does not carry the flag. Fields are separated by spaces or tabs. An unreadable or empty file, or any line that does not parse, blank lines included, fails the check.
 
 Every spare of the placed layout must still stand at its place with its cell. A listed spare must have exactly the listed connections, which the check prints, and a listed gate that still has every input on the tie net and its output open fails. A used flip-flop must still be clocked by ``clk`` through the tree and take ``scan_en``, and it keeps its place in the chain, with the same scan neighbours at SI and QN as in the placed layout, while its D leaves the tie net and its QN gains at least one functional load. Every other spare is held to the rules of Connection and names, and one that breaks them fails the check once more by name, as a used spare that the list leaves out. Unused gates and tie cells must stay dont_touch and unused flip-flops free. A used spare may have lost the flag, and so may a tie net that gave up a pin to the change, but every other tie net must keep it. With the same list, ``make report-spares`` gives the used spares by kind and cluster and the free spares of each kind at every interface cluster and over the whole block.
+
+The first metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds CONTROL.TRAIN_MISPREDICT_ONLY and raises ID to 0x42505503 on the base layers of release 2.1 (see Training on mispredicts only). The start is the final DEF of release 2.1, built again from its sources at 8 threads, and the build stops unless its SHA-256 is that of run r31. The change stage (``flow/change.tcl``) finds the nets that it enters by query from the RTL names of the registers around them and takes the nearest free spare of each kind, the register-port gates from the clusters of the register port decode and of CONTROL and ID. The slack and free spares at those points were read first on release 2.1 with the sign-off extraction at 1 GHz (``make report-change-survey``). The flag's path from the compare had +170.0 ps of setup at SS and the threshold's path into the compare the same, so the bit takes one gate at the flag's source instead of ten on the threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Cluster
+     - Distance from its place (um)
+   * - Register of the bit, QN the complement, on ``clk``, ``scan_en`` and its chain as before
+     - ``spare_c56_sdff_0`` (SDFHx1)
+     - CONTROL and ID
+     - 12.8 from the middle of TRAIN_ENABLE and PREDICT_DISABLE
+   * - Write data bit 2 gated by the reset's complement
+     - ``spare_c56_and2_0``
+     - CONTROL and ID
+     - 1.3
+   * - The bit, from QN
+     - ``spare_c56_inv_0``
+     - CONTROL and ID
+     - 1.9
+   * - Next state: CONTROL's load enable (a write of 0x01, or the reset) selects the gated write data, its complement holds the bit
+     - ``spare_c56_ao22_0``
+     - CONTROL and ID
+     - 0.3
+   * - Read data bit 2: the old term, or address 0x01 and the bit
+     - ``spare_c55_ao22_1``
+     - Register port decode
+     - 1.3 from ``read_data[2]``
+   * - Read data bit 0: the old term, or address 0x00 (the revision's low bit)
+     - ``spare_c56_ao22_1``
+     - CONTROL and ID
+     - 5.1 from ``read_data[0]``
+   * - The bit carried to the compare
+     - ``spare_c56_buf_0`` (BUFx12f)
+     - CONTROL and ID
+     - 2.5
+   * - The compare's output (the flag's complement) or the bit, ahead of the inverter that drives the flag to the 64 records
+     - ``spare_c33_or2_0``
+     - Grid
+     - 2.4 from that inverter
+
+The change uses 8 of the 1,369 spares, no LVT copy and no hold cell. No cell is added, removed, moved, resized or swapped, and no fill changes. Each used spare loses dont_touch, with the tie nets of clusters c33, c55 and c56, and every other spare keeps the flag of release 2.1.
+
+The nets of the change are 21: 7 new nets, the 3 functional nets that the change cuts and rejoins (the compare's output and the read terms of bits 0 and 2), 8 nets that gain loads (CONTROL's load and hold enables, the decodes of address 0x01 and of address bits 3:0 and 7:4, write data bit 2, the reset's complement and the spare flip-flop's own chain link), and the 3 tie nets that lose pins. Their wiring is removed and drawn again by the router with every other net held as it was, on M2 to M4, since none of them had wire above M4 in release 2.1. They come to 311 um of wire against 82 um before, 141 um of it on the buffered bit from the register port to the compare. The gated write data of the other CONTROL bits was not tapped, because its wire reaches M5. The masks of M1 to M4 and of the vias V1 to V3 change, and those of V4 to V8 and M5 to M9 are those of release 2.1, as sign-off's frozen check shows at both grades.
+
+The change's own paths are every path through those 21 nets. At 1 GHz (run r32) the flag's path from the sum through the compare to the records has +137.9 ps of setup at SS (+170.0 ps before), against a reserve of +48.2 ps for the whole of cycle 5, and +95.8 ps of hold at FF. The register port's paths through the changed decodes and read terms have at least +271.2 ps of setup (+284.5 ps before), the write paths of CONTROL +483.2 ps (+532.1 ps), and the paths from the new register +365.8 ps. Hold on the change's paths is at least +24.5 ps at FF, on the chain link of the spare flip-flop (+19.3 ps before). Every endpoint of the block was compared with release 2.1 at SS and FF in both modes at both grades (``make compare-with-2.1``), and every one that moved by more than 1 ps is on a path of the change, on a port path whose budget moved with its reference register (at most 1.3 ps), or beside a new wire (33 endpoints at SS by at most 8.6 ps and 6 at FF by at most 3.3 ps, listed with the extractor's figures).
 
 RTL freeze
 ----------

@@ -60,9 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seeds=3",
       "+test=history",
       "+test=bank",
       "+test=starve",

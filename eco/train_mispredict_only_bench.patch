@@ -56,7 +56,15 @@
  
    // pins
    logic clk = 1'b0;
-@@ -199,6 +199,34 @@
+@@ -121,6 +121,7 @@
+   longint cycle = 0;
+   string test_name = "workload";
+   int seed = 1;
++  int seeds = 1;
+   real period_ns = 1.25;
+   real cfg_offset_ns = 0.3;
+   bit setup_done = 1'b0;
+@@ -199,6 +200,34 @@
      end
    end
  
@@ -91,7 +99,7 @@
    // cfg_clk rises where its offset against the clk period says, so a new offset sweeps the phase
    // the generator keeps its own time, since $realtime after fractional delays is not exact in every simulator
    initial begin
-@@ -210,9 +238,15 @@
+@@ -210,9 +239,15 @@
      wait (setup_done);
      high_ps = cfg_period_ps / 2;
      forever begin
@@ -108,7 +116,7 @@
        #(real'(high_ps) / 1000.0) cfg_clk = 1'b0;
        now_ps = rise_ps + high_ps;
      end
-@@ -524,6 +558,35 @@
+@@ -524,6 +559,35 @@
    bit edge_report = 1'b0;
    longint disabled_repairs = 0;
  
@@ -144,7 +152,7 @@
    // the sum in cycle 5, delivered in the next cycle, and the direction of the last repair
    bit stage5_seen = 1'b0;
    bit stage5_taken = 1'b0;
-@@ -571,6 +634,12 @@
+@@ -571,6 +635,12 @@
      edge_watch = 1'b0;
      stage5_seen = 1'b0;
      history_check = 1'b0;
@@ -157,7 +165,7 @@
    endtask
  
    task automatic drive_idle();
-@@ -629,6 +698,7 @@
+@@ -629,6 +699,7 @@
  
      if (busy[ref_prd_tag] && branch_seq[ref_prd_tag] == pipe_seq[found]) begin
        branch_pred[ref_prd_tag] = ref_prd_taken;
@@ -165,7 +173,7 @@
        branch_delivered[ref_prd_tag] = 1'b1;
      end else begin
        for (int i = 0; i < 64; i++)
-@@ -643,10 +713,20 @@
+@@ -643,10 +714,20 @@
    task automatic check_predict_disable();
      int slot;
      bit delivered_taken;
@@ -186,7 +194,7 @@
      end
  
      // delivered direction against the sign of the sum in cycle 5 and the bench's own PREDICT_DISABLE
-@@ -658,6 +738,18 @@
+@@ -658,6 +739,18 @@
        if (stage5_push && ref_model.repair_applied !== 1'b1 && ref_model.global_history[0] !== ref_prd_taken)
          fail($sformatf("the history took %b for tag %0d, delivered as %b",
                         ref_model.global_history[0], ref_prd_tag, ref_prd_taken));
@@ -205,7 +213,7 @@
      end
      if (history_check && cycle == history_check_cycle) begin
        history_check = 1'b0;
-@@ -696,6 +788,19 @@
+@@ -696,6 +789,19 @@
        disable_apply_cycle = cycle + 2;
        edge_watch = ref_model.hold_wdata[1] !== disable_expected;
        edge_write_cycle = cycle;
@@ -225,7 +233,7 @@
      end
  
      stage5_seen = 1'b1;
-@@ -823,6 +928,15 @@
+@@ -823,6 +929,15 @@
        late_ignored++;
      end
  
@@ -241,7 +249,7 @@
      check_predict_disable();
      observe();
  
-@@ -885,6 +999,12 @@
+@@ -885,6 +1000,12 @@
          // against the delivered direction, which PREDICT_DISABLE may have made not taken
          taken = outcome;
          mispredict = outcome != branch_pred[resolve_tag];
@@ -254,7 +262,7 @@
          if (mispredict && before_site[resolve_tag] < SITES && site_kind[before_site[resolve_tag]] == LOOP && !outcome)
            loop_exit_misses++;
        end else begin
-@@ -974,6 +1094,7 @@
+@@ -974,6 +1095,7 @@
        branch_pred[tag] = 1'b0;
        branch_delivered[tag] = 1'b0;
        branch_pushed[tag] = 1'b0;
@@ -262,7 +270,7 @@
        branch_site[tag] = site;
        branch_plan[tag] = cycle + 6 + fetch_range(delay_min, delay_max);
        if (long_percent > 0 && fetch_chance(long_percent))
-@@ -1177,7 +1298,7 @@
+@@ -1177,7 +1299,7 @@
      if (cfg_aborted)
        return;
      if (address == 8'h01)
@@ -271,7 +279,28 @@
      if (address == 8'h02)
        shadow_threshold = {22'd0, data[9:0]};
      if (address == 8'h10 || address == 8'h11)
-@@ -1833,7 +1954,7 @@
+@@ -1350,10 +1472,12 @@
+ 
+   // register traffic beside the lookups
+   bit background_cfg_on = 1'b0;
++  bit background_busy = 1'b0;
+ 
+   task automatic background_registers();
+     bit [31:0] value;
+     int choice;
++    background_busy = 1'b1;
+     while (background_cfg_on) begin
+       choice = main_range(0, 9);
+       if (choice < 3) begin
+@@ -1367,6 +1491,7 @@
+       end
+       repeat (main_range(0, 6)) @(posedge cfg_clk);
+     end
++    background_busy = 1'b0;
+   endtask
+ 
+   task automatic set_cfg_phase(input int step);
+@@ -1833,7 +1958,7 @@
          fail($sformatf("THRESHOLD reads %h after writing %h", value, data));
        cfg_write(8'h01, data >> 7);
        cfg_read(8'h01, value);
@@ -280,10 +309,15 @@
          fail($sformatf("CONTROL reads %h after writing %h", value, data >> 7));
        cfg_read(8'h10, value);
        cfg_write(8'h00, data);
-@@ -2277,6 +2398,354 @@
+@@ -2277,11 +2402,358 @@
      side_done = 1'b1;
    endtask
  
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("period_ns=%f", period_ns));
+-    derive_counts();
 +  // TRAIN_MISPREDICT_ONLY edge: a burst with a lookup in every cycle starts when the CONTROL request rises, so the
 +  // write lands inside it. THRESHOLD is 1023 and every branch resolves as predicted, so each branch trains exactly
 +  // when its record keeps the flag, and TRAINED shows the first lookup that the write reaches.
@@ -632,10 +666,14 @@
 +    drain(100);
 +  endtask
 +
-   initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-@@ -2294,6 +2763,7 @@
++  // random streams, cfg_clk phase and branch state of a run, from its seed
++  longint start_cycle = 0;
++
++  task automatic start_run();
+     rng_fetch = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
+     rng_main = 32'h85eb_ca6b ^ (32'(seed) * 32'h0001_0001);
+     rng_cfg = 32'hc2b2_ae35 ^ 32'(seed);
+@@ -2294,6 +2766,7 @@
        candidate[t] = 1'b0;
        late_valid[t] = 1'b0;
        branch_held[t] = 1'b0;
@@ -643,7 +681,99 @@
        branch_pushed[t] = 1'b0;
        branch_push_head[t] = 0;
        branch_hash_head[t] = 0;
-@@ -2323,6 +2793,8 @@
+@@ -2305,6 +2778,82 @@
+     end
+     for (int i = 0; i < SITES; i++)
+       program_iter[i] = 0;
++    fetch_on = 1'b0;
++    bubble_percent = 0;
++    bubble_every = 0;
++    bubble_phase = 0;
++    fetch_budget = -1;
++    resolve_on = 1'b1;
++    delay_min = 0;
++    delay_max = 8;
++    long_percent = 0;
++    long_max = 120;
++    late_percent = 0;
++    force_mode = NATURAL;
++    wrong_percent = 30;
++    hold_mask = '0;
++    insert_site = -1;
++    insert_count = 0;
++    stalls = 0;
++    lookups_presented = 0;
++    predictions_seen = 0;
++    resolves_accepted = 0;
++    late_resolves = 0;
++    repairs_seen = 0;
++    cfg_requests = 0;
++    start_cycle = cycle;
++  endtask
++
++  task automatic run_summary();
++    $display("run %s seed %0d: %0d cycles, %0d lookups, %0d predictions, %0d resolves, %0d late resolves, %0d repairs, %0d stalls, %0d register transfers",
++             test_name, seed, cycle - start_cycle, lookups_presented, predictions_seen, resolves_accepted, late_resolves, repairs_seen, stalls, cfg_requests);
++  endtask
++
++  // A later seed starts at a clk fall that lies as far before the next cfg_clk rise as time 0 does in a run of its
++  // own, so that it sees the same edges and draws the same numbers as that run. The start waits until the engine
++  // has stepped at that fall.
++  task automatic restart_at_run_phase();
++    longint high_ps;
++    longint offset_ps;
++    longint first_rise_ps;
++    set_cfg_phase(seed + 2);
++    repeat (2) @(posedge cfg_clk);
++    high_ps = cfg_period_ps / 2;
++    offset_ps = longint'(cfg_offset_ns * 1000.0);
++    first_rise_ps = ((cfg_period_ps - high_ps - offset_ps + period_ps - 1) / period_ps) * period_ps + offset_ps;
++    do begin
++      @(negedge clk);
++      #0.01;
++    end while (cfg_last_rise_ps + cfg_period_ps - cycle * period_ps != first_rise_ps);
++    start_run();
++    first_reset_seen = 1'b0;
++  endtask
++
++  // test=random with +seeds=N runs seeds seed to seed + N - 1 in turn, each from both resets as a run of its own
++  task automatic random_seeds();
++    for (int part = 0; part < seeds; part++) begin
++      if (part > 0) begin
++        drain(100);
++        dump_registers($sformatf("end of seed %0d", seed));
++        run_summary();
++        wait (!background_busy);
++        seed++;
++        restart_at_run_phase();
++        repeat (3) @(posedge clk);
++        both_resets();
++        wait_clk_out_of_reset();
++      end
++      test_random();
++    end
++  endtask
++
++  initial begin
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("seeds=%d", seeds));
++    void'($value$plusargs("period_ns=%f", period_ns));
++    derive_counts();
++    start_run();
+     setup_done = 1'b1;
+ 
+     // rst_n high for three clk edges, then both resets at their minimum lengths
+@@ -2314,7 +2863,7 @@
+ 
+     case (test_name)
+       "workload": test_workload();
+-      "random": test_random();
++      "random": random_seeds();
+       "history": test_history();
+       "bank": test_bank();
+       "starve": test_starve();
+@@ -2323,13 +2872,14 @@
        "regport": test_regport();
        "reset": test_reset();
        "transfer_reset": test_transfer_reset();
@@ -652,3 +782,11 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
+     drain(100);
+     dump_registers("end of run");
+-    $display("run %s seed %0d: %0d cycles, %0d lookups, %0d predictions, %0d resolves, %0d late resolves, %0d repairs, %0d stalls, %0d register transfers",
+-             test_name, seed, cycle, lookups_presented, predictions_seen, resolves_accepted, late_resolves, repairs_seen, stalls, cfg_requests);
++    run_summary();
+     $display("BENCH PASS");
+     $finish;
+   end

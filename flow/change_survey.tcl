@@ -59,6 +59,7 @@ puts $out "(setup at SS, hold at FF, in ps; slack of the worst path through the 
 puts $out ""
 
 set points [list \
+  "threshold compare output" [$compare_cell findITerm Y] \
   "low-confidence flag, compare output" [lindex [lmap iterm [$flag_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0] \
   "low-confidence flag, load of the cut" $flag_load \
   "record flag, entry 0" [[register {u_record.entry[0].predict_value[0]}] findITerm D] \
@@ -92,6 +93,7 @@ foreach inst [$block getInsts] {
   }
 }
 set places [list \
+  "threshold compare" $compare_cell \
   "flag cut" [$flag_load getInst] \
   "CONTROL registers" [register u_regs.predict_disable] \
   "read data bit 0" [register {u_regs.read_data[0]}] \
