@@ -18,8 +18,8 @@ SCAN_DIR = $(ECO_BUILD)/scan
 FOUR_STATE_DIR = $(ECO_BUILD)/four-state
 EQUIV_DIR = $(ECO_BUILD)/eq
 override BENCH_DIR = $(ECO_BUILD)/tb
-override BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=history test=bank \
-  test=starve test=repair test=loop test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
+override BENCH_RUNS = test=workload test=random,seeds=3 test=history test=bank test=starve test=repair test=loop \
+  test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
 endif
 
 RTL_DIR ?= rtl

@@ -16,19 +16,19 @@ bpu,timed_endpoints,56709
 bpu,wire_length_um,378905
 bpu-eco,bench_lookup_latency_cycles,6
 bpu-eco,bench_predictions_per_kcycle,1000
-bpu-eco,cell_area_um2,9131.82
+bpu-eco,cell_area_um2,9529.88
 bpu-eco,core_area_um2,27209.8
 bpu-eco,die_area_um2,28740.1
-bpu-eco,excepted_endpoints,21568
+bpu-eco,excepted_endpoints,21574
 bpu-eco,exceptions,20
-bpu-eco,hold_slack_ns,0.009902
+bpu-eco,hold_slack_ns,0.009322
 bpu-eco,max_delays_ns,11.25
 bpu-eco,period_ns,1.25
-bpu-eco,power_mw,54.8368
-bpu-eco,setup_slack_ns,0.045133
-bpu-eco,synth_cells,40768
-bpu-eco,timed_endpoints,56567
-bpu-eco,wire_length_um,332005
+bpu-eco,power_mw,54.8815
+bpu-eco,setup_slack_ns,0.141943
+bpu-eco,synth_cells,41627
+bpu-eco,timed_endpoints,56711
+bpu-eco,wire_length_um,379134
 bpu_1000,bench_lookup_latency_cycles,6
 bpu_1000,bench_predictions_per_kcycle,1000
 bpu_1000,cell_area_um2,9529.88
@@ -44,3 +44,18 @@ bpu_1000,setup_slack_ns,0.02684
 bpu_1000,synth_cells,41651
 bpu_1000,timed_endpoints,56709
 bpu_1000,wire_length_um,378905
+bpu_1000-eco,bench_lookup_latency_cycles,6
+bpu_1000-eco,bench_predictions_per_kcycle,1000
+bpu_1000-eco,cell_area_um2,9529.88
+bpu_1000-eco,core_area_um2,27209.8
+bpu_1000-eco,die_area_um2,28740.1
+bpu_1000-eco,excepted_endpoints,21574
+bpu_1000-eco,exceptions,20
+bpu_1000-eco,hold_slack_ns,0.009322
+bpu_1000-eco,max_delays_ns,11
+bpu_1000-eco,period_ns,1
+bpu_1000-eco,power_mw,68.2708
+bpu_1000-eco,setup_slack_ns,0.027943
+bpu_1000-eco,synth_cells,41627
+bpu_1000-eco,timed_endpoints,56711
+bpu_1000-eco,wire_length_um,379134
