@@ -234,7 +234,7 @@ layout-signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/$$grade$(SIGNOFF_OUT_SUFFIX) || status=1; \
+	  signoff run signoff/$${grade}$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/$${grade}$(SIGNOFF_OUT_SUFFIX) || status=1; \
 	done; \
 	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
