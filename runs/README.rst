@@ -46,6 +46,9 @@ r28    b01bae9   sign-off (whole)     +26.8     0           +9.9       0        
 r29    b01bae9   sign-off (record)    +26.8     0           +9.9       0         0      15,762      58%
 r30    1cd3b28   release sign-off     +26.8     0           +9.9       0         0      15,762      58%
 r31    1cd3b28   release sign-off     +26.8     0           +9.9       0         0      15,762      58%
+r32    6811bb1   change, sign-off     +27.9     0           +9.3       0         0      15,762      58%
+r33    6811bb1   sign-off (bench)     -         -           -          -         -      -           -
+r34    b9177cf   release sign-off     +27.9     0           +9.3       0         0      15,762      58%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -82,6 +85,15 @@ stopped because the disk was full, and r31 gave SIGNOFF PASS at both grades. The
 ``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 2.1, the spare clusters ringed in the
 second.
 
+Runs r32 to r34 are release 2.2, the first metal-only change, on the base layers of release 2.1. r32 is the
+sign-off of the changed layout's layout checks at both grades with ``--record``, r33 that of its testbench
+checks, and r34 the release run of commit b9177cf on a clean checkout. The area and utilization are those of the
+cells of release 2.1, which the change keeps. Their record is ``r32.rst``, with the verdict lines of r32 and r33 in
+``signoff_r32.txt`` and of r34 in ``signoff_r34.txt``, the change's gates, nets and the slack read before it in
+``change_r32.txt``, the comparison of every endpoint with release 2.1 in ``slack_compare_r32.txt`` and the spares
+used and left in ``spares_r32.txt``. ``bpu_layout.png`` shows the final block of release 2.2 and ``bpu_change.png``
+the change.
+
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
 
 The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
@@ -93,5 +105,6 @@ M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``sig
 DEF.
 
 ``signoff.csv`` holds the main figures as the sign-off command recorded them, written by ``make signoff
-SIGNOFF_FLAGS=--record``: those of ``bpu_1000`` and ``bpu`` from r29 (release 2.1), and those of ``bpu-eco``, the
-configuration of release 1.1, from r16. Later whole runs are held to them within 2%.
+SIGNOFF_FLAGS=--record``: those of ``bpu_1000`` and ``bpu`` from r29 (release 2.1), and those of ``bpu_1000-eco`` and
+``bpu-eco``, the configurations of release 2.2, from r32 and r33 (``bpu-eco`` held release 1.1's from r16
+before). Later whole runs are held to them within 2%.
