@@ -110,7 +110,7 @@ r34 ran ``make signoff THREADS=8 SIGNOFF_FLAGS="--release -v -j 8"`` on a clean 
 
 ``make views`` (2 min 29 s) and ``make check-views`` (5 min 27 s) then passed at both grades in the same checkout. The LEF has the outline, the 185 pins and the obstructions of release 2.1, only the order of the two supply pins in the file differs. The Liberty models have the pins and arcs of release 2.1, with values moved by at most 0.76 ps at the slow corner and 0.33 ps at the fast one (the largest on the clock-to-output of ``cfg_rdata``), and are at most 0.15 ps optimistic on any arc against the routed block. The standalone constraints agree with the source constraints within 0.00 ps in every mode and corner.
 
-A CI trial on a clean clone of commit 6811bb1 with an empty HOME and 4 threads passed 27 steps and failed none in 21 min 32 s, the changed testbench at both grades and the spare check's used-spare cases among them.
+A CI trial on a clean clone of commit 6811bb1 with an empty HOME and 4 threads passed 27 steps and failed none in 21 min 32 s, the changed testbench at both grades and the spare check's used-spare cases among them. The same trial on commit f22d175, the last of the release's documents, passed 27 of 27 in 21 min 22 s.
 
 Not run: ``make signoff-2.1`` (the base layers of release 2.1 keep their sign-off of runs r28 to r31, and only their extraction was run again, inside the comparison), the supply feed study and the drop during the reset walk.
 

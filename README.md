@@ -43,7 +43,7 @@ Figures of release 2.2 are from run r32, the sign-off of the changed layout at b
 | Faults | each caught by its named run | the five faults of 2.1 carried into the patched copy and the change's own (the bit one cycle late) | | 5 of 5 | sign-off's faults check, r33 |
 | Timing models | agree with the signed-off block | at most 0.15 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction; the pins and arcs of 2.1, values moved by at most 0.76 ps | the same models | at most 0.15 ps optimistic | `make check-views` |
 | Standalone SDC | agree with the source constraints | within 0.00 ps of the source constraints, every mode and corner | the same | within 0.00 ps | `make check-views` |
-| CI | about 20 minutes | 27 passed, 0 failed in 21 min 32 s on a clean clone of commit 6811bb1 with an empty HOME and 4 threads; the changed bench at both grades and the spare check's used-spare cases among them | | 23 passed in 18 min 4 s | `.ci/run` trial |
+| CI | about 20 minutes | 27 passed, 0 failed in 21 min 22 s on a clean clone of commit f22d175 (21 min 32 s on 6811bb1) with an empty HOME and 4 threads; the changed bench at both grades and the spare check's used-spare cases among them | | 23 passed in 18 min 4 s | `.ci/run` trial |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
