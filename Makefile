@@ -3,25 +3,6 @@ include tools/tools.mk
 
 BUILD ?= build/bpu
 
-# Release 2.2 is built in its own folder from the patched sources, its layout from the change on release 2.1's.
-ECO_BUILD = build/eco
-ifeq ($(BUILD),$(ECO_BUILD))
-RTL_DIR = $(ECO_BUILD)/src/rtl
-TB_DIR = $(ECO_BUILD)/src/tb
-SIGNOFF_SUFFIX = _eco
-SIGNOFF_OUT_SUFFIX = -eco
-SPARE_REFERENCE = build/bpu/3_place.def
-SPARE_USED = $(ECO_BUILD)/reports/change_spares.txt
-SPARE_DONT_TOUCH = $(ECO_BUILD)/reports/spare_dont_touch.txt
-SPARE_TABLE = build/bpu/reports/spares.tsv
-SCAN_DIR = $(ECO_BUILD)/scan
-FOUR_STATE_DIR = $(ECO_BUILD)/four-state
-EQUIV_DIR = $(ECO_BUILD)/eq
-override BENCH_DIR = $(ECO_BUILD)/tb
-override BENCH_RUNS = test=workload test=random,seeds=3 test=history test=bank test=starve test=repair test=loop \
-  test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
-endif
-
 RTL_DIR ?= rtl
 TB_DIR ?= tb
 STAMPS = $(BUILD)/stamps
@@ -33,7 +14,7 @@ export DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SLOW_LIBS FAST_LIBS
 export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR CLK_PERIOD_PS
 
 .PHONY: all synth floorplan place cts route flavours eco final gds views ir ci-flow check-floorplan early FORCE \
-        test-floorplan-check test-stray-macro layout-signoff check-slvt check-floorplan-final test-slvt-check \
+        test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
         test-floorplan-start power-sources
 .DELETE_ON_ERROR:
 
@@ -58,9 +39,7 @@ $(eval $(call stamp,place,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/2_
 $(eval $(call stamp,cts,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl))
 $(eval $(call stamp,route,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl))
 $(eval $(call stamp,flavours,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_3_fill.odb $(FLOW_COMMON) $(SDC_FILES) flow/flavours.tcl))
-ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call stamp,eco,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_4_flavours.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl))
-endif
 $(eval $(call stamp,final,threads $(THREADS) period $(CLK_PERIOD_PS),$(BUILD)/5_5_eco.odb $(FLOW_COMMON) $(SDC_FILES) flow/final.tcl))
 
 # synthesis
@@ -140,12 +119,10 @@ $(BUILD)/5_4_flavours.odb: $(STAMPS)/flavours.sum
 # repair of setup, hold, slew and capacitance on the routed block, incremental detailed route
 eco: $(BUILD)/5_5_eco.odb
 
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/5_5_eco.odb: $(STAMPS)/eco.sum
 	BUILD_DIR=$(BUILD) $(call PNR,$(LOGS)/5_5_eco) flow/eco.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/5_5_eco.log; exit 1; }
 	@grep '^eco' $(LOGS)/5_5_eco.log
-endif
 
 # extraction and final reports
 final: $(BUILD)/6_final.odb
@@ -223,18 +200,18 @@ test-slvt-check:
 GRADES = bpu_1000 bpu
 GRADE ?= bpu_1000
 GRADE_PERIOD_PS = $(if $(filter bpu,$(GRADE)),1250,1000)
-SIGNOFF_CONFIG = signoff/$(GRADE)$(SIGNOFF_SUFFIX).toml
-SIGNOFF_OUT = build/signoff/$(GRADE)$(SIGNOFF_OUT_SUFFIX)
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_OUT = build/signoff/$(GRADE)
 
 # sign-off of the layout at both grades: the command's whole run at each, then the project's own checks on that
 # same layout, once for those that do not depend on the period and at each grade for the others
 # Every part runs, whatever an earlier one gave. No constraint sets set_max_transition -clock_path,
 # so the clock slew is judged by the command's clock check alone.
-layout-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$${grade}$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/$${grade}$(SIGNOFF_OUT_SUFFIX) || status=1; \
+	  signoff run signoff/$${grade}.toml $(SIGNOFF_FLAGS) --out build/signoff/$${grade} || status=1; \
 	done; \
 	echo "SLVT share"; { $(CHECK_SLVT); } || status=1; \
 	echo "floorplan and scan targets"; { $(CHECK_FLOORPLAN_FINAL); } || status=1; \
@@ -249,7 +226,6 @@ layout-signoff: $(BUILD)/6_final.gds
 	  echo "$$grade: exception coverage"; $(MAKE) --no-print-directory report-exceptions GRADE=$$grade || status=1; \
 	  echo "$$grade: slack of each risk and stage"; $(MAKE) --no-print-directory report-stages GRADE=$$grade || status=1; \
 	done; \
-	$(if $(SIGNOFF_SUFFIX),echo "endpoint slacks against release 2.1"; $(MAKE) --no-print-directory compare-with-2.1 || status=1;) \
 	exit $$status
 
 # the feed points of the sign-off drop analysis, in the configuration's form
@@ -274,5 +250,4 @@ include checks/checks.mk
 include flow/ir.mk
 include flow/reports.mk
 include flow/views.mk
-include eco/eco.mk
 include flow/compare.mk

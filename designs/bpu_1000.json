@@ -60,9 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seeds=3",
       "+test=history",
       "+test=bank",
       "+test=starve",
@@ -70,7 +68,9 @@
       "+test=loop",
       "+test=regport",
       "+test=reset",
-      "+test=transfer_reset"
+      "+test=transfer_reset",
+      "+test=mispredict_only",
+      "+test=regport_phase"
     ]
   },
   "spec": "doc/spec.rst",

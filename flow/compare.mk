@@ -3,8 +3,8 @@
 # endpoint slacks of two layouts of one grade, setup at SS and hold at FF, with the nets of a metal-only change
 # Every timer session is a target of its own and takes one thread, and the rule runs four at once.
 COMPARE_BEFORE ?= build/signoff/$(GRADE)
-COMPARE_AFTER ?= build/signoff/$(GRADE)-eco
-COMPARE_NETS ?= build/eco/reports/change_nets.txt
+COMPARE_AFTER ?= build/signoff/$(GRADE)-change
+COMPARE_NETS ?= $(BUILD)/reports/change_nets.txt
 COMPARE_MODES ?= func shift
 COMPARE_BOUND_PS ?= 1.0
 COMPARE_JOBS ?= 4

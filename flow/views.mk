@@ -1,4 +1,4 @@
-.PHONY: layout-views view-sessions layout-check-views test-check-views
+.PHONY: views view-sessions check-views test-check-views
 
 # hand-off views: GDS, abstract, netlist, parasitics, timing models at both corners, and standalone constraints
 # of each grade, mode and corner
@@ -21,7 +21,7 @@ views_report_libs_fast = $(REPORT_FAST_LIBS)
 VIEWS_SDC_FILES = $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(VIEWS_DIR)/$(grade)_$(mode)_$(corner).sdc)))
 
-layout-views: $(BUILD)/6_final.gds
+views: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	@$(MAKE) --no-print-directory view-sessions
@@ -119,7 +119,7 @@ VIEWS_CHECK_SESSIONS = $(foreach grade,$(GRADES),$(foreach corner,$(VIEWS_CORNER
     $(VIEWS_CHECK_DIR)/$(grade)/slack_$(mode)_$(corner)_$(constraints).tsv))))
 
 # The SPEF view must be sign-off's extraction past its date, so that the block is timed on the layout of the views.
-layout-check-views: $(VIEWS_CHECK_SESSIONS)
+check-views: $(VIEWS_CHECK_SESSIONS)
 	@status=0; \
 	$(foreach grade,$(GRADES),echo "grade $(grade)"; \
 	  $(call views_table,$(VIEWS_CHECK_DIR)/$(grade),$(VIEWS_CHECK_DIR)/$(grade)/views_check.txt,$(VIEWS_CORNERS),$(VIEWS_SDC_MODES)) \

@@ -43,6 +43,8 @@ module bpu #(
   wire [9:0] threshold;
   wire train_enable;
   wire predict_disable;
+  wire train_mispredict_only;
+  wire predict_low;
   reg [7:0] walk;
 
   wire valid_1;
@@ -161,6 +163,7 @@ module bpu #(
     .threshold(threshold),
     .train_enable(train_enable),
     .predict_disable(predict_disable),
+    .train_mispredict_only(train_mispredict_only),
     .event_lookup(valid_1),
     .event_repair(repair),
     .event_trained(start),
@@ -376,6 +379,10 @@ module bpu #(
     .low_confidence(low_confidence)
   );
 
+  // CONTROL.TRAIN_MISPREDICT_ONLY clears the low-confidence flag that the record keeps for a prediction
+  // formed while it is set, so that only a mispredict trains that prediction
+  assign predict_low = low_confidence & ~train_mispredict_only;
+
   // records, resolve and repair
   bpu_record u_record (
     .clk(clk),
@@ -400,7 +407,7 @@ module bpu #(
     .predict(live_5),
     .predict_tag(tag_5),
     .predict_pointer(head[2:0]),
-    .predict_low(low_confidence),
+    .predict_low(predict_low),
     .predicted_set(live_6),
     .predicted_tag(tag_6),
     .trainer_idle(trainer_idle),

@@ -12,6 +12,7 @@ module bpu_regs #(
   output reg [9:0] threshold,
   output reg train_enable,
   output reg predict_disable,
+  output reg train_mispredict_only,
   input event_lookup,
   input event_repair,
   input event_trained,
@@ -20,7 +21,7 @@ module bpu_regs #(
   input event_large_skipped
 );
 
-  localparam [31:0] IDENTIFICATION = 32'h42505502;
+  localparam [31:0] IDENTIFICATION = 32'h42505503;
   localparam [31:0] LATENCY = 6;
   localparam [31:0] CONFIGURATION = (LATENCY << 8) | SMALL_TABLES;
 
@@ -59,11 +60,13 @@ module bpu_regs #(
     if (reset) begin
       train_enable <= 1'b1;
       predict_disable <= 1'b0;
+      train_mispredict_only <= 1'b0;
       threshold <= 10'd24;
     end else if (write) begin
       if (hold_addr == 8'h01) begin
         train_enable <= hold_wdata[0];
         predict_disable <= hold_wdata[1];
+        train_mispredict_only <= hold_wdata[2];
       end
       if (hold_addr == 8'h02) begin
         threshold <= hold_wdata[9:0];
@@ -104,7 +107,7 @@ module bpu_regs #(
   always @(*) begin
     case (hold_addr)
       8'h00: register_value = IDENTIFICATION;
-      8'h01: register_value = {30'd0, predict_disable, train_enable};
+      8'h01: register_value = {29'd0, train_mispredict_only, predict_disable, train_enable};
       8'h02: register_value = {22'd0, threshold};
       8'h03: register_value = CONFIGURATION;
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18: register_value = counter_values[32*hold_addr[3:0] +: 32];

@@ -1,4 +1,5 @@
-# Faults for the risks of the rebank and the prediction disable, each caught by the named bench run or command
+# Faults for the risks of the rebank, the prediction disable and the training on mispredicts only, each caught by
+# the named bench run or command
 [[fault]]
 name = "bank_select_bit"
 patch = "tests/cases/bank_select_bit/bank_select_bit.patch"
@@ -24,3 +25,8 @@ says = "FAIL u_large_0.u_sram is a fakeram_256x128, which is not in the macro li
 name = "disable_late"
 patch = "tests/cases/disable_late/disable_late.patch"
 fails = "bench:run/test=regport"
+
+[[fault]]
+name = "mispredict_only_late"
+patch = "tests/cases/mispredict_only_late/mispredict_only_late.patch"
+fails = "bench:run/test=mispredict_only"

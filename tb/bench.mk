@@ -6,8 +6,8 @@ BENCH_DIR = build/tb
 BENCH_PERIOD = +period_ns=1.25
 BENCH_FILES = $(TB_DIR)/bpu_ref.sv $(TB_DIR)/bpu_tb.sv
 BENCH_DESIGN = $(sort $(wildcard $(RTL_DIR)/*.v)) models/fakeram_256x64.v models/fakeregfile_64x64.v $(BENCH_DIR)/clock_gate_model.v
-BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=history test=bank \
-  test=starve test=repair test=loop test=regport test=reset test=transfer_reset
+BENCH_RUNS = test=workload test=random,seeds=3 test=history test=bank test=starve test=repair test=loop \
+  test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
 
 BENCH_PERIODS = 1.25 1.111 1.0
 

@@ -250,6 +250,7 @@ module bpu_ref #(
   // registers
   logic        train_enable;
   logic        predict_disable;
+  logic        train_mispredict_only;
   logic [9:0]  threshold;
   logic [31:0] counter_lookups;
   logic [31:0] counter_repairs;
@@ -421,6 +422,7 @@ module bpu_ref #(
       acknowledge <= 1'b0;
       train_enable <= 1'b1;
       predict_disable <= 1'b0;
+      train_mispredict_only <= 1'b0;
       threshold <= 10'd24;
       counter_lookups <= 32'd0;
       counted_events <= 9'd0;
@@ -803,7 +805,8 @@ module bpu_ref #(
         global_history <= {global_history[62:0], taken};
         path_history <= {path_history[26:0], s5_path_bits};
         push_pointer[s5_tag] <= head;
-        record_low_confidence[s5_tag] <= confidence < threshold;
+        // TRAIN_MISPREDICT_ONLY clears the flag when the prediction is formed, not when it resolves
+        record_low_confidence[s5_tag] <= confidence < threshold && !train_mispredict_only;
       end
 
       tag_predicted <= predicted_next;
@@ -859,8 +862,8 @@ module bpu_ref #(
       register_value = 32'd0;
       if (request_sync_2 && !acknowledge) begin
         case (hold_addr)
-          8'h00: register_value = 32'h42505502;
-          8'h01: register_value = {30'd0, predict_disable, train_enable};
+          8'h00: register_value = 32'h42505503;
+          8'h01: register_value = {29'd0, train_mispredict_only, predict_disable, train_enable};
           8'h02: register_value = {22'd0, threshold};
           8'h03: register_value = {20'd0, 4'd6, 3'd0, 5'(SMALL_TABLES)};
           8'h10: register_value = counter_lookups;
@@ -900,6 +903,7 @@ module bpu_ref #(
           8'h01: begin
             train_enable <= hold_wdata[0];
             predict_disable <= hold_wdata[1];
+            train_mispredict_only <= hold_wdata[2];
           end
           8'h02: threshold <= hold_wdata[9:0];
           8'h10: counter_lookups <= hold_wdata;

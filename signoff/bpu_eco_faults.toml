@@ -1,38 +1,0 @@
-# Faults for the risks of the rebank and the prediction disable, planted in the frozen RTL and carried into the
-# patched copy of release 2.2, each caught by the named bench run or command
-[[fault]]
-name = "bank_select_bit"
-patch = "tests/cases/bank_select_bit/bank_select_bit.patch"
-build = "make eco-sources"
-fails = "bench:run/test=bank"
-
-[[fault]]
-name = "recency_two_cycles"
-patch = "tests/cases/recency_two_cycles/recency_two_cycles.patch"
-build = "make eco-sources"
-fails = "bench:run/test=loop"
-
-[[fault]]
-name = "restore_late"
-patch = "tests/cases/restore_late/restore_late.patch"
-build = "make eco-sources"
-fails = "bench:run/test=repair"
-
-[[fault]]
-name = "table_256x128"
-patch = "tests/cases/table_256x128/table_256x128.patch"
-build = "make eco-sources"
-command = "make check-macro-list RTL_DIR=build/eco/src/rtl THREADS=4"
-says = "FAIL u_large_0.u_sram is a fakeram_256x128, which is not in the macro list"
-
-[[fault]]
-name = "disable_late"
-patch = "tests/cases/disable_late/disable_late.patch"
-build = "make eco-sources"
-fails = "bench:run/test=regport"
-
-# the fault of the change, planted in the patched copy
-[[fault]]
-name = "mispredict_only_late"
-patch = "tests/cases/mispredict_only_late/mispredict_only_late.patch"
-fails = "bench:run/test=mispredict_only"
