@@ -1,5 +1,5 @@
 .PHONY: report-exceptions report-stages report-reserve report-resolve test-report-exceptions test-report-stages \
-        test-report-reserve report-spares
+        test-report-reserve report-spares report-power test-report-power
 
 # Both reports time the layout at the clk period of GRADE, which overrides the flow's own CLK_PERIOD_PS.
 REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -162,3 +162,64 @@ report-spares:
 	  openroad -no_splash -threads 1 -exit flow/report_spares.tcl > $(REPORT_DIR)/spares.log 2>&1 \
 	  || { grep -v '^\[' $(REPORT_DIR)/spares.log | tail -5; exit 1; }
 	@cat $(REPORT_DIR)/spares.txt
+
+# Power of a sign-off run by group, unit and clock gate, summed from sign-off's own per-instance power at TT.
+# POWER_BASELINE names an earlier report or excerpt, whose group rows are printed beside these, and POWER_LIST
+# cuts each list of gate and register patterns to its first rows.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_LIMITS ?= signoff/$(GRADE).limits.toml
+POWER_BASELINE ?=
+POWER_LIST ?= 0
+POWER_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(call seq_libs,TT,$(LAYOUT_VTS))
+
+# power report of sign-off folder $(1), written to $(2)
+define power_report
+python3 flow/report_power.py --signoff $(1) --grade $(GRADE) --period-ps $(GRADE_PERIOD_PS) --clock clk \
+  --limits $(POWER_LIMITS) --libs $(POWER_LIBS) --memory-libs $(MACRO_LIBS) \
+  $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE)) --list $(POWER_LIST) --out $(2)
+endef
+
+report-power:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; $(call power_report,$(POWER_SIGNOFF),$(REPORT_DIR)/power_$(GRADE).txt) || status=1; \
+	cat $(REPORT_DIR)/power_$(GRADE).txt; exit $$status
+
+# copies of the sign-off folder with one clock gate raised by 1 mW, an activity line without its duty and a
+# leakage figure that is no number must each fail the power report
+POWER_CASES = tests/cases
+TEST_POWER = $(REPORT_DIR)/test_power_$(GRADE)
+
+# copy of folder $(POWER_SIGNOFF) in $(1), with its file $(2) passed through the filter $(3)
+POWER_FILES = report.json layout power/instances.tsv activity/activity.tcl
+
+define power_case
+rm -rf $(1) && mkdir -p $(1)/power $(1)/activity && \
+for file in $(filter-out $(2),$(POWER_FILES)); do ln -s $(abspath $(POWER_SIGNOFF))/$$file $(1)/$$file; done && \
+$(3) $(POWER_SIGNOFF)/$(2) > $(1)/$(2)
+endef
+
+test-report-power:
+	@test -d $(POWER_SIGNOFF) || { echo "no sign-off folder $(POWER_SIGNOFF) to derive the cases from; set POWER_SIGNOFF"; exit 1; }
+	@$(call power_case,$(TEST_POWER)/sum_off,power/instances.tsv,awk -f $(POWER_CASES)/power_sum_off/raise_gate.awk)
+	@if $(call power_report,$(TEST_POWER)/sum_off,$(TEST_POWER)/sum_off.txt); then \
+	  echo "power report passed groups 1 mW over sign-off's power_mw"; exit 1; fi
+	@grep -q '^FAIL groups add to [0-9.]* mW, sign-off power_mw is [0-9.]* mW, +[0-9.]*% off (limit 1%)$$' \
+	    $(TEST_POWER)/sum_off.txt \
+	  || { echo "power report failed for another reason with a gate raised by 1 mW"; tail -3 $(TEST_POWER)/sum_off.txt; exit 1; }
+	@grep '^FAIL' $(TEST_POWER)/sum_off.txt
+	@echo "power report refuses groups that do not add up to sign-off's power_mw"
+	@$(call power_case,$(TEST_POWER)/unparsed,activity/activity.tcl,awk -f $(POWER_CASES)/power_unparsed_line/drop_duty.awk)
+	@if $(call power_report,$(TEST_POWER)/unparsed,$(TEST_POWER)/unparsed.txt); then \
+	  echo "power report passed an activity line without its duty"; exit 1; fi
+	@grep -q '^FAIL unparsed line [0-9]* of .*/activity.tcl: set "::so::activity(.*\.ENA)" {[-0-9.e+]*}$$' \
+	    $(TEST_POWER)/unparsed.txt \
+	  || { echo "power report failed for another reason on an activity line without its duty"; tail -3 $(TEST_POWER)/unparsed.txt; exit 1; }
+	@grep '^FAIL' $(TEST_POWER)/unparsed.txt
+	@echo "power report refuses an unparsed activity line"
+	@$(call power_case,$(TEST_POWER)/not_a_number,power/instances.tsv,awk -f $(POWER_CASES)/power_not_a_number/leakage_nan.awk)
+	@if $(call power_report,$(TEST_POWER)/not_a_number,$(TEST_POWER)/not_a_number.txt); then \
+	  echo "power report passed a leakage of nan"; exit 1; fi
+	@grep -q '^FAIL line [0-9]* of .*/instances.tsv holds nan, not a finite number$$' $(TEST_POWER)/not_a_number.txt \
+	  || { echo "power report failed for another reason on a leakage of nan"; tail -3 $(TEST_POWER)/not_a_number.txt; exit 1; }
+	@grep '^FAIL' $(TEST_POWER)/not_a_number.txt
+	@echo "power report refuses a figure that is no number"

@@ -94,6 +94,11 @@ cells of release 2.1, which the change keeps. Their record is ``r32.rst``, with 
 used and left in ``spares_r32.txt``. ``bpu_layout.png`` shows the final block of release 2.2 and ``bpu_change.png``
 the change.
 
+``power_22_bpu_1000.txt`` and ``power_22_bpu.txt`` hold the power breakdown of the release 2.2 layout at each grade,
+read by ``make report-power`` from the sign-off folders of r32. It is the baseline of release 3.0. The standard
+cells, which are every cell but the ten memories with their wires and the clock tree, draw 12.647 mW of 68.271 mW at
+1 GHz and 10.124 mW of 54.881 mW at 800 MHz.
+
 ``synthesis.rst`` records the first synthesis, its cells per module and the choice of 16 small tables.
 
 The stub ran on a stand-in netlist and proved only the scripts. Runs r0 to r9 are described in
