@@ -132,7 +132,8 @@ test-macro-list:
 	  || { echo "macro list check failed for another reason"; cat $(MACRO_DIR)/table_256x128/check.log; exit 1; }
 	@echo "macro list check refuses a table on fakeram_256x128"
 
-# clock insertion and skew at each corner, on the sign-off run's netlist and parasitics of GRADE
+# clock insertion and skew at each corner, on the sign-off run's netlist and parasitics of GRADE, with the offsets of
+# the memory clock pins from the port reference register at SS and FF
 CLOCK_SIGNOFF ?= $(SIGNOFF_OUT)
 CLOCK_LIMITS ?= flow/settings.tcl
 TYPICAL_LIBS = $(call logic_libs,TT,$(LAYOUT_VTS)) $(call seq_libs,TT,$(LAYOUT_VTS))
@@ -140,10 +141,13 @@ CLOCK_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 CLOCK_LIBS_TT = $(TYPICAL_LIBS) $(MACRO_LIBS)
 CLOCK_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 
-# the check at corner $(1) of netlist $(2) with parasitics $(3) and limits $(4), its log in $(5)
+# the check at corner $(1) of netlist $(2) with parasitics $(3), limits $(4) and constraints $(6), its log in $(5)
+# It runs in the timer that sign-off uses, with the LEFs, so that the constraints pick the port reference register
+# as sign-off does. In the place-and-route tool they picked another register near the mean clock arrival.
 define clock_insertion
-BUILD_DIR=$(BUILD) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) CLOCK_CORNER=$(1) CLOCK_LIBS="$(CLOCK_LIBS_$(1))" CLOCK_NETLIST=$(2) \
-  CLOCK_SPEF=$(3) CLOCK_LIMITS=$(4) sta -no_splash -threads 1 -exit checks/clock_insertion.tcl > $(5) 2>&1 \
+BUILD_DIR=$(BUILD) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) CLOCK_CORNER=$(1) CLOCK_LEFS="$(REPORT_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
+  CLOCK_NETLIST=$(2) CLOCK_SPEF=$(3) CLOCK_LIMITS=$(4) CLOCK_SDC=$(6) \
+  openroad -no_splash -no_init -threads 1 -exit checks/clock_insertion.tcl > $(5) 2>&1 \
   && [ "$$(grep '^CLOCK INSERTION' $(5) | tail -1)" = "CLOCK INSERTION PASS" ]
 endef
 
@@ -151,21 +155,29 @@ check-clock-insertion:
 	@mkdir -p $(LOGS)
 	@status=0; \
 	$(foreach corner,SS TT FF,\
-	  { $(call clock_insertion,$(corner),$(CLOCK_SIGNOFF)/layout/final.v,$(CLOCK_SIGNOFF)/parasitics/$(corner).spef,$(CLOCK_LIMITS),$(LOGS)/clock_insertion_$(GRADE)_$(corner).log); } \
+	  { $(call clock_insertion,$(corner),$(CLOCK_SIGNOFF)/layout/final.v,$(CLOCK_SIGNOFF)/parasitics/$(corner).spef,$(CLOCK_LIMITS),$(LOGS)/clock_insertion_$(GRADE)_$(corner).log,constraints/bpu_func.sdc); } \
 	    || status=1; \
 	  awk '/^clock insertion at /{ shown = 1 } shown || /^CLOCK INSERTION/' $(LOGS)/clock_insertion_$(GRADE)_$(corner).log;) \
 	if [ $$status = 0 ]; then echo "clock insertion $(GRADE): pass"; else echo "clock insertion $(GRADE): FAIL"; fi; exit $$status
 
-# a register behind a six-buffer chain on long wires must break the window and the skew
+# a register behind a six-buffer chain on long wires must break the window and the skew, and a memory clock pin
+# with no release 2.2 offset under its name must fail on the same netlist within wide bounds
 CLOCK_CASE = tests/cases/clock_insertion_long
+CLOCK_OFFSET_CASE = tests/cases/clock_offset_unknown
 
 test-clock-insertion:
 	@mkdir -p $(LOGS)
-	@if $(call clock_insertion,SS,$(CLOCK_CASE)/bpu.v,$(CLOCK_CASE)/bpu.spef,$(CLOCK_CASE)/limits.tcl,$(LOGS)/test_clock_insertion_$(GRADE).log); then \
+	@if $(call clock_insertion,SS,$(CLOCK_CASE)/bpu.v,$(CLOCK_CASE)/bpu.spef,$(CLOCK_CASE)/limits.tcl,$(LOGS)/test_clock_insertion_$(GRADE).log,$(CLOCK_CASE)/bpu.sdc); then \
 	  echo "clock insertion check passed a register behind a six-buffer chain"; exit 1; fi
 	@grep -q '^CLOCK INSERTION FAIL clk register insertion [0-9.]* ps at far/CLK is over 150 ps' $(LOGS)/test_clock_insertion_$(GRADE).log \
-	  || { echo "clock insertion check failed for another reason"; grep -v '^Warning' $(LOGS)/test_clock_insertion_$(GRADE).log; exit 1; }
+	  || { echo "clock insertion check failed for another reason"; grep -v '^\[' $(LOGS)/test_clock_insertion_$(GRADE).log; exit 1; }
 	@echo "clock insertion check refuses a register behind a six-buffer chain"
+	@if $(call clock_insertion,SS,$(CLOCK_CASE)/bpu.v,$(CLOCK_CASE)/bpu.spef,$(CLOCK_OFFSET_CASE)/limits.tcl,$(LOGS)/test_clock_offset_$(GRADE).log,$(CLOCK_CASE)/bpu.sdc); then \
+	  echo "clock insertion check passed a memory clock pin without a release 2.2 offset"; exit 1; fi
+	@grep -qx 'CLOCK INSERTION FAIL clk memory clock pin memory/clk has no release 2.2 offset at SS; the release 2.2 offset of u_memory/clk at SS names no memory clock pin' \
+	    $(LOGS)/test_clock_offset_$(GRADE).log \
+	  || { echo "clock insertion check failed for another reason"; grep -v '^\[' $(LOGS)/test_clock_offset_$(GRADE).log; exit 1; }
+	@echo "clock insertion check refuses a memory clock pin without a release 2.2 offset"
 
 # every signal pin of a layout where the pin plan puts it
 PIN_CHECK_DEF ?= $(BUILD)/6_final.def

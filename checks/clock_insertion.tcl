@@ -7,7 +7,7 @@ proc fail {message} {
 if {[catch {
 
 # inputs
-foreach name {CLOCK_CORNER CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK_LIMITS CLK_PERIOD_PS} {
+foreach name {CLOCK_CORNER CLOCK_LEFS CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK_SDC CLOCK_LIMITS CLK_PERIOD_PS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -17,7 +17,8 @@ set period $::env(CLK_PERIOD_PS)
 if {![string is double -strict $period] || $period <= 0} {
   fail "CLK_PERIOD_PS is not a period: $period"
 }
-foreach file [concat $::env(CLOCK_LIBS) $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_LIMITS)] {
+foreach file [concat $::env(CLOCK_LEFS) $::env(CLOCK_LIBS) $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_SDC) \
+    $::env(CLOCK_LIMITS)] {
   if {![file readable $file]} {
     fail "missing file $file"
   }
@@ -28,6 +29,9 @@ if {![info exists clock_insertion_limits] || ![dict exists $clock_insertion_limi
 }
 set limits [dict get $clock_insertion_limits $corner]
 
+foreach lef $::env(CLOCK_LEFS) {
+  read_lef $lef
+}
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
@@ -75,6 +79,7 @@ if {[llength $bare]} {
 
 # insertion at each register and memory clock pin
 set misses {}
+set arrivals {}
 set rows {}
 set pins {}
 foreach clock [dict keys $limits] {
@@ -111,6 +116,7 @@ foreach clock [dict keys $limits] {
 
   set registers [dict get $insertion register]
   set memories [dict get $insertion memory]
+  dict set arrivals $clock $insertion
   if {![llength $registers]} {
     fail "no register clock pins on $clock"
   }
@@ -170,6 +176,87 @@ foreach clock [dict keys $limits] {
     [dict get $limit register_skew] [dict get $limit total_skew]]
 }
 
+# port reference register of each clock with memories
+# The constraints are read only now, because their derates and input driver would move the figures above.
+# With the LEFs read, they leave the memories out of the mean clock arrival, as in sign-off, and pick the same
+# register for the port budgets.
+set offsets {}
+if {$corner in {SS FF}} {
+  if {![info exists clock_memory_offsets] || ![dict exists $clock_memory_offsets $corner]} {
+    fail "no release 2.2 memory clock offsets for corner $corner in $::env(CLOCK_LIMITS)"
+  }
+  set previous_offsets [dict get $clock_memory_offsets $corner]
+  set clock_tree_built 1
+  read_sdc $::env(CLOCK_SDC)
+
+  set channel [file tempfile written_sdc]
+  close $channel
+  write_sdc -no_timestamp $written_sdc
+  set channel [open $written_sdc]
+  set references {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  close $channel
+  file delete $written_sdc
+
+  set listed {}
+  dict for {clock insertion} $arrivals {
+    set memories [lsort -index 2 [dict get $insertion memory]]
+    if {![llength $memories]} {
+      continue
+    }
+    if {![dict exists $references $clock]} {
+      fail "the constraints give $clock no port reference register"
+    }
+    set reference_pins [dict keys [dict get $references $clock]]
+    if {[llength $reference_pins] != 1} {
+      fail "the constraints give $clock [llength $reference_pins] port reference registers: $reference_pins"
+    }
+    set reference [lsearch -inline -exact -index 2 [dict get $insertion register] [lindex $reference_pins 0]]
+    if {![llength $reference]} {
+      fail "the port reference register [lindex $reference_pins 0] is no register clock pin of $clock"
+    }
+    lassign $reference reference_early reference_late reference_pin
+
+    # A port path launches at the reference register's late arrival for setup and its early one for hold.
+    set offset_rows {}
+    foreach memory $memories {
+      lassign $memory early late pin
+      set offset [expr {round(10 * ($corner eq "SS" ? $early - $reference_late : $late - $reference_early)) / 10.0}]
+      if {[dict exists $previous_offsets $pin]} {
+        set before [dict get $previous_offsets $pin]
+        if {![string is double -strict $before]} {
+          fail "unparsed release 2.2 offset '$before' of $pin at $corner"
+        }
+        lappend offset_rows [format "  %-36s %+7.1f %+7.1f %+7.1f" $pin $offset $before [expr {$offset - $before}]]
+      } else {
+        lappend offset_rows [format "  %-36s %+7.1f %7s" $pin $offset none]
+        lappend misses "$clock memory clock pin $pin has no release 2.2 offset at $corner"
+      }
+      dict set listed $pin 1
+    }
+    lappend offsets [format "%s memory clock offsets from the port reference register %s (early %.1f, late %.1f)" \
+      $clock $reference_pin $reference_early $reference_late]
+    if {$corner eq "SS"} {
+      lappend offsets "  the memory pin's early arrival less the register's late one, as a port's setup path sees them (ps)"
+    } else {
+      lappend offsets "  the memory pin's late arrival less the register's early one, as a port's hold path sees them (ps)"
+    }
+    lappend offsets [format "  %-36s %7s %7s %7s" "memory clock pin" offset "2.2" change]
+    lappend offsets {*}$offset_rows
+  }
+  foreach pin [dict keys $previous_offsets] {
+    if {![dict exists $listed $pin]} {
+      lappend misses "the release 2.2 offset of $pin at $corner names no memory clock pin"
+    }
+  }
+} else {
+  lappend offsets "memory clock offsets from the port reference register are taken at SS and FF"
+}
+
 # table
 puts "clock insertion at $corner, clk period $period ps, from an ideal edge at the clock port, no derates (ps)"
 puts [format "%-8s %6s %7s %7s  %4s %7s %7s  %7s %7s   %9s %4s %4s" clock flops min max mems min max skew "skew all" window skew all]
@@ -177,6 +264,9 @@ foreach row $rows {
   puts $row
 }
 foreach line $pins {
+  puts $line
+}
+foreach line $offsets {
   puts $line
 }
 foreach miss $misses {

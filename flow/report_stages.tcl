@@ -43,6 +43,53 @@ if {abs($reference_period_ps - $period_ps) > 0.01} {
   fail [format "the sign-off run of %s timed clk at %.0f ps, not %.0f ps" $reference_file $reference_period_ps $period_ps]
 }
 
+# setup floors of each row, from the flow settings
+# The floors hold the grade that they were set for, so another period reports without them.
+set floors_apply 0
+if {$side eq "max"} {
+  if {![info exists ::env(REPORT_SETTINGS)] || ![file readable $::env(REPORT_SETTINGS)]} {
+    fail "no flow settings to take the stage floors from"
+  }
+  source $::env(REPORT_SETTINGS)
+  foreach name {stage_floor_period stage_floor_cap stage_floor_margin stage_floor_minimum} {
+    if {![info exists $name] || ![string is double -strict [set $name]]} {
+      fail "$::env(REPORT_SETTINGS) gives no figure $name"
+    }
+  }
+  if {![info exists stage_slack_release_2_2] || [catch {dict size $stage_slack_release_2_2}]} {
+    fail "$::env(REPORT_SETTINGS) gives no table stage_slack_release_2_2"
+  }
+  set floors_apply [expr {abs($stage_floor_period - $period_ps) < 0.01}]
+}
+set floor_failures {}
+set floor_rows {}
+
+# release 2.2 slack, floor and verdict of one row
+proc floor_verdict {key slack} {
+  global stage_slack_release_2_2 stage_floor_cap stage_floor_margin stage_floor_minimum floor_failures floor_rows
+  dict set floor_rows $key 1
+  if {![dict exists $stage_slack_release_2_2 $key]} {
+    lappend floor_failures "$key has no release 2.2 slack, so its floor is unknown"
+    return {none none unknown}
+  }
+  set before [dict get $stage_slack_release_2_2 $key]
+  if {![string is double -strict $before]} {
+    lappend floor_failures "$key has an unparsed release 2.2 slack '$before'"
+    return {none none unknown}
+  }
+  set floor [expr {max($stage_floor_minimum, min($stage_floor_cap, $before - $stage_floor_margin))}]
+  set columns [list [format %+.1f $before] [format %+.1f $floor]]
+  if {$slack eq "none"} {
+    lappend floor_failures "$key has no setup slack to hold to its floor"
+    return [concat $columns unknown]
+  }
+  if {[format %.1f $slack] < $floor} {
+    lappend floor_failures [format "%s %+.1f ps is under its floor of %+.1f ps (release 2.2 %+.1f ps)" $key $slack $floor $before]
+    return [concat $columns FAIL]
+  }
+  return [concat $columns pass]
+}
+
 # inputs
 if {![llength $libs]} {
   fail "no libraries given"
@@ -124,7 +171,11 @@ dict for {pin result} $endpoints {
 set out [open $::env(REPORT_OUT) w]
 puts $out "mode func, $corner corner, $check, clk period [format %.0f $period_ps] ps, parasitics $spef"
 puts $out ""
-puts $out [format "%-62s %9s %7s  %s" "risk or stage" "slack ps" period "start -> end"]
+if {$floors_apply} {
+  puts $out [format "%-62s %9s %7s %7s %7s %-7s  %s" "risk or stage" "slack ps" period "2.2 ps" floor verdict "start -> end"]
+} else {
+  puts $out [format "%-62s %9s %7s  %s" "risk or stage" "slack ps" period "start -> end"]
+}
 set ranking {}
 set row_worst {}
 set row_lines {}
@@ -142,7 +193,12 @@ foreach {name spec} $rows {
     continue
   }
   if {![llength $result] && $spec eq "other"} {
-    puts $out [format "%-62s %9s %7s  %s" $name none "" "every endpoint is in a row above"]
+    if {$floors_apply} {
+      lassign [floor_verdict $key none] before floor verdict
+      puts $out [format "%-62s %9s %7s %7s %7s %-7s  %s" $name none "" $before $floor $verdict "every endpoint is in a row above"]
+    } else {
+      puts $out [format "%-62s %9s %7s  %s" $name none "" "every endpoint is in a row above"]
+    }
     lappend row_lines [join [list stage $key none "" ""] \t]
     continue
   }
@@ -155,7 +211,13 @@ foreach {name spec} $rows {
   if {[regexp {u_sram|u_rf} "$start $end"]} {
     set note "  (estimate: typical-only memory view)"
   }
-  puts $out [format "%-62s %+9.1f %6.1f%%  %s -> %s%s" $name $slack [expr {100 * $slack / $period_ps}] $start $end $note]
+  if {$floors_apply} {
+    lassign [floor_verdict $key $slack] before floor verdict
+    puts $out [format "%-62s %+9.1f %6.1f%% %7s %7s %-7s  %s -> %s%s" $name $slack [expr {100 * $slack / $period_ps}] \
+      $before $floor $verdict $start $end $note]
+  } else {
+    puts $out [format "%-62s %+9.1f %6.1f%%  %s -> %s%s" $name $slack [expr {100 * $slack / $period_ps}] $start $end $note]
+  }
   lappend row_lines [join [list stage $key [format %.1f $slack] $start $end] \t]
   if {![llength $row_worst] || $slack < [lindex $row_worst 0]} {
     set row_worst $result
@@ -175,6 +237,28 @@ if {abs($slack - $reference_ps) > 1.0} {
   fail [format "worst %s %+.1f ps is not within 1 ps of the sign-off's %+.1f ps" $check $slack $reference_ps]
 }
 puts $out [format "within 1 ps of the sign-off run's %+.1f ps (%s)" $reference_ps $reference_file]
+
+# rows of release 2.2 that the report lost, and the verdict of the floors
+if {$floors_apply} {
+  dict for {key before} $stage_slack_release_2_2 {
+    if {![dict exists $floor_rows $key]} {
+      lappend floor_failures "$key is a row of release 2.2 that the report no longer has"
+    }
+  }
+  puts $out ""
+  if {[llength $floor_failures]} {
+    puts $out [format "stage floors at %.0f ps: FAIL" $period_ps]
+    foreach message $floor_failures {
+      puts $out "FAIL stage floor: $message"
+    }
+  } else {
+    puts $out [format "stage floors at %.0f ps: every one of the %d rows is at or above its floor" $period_ps [dict size $floor_rows]]
+  }
+} elseif {$side eq "max"} {
+  puts $out ""
+  puts $out [format "stage floors: none at a clk period of %.0f ps, since they hold the grade of %.0f ps only" \
+    $period_ps $stage_floor_period]
+}
 
 if {$side eq "max"} {
   puts $out ""
@@ -330,3 +414,10 @@ foreach line $row_lines {
 puts $rows_file [join [list total $total] \t]
 puts $rows_file end
 close $rows_file
+
+if {[llength $floor_failures]} {
+  foreach message $floor_failures {
+    puts "FAIL stage floor: $message"
+  }
+  exit 1
+}

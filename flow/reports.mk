@@ -6,6 +6,7 @@ REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 REPORT_REFERENCE ?= $(SIGNOFF_OUT)/report.json
 REPORT_DIR ?= $(BUILD)/reports
 REPORT_NETLIST ?= $(BUILD)/6_final.v
+REPORT_SETTINGS ?= flow/settings.tcl
 REPORT_STA = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) sta -no_splash -threads 1 -exit
 REPORT_TIMER = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) openroad -no_splash -no_init -threads 1 -exit
 REPORT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach shape,$(MACRO_SHAPES),$(PLATFORM_DIR)/lef/$(shape).lef)
@@ -35,15 +36,16 @@ report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	@cat $(REPORT_DIR)/exceptions_$(GRADE)_shift.txt >> $(REPORT_DIR)/exceptions_$(GRADE).txt
 	@grep -E '^(func|shift):' $(REPORT_DIR)/exceptions_$(GRADE).txt
 
-# stage report at corner $(1) with libraries $(2) and reference $(3), written to $(4).txt, $(4).rows and $(4).log
+# stage report at corner $(1) with libraries $(2), reference $(3) and the settings $(5) or the flow's own, written to
+# $(4).txt, $(4).rows and $(4).log
 define stage_report
 REPORT_CORNER=$(1) REPORT_REFERENCE=$(3) REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/$(1).spef \
   REPORT_LEFS="$(REPORT_LEFS)" REPORT_LIBS="$(2)" REPORT_OUT=$(4).txt REPORT_ROWS=$(4).rows \
-  $(REPORT_TIMER) flow/report_stages.tcl > $(4).log 2>&1
+  REPORT_SETTINGS=$(or $(5),$(REPORT_SETTINGS)) BUILD_DIR=$(BUILD) $(REPORT_TIMER) flow/report_stages.tcl > $(4).log 2>&1
 endef
 
 # worst setup at SS and hold at FF of each risk and pipeline stage and of each unit in mode func, against
-# the sign-off run, and the reserve table that joins both corners
+# the sign-off run, the setup floors of the 1 GHz grade, and the reserve table that joins both corners
 report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS))
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/stages_$(GRADE).txt $(REPORT_DIR)/stages_$(GRADE)_SS.* $(REPORT_DIR)/stages_$(GRADE)_FF.* \
@@ -56,7 +58,7 @@ report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LI
 	done > $(REPORT_DIR)/stages_$(GRADE).txt; \
 	for corner in SS FF; do \
 	  log=$(REPORT_DIR)/stages_$(GRADE)_$$corner.log; text=$(REPORT_DIR)/stages_$(GRADE)_$$corner.txt; \
-	  grep -E '^block worst|^within|^every one' $$text 2>/dev/null; \
+	  grep -E '^block worst|^within|^stage floors|^every one' $$text 2>/dev/null; \
 	  grep '^FAIL' $$log || grep -q '^every one' $$text 2>/dev/null || grep -v '^\[' $$log | tail -5; \
 	done; \
 	tclsh flow/report_reserve.tcl $(REPORT_DIR)/stages_$(GRADE)_SS.rows $(REPORT_DIR)/stages_$(GRADE)_FF.rows \
@@ -79,7 +81,11 @@ test-report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 
 # a sign-off report with its setup slack 2 ps above the real one, one without the hold figure and one of another
 # clk period must each fail the stage report
+# At 1 GHz the floors' table with one row 50 ps above its slack and another row left out must fail both rows. The
+# row is on the resolve side, whose budget keeps it near +28 ps, under the +60 ps that its edited floor becomes.
+# At 800 MHz the same table must pass, since no floor applies there.
 STAGE_CASES = tests/cases/stage_reference
+FLOOR_CASE = tests/cases/stage_floor
 TEST_STAGES = $(REPORT_DIR)/test_stages_$(GRADE)
 
 test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS))
@@ -103,6 +109,25 @@ test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FA
 	@grep -q '^FAIL worst setup .* is not within 1 ps of the sign-off' $(TEST_STAGES)/setup_off.log \
 	  || { echo "stage report failed for another reason on a setup slack 2 ps off"; grep -v '^\[' $(TEST_STAGES)/setup_off.log | tail -5; exit 1; }
 	@echo "stage report refuses a sign-off setup slack 2 ps off"
+	@sed -f $(FLOOR_CASE)/edit.sed $(REPORT_SETTINGS) > $(TEST_STAGES)/floor_settings.tcl
+	@! cmp -s $(REPORT_SETTINGS) $(TEST_STAGES)/floor_settings.tcl || { echo "$(FLOOR_CASE)/edit.sed leaves the floors as they are"; exit 1; }
+	@if [ $(GRADE_PERIOD_PS) = 1000 ]; then \
+	  if $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(TEST_STAGES)/floor,$(TEST_STAGES)/floor_settings.tcl); then \
+	    echo "stage report passed a row under its floor and a row without a release 2.2 slack"; exit 1; fi; \
+	  grep -q '^FAIL stage floor: repair cycle R: resolve pins to the snapshot read address [+-][0-9.]* ps is under its floor of +60.0 ps (release 2.2 +77.9 ps)$$' \
+	      $(TEST_STAGES)/floor.log \
+	    && grep -qx 'FAIL stage floor: trainer: record and history window read has no release 2.2 slack, so its floor is unknown' \
+	      $(TEST_STAGES)/floor.log \
+	    || { echo "stage report failed for another reason on the edited floors"; grep -v '^\[' $(TEST_STAGES)/floor.log | tail -5; exit 1; }; \
+	  echo "stage report refuses a row under its floor and a row without a release 2.2 slack:"; \
+	  grep '^FAIL stage floor' $(TEST_STAGES)/floor.log | sed 's/^/  /'; \
+	else \
+	  if ! $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(TEST_STAGES)/floor,$(TEST_STAGES)/floor_settings.tcl); then \
+	    echo "stage report applied the edited floors at $(GRADE_PERIOD_PS) ps"; grep -v '^\[' $(TEST_STAGES)/floor.log | tail -5; exit 1; fi; \
+	  grep -q '^stage floors: none at a clk period of $(GRADE_PERIOD_PS) ps' $(TEST_STAGES)/floor.txt \
+	    || { echo "stage report does not say that no floor applies at $(GRADE_PERIOD_PS) ps"; exit 1; }; \
+	  echo "stage report applies no floor at $(GRADE_PERIOD_PS) ps, with the edited floors too"; \
+	fi
 
 report-reserve: report-stages
 	@cat $(REPORT_DIR)/reserve_$(GRADE).txt

@@ -155,12 +155,15 @@ set regfile_reach 32
 # and memory clock pin falls in, the skew over the registers, the skew with the memories, and the count of
 # memory clock pins; measured on sign-off run r14 and held a few ps wider
 # The tree of release 1.2 (run r19) is one buffer level deeper on its latest gated branches, which moved the
-# latest pins 8 to 24 ps later at SS, so the upper ends of the windows follow the figures of that run. The tree
-# of release 2.0 (run r25), built to 1.0 ns with the resolve side and the history in the west, spreads the
-# registers 40.5 ps at FF, so that bound follows it.
+# latest pins 8 to 24 ps later at SS, so the upper ends of the windows follow the figures of that run.
+# The register skew is held to 52.7 ps at SS, the figure of release 1.2, and to 36.0 ps at FF, that of release
+# 2.2, while TT keeps 50 ps. Releases 2.0 to 2.2 hung plain register leaves on tree buffers that also drive clock
+# gates, which clocked those registers 8 to 23 ps early (66.0 ps at SS on release 2.2), and a tree with that
+# early end left too little room for a metal-only change. Each skew includes about 23 ps between the early and
+# the late arrival at one pin.
 set clock_insertion_limits {
   SS {
-    clk {window {200 373} register_skew 70 total_skew 145 memory_pins 12}
+    clk {window {200 373} register_skew 52.7 total_skew 145 memory_pins 12}
     cfg_clk {window {60 71} register_skew 5 total_skew 5 memory_pins 0}
   }
   TT {
@@ -168,7 +171,77 @@ set clock_insertion_limits {
     cfg_clk {window {43 52} register_skew 5 total_skew 5 memory_pins 0}
   }
   FF {
-    clk {window {112 204} register_skew 44 total_skew 78 memory_pins 12}
+    clk {window {112 204} register_skew 36.0 total_skew 78 memory_pins 12}
     cfg_clk {window {33 41} register_skew 5 total_skew 5 memory_pins 0}
   }
+}
+
+# memory clock offsets of release 2.2 from the port reference register, in ps, as the clock insertion check
+# measures them on the layout of sign-off run r32, which run r34 rebuilt byte for byte: at SS the memory pin's
+# early arrival less the register's late one, at FF its late arrival less the register's early one
+# The snapshot register files carry the worst setup and the worst hold of the block on paths from the resolve
+# pins, which launch at the reference register, so a tap that moves against it moves those slacks ps for ps.
+set clock_memory_offsets {
+  SS {
+    u_large_0.u_bank_0.u_sram/clk -6.1
+    u_large_0.u_bank_1.u_sram/clk -5.6
+    u_large_1.u_bank_0.u_sram/clk -87.8
+    u_large_1.u_bank_1.u_sram/clk -88.0
+    u_large_2.u_bank_0.u_sram/clk -19.6
+    u_large_2.u_bank_1.u_sram/clk -19.1
+    u_large_3.u_bank_0.u_sram/clk -91.8
+    u_large_3.u_bank_1.u_sram/clk -28.1
+    u_snapshot.u_rf_0.u_rf/rclk -0.5
+    u_snapshot.u_rf_0.u_rf/wclk 0.1
+    u_snapshot.u_rf_1.u_rf/rclk -69.7
+    u_snapshot.u_rf_1.u_rf/wclk -69.1
+  }
+  FF {
+    u_large_0.u_bank_0.u_sram/clk 20.5
+    u_large_0.u_bank_1.u_sram/clk 21.1
+    u_large_1.u_bank_0.u_sram/clk -30.1
+    u_large_1.u_bank_1.u_sram/clk -30.1
+    u_large_2.u_bank_0.u_sram/clk 14.7
+    u_large_2.u_bank_1.u_sram/clk 15.2
+    u_large_3.u_bank_0.u_sram/clk -30.0
+    u_large_3.u_bank_1.u_sram/clk 9.8
+    u_snapshot.u_rf_0.u_rf/rclk 28.5
+    u_snapshot.u_rf_0.u_rf/wclk 29.0
+    u_snapshot.u_rf_1.u_rf/rclk -15.5
+    u_snapshot.u_rf_1.u_rf/wclk -15.0
+  }
+}
+
+# setup floors of the stage report at 1 GHz, in ps
+# Every row at SS keeps the smaller of the cap and its release 2.2 slack less the margin, and never less than the
+# minimum. The change of release 2.2 took 32 ps from the cycle-5 flag path and 49 ps from the CONTROL load path,
+# so each stage keeps reserve for a metal-only change of its own, not only the block's worst path. The slacks of
+# release 2.2 are the rows of run r32 at 1.0 ns on the sign-off extraction of the changed layout.
+set stage_floor_period 1000
+set stage_floor_cap 60
+set stage_floor_margin 8
+set stage_floor_minimum 20
+set stage_slack_release_2_2 {
+  "risk: recency stack and its restore" 30.3
+  "risk: tables into the adder tree" 52.1
+  "risk: bank select in the RAM read cycle" 304.7
+  "cycle 0: lookup input registers" 309.1
+  "cycle 1: hash, recency stack, RAM inputs, indices" 113.1
+  "cycle 2: RAM read, column and bank select, snapshot write" 130.3
+  "cycle 3: transfer function, first adder levels" 62.6
+  "cycle 4: rest of the adder tree" 52.1
+  "cycle 5: threshold, prediction registers, history push" 48.2
+  "prediction outputs" 171.7
+  "squash of lookups in flight (live bits)" 31.5
+  "snapshot read from res_tag" 28.1
+  "repair cycle R: resolve pins to the record read" 30.3
+  "repair cycle R: resolve pins to the snapshot read address" 27.9
+  "repair cycle R+1: record read to history, stack and counters" 48.2
+  "repair cycle R+1: snapshot read data to the recency stack" 564.4
+  "trainer: record and history window read" 43.6
+  "register port, cfg_clk to clk" 218.9
+  "register port, clk to cfg_clk" 799.3
+  "scan chains (scan inputs)" 276.1
+  "CONTROL.PREDICT_DISABLE to prediction and history" 304.1
+  "other paths" 27.9
 }
