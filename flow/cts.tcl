@@ -61,23 +61,280 @@ proc leaf_driver {net} {
   return ""
 }
 
-proc driver_location {net} {
-  set driver [leaf_driver $net]
-  if {$driver eq ""} {
-    return {}
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
   }
-  return [[$driver getInst] getLocation]
+  return $sinks
 }
 
-# Each memory gets a buffer of its own, fed from the net that drives the register leaf nearest that buffer. It
-# then sees the registers' latency, and the registers on that leaf keep sharp edges. The buffer stands at the
-# memory's pin edge, because the clock pins' load is large and a long wire behind it blunts the edge. A tap
-# chosen by the memory's corner instead left up to 85 um of wire on a balanced net, and its registers late.
+proc is_gate {iterm} {
+  return [string match ICG* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![is_gate $iterm]}]
+}
+
+proc is_buffer_input {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "A" && [[$iterm getInst] findITerm Y] ne "NULL"}]
+}
+
+proc buffer_output {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [clock_sinks $net] {
+    if {[is_register $iterm]} {
+      lappend registers $iterm
+    } elseif {[is_gate $iterm]} {
+      lappend registers {*}[registers_below [[[$iterm getInst] findITerm GCLK] getNet]]
+    } elseif {[is_buffer_input $iterm]} {
+      lappend registers {*}[registers_below [buffer_output [$iterm getInst]]]
+    }
+  }
+  return $registers
+}
+
+proc leaf_registers {inst} {
+  set sinks [clock_sinks [buffer_output $inst]]
+  foreach iterm $sinks {
+    if {![is_register $iterm]} {
+      return {}
+    }
+  }
+  return $sinks
+}
+
+# With both corners loaded, arrival_max_rise is the slow corner's late arrival and arrival_min_rise the fast
+# corner's early one.
+proc late_arrivals {iterms} {
+  return [lmap iterm $iterms {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+  }]
+}
+
+proc early_arrivals {iterms} {
+  return [lmap iterm $iterms {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise
+  }]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc insert_buffer {input master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  set parent [$input getNet]
+  $input disconnect
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  lassign [[$input getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_buffer {buffer} {
+  set parent [[$buffer findITerm A] getNet]
+  set net [buffer_output $buffer]
+  set inputs [clock_sinks $net]
+  foreach iterm [$buffer getITerms] {
+    $iterm disconnect
+  }
+  foreach input $inputs {
+    $input disconnect
+    $input connect $parent
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+estimate_parasitics -placement
+set_propagated_clock [get_clocks clk]
+set clock_root [[$block findBTerm clk] getNet]
+set registers [registers_below $clock_root]
+set arrivals [lsort -real [late_arrivals $registers]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set arrivals [lsort -real [early_arrivals $registers]]
+set early_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# plain leaves beside gates and late gated branches
+set plain_leaves {}
+set gated_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set gates {}
+  set leaves {}
+  foreach iterm [clock_sinks $net] {
+    if {[is_gate $iterm]} {
+      lappend gates $iterm
+    } elseif {[is_buffer_input $iterm] && [llength [leaf_registers [$iterm getInst]]]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+  if {![llength $gates]} {
+    continue
+  }
+  set gated {}
+  foreach gate $gates {
+    set nets [list [[[$gate getInst] findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set below [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [clock_sinks $below] {
+        if {[is_register $iterm]} {
+          lappend gated $iterm
+        } elseif {[is_buffer_input $iterm]} {
+          lappend gated_buffers [$iterm getInst]
+          lappend nets [buffer_output [$iterm getInst]]
+        }
+      }
+    }
+  }
+  if {![llength $gated]} {
+    continue
+  }
+  set target [list [expr {min([mean [late_arrivals $gated]], $median)}] \
+    [expr {min([mean [early_arrivals $gated]], $early_median)}]]
+  foreach leaf $leaves {
+    if {[mean [late_arrivals [leaf_registers $leaf]]] < [lindex $target 0] - $cts_leaf_tolerance} {
+      lappend plain_leaves $leaf $target
+    }
+  }
+}
+set gated_buffers [lsort -unique $gated_buffers]
+
+proc leaf_error {leaf target} {
+  set registers [leaf_registers $leaf]
+  lassign $target late early
+  return [expr {max(abs([mean [late_arrivals $registers]] - $late), abs([mean [early_arrivals $registers]] - $early))}]
+}
+
+# The tree hangs leaves of ungated registers on nets that also drive clock gates, and those registers are then
+# clocked a gate's delay ahead of the gated ones beside them. A front buffer costs a whole stage, so each early
+# leaf takes the front buffer, or none, that brings it nearest the gated registers of its net at both corners.
+# The sizes are tried on all such leaves at once.
+set choices [dict create]
+foreach {leaf target} $plain_leaves {
+  dict set choices [$leaf getName] [list none [leaf_error $leaf $target]]
+}
+foreach master $cts_front_buffers {
+  set fronts {}
+  foreach {leaf target} $plain_leaves {
+    lappend fronts [insert_buffer [$leaf findITerm A] $master "clkbuf_front_[llength $fronts]"]
+  }
+  estimate_parasitics -placement
+  foreach {leaf target} $plain_leaves front $fronts {
+    set error [leaf_error $leaf $target]
+    if {$error < [lindex [dict get $choices [$leaf getName]] 1] - 1.0} {
+      dict set choices [$leaf getName] [list $master $error]
+    }
+    remove_buffer $front
+  }
+}
+set fronts 0
+foreach {leaf target} $plain_leaves {
+  set master [lindex [dict get $choices [$leaf getName]] 0]
+  if {$master ne "none"} {
+    insert_buffer [$leaf findITerm A] $master "clkbuf_front_$fronts"
+    incr fronts
+  }
+}
+puts "cts: [expr {[llength $plain_leaves] / 2}] plain leaves beside gates, $fronts given a front buffer"
+
+# An ICGx1 slows behind a large buffer input, so the buffers behind gates whose registers come late are sized
+# again, each to the size that clocks its latest register earliest.
+set late_buffers {}
+foreach buffer $gated_buffers {
+  if {[tcl::mathfunc::max {*}[late_arrivals [registers_below [buffer_output $buffer]]]] > $median + $cts_late_band} {
+    lappend late_buffers $buffer [[$buffer getMaster] getName]
+  }
+}
+set choices [dict create]
+foreach master $cts_gate_branch_buffers {
+  foreach {buffer original} $late_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  foreach {buffer original} $late_buffers {
+    dict set choices [$buffer getName] $master [tcl::mathfunc::max {*}[late_arrivals [registers_below [buffer_output $buffer]]]]
+  }
+}
+set resized 0
+foreach {buffer original} $late_buffers {
+  set best $original
+  dict for {master arrival} [dict get $choices [$buffer getName]] {
+    if {$arrival < [dict get $choices [$buffer getName] $best] - 1.0} {
+      set best $master
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    incr resized
+  }
+}
+estimate_parasitics -placement
+puts "cts: [expr {[llength $late_buffers] / 2}] late buffers behind gates, $resized resized"
+
+# memory taps
+# Each memory is clocked through a chain of its own: a tap buffer beside the driver of a tree net, pads if
+# needed, and a buffer at the memory's pin edge, because the clock pins' load is large and a long wire behind it
+# blunts the edge. The tap net and the pads are chosen by arrival, so that each memory pin keeps its offset from
+# the mean register clock pin, late at the slow corner and early at the fast one, whatever the depth of the
+# register tree. The chain is built again until both offsets land within the tolerance.
+# The trunks below the root are left alone, because a tap there slows every register behind them.
+set tree_nets {}
+set nets [list [list $clock_root 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net level
+  set nets [lrange $nets 1 end]
+  set inputs [lmap iterm [clock_sinks $net] { expr {[is_buffer_input $iterm] ? $iterm : [continue]} }]
+  if {![llength $inputs]} {
+    continue
+  }
+  if {$level > 0 && $level ni $memory_tap_trunk_levels} {
+    set driver [leaf_driver $net]
+    lappend tree_nets [list $net [tcl::mathfunc::max {*}[late_arrivals $inputs]] \
+      [tcl::mathfunc::min {*}[early_arrivals $inputs]] {*}[[$driver getInst] getLocation]]
+  }
+  foreach iterm $inputs {
+    lappend nets [list [buffer_output [$iterm getInst]] [expr {$level + 1}]]
+  }
+}
+set registers [registers_below $clock_root]
+set register_late [mean [late_arrivals $registers]]
+set register_early [mean [early_arrivals $registers]]
+
+proc build_memory_chain {buffer net x y pads index} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  set tap [insert_buffer $input $::memory_tap_buffer "clkbuf_memory_tap_$index"]
+  $tap setLocation $x $y
+  set chain [list $tap]
+  for {set pad 0} {$pad < $pads} {incr pad} {
+    lappend chain [insert_buffer $input $::memory_tap_buffer "clkbuf_memory_pad_${index}_$pad"]
+  }
+  return $chain
+}
+
 set memory_pins [dict create]
-set memory_roots [dict create]
 foreach {iterm root} $memory_clocks {
   dict lappend memory_pins [$iterm getInst] $iterm
-  dict set memory_roots [$iterm getInst] $root
 }
 set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
 set memory_index 0
@@ -85,43 +342,88 @@ dict for {inst iterms} $memory_pins {
   set box [$inst getBBox]
   set pin_box [[lindex $iterms 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set step [expr {round(($ram_halo + 1.0) * $dbu)}]
   if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {[$box xMin] - $step - [$memory_master getWidth]}]
   } else {
     set x [expr {[$box xMax] + $step}]
   }
-  set y $pin_y
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {![dict exists $memory_clock_offsets [$inst getName]]} {
+    error "no clock offset for [$inst getName]"
+  }
+  lassign [dict get $memory_clock_offsets [$inst getName]] late_offset early_offset
+  set late_target [expr {$register_late + $late_offset}]
+  set early_target [expr {$register_early + $early_offset}]
 
-  set best ""
-  set best_distance 1e30
-  foreach net [leaf_nets [dict get $memory_roots $inst]] {
-    set location [driver_location $net]
-    if {$location eq ""} {
-      continue
-    }
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf of [[dict get $memory_roots $inst] getName] for [$inst getName]"
-  }
-  set leaf_driver [[leaf_driver $best] getInst]
   set buffer [odb::dbInst_create $block $memory_master "clkbuf_memory_$memory_index"]
   set memory_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
   $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$buffer findITerm Y] connect $memory_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm connect $memory_net
-    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed beside the driver of [$best getName]"
   }
+
+  set late_chain $memory_tap_delay
+  set early_chain [expr {$memory_tap_delay * $memory_fast_share}]
+  set tried [dict create]
+  while {1} {
+    set late_pad $memory_pad_delay
+    set early_pad [expr {$memory_pad_delay * $early_chain / $late_chain}]
+    set reach $memory_tap_reach
+    while {1} {
+      set best ""
+      set best_error 1e30
+      for {set pads 0} {$pads <= $memory_tap_pads} {incr pads} {
+        foreach entry $tree_nets {
+          lassign $entry net late early net_x net_y
+          if {abs($net_x - $x) + abs($net_y - $y) > $reach * $dbu || [dict exists $tried [list [$net getName] $pads]]} {
+            continue
+          }
+          set error [expr {max(abs($late + $late_chain + $pads * $late_pad - $late_target),
+                               abs($early + $early_chain + $pads * $early_pad - $early_target))}]
+          if {$error < $best_error} {
+            set best [list $entry $pads]
+            set best_error $error
+          }
+        }
+      }
+      if {$best_error <= $memory_pad_delay / 2.0 || $reach >= 4 * $memory_tap_reach} {
+        break
+      }
+      set reach [expr {$reach + $memory_tap_reach / 2.0}]
+    }
+    if {[dict size $tried] >= $memory_tap_tries} {
+      set best [lindex [lsort -real -index 1 [dict values $tried]] 0 0]
+    }
+    if {$best eq ""} {
+      error "no tree net within reach of [$inst getName]"
+    }
+    lassign $best entry pads
+    lassign $entry tap_net tap_late tap_early tap_x tap_y
+    set chain [build_memory_chain $buffer $tap_net $tap_x $tap_y $pads $memory_index]
+    estimate_parasitics -placement
+    set late [tcl::mathfunc::max {*}[late_arrivals $iterms]]
+    set early [tcl::mathfunc::min {*}[early_arrivals $iterms]]
+    set miss [expr {max(abs($late - $late_target), abs($early - $early_target))}]
+    if {$miss <= $memory_tap_tolerance || [dict size $tried] >= $memory_tap_tries} {
+      break
+    }
+    dict set tried [list [$tap_net getName] $pads] [list $best $miss]
+    set late_chain [expr {max($late - $tap_late - $pads * $late_pad, 1.0)}]
+    set early_chain [expr {max($early - $tap_early - $pads * $early_pad, 1.0)}]
+    foreach cell [lreverse $chain] {
+      remove_buffer $cell
+    }
+  }
+  # the repair steps would otherwise size the chain off its offsets
+  foreach cell [concat $chain [list $buffer]] {
+    $cell setDoNotTouch 1
+  }
+  puts [format "cts: %s on %s from %s with %d pads, late %.1f ps against %.1f ps, early %.1f ps against %.1f ps" \
+    [$inst getName] [$buffer getName] [$tap_net getName] $pads $late $late_target $early $early_target]
   incr memory_index
 }
 

@@ -124,6 +124,33 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_wire_layer M5
 set cfg_clk_leaf_size 12
+set cts_front_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set cts_gate_branch_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set cts_leaf_tolerance 4
+set cts_late_band 8
+set memory_tap_buffer BUFx12_ASAP7_75t_R
+set memory_tap_delay 60
+set memory_pad_delay 32
+set memory_tap_pads 3
+set memory_tap_tries 14
+set memory_tap_reach 40
+set memory_tap_trunk_levels {2}
+set memory_tap_tolerance 3
+set memory_fast_share 0.55
+# offset of each memory's clock pin from the mean register clock pin in ps, late at SS and early at FF, as on the
+# final layout of release 2.2 with its extraction; a register file takes the mean of its two pins
+set memory_clock_offsets {
+  u_large_0.u_bank_0.u_sram {8.4 10.4}
+  u_large_0.u_bank_1.u_sram {8.3 10.4}
+  u_large_1.u_bank_0.u_sram {-81.3 -36.0}
+  u_large_1.u_bank_1.u_sram {-81.4 -36.1}
+  u_large_2.u_bank_0.u_sram {1.0 1.9}
+  u_large_2.u_bank_1.u_sram {0.8 1.8}
+  u_large_3.u_bank_0.u_sram {-84.8 -36.6}
+  u_large_3.u_bank_1.u_sram {-6.9 -2.5}
+  u_snapshot.u_rf_0.u_rf {25.0 15.2}
+  u_snapshot.u_rf_1.u_rf {-58.2 -23.3}
+}
 set hold_margin 15
 
 # routing
