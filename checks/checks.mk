@@ -228,16 +228,18 @@ test-power-window: $(POWER_WINDOW_DIR)/workload_bpu_1000.log
 
 # spare cells of a layout against the placed layout in which they were created
 # A metal-only change also gives the list of the spares that it uses and the dont_touch table of its database.
+# The roles of the clusters come from the spare table that placement wrote beside the reference.
 SPARE_DEF ?= $(BUILD)/6_final.def
 SPARE_REFERENCE ?= $(BUILD)/3_place.def
 SPARE_USED ?=
 SPARE_DONT_TOUCH ?=
 SPARE_DIR ?= $(BUILD)/spare-check
 
-# the check of layout $(1) against reference $(2), its log in $(3), with list $(4) and table $(5) where given
+# the check of layout $(1) against reference $(2), its log in $(3), with list $(4) and table $(5) where given,
+# and the roles of $(6) or else of the reference's folder
 define spare_check
-SPARE_DEF=$(1) SPARE_REFERENCE=$(2) SPARE_USED=$(4) SPARE_DONT_TOUCH=$(5) openroad -no_splash -exit checks/spare_check.tcl > $(3) 2>&1 \
-  && [ "$$(tail -1 $(3))" = "spare check: pass" ]
+SPARE_DEF=$(1) SPARE_REFERENCE=$(2) SPARE_USED=$(4) SPARE_DONT_TOUCH=$(5) SPARE_TABLE=$(or $(6),$(dir $(2))reports/spares.tsv) \
+  openroad -no_splash -exit checks/spare_check.tcl > $(3) 2>&1 && [ "$$(tail -1 $(3))" = "spare check: pass" ]
 endef
 
 check-spares:
@@ -248,9 +250,10 @@ check-spares:
 	  echo "spare check: FAIL, stopped without a verdict"; fi; \
 	exit $$status
 
-# a spare moved by ten sites, a spare deleted and a spare output on a functional net, each derived from the placed
-# layout, must each fail with its own line
+# a spare moved by ten sites, a spare deleted, a spare output on a functional net and a CONTROL register far from
+# the doubled clusters of its group, each derived from the placed layout, must each fail with its own line
 SPARE_CASE_REFERENCE ?= $(BUILD)/3_place.def
+SPARE_CASE_TABLE = $(dir $(SPARE_CASE_REFERENCE))reports/spares.tsv
 SPARE_CASES = spare_moved spare_deleted spare_output_used
 
 # case $(1) must fail with a line that matches $(2) in full
@@ -270,6 +273,9 @@ test-spare-check:
 	$(call spare_case,spare_moved,MISS spare_c00_inv_0 stands at .*$(comma) not at .* as in the reference)
 	$(call spare_case,spare_deleted,MISS spare_c00_inv_0 of the reference is missing from the layout)
 	$(call spare_case,spare_output_used,MISS output Y of spare_c00_inv_0 is on net lkp_valid)
+	@awk -f tests/cases/spare_register_far/edit.awk $(SPARE_CASE_TABLE) $(SPARE_CASE_REFERENCE) > $(SPARE_DIR)/cases/spare_register_far.def \
+	  || { echo "cannot derive spare_register_far from $(SPARE_CASE_REFERENCE) and $(SPARE_CASE_TABLE)"; exit 1; }
+	$(call spare_case,spare_register_far,MISS u_regs\.threshold\[0\].* of control_and_id stands [0-9.]* um from c[0-9]*$(comma) the nearest doubled cluster of its group$(comma) beyond 25 um)
 
 # A layout in which a change uses three spares of cluster c55, derived from the final layout (or the placed one in
 # CI), must pass with its list and table. Without one of them in the list, with a wrong list or table, with the
@@ -279,12 +285,13 @@ SPARE_USED_CASE_DEF ?= $(BUILD)/6_final.def
 SPARE_USED_DIR = $(SPARE_DIR)/used
 SPARE_MOVES = tests/cases/spare_used_unlisted/move_pins.awk
 
-# case $(1) on layout $(2) with list $(3) and table $(4) must fail with exactly the lines of its expected.txt
+# case $(1) on layout $(2) with list $(3) and table $(4) must fail with exactly the lines of its expected.txt, or
+# of file $(5) where given
 define spare_used_case
 	@if $(call spare_check,$(SPARE_USED_DIR)/$(2),$(SPARE_CASE_REFERENCE),$(SPARE_USED_DIR)/$(1).log,$(3),$(4)); then \
 	  echo "spare check passed $(1)"; exit 1; fi
 	@grep '^MISS' $(SPARE_USED_DIR)/$(1).log | sort > $(SPARE_USED_DIR)/$(1).misses
-	@sort tests/cases/$(1)/expected.txt > $(SPARE_USED_DIR)/$(1).expected
+	@sort $(or $(5),tests/cases/$(1)/expected.txt) > $(SPARE_USED_DIR)/$(1).expected
 	@diff $(SPARE_USED_DIR)/$(1).expected $(SPARE_USED_DIR)/$(1).misses > $(SPARE_USED_DIR)/$(1).diff \
 	  || { echo "spare check failed $(1) otherwise than expected (< expected, > given)"; cat $(SPARE_USED_DIR)/$(1).diff; exit 1; }
 	@echo "spare check refuses $(1):"; sed 's/^/  /' $(SPARE_USED_DIR)/$(1).misses
@@ -312,6 +319,9 @@ test-spare-used:
 	@grep -v '^spare_c55_and2_0 ' $(SPARE_USED_DIR)/listed.txt > $(SPARE_USED_DIR)/unlisted.txt
 	@cat tests/cases/spare_used_wrong_list/used.txt $(SPARE_USED_DIR)/used.pins > $(SPARE_USED_DIR)/wrong_list.txt
 	@cat tests/cases/spare_used_chain_cut/used.txt $(SPARE_USED_DIR)/chain_cut.pins > $(SPARE_USED_DIR)/chain_cut.txt
+	@awk -f tests/cases/spare_used_chain_cut/expected.awk $(SPARE_CASE_REFERENCE) tests/cases/spare_used_chain_cut/expected.txt \
+	  > $(SPARE_USED_DIR)/chain_cut.expected.txt \
+	  || { echo "cannot find the chain neighbours of spare_c55_sdff_0 in $(SPARE_CASE_REFERENCE)"; exit 1; }
 	@awk -f tests/cases/spare_used_unlisted/dont_touch.awk $(SPARE_USED_DIR)/listed.txt $(SPARE_USED_DIR)/used.def \
 	  > $(SPARE_USED_DIR)/dont_touch.txt || { echo "cannot write the dont_touch table of the used spares"; exit 1; }
 	@sed -f tests/cases/spare_used_dont_touch/edit.sed $(SPARE_USED_DIR)/dont_touch.txt > $(SPARE_USED_DIR)/wrong_dont_touch.txt
@@ -322,6 +332,6 @@ test-spare-used:
 	$(call spare_used_case,spare_used_unlisted,used.def,$(SPARE_USED_DIR)/unlisted.txt,$(SPARE_USED_DIR)/dont_touch.txt)
 	$(call spare_used_case,spare_used_wrong_list,used.def,$(SPARE_USED_DIR)/wrong_list.txt,)
 	$(call spare_used_case,spare_used_dont_touch,used.def,$(SPARE_USED_DIR)/listed.txt,$(SPARE_USED_DIR)/wrong_dont_touch.txt)
-	$(call spare_used_case,spare_used_chain_cut,chain_cut.def,$(SPARE_USED_DIR)/chain_cut.txt,)
+	$(call spare_used_case,spare_used_chain_cut,chain_cut.def,$(SPARE_USED_DIR)/chain_cut.txt,,$(SPARE_USED_DIR)/chain_cut.expected.txt)
 	$(call spare_list_case,spare_used_format,tests/cases/spare_used_format/used.txt,,MISS line 2 of tests/cases/spare_used_format/used.txt does not read as instance$(comma) pin and net: 'spare_c55_and2_0 B')
 	$(call spare_list_case,spare_used_empty_table,$(SPARE_USED_DIR)/listed.txt,$(SPARE_USED_DIR)/empty.txt,MISS $(SPARE_USED_DIR)/empty.txt is empty)

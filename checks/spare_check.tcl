@@ -20,7 +20,7 @@ foreach variable {SPARE_DEF SPARE_REFERENCE} {
     give_up "cannot read $::env($variable)"
   }
 }
-foreach variable {TECH_LEF CELL_LEFS PLATFORM_DIR DESIGN_TOP} {
+foreach variable {TECH_LEF CELL_LEFS PLATFORM_DIR DESIGN_TOP SPARE_TABLE} {
   if {![info exists ::env($variable)]} {
     give_up "$variable is not set"
   }
@@ -40,6 +40,22 @@ if {$used_path ne "" && [catch {read_used_spares $used_path} listed]} {
 }
 if {$dont_touch_path ne "" && [catch {read_dont_touch $dont_touch_path} dont_touch]} {
   give_up $dont_touch
+}
+
+# roles of the clusters, as the spare stage wrote them beside the reference
+set table_path $::env(SPARE_TABLE)
+if {[catch {read_lines $table_path} table_lines]} {
+  give_up $table_lines
+}
+if {[lindex $table_lines 0] ne "cluster\trole\tx\ty"} {
+  give_up "$table_path does not begin with the spare table's header"
+}
+set roles [dict create]
+foreach line [lrange $table_lines 1 end] {
+  if {![regexp {^(c[0-9]+)\t([a-z_]+)\t[-0-9.]+\t[-0-9.]+$} $line -> cluster role] || [dict exists $roles $cluster]} {
+    give_up "cannot read '$line' in $table_path"
+  }
+  dict set roles $cluster $role
 }
 
 # libraries, the layout, and the reference in a database of its own
@@ -257,6 +273,7 @@ proc net_text {name} {
 set flops {}
 set used_flops {}
 set template_use [dict create spare_kinds 0 spare_interface_kinds 0]
+set cluster_templates [dict create]
 dict for {cluster members} $clusters {
   set counts [dict create]
   set tie ""
@@ -281,6 +298,7 @@ dict for {cluster members} $clusters {
   } else {
     dict incr template_use $best
   }
+  dict set cluster_templates $cluster $best
   set template [dict get $templates $best]
 
   # tie cell and tie net
@@ -703,6 +721,86 @@ if {$dont_touch_path ne ""} {
   }
 }
 
+# clusters against the table of roles: grid and reach clusters full, the others doubled for their group
+if {[catch {source flow/spare_groups.tcl} message]} {
+  give_up "cannot find the interface registers: $message"
+}
+dict for {cluster template} $cluster_templates {
+  if {![dict exists $roles $cluster]} {
+    miss "cluster $cluster is not in $table_path"
+    continue
+  }
+  set role [dict get $roles $cluster]
+  if {$role in {grid reach}} {
+    set wanted spare_kinds
+  } elseif {[dict exists $interface_groups $role]} {
+    set wanted spare_interface_kinds
+  } else {
+    miss "cluster $cluster has the role $role in $table_path, which is no interface group"
+    continue
+  }
+  if {$template ne $wanted} {
+    miss "cluster $cluster of role $role holds the kinds of $template, not of $wanted"
+  }
+}
+dict for {cluster role} $roles {
+  if {![dict exists $clusters $cluster]} {
+    miss "cluster $cluster of $table_path has no cells in the layout"
+  }
+}
+
+# Every register of an interface group lies within spare_reach of a doubled cluster of its own group. A
+# cluster's centre is the mean of its cells' centres.
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+set centres [dict create]
+dict for {cluster members} $clusters {
+  set xs [lmap member $members { lindex [centre [lindex $member 2]] 0 }]
+  set ys [lmap member $members { lindex [centre [lindex $member 2]] 1 }]
+  dict set centres $cluster [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set reach_lines {}
+dict for {group registers} $interface_groups {
+  set own [lsort [lmap cluster [dict keys [dict filter $roles value $group]] {
+    if {![dict exists $centres $cluster] || [dict get $cluster_templates $cluster] ne "spare_interface_kinds"} {
+      continue
+    }
+    set cluster
+  }]]
+  if {![llength $own]} {
+    miss "no doubled cluster of the layout has the role $group"
+    continue
+  }
+  set farthest ""
+  foreach inst $registers {
+    lassign [centre $inst] x y
+    set nearest ""
+    foreach cluster $own {
+      lassign [dict get $centres $cluster] cluster_x cluster_y
+      set distance [expr {hypot($x - $cluster_x, $y - $cluster_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $cluster
+        set nearest_distance $distance
+      }
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {$nearest_distance > $spare_reach} {
+      miss [format "%s of %s stands %.1f um from %s, the nearest doubled cluster of its group, beyond %.0f um" \
+        $name $group $nearest_distance $nearest $spare_reach]
+    }
+    if {$farthest eq "" || $nearest_distance > [lindex $farthest 1]} {
+      set farthest [list $name $nearest_distance $nearest]
+    }
+  }
+  lappend reach_lines [format "spare check: %s, %d registers, %d doubled %s (%s), farthest %s at %.1f um from %s" \
+    $group [llength $registers] [llength $own] [expr {[llength $own] == 1 ? "cluster" : "clusters"}] [join $own { }] \
+    {*}$farthest]
+}
+
 # used spares with their connections
 dict for {name pins} $used {
   set inst [dict get $layout_spares $name]
@@ -728,7 +826,10 @@ if {$dont_touch_path ne ""} {
 } else {
   puts "spare check: dont_touch not checked, no table given"
 }
-puts "spare check: layout $layout_def, reference $reference_def"
+foreach line $reach_lines {
+  puts $line
+}
+puts "spare check: layout $layout_def, reference $reference_def, roles $table_path"
 if {$misses} {
   puts "spare check: FAIL, $misses [expr {$misses == 1 ? {miss} : {misses}}]"
   exit 1

@@ -839,12 +839,14 @@ There is no spare clock gate. A register with an enable is built from an AO22 in
 Places
 ~~~~~~
 
-The clusters are placed after global placement at fixed legal sites and keep them to the final layout. A grid of 12 columns and 6 rows, 19.44 um apart, covers the core. A point inside a macro or its halo takes no cluster, and a point inside a placement region moves out past the region's nearest edge. Each cluster takes the nearest free stretch of up to 4 um in consecutive rows. A doubled cluster stands at the middle register of each interface group, where interface changes land: the registers fed from the lookup pins, the registers that drive the prediction pins, the register port decode (the hold registers of the port and the read data, acknowledge and request registers of ``u_regs``) and the CONTROL and ID registers. A further cluster is added wherever a functional cell stands more than 22 um from one, so that every functional cell lies within 25 um of a full cluster once placement is legal. On the final layout there are 53 clusters on the grid, 4 doubled clusters and 10 added for reach: 67 clusters and 1,369 cells (147.4 um2), 2.53% as many as the 53,999 functional cells (run r28).
+The clusters are placed after global placement at fixed legal sites and keep them to the final layout. A grid of 12 columns and 6 rows, 19.44 um apart, covers the core. A point inside a macro or its halo takes no cluster, and a point inside a placement region moves out past the region's nearest edge. Each cluster takes the nearest free stretch of up to 4 um in consecutive rows. Doubled clusters stand at the four interface groups, where interface changes land: the registers fed from the lookup pins, the registers that drive the prediction pins, the register port decode (the hold registers of the port and the read data, acknowledge and request registers of ``u_regs``) and the CONTROL and ID registers (THRESHOLD, PREDICT_DISABLE, TRAIN_ENABLE and TRAIN_MISPREDICT_ONLY). Every register of a group must lie within 25 um of a doubled cluster of its own group. A group is therefore split by location, one part more at a time, until every register lies within 22 um of the middle of its part (the centre of the box around the part's registers), and a doubled cluster is placed at each middle. A register that a placed cluster still leaves beyond 22 um, because the cluster found room only some way from its point, gets a cluster of its own. A further full cluster is added wherever a functional cell stands more than 22 um from one, so that every functional cell lies within 25 um of a full cluster once placement is legal. The 3 um between the two distances covers the cells that legalization and repair move after the spares are placed.
+
+Release 2.1 placed one doubled cluster at the middle register of each group. Its final layout (run r28) holds 53 clusters on the grid, 4 doubled clusters and 10 added for reach: 67 clusters and 1,369 cells (147.4 um2), 2.53% as many as the 53,999 functional cells. Three of its groups had registers beyond 25 um of their own cluster: ``u_regs.threshold[0]`` at 38.3 um from the cluster of CONTROL and ID, the lookup input registers up to 66.9 um and the prediction output registers up to 103.0 um.
 
 Connection and names
 ~~~~~~~~~~~~~~~~~~~~
 
-Every input of a spare gate and the data input of each spare flip-flop sit on the net of the cluster's tie-low cell, and the gates' outputs are open. The spare flip-flops are connected to ``clk`` before the clock tree is built, so the tree balances them like every register and sign-off times them, and to ``scan_en``. They are stitched into the scan chains by location like every other register, so the chains already count them. The gates, the tie cells and their nets are marked dont_touch, and the flip-flops are not, because the tree builder must connect their clock pins. A spare is named ``spare_<cluster>_<kind>_<index>`` (``spare_c12_nand2_0``), its cluster's tie cell ``spare_<cluster>_tielo`` and the tie net ``spare_<cluster>_low``. ``make check-spares`` holds the final layout to the placed one: a spare that is missing, moved, of another cell, or connected to anything but its tie net, its clock leaf, ``scan_en`` and its chain fails it. ``make report-spares`` lists the clusters, the cells by kind and flavour and the distances.
+Every input of a spare gate and the data input of each spare flip-flop sit on the net of the cluster's tie-low cell, and the gates' outputs are open. The spare flip-flops are connected to ``clk`` before the clock tree is built, so the tree balances them like every register and sign-off times them, and to ``scan_en``. They are stitched into the scan chains by location like every other register, so the chains already count them. The gates, the tie cells and their nets are marked dont_touch, and the flip-flops are not, because the tree builder must connect their clock pins. A spare is named ``spare_<cluster>_<kind>_<index>`` (``spare_c12_nand2_0``), its cluster's tie cell ``spare_<cluster>_tielo`` and the tie net ``spare_<cluster>_low``. ``make check-spares`` holds the final layout to the placed one: a spare that is missing, moved, of another cell, or connected to anything but its tie net, its clock leaf, ``scan_en`` and its chain fails it. It reads the role of each cluster from the spare table that placement writes beside the placed layout (``reports/spares.tsv``), and it also fails on a cluster that the table lacks, on a cluster whose kinds are not those of its role, and on a register of an interface group that stands more than 25 um from every doubled cluster of its group. Distances run from the centre of the register to the mean of the centres of the cluster's cells. ``make report-spares`` lists the clusters, the cells by kind and flavour and the distances.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~

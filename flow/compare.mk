@@ -1,4 +1,4 @@
-.PHONY: report-slack-compare test-slack-compare
+.PHONY: report-slack-compare test-slack-compare test-slack-compare-report
 
 # endpoint slacks of two layouts of one grade, setup at SS and hold at FF, with the nets of a metal-only change
 # Every timer session is a target of its own and takes one thread, and the rule runs four at once.
@@ -57,12 +57,15 @@ report-slack-compare: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_
 
 # The layout must pass against itself with no change net. A copy of it with 20 fF more on two nets and 2 fF of
 # new coupling between two others must fail with an empty change list, naming the coupling's victim prd_tag[0]
-# at both corners, and must pass once the three changed nets are listed, with change paths, endpoints moved by
-# the slew at a side input and the coupling's victims. The report must then refuse a session with a slack that
-# does not parse, a session without its end line and a change list with an unknown kind. The case finds its
-# nets by their drivers in the layout of release 2.1, one of them a repair buffer of the router, so it is
-# derived from that layout alone. Mode func only, to keep the run short.
+# at both corners, and must pass once the three changed nets are listed, with change paths and the coupling's
+# victims. The report must then refuse a session with a slack that does not parse, a session without its end
+# line and a change list with an unknown kind. The case finds its nets by the output pins of registers named in
+# the RTL, so any signed-off layout of the block can serve. Mode func only, to keep the run short.
+# Endpoints moved by the slew at a side input are counted but not required, because on the layout of release 2.2
+# the case moves only two of them, and by little more than the bound. The hand-written case of
+# test-slack-compare-report holds that rule instead.
 COMPARE_CASE = tests/cases/slack_moved
+SLACK_REPORT_CASE = tests/cases/slack_report
 TEST_COMPARE = $(REPORT_DIR)/test_slack_compare_$(GRADE)
 TEST_COMPARE_LAYOUT = $(TEST_COMPARE)/changed
 
@@ -70,7 +73,7 @@ TEST_COMPARE_LAYOUT = $(TEST_COMPARE)/changed
 define compare_expect_fail
 	@rm -rf $(TEST_COMPARE)/$(1) && cp -r $(TEST_COMPARE)/listed $(TEST_COMPARE)/$(1)
 	@cp $(TEST_COMPARE)/change_nets.txt $(TEST_COMPARE)/$(1)/change_nets.txt
-	@sed -f $(COMPARE_CASE)/$(3) $(TEST_COMPARE)/$(1)/$(2) > $(TEST_COMPARE)/$(1)/$(2).new && mv $(TEST_COMPARE)/$(1)/$(2).new $(TEST_COMPARE)/$(1)/$(2)
+	@sed -f $(SLACK_REPORT_CASE)/$(3) $(TEST_COMPARE)/$(1)/$(2) > $(TEST_COMPARE)/$(1)/$(2).new && mv $(TEST_COMPARE)/$(1)/$(2).new $(TEST_COMPARE)/$(1)/$(2)
 	@if $(COMPARE_PYTHON) flow/compare_slack.py report --list $(TEST_COMPARE)/$(1)/change_nets.txt --dir $(TEST_COMPARE)/$(1) \
 	    --before $(COMPARE_BEFORE) --after $(TEST_COMPARE_LAYOUT) --modes func --period $(GRADE_PERIOD_PS) \
 	    --bound $(COMPARE_BOUND_PS) --grade $(GRADE) --out $(TEST_COMPARE)/$(1)/report.txt --table $(TEST_COMPARE)/$(1)/report.tsv \
@@ -111,7 +114,7 @@ test-slack-compare:
 	@grep '^FAIL mode func, .* prd_tag\[0\] moved' $(TEST_COMPARE)/unlisted/slack_compare_$(GRADE).txt
 	@if ! $(call test_compare,$(TEST_COMPARE_LAYOUT),$(TEST_COMPARE)/change_nets.txt,listed); then \
 	  echo "slack comparison failed the changed layout with its change nets"; grep FAIL $(TEST_COMPARE)/listed.log; exit 1; fi
-	@for verdict in 'change path' 'side input' 'coupling victim'; do \
+	@for verdict in 'change path' 'coupling victim'; do \
 	  grep -q "  $$verdict: " $(TEST_COMPARE)/listed/slack_compare_$(GRADE).txt \
 	    || { echo "slack comparison passed the changed layout with no $$verdict"; exit 1; }; \
 	done
@@ -120,3 +123,41 @@ test-slack-compare:
 	$(call compare_expect_fail,unparsed_slack,after_func_SS.ends,unparsed_slack.sed,FAIL unparsed line in $(TEST_COMPARE)/unparsed_slack/after_func_SS.ends: endpoint )
 	$(call compare_expect_fail,no_end,before_func_FF.paths,no_end.sed,FAIL $(TEST_COMPARE)/no_end/before_func_FF.paths stops before its end line)
 	$(call compare_expect_fail,unknown_kind,change_nets.txt,unknown_kind.sed,FAIL unparsed line 1 of $(TEST_COMPARE)/unknown_kind/change_nets.txt: rerouted )
+
+# The report step alone on the small case of hand-written sessions, which needs no layout, so that CI runs it.
+# The case must pass with a change path, a side input, a port path and a change endpoint, and the report must
+# refuse a session with a slack that does not parse, a session without its end line and a change list with an
+# unknown kind.
+TEST_SLACK_REPORT = $(REPORT_DIR)/test_slack_compare_report
+
+# report on the sessions in folder $(1), its log in $(1).log
+slack_report = $(COMPARE_PYTHON) flow/compare_slack.py report --list $(1)/change_nets.txt --dir $(1) \
+  --before $(SLACK_REPORT_CASE)/before --after $(SLACK_REPORT_CASE)/after --modes func --period 1000 \
+  --bound 1.0 --grade bpu_1000 --out $(1)/report.txt --table $(1)/report.tsv > $(1).log 2>&1
+
+# case $(1), the good case with file $(2) edited by script $(3), must fail with message $(4)
+define slack_report_refuses
+	@rm -rf $(TEST_SLACK_REPORT)/$(1) && cp -r $(SLACK_REPORT_CASE) $(TEST_SLACK_REPORT)/$(1)
+	@sed -f $(SLACK_REPORT_CASE)/$(3) $(SLACK_REPORT_CASE)/$(2) > $(TEST_SLACK_REPORT)/$(1)/$(2)
+	@if $(call slack_report,$(TEST_SLACK_REPORT)/$(1)); then echo "slack comparison passed $(1)"; exit 1; fi
+	@grep -qF '$(4)' $(TEST_SLACK_REPORT)/$(1).log && grep -qx 'slack comparison: FAIL (cannot compare)' $(TEST_SLACK_REPORT)/$(1).log \
+	  || { echo "slack comparison failed $(1) for another reason"; cat $(TEST_SLACK_REPORT)/$(1).log; exit 1; }
+	@echo "slack comparison refuses $(1): $$(grep -F '$(4)' $(TEST_SLACK_REPORT)/$(1).log)"
+endef
+
+test-slack-compare-report:
+	@rm -rf $(TEST_SLACK_REPORT) && mkdir -p $(TEST_SLACK_REPORT)
+	@cp -r $(SLACK_REPORT_CASE) $(TEST_SLACK_REPORT)/good
+	@$(call slack_report,$(TEST_SLACK_REPORT)/good) \
+	  || { echo "slack comparison refused the good case"; cat $(TEST_SLACK_REPORT)/good.log; exit 1; }
+	@grep -qx '  largest move -32.10 ps at u_record.entry\[7\].low_confidence$$_DFF_P_/D; moved by more than 1.0 ps: 3 (change paths 1, side inputs 1, port reference 1, coupling victims 0, failing 0)' \
+	    $(TEST_SLACK_REPORT)/good.log \
+	  && grep -qx '  largest move -24.20 ps at u_record.entry\[7\].low_confidence$$_DFF_P_/D; moved by more than 1.0 ps: 1 (change paths 1, side inputs 0, port reference 0, coupling victims 0, failing 0)' \
+	    $(TEST_SLACK_REPORT)/good.log \
+	  && [ "$$(grep -c 'change endpoint on eco_flag_enable' $(TEST_SLACK_REPORT)/good/report.txt)" = 2 ] \
+	  && [ "$$(tail -1 $(TEST_SLACK_REPORT)/good.log)" = "slack comparison: pass" ] \
+	  || { echo "slack comparison passed the good case otherwise than expected"; cat $(TEST_SLACK_REPORT)/good.log; exit 1; }
+	@echo "slack comparison passes the good case:"; grep -E '^  largest move|^slack comparison' $(TEST_SLACK_REPORT)/good.log
+	$(call slack_report_refuses,unparsed_slack,after_func_SS.ends,unparsed_slack.sed,FAIL unparsed line in $(TEST_SLACK_REPORT)/unparsed_slack/after_func_SS.ends: endpoint )
+	$(call slack_report_refuses,no_end,before_func_FF.paths,no_end.sed,FAIL $(TEST_SLACK_REPORT)/no_end/before_func_FF.paths stops before its end line)
+	$(call slack_report_refuses,unknown_kind,change_nets.txt,unknown_kind.sed,FAIL unparsed line 1 of $(TEST_SLACK_REPORT)/unknown_kind/change_nets.txt: rerouted )

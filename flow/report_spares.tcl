@@ -379,76 +379,44 @@ puts $out ""
 
 # interface groups against twice the change of release 1.1
 set change_kinds {sdff 1 inv 5 and4 2 and3 2 and2 2 or2 2 nand2 1 nor2 1 ao22 1 oa21 1}
-puts $out "Interface groups: spares within [format %.0f $spare_reach] um of the group's middle register"
-puts $out "  Metric: Euclidean, from the centre of the middle register (the register nearest the median x and median y"
-puts $out "  of the group, as the spare stage takes it) to the centre of each spare cell. Needed: twice the change of"
-puts $out "  release 1.1."
+puts $out "Interface groups: doubled clusters of each group and the spares around each register"
+puts $out "  Metric: Euclidean, from the centre of each register to the centre of a cluster (the mean of its cells'"
+puts $out "  centres) or of a spare cell. Needed: every register within [format %.0f $spare_reach] um of a doubled cluster of its own"
+puts $out "  group, and twice the change of release 1.1 within [format %.0f $spare_reach] um of itself."
 if {[dict size $used]} {
-  puts $out "  The spares in the list of used spares are left out."
+  puts $out "  The spares in the list of used spares are left out of the count."
 }
 dict for {group members} $interface_groups {
   if {![llength $members]} {
     fail "no registers of $group"
   }
-  set xs [lsort -real [lmap inst $members { lindex [centre $inst] 0 }]]
-  set ys [lsort -real [lmap inst $members { lindex [centre $inst] 1 }]]
-  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
-  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
-  set middle ""
+  set own [lsort [dict keys [dict filter $roles value $group]]]
+  if {![llength $own]} {
+    fail "no cluster has the role $group"
+  }
+  set far -1.0
   foreach inst $members {
     lassign [centre $inst] x y
-    set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
-    if {$middle eq "" || $distance < $middle_distance} {
-      set middle $inst
-      set middle_distance $distance
+    set nearest ""
+    foreach cluster $own {
+      lassign [dict get $centres $cluster] cx cy
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $cluster
+        set nearest_distance $distance
+      }
     }
-  }
-  lassign [centre $middle] mx my
-  set own [dict keys [dict filter $roles value $group]]
-  if {[llength $own] != 1} {
-    fail "[llength $own] clusters have the role $group, not one"
-  }
-  lassign [dict get $centres $own] cx cy
-  set far 0.0
-  set far_name ""
-  foreach inst $members {
-    lassign [centre $inst] x y
-    set distance [expr {hypot($x - $cx, $y - $cy)}]
-    if {$distance > $far} {
-      set far $distance
+    if {$nearest_distance > $far} {
+      set far $nearest_distance
       set far_name [plain_name $inst]
+      set far_cluster $nearest
     }
   }
-  set near [dict create]
-  foreach spare $spares {
-    lassign $spare inst cluster kind
-    lassign [centre $inst] x y
-    if {$kind ne "tielo" && ![dict exists $used [$inst getName]] && hypot($x - $mx, $y - $my) <= $spare_reach} {
-      dict incr near $kind
-    }
-  }
+  set places [lmap cluster $own { format "%s at (%.1f, %.1f)" $cluster {*}[dict get $centres $cluster] }]
   puts $out ""
-  puts $out [format "  %s: %d registers, middle register %s at (%.1f, %.1f)" $group [llength $members] [plain_name $middle] $mx $my]
-  puts $out [format "    own cluster %s at (%.1f, %.1f), %.1f um from the middle register; farthest register of the group %.1f um from it (%s)" \
-    $own $cx $cy [expr {hypot($cx - $mx, $cy - $my)}] $far $far_name]
-  set short {}
-  set line "   "
-  foreach {kind count} $change_kinds {
-    set have [value_or $near 0 $kind]
-    append line [format " %s %d/%d" $kind $have [expr {2 * $count}]]
-    if {$have < 2 * $count} {
-      lappend short $kind
-    }
-  }
-  puts $out $line
-  set others {}
-  foreach kind [lsort [dict keys $near]] {
-    if {![dict exists $change_kinds $kind]} {
-      lappend others "$kind [dict get $near $kind]"
-    }
-  }
-  puts $out "    other kinds: [join $others {, }]"
-  puts $out "    [expr {[llength $short] ? "short of twice the change in [join $short {, }]" : "holds twice the change"}]"
+  puts $out [format "  %s: %d registers, %d own %s: %s" $group [llength $members] [llength $own] \
+    [expr {[llength $own] == 1 ? "cluster" : "clusters"}] [join $places {, }]]
+  puts $out [format "    farthest register from its nearest own cluster: %s, %.1f um from %s" $far_name $far $far_cluster]
 
   # the same count around every register of the group
   set covered 0

@@ -68,7 +68,7 @@ set interface_groups [dict create \
   lookup_inputs [port_registers lkp_* in] \
   prediction_outputs [port_registers prd_* out] \
   register_port_decode [named_registers {u_cfg_port.hold_addr* u_cfg_port.hold_we* u_regs.acknowledge* u_regs.u_request_sync.* u_regs.read_data*}] \
-  control_and_id [named_registers {u_regs.predict_disable* u_regs.train_enable* u_regs.threshold*}]]
+  control_and_id [named_registers {u_regs.predict_disable* u_regs.train_enable* u_regs.train_mispredict_only* u_regs.threshold*}]]
 dict for {group registers} $interface_groups {
   if {![llength $registers]} {
     error "spares: no registers of $group"

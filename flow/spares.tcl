@@ -283,24 +283,87 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 
-# doubled clusters at the interface registers, at the register nearest the middle of each group
-dict for {group registers} $interface_groups {
+# middle of the registers' extent
+proc middle {registers} {
   set xs [lsort -real [lmap inst $registers { lindex [centre $inst] 0 }]]
   set ys [lsort -real [lmap inst $registers { lindex [centre $inst] 1 }]]
-  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
-  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
-  set best ""
-  foreach inst $registers {
-    lassign [centre $inst] x y
-    set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+}
+
+proc distance_to {inst point} {
+  lassign [centre $inst] x y
+  expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}
+}
+
+# A group wider than one cluster's reach is split by location, one part more at a time, until every register
+# lies within reach of its part's middle. The first seed is the group's middle, each further one the register
+# farthest from the seeds, and each seed then moves to the middle of its part until the parts settle.
+proc split_group {registers reach} {
+  for {set count 1} {$count <= [llength $registers]} {incr count} {
+    set seeds [list [middle $registers]]
+    while {[llength $seeds] < $count} {
+      set far ""
+      foreach inst $registers {
+        set nearest [tcl::mathfunc::min {*}[lmap seed $seeds { distance_to $inst $seed }]]
+        if {$far eq "" || $nearest > $far_distance} {
+          set far $inst
+          set far_distance $nearest
+        }
+      }
+      lappend seeds [centre $far]
+    }
+    for {set pass 0} {$pass < 50} {incr pass} {
+      set parts [dict create]
+      foreach inst $registers {
+        set distances [lmap seed $seeds { distance_to $inst $seed }]
+        dict lappend parts [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] $inst
+      }
+      set settled [lmap index [lsort -integer [dict keys $parts]] { middle [dict get $parts $index] }]
+      if {$settled eq $seeds} {
+        break
+      }
+      set seeds $settled
+    }
+    set fits 1
+    foreach part [dict values $parts] {
+      set point [middle $part]
+      foreach inst $part {
+        if {[distance_to $inst $point] > $reach} {
+          set fits 0
+        }
+      }
+    }
+    if {$fits} {
+      return [dict values $parts]
     }
   }
-  lassign [centre $best] x y
-  add_cluster [format c%02d $cluster_index] $x $y $spare_interface_kinds $group
-  incr cluster_index
+}
+
+# doubled clusters at the interface registers
+# Registers that a placed cluster still leaves beyond reach, because it found room only some way from its
+# point, are split again and get clusters of their own.
+set interface_reach [expr {$spare_reach - $spare_reach_margin}]
+dict for {group registers} $interface_groups {
+  set own {}
+  set left $registers
+  while {[llength $left]} {
+    foreach part [split_group $left $interface_reach] {
+      lassign [middle $part] x y
+      lappend own [add_cluster [format c%02d $cluster_index] $x $y $spare_interface_kinds $group]
+      incr cluster_index
+    }
+    set beyond {}
+    foreach inst $left {
+      if {[tcl::mathfunc::min {*}[lmap point $own { distance_to $inst $point }]] > $interface_reach} {
+        lappend beyond $inst
+      }
+    }
+    if {[llength $beyond] == [llength $left]} {
+      error "spares: no doubled cluster of $group within reach of [llength $beyond] of its registers"
+    }
+    set left $beyond
+  }
+  puts "spares: $group, [llength $registers] registers, [llength $own] doubled [expr {[llength $own] == 1 ? "cluster" : "clusters"}]"
 }
 
 # more full clusters where a functional cell is still further than spare_reach from one

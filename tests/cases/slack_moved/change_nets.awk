@@ -1,17 +1,19 @@
-# deliberate test input: a copy of a SPEF of the layout of release 2.1 as a metal-only change could leave it,
-# with more capacitance to ground on two nets and a new coupling between two others. Each net is found by the
-# pin that drives it. The changed nets go to the change list named by -v list, the victim of the coupling stays
-# out of it. The raised nets meet at the cell u_regs._3353_, whose path from u_cfg_port.hold_addr[5] passes
-# neither of them, so its endpoint moves by the slew at the cell's other inputs alone.
+# deliberate test input: a copy of a SPEF of the block as a metal-only change could leave it, with more capacitance
+# to ground on two nets and a new coupling between two others. Each net is found by the output pin of the register
+# that drives it, named as in the RTL without the suffix that synthesis adds, so that the case holds for any
+# layout of the block. The changed nets go to the change list named by -v list, the victim of the coupling stays
+# out of it. One raised net is a bit of the register port's write data, which the counters' multiplexers share
+# with their increment, so that some counter endpoints may move by the slew at a side input alone. The other is
+# the record's copy of TRAIN_ENABLE, which gates the pending flags.
 # Run it with the SPEF given twice: the first pass finds the nets, the second writes the copy.
 BEGIN {
-  role["u_cfg_port.hold_wdata[12]$_DFFE_PP_/QN"] = "raised"
-  kind["u_cfg_port.hold_wdata[12]$_DFFE_PP_/QN"] = "cut"
-  role["rebuffer2800/Y"] = "raised"
-  kind["rebuffer2800/Y"] = "tapped"
-  role["u_lookup.tag_1[0]$_DFF_P_/QN"] = "aggressor"
-  kind["u_lookup.tag_1[0]$_DFF_P_/QN"] = "tapped"
-  role["u_sum.prd_tag[0]$_SDFF_PP0_/QN"] = "victim"
+  role["u_cfg_port.hold_wdata[12]/QN"] = "raised"
+  kind["u_cfg_port.hold_wdata[12]/QN"] = "cut"
+  role["u_record.train_enable_last/QN"] = "raised"
+  kind["u_record.train_enable_last/QN"] = "tapped"
+  role["u_lookup.tag_1[0]/QN"] = "aggressor"
+  kind["u_lookup.tag_1[0]/QN"] = "tapped"
+  role["u_sum.prd_tag[0]/QN"] = "victim"
   raised_pf = 0.02
   coupling_pf = 0.002
   for (pin in role) {
@@ -32,6 +34,7 @@ FNR == NR && $1 == "*D_NET" { net = $2; next }
 FNR == NR && $1 == "*I" && $3 == "O" {
   colon = match($2, /:[^:]*$/)
   instance = names[substr($2, 1, colon - 1)]
+  sub(/\$.*/, "", instance)
   pin = instance "/" substr($2, colon + 1)
   if (pin in role) {
     net_of[pin] = net

@@ -57,7 +57,7 @@ The picture above shows the standard cells coloured by unit: the record (red) an
 
 The picture above shows the change of release 2.2: the new register and its gates in the CONTROL and ID cluster at the register port (north, left of the first RAM column), one gate in the register port decode cluster beside it, and the OR gate beside the threshold compare in the east, reached by a buffered wire of 141 um.
 
-Each cluster holds one scan flip-flop, three inverters, one each of NAND2, NOR2, AND2, OR2, AND3, AND4, AO22, OA21 and XOR2, a strong buffer, a hold delay cell, LVT copies of an inverter, a NAND2 and a NOR2, and a tie-low cell that holds every spare input. The four clusters at the interface registers hold twice the change of release 1.1. The stage that places them, `flow/spares.tcl`, finds its grid, macros, halos, regions and interface registers by query, after global placement and ahead of the scan stitching, so the spare flip-flops are clocked by `clk` when the tree is built and sit in the chains. `make check-spares` fails on a spare that is missing, moved or connected to anything but its tie cell, its clock leaf, the scan enable and its chain, and CI shows it refusing three bad layouts. For a metal-only change it also takes the change's list of used spares and dont_touch table, holds each used spare to its listed connections and every other spare to these rules, and CI shows it refusing a used spare left out of the list among six bad inputs. The specification describes them and how a metal-only change uses them (Braniewo BPU design specification, Spare cells).
+Each cluster holds one scan flip-flop, three inverters, one each of NAND2, NOR2, AND2, OR2, AND3, AND4, AO22, OA21 and XOR2, a strong buffer, a hold delay cell, LVT copies of an inverter, a NAND2 and a NOR2, and a tie-low cell that holds every spare input. The doubled clusters at the four groups of interface registers hold twice the change of release 1.1, and a group gets as many of them as it needs for every register to lie within 25 um of one of its own. The stage that places them, `flow/spares.tcl`, finds its grid, macros, halos, regions and interface registers by query, after global placement and ahead of the scan stitching, so the spare flip-flops are clocked by `clk` when the tree is built and sit in the chains. `make check-spares` fails on a spare that is missing, moved or connected to anything but its tie cell, its clock leaf, the scan enable and its chain, and on an interface register beyond the reach of its group's doubled clusters, and CI shows it refusing four bad layouts. For a metal-only change it also takes the change's list of used spares and dont_touch table, holds each used spare to its listed connections and every other spare to these rules, and CI shows it refusing a used spare left out of the list among six bad inputs. The specification describes them and how a metal-only change uses them (Braniewo BPU design specification, Spare cells).
 
 The tree is built again for the new placement and held to the insertion windows and skew bounds of release 2.0, none raised. The skew of 2.0 had two causes. Each memory's clock buffer tapped a register leaf chosen by the memory's corner, which left a long wire on a balanced net, and the tree builder hangs plain register leaves on buffers that also drive clock gates, so those registers arrive a gate's delay early. The first is removed: each memory's buffer now taps the leaf nearest it. The second is not: every remedy tried on this placement widened the spread (run record r27 to r30). With the register port's leaves split as well, the register skew is 66.0 ps at SS and 36.0 ps at FF, down from 68.9 and 40.5 ps, and above the 52.7 ps of release 1.2.
 
@@ -132,7 +132,7 @@ The sign-off command `signoff` is a tool that this project needs; only its SIGNO
 | `make ir`, `make ir-feeds`, `make ir-reset-walk`, `make ir-reset-walk-study`, each with `GRADE=...` | The static drop, the supply feed study and the drop during the reset walk, with the memories' planned power of the grade |
 | `make pin-table`, `make pin-plan PIN_PLAN_DEF=...` | The pin table of the integration notes, and the pin plan of the floorplan written from a final DEF (release 1.0's, for the plan in `flow/pin_plan.tcl`) |
 | `make BUILD=build/eco runs/bpu_layout.png`, `make runs/bpu_change.png`, `make runs/bpu_units.png` | The pictures above, from the final DEF |
-| `CI=true bash .ci/run` | The test command: sign-off of lock, design and bench at both grades, coverage and mutants once, the bench at three periods, the flow through placement at 1.0 ns with its checks, equivalence of the placed netlist with the RTL, the early sign-off of both grades, and the project's checks with their bad inputs, the spare check and the power window check among them |
+| `CI=true bash .ci/run` | The test command: sign-off of lock, design and bench at both grades, coverage and mutants once, the bench at three periods, the flow through placement at 1.0 ns with its checks, equivalence of the placed netlist with the RTL, the early sign-off of both grades, and the project's checks with their bad inputs, the spare check, the power window check and the report step of the slack comparison among them |
 
 Releases 1.0, 1.1, 1.2, 2.0 and 2.1 build from their own commits: `git checkout aaa6a11`, `0b8a8cc`, `9043d9a`, `c880321` or `1cd3b28` in a clean clone, then `make signoff` there. The base layers of 2.1 also build from the present sources (`make signoff-2.1`). Release 1.1's `make signoff` first rebuilds release 1.0 and checks its final DEF against run r15 before it applies the ECO.
 
