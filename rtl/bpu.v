@@ -153,6 +153,7 @@ module bpu #(
 
   bpu_regs #(.SMALL_TABLES(SMALL_TABLES)) u_regs (
     .clk(clk),
+    .scan_en(scan_en),
     .reset(reset),
     .request(request),
     .hold_we(hold_we),
@@ -237,6 +238,7 @@ module bpu #(
 
   bpu_history #(.PATH_ENTRIES(PATH_ENTRIES)) u_history (
     .clk(clk),
+    .scan_en(scan_en),
     .reset(reset),
     .walk(walk),
     .push(live_5),
@@ -268,6 +270,7 @@ module bpu #(
   // weight tables and the large tables' update queue
   bpu_update_queue u_update_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .reset(reset),
     .lookup(valid_1),
     .reuse(live_1),

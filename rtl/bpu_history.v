@@ -2,6 +2,7 @@ module bpu_history #(
   parameter PATH_ENTRIES = 8
 ) (
   input clk,
+  input scan_en,
   input reset,
   input [7:0] walk,
   input push,
@@ -28,6 +29,9 @@ module bpu_history #(
   wire [7:0] restore_newest;
   wire [62:0] restore_history;
   wire [3*PATH_ENTRIES-1:0] restore_path;
+  wire live_clock;
+  wire [255:0] slot_enable;
+  wire [15:0] group_clock;
 
   assign restore_newest = restore_below + 8'd1;
 
@@ -38,14 +42,36 @@ module bpu_history #(
   assign direction_data = ~reset & (restore ? restore_taken : push_taken);
   assign path_data = reset ? 3'd0 : push_path;
 
+  // slots, each behind its own clock gate
+  // The slot gates sit behind one gate for each group of 16 slots, so that only the group being written
+  // switches their clock pins.
   genvar slot;
+  genvar group;
   generate
+    for (group = 0; group < 16; group = group + 1) begin : slot_group
+      bpu_clock_gate u_group_gate (
+        .clk(clk),
+        .enable(|slot_enable[16*group +: 16]),
+        .scan_en(scan_en),
+        .gated_clk(group_clock[group])
+      );
+    end
+
     for (slot = 0; slot < 256; slot = slot + 1) begin : buffer
-      always @(posedge clk) begin
-        if (write_direction && write_slot == slot) begin
-          direction[slot] <= direction_data;
-        end
-        if (write_path && write_slot == slot) begin
+      wire slot_clock;
+
+      assign slot_enable[slot] = write_direction & (write_slot == slot);
+
+      bpu_clock_gate u_slot_gate (
+        .clk(group_clock[slot / 16]),
+        .enable(slot_enable[slot]),
+        .scan_en(scan_en),
+        .gated_clk(slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        direction[slot] <= direction_data;
+        if (write_path) begin
           path_bits[3*slot +: 3] <= path_data;
         end
       end
@@ -78,24 +104,24 @@ module bpu_history #(
   );
 
   // head and live registers
-  always @(posedge clk) begin
+  bpu_clock_gate u_live_gate (
+    .clk(clk),
+    .enable(reset | restore | push),
+    .scan_en(scan_en),
+    .gated_clk(live_clock)
+  );
+
+  always @(posedge live_clock) begin
     if (reset) begin
       head <= 8'd0;
-    end else if (restore) begin
-      head <= restore_below + 8'd2;
-    end else if (push) begin
-      head <= head + 8'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (reset) begin
       history <= 64'd0;
       path <= {3*PATH_ENTRIES{1'b0}};
     end else if (restore) begin
+      head <= restore_below + 8'd2;
       history <= {restore_history, restore_taken};
       path <= restore_path;
-    end else if (push) begin
+    end else begin
+      head <= head + 8'd1;
       history <= {history[62:0], push_taken};
       path <= {path[3*PATH_ENTRIES-4:0], push_path};
     end

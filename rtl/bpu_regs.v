@@ -2,6 +2,7 @@ module bpu_regs #(
   parameter SMALL_TABLES = 12
 ) (
   input clk,
+  input scan_en,
   input reset,
   input request,
   input hold_we,
@@ -32,6 +33,8 @@ module bpu_regs #(
   reg [8:0] counted_events;
   wire [287:0] counter_values;
   reg [31:0] register_value;
+  wire control_clock;
+  wire read_clock;
 
   bpu_sync u_request_sync (
     .clk(clk),
@@ -56,13 +59,20 @@ module bpu_regs #(
   end
 
   // control and threshold
-  always @(posedge clk) begin
+  bpu_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(reset | write),
+    .scan_en(scan_en),
+    .gated_clk(control_clock)
+  );
+
+  always @(posedge control_clock) begin
     if (reset) begin
       train_enable <= 1'b1;
       predict_disable <= 1'b0;
       train_mispredict_only <= 1'b0;
       threshold <= 10'd24;
-    end else if (write) begin
+    end else begin
       if (hold_addr == 8'h01) begin
         train_enable <= hold_wdata[0];
         predict_disable <= hold_wdata[1];
@@ -83,18 +93,29 @@ module bpu_regs #(
     end
   end
 
-  // event counters
+  // event counters, each behind its own clock gate
   genvar index;
   generate
     for (index = 0; index < 9; index = index + 1) begin : counter
       reg [31:0] count;
+      wire counter_write;
+      wire counter_clock;
 
-      always @(posedge clk) begin
+      assign counter_write = write & (hold_addr == 8'h10 + index);
+
+      bpu_clock_gate u_counter_gate (
+        .clk(clk),
+        .enable(reset | counter_write | counted_events[index]),
+        .scan_en(scan_en),
+        .gated_clk(counter_clock)
+      );
+
+      always @(posedge counter_clock) begin
         if (reset) begin
           count <= 32'd0;
-        end else if (write && hold_addr == 8'h10 + index) begin
+        end else if (counter_write) begin
           count <= hold_wdata;
-        end else if (counted_events[index]) begin
+        end else begin
           count <= count + 32'd1;
         end
       end
@@ -117,10 +138,15 @@ module bpu_regs #(
 
   // read data kept through reset, because a clk reset can end the
   // acknowledge while cfg_clk is still capturing this word
-  always @(posedge clk) begin
-    if (access) begin
-      read_data <= register_value;
-    end
+  bpu_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(access),
+    .scan_en(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always @(posedge read_clock) begin
+    read_data <= register_value;
   end
 
 endmodule

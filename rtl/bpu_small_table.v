@@ -13,19 +13,32 @@ module bpu_small_table (
   reg [5:0] index_2;
   wire [383:0] entries;
   wire [5:0] entry_data;
+  wire [63:0] entry_enable;
   wire [63:0] entry_clock;
+  wire table_clock;
 
   // entries, each behind its own clock gate, all open in reset
+  // The entry gates sit behind one gate of the table, so that their clock pins switch only in the cycles in
+  // which the table is written.
   assign entry_data = write_data & {6{~reset}};
+
+  bpu_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(|entry_enable),
+    .scan_en(scan_en),
+    .gated_clk(table_clock)
+  );
 
   genvar entry;
   generate
     for (entry = 0; entry < 64; entry = entry + 1) begin : row
       reg [5:0] value;
 
+      assign entry_enable[entry] = reset | (write & (train_index == entry));
+
       bpu_clock_gate u_gate (
-        .clk(clk),
-        .enable(reset | (write & (train_index == entry))),
+        .clk(table_clock),
+        .enable(entry_enable[entry]),
         .scan_en(scan_en),
         .gated_clk(entry_clock[entry])
       );

@@ -1,5 +1,6 @@
 module bpu_update_queue (
   input clk,
+  input scan_en,
   input reset,
   input lookup,
   input reuse,
@@ -30,7 +31,7 @@ module bpu_update_queue (
   wire [ENTRY-1:0] added;
   wire [7:0] rank;
   wire [2:0] kept_count;
-
+  wire entries_clock;
 
   // head service in free cycles, shared by the four tables
   assign free = ~lookup & ~reset;
@@ -84,7 +85,17 @@ module bpu_update_queue (
     end
   end
 
-  always @(posedge clk) begin
+  // The entries load only when one arrives or leaves, so free slots keep old fields instead of the
+  // trainer's current ones. No result sees them: every slot is read under its valid bit, and the head's
+  // row reaches an enabled memory only in a read or write access of a valid head.
+  bpu_clock_gate u_entries_gate (
+    .clk(clk),
+    .enable(push | (|(valid & ~keep))),
+    .scan_en(scan_en),
+    .gated_clk(entries_clock)
+  );
+
+  always @(posedge entries_clock) begin
     entries <= queue[4*ENTRY-1:0];
   end
 

@@ -1,5 +1,5 @@
-# Faults for the risks of the rebank, the prediction disable and the training on mispredicts only, each caught by
-# the named bench run or command
+# Faults for the risks of the rebank, the prediction disable, the training on mispredicts only and the clock gates
+# of the power recovery, each caught by the named bench run or command
 [[fault]]
 name = "bank_select_bit"
 patch = "tests/cases/bank_select_bit/bank_select_bit.patch"
@@ -30,3 +30,43 @@ fails = "bench:run/test=regport"
 name = "mispredict_only_late"
 patch = "tests/cases/mispredict_only_late/mispredict_only_late.patch"
 fails = "bench:run/test=mispredict_only"
+
+[[fault]]
+name = "history_slot_gate_open"
+patch = "tests/cases/history_slot_gate_open/history_slot_gate_open.patch"
+fails = "bench:run/test=history"
+
+[[fault]]
+name = "history_live_gate_open"
+patch = "tests/cases/history_live_gate_open/history_live_gate_open.patch"
+fails = "bench:run/test=history"
+
+[[fault]]
+name = "counter_gate_open"
+patch = "tests/cases/counter_gate_open/counter_gate_open.patch"
+fails = "bench:run/test=regport"
+
+[[fault]]
+name = "read_gate_open"
+patch = "tests/cases/read_gate_open/read_gate_open.patch"
+fails = "bench:run/test=regport"
+
+[[fault]]
+name = "control_gate_open"
+patch = "tests/cases/control_gate_open/control_gate_open.patch"
+fails = "bench:run/test=regport"
+
+[[fault]]
+name = "queue_gate_no_push"
+patch = "tests/cases/queue_gate_no_push/queue_gate_no_push.patch"
+fails = "bench:run/test=starve"
+
+[[fault]]
+name = "history_group_gate_drop_slot"
+patch = "tests/cases/history_group_gate_drop_slot/history_group_gate_drop_slot.patch"
+fails = "bench:run/test=history"
+
+[[fault]]
+name = "table_gate_drop_row"
+patch = "tests/cases/table_gate_drop_row/table_gate_drop_row.patch"
+fails = "bench:run/test=workload"
