@@ -290,6 +290,44 @@ foreach {buffer original} $late_buffers {
 estimate_parasitics -placement
 puts "cts: [expr {[llength $late_buffers] / 2}] late buffers behind gates, $resized resized"
 
+# The gates in front of late registers are sized the same way, since an ICGx1 is slow behind the loads that the
+# tree gives it.
+set late_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [registers_below [[$inst findITerm GCLK] getNet]]
+  if {[llength $registers] && [tcl::mathfunc::max {*}[late_arrivals $registers]] > $median + $cts_late_band} {
+    lappend late_gates $inst [[$inst getMaster] getName]
+  }
+}
+set choices [dict create]
+foreach master $cts_gate_sizes {
+  foreach {gate original} $late_gates {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  foreach {gate original} $late_gates {
+    dict set choices [$gate getName] $master [tcl::mathfunc::max {*}[late_arrivals [registers_below [[$gate findITerm GCLK] getNet]]]]
+  }
+}
+set resized 0
+foreach {gate original} $late_gates {
+  set best $original
+  dict for {master arrival} [dict get $choices [$gate getName]] {
+    if {$arrival < [dict get $choices [$gate getName] $best] - 1.0} {
+      set best $master
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    incr resized
+  }
+}
+estimate_parasitics -placement
+puts "cts: [expr {[llength $late_gates] / 2}] gates in front of late registers, $resized resized"
+
 # memory taps
 # Each memory is clocked through a chain of its own: a tap buffer beside the driver of a tree net, pads if
 # needed, and a buffer at the memory's pin edge, because the clock pins' load is large and a long wire behind it
@@ -474,7 +512,7 @@ report_clock_skew > $build_dir/reports/4_cts_skew.rpt
 report_checks -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -format end -digits 1 > $build_dir/reports/4_cts_hold_before.rpt
 
 # setup at the slow corner, hold at both
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -230,8 +230,12 @@ fence_cells resolve [list $regfile_east [expr {$resolve_y - $height / 2}] \
 set history_registers [instances_named {
   u_history.direction* u_history.path* u_history.history* u_history.head* u_trainer.history_0* u_trainer.path_0*
 }]
+# The clock gates of the buffer slots and of the live registers stand with them, with their enable decode, so
+# that the gated clock nets stay short.
+set history_gates [instances_named {u_history.buffer*u_slot_gate* u_history.u_live_gate*}]
+set history_cells [concat $history_registers $history_gates]
 lassign $history_region width height
 set history_y [expr {($ram_south_top + $ram_north_bottom) / 2}]
 fence_cells history [list [expr {$ram_west - $width}] [expr {$history_y - $height / 2}] \
-  $ram_west [expr {$history_y + $height / 2}]] [concat $history_registers [fanin_cells $history_registers 1]]
+  $ram_west [expr {$history_y + $height / 2}]] [concat $history_cells [fanin_cells $history_cells 1]]
 

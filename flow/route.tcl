@@ -15,7 +15,7 @@ report_tns -max -digits 1
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -123,11 +123,12 @@ set memory_clock_buffer BUFx12_ASAP7_75t_R
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_wire_layer M5
-set cfg_clk_leaf_size 12
+set cfg_clk_leaf_size 8
 set cts_front_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set cts_gate_branch_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set cts_leaf_tolerance 4
 set cts_late_band 8
+set cts_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 set memory_tap_buffer BUFx12_ASAP7_75t_R
 set memory_tap_delay 60
 set memory_pad_delay 32
@@ -151,6 +152,9 @@ set memory_clock_offsets {
   u_snapshot.u_rf_0.u_rf {25.0 15.2}
   u_snapshot.u_rf_1.u_rf {-58.2 -23.3}
 }
+# setup slack that the repairs after the tree aim for, the largest floor of the stage report at 1 GHz, so that
+# every stage keeps a reserve for a metal-only change and not the block's worst path alone
+set setup_margin 60
 set hold_margin 15
 
 # routing

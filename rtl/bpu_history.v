@@ -30,8 +30,6 @@ module bpu_history #(
   wire [62:0] restore_history;
   wire [3*PATH_ENTRIES-1:0] restore_path;
   wire live_clock;
-  wire [255:0] slot_enable;
-  wire [15:0] group_clock;
 
   assign restore_newest = restore_below + 8'd1;
 
@@ -43,28 +41,14 @@ module bpu_history #(
   assign path_data = reset ? 3'd0 : push_path;
 
   // slots, each behind its own clock gate
-  // The slot gates sit behind one gate for each group of 16 slots, so that only the group being written
-  // switches their clock pins.
   genvar slot;
-  genvar group;
   generate
-    for (group = 0; group < 16; group = group + 1) begin : slot_group
-      bpu_clock_gate u_group_gate (
-        .clk(clk),
-        .enable(|slot_enable[16*group +: 16]),
-        .scan_en(scan_en),
-        .gated_clk(group_clock[group])
-      );
-    end
-
     for (slot = 0; slot < 256; slot = slot + 1) begin : buffer
       wire slot_clock;
 
-      assign slot_enable[slot] = write_direction & (write_slot == slot);
-
       bpu_clock_gate u_slot_gate (
-        .clk(group_clock[slot / 16]),
-        .enable(slot_enable[slot]),
+        .clk(clk),
+        .enable(write_direction & (write_slot == slot)),
         .scan_en(scan_en),
         .gated_clk(slot_clock)
       );

@@ -62,11 +62,6 @@ patch = "tests/cases/queue_gate_no_push/queue_gate_no_push.patch"
 fails = "bench:run/test=starve"
 
 [[fault]]
-name = "history_group_gate_drop_slot"
-patch = "tests/cases/history_group_gate_drop_slot/history_group_gate_drop_slot.patch"
-fails = "bench:run/test=history"
-
-[[fault]]
 name = "table_gate_drop_row"
 patch = "tests/cases/table_gate_drop_row/table_gate_drop_row.patch"
 fails = "bench:run/test=workload"
