@@ -13,6 +13,12 @@ module bpu_reset_sync (
     stage_2 <= stage_1;
   end
 
-  assign reset = test_mode ? ~reset_n_in : ~stage_2;
+  // test mode bypass
+  // The two terms are kept apart, so that synthesis forms no consensus term that would let reset_n_in reach
+  // the reset outside the synchronizer.
+  (* keep *) wire bypass_reset = test_mode & ~reset_n_in;
+  (* keep *) wire synced_reset = ~test_mode & ~stage_2;
+
+  assign reset = bypass_reset | synced_reset;
 
 endmodule
