@@ -140,6 +140,8 @@ set memory_tap_tolerance 3
 set memory_fast_share 0.55
 # offset of each memory's clock pin from the mean register clock pin in ps, late at SS and early at FF, as on the
 # final layout of release 2.2 with its extraction; a register file takes the mean of its two pins
+# The snapshot register file rf_0 is aimed 6 ps earlier than in release 2.2, since the registers of release 3.0
+# are clocked later and rf_0 at its old offset ends 0.4 ps past the upper end of its window at SS.
 set memory_clock_offsets {
   u_large_0.u_bank_0.u_sram {8.4 10.4}
   u_large_0.u_bank_1.u_sram {8.3 10.4}
@@ -149,7 +151,7 @@ set memory_clock_offsets {
   u_large_2.u_bank_1.u_sram {0.8 1.8}
   u_large_3.u_bank_0.u_sram {-84.8 -36.6}
   u_large_3.u_bank_1.u_sram {-6.9 -2.5}
-  u_snapshot.u_rf_0.u_rf {25.0 15.2}
+  u_snapshot.u_rf_0.u_rf {19.0 12.2}
   u_snapshot.u_rf_1.u_rf {-58.2 -23.3}
 }
 # setup slack that the repairs after the tree aim for, the largest floor of the stage report at 1 GHz, so that
