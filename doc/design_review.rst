@@ -323,7 +323,7 @@ Release 2.1 is a respin of the base layers of release 2.0 that adds spare cells 
 Release 2.2
 -----------
 
-Release 2.2 is the first metal-only change on the base layers of release 2.1. It adds CONTROL.TRAIN_MISPREDICT_ONLY and raises the ID to 0x42505503. The plan of the change was reviewed against the requirements, the spare-cell plan, the register, sum and record RTL, the reserve and spare reports of run r28 and the change script of release 1.1, and rows W1 to W3 are its findings. Rows X1 to X5 were found while the change was built.
+Release 2.2 is the first metal-only change on the base layers of release 2.1. It adds CONTROL.TRAIN_MISPREDICT_ONLY and raises the ID to 0x42505503. The plan of the change was reviewed against the requirements, the spare-cell plan, the register, sum and record RTL, the reserve and spare reports of run r28 and the change script of release 1.1, and rows W1 to W3 are its findings. Rows X1 to X5 were found while the change was built. The make targets that these rows name belong to the commit of release 2.2, since release 3.0 took the change into the sources.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +365,69 @@ Release 2.2 is the first metal-only change on the base layers of release 2.1. It
      - Low
      - The patched bench runs the three seeds of ``test=random`` in one run, each seed from both resets at the ``clk`` cycle and ``cfg_clk`` phase of a run of its own, so the changed copy has 12 runs with the stimulus of all 14. The summary line of each seed equals that of the separate run at 1.25, 1.111 and 1.0 ns. Under the sign-off command's gate-level simulation the later seeds start from the state that the earlier left, cleared by the resets, and not from a random or all-ones state of their own.
      - Sign-off design and bench checks on the changed copy, run r33
+
+Release 3.0
+-----------
+
+Release 3.0 is a respin of the base layers that takes the function of release 2.2 into the sources and cuts the power of the standard cells and the clock tree. The plan of the respin was reviewed against the requirements, the power breakdown of release 2.2 and the clock insertion and stage reports of runs r28 and r32, and rows P1 to P5 are its findings. Rows Y1 to Y7 were found while the release was built. The outcomes are those of the final layout, run r36, unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1. Sign-off counts each memory's Liberty power and its planned power. The memories' models charge 1.345 pJ on every edge of each of their twelve clock pins, accessed or not (32.3 mW at 1 GHz), so a cut of 10% of the block's total was a cut of a third of the standard cells, and gating the memory clocks would have met it with model energy alone.
+     - High
+     - The target is the standard cells, their wires and the clock tree, from sign-off's own per-instance power, at least 10% under release 2.2 at each grade. The memories' clocks, enables and planned power are those of release 2.2.
+     - ``make report-power`` on the layout of release 2.2 (r32 folders) and of release 3.0 at both grades, each summing to sign-off's total within 1%, r36. ``make test-report-power`` refuses groups that miss the total by 1.46%, an unparsed activity line and a figure that is no number
+   * - P2. The worst setup and the worst hold at 1 GHz lie on the same snapshot register file, on paths from the resolve pins timed from the port reference register. A tap 9 ps later at FF would fail hold, and one 8 ps earlier at SS would break the setup reserve, and only the register skew and the windows were bounded.
+     - High
+     - Each memory clock pin is reached by a chain of its own, a tap and buffers chosen by arrival, built before hold repair. The clock insertion check reports each memory pin's offset from the port reference register at SS and FF beside its offset in release 2.2, and fails on a pin without one.
+     - ``make check-clock-insertion`` at both grades, r36, and sign-off's setup and hold on the snapshot pins at both grades, r36 and r37
+   * - P3. With only the block's worst path held at +20 ps, recovery by size and flavour would take every stage down to it, and a change such as that of release 2.2 (32 ps from the cycle-5 flag path, 49 ps from the CONTROL load path) would then fail. A clock gate on the resolve side would also put ``res_valid`` on an enable clocked a gate's delay early.
+     - Medium
+     - Each row of the stage report at 1 GHz keeps at least the smaller of +60 ps and its release 2.2 slack less 8 ps, never under +20 ps, and the report fails a row below its floor. The repairs after the tree aim for +60 ps of setup. No new gate takes an enable from the ``res_`` or ``lkp_`` pins.
+     - ``make report-stages GRADE=bpu_1000``, r36. ``make test-report-stages`` refuses a table whose release 2.2 slack is 50 ps over the layout's
+   * - P4. The lock holds the model and testbench of the patched copy of release 2.2, so a landing without the fold fails the lock check, and the RTL of release 2.1 fails every run of the folded testbench.
+     - Medium
+     - The fold landed as one commit (46e25f9): the RTL, model and testbench, both design descriptions with the twelve runs of release 2.2, and the change's fault with those of release 2.1.
+     - Sign-off lock, design and bench checks at both grades on that commit; the CI trial of commit 983c85a (those steps pass)
+   * - P5. Removing tree levels, each 25 to 45 ps at SS, could take a memory below its 200 ps window, as the one trial of release 2.1 that narrowed the register skew did (192.6 ps).
+     - Medium
+     - The memories reach their window through their own taps and buffers, aimed at their release 2.2 offsets from the mean register, and not through the register tree's leaves. The register skew bound is the figure of release 1.2, 52.7 ps at SS, measured by the same check.
+     - ``make check-clock-insertion`` at SS, TT and FF, r36
+   * - Y1. Clock gates on the recency stack entries took their enables through the match chain of cycle 1. Cycle 1 fell from +113.1 to +49.1 ps at 1 GHz (trial g1), and a mutant of that chain survived the bench.
+     - Medium
+     - The recency stack keeps its enable multiplexer and no gate (0.18 mW of register power left).
+     - Stage report of trial g1, run r35; sign-off mutants check, r35
+   * - Y2. Gates over groups of 16 history buffer slots put two gates in front of those registers. Their branches set both ends of the register skew, and the latest register came to 378 to 390 ps at SS, past the 373 ps window.
+     - Medium
+     - The slot gates hang on the tree directly. The small tables keep one gate per table in front of their 64 row gates, which gives most of the clock wire's saving.
+     - ``make check-clock-insertion`` on trials g3 to g7 and g8, run r35
+   * - Y3. With a gate on the update queue, free queue slots keep their old fields, so the address of a disabled large-table bank differs from release 2.2 in cycles without an access. The equivalence checker proves every other gate unchanged at every pin, and the queue's own gate held open gives the logic of release 2.2 exactly, so a fault that holds it open cannot be caught.
+     - Low
+     - None. The bank enables need a valid head, so no read or write sees the difference, and the bench agrees in every run. The queue's fault drops the push term of its enable instead.
+     - Equivalence of the gated netlist with that of release 2.2 with the queue gate held open (r35); fault ``queue_gate_no_push``, caught by ``test=starve``
+   * - Y4. The stage floors of release 2.2 hold useful skew of its early end. With the early end removed, the first adder levels fell from +62.6 to +31.7 ps and the tables into the adder tree from +52.1 to +31.7 ps (trial g1). Clocking the adder's partial-sum registers a buffer later met the floors but took the latest registers past their window.
+     - Medium
+     - The repairs after the tree aim for +60 ps of setup instead, and every row meets its floor.
+     - ``make report-stages GRADE=bpu_1000``, trials g2 and g3 of run r35 and r36
+   * - Y5. Synthesis of the gated sources mapped the test-mode bypass of the ``clk`` reset synchronizer to an OA222 with a consensus term, through which ``rst_n`` reached 10,280 register and gate pins outside the synchronizer, and sign-off's crossings check failed.
+     - High
+     - The bypass keeps its two terms on kept nets, so that no cell joins them.
+     - Sign-off crossings check, 8 of 8, r37
+   * - Y6. The register port's leaves, split above 12 registers, gave a ``cfg_clk`` skew of 6.6 to 7.1 ps on the gated netlist, over its 5 ps bound.
+     - Low
+     - Leaves are split above 8 registers.
+     - ``make check-clock-insertion``, r36
+   * - Y7. The register skew at SS stays over 52.7 ps. The early end of release 2.2 is gone, but the branches behind the small tables' two gates now give a spread of their own.
+     - Medium
+     - Not removed after three attempts (front buffers and resizing behind gates with the memory taps, lone buffers removed and gates sized, the builder's skew bound and larger clusters), each measured with the sign-off extraction. The item stays open with its best figure.
+     - ``make check-clock-insertion``, r36; runs r35 and r36
+   * - Y8. Two mutants of the control draw of the release run survive the testbench: ``u_recency.match[9]`` stuck at 0 in the move to front, and ``u_large_1.lookup_index[3]`` stuck at 0 in a bank enable. Neither lies in logic that release 3.0 changed, and the draws of release 2.2 did not take them.
+     - Low
+     - None. The testbench is locked, so no run was added; the mutants check passes at 18 of 20 against its bar of 14.
+     - Sign-off mutants check, r37

@@ -3,7 +3,94 @@ Braniewo BPU integration notes
 
 The Braniewo BPU is the conditional branch direction predictor of one core, a flat ASAP7 block with top module ``bpu``. One layout is signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz, level ``bpu_1000``) and at 1.25 ns (800 MHz, level ``bpu``). It takes lookups from the fetch unit and resolves from the branch unit on its west edge, and gives its predictions to the fetch target queue on its east edge. A register port on its own clock and the test pins enter from the north. The outline is 2:1 with the long side from west to east. Port behaviour is given in the Braniewo BPU interface and is not repeated here.
 
-These notes describe release 2.2, the first metal-only change on the base layers of release 2.1 (Release 2.2 and its masks), and release 2.1 beneath it, a respin of the base layers of release 2.0 that adds spare cells for later metal-only changes (Spare cells). Its figures come from run r28, the whole sign-off of the final layout at both grades, unless a figure names another run. Release 2.1 keeps the function, registers, ID, six-cycle latency, pins, outline, placement regions, testbench and both speed grades of release 2.0. Release 2.0 added the 1 GHz grade to release 1.2 and kept the floorplan, macro places and power grid of release 1.0, so a figure that these notes give from the r14 or r15 layout for one of these holds for release 2.1. Figures of release 2.0 come from run r25, its final layout and whole sign-off, and those of release 1.2 from run r21, its release sign-off. A figure that names run r25 or r26 was measured on the layout of release 2.0 and has not been measured again on release 2.1.
+These notes describe release 3.0, a respin of the base layers that carries the function of release 2.2 and draws less power (Release 3.0 and its masks). Its figures come from run r36, the sign-off of the final layout at both grades, and run r37, its release run from a clean checkout, unless a figure names another run. Sections that give a figure of an earlier release say so, and such a figure was not measured again on release 3.0.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - What it is
+   * - 1.0
+     - aaa6a11
+     - r15
+     - The first layout, 800 MHz
+   * - 1.1
+     - 0b8a8cc
+     - r17
+     - Functional ECO on the routed block of 1.0: CONTROL.PREDICT_DISABLE and the revision in ID
+   * - 1.2
+     - 9043d9a
+     - r21
+     - Respin of the base layers with the function of 1.1
+   * - 2.0
+     - c880321
+     - r26
+     - The 1 GHz speed grade, one layout for both grades
+   * - 2.1
+     - 1cd3b28
+     - r31
+     - Respin of the base layers of 2.0 with spare cells
+   * - 2.2
+     - b9177cf
+     - r34
+     - Metal-only change on 2.1: CONTROL.TRAIN_MISPREDICT_ONLY, ID 0x42505503
+   * - 3.0
+     - 20722e0
+     - r37
+     - Respin of the base layers with the function of 2.2 and 21% less standard-cell power
+
+Each release builds from its own commit with ``make signoff`` in a clean clone.
+
+Release 3.0 and its masks
+-------------------------
+
+Release 3.0 has the function of release 2.2 cycle for cycle at every pin, and ID stays 0x42505503, so software cannot tell a chip of 3.0 from one of 2.2. The block is built again by the whole flow, so every mask changes, front-end layers included. The outline, the 185 pins of the LEF abstract and their places are those of release 2.2, so a chip takes the new abstract and views without a change of floorplan.
+
+.. list-table:: Release 3.0 (run r36) against release 2.2 (runs r32 and r34)
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 at 1 GHz
+     - 2.2 at 1 GHz
+     - 3.0 at 800 MHz
+     - 2.2 at 800 MHz
+   * - Setup, func, SS / TT / FF (ps)
+     - +31.9 / +151.8 / +211.2
+     - +27.9 / +141.7 / +203.9
+     - +145.9 / +265.8 / +325.2 ps
+     - +141.9 / +255.7 / +317.9
+   * - Hold, func, FF / TT / SS (ps)
+     - +13.9 / +25.3 / +40.5
+     - +9.3 / +21.6 / +33.9
+     - +13.9 / +25.3 / +40.5 ps
+     - the same as at 1 GHz
+   * - Power over the workload's sustained window
+     - 65.57 mW
+     - 68.27 mW
+     - 52.72 mW
+     - 54.88 mW
+   * - Standard cells, their wires and the clock tree
+     - 9.950 mW
+     - 12.647 mW
+     - 7.967
+     - 10.124 mW
+   * - Static drop, VDD / VSS
+     - 1.90% / 1.56%
+     - 1.92% / 1.57%
+     - 1.53% / 1.25%
+     - 1.54% / 1.26%
+   * - Register clock insertion at SS, earliest to latest
+     - 307.6 to 361.7 ps
+     - 273.4 to 339.4 ps
+     - the same tree
+     - the same tree
+
+The registers are clocked 22 to 34 ps later than in release 2.2 at SS, within the windows of release 2.0 at every corner, so a chip balanced to release 2.2 gives the block the same clock arrival and takes the new timing models. The worst setup and hold at 1 GHz lie on the read address of the snapshot register file ``rf_0`` from ``res_tag``, as in release 2.2, with 4 ps more setup and 4.6 ps more hold. The power breakdown and the measures that cut it are in the Braniewo BPU design specification (Power recovery).
 
 Release 2.2 and its masks
 -------------------------
@@ -312,6 +399,104 @@ Clock insertion delay and skew
 
 The figures below are measured by ``make check-clock-insertion``, which ``make signoff`` runs at each grade on the sign-off netlist and extraction of the final layout, one corner a session. Insertion delay runs from an ideal edge at the clock pin to the clock pins of the registers and, separately, of the memories, without derates. The input driver of the constraints (``BUFx2_ASAP7_75t_R``) adds about 8 to 11 ps at the slow corner. Each ``fakeregfile_64x64`` has a read and a write clock, so the ten memories have twelve clock pins. The check fails when a figure leaves the bounds in ``flow/settings.tcl`` (given in the last column), which the chip may rely on. These bounds are those of release 2.0, and none was raised for release 2.1. The tree does not depend on the period, and the check gives the same figures at 1 GHz and at 800 MHz.
 
+Release 3.0 (run r36, the same figures at both grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers (ps)
+     - Memories (ps)
+     - Skew, registers (ps)
+     - Skew with memories (ps)
+     - Bounds: window, skew, skew with memories (ps)
+   * - ``clk``
+     - SS
+     - 307.6 to 361.7
+     - 250.9 to 360.9
+     - 54.1 (over its bound, open)
+     - 110.8
+     - 200 to 373, 52.7, 145
+   * - ``clk``
+     - TT
+     - 218.6 to 259.8
+     - 180.2 to 258.8
+     - 41.3
+     - 79.6
+     - 145 to 265, 50, 100
+   * - ``clk``
+     - FF
+     - 166.6 to 202.3
+     - 139.2 to 200.5
+     - 35.7
+     - 63.2
+     - 112 to 204, 36.0, 78
+   * - ``cfg_clk``
+     - SS
+     - 63.3 to 67.6
+     - none
+     - 4.3
+     - 4.3
+     - 60 to 71, 5, 5
+   * - ``cfg_clk``
+     - TT
+     - 45.9 to 49.3
+     - none
+     - 3.4
+     - 3.4
+     - 43 to 52, 5, 5
+   * - ``cfg_clk``
+     - FF
+     - 35.7 to 38.7
+     - none
+     - 2.9
+     - 2.9
+     - 33 to 41, 5, 5
+
+Release 3.0 holds the register skew to 52.7 ps at SS (the figure of release 1.2) and 36.0 ps at FF, and keeps the windows of release 2.0. The plain registers no longer arrive ahead of the gated ones beside them. The skew at SS is 1.4 ps over its bound (Open items). The registers are clocked 22 to 34 ps later than in release 2.2, and each memory is clocked through a tap and buffers of its own, aimed at its offset from the mean register in release 2.2. The check also reports each memory clock pin's offset from the port reference register, the register whose clock arrival the constraints take for the port budgets: at SS the memory pin's early arrival less the register's late one, at FF its late arrival less the register's early one.
+
+.. list-table:: Memory clock offsets from the port reference register (ps), release 3.0 (r36) and 2.2 (r32)
+   :header-rows: 1
+
+   * - Memory clock pin
+     - SS, 3.0
+     - SS, 2.2
+     - FF, 3.0
+     - FF, 2.2
+   * - ``u_large_0`` banks 0 and 1
+     - -6.8, -6.0
+     - -6.1, -5.6
+     - +17.3, +18.0
+     - +20.5, +21.1
+   * - ``u_large_1`` banks 0 and 1
+     - -87.8, -92.5
+     - -87.8, -88.0
+     - -30.3, -33.1
+     - -30.1, -30.1
+   * - ``u_large_2`` banks 0 and 1
+     - -14.2, -15.2
+     - -19.6, -19.1
+     - +9.1, +13.3
+     - +14.7, +15.2
+   * - ``u_large_3`` banks 0 and 1
+     - -87.1, -18.5
+     - -91.8, -28.1
+     - -32.6, +4.5
+     - -30.0, +9.8
+   * - ``u_snapshot.u_rf_0`` read and write clocks
+     - +2.6, +3.3
+     - -0.5, +0.1
+     - +23.1, +23.7
+     - +28.5, +29.0
+   * - ``u_snapshot.u_rf_1`` read and write clocks
+     - -55.0, -54.3
+     - -69.7, -69.1
+     - -13.2, -12.7
+     - -15.5, -15.0
+
+The tables that follow are those of release 2.1, whose tree release 2.2 keeps.
+
 .. list-table::
    :header-rows: 1
 
@@ -508,6 +693,8 @@ Every output leaves a register. The prediction registers stand at the east edge,
 Power
 -----
 
+Release 3.0 draws 65.57 mW at 1 GHz and 52.72 mW at 800 MHz over the workload's sustained window (run r36), of which the standard cells, their wires and the clock tree draw 9.950 and 7.967 mW, 21.3% less than release 2.2 at each grade. The memories draw 55.62 and 44.76 mW, as in release 2.2. The static drop is 1.90% on ``VDD`` and 1.56% on ``VSS`` at 1 GHz, and 1.53% and 1.25% at 800 MHz (run r37). The figures that follow in this section are those of release 2.1.
+
 The block has one supply, ``VDD`` and ``VSS``, with its supply pins on the M9 straps. M8 and M9 carry power only, signals use M1 to M7, and the chip grid connects to the block at its M9 straps. The block's grid is designed for a static drop within 3% per rail. The memories' planned power scales with the clock: 2.5 mW for each of the eight ``fakeram_256x64`` macros and 1.0 mW for each of the two ``fakeregfile_64x64`` macros at 1 GHz, and 2.0 mW and 0.8 mW at 800 MHz. In the chip the drop of the chip grid adds to the block's, so the chip's share of the budget is set with this 3% in mind. During the reset walk all eight RAMs write in every cycle, whereas a lookup enables one bank per table.
 
 .. list-table::
@@ -535,6 +722,8 @@ The spare cells column is the sum of sign-off's power of the spare instances. Ne
 
 Supply connection
 -----------------
+
+On release 3.0 the feed study gives at 1 GHz (``make ir-feeds GRADE=bpu_1000`` on the layout of run r36, 65.6 mW in all): on the signed-off pattern 1.50% on both rails, 1.91% on ``VDD`` after the scaling by 1.27 below; with every fourth strap fed twice 1.67% and 1.66%; with one feed per strap 2.36% and 2.25% (3.00% scaled); with every fourth strap fed once 2.75% and 2.68% (3.49% scaled); with the two end straps alone 5.23% and 5.26%. The worst point is ``u_snapshot.u_rf_1.u_rf`` with two feeds per strap and ``u_snapshot.u_rf_0.u_rf`` with one, so the connection below, two feeds on each fed strap, stands for release 3.0. At 800 MHz (52.7 mW in all) the signed-off pattern reads 1.20% and 1.21% (1.52% scaled), one feed per strap 1.89% on ``VDD`` (2.40% scaled), every fourth strap fed once 2.21% (2.81% scaled) and the two end straps alone 4.21%. The figures that follow in this section are those of release 2.0.
 
 The supply pins are the vertical M9 straps, 2.0 um wide, each running from y = 2.151 to 118.809 um. Each net has a strap every 10.8 um, and the two nets alternate.
 
@@ -652,6 +841,8 @@ The calibrated study finds sign-off's worst instance and point on both rails at 
 
 Drop during the reset walk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 3.0 at 1 GHz (``make ir-reset-walk-study GRADE=bpu_1000`` on run r36) the workload reads 1.50% on ``VSS``, the walk 1.61% on ``VDD`` (2.04% scaled) and 1.59% on ``VSS``, and the bound on the write energy 1.73% on ``VDD`` (2.20% scaled) and 1.67% on ``VSS``, all within 3%. The cells draw 33.9 mW in the walk. At 800 MHz (``GRADE=bpu``) the walk reads 1.30% on ``VDD`` (1.65% scaled) and 1.28% on ``VSS``, and the bound 1.39% (1.77% scaled) and 1.34%. The walk still takes every clock pin as toggling at its clock's rate, although in release 3.0 the history buffer opens one slot gate a cycle in reset and the read data and queue gates stay closed, so its cells' power is a bound. The figures that follow in this section are those of release 2.0.
 
 While ``rst_n`` is held, the reset walk writes one row of every RAM in every cycle, for at least 256 cycles and for as long as the reset lasts, so it is a steady state for the static analysis. The memories' Liberty draws 1.345 pJ at each rising and each falling clock edge whatever the access. This gives 2.69 mW for each RAM at 1 GHz and 2.15 mW at 800 MHz, and twice as much for each register file, which has two clock pins, in the walk as in any other cycle. The kit therefore gives no energy for an access, and only the planned power can follow the walk's activity.
 
@@ -814,6 +1005,8 @@ During shift, ``scan_en`` and ``test_mode`` are held at 1, ``rst_n`` and ``cfg_r
 Spare cells
 -----------
 
+Release 3.0 places the provision of release 2.1 again: the same kinds in each cluster, the same rules of connection, the flip-flops clocked and in the scan chains, and every gate and tie cell dont_touch. Each interface group now has enough doubled clusters that every one of its registers lies within 25 um of one, so the final layout of run r36 holds 67 clusters, 59 full ones on the grid and for reach and 8 doubled (four at the lookup input registers, two at the prediction output registers, one at the register port decode and one at CONTROL and ID), with 1,465 spare cells, 2.67% of the 54,803 cells. The farthest interface register stands 20.0 um from a doubled cluster of its group (``u_sum.prd_tag[1]``), and the farthest CONTROL register 4.2 um. ``make check-spares`` passes on it. The figures that follow in this section are those of release 2.1.
+
 The block holds 1,369 spare cells in 67 clusters, for later changes of metal and vias alone. The final netlist of release 2.1 holds 55,368 cells, fill, decap and tap cells aside, of which 53,999 are functional and 1,369 (2.47%) are spares. The spares take 147.40 um2, of which 1,168 RVT cells take 132.75 um2 and 201 LVT cells 14.65 um2. Neither the RTL nor the synthesized netlist contains them. The rules by which they are placed and connected are given in the Braniewo BPU design specification (Spare cells).
 
 .. list-table::
@@ -959,7 +1152,9 @@ A later metal-only change of the block uses these cells by rewiring metal and vi
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database of the block alone into ``build/eco/views`` for release 2.2 (``make views-2.1`` into ``build/bpu/views`` for release 2.1). One session extracts the block and writes the LEF, the netlist and the SPEF, one session for each grade, mode and corner writes a standalone SDC, and one session for each corner writes its timing model. With several corners loaded in one session, a timing model would take the slow corner's clock to output into the fast view. The layout, the netlist, the parasitics and the timing models are the same at both grades, and only the SDC files differ.
+``make views`` writes every view from the routed database of the block alone into ``build/bpu/views``. One session extracts the block and writes the LEF, the netlist and the SPEF, one session for each grade, mode and corner writes a standalone SDC, and one session for each corner writes its timing model. With several corners loaded in one session, a timing model would take the slow corner's clock to output into the fast view. The layout, the netlist, the parasitics and the timing models are the same at both grades, and only the SDC files differ.
+
+The views of release 3.0 (run r37) keep the outline of 237.6 x 120.96 um and the 185 pins of release 2.2 in the LEF, whose 183 signal pins stand where the pin plan of release 2.2 puts them, and the same pins in the Liberty models, with 340 timing arcs at each corner. Their values are those of the new layout. Its registers are clocked 22 to 34 ps later at SS, so the clock-to-output and the setup and hold arcs at the ports move by up to that much against release 2.2. The models of the two releases were not compared arc by arc. The models carry no power groups, as before, so the block's power is given under Power and in the Braniewo BPU design specification (Power recovery). ``make check-views`` finds the models at most 0.22 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction, and the standalone constraints within 0.00 ps of the source constraints, at both grades.
 
 The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstructions of release 2.1 in the LEF, and the pins and arcs of release 2.1 in the Liberty models. Their values moved by at most 0.76 ps at the slow corner and 0.33 ps at the fast one, the largest on the clock-to-output of ``cfg_rdata``. ``make check-views`` finds the models at most 0.15 ps optimistic on any arc against the routed block and the standalone SDC within 0.00 ps of the source constraints at both grades.
 
@@ -1052,17 +1247,12 @@ The memories have typical-only timing views, and their power is the specificatio
 Open items
 ----------
 
-* At 1 GHz the margins are small. The setup slack at the slow corner is +27.9 ps at 1 GHz and +141.9 ps at 800 MHz in release 2.2 (+26.8 and +140.8 ps in release 2.1, +23.3 and +137.3 ps in release 2.0), with the worst path from ``res_valid`` to the read enable of ``u_snapshot.u_rf_0.u_rf``. Figures that involve the memories rest on their typical-only timing views and planned power, and are estimates.
-* The worst hold slack at the fast corner fell from +12.2 ps in release 2.0 to +9.9 ps in release 2.1 and +9.3 ps in release 2.2. It ends on the read address of ``u_snapshot.u_rf_0.u_rf`` from ``res_tag[3]``, which had +12.9 ps in release 2.0, and it moved because the register files' clock now comes from the leaf nearest their clock buffer. The memory's timing view is typical-only, so the figure is an estimate.
-* At 1 GHz the branch unit must deliver a resolve by 544 ps after the clock edge (Port timing). A chip that cannot meet this runs the block at 800 MHz.
-* The early end of the ``clk`` tree was not removed (Clock insertion delay and skew). Ungated registers on tree buffers that also drive clock gates are clocked 8 to 23 ps ahead of the gated registers beside them, and the register skew at SS is 66.0 ps against its bound of 70 ps, where release 1.2 reached 52.7 ps.
-* Every skew figure holds a gap of about 23 ps at SS between the early and the late arrival at a single register clock pin, and about 4 ps on ``cfg_clk``. Its cause was not found, because the timer crashed on the path reports that would show it.
-* The ``cfg_clk`` skew at SS is 4.7 ps against its bound of 5 ps.
-* ``u_regs.threshold[0]`` stands at (96.8, 86.5) beside the adder tree, 38.3 um from the middle of the CONTROL and ID registers, and it is the one interface register without twice the change of release 1.1 within 25 um of itself. It has a full cluster within 25 um, as every functional cell has.
-* The doubled cluster of the prediction outputs stands at the east edge, while the registers of ``prd_tag`` and ``prd_taken`` stand 50 to 103 um from it. Each of them has twice the change of release 1.1 within 25 um from the grid clusters, not from the doubled cluster.
-* A chip balanced to release 1.2 must be balanced again to the bounds of release 2.0, which release 2.1 keeps.
-* The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. At 1 GHz one feed per strap exceeds 3% after scaling, so each fed strap keeps two feeds. The feed study's ``VDD`` figures read lower than sign-off's on the signed-off pattern (by a factor of 1.28 on r25), for a reason not yet found, and the scaling by 1.27 assumes that the offset grows with the current per feed. The feed patterns were not analysed at 800 MHz on r25, and the feed study was not repeated on release 2.1.
-* The drop during the reset walk rests on a reading of the planned power as one lookup a cycle and on a bound for the write energy, since the memory views give neither. The access rates of the workload were read once from the activity of run r17 and are not rebuilt by a target.
-* The equivalence of release 2.2 with its changed RTL is proved by way of the changed RTL's own synthesis. The direct proof of the changed layout's netlist gave no answer. Sign-off's equiv and rtl checks compare the changed layout with the resynthesized netlist and with the changed RTL, and pass.
-* After release 2.2 the CONTROL and ID cluster has no AO22 and no strong buffer left, and the register port decode cluster one AO22. A further change at the register port takes them from the grid clusters about 10 um further away.
-* The port budgets count from the register that the constraints pick nearest the mean clock arrival, and the change of release 2.2 moved that mean by less than 0.1 ps, enough for another register at SS. Every port path moved by up to 1.3 ps with it. A chip that times the block's ports from the views is not affected, since the views carry the block's own arcs.
+* The register skew at SS is 54.1 ps against the 52.7 ps of release 1.2 (66.0 ps in release 2.2). The early end of release 2.2 is gone, and the spread now comes from the branches behind the small tables' two gates (Braniewo BPU design review, Release 3.0, Y7). The item stands in the pending list. Every register and memory clock pin lies within the windows of release 2.0 at SS, TT and FF, and the skew at FF (35.7 ps) and TT (41.3 ps) is within its bounds.
+* Every skew figure holds a gap of about 20 ps at SS between the early and the late arrival at a single register clock pin. Its cause was not found.
+* At 1 GHz the worst setup (+31.9 ps) and hold (+13.9 ps) lie on the read address of ``u_snapshot.u_rf_0.u_rf`` from ``res_tag``. The memory's timing view is typical-only, so both are estimates. At 1 GHz the branch unit must deliver a resolve by 544 ps after the clock edge (Port timing).
+* The gate on the update queue leaves the fields of free queue slots as they were, so the address at a disabled large-table bank differs from release 2.2 in cycles without an access. No read or write sees it, and the bench agrees, but the equivalence checker proves the block equal to release 2.2 only with that gate held open.
+* The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. The feed and reset-walk studies were run again on release 3.0 (Supply connection, Drop during the reset walk), with the feed study's ``VDD`` figures scaled as before.
+* The drop during the reset walk rests on a reading of the planned power as one lookup a cycle and on a bound for the write energy, since the memory views give neither.
+* The scan shift check is a zero-delay simulation, and no capture cycle is timed.
+
+Release 2.2 left these open, and release 3.0 closed them: the early end of the tree, the reach of ``u_regs.threshold[0]`` and of the prediction output registers from their doubled clusters (8 doubled clusters now stand at the interface groups, every register within 20.0 um of one of its group), the spare kinds used by the change of 2.2 (the provision of 2.1 is placed again whole), and the two-step proof of the changed RTL (the final netlist of 3.0 is proved against its own RTL by sign-off's equivalence checks).

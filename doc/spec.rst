@@ -263,7 +263,7 @@ The functional constraints take the ``clk`` period from the sign-off mode of eac
 
 The two clocks are asynchronous. Only the registered request and acknowledge cross, each through a two-flop synchronizer. The captured address, write data and the held read data are stable while they are read in the other domain, and the constraints bound their paths by a maximum delay of one ``clk`` period, 1,250 ps at 800 MHz and 1,000 ps at 1 GHz.
 
-Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_en``. They gate the small-table entries, the record entries and the pipeline stages of the trainer. Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. No chain crosses a domain or ends on a synchronizer's first stage, and the reset synchronizers are bypassed by ``test_mode``.
+Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_en``. They gate the small-table entries, each small table in front of its entry gates, the record entries, the pipeline stages of the trainer, and since release 3.0 each history buffer slot, the live history registers, each event counter, the register read data, CONTROL and THRESHOLD, and the update queue's entries (see Power recovery). No gate takes its enable from a ``lkp_`` or ``res_`` pin. Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. No chain crosses a domain or ends on a synchronizer's first stage, and the reset synchronizers are bypassed by ``test_mode``.
 
 Timing exceptions
 -----------------
@@ -776,6 +776,154 @@ The table gives the worst setup slack of each risk and stage at SS and the worst
 
 On the final layout the resolve side sets the limit at both grades. The squash (+23.3 ps at 1.0 ns), the record read and the repair event register (+24.3 ps) and the snapshot read address (+25.2 ps) would fail first, below a period of about 975 ps. The trainer (+46.9 ps) and cycle 5, whose worst path is cycle R + 1 of the repair chain (+48.8 ps), come next. Against the layout of release 1.2 at 1.0 ns, cycle 1 gains 264.5 ps and the trainer 214.9 ps, while cycle 0 and the prediction outputs, which have time to spare, change by less than 30 ps. The worst hold path at FF is a scan connection between two small tables (+12.2 ps), and the paths from the resolve pins keep at least +12.9 ps.
 
+
+Release 3.0
+~~~~~~~~~~~
+
+Worst setup slack at SS and hold slack at FF in mode ``func`` on the final layout of release 3.0 (run r36, ``runs/stages_r36.txt``), with the floor of each row at 1 GHz (see Power recovery, Stage reserve) and the slack of release 2.2 (run r32). Paths through a memory are estimates. Every row lies at or above its floor, and every row but the lookup input registers (cycle 0, +277.3 against +309.1 ps) at or above its release 2.2 slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk or stage
+     - 1 GHz, setup SS (ps)
+     - Floor (ps)
+     - 2.2 at 1 GHz (ps)
+     - Hold FF (ps)
+     - 800 MHz, setup SS (ps)
+   * - Risk: recency stack and its restore
+     - +38.2
+     - +22.3
+     - +30.3
+     - +29.8
+     - +152.2
+   * - Risk: tables into the adder tree
+     - +65.4
+     - +44.1
+     - +52.1
+     - +38.8
+     - +315.4
+   * - Risk: bank select in the RAM read cycle
+     - +352.5
+     - +60.0
+     - +304.7
+     - +88.0
+     - +602.5
+   * - Cycle 0: lookup input registers
+     - +277.3
+     - +60.0
+     - +309.1
+     - +23.0
+     - +427.3
+   * - Cycle 1: hash, recency stack, RAM inputs, indices
+     - +137.0
+     - +60.0
+     - +113.1
+     - +20.3
+     - +387.0
+   * - Cycle 2: RAM read, column and bank select, snapshot write
+     - +179.6
+     - +60.0
+     - +130.3
+     - +19.4
+     - +429.6
+   * - Cycle 3: transfer function, first adder levels
+     - +98.4
+     - +54.6
+     - +62.6
+     - +25.9
+     - +348.4
+   * - Cycle 4: rest of the adder tree
+     - +65.4
+     - +44.1
+     - +52.1
+     - +23.0
+     - +315.4
+   * - Cycle 5: threshold, prediction registers, history push
+     - +91.9
+     - +40.2
+     - +48.2
+     - +40.5
+     - +341.9
+   * - Prediction outputs
+     - +222.6
+     - +60.0
+     - +171.7
+     - +65.6
+     - +348.6
+   * - Squash of lookups in flight (live bits)
+     - +46.6
+     - +23.5
+     - +31.5
+     - +22.8
+     - +160.6
+   * - Snapshot read from res_tag
+     - +31.9
+     - +20.1
+     - +28.1
+     - +13.9
+     - +145.9
+   * - Repair cycle R: resolve pins to the record read
+     - +38.2
+     - +22.3
+     - +30.3
+     - +29.8
+     - +152.2
+   * - Repair cycle R: resolve pins to the snapshot read address
+     - +31.9
+     - +20.0
+     - +27.9
+     - +13.9
+     - +145.9
+   * - Repair cycle R+1: record read to history, stack and counters
+     - +91.9
+     - +40.2
+     - +48.2
+     - +26.3
+     - +341.9
+   * - Repair cycle R+1: snapshot read data to the recency stack
+     - +605.9
+     - +60.0
+     - +564.4
+     - +155.2
+     - +855.9
+   * - Trainer: record and history window read
+     - +83.3
+     - +35.6
+     - +43.6
+     - +36.5
+     - +333.3
+   * - Register port, cfg_clk to clk
+     - +300.6
+     - +60.0
+     - +218.9
+     - no hold check
+     - +550.6
+   * - Register port, clk to cfg_clk
+     - +826.3
+     - +60.0
+     - +799.3
+     - no hold check
+     - +1076.3
+   * - Scan chains (scan inputs)
+     - +292.8
+     - +60.0
+     - +276.1
+     - +13.9
+     - +442.8
+   * - CONTROL.PREDICT_DISABLE to prediction and history
+     - +323.0
+     - +60.0
+     - +304.1
+     - +36.3
+     - +573.0
+   * - Other paths
+     - +31.9
+     - +20.0
+     - +27.9
+     - -
+     - +145.9
+
 Spare cells
 -----------
 
@@ -926,7 +1074,7 @@ Every spare of the placed layout must still stand at its place with its cell. A 
 The first metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 adds CONTROL.TRAIN_MISPREDICT_ONLY and raises ID to 0x42505503 on the base layers of release 2.1 (see Training on mispredicts only). The start is the final DEF of release 2.1, built again from its sources at 8 threads, and the build stops unless its SHA-256 is that of run r31. The change stage (``flow/change.tcl``) finds the nets that it enters by query from the RTL names of the registers around them and takes the nearest free spare of each kind, the register-port gates from the clusters of the register port decode and of CONTROL and ID. The slack and free spares at those points were read first on release 2.1 with the sign-off extraction at 1 GHz (``make report-change-survey``). The flag's path from the compare had +170.0 ps of setup at SS and the threshold's path into the compare the same, so the bit takes one gate at the flag's source instead of ten on the threshold.
+Release 2.2 adds CONTROL.TRAIN_MISPREDICT_ONLY and raises ID to 0x42505503 on the base layers of release 2.1 (see Training on mispredicts only). The start is the final DEF of release 2.1, built again from its sources at 8 threads, and the build stops unless its SHA-256 is that of run r31. The change stage (``flow/change.tcl``) finds the nets that it enters by query from the RTL names of the registers around them and takes the nearest free spare of each kind, the register-port gates from the clusters of the register port decode and of CONTROL and ID. The slack and free spares at those points were read first on release 2.1 with the sign-off extraction at 1 GHz (``make report-change-survey``). The flag's path from the compare had +170.0 ps of setup at SS and the threshold's path into the compare the same, so the bit takes one gate at the flag's source instead of ten on the threshold. The change and its targets belong to the commit of release 2.2. Release 3.0 carries its function in the sources (see Power recovery, RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -974,6 +1122,129 @@ The nets of the change are 21: 7 new nets, the 3 functional nets that the change
 
 The change's own paths are every path through those 21 nets. At 1 GHz (run r32) the flag's path from the sum through the compare to the records has +137.9 ps of setup at SS (+170.0 ps before), against a reserve of +48.2 ps for the whole of cycle 5, and +95.8 ps of hold at FF. The register port's paths through the changed decodes and read terms have at least +271.2 ps of setup (+284.5 ps before), the write paths of CONTROL +483.2 ps (+532.1 ps), and the paths from the new register +365.8 ps. Hold on the change's paths is at least +24.5 ps at FF, on the chain link of the spare flip-flop (+19.3 ps before). Every endpoint of the block was compared with release 2.1 at SS and FF in both modes at both grades (``make compare-with-2.1``), and every one that moved by more than 1 ps is on a path of the change, on a port path whose budget moved with its reference register (at most 1.3 ps), or beside a new wire (33 endpoints at SS by at most 8.6 ps and 6 at FF by at most 3.3 ps, listed with the extractor's figures).
 
+Power recovery (release 3.0)
+----------------------------
+
+Release 3.0 is a respin of the base layers with the function of release 2.2, built again by the whole flow on the outline and pins of release 2.2, with less power in the standard cells, their wires and the clock tree. The memories draw most of the block's power and keep their clocks, enables, planned power and models, so they are left out of the target. The target is at least 10% less standard-cell power than release 2.2 at each grade, over the workload's sustained window of 2,000 cycles, from sign-off's per-instance power of the final layout.
+
+Breakdown
+~~~~~~~~~
+
+``make report-power GRADE=...`` groups sign-off's per-instance power of a final layout and sums it to sign-off's total within 1%, or fails. The clock network is found in the netlist by walking back from every register, gate and memory clock pin to the clock ports. A net's switching power is charged to the cell that drives it, so the clock wire is the switching power of the nets that the tree's buffers and the clock gates drive. The report also lists each clock gate with the registers behind it and the duty of its enable, and the registers whose clock runs in every cycle with the share of cycles in which their data holds. The breakdown of release 2.2 (run r32) was taken first, and each measure below was chosen from one of its rows.
+
+.. list-table:: Standard-cell power by group (mW), release 2.2 (r32) and release 3.0 (r36)
+   :header-rows: 1
+
+   * - Group
+     - 2.2 at 1 GHz
+     - 3.0 at 1 GHz
+     - 2.2 at 800 MHz
+     - 3.0 at 800 MHz
+   * - Clock network: tree buffers, internal
+     - 1.126
+     - 1.047
+     - 0.902
+     - 0.839
+   * - Clock network: clock gates, internal
+     - 0.417
+     - 0.218
+     - 0.334
+     - 0.175
+   * - Clock network: clock wire, switching
+     - 2.760
+     - 1.644
+     - 2.209
+     - 1.316
+   * - Register internal power
+     - 4.491
+     - 2.916
+     - 3.595
+     - 2.335
+   * - Register output switching
+     - 0.261
+     - 0.238
+     - 0.209
+     - 0.190
+   * - Combinational cells
+     - 3.574
+     - 3.869
+     - 2.859
+     - 3.095
+   * - Leakage
+     - 0.017
+     - 0.017
+     - 0.017
+     - 0.017
+   * - Standard cells
+     - 12.647
+     - 9.950 (-21.3%)
+     - 10.124
+     - 7.967 (-21.3%)
+   * - Block, with the memories' 55.62 and 44.76 mW
+     - 68.27
+     - 65.57
+     - 54.88
+     - 52.72
+
+.. list-table:: Standard-cell power by unit at 1 GHz (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 2.2 (r32)
+     - 3.0 (r36)
+   * - Clock tree (buffers and inverters)
+     - 3.883
+     - 2.682
+   * - ``u_history``
+     - 1.768
+     - 0.978
+   * - Small tables
+     - 1.876
+     - 1.587
+   * - ``u_regs``
+     - 0.452
+     - 0.103
+   * - ``u_update_queue``
+     - 0.293
+     - 0.060
+   * - ``u_record``
+     - 0.996
+     - 0.981
+   * - ``u_recency``
+     - 0.291
+     - 0.335
+   * - Repair buffers
+     - 1.295
+     - 1.427
+   * - Every other unit
+     - 1.793
+     - 1.797
+
+Measures
+~~~~~~~~
+
+The measures were taken in the order of the plan, and each was measured with the breakdown on a trial layout of run r35 at 1 GHz. The folded sources built with the tree stage of release 2.1 gave 12.755 mW of standard-cell power, 0.9% more than release 2.2, which is the spread of a rebuild.
+
+* Clock gates where registers were clocked in every cycle while their data held (breakdown rows: ``u_history.path_bits`` and ``direction``, 1.17 mW, data held in 99.9% of cycles; the event counters, 0.35 mW; the update queue entries, 0.25 mW, 98.3%). Each history buffer slot has a gate of its own, enabled by that slot's write from the reset walk, a repair or a push, since at most one slot is written a cycle. The head and the live history and path registers share one gate, enabled by reset, restore or push. Each event counter has a gate enabled by reset, a write to its address or its registered event strobe. The read data register has a gate enabled by a register access, and CONTROL and THRESHOLD one enabled by reset or a write. The update queue's entries are clocked only when an update is pushed or an entry leaves. Gated registers keep no hold path. Trial g1, which also gated the recency stack's entries: 12.755 to 11.304 mW, with the tree stage of this release.
+* One gate per small table in front of its 64 row gates, enabled when any row of the table is written (breakdown rows: clock wire 2.76 mW and clock gates 0.42 mW, of which the 1,024 row gates of the small tables sat on the free-running leaves). The row gates' clock pins then switch only in the cycles in which their table is written. Trial g2, which also put a gate in front of each group of 16 history slot gates: 11.304 to 9.330 mW.
+* The clock tree (breakdown row: clock network 4.30 mW). The tree is rebuilt for the new registers and gates, as described under Clock tree of release 3.0.
+* Gates on the recency stack entries and gates over groups of 16 history slots were built and taken out again (Braniewo BPU design review, Release 3.0, Y1 and Y2). With them out, and with the repairs after the tree aiming for +60 ps of setup (see Stage reserve), the final layout draws 9.950 mW at 1 GHz, 21.3% less than release 2.2, and 7.967 mW at 800 MHz, 21.3% less.
+* Sizes and flavours were not recovered. The leakage of the standard cells is 0.017 mW at TT, and the layout holds no SLVT cell, so a swap to RVT gains nothing measurable, and every stage keeps its reserve for a later metal-only change.
+
+No measure changes the function, the latency or the throughput at the pins. Every gate is an instance of the clock gate wrapper with its test enable on ``scan_en``, and every enable is formed from registers, never from the ``lkp_`` or ``res_`` pins, so no gate stands on the resolve side. The memories' clocks are not gated. Each kind of new gate has a fault in the sign-off configuration that holds it open or drops a term of its enable, caught by its named run: ``history_slot_gate_open`` and ``history_live_gate_open`` by ``test=history``, ``counter_gate_open``, ``read_gate_open`` and ``control_gate_open`` by ``test=regport``, ``queue_gate_no_push`` by ``test=starve`` and ``table_gate_drop_row`` by ``test=workload``. Holding the queue gate open gives the logic of release 2.2 exactly, so its fault drops the push term instead.
+
+Clock tree of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder runs as in release 2.1, and the tree stage then changes it in four steps before any repair. Plain register leaves on nets that also drive clock gates take a small front buffer (BUFx2, BUFx3 or BUFx4, or none), chosen so that they reach the gated registers beside them at SS and FF. Buffers behind gates, and the gates themselves (ICGx1 to ICGx4), whose registers come more than 8 ps after the median register are sized to the size that clocks their latest register earliest. Each memory clock pin is reached by a chain of its own: a BUFx12 tap beside the driver of a tree net below the trunks, chosen by arrival, up to three BUFx12 pads, and the BUFx12 at the memory's pin edge, built again until both corners land within 3 ps of the memory's offset from the mean register in release 2.2 (the snapshot register file ``rf_0`` 6 ps earlier, to stay inside its window). The register port's leaves of more than 8 registers are split in two by location. The history buffer's slot gates stand with their registers in the history region, with their enable decode.
+
+On the final layout (run r36) the register skew is 54.1 ps at SS, 41.3 ps at TT and 35.7 ps at FF, against 66.0, 46.1 and 36.0 ps in release 2.2, and every register and memory clock pin lies within the windows of release 2.0. The plain registers no longer arrive ahead of the gated ones beside them. The bound of 52.7 ps at SS, the figure of release 1.2, is missed by 1.4 ps: the branches behind the small tables' two gates spread by themselves, and the three attempts of run r35 are recorded in the design review (Y7).
+
+Stage reserve
+~~~~~~~~~~~~~
+
+Each row of the stage report at 1 GHz keeps at least the smaller of +60 ps and its release 2.2 slack less 8 ps, and never less than +20 ps, so that a metal-only change on release 3.0 finds reserve in every stage and not only at the block's worst path. The repairs after the tree and on the global routes aim for +60 ps of setup, the largest floor. On the final layout every row lies at or above its floor, and all but the lookup input registers (+277.3 ps) at or above their release 2.2 slack: the resolve side at +31.9 to +46.6 ps, the trainer at +83.3 ps, cycle 5 at +91.9 ps and the adder tree at +65.4 ps (``runs/stages_r36.txt``).
+
 RTL freeze
 ----------
 
@@ -986,3 +1257,7 @@ Release 1.2 is the respin of the base layers that follows that ECO. The change o
 Release 2.0 changes no RTL. It builds the RTL of release 1.2 to the constraints of the 1 GHz grade, with the floorplan, pins and outline of release 1.0 and the placement regions given under Floorplan, and its layout is signed off at both speed grades.
 
 Release 2.1 changes no RTL. It is the layout of release 2.0 built again with the spare cells added after global placement and a clock tree built for the new placement, and it is signed off at both speed grades.
+
+Release 2.2 changed the function again after freeze, as a metal-only change on the routed layout of release 2.1, with its RTL, model and testbench changes held as patches beside the sources.
+
+Release 3.0 takes the change of release 2.2 into the RTL, the model and the testbench, and builds the base layers again. Its RTL changes after freeze each name their reason: the clock gates of the power recovery, from the rows of the power breakdown of release 2.2 (see Power recovery), and the test-mode bypass of the reset synchronizers, whose two terms are kept apart because sign-off's crossings check found ``rst_n`` reaching 10,280 pins through a consensus term that synthesis had formed.

@@ -49,6 +49,9 @@ r31    1cd3b28   release sign-off     +26.8     0           +9.9       0        
 r32    6811bb1   change, sign-off     +27.9     0           +9.3       0         0      15,762      58%
 r33    6811bb1   sign-off (bench)     -         -           -          -         -      -           -
 r34    b9177cf   release sign-off     +27.9     0           +9.3       0         0      15,762      58%
+r35    529bb1b   trials, sign-off     +27.8     0           +6.8       0         0      -           -
+r36    7e6353a   sign-off (recorded)  +31.9     0           +13.9      0         0      15,642      58%
+r37    20722e0   release sign-off     +31.9     0           +13.9      0         0      15,642      58%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -91,8 +94,16 @@ checks, and r34 the release run of commit b9177cf on a clean checkout. The area 
 cells of release 2.1, which the change keeps. Their record is ``r32.rst``, with the verdict lines of r32 and r33 in
 ``signoff_r32.txt`` and of r34 in ``signoff_r34.txt``, the change's gates, nets and the slack read before it in
 ``change_r32.txt``, the comparison of every endpoint with release 2.1 in ``slack_compare_r32.txt`` and the spares
-used and left in ``spares_r32.txt``. ``bpu_layout.png`` shows the final block of release 2.2 and ``bpu_change.png``
+used and left in ``spares_r32.txt``. ``bpu_change.png`` shows
 the change.
+
+Runs r35 to r37 are release 3.0, the respin of the base layers with the function of release 2.2 and less power. r35
+is the series of trial layouts that chose the clock gates and the tree (its row gives trial g3), r36 the recorded
+sign-off of the final layout at both grades with the project's checks, and r37 the release run of commit 20722e0 on
+a clean checkout. Their record is ``r35.rst``, with the power breakdown of the final layout in
+``power_30_bpu_1000.txt`` and ``power_30_bpu.txt``, the stage report with its floors in ``stages_r36.txt``, the clock
+insertion with the memory offsets in ``clock_r36.txt`` and the release verdicts in ``signoff_r37.txt``.
+``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 3.0.
 
 ``power_22_bpu_1000.txt`` and ``power_22_bpu.txt`` hold the power breakdown of the release 2.2 layout at each grade,
 read by ``make report-power`` from the sign-off folders of r32. It is the baseline of release 3.0. The standard
