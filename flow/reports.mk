@@ -1,5 +1,5 @@
 .PHONY: report-exceptions report-stages report-reserve report-resolve test-report-exceptions test-report-stages \
-        test-report-reserve report-spares report-power test-report-power
+        test-report-reserve report-spares report-power test-report-power report-clock-gap test-report-clock-gap
 
 # Both reports time the layout at the clk period of GRADE, which overrides the flow's own CLK_PERIOD_PS.
 REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -248,3 +248,49 @@ test-report-power:
 	  || { echo "power report failed for another reason on a leakage of nan"; tail -3 $(TEST_POWER)/not_a_number.txt; exit 1; }
 	@grep '^FAIL' $(TEST_POWER)/not_a_number.txt
 	@echo "power report refuses a figure that is no number"
+
+# Early and late clock arrival at every register clock pin, from the inputs of the clock insertion check at each
+# corner, one corner a session: the check's skew beside the spreads of one analysis and the skew less the gap at
+# the common pin, and the stages to the earliest and the latest register.
+CLOCK_GAP_CORNERS ?= SS TT FF
+CLOCK_GAP_SDC ?= constraints/bpu_func.sdc
+
+# report at corner $(1) of netlist $(2) with parasitics $(3) and constraints $(4), written to $(5).txt and $(5).log
+define clock_gap
+GAP_CORNER=$(1) GAP_LEFS="$(REPORT_LEFS)" GAP_LIBS="$(CLOCK_LIBS_$(1))" GAP_NETLIST=$(2) GAP_SPEF=$(3) GAP_SDC=$(4) \
+  GAP_OUT=$(5).txt $(REPORT_TIMER) flow/report_clock_gap.tcl > $(5).log 2>&1
+endef
+
+report-clock-gap:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	$(foreach corner,$(CLOCK_GAP_CORNERS),\
+	  rm -f $(REPORT_DIR)/clock_gap_$(GRADE)_$(corner).txt; \
+	  { $(call clock_gap,$(corner),$(CLOCK_SIGNOFF)/layout/final.v,$(CLOCK_SIGNOFF)/parasitics/$(corner).spef,$(CLOCK_GAP_SDC),$(REPORT_DIR)/clock_gap_$(GRADE)_$(corner)); } \
+	    && cat $(REPORT_DIR)/clock_gap_$(GRADE)_$(corner).txt && echo \
+	    || { status=1; grep '^FAIL' $(REPORT_DIR)/clock_gap_$(GRADE)_$(corner).log || grep -v '^\[' $(REPORT_DIR)/clock_gap_$(GRADE)_$(corner).log | tail -5; };) \
+	if [ $$status = 0 ]; then echo "clock gap report $(GRADE): written"; else echo "clock gap report $(GRADE): FAIL"; fi; exit $$status
+
+# on the netlist of the clock insertion check's case: parasitics that are missing, a clock net left out of them
+# and a clock buffer turned into an inverter must each fail the report
+CLOCK_GAP_CASE = tests/cases/clock_insertion_long
+TEST_CLOCK_GAP = $(REPORT_DIR)/test_clock_gap
+
+# case $(1) of netlist $(2) and parasitics $(3), which must fail with the line $(4)
+define clock_gap_case
+	@if $(call clock_gap,SS,$(2),$(3),$(CLOCK_GAP_CASE)/bpu.sdc,$(TEST_CLOCK_GAP)/$(1)); then \
+	  echo "clock gap report passed $(1)"; exit 1; fi
+	@grep -qxF '$(4)' $(TEST_CLOCK_GAP)/$(1).log \
+	  || { echo "clock gap report failed $(1) for another reason"; grep -v '^\[' $(TEST_CLOCK_GAP)/$(1).log | tail -5; exit 1; }
+	@echo "clock gap report refuses $(1): $(4)"
+endef
+
+test-report-clock-gap:
+	@rm -rf $(TEST_CLOCK_GAP) && mkdir -p $(TEST_CLOCK_GAP)
+	@sed -f tests/cases/clock_gap_bare_net/edit.sed $(CLOCK_GAP_CASE)/bpu.spef > $(TEST_CLOCK_GAP)/bare_net.spef
+	@sed -f tests/cases/clock_gap_inverter/edit.sed $(CLOCK_GAP_CASE)/bpu.v > $(TEST_CLOCK_GAP)/inverter.v
+	@! cmp -s $(CLOCK_GAP_CASE)/bpu.spef $(TEST_CLOCK_GAP)/bare_net.spef && ! cmp -s $(CLOCK_GAP_CASE)/bpu.v $(TEST_CLOCK_GAP)/inverter.v \
+	  || { echo "the edits of the clock gap cases change nothing"; exit 1; }
+	$(call clock_gap_case,missing_spef,$(CLOCK_GAP_CASE)/bpu.v,$(TEST_CLOCK_GAP)/missing.spef,FAIL missing file $(TEST_CLOCK_GAP)/missing.spef)
+	$(call clock_gap_case,bare_net,$(CLOCK_GAP_CASE)/bpu.v,$(TEST_CLOCK_GAP)/bare_net.spef,FAIL clock net drivers without parasitics (1): chain_3/Y)
+	$(call clock_gap_case,inverter,$(TEST_CLOCK_GAP)/inverter.v,$(CLOCK_GAP_CASE)/bpu.spef,FAIL unparsed clock path: chain_4 (INVx2_ASAP7_75t_R) does not pass the rising edge on unchanged)
