@@ -23,7 +23,7 @@ module bpu_sync (
     d_changed = -1.0;
   end
 
-  always @(d) begin
+  always @(posedge d or negedge d) begin
     d_changed = $realtime;
   end
 
@@ -44,7 +44,7 @@ module bpu_sync (
         settle_hash = settle_hash ^ (settle_hash >> 31);
         stage_1 <= settle_hash[0] ? stage_1 : d;
         if (settle_hash[0]) begin
-          $display("SYNC SETTLE %m one cycle more at %0t", $time);
+          $display("SYNC SETTLE %m one cycle more at %.3f ns", $realtime);
         end
       end else begin
         stage_1 <= d;
