@@ -11,7 +11,7 @@ BENCH_RUNS = test=workload test=random,seeds=3 test=history test=bank test=starv
 
 BENCH_PERIODS = 1.25 1.111 1.0
 
-.PHONY: bench bench-four-state bench-periods power-window
+.PHONY: bench bench-four-state bench-periods power-window bench-sync-settle check-sync-settle
 
 # the clock gate is a kit cell; this behavioural model stands in for it in simulation
 $(BENCH_DIR)/clock_gate_model.v:
@@ -98,3 +98,62 @@ power-window: $(POWER_WINDOW_LOGS)
 	  grep -E '^POWER WINDOW from_ns [0-9.]+ to_ns [0-9.]+ edges 2000$$' $(POWER_WINDOW_DIR)/workload_$(grade).log \
 	    | sed 's/^/$(grade), period $(call grade_period_ns,$(grade)) ns: /' | grep . \
 	    || { echo "no window of 2000 clk edges at $(call grade_period_ns,$(grade)) ns"; exit 1; };)
+
+# The register-port runs with the synchronizers' simulation model in place of the wrapper. With +sync_settle=SEED it
+# keeps the old value of a first stage on some edges within 5 ps of a change of its input, and the reference model
+# takes the same choice, so the comparison stays cycle for cycle. test=random takes its cfg_clk phase from
+# +cfg_edge_ps, since it sets none of its own near a clk edge.
+SYNC_SETTLE_MODEL = models/bpu_sync_settle.v
+SYNC_SETTLE_SEEDS = 1 2
+SYNC_SETTLE_RUNS = test=regport test=regport_phase test=transfer_reset test=reset test=random,seeds=3,cfg_edge_ps=-1
+SYNC_SETTLE_DIR = $(BENCH_DIR)/sync_settle
+SYNC_SETTLE_DESIGN = $(filter-out $(RTL_DIR)/bpu_sync.v,$(BENCH_DESIGN)) $(SYNC_SETTLE_MODEL)
+
+# A log passes when its last line is BENCH PASS, the model took the extra cycle at least once (the design's SYNC
+# SETTLE lines), and the reference model counts as many extra cycles as the design printed.
+define SYNC_SETTLE_JUDGE
+failed=0; \
+for seed in $(SYNC_SETTLE_SEEDS); do for period in $(BENCH_PERIODS); do for run in $(SYNC_SETTLE_RUNS); do \
+  log=$(SYNC_SETTLE_DIR)/logs/seed_$$seed/period_$$period/$$run.log; \
+  if [ ! -f $$log ]; then \
+    printf '%-36s %6s %3s  FAIL  no log\n' $$run $$period $$seed; failed=1; continue; \
+  fi; \
+  request=$$(grep -c '^SYNC SETTLE .*u_request_sync ' $$log); \
+  acknowledge=$$(grep -c '^SYNC SETTLE .*u_acknowledge_sync ' $$log); \
+  model=$$(sed -n 's/^sync settle: the model took \([0-9]*\) extra cycles$$/\1/p' $$log | tail -1); \
+  if ! grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' || grep -q 'BENCH FAIL' $$log; then \
+    verdict="FAIL  $$(grep -m1 'BENCH FAIL' $$log)"; failed=1; \
+  elif [ $$((request + acknowledge)) -eq 0 ]; then \
+    verdict="FAIL  the model never took the extra cycle"; failed=1; \
+  elif [ "$$model" != "$$((request + acknowledge))" ]; then \
+    verdict="FAIL  the reference model took $${model:-no} extra cycles"; failed=1; \
+  else \
+    verdict=pass; \
+  fi; \
+  printf '%-36s %6s %3s  request %3d  acknowledge %3d  %s\n' $$run $$period $$seed $$request $$acknowledge "$$verdict"; \
+done; done; done; \
+[ $$failed -eq 0 ]
+endef
+
+$(SYNC_SETTLE_DIR)/fast/$(BENCH_TOP): $(SYNC_SETTLE_DESIGN) $(BENCH_FILES)
+	@mkdir -p $(SYNC_SETTLE_DIR)/fast
+	$(call BENCH_BUILD_FAST,$(BENCH_TOP),$(SYNC_SETTLE_DIR)/fast) $^ > $(SYNC_SETTLE_DIR)/build_fast.log 2>&1 \
+	  || { tail -20 $(SYNC_SETTLE_DIR)/build_fast.log; exit 1; }
+
+bench-sync-settle: $(SYNC_SETTLE_DIR)/fast/$(BENCH_TOP)
+	@rm -rf $(SYNC_SETTLE_DIR)/logs; \
+	begin=$$(date +%s.%N); \
+	for seed in $(SYNC_SETTLE_SEEDS); do for period in $(BENCH_PERIODS); do \
+	  mkdir -p $(SYNC_SETTLE_DIR)/logs/seed_$$seed/period_$$period; \
+	  for run in $(SYNC_SETTLE_RUNS); do \
+	    $(call BENCH_RUN_FAST,$(BENCH_TOP),$(SYNC_SETTLE_DIR)/fast) \
+	      +$$(echo $$run | sed 's/$(comma)/ +/g') +sync_settle=$$seed +period_ns=$$period \
+	      > $(SYNC_SETTLE_DIR)/logs/seed_$$seed/period_$$period/$$run.log 2>&1; \
+	  done; \
+	done; done; \
+	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$begin" | bc)
+	@$(SYNC_SETTLE_JUDGE)
+
+# the verdict on the logs of the last bench-sync-settle
+check-sync-settle:
+	@$(SYNC_SETTLE_JUDGE)

@@ -247,6 +247,43 @@ module bpu_ref #(
   logic        acknowledge;
   logic [31:0] read_data;
 
+  // With +sync_settle=SEED the synchronizers' simulation model keeps the old value of a first stage whose input
+  // changed within 5 ps before the edge, on the edges that a hash of the seed and the edge time picks. Both
+  // crossings here take the same choice from the same hash, so that the design stays cycle for cycle equal.
+  localparam realtime SETTLE_WINDOW = 0.005;
+  bit          settle_on;
+  int          settle_seed;
+  realtime     request_changed = -1.0;
+  realtime     acknowledge_changed = -1.0;
+  int          settle_count = 0;
+
+  initial begin
+    settle_on = $value$plusargs("sync_settle=%d", settle_seed);
+    if (!settle_on)
+      settle_seed = 0;
+  end
+
+  // edges rather than a plain @(request), which the two-state simulator takes as combinational and does not rerun
+  always @(posedge request or negedge request)
+    request_changed = $realtime;
+
+  always @(posedge acknowledge or negedge acknowledge)
+    acknowledge_changed = $realtime;
+
+  function automatic logic settle_keeps(input logic d, input logic stage_1, input realtime changed);
+    logic [63:0] hash;
+    if (!(settle_on && d != stage_1 && changed >= 0.0 && $realtime - changed <= SETTLE_WINDOW))
+      return 1'b0;
+    hash = settle_seed;
+    hash = hash ^ 64'($realtime * 1000.0);
+    hash = (hash ^ (hash >> 30)) * 64'hbf58476d1ce4e5b9;
+    hash = (hash ^ (hash >> 27)) * 64'h94d049bb133111eb;
+    hash = hash ^ (hash >> 31);
+    if (hash[0])
+      settle_count++;
+    return hash[0];
+  endfunction
+
   // registers
   logic        train_enable;
   logic        predict_disable;
@@ -303,7 +340,7 @@ module bpu_ref #(
       cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
-      acknowledge_sync_1 <= acknowledge;
+      acknowledge_sync_1 <= settle_keeps(acknowledge, acknowledge_sync_1, acknowledge_changed) ? acknowledge_sync_1 : acknowledge;
       acknowledge_sync_2 <= acknowledge_sync_1;
       cfg_ack <= request && acknowledge_sync_2;
       // the master still holds the old request in the cfg_ack cycle
@@ -856,7 +893,7 @@ module bpu_ref #(
       end
 
       // register access
-      request_sync_1 <= request;
+      request_sync_1 <= settle_keeps(request, request_sync_1, request_changed) ? request_sync_1 : request;
       request_sync_2 <= request_sync_1;
       register_write = 1'b0;
       register_value = 32'd0;

@@ -1498,6 +1498,33 @@ module bpu_tb;
     cfg_offset_ns = period_ns * (0.08 + 0.11 * real'(step % 8) + (step % 8 >= 4 ? 0.06 : 0.0));
   endtask
 
+  // phases at a clk rising edge, where the request changes within a few ps before the edge that samples it
+  // (negative offsets) or cfg_clk rises within a few ps after a change of the acknowledge (positive offsets)
+  localparam int EDGE_PHASES = 7;
+  localparam int EDGE_PHASE_PS [EDGE_PHASES] = '{-4, -2, -1, 0, 1, 2, 4};
+
+  task automatic set_cfg_edge_phase(input int edge_ps);
+    cfg_offset_ns = real'((period_ps / 2 + longint'(edge_ps) + period_ps) % period_ps) / 1000.0;
+  endtask
+
+  function automatic longint clk_rise_distance(input longint at_ps);
+    longint residue;
+    residue = ((at_ps - period_ps / 2) % period_ps + period_ps) % period_ps;
+    return residue > period_ps / 2 ? residue - period_ps : residue;
+  endfunction
+
+  // +cfg_edge_ps=N places the phase that a run starts with, and keeps unless it sets its own, N ps from a clk
+  // rising edge
+  bit run_edge_given = 1'b0;
+  int run_edge_ps = 0;
+
+  task automatic set_run_phase();
+    if (run_edge_given)
+      set_cfg_edge_phase(run_edge_ps);
+    else
+      set_cfg_phase(seed + 2);
+  endtask
+
   // workload: sustained lookups for throughput and latency, then a mixed phase that trains the large tables
   task automatic test_workload();
     longint window_start;
@@ -1948,8 +1975,11 @@ module bpu_tb;
     traffic_profile(25, 0, 10, 0, 20);
     dump_registers("after reset");
 
-    for (int step = 0; step < 8; step++) begin
-      set_cfg_phase(step);
+    for (int step = 0; step < 8 + EDGE_PHASES; step++) begin
+      if (step < 8)
+        set_cfg_phase(step);
+      else
+        set_cfg_edge_phase(EDGE_PHASE_PS[step - 8]);
       cfg_skew = step % 2 == 0;
       data = next_random(rng_main);
       cfg_write(8'h02, data);
@@ -2137,9 +2167,86 @@ module bpu_tb;
     join
     traffic_profile(15, 0, 15, 3, 20);
     wait_cycles(300);
+    release_at_edge_phases();
     drain(200);
     dump_registers("after the resets");
     test_mode_resets();
+  endtask
+
+  // rst_n released at each phase of EDGE_PHASE_PS. At 0 ps and below, a LOOKUPS read is captured that far from release
+  // edge 3, where the synchronizer first samples a request. Above it, the read waits through the reset, and the release
+  // puts its acknowledge, raised at edge 5, that far before a cfg_clk edge. The settle model may take one edge more.
+  task automatic release_at_edge_phases();
+    bit [31:0] value;
+    int edge_ps;
+    int expected;
+    int taken_edge;
+    int taken_sample;
+    bit acknowledge_up;
+    string outcomes;
+    outcomes = "";
+    foreach (EDGE_PHASE_PS[i]) begin
+      edge_ps = EDGE_PHASE_PS[i];
+      set_cfg_edge_phase(edge_ps);
+      clk_reset_assert();
+      taken_edge = 0;
+      taken_sample = 0;
+      if (edge_ps <= 0) begin
+        while (rst_low_edges < 260)
+          @(posedge clk);
+        fork
+          cfg_read(8'h10, value);
+          begin
+            @(cfg_raised);
+            #(real'(cfg_period_ps - edge_ps - 3 * period_ps) / 1000.0 - REQUEST_DELAY_NS + period_ns * 0.3);
+            rst_n = 1'b1;
+            while (ref_model.request_sync_1 !== 1'b1)
+              @(negedge clk);
+            taken_edge = rst_high_edges;
+            if (clk_rise_distance(cfg_last_rise_ps) != longint'(edge_ps) || ref_model.request !== 1'b1)
+              fail($sformatf("the read was not captured at %0d ps from a clk rising edge", edge_ps));
+          end
+        join
+        expected = edge_ps < 0 ? 3 : 4;
+        if (taken_edge != expected && !(ref_model.settle_on && taken_edge == expected + 1))
+          fail($sformatf("a request captured %0d ps from clk edge 3 of the release was taken at edge %0d", edge_ps, taken_edge));
+        outcomes = {outcomes, $sformatf(" %0d:edge %0d", edge_ps, taken_edge)};
+      end else begin
+        fork
+          cfg_read(8'h10, value);
+          begin
+            while (rst_low_edges < 260)
+              @(posedge clk);
+            @(posedge cfg_clk);
+            #(real'(cfg_period_ps - edge_ps - 5 * period_ps) / 1000.0 + period_ns * 0.3);
+            rst_n = 1'b1;
+            @(posedge cfg_clk);
+            taken_edge = rst_high_edges;
+            acknowledge_up = ref_model.acknowledge === 1'b1;
+            do begin
+              @(negedge cfg_clk);
+              taken_sample++;
+            end while (ref_model.acknowledge_sync_1 !== 1'b1 && taken_sample < 3);
+            if (clk_rise_distance(cfg_last_rise_ps) != longint'(edge_ps))
+              fail($sformatf("the acknowledge was not sampled %0d ps after a clk rising edge", edge_ps));
+          end
+        join
+        if (taken_edge != 5 || !acknowledge_up)
+          fail($sformatf("the first cfg_clk edge after the release came %0d ps after clk edge %0d with the acknowledge %0s, not after it rose at edge 5",
+                         edge_ps, taken_edge, acknowledge_up ? "up" : "down"));
+        if (taken_sample != 1 && !(ref_model.settle_on && taken_sample == 2))
+          fail($sformatf("an acknowledge raised %0d ps before a cfg_clk edge was taken at the cfg_clk edge %0d after it",
+                         edge_ps, taken_sample));
+        outcomes = {outcomes, $sformatf(" %0d:cfg_clk %0d", edge_ps, taken_sample)};
+      end
+      wait_clk_out_of_reset();
+      traffic_profile(15, 0, 15, 3, 20);
+      cfg_read(8'h00, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID reads %h after rst_n at %0d ps", value, edge_ps));
+    end
+    $display("rst_n at each edge phase, offset and the edge that took the request (0 ps and below) or the acknowledge:%s", outcomes);
+    set_run_phase();
   endtask
 
   // test mode without shift: the reset pins act at the first edge that samples them, with no synchronizer
@@ -2243,6 +2350,7 @@ module bpu_tb;
     end
     edge_reset_writes();
     reset_drops_waiting_write();
+    reset_at_acknowledge_edge();
     cfg_write(8'h02, 32'h18);
     cfg_write(8'h01, 32'h1);
     drain(100);
@@ -2260,25 +2368,39 @@ module bpu_tb;
       fail($sformatf("cfg_ack for a request that cfg_rst_n dropped (design %b, model %b)", dut_cfg_ack, ref_cfg_ack));
   end
 
+  // the steps after the first eight put the clear a few ps from release edge 3 or 4, at the phases of EDGE_PHASE_PS
+  // where the outcome can change
+  localparam int N5_EDGE_STEPS = 6;
+  localparam int N5_EDGE_AT [N5_EDGE_STEPS] = '{3, 3, 3, 4, 4, 4};
+  localparam int N5_EDGE_PS [N5_EDGE_STEPS] = '{-1, 0, 1, -4, -2, -1};
+
   task automatic reset_drops_waiting_write();
     localparam bit [9:0] RESET_THRESHOLD = 10'h018;
     bit [31:0] value;
     bit [9:0] new_value;
     int lead;
+    int edge_step;
     int clear_edge;
     int performed;
     int never;
     bit [8:0] clear_edges;
     string outcomes;
+    string edge_outcomes;
     drain(20);
     new_value = ~RESET_THRESHOLD;
     performed = 0;
     never = 0;
     clear_edges = '0;
     outcomes = "";
-    for (int step = 0; step < 8; step++) begin
-      set_cfg_phase(step);
-      lead = 3 * cfg_cycles - step;
+    edge_outcomes = "";
+    for (int step = 0; step < 8 + N5_EDGE_STEPS; step++) begin
+      edge_step = step - 8;
+      if (step < 8) begin
+        set_cfg_phase(step);
+        lead = 3 * cfg_cycles - step;
+      end else begin
+        set_cfg_edge_phase(N5_EDGE_PS[edge_step]);
+      end
       clk_reset_assert();
       cfg_drop_on_reset = 1'b1;
       dropped_ack_watch = 1'b1;
@@ -2300,7 +2422,11 @@ module bpu_tb;
           cfg_reset_release(4);
         end
         begin
-          repeat (lead) @(posedge clk);
+          // an edge step counts no clk edge from this cfg_clk edge, which may fall at the same time as one
+          if (step < 8)
+            repeat (lead) @(posedge clk);
+          else
+            #(real'(3 * cfg_period_ps - N5_EDGE_PS[edge_step] - N5_EDGE_AT[edge_step] * period_ps) / 1000.0);
           #(period_ns * 0.3);
           rst_n = 1'b1;
           for (int n = 1; n <= 10; n++) begin
@@ -2312,6 +2438,9 @@ module bpu_tb;
       join
       if (clear_edge == 0)
         fail("N5: cfg_rst_n did not clear the captured request");
+      if (step >= 8 && clear_edge != N5_EDGE_AT[edge_step] + (N5_EDGE_PS[edge_step] < 0 ? 0 : 1))
+        fail($sformatf("N5: cfg_rst_n %0d ps from clk edge %0d of the release cleared the request at edge %0d",
+                       N5_EDGE_PS[edge_step], N5_EDGE_AT[edge_step], clear_edge));
       clear_edges[clear_edge] = 1'b1;
       repeat (6) @(posedge cfg_clk);
       dropped_ack_watch = 1'b0;
@@ -2319,21 +2448,80 @@ module bpu_tb;
 
       // performed once and whole, or never
       cfg_read(8'h02, value);
-      if (value == 32'(new_value)) begin
-        performed++;
-        outcomes = {outcomes, $sformatf(" %0d:done", clear_edge)};
-      end else if (value == 32'(RESET_THRESHOLD)) begin
-        never++;
-        outcomes = {outcomes, $sformatf(" %0d:never", clear_edge)};
-      end else begin
+      if (value != 32'(new_value) && value != 32'(RESET_THRESHOLD))
         fail($sformatf("N5: THRESHOLD reads %h after a write of %h over %h dropped at clk edge %0d of the release",
                        value, new_value, RESET_THRESHOLD, clear_edge));
+      if (step >= 8) begin
+        edge_outcomes = {edge_outcomes, $sformatf(" %0d@%0d:%0s", N5_EDGE_PS[edge_step], N5_EDGE_AT[edge_step],
+                                                  value == 32'(new_value) ? "done" : "never")};
+      end else if (value == 32'(new_value)) begin
+        performed++;
+        outcomes = {outcomes, $sformatf(" %0d:done", clear_edge)};
+      end else begin
+        never++;
+        outcomes = {outcomes, $sformatf(" %0d:never", clear_edge)};
       end
       shadow_threshold = value;
     end
     if (clear_edges[3] !== 1'b1 || clear_edges[4] !== 1'b1)
       fail($sformatf("N5: requests cleared at clk edges %b of the release, not at edges 3 and 4", clear_edges));
     $display("cfg_rst_n after the rst_n release, clearing edge and outcome:%s (%0d done, %0d never)", outcomes, performed, never);
+    $display("cfg_rst_n a few ps from a clk edge of the release, offset@edge and outcome:%s", edge_outcomes);
+  endtask
+
+  // rst_n ends the acknowledge of a THRESHOLD write a few ps before, at and after the cfg_clk edge that would first
+  // sample it. The write completes with the data read before the reset where that edge takes the acknowledge, and is
+  // performed again after the reset where it does not.
+  localparam int ACKNOWLEDGE_EDGE_PHASES = 3;
+  localparam int ACKNOWLEDGE_EDGE_PS [ACKNOWLEDGE_EDGE_PHASES] = '{-1, 0, 1};
+
+  task automatic reset_at_acknowledge_edge();
+    localparam bit [9:0] WRITTEN = 10'h2a5;
+    localparam bit [9:0] RESET_THRESHOLD = 10'h018;
+    bit [31:0] value;
+    int edge_ps;
+    bit before_seen;
+    bit again_seen;
+    string outcomes;
+    before_seen = 1'b0;
+    again_seen = 1'b0;
+    outcomes = "";
+    foreach (ACKNOWLEDGE_EDGE_PS[i]) begin
+      edge_ps = ACKNOWLEDGE_EDGE_PS[i];
+      set_cfg_edge_phase(edge_ps);
+      repeat (2) @(posedge cfg_clk);
+      fork
+        cfg_write(8'h02, 32'(WRITTEN));
+        begin
+          // the request is captured one cfg_clk period after it is raised and its acknowledge first sampled one
+          // period later, and the reset clears the acknowledge at edge 3, placed edge_ps before that sample
+          @(cfg_raised);
+          #(real'(2 * cfg_period_ps - edge_ps - 3 * period_ps) / 1000.0 - REQUEST_DELAY_NS + period_ns * 0.3);
+          if (ref_model.acknowledge !== 1'b1 || ref_model.acknowledge_sync_1 !== 1'b0)
+            fail($sformatf("the acknowledge is not up and unsampled when rst_n falls at %0d ps", edge_ps));
+          rst_n = 1'b0;
+          clk_reset_release(260);
+        end
+      join
+      wait_clk_out_of_reset();
+      traffic_profile(30, 0, 10, 0, 10);
+      cfg_read(8'h02, value);
+      if (value == 32'(RESET_THRESHOLD)) begin
+        before_seen = 1'b1;
+        outcomes = {outcomes, $sformatf(" %0d:before", edge_ps)};
+      end else if (value == 32'(WRITTEN)) begin
+        again_seen = 1'b1;
+        outcomes = {outcomes, $sformatf(" %0d:again", edge_ps)};
+      end else begin
+        fail($sformatf("THRESHOLD reads %h after a write of %h with rst_n ending its acknowledge at %0d ps",
+                       value, WRITTEN, edge_ps));
+      end
+      shadow_threshold = value;
+    end
+    if (!before_seen || !again_seen)
+      fail($sformatf("rst_n at the first sample of the acknowledge gave one outcome only:%s", outcomes));
+    $display("rst_n ending the acknowledge at the cfg_clk edge that first samples it, offset and outcome:%s", outcomes);
+    set_run_phase();
   endtask
 
   // C2: cfg_rst_n falls within 0.1 ns of the cfg_clk edge that captures a THRESHOLD write, in every cfg_clk phase
@@ -2673,25 +2861,86 @@ module bpu_tb;
   bit request_seen = 1'b0;
   bit acknowledge_seen = 1'b0;
 
+  // the same edges at the fixed phases of EDGE_PHASE_PS
+  bit edge_phases_on = 1'b0;
+  bit [EDGE_PHASES-1:0] request_edge_phases = '0;
+  bit [EDGE_PHASES-1:0] acknowledge_edge_phases = '0;
+
   always @(negedge cfg_clk) begin
     longint to_clk;
+    longint from_rise;
     if (setup_done && cfg_drift) begin
       to_clk = ((period_ps / 2 - cfg_last_rise_ps) % period_ps + period_ps) % period_ps;
       if (ref_model.request === 1'b1 && !request_seen)
         request_phases[int'(to_clk * PHASE_BINS / period_ps)] = 1'b1;
       if (ref_model.acknowledge_sync_1 === 1'b1 && !acknowledge_seen)
         acknowledge_phases[int'((period_ps - to_clk) % period_ps * PHASE_BINS / period_ps)] = 1'b1;
+    end
+    if (setup_done && edge_phases_on) begin
+      from_rise = clk_rise_distance(cfg_last_rise_ps);
+      for (int i = 0; i < EDGE_PHASES; i++)
+        if (from_rise == longint'(EDGE_PHASE_PS[i])) begin
+          if (ref_model.request === 1'b1 && !request_seen)
+            request_edge_phases[i] = 1'b1;
+          if (ref_model.acknowledge_sync_1 === 1'b1 && !acknowledge_seen)
+            acknowledge_edge_phases[i] = 1'b1;
+        end
+    end
+    if (setup_done && (cfg_drift || edge_phases_on)) begin
       request_seen = ref_model.request === 1'b1;
       acknowledge_seen = ref_model.acknowledge_sync_1 === 1'b1;
     end
   end
 
-  // register transfers while cfg_clk drifts against clk, until both crossings have met every sixteenth of the period
-  task automatic test_regport_phase();
+  // a random read or write, checked where the bench knows the value, and a gap unless the request is kept up
+  task automatic phase_transfer();
     bit [31:0] value;
     bit [31:0] data;
-    int transfers;
     bit back_to_back;
+    back_to_back = main_range(0, 3) == 0;
+    cfg_keep_request = back_to_back;
+    cfg_skew = main_range(0, 3) == 0;
+    data = next_random(rng_main);
+    case (main_range(0, 9))
+      0, 1: cfg_write(8'h02, data);
+      2: begin
+        if (main_range(0, 3) != 0)
+          data[0] = 1'b1;
+        cfg_write(8'h01, data);
+      end
+      3: begin
+        cfg_read(8'h00, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("ID reads %h", value));
+      end
+      4: begin
+        cfg_read(8'h01, value);
+        if (value !== shadow_control)
+          fail($sformatf("CONTROL reads %h, written %h", value, shadow_control));
+      end
+      5: begin
+        cfg_read(8'h02, value);
+        if (value !== shadow_threshold)
+          fail($sformatf("THRESHOLD reads %h, written %h", value, shadow_threshold));
+      end
+      6: begin
+        cfg_read(8'h03, value);
+        if (value[31:12] !== 0 || value[11:8] !== 4'd6 || value[7:5] !== 0 || value[4:0] < 8 || value[4:0] > 16)
+          fail($sformatf("CONFIG reads %h", value));
+      end
+      default: cfg_read(8'(8'h10 + main_range(0, 8)), value);
+    endcase
+    if (!back_to_back)
+      repeat (main_range(0, 3)) @(posedge cfg_clk);
+  endtask
+
+  // register transfers while cfg_clk drifts against clk, until both crossings have met every sixteenth of the period,
+  // then at each phase of EDGE_PHASE_PS
+  localparam int EDGE_PHASE_TRANSFERS = 4;
+
+  task automatic test_regport_phase();
+    bit [31:0] value;
+    int transfers;
     build_program(PROGRAM_MIXED);
     force_mode = NATURAL;
     traffic_profile(20, 0, 10, 0, 20);
@@ -2702,42 +2951,8 @@ module bpu_tb;
       if (transfers == 600)
         fail($sformatf("register port phases not all met in 600 transfers: request %b, acknowledge %b",
                        request_phases, acknowledge_phases));
-      back_to_back = main_range(0, 3) == 0;
-      cfg_keep_request = back_to_back;
-      cfg_skew = main_range(0, 3) == 0;
-      data = next_random(rng_main);
-      case (main_range(0, 9))
-        0, 1: cfg_write(8'h02, data);
-        2: begin
-          if (main_range(0, 3) != 0)
-            data[0] = 1'b1;
-          cfg_write(8'h01, data);
-        end
-        3: begin
-          cfg_read(8'h00, value);
-          if (value !== ID_VALUE)
-            fail($sformatf("ID reads %h", value));
-        end
-        4: begin
-          cfg_read(8'h01, value);
-          if (value !== shadow_control)
-            fail($sformatf("CONTROL reads %h, written %h", value, shadow_control));
-        end
-        5: begin
-          cfg_read(8'h02, value);
-          if (value !== shadow_threshold)
-            fail($sformatf("THRESHOLD reads %h, written %h", value, shadow_threshold));
-        end
-        6: begin
-          cfg_read(8'h03, value);
-          if (value[31:12] !== 0 || value[11:8] !== 4'd6 || value[7:5] !== 0 || value[4:0] < 8 || value[4:0] > 16)
-            fail($sformatf("CONFIG reads %h", value));
-        end
-        default: cfg_read(8'(8'h10 + main_range(0, 8)), value);
-      endcase
+      phase_transfer();
       transfers++;
-      if (!back_to_back)
-        repeat (main_range(0, 3)) @(posedge cfg_clk);
     end
     cfg_keep_request = 1'b0;
     cfg_skew = 1'b0;
@@ -2746,6 +2961,31 @@ module bpu_tb;
       fail($sformatf("ID reads %h", value));
     $display("register port with cfg_clk at %0d clk periods plus %0d ps: %0d transfers, request and acknowledge met all %0d phases",
              cfg_cycles, DRIFT_STEP_PS, transfers, PHASE_BINS);
+
+    // a new phase takes effect at the cfg_clk edge after the next, and a request kept up for another transfer is
+    // dropped first, so that the master does not change it at a cfg_clk edge
+    cfg_drift = 1'b0;
+    foreach (EDGE_PHASE_PS[i]) begin
+      set_cfg_edge_phase(EDGE_PHASE_PS[i]);
+      repeat (2) @(posedge cfg_clk);
+      edge_phases_on = 1'b1;
+      repeat (EDGE_PHASE_TRANSFERS)
+        phase_transfer();
+      if (cfg_keep_request) begin
+        cfg_keep_request = 1'b0;
+        cfg_req = 1'b0;
+        cfg_payload_junk();
+      end
+    end
+    cfg_skew = 1'b0;
+    cfg_read(8'h00, value);
+    edge_phases_on = 1'b0;
+    if (request_edge_phases != '1 || acknowledge_edge_phases != '1)
+      fail($sformatf("register port edge phases not all met: request %b, acknowledge %b",
+                     request_edge_phases, acknowledge_edge_phases));
+    $display("register port with cfg_clk at %0d to %0d ps from a clk rising edge: %0d transfers at each of %0d phases, request and acknowledge met all",
+             EDGE_PHASE_PS[0], EDGE_PHASE_PS[EDGE_PHASES - 1], EDGE_PHASE_TRANSFERS, EDGE_PHASES);
+    set_run_phase();
     cfg_write(8'h01, 32'h1);
     drain(100);
   endtask
@@ -2759,7 +2999,7 @@ module bpu_tb;
     rng_cfg = 32'hc2b2_ae35 ^ 32'(seed);
     if (rng_fetch == 0)
       rng_fetch = 1;
-    set_cfg_phase(seed + 2);
+    set_run_phase();
     for (int t = 0; t < 64; t++) begin
       busy[t] = 1'b0;
       free_cycle[t] = 0;
@@ -2816,7 +3056,7 @@ module bpu_tb;
     longint high_ps;
     longint offset_ps;
     longint first_rise_ps;
-    set_cfg_phase(seed + 2);
+    set_run_phase();
     repeat (2) @(posedge cfg_clk);
     high_ps = cfg_period_ps / 2;
     offset_ps = longint'(cfg_offset_ns * 1000.0);
@@ -2852,6 +3092,7 @@ module bpu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("period_ns=%f", period_ns));
+    run_edge_given = $value$plusargs("cfg_edge_ps=%d", run_edge_ps);
     derive_counts();
     start_run();
     setup_done = 1'b1;
@@ -2880,6 +3121,8 @@ module bpu_tb;
     drain(100);
     dump_registers("end of run");
     run_summary();
+    if (ref_model.settle_on)
+      $display("sync settle: the model took %0d extra cycles", ref_model.settle_count);
     $display("BENCH PASS");
     $finish;
   end
