@@ -7,7 +7,7 @@ SCAN_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS = 9
 SCAN_CELLS = $(SCAN_DIR)/cells
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-MACRO_MODELS = models/fakeram_256x64.v models/fakeregfile_64x64.v
+MACRO_MODELS = models/macro_pins.sv models/fakeram_256x64.v models/fakeregfile_64x64.v
 
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
@@ -74,7 +74,7 @@ define four_state_runs
 	for run in $(FOUR_STATE_RUNS); do \
 	  log=$(1)/$$run.log; \
 	  $(call BENCH_RUN_FOUR_STATE,$(BENCH_TOP),$(FOUR_STATE_DIR)/cache) $(2) $(BENCH_FILES) checks/four_state_probe.sv \
-	    +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
+	    +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) +memories_unknown > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
 	      && [ "$$(grep '^FOUR-STATE [A-Z]' $$log | tail -1)" = "FOUR-STATE PASS" ]; then \

@@ -24,4 +24,14 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Contents and read data start arbitrary, as in silicon, drawn from the simulator's seed. A four-state run
+  // may keep them unknown with +memories_unknown.
+  initial begin
+    if (!$test$plusargs("memories_unknown")) begin
+      for (int row = 0; row < 64; row++)
+        mem[row] = {$urandom, $urandom};
+      rdata_out = {$urandom, $urandom};
+    end
+  end
+
 endmodule

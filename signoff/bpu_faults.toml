@@ -1,5 +1,7 @@
 # Faults for the risks of the rebank, the prediction disable, the training on mispredicts only and the clock gates
-# of the power recovery, each caught by the named bench run or command
+# of the power recovery, three mutants that the bench of release 3.0 missed, and two errors of the prediction
+# outputs on which the comparison of prd_tag and prd_valid is seen failing, each caught by the named bench run or
+# command
 [[fault]]
 name = "bank_select_bit"
 patch = "tests/cases/bank_select_bit/bank_select_bit.patch"
@@ -65,3 +67,28 @@ fails = "bench:run/test=starve"
 name = "table_gate_drop_row"
 patch = "tests/cases/table_gate_drop_row/table_gate_drop_row.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+name = "walk_start_row"
+patch = "tests/cases/walk_start_row/walk_start_row.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "recency_match_9"
+patch = "tests/cases/recency_match_9/recency_match_9.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+name = "lookup_enables_bank_0"
+patch = "tests/cases/lookup_enables_bank_0/lookup_enables_bank_0.patch"
+fails = "bench:run/test=bank"
+
+[[fault]]
+name = "prediction_tag_unmasked"
+patch = "tests/cases/prediction_tag_unmasked/prediction_tag_unmasked.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "squashed_prediction_dropped"
+patch = "tests/cases/squashed_prediction_dropped/squashed_prediction_dropped.patch"
+fails = "bench:run/test=repair"

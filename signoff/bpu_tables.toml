@@ -1,6 +1,6 @@
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["models/macro_pins.sv", "models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -5,7 +5,7 @@ BENCH_TOP = bpu_tb
 BENCH_DIR = build/tb
 BENCH_PERIOD = +period_ns=1.25
 BENCH_FILES = $(TB_DIR)/bpu_ref.sv $(TB_DIR)/bpu_tb.sv
-BENCH_DESIGN = $(sort $(wildcard $(RTL_DIR)/*.v)) models/fakeram_256x64.v models/fakeregfile_64x64.v $(BENCH_DIR)/clock_gate_model.v
+BENCH_DESIGN = models/macro_pins.sv $(sort $(wildcard $(RTL_DIR)/*.v)) models/fakeram_256x64.v models/fakeregfile_64x64.v $(BENCH_DIR)/clock_gate_model.v
 BENCH_RUNS = test=workload test=random,seeds=3 test=history test=bank test=starve test=repair test=loop \
   test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
 
@@ -55,13 +55,14 @@ bench-periods: $(BENCH_DIR)/fast/$(BENCH_TOP)
 	done; \
 	exit $$failed
 
+# The memories start unknown here, so that a word that the reset walk misses reads as unknown at the outputs.
 bench-four-state: $(BENCH_DESIGN) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/logs $(BENCH_DIR)/four_state
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/logs/$$run.four_state.log; \
 	  $(call BENCH_RUN_FOUR_STATE,$(BENCH_TOP),$(BENCH_DIR)/four_state) $(BENCH_DESIGN) $(BENCH_FILES) \
-	    +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
+	    +$$(echo $$run | sed 's/$(comma)/ +/g') $(BENCH_PERIOD) +memories_unknown > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf '%-24s pass\n' $$run; \
 	  else \

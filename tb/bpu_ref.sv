@@ -317,6 +317,17 @@ module bpu_ref #(
   logic [31:0] updates_dropped;
   logic [31:0] train_index_mismatch;
 
+  // large-table accesses at the last clk edge, as the memory pins must show them
+  logic              walk_access;
+  logic [7:0]        walk_row;
+  logic              walk_row_known = 1'b0;
+  logic              lookup_access;
+  logic [11:0]       lookup_access_index [0:3];
+  logic              train_read_access [0:3];
+  logic              train_write_access [0:3];
+  logic [7:0]        train_access_row [0:3];
+  logic signed [7:0] train_write_weights [0:3][0:15];
+
   assign clk_reset = test_mode ? ~rst_n : ~clk_reset_stage_2;
   assign cfg_reset = test_mode ? ~cfg_rst_n : ~cfg_reset_stage_2;
   assign scan_out = 9'd0;
@@ -415,6 +426,16 @@ module bpu_ref #(
         small_weight[k][row_counter[5:0]] <= 6'sd0;
       history_buffer[row_counter] <= 4'd0;
       row_counter <= row_counter + 8'd1;
+      walk_access <= 1'b1;
+      walk_row <= row_counter;
+      // a lookup may still be in its cycle 1 in the first reset cycle
+      lookup_access <= s1_valid;
+      for (int t = 0; t < 4; t++)
+        lookup_access_index[t] <= large_table_index(t, pc_hash(s1_pc), s1_type, global_history);
+      for (int t = 0; t < 4; t++) begin
+        train_read_access[t] <= 1'b0;
+        train_write_access[t] <= 1'b0;
+      end
 
       s1_valid <= 1'b0;
       s1_live <= 1'b0;
@@ -485,6 +506,8 @@ module bpu_ref #(
       train_index_mismatch <= 32'd0;
     end else begin
       row_counter <= 8'd0;
+      walk_access <= 1'b0;
+      walk_row_known <= 1'b1;
 
       // resolve and repair
       resolve_accept = res_valid && tag_predicted[res_tag] && !tag_resolved[res_tag];
@@ -526,6 +549,9 @@ module bpu_ref #(
 
       for (int t = 0; t < 4; t++)
         lookup_large_index[t] = large_table_index(t, pch, s1_type, global_history);
+      lookup_access <= s1_valid;
+      for (int t = 0; t < 4; t++)
+        lookup_access_index[t] <= lookup_large_index[t];
       for (int k = 0; k < SMALL_TABLES; k++)
         lookup_small_index[k] = small_table_index(k,
             small_table_feature(k, position, loop_count_next, backward_count_next, s1_type,
@@ -703,6 +729,8 @@ module bpu_ref #(
           entry_tag[e] = queue_tag[t][e];
         end
         head_written = 1'b0;
+        train_read_access[t] <= 1'b0;
+        train_write_access[t] <= 1'b0;
 
         if (count != 3'd0) begin
           case (phase)
@@ -711,6 +739,8 @@ module bpu_ref #(
                 for (int c = 0; c < 16; c++)
                   row_buffer[t][c] <= large_weight[t][entry_row[0] * 16 + c];
                 phase = 2'd1;
+                train_read_access[t] <= 1'b1;
+                train_access_row[t] <= entry_row[0];
               end
             end
             2'd1: begin
@@ -723,6 +753,10 @@ module bpu_ref #(
                   large_weight[t][entry_row[0] * 16 + c] <= row_buffer[t][c];
                 event_large_write[t] = 1'b1;
                 head_written = 1'b1;
+                train_write_access[t] <= 1'b1;
+                train_access_row[t] <= entry_row[0];
+                for (int c = 0; c < 16; c++)
+                  train_write_weights[t][c] <= row_buffer[t][c];
               end
             end
           endcase

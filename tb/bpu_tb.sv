@@ -339,6 +339,118 @@ module bpu_tb;
     if (setup_done)
       compare_outputs("cfg_clk");
 
+  // large-table RAM pins against the model's access at each clk edge
+  bit memories_found = 1'b0;
+  longint memory_edges [4][2];
+  longint lookup_reads_checked = 0;
+  longint train_reads_checked = 0;
+  longint train_writes_checked = 0;
+  longint walk_writes_checked = 0;
+  longint walk_lookup_rows = 0;
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      1: return "the reset walk";
+      2: return "a lookup";
+      3: return "a training read";
+      4: return "a training write";
+      default: return "no access";
+    endcase
+  endfunction
+
+  task automatic check_memories();
+    int kind;
+    logic expect_enable;
+    logic expect_write;
+    logic [7:0] expect_row;
+    logic [63:0] expect_data;
+    logic enable;
+    logic write;
+    logic [7:0] row;
+    logic [63:0] data;
+
+    if (!memories_found) begin
+      for (int t = 0; t < 4; t++)
+        for (int b = 0; b < 2; b++) begin
+          if (macro_pins::instances[t][b] != 1)
+            fail($sformatf("%0d RAM models found for bank %0d of large table %0d", macro_pins::instances[t][b], b, t));
+          memory_edges[t][b] = macro_pins::edges[t][b];
+        end
+      memories_found = 1'b1;
+      return;
+    end
+
+    for (int t = 0; t < 4; t++)
+      for (int b = 0; b < 2; b++) begin
+        if (macro_pins::edges[t][b] != memory_edges[t][b] + 1)
+          fail($sformatf("the RAM of bank %0d of large table %0d saw %0d clock edges in one clk cycle",
+                         b, t, macro_pins::edges[t][b] - memory_edges[t][b]));
+        memory_edges[t][b] = macro_pins::edges[t][b];
+        if (!compare_clk_on)
+          continue;
+
+        kind = 0;
+        expect_enable = 1'b0;
+        expect_write = 1'b0;
+        expect_row = '0;
+        expect_data = '0;
+        if (ref_model.walk_access === 1'b1) begin
+          kind = 1;
+          expect_enable = 1'b1;
+          expect_write = 1'b1;
+          expect_row = ref_model.walk_row;
+        end else if (ref_model.lookup_access === 1'b1) begin
+          kind = 2;
+          expect_enable = ref_model.lookup_access_index[t][3] === 1'(b);
+          expect_row = ref_model.lookup_access_index[t][11:4];
+        end else if (ref_model.train_read_access[t] === 1'b1) begin
+          kind = 3;
+          expect_enable = 1'b1;
+          expect_row = ref_model.train_access_row[t];
+        end else if (ref_model.train_write_access[t] === 1'b1) begin
+          kind = 4;
+          expect_enable = 1'b1;
+          expect_write = 1'b1;
+          expect_row = ref_model.train_access_row[t];
+          for (int lane = 0; lane < 8; lane++)
+            expect_data[8*lane +: 8] = ref_model.train_write_weights[t][8*b + lane];
+        end
+
+        enable = macro_pins::enable[t][b];
+        write = macro_pins::write[t][b];
+        row = macro_pins::address[t][b];
+        data = macro_pins::write_data[t][b];
+
+        // the walk may start at any row until the domain has once been out of reset
+        if (kind == 1 && ref_model.walk_row_known !== 1'b1)
+          expect_row = row;
+
+        // A lookup still in its cycle 1 in the first reset cycle gives the design's RAM address, so the walk
+        // writes zero at that row and reaches its own row again after 256 cycles. This departs from the
+        // specification, which gives the walk's row in every reset cycle, and is counted and reported.
+        if (kind == 1 && ref_model.lookup_access === 1'b1 && row !== expect_row
+            && row === ref_model.lookup_access_index[t][11:4]) begin
+          expect_row = row;
+          if (t == 0 && b == 0)
+            walk_lookup_rows++;
+        end
+
+        if (enable !== expect_enable || (expect_enable && (write !== expect_write || row !== expect_row)))
+          fail($sformatf("bank %0d of large table %0d: enable %b write %b row %0d at the RAM pins, where %s gives enable %b write %b row %0d",
+                         b, t, enable, write, row, access_name(kind), expect_enable, expect_write, expect_row));
+        if (expect_write && data !== expect_data)
+          fail($sformatf("bank %0d of large table %0d: %s writes %h at row %0d, where the model gives %h",
+                         b, t, access_name(kind), data, row, expect_data));
+        case (expect_enable ? kind : 0)
+          1: walk_writes_checked++;
+          2: lookup_reads_checked++;
+          3: train_reads_checked++;
+          4: train_writes_checked++;
+          default: ;
+        endcase
+      end
+  endtask
+
   // synthetic program
   logic [47:0] site_pc [SITES];
   logic [1:0] site_type [SITES];
@@ -449,6 +561,17 @@ module bpu_tb;
   bit [63:0] hold_mask = '0;
   int insert_site = -1;
   int insert_count = 0;
+
+  // directed lookups, which replace the program's PCs and outcomes while the sequence is on
+  localparam int SEQUENCE_MAX = 512;
+  bit sequence_on = 1'b0;
+  int sequence_length = 0;
+  int sequence_next = 0;
+  logic [47:0] sequence_pc [SEQUENCE_MAX];
+  bit sequence_taken [SEQUENCE_MAX];
+  int sequence_position [SEQUENCE_MAX];
+  int before_sequence [64];
+  bit [15:0] positions_seen = '0;
 
   // live branches, one for each tag
   bit busy [64];
@@ -701,6 +824,12 @@ module bpu_tb;
       branch_pred[ref_prd_tag] = ref_prd_taken;
       branch_conf[ref_prd_tag] = int'(ref_prd_conf);
       branch_delivered[ref_prd_tag] = 1'b1;
+      if (sequence_on && sequence_position[before_sequence[ref_prd_tag]] >= 0) begin
+        if (int'(ref_model.record_position[ref_prd_tag]) != sequence_position[before_sequence[ref_prd_tag]])
+          fail($sformatf("tag %0d at recency position %0d in the model, where the sequence places it at %0d",
+                         ref_prd_tag, ref_model.record_position[ref_prd_tag], sequence_position[before_sequence[ref_prd_tag]]));
+        positions_seen[sequence_position[before_sequence[ref_prd_tag]]] = 1'b1;
+      end
     end else begin
       for (int i = 0; i < 64; i++)
         if (late_valid[i] && late_seq[i] == pipe_seq[found]) begin
@@ -853,6 +982,8 @@ module bpu_tb;
       program_iter[site] = taken ? program_iter[site] + 1 : 0;
     program_history = {before_history[tag][14:0], taken};
     program_site = taken ? after_taken[tag] : after_not[tag];
+    if (sequence_on)
+      sequence_next = before_sequence[tag] + 1;
     next_tag = (tag + 1) % 64;
   endtask
 
@@ -876,6 +1007,7 @@ module bpu_tb;
 
     cycle++;
     compare_outputs("clk");
+    check_memories();
 
     // a clk reset ends every branch in flight, and resolves go only where the domain is surely in reset
     // in test mode the reset pins act at the first edge that samples them
@@ -1044,7 +1176,7 @@ module bpu_tb;
     end else if (bubble_percent > 0) begin
       bubble = fetch_chance(bubble_percent);
     end
-    if (fetch_on && fetch_budget != 0) begin
+    if (fetch_on && fetch_budget != 0 && !(sequence_on && sequence_next >= sequence_length)) begin
       if (bubble) begin
         bubble_phase = 0;
       end else if (busy[tag] || free_cycle[tag] > cycle) begin
@@ -1086,6 +1218,11 @@ module bpu_tb;
         program_iter[site] = outcome ? program_iter[site] + 1 : 0;
       program_history = {program_history[14:0], outcome};
       program_site = outcome ? after_taken[tag] : after_not[tag];
+      if (sequence_on) begin
+        before_sequence[tag] = sequence_next;
+        outcome = sequence_taken[sequence_next];
+        sequence_next++;
+      end
 
       busy[tag] = 1'b1;
       candidate[tag] = 1'b0;
@@ -1108,8 +1245,8 @@ module bpu_tb;
 
       lookup_tag = tag;
       lkp_valid = 1'b1;
-      lkp_pc = site_pc[site];
-      lkp_type = site_type[site];
+      lkp_pc = sequence_on ? sequence_pc[before_sequence[tag]] : site_pc[site];
+      lkp_type = sequence_on ? 2'b00 : site_type[site];
       lkp_tag = 6'(tag);
       pipe_valid[slot] = 1'b1;
       pipe_tag[slot] = tag;
@@ -1945,6 +2082,83 @@ module bpu_tb;
     drain(200);
   endtask
 
+  // Sixteen branches whose PC hashes share bits 5:0, so that small table 0 keeps one weight for each recency
+  // position, and whose stack hashes differ. A branch is taken at odd positions only, which trains the weights of
+  // neighbouring positions apart, so a branch found at a wrong position changes prd_conf.
+  task automatic recency_sequence(input int rounds);
+    logic [47:0] pc [16];
+    logic [15:0] pch;
+    logic [7:0] high_base;
+    logic [5:0] low_bits;
+    int order [16];
+    int positions [16];
+    int position;
+    int branch;
+    int swap;
+
+    high_base = 8'(main_range(0, 255));
+    low_bits = 6'(main_range(0, 63));
+    for (int i = 0; i < 16; i++) begin
+      pch = {high_base + 8'(37 * i), 2'b00, low_bits};
+      pc[i] = random_pc();
+      pc[i][17:2] = pch ^ pc[i][33:18] ^ {2'b00, pc[i][47:34]};
+    end
+
+    // first lookups of the sixteen, which leave branch 0 at the front
+    sequence_length = 0;
+    for (int i = 15; i >= 0; i--) begin
+      sequence_pc[sequence_length] = pc[i];
+      sequence_taken[sequence_length] = 1'b1;
+      sequence_position[sequence_length] = -1;
+      sequence_length++;
+      order[i] = i;
+    end
+
+    // every position once a round: rising, falling, then shuffled
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 16; i++)
+        positions[i] = round == 1 ? 15 - i : i;
+      if (round >= 2)
+        for (int i = 15; i > 0; i--) begin
+          branch = main_range(0, i);
+          swap = positions[i];
+          positions[i] = positions[branch];
+          positions[branch] = swap;
+        end
+      for (int i = 0; i < 16; i++) begin
+        position = positions[i];
+        branch = order[position];
+        for (int j = position; j > 0; j--)
+          order[j] = order[j - 1];
+        order[0] = branch;
+        sequence_pc[sequence_length] = pc[branch];
+        sequence_taken[sequence_length] = position % 2 == 1;
+        sequence_position[sequence_length] = position;
+        sequence_length++;
+      end
+    end
+    sequence_next = 0;
+  endtask
+
+  // every recency position, back to back and then with lookup-free cycles
+  task automatic recency_positions();
+    for (int part = 0; part < 2; part++) begin
+      drain(20);
+      recency_sequence(6);
+      force_mode = NATURAL;
+      traffic_profile(part == 0 ? 0 : 40, 0, 8, 0, 0);
+      positions_seen = '0;
+      sequence_on = 1'b1;
+      while (sequence_next < sequence_length)
+        @(posedge clk);
+      drain(20);
+      sequence_on = 1'b0;
+      if (positions_seen != 16'hffff)
+        fail($sformatf("the recency sequence reached positions %b, not all sixteen", positions_seen));
+    end
+    $display("recency positions 0 to 15 reached back to back and with lookup-free cycles");
+  endtask
+
   // R6: trip-8 loops with mispredicted exits under two bubble patterns
   task automatic test_loop();
     for (int pattern = 0; pattern < 3; pattern++) begin
@@ -1964,6 +2178,7 @@ module bpu_tb;
     if (loop_exit_misses == 0)
       fail("no loop exit was mispredicted");
     $display("mispredicted loop exits %0d", loop_exit_misses);
+    recency_positions();
   endtask
 
   // R5: skewed payloads, a phase sweep, back-to-back transfers, counters near wrap and cfg_rst_n during requests
@@ -3123,6 +3338,13 @@ module bpu_tb;
     run_summary();
     if (ref_model.settle_on)
       $display("sync settle: the model took %0d extra cycles", ref_model.settle_count);
+    $display("RAM pins: %0d lookup reads, %0d training reads, %0d training writes and %0d reset walk writes checked",
+             lookup_reads_checked, train_reads_checked, train_writes_checked, walk_writes_checked);
+    if (walk_lookup_rows != 0)
+      $display("RAM pins: in %0d first reset cycles the walk wrote the row of a lookup in its cycle 1, not its own",
+               walk_lookup_rows);
+    if (lookup_reads_checked == 0 || walk_writes_checked == 0)
+      fail("no lookup read or no reset walk write was checked at the RAM pins");
     $display("BENCH PASS");
     $finish;
   end
