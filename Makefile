@@ -220,6 +220,8 @@ signoff: $(BUILD)/6_final.gds
 	echo "spare cells against the placed layout"; $(MAKE) --no-print-directory check-spares || status=1; \
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
 	echo "power window of each grade"; $(MAKE) --no-print-directory check-power-window || status=1; \
+	echo "register port with the synchronizers' settle model"; $(MAKE) --no-print-directory bench-sync-settle || status=1; \
+	echo "clock gap at each corner"; $(MAKE) --no-print-directory report-clock-gap GRADE=bpu_1000 || status=1; \
 	for grade in $(GRADES); do \
 	  echo "$$grade: clock insertion and skew at each corner"; \
 	  $(MAKE) --no-print-directory check-clock-insertion GRADE=$$grade || status=1; \
