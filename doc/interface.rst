@@ -306,6 +306,8 @@ The register port is a request and acknowledge interface on ``cfg_clk``. The mas
 
 The request is captured in ``cfg_clk`` registers and passed to the ``clk`` domain through a two-flop synchronizer. The ``clk`` domain performs the access in the first cycle *W* in which its synchronized request is high and its acknowledge is low, and raises its acknowledge at the end of *W*. The acknowledge returns through a two-flop synchronizer in the ``cfg_clk`` domain, which then registers ``cfg_ack`` and ``cfg_rdata``. The ``clk`` domain drops its acknowledge once the synchronized request has fallen, and the ``cfg_clk`` side accepts a new request only once the synchronized acknowledge has fallen. A transfer therefore takes about three ``cfg_clk`` cycles plus three ``clk`` cycles from ``cfg_req`` to ``cfg_ack``.
 
+The two clocks are asynchronous, so a synchronizer may take a request whose capture falls close to a ``clk`` edge one edge later. *W* is therefore not fixed by the ``cfg_clk`` edge that captured the request, and every outcome given relative to *W* moves with it. Likewise the acknowledge may reach the ``cfg_clk`` domain one edge later, which delays ``cfg_ack`` by one ``cfg_clk`` cycle. The order of a register access against the lookups and resolves around it is free within that cycle.
+
 Registers
 ---------
 
@@ -388,9 +390,9 @@ Each reset is asserted and released through a two-flop synchronizer in its own d
      - Clears the predictor state, the pipeline, the tag states, the trainer and its queues, and the handshake of the ``clk`` side of the register port, and loads the registers' reset values. The read data held for the ``cfg_clk`` side is kept. While it is held, a row counter writes zero weights into every SRAM row, small-table entry and history-buffer entry, which takes 256 cycles. A register request waiting in the ``cfg_clk`` domain is served once ``clk`` is out of reset. If the reset takes effect after the acknowledge has entered the ``cfg_clk`` synchronizer, the transfer completes with the data read before the reset, and a register that it wrote then holds its reset value. Otherwise the access is performed again after the reset, so the acknowledge always follows a complete access. The boundary between the two outcomes is asynchronous.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - Clears the ``cfg_clk`` side of the register port and drops a captured request. A request that the ``clk`` side's synchronizer had not sampled before it fell is never performed. One that it had sampled may still be performed once, without an acknowledge, and stands. The ``clk`` side drops its acknowledge when it sees the request fall, and the ``cfg_clk`` side accepts no new request until that acknowledge has fallen. Both clocks must run during either reset.
+     - Clears the ``cfg_clk`` side of the register port and drops a captured request. A request that the ``clk`` side's synchronizer had not sampled before it fell is never performed. One that it had sampled may still be performed once, without an acknowledge, and stands. Where the request falls close to the ``clk`` edge that first samples it, for example edge 3 of a ``rst_n`` release for a request that waited through it, either outcome can occur. The ``clk`` side drops its acknowledge when it sees the request fall, and the ``cfg_clk`` side accepts no new request until that acknowledge has fallen. Both clocks must run during either reset.
 
-``rst_n`` is sampled at each rising edge of ``clk``. Counting as edge 1 the first edge that samples it low, every register of the domain takes its reset value at edge 3 and at each later edge of the reset, and the outputs are 0 from edge 3 until the first prediction after the release. Lookups sampled at edge -2 or later deliver no prediction, and the effects of resolves and register accesses sampled up to edge 2 are overwritten at edge 3. Counting as edge 1 the first edge that samples ``rst_n`` high again, the block is out of reset after edge 2, and the first lookup, resolve and register access that it accepts are those sampled at edge 3. A register request waiting in the ``cfg_clk`` domain is sampled by the ``clk`` side's synchronizer at edge 3 and performed in the cycle that ends at edge 5. ``cfg_rst_n`` is sampled likewise on ``cfg_clk``, and the first request accepted is one sampled at the third edge after its release.
+``rst_n`` is sampled at each rising edge of ``clk``. Counting as edge 1 the first edge that samples it low, every register of the domain takes its reset value at edge 3 and at each later edge of the reset, and the outputs are 0 from edge 3 until the first prediction after the release. Lookups sampled at edge -2 or later deliver no prediction, and the effects of resolves and register accesses sampled up to edge 2 are overwritten at edge 3. Counting as edge 1 the first edge that samples ``rst_n`` high again, the block is out of reset after edge 2, and the first lookup, resolve and register access that it accepts are those sampled at edge 3. A register request waiting in the ``cfg_clk`` domain is sampled by the ``clk`` side's synchronizer at edge 3 and performed in the cycle that ends at edge 5. A request captured close to edge 3 may be sampled at edge 4 instead and performed in the cycle that ends at edge 6. ``cfg_rst_n`` is sampled likewise on ``cfg_clk``, and the first request accepted is one sampled at the third edge after its release.
 
 In a four-state simulation the walk's row counter starts unknown, because it is cleared only while the domain is out of reset. The testbench therefore holds ``rst_n`` high for at least three ``clk`` edges before the first reset.
 

@@ -141,6 +141,8 @@ Tables and memories
 
 A large-table weight at row *r* and column *c* is held in bank ``c[3]`` at word *r*, bits ``8*c[2:0] + 7`` down to ``8*c[2:0]``. The Braniewo BPU rebank note gives the full map. A lookup enables only the addressed bank of each large table. The two banks' words are selected by column bits 2:0 and the bank by a registered copy of column bit 3, which adds one 2-to-1 multiplexer after the column select in cycle 2.
 
+A large table's two RAMs are enabled only for these accesses. A lookup in its cycle 1 reads the bank of its column bit 3 at the index's row and leaves the other bank idle. A training read or write of the queue head, in a cycle with no valid lookup in cycle 1, enables both banks at the head's row, the write with columns 0 to 7 of the updated row in bank 0 and columns 8 to 15 in bank 1. In every reset cycle both banks are written with zero at the walk's row (see Reset). In any other cycle both banks are idle. The memories' planned power assumes one bank read per lookup, and the drop study of the reset walk assumes every RAM written in each reset cycle, so the testbench holds the RAM pins to these rules in every cycle.
+
 Snapshot entry *t* holds the recency stack entries 0 to 7 in register file 0 and 8 to 15 in register file 1, entry *i* in bits ``8*(i%8) + 7`` down to ``8*(i%8)``. The read address of both register files is driven from ``res_tag`` and their read enable from ``res_valid``, so the snapshot of a resolving tag is read at the end of the resolve cycle.
 
 Every macro sits behind a wrapper module (``bpu_ram_256x64``, ``bpu_regfile_64x64``), as do the clock gates (``bpu_clock_gate``) and synchronizers (``bpu_sync``, ``bpu_reset_sync``). The kit's simulation model of the 256x64 RAM ORs each write into the old word, and the kit's register-file model has the ports of a single-port RAM. The project's own behavioural models of both macros replace them in simulation and sign-off. The 256x128 macro is removed from the flow's macro list at build time, so any stray instance fails the build.
@@ -235,7 +237,7 @@ Each large table has a queue of 4 entries. Its head entry is served in three pha
 Reset
 -----
 
-The resets, their synchronizers and minimum lengths are given in the interface document. Registers use synchronous reset, since no ASAP7 scan flop has an asynchronous one. Reset clears the pipeline, the live history registers, the head, the recency stack, the loop hash and both counters, the tag states, the retire pointer, the trainer and its queues. An 8-bit row counter is cleared in every cycle in which the ``clk`` domain is out of reset and increments in every reset cycle. In every reset cycle, both banks of every large table are written with zero at the counter's row, every small table at the entry given by the counter's low six bits, and the history buffer at the counter's slot. After 256 reset cycles every weight and buffer entry is zero. In silicon the counter may start anywhere at power-up, since 256 consecutive counts cover every row. In a four-state simulation it stays unknown until the domain has been out of reset once, which the interface document provides for. Reset opens every entry clock gate.
+The resets, their synchronizers and minimum lengths are given in the interface document. Registers use synchronous reset, since no ASAP7 scan flop has an asynchronous one. Reset clears the pipeline, the live history registers, the head, the recency stack, the loop hash and both counters, the tag states, the retire pointer, the trainer and its queues. An 8-bit row counter is cleared in every cycle in which the ``clk`` domain is out of reset and increments in every reset cycle. In every reset cycle, both banks of every large table are written with zero at the counter's row, every small table at the entry given by the counter's low six bits, and the history buffer at the counter's slot. After 256 reset cycles every weight and buffer entry is zero. The counter's row is 0 in the first reset cycle after the domain has been out of reset. In that first cycle a lookup that is still in its cycle 1 gives the large tables their row instead, so the walk writes zero at that lookup's row, and row 0 is written again in reset cycle 257, within the minimum length of 260 cycles. In silicon the counter may start anywhere at power-up, since 256 consecutive counts cover every row. In a four-state simulation it stays unknown until the domain has been out of reset once, which the interface document provides for. Reset opens every entry clock gate.
 
 Clocks and modes
 ----------------
@@ -1240,6 +1242,10 @@ The tree builder runs as in release 2.1, and the tree stage then changes it in f
 
 On the final layout (run r36) the register skew is 54.1 ps at SS, 41.3 ps at TT and 35.7 ps at FF, against 66.0, 46.1 and 36.0 ps in release 2.2, and every register and memory clock pin lies within the windows of release 2.0. The plain registers no longer arrive ahead of the gated ones beside them. The bound of 52.7 ps at SS, the figure of release 1.2, is missed by 1.4 ps: the branches behind the small tables' two gates spread by themselves, and the three attempts of run r35 are recorded in the design review (Y7).
 
+The register skew of the clock insertion check holds a gap between the early and the late arrival at each register clock pin, 22.6 ps at the median at SS on the final layout (run r36, ``make report-clock-gap``). The gap comes from the cell libraries. Every input pin of the ASAP7 cells has a capacitance range, and the timer loads each net with the low end of its pins' ranges in the early analysis and with the high end in the late one. The clock pins of the registers and the inputs of the tree buffers are 26 to 28% lighter in the early analysis and the clock pins of the clock gates 35% lighter, so every stage of the tree is faster early than late and the gap grows along each branch with the pin capacitance that its stages drive. Only 1.4 ps of it lies on the path common to every register at SS. The largest steps are at the leaf buffers in front of clock gates, whose late loads are 70 to 85% pin capacitance (5.9 and 6.2 ps each at SS), while a buffer whose load is mostly wire adds about 2 ps.
+
+Within one analysis the registers spread by 36.8 ps (late) and 38.5 ps (early) at SS, and by 27.8 and 26.1 ps at FF. The check's figure adds the distance from the earliest register's early arrival to the earliest late arrival, 17.3 ps at SS and 7.9 ps at FF. A later tree must therefore keep the spread of its late arrivals to about 35 ps at SS and 28 ps at FF to meet the bounds of 52.7 and 36.0 ps, or keep its earliest registers off leaf buffers that drive mostly clock gate pins, since each such stage adds 4 to 6 ps of gap at SS.
+
 Stage reserve
 ~~~~~~~~~~~~~
 
@@ -1261,3 +1267,5 @@ Release 2.1 changes no RTL. It is the layout of release 2.0 built again with the
 Release 2.2 changed the function again after freeze, as a metal-only change on the routed layout of release 2.1, with its RTL, model and testbench changes held as patches beside the sources.
 
 Release 3.0 takes the change of release 2.2 into the RTL, the model and the testbench, and builds the base layers again. Its RTL changes after freeze each name their reason: the clock gates of the power recovery, from the rows of the power breakdown of release 2.2 (see Power recovery), and the test-mode bypass of the reset synchronizers, whose two terms are kept apart because sign-off's crossings check found ``rst_n`` reaching 10,280 pins through a consensus term that synthesis had formed.
+
+Release 3.0.1 changes no synthesized RTL, so the netlist and the layout are those of release 3.0. It adds a simulation-only model of the synchronizer wrapper, ``models/bpu_sync_settle.v``, which the testbench's register-port runs use in place of ``rtl/bpu_sync.v`` and synthesis never reads. Sign-off's rules allow no system task in the RTL, so the model is a file of its own rather than a part of the wrapper. With ``+sync_settle=SEED``, a first stage whose input changed within 5 ps before a clock edge keeps its old value on about half such edges, so the new value reaches the output one cycle later, as a metastable first stage can. The reason for the change is that the register port had never been run with a ``cfg_clk`` edge near a ``clk`` edge nor with a synchronizer that settles a cycle late.
