@@ -431,3 +431,45 @@ Release 3.0 is a respin of the base layers that takes the function of release 2.
      - Low
      - None. The testbench is locked, so no run was added; the mutants check passes at 18 of 20 against its bar of 14.
      - Sign-off mutants check, r37
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 changes the testbench, the reference model, the memory and synchronizer models, the faults and the documents, on the netlist and layout of release 3.0. Rows M1 to M3 are the mutants that survived the bench of release 3.0 in run r37, and M4 to M7 were found while they were answered. The verdicts are those of the release run r38 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1. Mutant 17 of the draw makes the walk's row counter take 2 instead of 0 while the domain is out of reset, so every reset walk starts at row 2. A reset of the minimum length still writes every row, and no output shows it. No check looked at the RAM pins.
+     - Low
+     - The bench holds the pins of every large-table RAM in every cycle to the access that the reference model gives, the walk's row among them (specification, Reset). The RAMs and register files start with random contents, so a walk that misses rows also shows in the predictions.
+     - Fault ``walk_start_row`` caught by ``test=reset``; sign-off mutants check at both grades, r38
+   * - M2. Mutant 107 drops the match at recency position 9 from the move to front, so a hit there leaves the hash at position 10 as well and loses entry 15. No run reached position 9 and then used an entry below it with weights that differed by position.
+     - Medium
+     - ``test=loop`` ends with a recency sequence in which branches return at every position from 0 to 15, back to back and with 40% lookup-free cycles, taken at odd positions and not taken at even ones, and the bench checks each branch's position in the model against the sequence.
+     - Fault ``recency_match_9`` caught by ``test=loop``; sign-off mutants check at both grades, r38
+   * - M3. Mutant 109 enables bank 0 of large table 1 on every lookup. The extra read is never selected, so only the RAM's enable pin shows it, against the specification's one bank a lookup, on which the memories' planned power rests.
+     - Low
+     - The specification gives the RAMs that each access enables and that every other cycle leaves both idle (Tables and memories), and the RAM pin check holds them to it.
+     - Fault ``lookup_enables_bank_0`` caught by ``test=bank``; sign-off mutants check at both grades, r38
+   * - M4. The RAM pin check found that in the first reset cycle a lookup still in its cycle 1 gives the large tables their row, so the walk writes zero at that lookup's row and not at row 0.
+     - Low
+     - None to the design, whose netlist and layout stay those of release 3.0. Row 0 is written again in reset cycle 257, within the minimum length of 260 cycles, so no weight is left. The specification states the first cycle (Reset), and the bench accepts the lookup's row there alone and counts it.
+     - RAM pin check, ``test=reset`` (three such cycles)
+   * - M5. The register port had never been run with a ``cfg_clk`` edge within 4 ps of a ``clk`` edge, nor with a synchronizer whose first stage settles a cycle late, so the cycle *W* of an access and the outcomes at the reset boundaries were shown only at one latency.
+     - Medium
+     - Edge phases of -4 to +4 ps in the register-port runs, and a simulation-only settle model of the synchronizer wrapper that the reference model follows. The interface states that *W*, ``cfg_ack``, a request waiting through ``rst_n`` and the ``cfg_rst_n`` boundary may each move by one edge.
+     - ``make bench-sync-settle``, 30 runs at 1.25, 1.111 and 1.0 ns with two seeds, in r38
+   * - M6. Of the 111 checks of the bench of release 3.0, 80 had never been seen failing, the comparison of ``prd_tag`` among them, and some of them cannot fail first on legal traffic because an earlier check sees the same error.
+     - Medium
+     - Each check was run to failure on a fault, a mutant or a bad copy, listed in the testbench document (Checks), with two new faults for the prediction outputs. The weaknesses found on the way are listed there and not fixed (reads after some resets not checked by value, no bench check of the throughput figure, ``scan_in`` held at 0).
+     - Faults ``prediction_tag_unmasked`` and ``squashed_prediction_dropped``, r38
+   * - M7. Every skew figure held a gap of about 20 ps at SS between the early and the late arrival at one register clock pin, whose cause was not known (V4).
+     - Low
+     - Cause found: the timer loads each net with the low end of the libraries' pin capacitance ranges early and the high end late, and 93% of the gap lies below the path common to every register. The check and its bound stay as they are. The next tree is to keep its late arrivals within about 35 ps at SS and 28 ps at FF (specification, Clock tree of release 3.0).
+     - ``make report-clock-gap`` on the layout of run r36, and in r38

@@ -43,8 +43,17 @@ Releases
      - 20722e0
      - r37
      - Respin of the base layers with the function of 2.2 and 21% less standard-cell power
+   * - 3.0.1
+     - bb58ba8
+     - r38
+     - The testbench of 3.0 with its surviving mutants killed and every check seen failing, the register port run near the ``clk`` edge, on the netlist and layout of 3.0
 
 Each release builds from its own commit with ``make signoff`` in a clean clone.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 changes no mask. Its netlist, layout, GDS and hand-off views are those of release 3.0 (final DEF SHA-256 e1d4c69d8e47abf5...), so a chip of 3.0.1 is a chip of 3.0 and takes no new view. The release changes the testbench, the reference model, the simulation models of the memories and of the synchronizer wrapper, and the faults, and it explains the gap between the early and the late clock arrival at one pin (Clock insertion delay and skew). The interface now states that the cycle of a register access, ``cfg_ack``, a register request that waits through ``rst_n`` and the boundary of a ``cfg_rst_n`` clear may each move by one edge where a synchronizer settles late, which was always so at an asynchronous boundary. The specification now states which RAMs each large-table access enables, and that in the first reset cycle a lookup still in its cycle 1 gives the large tables their row.
 
 Release 3.0 and its masks
 -------------------------
@@ -617,6 +626,44 @@ The register skew of release 2.0 had a cause at each end of the range. At the la
 At the early end, the tree builder hangs leaves of ungated registers on tree buffers that also drive clock gates. Those registers are clocked a gate's delay (8 to 23 ps) ahead of the gated registers beside them. Release 2.0 had 21 such buffers carrying 876 registers, where release 1.2 had one carrying 71. This end was not removed, since every remedy tried on the layout of release 2.1 either widened the register skew or took a memory clock pin below its window (Braniewo BPU design review, Release 2.1). The earliest registers of release 2.1, about 340 of them below 285 ps at SS, sit on such leaves. The earliest register at SS is ``u_sum.partial[30]``, and the latest is ``u_record.entry[23].predict_value[1]``, behind the clock gate of a record entry.
 
 The check takes the latest late arrival against the earliest early arrival at one corner, so each skew figure also holds the gap between the early and the late arrival at a single clock pin. The gap comes from the capacitance ranges of the cell libraries, whose low end loads every net in the early analysis and whose high end loads it in the late one. On the ``clk`` tree at SS this is 7,819 fF of pin capacitance early against 11,242 fF late, over 5,013 nets with 4,951 fF of wire in both. With the ranges taken out of copies of the libraries the gap is 0.0 ps at every one of the 13,157 register clock pins and no late arrival moves. The gap builds up along the branches, and 93% of it at SS lies below the path common to every register (the clock port to ``clkbuf_1_0__f_clk``), so the timer's removal of common path pessimism takes little of it away. Sign-off's timing reads the same ranges and adds its derates of 0.95 and 1.05 on top.
+
+.. list-table:: Register skew of ``clk`` and the same without the gap, release 3.0 (run r36), no derates (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Register skew of the check, latest late less earliest early
+     - 54.1
+     - 41.3
+     - 35.7
+   * - Spread of the late arrivals
+     - 36.8
+     - 29.1
+     - 27.8
+   * - Spread of the early arrivals
+     - 38.5
+     - 28.1
+     - 26.1
+   * - The check's pair less the gap at its common pin
+     - 50.0
+     - 38.3
+     - 34.8
+   * - Worst pair of registers less the gap at its common pin
+     - 51.0
+     - 40.0
+     - 34.8
+   * - Gap at one register clock pin, median (range)
+     - 22.6 (12.1 to 29.3)
+     - 14.4 (8.3 to 18.5)
+     - 10.5 (6.0 to 13.0)
+   * - Gap on the path common to every register
+     - 1.4
+     - 1.1
+     - 1.0
+
+Each spread is the skew of the tree within one analysis, between the latest and the earliest register. The pair figures are the clock skew that a setup check from a late register to an early one sees once the timer removes the gap at the two registers' common pin, first for the check's own pair (common pin ``clkbuf_2_0__f_clk``, 4.1 ps at SS) and then for the worst of every pair of registers, whether a path joins them or not. On ``cfg_clk`` the gap is 2.8 to 3.2 ps at SS, and the spreads are 1.5 ps (late) and 1.1 ps (early) against the check's 4.3 ps. ``make report-clock-gap GRADE=...`` gives these figures from the inputs of the check, one corner a session, with the stages of the clock paths to the earliest and the latest register.
 
 The ``cfg_clk`` tree of release 2.1 first came out with four leaves of about twenty registers each, and its skew reached 5.0 to 5.1 ps at SS against its bound of 5 ps. Every ``cfg_clk`` leaf of more than 12 registers is therefore split in two by location, which gives the 4.7 ps above.
 
@@ -1248,40 +1295,7 @@ Open items
 ----------
 
 * The register skew at SS is 54.1 ps against the 52.7 ps of release 1.2 (66.0 ps in release 2.2). The early end of release 2.2 is gone, and the spread now comes from the branches behind the small tables' two gates (Braniewo BPU design review, Release 3.0, Y7). The item stands in the pending list. Every register and memory clock pin lies within the windows of release 2.0 at SS, TT and FF, and the skew at FF (35.7 ps) and TT (41.3 ps) is within its bounds.
-* - Figure
-     - SS
-     - TT
-     - FF
-   * - Register skew of the check, latest late less earliest early
-     - 54.1
-     - 41.3
-     - 35.7
-   * - Spread of the late arrivals
-     - 36.8
-     - 29.1
-     - 27.8
-   * - Spread of the early arrivals
-     - 38.5
-     - 28.1
-     - 26.1
-   * - The check's pair less the gap at its common pin
-     - 50.0
-     - 38.3
-     - 34.8
-   * - Worst pair of registers less the gap at its common pin
-     - 51.0
-     - 40.0
-     - 34.8
-   * - Gap at one register clock pin, median (range)
-     - 22.6 (12.1 to 29.3)
-     - 14.4 (8.3 to 18.5)
-     - 10.5 (6.0 to 13.0)
-   * - Gap on the path common to every register
-     - 1.4
-     - 1.1
-     - 1.0
-
-Each spread is the skew of the tree within one analysis, between the latest and the earliest register. The pair figures are the clock skew that a setup check from a late register to an early one sees once the timer removes the gap at the two registers' common pin, first for the check's own pair (common pin ``clkbuf_2_0__f_clk``, 4.1 ps at SS) and then for the worst of every pair of registers, whether a path joins them or not. On ``cfg_clk`` the gap is 2.8 to 3.2 ps at SS, and the spreads are 1.5 ps (late) and 1.1 ps (early) against the check's 4.3 ps. ``make report-clock-gap GRADE=...`` gives these figures from the inputs of the check, one corner a session, with the stages of the clock paths to the earliest and the latest register.
+* Every skew figure holds a gap of about 20 ps at SS between the early and the late arrival at a single register clock pin, from the capacitance ranges of the cell libraries (Clock insertion delay and skew). The bound of 52.7 ps at SS was taken from a figure of the same check and holds the gap too.
 * At 1 GHz the worst setup (+31.9 ps) and hold (+13.9 ps) lie on the read address of ``u_snapshot.u_rf_0.u_rf`` from ``res_tag``. The memory's timing view is typical-only, so both are estimates. At 1 GHz the branch unit must deliver a resolve by 544 ps after the clock edge (Port timing).
 * The gate on the update queue leaves the fields of free queue slots as they were, so the address at a disabled large-table bank differs from release 2.2 in cycles without an access. No read or write sees it, and the bench agrees, but the equivalence checker proves the block equal to release 2.2 only with that gate held open.
 * The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. The feed and reset-walk studies were run again on release 3.0 (Supply connection, Drop during the reset walk), with the feed study's ``VDD`` figures scaled as before.

@@ -121,6 +121,6 @@ M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``sig
 DEF.
 
 ``signoff.csv`` holds the main figures as the sign-off command recorded them, written by ``make signoff
-SIGNOFF_FLAGS=--record``: those of ``bpu_1000`` and ``bpu`` from r29 (release 2.1), and those of ``bpu_1000-eco`` and
+SIGNOFF_FLAGS=--record``: those of ``bpu_1000`` and ``bpu`` from r36 (release 3.0, r29 before), and those of ``bpu_1000-eco`` and
 ``bpu-eco``, the configurations of release 2.2, from r32 and r33 (``bpu-eco`` held release 1.1's from r16
 before). Later whole runs are held to them within 2%.
