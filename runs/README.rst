@@ -52,6 +52,7 @@ r34    b9177cf   release sign-off     +27.9     0           +9.3       0        
 r35    529bb1b   trials, sign-off     +27.8     0           +6.8       0         0      -           -
 r36    7e6353a   sign-off (recorded)  +31.9     0           +13.9      0         0      15,642      58%
 r37    20722e0   release sign-off     +31.9     0           +13.9      0         0      15,642      58%
+r38    bb58ba8   release sign-off     +31.9     0           +13.9      0         0      15,642      58%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -104,6 +105,8 @@ a clean checkout. Their record is ``r35.rst``, with the power breakdown of the f
 ``power_30_bpu_1000.txt`` and ``power_30_bpu.txt``, the stage report with its floors in ``stages_r36.txt``, the clock
 insertion with the memory offsets in ``clock_r36.txt`` and the release verdicts in ``signoff_r37.txt``.
 ``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 3.0.
+
+Run r38 is release 3.0.1, the release run of commit bb58ba8 on a clean checkout. The netlist and layout are those of release 3.0 (the same final DEF), and the release changes the testbench and its models. Its record is ``r38.rst``, with the release verdicts in ``signoff_r38.txt`` and the clock gap report of the layout of r36 in ``clock_gap_r36.txt``.
 
 ``power_22_bpu_1000.txt`` and ``power_22_bpu.txt`` hold the power breakdown of the release 2.2 layout at each grade,
 read by ``make report-power`` from the sign-off folders of r32. It is the baseline of release 3.0. The standard
