@@ -8,7 +8,7 @@ One layout serves two speed grades. It is built to a 1.0 ns `clk` and signed off
 
 Release 3.0 is a respin of the base layers. It carries the function of release 2.2 (CONTROL.TRAIN_MISPREDICT_ONLY, ID 0x42505503) in the sources, and clock gates and a new clock tree cut the power of the standard cells, their wires and the clock tree by 21% at both grades. Every mask changes, while the pins, outline and LEF abstract are those of release 2.2. Version 3.0 is released from commit 20722e0, whose clean checkout ran `make signoff` with the release bars in run r37, and `make views` and `make check-views` after it.
 
-Release 3.0.1 keeps the netlist, layout, GDS and views of release 3.0 (final DEF SHA-256 e1d4c69d...) and changes the verification: the testbench now catches every mutant of sign-off's draw, each of its checks has been seen failing, the register port runs with `cfg_clk` edges within 4 ps of a `clk` edge and with a synchronizer model that may settle a cycle late, and the gap between the early and the late clock arrival at one register pin is explained. Version 3.0.1 is released from commit bb58ba8, whose clean checkout ran `make signoff` with the release bars in run r38.
+Release 3.0.1 keeps the netlist, layout, GDS and views of release 3.0 (final DEF SHA-256 e1d4c69d...) and changes the verification: the testbench now catches every mutant of sign-off's draw, each of its checks has been seen failing, the register port runs with `cfg_clk` edges within 4 ps of a `clk` edge and with a synchronizer model that may settle a cycle late, and the gap between the early and the late clock arrival at one register pin is explained. Version 3.0.1 is released from commit bb58ba8, whose clean checkout ran `make signoff` with the release bars in run r38. Both levels give SIGNOFF PASS. Of the project's own checks, only the clock insertion check fails, on the register skew at SS (54.1 ps against 52.7 ps), so that target is not met and stands in the pending list.
 
 ## Targets and results
 
