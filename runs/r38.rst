@@ -79,7 +79,7 @@ The run took 86 min 51 s and exited with 2, from the project's clock insertion c
 
 Two checks are new in ``make signoff``. ``make bench-sync-settle`` passed all 30 runs (five runs, two seeds, three periods) in 44.5 s, with 5 to 248 extra cycles of the request synchronizer a run and up to 2 of the acknowledge synchronizer in ``test=reset``, the reference model counting the same number in every run. ``make report-clock-gap`` on the sign-off folder of this run gave the figures of ``clock_gap_r36.txt`` again: a median gap at one register clock pin of 22.6 ps at SS, 14.4 ps at TT and 10.5 ps at FF. The verdict lines are in ``signoff_r38.txt``.
 
-The CI steps ran on a clean clone of bb58ba8 with ``CI=true``, an empty ``HOME`` and 4 threads beside the release run: 26 passed, 0 failed in 23 min 38 s, of which the lock, design, bench, coverage and mutants step of the 1 GHz grade took 5 min 12 s (8 min 46 s in release 3.0, since every mutant is now caught and most fall in the first run).
+The CI steps ran on a clean clone of bb58ba8 with ``CI=true``, an empty ``HOME`` and 4 threads beside the release run: 26 passed, 0 failed in 23 min 38 s, of which the lock, design, bench, coverage and mutants step of the 1 GHz grade took 5 min 12 s (8 min 46 s in release 3.0, since every mutant is now caught and most fall in the first run). A second trial on a clean clone of commit 7a9a123, which adds only documents, ran alone on the machine: 26 passed, 0 failed in 21 min 48 s.
 
 What was not run
 ----------------

@@ -35,7 +35,7 @@ Figures of the layout come from run r36, the sign-off of the final layout of rel
 | Coverage, mutants, faults | 90% lines and branches; 26 of 30, 14 of 20; each fault caught | 100% lines, 98.3% branches; 30 of 30 and 20 of 20 in control (3.0: 29 of 30 and 18 of 20); 18 of 18 faults | the same at 800 MHz | 100%, 97.7%; 29 of 30, 20 of 20; 6 of 6 | r38 |
 | Bench checks seen failing | every check of the bench fails once on a bad input | all 128 checks, each on a fault, a mutant or a bad copy (testbench document, Checks) | the same bench | 31 of the 111 checks of release 3.0 had been seen failing | testbench document |
 | Timing models | agree with the signed-off block | at most 0.22 ps optimistic on any arc at SS and FF against the routed block, standalone SDC within 0.00 ps, at both grades | | at most 0.15 ps optimistic | `make check-views` |
-| CI | about 20 minutes | 26 passed, 0 failed in 23 min 38 s on a clean clone of commit bb58ba8 with an empty HOME and 4 threads, run beside the release run; the settle model's runs are left to `make signoff` | | 23 min 17 s (3.0) | `.ci/run` trial |
+| CI | about 20 minutes | 26 passed, 0 failed in 21 min 48 s on a clean clone of commit 7a9a123 with an empty HOME and 4 threads, alone on the machine (23 min 38 s on bb58ba8 beside the release run); the settle model's runs are left to `make signoff` | | 23 min 17 s (3.0, beside its release run) | `.ci/run` trials |
 
 ## Building and sign-off
 
