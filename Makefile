@@ -195,11 +195,12 @@ test-slvt-check:
 	@echo "SLVT check refuses a netlist that is two thirds SLVT"
 
 # speed grades
-# One layout, built to the 1 GHz constraints, is signed off at each grade: level bpu_1000 at 1.0 ns and level
-# bpu at 1.25 ns. GRADE picks the level of the reports and checks that depend on the clk period.
-GRADES = bpu_1000 bpu
-GRADE ?= bpu_1000
-GRADE_PERIOD_PS = $(if $(filter bpu,$(GRADE)),1250,1000)
+# One layout, built to the 1.1 GHz constraints, is signed off at each grade: level bpu_1100 at 0.909 ns, level
+# bpu_1000 at 1.0 ns and level bpu at 1.25 ns. GRADE picks the level of the reports and checks that depend on the
+# clk period.
+GRADES = bpu_1100 bpu_1000 bpu
+GRADE ?= bpu_1100
+GRADE_PERIOD_PS = $(if $(filter bpu,$(GRADE)),1250,$(if $(filter bpu_1000,$(GRADE)),1000,909))
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_OUT = build/signoff/$(GRADE)
 

@@ -1,6 +1,6 @@
 # clk domain
-# The speed grade sets the period: 1250 ps for 800 MHz, 1000 ps for 1 GHz. The lookup, resolve, prediction and
-# scan budgets keep their share of it, and the crossings and resets are bounded by one period.
+# The speed grade sets the period: 1250 ps for 800 MHz, 1000 ps for 1 GHz, 909 ps for 1.1 GHz. The lookup, resolve,
+# prediction and scan budgets keep their share of it, and the crossings and resets are bounded by one period.
 set clk_period $::env(CLK_PERIOD_PS)
 create_clock -name clk -period $clk_period [get_ports clk]
 

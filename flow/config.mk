@@ -1,7 +1,7 @@
 DESIGN_TOP = bpu
 
-# The layout is built to the 1 GHz grade and signed off at both grades.
-CLK_PERIOD_PS ?= 1000
+# The layout is built to the 1.1 GHz grade and signed off at every grade.
+CLK_PERIOD_PS ?= 909
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 

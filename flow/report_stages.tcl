@@ -60,14 +60,36 @@ if {$side eq "max"} {
     fail "$::env(REPORT_SETTINGS) gives no table stage_slack_release_2_2"
   }
   set floors_apply [expr {abs($stage_floor_period - $period_ps) < 0.01}]
+  foreach name {stage_floor_fast_period stage_floor_fast} {
+    if {![info exists $name] || ![string is double -strict [set $name]]} {
+      fail "$::env(REPORT_SETTINGS) gives no figure $name"
+    }
+  }
+  if {abs($stage_floor_fast_period - $period_ps) < 0.01} {
+    set floors_apply 1
+    set floor_fixed $stage_floor_fast
+  }
 }
 set floor_failures {}
 set floor_rows {}
 
 # release 2.2 slack, floor and verdict of one row
+# At the fastest grade every row has the one floor, and the release 2.2 column stays empty.
 proc floor_verdict {key slack} {
   global stage_slack_release_2_2 stage_floor_cap stage_floor_margin stage_floor_minimum floor_failures floor_rows
   dict set floor_rows $key 1
+  if {[info exists ::floor_fixed]} {
+    set floor $::floor_fixed
+    if {$slack eq "none"} {
+      lappend floor_failures "$key has no setup slack to hold to its floor"
+      return [list - [format %+.1f $floor] unknown]
+    }
+    if {[format %.1f $slack] < $floor} {
+      lappend floor_failures [format "%s %+.1f ps is under its floor of %+.1f ps" $key $slack $floor]
+      return [list - [format %+.1f $floor] FAIL]
+    }
+    return [list - [format %+.1f $floor] pass]
+  }
   if {![dict exists $stage_slack_release_2_2 $key]} {
     lappend floor_failures "$key has no release 2.2 slack, so its floor is unknown"
     return {none none unknown}
@@ -241,6 +263,9 @@ puts $out [format "within 1 ps of the sign-off run's %+.1f ps (%s)" $reference_p
 # rows of release 2.2 that the report lost, and the verdict of the floors
 if {$floors_apply} {
   dict for {key before} $stage_slack_release_2_2 {
+    if {[info exists floor_fixed]} {
+      break
+    }
     if {![dict exists $floor_rows $key]} {
       lappend floor_failures "$key is a row of release 2.2 that the report no longer has"
     }
@@ -256,8 +281,8 @@ if {$floors_apply} {
   }
 } elseif {$side eq "max"} {
   puts $out ""
-  puts $out [format "stage floors: none at a clk period of %.0f ps, since they hold the grade of %.0f ps only" \
-    $period_ps $stage_floor_period]
+  puts $out [format "stage floors: none at a clk period of %.0f ps, since they hold the grades of %.0f and %.0f ps only" \
+    $period_ps $stage_floor_fast_period $stage_floor_period]
 }
 
 if {$side eq "max"} {

@@ -83,6 +83,7 @@ test-report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 # clk period must each fail the stage report
 # At 1 GHz the floors' table with one row 50 ps above its slack and another row left out must fail both rows. The
 # row is on the resolve side, whose budget keeps it near +28 ps, under the +60 ps that its edited floor becomes.
+# At 1.1 GHz the one floor of every row, raised by 50 ps, must fail the rows under it.
 # At 800 MHz the same table must pass, since no floor applies there.
 STAGE_CASES = tests/cases/stage_reference
 FLOOR_CASE = tests/cases/stage_floor
@@ -111,7 +112,14 @@ test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FA
 	@echo "stage report refuses a sign-off setup slack 2 ps off"
 	@sed -f $(FLOOR_CASE)/edit.sed $(REPORT_SETTINGS) > $(TEST_STAGES)/floor_settings.tcl
 	@! cmp -s $(REPORT_SETTINGS) $(TEST_STAGES)/floor_settings.tcl || { echo "$(FLOOR_CASE)/edit.sed leaves the floors as they are"; exit 1; }
-	@if [ $(GRADE_PERIOD_PS) = 1000 ]; then \
+	@if [ $(GRADE_PERIOD_PS) = 909 ]; then \
+	  if $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(TEST_STAGES)/floor,$(TEST_STAGES)/floor_settings.tcl); then \
+	    echo "stage report passed every row under a floor of +70 ps"; exit 1; fi; \
+	  grep -q '^FAIL stage floor: .* [+-][0-9.]* ps is under its floor of +70.0 ps$$' $(TEST_STAGES)/floor.log \
+	    || { echo "stage report failed for another reason on the raised floor"; grep -v '^\[' $(TEST_STAGES)/floor.log | tail -5; exit 1; }; \
+	  echo "stage report refuses rows under a floor raised to +70 ps:"; \
+	  grep '^FAIL stage floor' $(TEST_STAGES)/floor.log | sed 's/^/  /'; \
+	elif [ $(GRADE_PERIOD_PS) = 1000 ]; then \
 	  if $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(TEST_STAGES)/floor,$(TEST_STAGES)/floor_settings.tcl); then \
 	    echo "stage report passed a row under its floor and a row without a release 2.2 slack"; exit 1; fi; \
 	  grep -q '^FAIL stage floor: repair cycle R: resolve pins to the snapshot read address [+-][0-9.]* ps is under its floor of +60.0 ps (release 2.2 +77.9 ps)$$' \

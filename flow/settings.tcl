@@ -56,6 +56,7 @@ set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 # planned power of the memories in W, by clk period in ps
 set macro_power {
+  909 {fakeram_256x64 2.75e-3 fakeregfile_64x64 1.1e-3}
   1000 {fakeram_256x64 2.5e-3 fakeregfile_64x64 1.0e-3}
   1250 {fakeram_256x64 2.0e-3 fakeregfile_64x64 0.8e-3}
 }
@@ -254,6 +255,9 @@ set stage_floor_period 1000
 set stage_floor_cap 60
 set stage_floor_margin 8
 set stage_floor_minimum 20
+# At 1.1 GHz every row keeps the one floor, less than a metal-only change of the size of release 2.2 takes.
+set stage_floor_fast_period 909
+set stage_floor_fast 20
 set stage_slack_release_2_2 {
   "risk: recency stack and its restore" 30.3
   "risk: tables into the adder tree" 52.1

@@ -9,7 +9,7 @@ BENCH_DESIGN = models/macro_pins.sv $(sort $(wildcard $(RTL_DIR)/*.v)) models/fa
 BENCH_RUNS = test=workload test=random,seeds=3 test=history test=bank test=starve test=repair test=loop \
   test=regport test=reset test=transfer_reset test=mispredict_only test=regport_phase
 
-BENCH_PERIODS = 1.25 1.111 1.0
+BENCH_PERIODS = 1.25 1.111 1.0 0.909
 
 .PHONY: bench bench-four-state bench-periods power-window bench-sync-settle check-sync-settle
 
