@@ -102,6 +102,27 @@ proc failing {wanted} {
   return [dict values $cells]
 }
 
+# hold buffers on the worst path to each endpoint that misses
+# An SLVT buffer keeps a larger share of its slow-corner delay at the fast corner than an RVT or LVT one, so a hold
+# chain in SLVT costs less setup for the same hold. The chain loses some hold by the change, which the ECO stage
+# gives back with whole buffers.
+proc hold_buffers {} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::flavour_setup_margin \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $cell]] && [regexp {^BUF} [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
 proc change {cells from to step} {
   global changes added_pw
   set count 0
@@ -135,12 +156,27 @@ proc state {label} {
 }
 
 # policy
-# Only cells on paths that miss change flavour, each step for as many rounds as it still finds cells: logic to
-# LVT, logic to SLVT where LVT did not close the path, then the registers that launch or capture a path that
-# still misses. The clock tree stays RVT.
+# Only cells on paths that miss change flavour, each step for as many rounds as it still finds cells: hold
+# buffers to SLVT, logic to LVT, logic to SLVT where LVT did not close the path, then the registers that launch or
+# capture a path that still misses. The clock tree stays RVT.
 set changes [open $build_dir/reports/5_4_flavours.tsv w]
 set added_pw 0.0
 state before
+set before_pw $added_pw
+set changed 0
+for {set round 0} {$round < $flavour_rounds} {incr round} {
+  set count 0
+  foreach from {R L} {
+    incr count [change [hold_buffers] $from SL "hold buffers to SLVT"]
+  }
+  if {!$count} {
+    break
+  }
+  incr changed $count
+}
+puts [format "flavours step hold buffers to SLVT: %d cells in %d rounds, leakage %+.2f uW at TT (estimate)" \
+  $changed $round [expr {($added_pw - $before_pw) / 1e6}]]
+state "after hold buffers to SLVT"
 foreach {step role from to} {
   "logic to LVT" logic R L
   "logic to SLVT" logic L SL

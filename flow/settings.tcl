@@ -171,7 +171,8 @@ foreach vt {R L SL} {
 }
 
 # threshold flavours on the routed block
-set flavour_setup_margin 20
+# The margin is the stage report's floor at 1.1 GHz and about 10 ps for the difference from sign-off's extraction.
+set flavour_setup_margin 30
 set flavour_hold_guard 20
 set flavour_rounds 20
 
