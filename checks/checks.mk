@@ -161,7 +161,7 @@ check-clock-insertion:
 	if [ $$status = 0 ]; then echo "clock insertion $(GRADE): pass"; else echo "clock insertion $(GRADE): FAIL"; fi; exit $$status
 
 # a register behind a six-buffer chain on long wires must break the window and the skew, and a memory clock pin
-# with no release 2.2 offset under its name must fail on the same netlist within wide bounds
+# with no release 3.0 offset under its name must fail on the same netlist within wide bounds
 CLOCK_CASE = tests/cases/clock_insertion_long
 CLOCK_OFFSET_CASE = tests/cases/clock_offset_unknown
 
@@ -173,11 +173,11 @@ test-clock-insertion:
 	  || { echo "clock insertion check failed for another reason"; grep -v '^\[' $(LOGS)/test_clock_insertion_$(GRADE).log; exit 1; }
 	@echo "clock insertion check refuses a register behind a six-buffer chain"
 	@if $(call clock_insertion,SS,$(CLOCK_CASE)/bpu.v,$(CLOCK_CASE)/bpu.spef,$(CLOCK_OFFSET_CASE)/limits.tcl,$(LOGS)/test_clock_offset_$(GRADE).log,$(CLOCK_CASE)/bpu.sdc); then \
-	  echo "clock insertion check passed a memory clock pin without a release 2.2 offset"; exit 1; fi
-	@grep -qx 'CLOCK INSERTION FAIL clk memory clock pin memory/clk has no release 2.2 offset at SS; the release 2.2 offset of u_memory/clk at SS names no memory clock pin' \
+	  echo "clock insertion check passed a memory clock pin without a release 3.0 offset"; exit 1; fi
+	@grep -qx 'CLOCK INSERTION FAIL clk memory clock pin memory/clk has no release 3.0 offset at SS; the release 3.0 offset of u_memory/clk at SS names no memory clock pin' \
 	    $(LOGS)/test_clock_offset_$(GRADE).log \
 	  || { echo "clock insertion check failed for another reason"; grep -v '^\[' $(LOGS)/test_clock_offset_$(GRADE).log; exit 1; }
-	@echo "clock insertion check refuses a memory clock pin without a release 2.2 offset"
+	@echo "clock insertion check refuses a memory clock pin without a release 3.0 offset"
 
 # every signal pin of a layout where the pin plan puts it
 PIN_CHECK_DEF ?= $(BUILD)/6_final.def

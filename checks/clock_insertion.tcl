@@ -182,8 +182,12 @@ foreach clock [dict keys $limits] {
 # register for the port budgets.
 set offsets {}
 if {$corner in {SS FF}} {
+  if {![info exists clock_memory_offsets_release] || ![regexp {^[0-9]+(\.[0-9]+)+$} $clock_memory_offsets_release]} {
+    fail "no release named for the memory clock offsets in $::env(CLOCK_LIMITS)"
+  }
+  set release $clock_memory_offsets_release
   if {![info exists clock_memory_offsets] || ![dict exists $clock_memory_offsets $corner]} {
-    fail "no release 2.2 memory clock offsets for corner $corner in $::env(CLOCK_LIMITS)"
+    fail "no release $release memory clock offsets for corner $corner in $::env(CLOCK_LIMITS)"
   }
   set previous_offsets [dict get $clock_memory_offsets $corner]
   set clock_tree_built 1
@@ -229,12 +233,12 @@ if {$corner in {SS FF}} {
       if {[dict exists $previous_offsets $pin]} {
         set before [dict get $previous_offsets $pin]
         if {![string is double -strict $before]} {
-          fail "unparsed release 2.2 offset '$before' of $pin at $corner"
+          fail "unparsed release $release offset '$before' of $pin at $corner"
         }
         lappend offset_rows [format "  %-36s %+7.1f %+7.1f %+7.1f" $pin $offset $before [expr {$offset - $before}]]
       } else {
         lappend offset_rows [format "  %-36s %+7.1f %7s" $pin $offset none]
-        lappend misses "$clock memory clock pin $pin has no release 2.2 offset at $corner"
+        lappend misses "$clock memory clock pin $pin has no release $release offset at $corner"
       }
       dict set listed $pin 1
     }
@@ -245,12 +249,12 @@ if {$corner in {SS FF}} {
     } else {
       lappend offsets "  the memory pin's late arrival less the register's early one, as a port's hold path sees them (ps)"
     }
-    lappend offsets [format "  %-36s %7s %7s %7s" "memory clock pin" offset "2.2" change]
+    lappend offsets [format "  %-36s %7s %7s %7s" "memory clock pin" offset $release change]
     lappend offsets {*}$offset_rows
   }
   foreach pin [dict keys $previous_offsets] {
     if {![dict exists $listed $pin]} {
-      lappend misses "the release 2.2 offset of $pin at $corner names no memory clock pin"
+      lappend misses "the release $release offset of $pin at $corner names no memory clock pin"
     }
   }
 } else {

@@ -211,39 +211,40 @@ set clock_insertion_limits {
   }
 }
 
-# memory clock offsets of release 2.2 from the port reference register, in ps, as the clock insertion check
-# measures them on the layout of sign-off run r32, which run r34 rebuilt byte for byte: at SS the memory pin's
-# early arrival less the register's late one, at FF its late arrival less the register's early one
+# memory clock offsets of release 3.0 from the port reference register, in ps, as the clock insertion check
+# measures them on the layout of sign-off run r36, which runs r37 and r38 rebuilt byte for byte: at SS the memory
+# pin's early arrival less the register's late one, at FF its late arrival less the register's early one
 # The snapshot register files carry the worst setup and the worst hold of the block on paths from the resolve
 # pins, which launch at the reference register, so a tap that moves against it moves those slacks ps for ps.
+set clock_memory_offsets_release 3.0
 set clock_memory_offsets {
   SS {
-    u_large_0.u_bank_0.u_sram/clk -6.1
-    u_large_0.u_bank_1.u_sram/clk -5.6
+    u_large_0.u_bank_0.u_sram/clk -6.8
+    u_large_0.u_bank_1.u_sram/clk -6.0
     u_large_1.u_bank_0.u_sram/clk -87.8
-    u_large_1.u_bank_1.u_sram/clk -88.0
-    u_large_2.u_bank_0.u_sram/clk -19.6
-    u_large_2.u_bank_1.u_sram/clk -19.1
-    u_large_3.u_bank_0.u_sram/clk -91.8
-    u_large_3.u_bank_1.u_sram/clk -28.1
-    u_snapshot.u_rf_0.u_rf/rclk -0.5
-    u_snapshot.u_rf_0.u_rf/wclk 0.1
-    u_snapshot.u_rf_1.u_rf/rclk -69.7
-    u_snapshot.u_rf_1.u_rf/wclk -69.1
+    u_large_1.u_bank_1.u_sram/clk -92.5
+    u_large_2.u_bank_0.u_sram/clk -14.2
+    u_large_2.u_bank_1.u_sram/clk -15.2
+    u_large_3.u_bank_0.u_sram/clk -87.1
+    u_large_3.u_bank_1.u_sram/clk -18.5
+    u_snapshot.u_rf_0.u_rf/rclk 2.6
+    u_snapshot.u_rf_0.u_rf/wclk 3.3
+    u_snapshot.u_rf_1.u_rf/rclk -55.0
+    u_snapshot.u_rf_1.u_rf/wclk -54.3
   }
   FF {
-    u_large_0.u_bank_0.u_sram/clk 20.5
-    u_large_0.u_bank_1.u_sram/clk 21.1
-    u_large_1.u_bank_0.u_sram/clk -30.1
-    u_large_1.u_bank_1.u_sram/clk -30.1
-    u_large_2.u_bank_0.u_sram/clk 14.7
-    u_large_2.u_bank_1.u_sram/clk 15.2
-    u_large_3.u_bank_0.u_sram/clk -30.0
-    u_large_3.u_bank_1.u_sram/clk 9.8
-    u_snapshot.u_rf_0.u_rf/rclk 28.5
-    u_snapshot.u_rf_0.u_rf/wclk 29.0
-    u_snapshot.u_rf_1.u_rf/rclk -15.5
-    u_snapshot.u_rf_1.u_rf/wclk -15.0
+    u_large_0.u_bank_0.u_sram/clk 17.3
+    u_large_0.u_bank_1.u_sram/clk 18.0
+    u_large_1.u_bank_0.u_sram/clk -30.3
+    u_large_1.u_bank_1.u_sram/clk -33.1
+    u_large_2.u_bank_0.u_sram/clk 9.1
+    u_large_2.u_bank_1.u_sram/clk 13.3
+    u_large_3.u_bank_0.u_sram/clk -32.6
+    u_large_3.u_bank_1.u_sram/clk 4.5
+    u_snapshot.u_rf_0.u_rf/rclk 23.1
+    u_snapshot.u_rf_0.u_rf/wclk 23.7
+    u_snapshot.u_rf_1.u_rf/rclk -13.2
+    u_snapshot.u_rf_1.u_rf/wclk -12.7
   }
 }
 

@@ -7,4 +7,5 @@ set clock_insertion_limits {
     cfg_clk {window {0 150} register_skew 30 total_skew 30 memory_pins 0}
   }
 }
+set clock_memory_offsets_release 3.0
 set clock_memory_offsets {SS {memory/clk -838.1}}
