@@ -204,7 +204,7 @@ GRADE_PERIOD_PS = $(if $(filter bpu,$(GRADE)),1250,$(if $(filter bpu_1000,$(GRAD
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_OUT = build/signoff/$(GRADE)
 
-# sign-off of the layout at both grades: the command's whole run at each, then the project's own checks on that
+# sign-off of the layout at every grade: the command's whole run at each, then the project's own checks on that
 # same layout, once for those that do not depend on the period and at each grade for the others
 # Every part runs, whatever an earlier one gave. No constraint sets set_max_transition -clock_path,
 # so the clock slew is judged by the command's clock check alone.
@@ -222,7 +222,7 @@ signoff: $(BUILD)/6_final.gds
 	echo "four-state outputs after reset"; $(MAKE) --no-print-directory check-four-state || status=1; \
 	echo "power window of each grade"; $(MAKE) --no-print-directory check-power-window || status=1; \
 	echo "register port with the synchronizers' settle model"; $(MAKE) --no-print-directory bench-sync-settle || status=1; \
-	echo "clock gap at each corner"; $(MAKE) --no-print-directory report-clock-gap GRADE=bpu_1000 || status=1; \
+	echo "clock gap at each corner"; $(MAKE) --no-print-directory report-clock-gap GRADE=bpu_1100 || status=1; \
 	for grade in $(GRADES); do \
 	  echo "$$grade: clock insertion and skew at each corner"; \
 	  $(MAKE) --no-print-directory check-clock-insertion GRADE=$$grade || status=1; \

@@ -45,7 +45,7 @@ REPORT_CORNER=$(1) REPORT_REFERENCE=$(3) REPORT_NETLIST=$(REPORT_NETLIST) REPORT
 endef
 
 # worst setup at SS and hold at FF of each risk and pipeline stage and of each unit in mode func, against
-# the sign-off run, the setup floors of the 1 GHz grade, and the reserve table that joins both corners
+# the sign-off run, the setup floors of the 1.1 GHz and 1 GHz grades, and the reserve table that joins both corners
 report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LIBS))
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/stages_$(GRADE).txt $(REPORT_DIR)/stages_$(GRADE)_SS.* $(REPORT_DIR)/stages_$(GRADE)_FF.* \

@@ -73,7 +73,7 @@ bench-four-state: $(BENCH_DESIGN) $(BENCH_FILES)
 
 # Times of the sustained window of test=workload at each grade's period, over which sign-off takes the power.
 # The register traffic of the later phase runs on the 10 ns cfg_clk and takes more clk cycles at a shorter
-# period, so only this window holds the same cycles at both grades.
+# period, so only this window holds the same cycles at every grade.
 POWER_WINDOW_DIR = $(BENCH_DIR)/power_window
 POWER_WINDOW_LOGS = $(foreach grade,$(GRADES),$(POWER_WINDOW_DIR)/workload_$(grade).log)
 
