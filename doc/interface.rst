@@ -1,7 +1,7 @@
 Braniewo BPU interface
 ======================
 
-The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 2.2, the current revision, whose ID reads 0x42505503 (revision 3). Release 2.2 adds CONTROL bit 2, TRAIN_MISPREDICT_ONLY, to the function of releases 1.1 to 2.1 and raises the revision. Nothing else changes at the pins, cycle for cycle. Releases 1.1 to 2.1 read 0x42505502 in ID and 0 in CONTROL bit 2, and ignore a write to that bit. The revision in ID counts changes of function. Release 1.2, a new layout of the same design, has none, and neither have release 2.0, which is one layout signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz) and at 1.25 ns (800 MHz), nor release 2.1, which adds spare cells to that layout. The two grades differ only in the ``clk`` period and the port timing that follows it. Release 1.0 differs from release 1.1 only in the ID register and in CONTROL bit 1, as the register table states.
+The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 2.2, the current revision, whose ID reads 0x42505503 (revision 3). Release 2.2 adds CONTROL bit 2, TRAIN_MISPREDICT_ONLY, to the function of releases 1.1 to 2.1 and raises the revision. Nothing else changes at the pins, cycle for cycle. Releases 1.1 to 2.1 read 0x42505502 in ID and 0 in CONTROL bit 2, and ignore a write to that bit. The revision in ID counts changes of function. Release 1.2, a new layout of the same design, has none, and neither have release 2.0, which is one layout signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz) and at 1.25 ns (800 MHz), nor release 2.1, which adds spare cells to that layout. The two grades differ only in the ``clk`` period and the port timing that follows it. Releases 3.0 and 3.0.1 have the function of release 2.2, and release 4.0 has it too, on one layout signed off at three grades, ``clk`` at 0.909 ns (1.1 GHz), 1.0 ns and 1.25 ns. Release 1.0 differs from release 1.1 only in the ID register and in CONTROL bit 1, as the register table states.
 
 Ports
 -----
@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - Predictor clock, 1.0 ns at 1 GHz or 1.25 ns at 800 MHz
+     - Predictor clock, 0.909 ns at 1.1 GHz, 1.0 ns at 1 GHz or 1.25 ns at 800 MHz
    * - ``rst_n``
      - in
      - 1
@@ -150,7 +150,7 @@ Every output is driven by a register. Outputs are 0 while their domain is in res
 Port timing
 -----------
 
-The ``clk`` budgets of mode ``func`` are shares of the period, and the table gives them at both speed grades. Input and output delays count from the clock arrival at a register of the block near the mean of its clock tree. The minimum input and output delays are 0 at every port, the resolve inputs included, so the block needs no minimum delay from the chip on any input.
+The ``clk`` budgets of mode ``func`` are shares of the period, and the table gives them at each speed grade. Input and output delays count from the clock arrival at a register of the block near the mean of its clock tree. The minimum input and output delays are 0 at every port, the resolve inputs included, so the block needs no minimum delay from the chip on any input.
 
 .. list-table::
    :header-rows: 1
@@ -158,31 +158,37 @@ The ``clk`` budgets of mode ``func`` are shares of the period, and the table giv
    * - Ports
      - Clock
      - Share of the ``clk`` period
+     - 1.1 GHz (0.909 ns)
      - 1 GHz (1.0 ns)
      - 800 MHz (1.25 ns)
    * - ``lkp_*``
      - ``clk``
      - 40%
+     - 363.6 ps input delay
      - 400 ps input delay
      - 500 ps input delay
    * - ``res_*``
      - ``clk``
      - 54.4%
+     - 494.5 ps input delay
      - 544 ps input delay
      - 680 ps input delay
    * - ``prd_*``
      - ``clk``
      - 49.6%
+     - 450.9 ps output delay
      - 496 ps output delay
      - 620 ps output delay
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` in mode ``func``
      - ``clk``
      - 40%
+     - 363.6 ps in and out
      - 400 ps in and out
      - 500 ps in and out
    * - ``rst_n``, ``cfg_rst_n``
      - asynchronous
      - 100%
+     - 909 ps from the pin to the synchronizer
      - 1,000 ps from the pin to the synchronizer
      - 1,250 ps from the pin to the synchronizer
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_ack``, ``cfg_rdata`` out
@@ -190,10 +196,11 @@ The ``clk`` budgets of mode ``func`` are shares of the period, and the table giv
      -
      - 4 ns
      - 4 ns
+     - 4 ns
 
 In mode ``shift`` both clocks run at 10 ns at either grade, and the scan ports take 2.5 ns at each end.
 
-At 1 GHz the branch unit must deliver a resolve by 544 ps after the ``clk`` edge, 136 ps earlier than at 800 MHz. This is a requirement on the branch unit, because at 680 ps the block's repair cycle cannot close. In cycle *R* the resolve pins drive the record read, the squash of the lookups in flight and the snapshot read address, and with the resolve inputs at 680 ps no choice of cell flavours, clock skew or placement closes that cycle at 1.0 ns (Braniewo BPU design specification, Speed grades). A chip whose branch unit cannot deliver a resolve by 544 ps runs the block at the 800 MHz grade.
+At 1 GHz the branch unit must deliver a resolve by 544 ps after the ``clk`` edge, 136 ps earlier than at 800 MHz. This is a requirement on the branch unit, because at 680 ps the block's repair cycle cannot close. In cycle *R* the resolve pins drive the record read, the squash of the lookups in flight and the snapshot read address, and with the resolve inputs at 680 ps no choice of cell flavours, clock skew or placement closes that cycle at 1.0 ns (Braniewo BPU design specification, Speed grades). A chip whose branch unit cannot deliver a resolve by 544 ps runs the block at the 800 MHz grade. At 1.1 GHz the branch unit must deliver a resolve by 494.5 ps after the edge, the same 54.4% of the period, and a chip whose branch unit cannot do so runs the block at a slower grade.
 
 Lookup and prediction
 ---------------------
@@ -405,18 +412,21 @@ Modes
    * - Mode
      - ``scan_en``
      - ``test_mode``
+     - ``clk``, 1.1 GHz
      - ``clk``, 1 GHz
      - ``clk``, 800 MHz
      - ``cfg_clk``
    * - ``func``
      - 0
      - 0
+     - 0.909 ns
      - 1.0 ns
      - 1.25 ns
      - 10 ns
    * - ``shift``
      - 1
      - 1
+     - 10 ns
      - 10 ns
      - 10 ns
      - 10 ns
