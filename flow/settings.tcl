@@ -194,8 +194,9 @@ set regfile_reach 32
 # The register skew is held to 52.7 ps at SS, the figure of release 1.2, and to 36.0 ps at FF, that of release
 # 2.2, while TT keeps 50 ps. Releases 2.0 to 2.2 hung plain register leaves on tree buffers that also drive clock
 # gates, which clocked those registers 8 to 23 ps early (66.0 ps at SS on release 2.2), and a tree with that
-# early end left too little room for a metal-only change. Each skew includes about 23 ps between the early and
-# the late arrival at one pin.
+# early end left too little room for a metal-only change. Each skew includes the gap between the early and the
+# late arrival at one pin, 22.6 ps at the median at SS on release 3.0, which comes from the cell libraries' pin
+# capacitance ranges: the timer loads each net with the low end early and the high end late.
 set clock_insertion_limits {
   SS {
     clk {window {200 373} register_skew 52.7 total_skew 145 memory_pins 12}
