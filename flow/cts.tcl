@@ -328,6 +328,150 @@ foreach {gate original} $late_gates {
 estimate_parasitics -placement
 puts "cts: [expr {[llength $late_gates] / 2}] gates in front of late registers, $resized resized"
 
+# tail trim by size
+# The tree builder balances the branches behind gates coarsely, so a few branches end well before or after the
+# rest. Every tree cell from cts_balance_first_level down is sized, level by level from the root, to bring the
+# registers below it into a window around the bulk of the tree, late at the slow corner and early at the fast
+# one. A size is judged by the arrival below the cell less that at its input, since all cells of a level change
+# size together in a trial and load their drivers with it. Note that the load that a larger cell puts on its own
+# driver is left out of that judgement.
+proc cell_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc cell_output {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  return [$output getNet]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc window_error {late_range early_range} {
+  lassign $late_range late_first late_last
+  lassign $early_range early_first early_last
+  set late [expr {max($late_last - $::late_high, 0) + max($::late_low - $late_first, 0)}]
+  set early [expr {max($early_last - $::early_high, 0) + max($::early_low - $early_first, 0)}]
+  return [expr {$late + $::cts_balance_fast_weight * $early}]
+}
+
+proc range_below {arrivals indices {shift 0}} {
+  set values [lmap index $indices { expr {[lindex $arrivals $index] + $shift} }]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set levels [dict create]
+set nets [list [list $clock_root 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net level
+  set nets [lrange $nets 1 end]
+  foreach iterm [clock_sinks $net] {
+    if {([is_gate $iterm] && [[$iterm getMTerm] getName] eq "CLK") || [is_buffer_input $iterm]} {
+      dict lappend levels $level [$iterm getInst]
+      lappend nets [list [cell_output [$iterm getInst]] [expr {$level + 1}]]
+    }
+  }
+}
+set registers [registers_below $clock_root]
+set register_pins [lmap iterm $registers { pin_of $iterm }]
+set register_index [dict create]
+foreach iterm $registers {
+  dict set register_index [$iterm getId] [dict size $register_index]
+}
+
+set late [lsort -real [late_arrivals $registers]]
+set early [lsort -real [early_arrivals $registers]]
+set low [expr {int([llength $late] * $cts_balance_share)}]
+set high [expr {[llength $late] - 1 - $low}]
+lassign [list [lindex $late $low] [lindex $late $high] [lindex $early $low] [lindex $early $high]] \
+  late_low late_high early_low early_high
+puts [format "cts: registers late %.1f to %.1f ps, early %.1f to %.1f ps, windows %.1f to %.1f and %.1f to %.1f ps" \
+  [lindex $late 0] [lindex $late end] [lindex $early 0] [lindex $early end] $late_low $late_high $early_low $early_high]
+
+set resized 0
+dict for {level cells} $levels {
+  if {$level < $cts_balance_first_level} {
+    continue
+  }
+  foreach sizes [list $cts_balance_buffers $cts_gate_sizes] {
+    set late [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+    set early [lmap pin $register_pins { get_property $pin arrival_min_rise }]
+    set group {}
+    foreach inst $cells {
+      set position [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$position < 0 || [$inst isDoNotTouch]} {
+        continue
+      }
+      set indices [lmap iterm [registers_below [cell_output $inst]] { dict get $register_index [$iterm getId] }]
+      if {![llength $indices]} {
+        continue
+      }
+      set error [window_error [range_below $late $indices] [range_below $early $indices]]
+      if {$error > 0} {
+        set pin [pin_of [cell_input $inst]]
+        lappend group [list $inst [[$inst getMaster] getName] $pin $indices \
+          [lrange $sizes [expr {max($position - $cts_balance_steps_down, 0)}] end] \
+          [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $error]
+      }
+    }
+    if {![llength $group]} {
+      continue
+    }
+    set choices [dict create]
+    foreach entry $group {
+      lassign $entry inst master pin indices allowed late_input early_input error
+      dict set choices [$inst getName] [list $master $error]
+    }
+    foreach master [lsort -unique [concat {*}[lmap entry $group { lindex $entry 4 }]]] {
+      set tried {}
+      foreach entry $group {
+        lassign $entry inst original pin indices allowed
+        if {$master in $allowed && $master ne $original} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          lappend tried $entry
+        }
+      }
+      if {![llength $tried]} {
+        continue
+      }
+      estimate_parasitics -placement
+      set late [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+      set early [lmap pin $register_pins { get_property $pin arrival_min_rise }]
+      foreach entry $tried {
+        lassign $entry inst original pin indices allowed late_input early_input
+        set late_shift [expr {$late_input - [get_property $pin arrival_max_rise]}]
+        set early_shift [expr {$early_input - [get_property $pin arrival_min_rise]}]
+        set error [window_error [range_below $late $indices $late_shift] [range_below $early $indices $early_shift]]
+        if {$error < [lindex [dict get $choices [$inst getName]] 1] - $cts_balance_gain} {
+          dict set choices [$inst getName] [list $master $error]
+        }
+        $inst swapMaster [[ord::get_db] findMaster $original]
+      }
+    }
+    foreach entry $group {
+      lassign $entry inst original
+      set best [lindex [dict get $choices [$inst getName]] 0]
+      if {$best ne $original} {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        incr resized
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+set late [late_arrivals $registers]
+set early [early_arrivals $registers]
+puts [format "cts: %d tree cells resized, registers late %.1f to %.1f ps, early %.1f to %.1f ps" $resized \
+  [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+
 # memory taps
 # Each memory is clocked through a chain of its own: a tap buffer beside the driver of a tree net, pads if
 # needed, and a buffer at the memory's pin edge, because the clock pins' load is large and a long wire behind it

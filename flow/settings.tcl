@@ -130,6 +130,18 @@ set cts_gate_branch_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75
 set cts_leaf_tolerance 4
 set cts_late_band 8
 set cts_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set cts_balance_buffers {
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+  BUFx24_ASAP7_75t_R
+}
+# The trim leaves the root and its first trunk buffer alone and aims at the window that holds all but 5% of the
+# registers at each end. The early spread at FF counts 1.5 times the late one at SS, the ratio of the skew bounds
+# (52.7 and 36.0 ps).
+set cts_balance_first_level 2
+set cts_balance_share 0.05
+set cts_balance_steps_down 2
+set cts_balance_gain 1.0
+set cts_balance_fast_weight 1.5
 set memory_tap_buffer BUFx12_ASAP7_75t_R
 set memory_tap_delay 60
 set memory_pad_delay 32
