@@ -13,7 +13,8 @@ $(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
 # The kit models its cells in RVT only and repeats its primitives in every file. The copies take the LVT
-# and SLVT names, and the primitives are kept once.
+# and SLVT names, flip-flops included, since the flavour stage may change launch and capture registers, and the
+# primitives are kept once.
 $(SCAN_CELLS)/primitives.v:
 	@rm -rf $(SCAN_CELLS) && mkdir -p $(SCAN_CELLS)
 	@for vt in R L SL; do \
@@ -23,9 +24,9 @@ $(SCAN_CELLS)/primitives.v:
 	      > $(SCAN_CELLS)/$${group}_$$vt.v; \
 	  done; \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/empty.v > $(SCAN_CELLS)/physical_$$vt.v; \
+	  awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
+	    $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(SCAN_CELLS)/SEQ_$$vt.v; \
 	done
-	@awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
-	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SCAN_CELLS)/SEQ_R.v
 	@awk '/^primitive/ { name = $$2; sub(/\(.*/, "", name); keep = !(name in seen); seen[name] = 1; inside = 1 } \
 	  inside && keep { print } /^endprimitive/ { inside = 0 }' \
 	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $@.new && mv $@.new $@
