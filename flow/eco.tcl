@@ -44,18 +44,200 @@ proc net_pins {net} {
 
 extracted_timing
 report_state before
+set cells_before [cell_state]
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# tail trim on the extracted block
+# The tree stage judges its sizes on estimated wires, which put whole trunk branches several ps off, so the
+# registers at the slow corner's late end and early end are trimmed again here on the extracted wires, judged at
+# the slow corner without derates as the clock insertion check takes it. Note that a resized cell keeps the
+# extracted wires of its nets until the route below, and that cells driving a memory clock chain are left alone,
+# since the chains were set to their offsets in the tree stage.
+proc tree_cells {root} {
+  set cells {}
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+      if {[[$iterm getMTerm] getName] in {A CLK} && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend cells [list $inst $level]
+        lappend nets [list [$output getNet] [expr {$level + 1}]]
+      }
+    }
+  }
+  return $cells
+}
+
+proc cell_output_net {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  return [$output getNet]
+}
+
+# register clock pins below a net, and the count of memory clock pins among the sinks
+proc sinks_below {net} {
+  set registers {}
+  set memories 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      lappend ::trim_memory_pins [$inst getName]/$name
+      incr memories
+    } elseif {$name eq "A" && [$inst findITerm Y] ne "NULL" || $name eq "CLK" && [string match ICG* [$master getName]]} {
+      lassign [sinks_below [cell_output_net $inst]] more count
+      lappend registers {*}$more
+      incr memories $count
+    } elseif {$name eq "CLK"} {
+      lappend registers [$inst getName]/CLK
+    }
+  }
+  return [list $registers $memories]
+}
+
+# The pin properties give the slow corner's late arrival but the fast corner's early one, so the slow corner's
+# early arrival is read from the pin's own paths.
+proc slow_early {pin} {
+  set paths [[lindex [sta::Pin_vertices $pin] 0] path_iterator rise min]
+  set early {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq "slow"} {
+      lappend early [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  if {![llength $early]} {
+    error "no early arrival at the slow corner at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$early]
+}
+
+proc trim_error {pins} {
+  set error 0.0
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [slow_early $pin]
+    set error [expr {$error + max($late - $::trim_late_high, 0) + max($::trim_early_low - $early, 0)}]
+  }
+  return $error
+}
+
+proc trim_skew {pins} {
+  set late [lmap pin $pins { get_property $pin arrival_max_rise }]
+  set early [lmap pin $pins { slow_early $pin }]
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$late]]
+}
+
+proc memory_arrivals {pins} {
+  lmap pin $pins { list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] }
+}
+
+proc memory_shift {pins before} {
+  set shift 0.0
+  foreach pin $pins arrivals $before {
+    lassign $arrivals late early
+    set shift [expr {max($shift, abs([get_property $pin arrival_max_rise] - $late), abs([get_property $pin arrival_min_rise] - $early))}]
+  }
+  return $shift
+}
+
+# The derates come back with the constraints below.
+unset_timing_derate
+set clock_root [[$block findBTerm clk] getNet]
+set register_names [lindex [sinks_below $clock_root] 0]
+set register_pins [get_pins $register_names]
+lassign [trim_skew $register_pins] early_first late_last late_first
+set trim_late_high [expr {$late_last - $eco_trim_late}]
+set trim_early_low [expr {$early_first + $eco_trim_early}]
+puts [format "eco trim: registers early %.1f ps, late %.1f to %.1f ps at SS, skew %.1f ps, window %.1f to %.1f ps" \
+  $early_first $late_first $late_last [expr {$late_last - $early_first}] $trim_early_low $trim_late_high]
+
+set candidates {}
+foreach entry [tree_cells $clock_root] {
+  lassign $entry inst level
+  set master [[$inst getMaster] getName]
+  set sizes [expr {[string match ICG* $master] ? $cts_gate_sizes : $cts_balance_buffers}]
+  set position [lsearch -exact $sizes $master]
+  if {$level < $eco_trim_first_level || $position < 0 || [$inst isDoNotTouch]} {
+    continue
+  }
+  lassign [sinks_below [cell_output_net $inst]] below memories
+  if {$memories || ![llength $below]} {
+    continue
+  }
+  set ::trim_memory_pins {}
+  set shared [lindex [sinks_below [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]] 0]
+  lappend candidates [list $inst $level [lrange $sizes [expr {max($position - $eco_trim_steps, 0)}] [expr {$position + $eco_trim_steps}]] \
+    [get_pins $below] [get_pins $shared] [get_pins -quiet $::trim_memory_pins]]
+}
+
+set resized 0
+for {set round 1} {$round <= $eco_trim_rounds} {incr round} {
+  set changed 0
+  set group {}
+  foreach entry $candidates {
+    set error [trim_error [lindex $entry 3]]
+    if {$error > 0} {
+      lappend group [list {*}$entry $error]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index end $group] {
+    lassign $entry inst level sizes below shared memory_pins
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_error [trim_error $shared]
+    set memory_before [memory_arrivals $memory_pins]
+    foreach master $sizes {
+      if {$master eq $original} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set error [trim_error $shared]
+      if {$error < $best_error - $eco_trim_gain && [memory_shift $memory_pins $memory_before] <= $eco_trim_memory_shift} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      puts [format "eco trim: round %d, %s level %d %s to %s" $round [$inst getName] $level $original $best]
+      incr changed
+    }
+  }
+  incr resized $changed
+  if {!$changed} {
+    break
+  }
+}
+lassign [trim_skew $register_pins] early_first late_last late_first
+puts [format "eco trim: %d tree cells resized, registers early %.1f ps, late %.1f to %.1f ps at SS, skew %.1f ps" \
+  $resized $early_first $late_first $late_last [expr {$late_last - $early_first}]]
+
+read_constraints constraints/bpu_func.sdc
+unset_case_analysis [get_ports scan_en]
+report_state trimmed
 set found [violations]
-set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0}]
+set needed [expr {$resized > 0 || [tcl::mathop::+ {*}[dict values $found]] > 0}]
 
 if {!$needed} {
   puts "eco: nothing to repair against setup margin $eco_setup_margin ps and hold margin $eco_hold_margin ps"
 } else {
   puts "eco: repairing [dict filter $found value {[1-9]*}]"
-  set cells_before [cell_state]
-  set pins_before {}
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
 
   # repair on the routed block
   remove_fillers

@@ -191,6 +191,15 @@ set flavour_rounds 20
 # ECO on the routed block
 set eco_setup_margin 0
 set eco_hold_margin 5
+# The tail trim aims 4 ps inside the latest late and the earliest early register clock pin at SS, with the sizes
+# of the tree stage, at most two steps from a cell's own. A memory clock pin may move by at most 1 ps.
+set eco_trim_first_level 3
+set eco_trim_late 4
+set eco_trim_early 4
+set eco_trim_steps 2
+set eco_trim_gain 0.5
+set eco_trim_rounds 3
+set eco_trim_memory_shift 1.0
 
 # targets that the floorplan check holds the layout to
 set utilization_tolerance 3.0
