@@ -72,11 +72,12 @@ proc census {} {
 
 # cells of one role on the worst path to each endpoint that misses; for registers, the launch and capture flops
 # A faster cell also shortens the hold paths through it, so a cell with little hold slack at its outputs keeps its
-# flavour. Hold buffers on the paths from the resolve pins are such cells.
-proc hold_guarded {cell} {
+# flavour. Hold buffers on the paths from the resolve pins are such cells. A flip-flop's flavour moves only its
+# clock to output, a few ps at FF, so registers have a guard of their own.
+proc hold_guarded {cell guard} {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $::flavour_hold_guard} {
+    if {[string is double -strict $slack] && $slack < $guard} {
       return 1
     }
   }
@@ -94,7 +95,8 @@ proc failing {wanted} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      if {[role $cell] eq $wanted && ![hold_guarded $cell]} {
+      set guard [expr {$wanted eq "register" ? $::flavour_register_hold_guard : $::flavour_hold_guard}]
+      if {[role $cell] eq $wanted && ![hold_guarded $cell $guard]} {
         dict set cells [get_full_name $cell] $cell
       }
     }

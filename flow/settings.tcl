@@ -169,6 +169,7 @@ set memory_clock_offsets {
 }
 # setup slack that the repairs after the tree aim for, the largest floor of the stage report at 1 GHz, so that
 # every stage keeps a reserve for a metal-only change and not the block's worst path alone
+# At 0.909 ns few paths reach it, and the flavour stage takes the rest to the floor of +20 ps.
 set setup_margin 60
 set hold_margin 15
 
@@ -186,6 +187,7 @@ foreach vt {R L SL} {
 # The margin is the stage report's floor at 1.1 GHz and about 10 ps for the difference from sign-off's extraction.
 set flavour_setup_margin 30
 set flavour_hold_guard 20
+set flavour_register_hold_guard 10
 set flavour_rounds 20
 
 # ECO on the routed block
