@@ -81,8 +81,9 @@ test-report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 
 # a sign-off report with its setup slack 2 ps above the real one, one without the hold figure and one of another
 # clk period must each fail the stage report
-# At 1 GHz the floors' table with one row 50 ps above its slack and another row left out must fail both rows. The
-# row is on the resolve side, whose budget keeps it near +28 ps, under the +60 ps that its edited floor becomes.
+# At 1 GHz the floors' table with one row 100 ps above its slack, the cap at 100 ps and another row left out must
+# fail both rows. The row is on the resolve side, whose budget keeps it under +100 ps at 1 GHz, the floor that the
+# edits give it.
 # At 1.1 GHz the one floor of every row, raised by 50 ps, must fail the rows under it.
 # At 800 MHz the same table must pass, since no floor applies there.
 STAGE_CASES = tests/cases/stage_reference
@@ -122,7 +123,7 @@ test-report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FA
 	elif [ $(GRADE_PERIOD_PS) = 1000 ]; then \
 	  if $(call stage_report,SS,$(REPORT_SLOW_LIBS),$(REPORT_REFERENCE),$(TEST_STAGES)/floor,$(TEST_STAGES)/floor_settings.tcl); then \
 	    echo "stage report passed a row under its floor and a row without a release 2.2 slack"; exit 1; fi; \
-	  grep -q '^FAIL stage floor: repair cycle R: resolve pins to the snapshot read address [+-][0-9.]* ps is under its floor of +60.0 ps (release 2.2 +77.9 ps)$$' \
+	  grep -q '^FAIL stage floor: repair cycle R: resolve pins to the snapshot read address [+-][0-9.]* ps is under its floor of +100.0 ps (release 2.2 +127.9 ps)$$' \
 	      $(TEST_STAGES)/floor.log \
 	    && grep -qx 'FAIL stage floor: trainer: record and history window read has no release 2.2 slack, so its floor is unknown' \
 	      $(TEST_STAGES)/floor.log \
