@@ -473,3 +473,53 @@ Release 3.0.1 changes the testbench, the reference model, the memory and synchro
      - Low
      - Cause found: the timer loads each net with the low end of the libraries' pin capacitance ranges early and the high end late, and 93% of the gap lies below the path common to every register. The check and its bound stay as they are. The next tree is to keep its late arrivals within about 35 ps at SS and 28 ps at FF (specification, Clock tree of release 3.0).
      - ``make report-clock-gap`` on the layout of run r36, and in r38
+
+Release 4.0
+-----------
+
+The plan of the 1.1 GHz grade was reviewed before any layout was built, by a reader who had the requirements, the plan with its section on the grade, the proposed limits of level ``bpu_1100``, the figures and documents of release 3.0 and the stage report of run r36, and who ran no flow. Rows H1 to H5 are its findings, and the plan was fixed before the work began. Rows G1 to G4 were found while the grade was closed. Runs r39 to r45 are the gap and the trial layouts, and r46 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - H1. ``res_tag`` to the read address of ``u_snapshot.u_rf_0`` holds the worst setup (-9.6 ps at SS at 0.909 ns) and the worst hold (+13.9 ps at FF) of release 3.0, with a minimum input delay of 0. FF delays are about 0.55 of SS ones, so setup bought with faster cells or a later register-file clock on the same path costs about half of it in hold, and the plan's hold reserve of +8 ps made that worse.
+     - High
+     - The path is closed for setup and hold together. Built to 0.909 ns (r40), the read enable and address bit 0 set the setup (+8.5 and +15.9 ps) and address bits 3 to 5 the hold (+5.8 to +8.9 ps). The hold buffers of the setup-bound bits go to SLVT, whose ``BUFx2`` keeps 0.55 of its SS delay at FF against 0.44 in RVT, and the ECO stage restores their hold with whole buffers, while the hold-bound bits keep their RVT chains. The register file's tap stays where the tree stage puts it, within its window. The hold reserve is dropped and the minimum input delay stays 0. On the final layout the seven pins have +27.9 to +39.5 ps of setup and +9.0 to +23.3 ps of hold at 1.1 GHz, estimates through the typical-only view.
+     - Sign-off setup at SS and hold at FF at all three grades and the stage report at 1.1 GHz, r42 and r46
+   * - H2. A floor of +20 ps at 1.1 GHz does not hold a metal-only change of the size of release 2.2, which took 32 ps from the cycle-5 flag path and 49 ps from the CONTROL load path.
+     - Medium
+     - The specification and the integration notes say that such a change on release 4.0 may move parts out of the 1.1 GHz bin until the next base layers. The floors of release 3.0 hold at 1 GHz.
+     - Stage report at 1.1 GHz and at 1 GHz with their floors, r46
+   * - H3. The stage-move fallback was sized at 1 GHz (cycles 1 to 3 at +137.0, +179.6 and +98.4 ps). At 0.909 ns they stand at +46.0, +88.6 and +7.4 ps, so only cycle 2 can lend, and the trainer, the record read and cycle 5's reload lie in steps that the specification and the locked testbench fix.
+     - Medium
+     - The gap is given row by row at 0.909 ns against the floor (r39), and a stage move is limited to the lookup pipeline. No stage moved: built to 0.909 ns, cycle 3 stood at +49.2 ps and cycle 4 at +37.4 ps (r40), and the trainer and repair rows closed by cells alone.
+     - Stage report at 1.1 GHz of each trial, r39 to r45
+   * - H4. Useful skew was bounded by hold alone. Cycle 4's sum registers would have needed a clock about 45 ps later, and one buffer more on the partial-sum registers had taken the latest registers past their window in release 3.0.
+     - Medium
+     - Useful skew is bounded by the hold margin, the insertion windows of release 2.0 and the skew bounds, and the closure does not use it. No register's clock was moved for timing, and the tree's trims aim only at its tails.
+     - ``make check-clock-insertion`` at SS, TT and FF, r46
+   * - H5. The plan withheld the layout of release 4.0 if the 1.1 GHz grade stayed short after three attempts, where a missed target stays listed with its best figure.
+     - Medium
+     - The best layout that holds everything of release 3.0 at 1 GHz and 800 MHz would be released with level ``bpu_1100`` in the pending list. The grade closed, so the rule was not needed.
+     - Release run verdicts at three levels, r46
+   * - G1. The tree stage judges its sizes on estimated wires, which put the long trunk stages at levels 2 to 4 3 to 5.5 ps too slow each and whole branches up to about 13 ps off against extraction, so a trim there cannot see which branches really end early or late. Three trims in the tree stage left the skew at SS at 53.6 to 58.8 ps.
+     - Medium
+     - The ECO stage trims the tails again on the extracted wires, as the clock insertion check reads them, and its repair and incremental route follow. The skew at SS fell from 55.4 to 48.6 ps, and the register skew row of release 3.0 left the pending list.
+     - ``make check-clock-insertion``, r43 to r46
+   * - G2. Sign-off takes every input budget at SS from the late arrival of the register nearest the mean clock arrival, and about 1,000 registers lie within 0.5 ps of that mean with late arrivals from 343.5 to 350.5 ps. The tail trim moved the mean by 0.29 ps, the pick moved to a register with 3.7 ps more gap between its early and late arrival, and the squash of the lookups in flight fell by 1.9 ps to +19.8 ps, under its floor, with its data path unchanged.
+     - Medium
+     - The squash's logic was already SLVT, but its capture flip-flops were held in RVT by the flavour stage's hold guard of 20 ps (15.4 ps on their scan outputs). Registers now have a guard of 10 ps, and the live bits' capture flip-flops in LVT give the row +28.3 ps. The integration notes state that the input budgets can move by a few ps with any change of the layout.
+     - Stage report at 1.1 GHz, r44 to r46
+   * - G3. The flavour stage may now take launch and capture flip-flops to LVT, and the scan shift check copied the kit's flip-flop models under the RVT names only, so it could not elaborate the final netlist of r43 (``SDFHx1_ASAP7_75t_L``).
+     - Low
+     - The check copies the flip-flop models under the LVT and SLVT names too, as it did for the logic cells.
+     - ``make check-scan`` on the final netlist, r46
+   * - G4. The stage report at 0.909 ns on the layout of release 3.0 put the event counter's carry, among the other paths, at -12.3 ps, a row that the plan's gap did not list.
+     - Low
+     - None beyond the build to 0.909 ns, which took the row to +8.5 ps (r40) and, once the read enable had left it, to +33.5 ps (r42).
+     - Stage report at 1.1 GHz, r39 and r46

@@ -47,8 +47,67 @@ Releases
      - bb58ba8
      - r38
      - The testbench of 3.0 with its surviving mutants killed and every check seen failing, the register port run near the ``clk`` edge, on the netlist and layout of 3.0
+   * - 4.0
+     - f217350
+     - r48
+     - The 1.1 GHz speed grade: one new layout, built to 0.909 ns, signed off at 1.1 GHz, 1 GHz and 800 MHz with the function, outline and pins of 3.0
 
 Each release builds from its own commit with ``make signoff`` in a clean clone.
+
+Release 4.0 and its speed bins
+------------------------------
+
+Release 4.0 has the function of release 3.0 cycle for cycle at every pin, and ID stays 0x42505503, since the grade is a test result and not a function. The block is built again by the whole flow to ``clk`` at 0.909 ns, so every mask changes, front-end layers included. The outline, the 185 pins of the LEF abstract and their places, and the clock insertion windows are those of release 3.0, and the LEF abstract is byte for byte that of release 3.0, so a chip takes the new views without a change of floorplan. One mask set serves three bins: parts that pass at 0.909 ns run at 1.1 GHz, and the others at 1 GHz or at 800 MHz, with the budgets of Port timing at each.
+
+At 1.1 GHz the branch unit must deliver a resolve by 494.5 ps after the ``clk`` edge, as it must by 544 ps at 1 GHz. A chip whose branch unit cannot do so runs the block at a slower bin.
+
+.. list-table:: Release 4.0 (runs r46 and r47, repeated by the release run r48, which gave the drop at 1 GHz and 800 MHz) against release 3.0 (run r36)
+   :header-rows: 1
+
+   * - Figure
+     - 4.0 at 1.1 GHz
+     - 4.0 at 1 GHz
+     - 3.0 at 1 GHz
+     - 4.0 at 800 MHz
+     - 3.0 at 800 MHz
+   * - Setup, func, SS / TT / FF (ps)
+     - +27.9 / +123.1 / +172.2
+     - +69.4 / +164.6 / +213.7
+     - +31.9 / +151.8 / +211.2
+     - +183.4 / +278.6 / +327.7
+     - +145.9 / +265.8 / +325.2
+   * - Hold, func, FF / TT / SS (ps)
+     - +9.0 / +24.2 / +35.1
+     - +9.0 / +24.2 / +35.1
+     - +13.9 / +25.3 / +40.5
+     - +9.0 / +24.2 / +35.1
+     - +13.9 / +25.3 / +40.5
+   * - Least stage row at SS, against its floor
+     - +27.9 ps (floor +20.0)
+     - +69.4 ps (floor +20.0)
+     - +31.9 ps (floor +20.0)
+     - no floor
+     - no floor
+   * - Power over the workload's sustained window
+     - 72.23 mW
+     - 65.78 mW
+     - 65.57 mW
+     - 52.89 mW
+     - 52.72 mW
+   * - Standard cells, their wires and the clock tree
+     - 11.166 mW
+     - 10.154 mW (+2.1%)
+     - 9.950 mW
+     - 8.131 mW (+2.1%)
+     - 7.967 mW
+   * - Static drop, VDD / VSS
+     - 2.09% / 1.71%
+     - 1.91% / 1.56%
+     - 1.90% / 1.56%
+     - 1.53% / 1.25%
+     - 1.53% / 1.25%
+
+A metal-only change of the size of release 2.2 took 32 ps from the cycle-5 flag path and 49 ps from the CONTROL load path, more than the +20 ps that every stage keeps at 1.1 GHz. Such a change on release 4.0 may therefore move parts out of the 1.1 GHz bin until the next base layers, while the 1 GHz and 800 MHz bins keep the reserve of release 3.0. The input budgets at SS are taken from the register nearest the mean clock arrival, and about 1,000 registers lie within 0.5 ps of it, so any change of the layout can move the budgets at SS by a few ps either way (Braniewo BPU design review, Release 4.0, G2).
 
 Release 3.0.1
 -------------
@@ -408,6 +467,49 @@ Clock insertion delay and skew
 
 The figures below are measured by ``make check-clock-insertion``, which ``make signoff`` runs at each grade on the sign-off netlist and extraction of the final layout, one corner a session. Insertion delay runs from an ideal edge at the clock pin to the clock pins of the registers and, separately, of the memories, without derates. The input driver of the constraints (``BUFx2_ASAP7_75t_R``) adds about 8 to 11 ps at the slow corner. Each ``fakeregfile_64x64`` has a read and a write clock, so the ten memories have twelve clock pins. The check fails when a figure leaves the bounds in ``flow/settings.tcl`` (given in the last column), which the chip may rely on. These bounds are those of release 2.0, and none was raised for release 2.1. The tree does not depend on the period, and the check gives the same figures at 1 GHz and at 800 MHz.
 
+Release 4.0 (run r47, the same figures at all three grades; ``runs/clock_r47.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers (ps)
+     - Memories (ps)
+     - Skew, registers (ps)
+     - Skew with memories (ps)
+     - Bounds: window, skew, skew with memories (ps)
+   * - ``clk``
+     - SS
+     - 308.6 to 357.2
+     - 248.6 to 363.7
+     - 48.6
+     - 115.1
+     - 200 to 373, 52.7, 145
+   * - ``clk``
+     - TT
+     - 221.5 to 256.0
+     - 178.9 to 259.1
+     - 34.4
+     - 80.3
+     - 145 to 265, 50, 100
+   * - ``clk``
+     - FF
+     - 168.5 to 199.1
+     - 138.6 to 199.0
+     - 30.6
+     - 60.5
+     - 112 to 204, 36.0, 78
+   * - ``cfg_clk``
+     - SS, TT, FF
+     - 63.3 to 67.7, 45.8 to 49.5, 35.7 to 38.9
+     - none
+     - 4.4, 3.7, 3.3
+     - 4.4, 3.7, 3.3
+     - 60 to 71, 43 to 52, 33 to 41; 5
+
+Every register and memory clock pin lies within the windows of release 2.0 at each corner, and the register skew is within its bound at each, which closes the miss of release 3.0 at SS. A chip balanced to release 3.0 gives the block the same clock arrival. The memory pins' offsets from the port reference register are given beside those of release 3.0 in the Braniewo BPU design specification (Clock tree of release 4.0): the snapshot register file ``rf_0``, which the resolve paths reach, keeps its offset at SS within 0.3 ps and lies 3.0 ps earlier at FF.
+
 Release 3.0 (run r36, the same figures at both grades):
 
 .. list-table::
@@ -740,7 +842,7 @@ Every output leaves a register. The prediction registers stand at the east edge,
 Power
 -----
 
-Release 3.0 draws 65.57 mW at 1 GHz and 52.72 mW at 800 MHz over the workload's sustained window (run r36), of which the standard cells, their wires and the clock tree draw 9.950 and 7.967 mW, 21.3% less than release 2.2 at each grade. The memories draw 55.62 and 44.76 mW, as in release 2.2. The static drop is 1.90% on ``VDD`` and 1.56% on ``VSS`` at 1 GHz, and 1.53% and 1.25% at 800 MHz (run r37). The figures that follow in this section are those of release 2.1.
+Release 4.0 draws 72.23 mW at 1.1 GHz, 65.78 mW at 1 GHz and 52.89 mW at 800 MHz over the workload's sustained window (runs r46 and r47), of which the standard cells, their wires and the clock tree draw 11.166, 10.154 and 8.131 mW, 2.1% more than release 3.0 at 1 GHz and at 800 MHz. At 1.1 GHz the memories' planned power is 2.75 mW for each ``fakeram_256x64`` and 1.1 mW for each ``fakeregfile_64x64``, and the static drop is 2.09% on ``VDD`` and 1.71% on ``VSS`` (run r46), and 1.91% and 1.56% at 1 GHz and 1.53% and 1.25% at 800 MHz (run r48). Release 3.0 draws 65.57 mW at 1 GHz and 52.72 mW at 800 MHz over the workload's sustained window (run r36), of which the standard cells, their wires and the clock tree draw 9.950 and 7.967 mW, 21.3% less than release 2.2 at each grade. The memories draw 55.62 and 44.76 mW, as in release 2.2. The static drop is 1.90% on ``VDD`` and 1.56% on ``VSS`` at 1 GHz, and 1.53% and 1.25% at 800 MHz (run r37). The figures that follow in this section are those of release 2.1.
 
 The block has one supply, ``VDD`` and ``VSS``, with its supply pins on the M9 straps. M8 and M9 carry power only, signals use M1 to M7, and the chip grid connects to the block at its M9 straps. The block's grid is designed for a static drop within 3% per rail. The memories' planned power scales with the clock: 2.5 mW for each of the eight ``fakeram_256x64`` macros and 1.0 mW for each of the two ``fakeregfile_64x64`` macros at 1 GHz, and 2.0 mW and 0.8 mW at 800 MHz. In the chip the drop of the chip grid adds to the block's, so the chip's share of the budget is set with this 3% in mind. During the reset walk all eight RAMs write in every cycle, whereas a lookup enables one bank per table.
 
@@ -770,7 +872,7 @@ The spare cells column is the sum of sign-off's power of the spare instances. Ne
 Supply connection
 -----------------
 
-On release 3.0 the feed study gives at 1 GHz (``make ir-feeds GRADE=bpu_1000`` on the layout of run r36, 65.6 mW in all): on the signed-off pattern 1.50% on both rails, 1.91% on ``VDD`` after the scaling by 1.27 below; with every fourth strap fed twice 1.67% and 1.66%; with one feed per strap 2.36% and 2.25% (3.00% scaled); with every fourth strap fed once 2.75% and 2.68% (3.49% scaled); with the two end straps alone 5.23% and 5.26%. The worst point is ``u_snapshot.u_rf_1.u_rf`` with two feeds per strap and ``u_snapshot.u_rf_0.u_rf`` with one, so the connection below, two feeds on each fed strap, stands for release 3.0. At 800 MHz (52.7 mW in all) the signed-off pattern reads 1.20% and 1.21% (1.52% scaled), one feed per strap 1.89% on ``VDD`` (2.40% scaled), every fourth strap fed once 2.21% (2.81% scaled) and the two end straps alone 4.21%. The figures that follow in this section are those of release 2.0.
+On release 4.0 the feed study gives at 1.1 GHz (``make ir-feeds GRADE=bpu_1100`` on the final layout with the power of run r46, 72.2 mW in all): on the signed-off pattern 1.64% on both rails, 2.08% on ``VDD`` after the scaling by 1.27 below; with every fourth strap fed twice 1.84% and 1.82% (2.34% scaled); with one feed per strap 2.57% and 2.46% (3.26% scaled); with every fourth strap fed once 3.00% and 2.93% (3.81% scaled); with the two end straps alone 5.77% and 6.11%. The worst point is ``u_snapshot.u_rf_0.u_rf`` with one feed per strap. At 1.1 GHz the chip therefore keeps two feeds on each fed strap, as at 1 GHz. On release 3.0 the feed study gives at 1 GHz (``make ir-feeds GRADE=bpu_1000`` on the layout of run r36, 65.6 mW in all): on the signed-off pattern 1.50% on both rails, 1.91% on ``VDD`` after the scaling by 1.27 below; with every fourth strap fed twice 1.67% and 1.66%; with one feed per strap 2.36% and 2.25% (3.00% scaled); with every fourth strap fed once 2.75% and 2.68% (3.49% scaled); with the two end straps alone 5.23% and 5.26%. The worst point is ``u_snapshot.u_rf_1.u_rf`` with two feeds per strap and ``u_snapshot.u_rf_0.u_rf`` with one, so the connection below, two feeds on each fed strap, stands for release 3.0. At 800 MHz (52.7 mW in all) the signed-off pattern reads 1.20% and 1.21% (1.52% scaled), one feed per strap 1.89% on ``VDD`` (2.40% scaled), every fourth strap fed once 2.21% (2.81% scaled) and the two end straps alone 4.21%. The figures that follow in this section are those of release 2.0.
 
 The supply pins are the vertical M9 straps, 2.0 um wide, each running from y = 2.151 to 118.809 um. Each net has a strap every 10.8 um, and the two nets alternate.
 
@@ -889,7 +991,7 @@ The calibrated study finds sign-off's worst instance and point on both rails at 
 Drop during the reset walk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On release 3.0 at 1 GHz (``make ir-reset-walk-study GRADE=bpu_1000`` on run r36) the workload reads 1.50% on ``VSS``, the walk 1.61% on ``VDD`` (2.04% scaled) and 1.59% on ``VSS``, and the bound on the write energy 1.73% on ``VDD`` (2.20% scaled) and 1.67% on ``VSS``, all within 3%. The cells draw 33.9 mW in the walk. At 800 MHz (``GRADE=bpu``) the walk reads 1.30% on ``VDD`` (1.65% scaled) and 1.28% on ``VSS``, and the bound 1.39% (1.77% scaled) and 1.34%. The walk still takes every clock pin as toggling at its clock's rate, although in release 3.0 the history buffer opens one slot gate a cycle in reset and the read data and queue gates stay closed, so its cells' power is a bound. The figures that follow in this section are those of release 2.0.
+On release 4.0 at 1.1 GHz (``make ir-reset-walk-study GRADE=bpu_1100`` with the power and extraction of run r46) the workload reads 1.64% on both rails (2.08% on ``VDD`` scaled), the walk, with every RAM at twice its planned power of 2.75 mW and the cells at 37.2 mW, 1.76% on ``VDD`` (2.24% scaled) and 1.74% on ``VSS``, and the bound on the write energy, four times the planned power, 1.91% on ``VDD`` (2.43% scaled) and 1.84% on ``VSS``, all within 3%. The worst point is ``u_snapshot.u_rf_1.u_rf``, and at the bound ``u_large_0.u_bank_1.u_sram`` on ``VDD``. On release 3.0 at 1 GHz (``make ir-reset-walk-study GRADE=bpu_1000`` on run r36) the workload reads 1.50% on ``VSS``, the walk 1.61% on ``VDD`` (2.04% scaled) and 1.59% on ``VSS``, and the bound on the write energy 1.73% on ``VDD`` (2.20% scaled) and 1.67% on ``VSS``, all within 3%. The cells draw 33.9 mW in the walk. At 800 MHz (``GRADE=bpu``) the walk reads 1.30% on ``VDD`` (1.65% scaled) and 1.28% on ``VSS``, and the bound 1.39% (1.77% scaled) and 1.34%. The walk still takes every clock pin as toggling at its clock's rate, although in release 3.0 the history buffer opens one slot gate a cycle in reset and the read data and queue gates stay closed, so its cells' power is a bound. The figures that follow in this section are those of release 2.0.
 
 While ``rst_n`` is held, the reset walk writes one row of every RAM in every cycle, for at least 256 cycles and for as long as the reset lasts, so it is a steady state for the static analysis. The memories' Liberty draws 1.345 pJ at each rising and each falling clock edge whatever the access. This gives 2.69 mW for each RAM at 1 GHz and 2.15 mW at 800 MHz, and twice as much for each register file, which has two clock pins, in the walk as in any other cycle. The kit therefore gives no energy for an access, and only the planned power can follow the walk's activity.
 
@@ -1201,6 +1303,8 @@ Hand-off views
 
 ``make views`` writes every view from the routed database of the block alone into ``build/bpu/views``. One session extracts the block and writes the LEF, the netlist and the SPEF, one session for each grade, mode and corner writes a standalone SDC, and one session for each corner writes its timing model. With several corners loaded in one session, a timing model would take the slow corner's clock to output into the fast view. The layout, the netlist, the parasitics and the timing models are the same at both grades, and only the SDC files differ.
 
+The views of release 4.0 (``make views`` and ``make check-views`` on the final layout with the extraction of run r47) add the standalone constraints of the 1.1 GHz grade. The LEF is byte for byte that of release 3.0. The Liberty models keep the 183 pins and the 340 timing arcs at each corner of release 3.0, and their values are those of the new layout, whose registers are clocked from 308.6 to 357.2 ps at SS (release 3.0: 307.6 to 361.7 ps). ``make check-views`` finds the models at most 0.53 ps optimistic on any arc against the routed block at each of the three grades (the setup of ``res_tag[4]`` at the slow corner), and the standalone constraints within 0.01 ps of the sources.
+
 The views of release 3.0 (run r37) keep the outline of 237.6 x 120.96 um and the 185 pins of release 2.2 in the LEF, whose 183 signal pins stand where the pin plan of release 2.2 puts them, and the same pins in the Liberty models, with 340 timing arcs at each corner. Their values are those of the new layout. Its registers are clocked 22 to 34 ps later at SS, so the clock-to-output and the setup and hold arcs at the ports move by up to that much against release 2.2. The models of the two releases were not compared arc by arc. The models carry no power groups, as before, so the block's power is given under Power and in the Braniewo BPU design specification (Power recovery). ``make check-views`` finds the models at most 0.22 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction, and the standalone constraints within 0.00 ps of the source constraints, at both grades.
 
 The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstructions of release 2.1 in the LEF, and the pins and arcs of release 2.1 in the Liberty models. Their values moved by at most 0.76 ps at the slow corner and 0.33 ps at the fast one, the largest on the clock-to-output of ``cfg_rdata``. ``make check-views`` finds the models at most 0.15 ps optimistic on any arc against the routed block and the standalone SDC within 0.00 ps of the source constraints at both grades.
@@ -1219,7 +1323,7 @@ The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstru
      - Abstract of the block for the chip floorplan, pins on M4 and M5, supply pins on M9
    * - Liberty, slow corner
      - ``bpu_slow.lib``
-     - Timing model at SS, written from the standalone SDC of mode ``func`` of the 1 GHz grade without its ``set_driving_cell`` lines, so that no outside driver is counted into the arcs. The arcs do not depend on the period, so the model serves both grades. ``rst_n`` and ``cfg_rst_n`` carry no timing arc
+     - Timing model at SS, written from the standalone SDC of mode ``func`` of the 1 GHz grade without its ``set_driving_cell`` lines, so that no outside driver is counted into the arcs. The arcs do not depend on the period, so the model serves every grade. ``rst_n`` and ``cfg_rst_n`` carry no timing arc
    * - Liberty, fast corner
      - ``bpu_fast.lib``
      - As the slow corner, at FF
@@ -1229,6 +1333,9 @@ The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstru
    * - SPEF
      - ``bpu.spef``
      - Parasitics of the routed block, extracted from the final DEF with the rules, model and via resistance of sign-off. On the layout of run r25 it equals the SPEF of the sign-off run of each grade past its date line, which ``make check-views`` checks
+   * - SDC, 1.1 GHz
+     - ``bpu_1100_func_slow.sdc``, ``bpu_1100_func_fast.sdc``, ``bpu_1100_shift_slow.sdc``, ``bpu_1100_shift_fast.sdc``
+     - As the 1 GHz files, with ``clk`` at 0.909 ns in mode ``func`` and the budgets of that grade
    * - SDC, 1 GHz
      - ``bpu_1000_func_slow.sdc``, ``bpu_1000_func_fast.sdc``, ``bpu_1000_shift_slow.sdc``, ``bpu_1000_shift_fast.sdc``
      - Standalone constraints for a plain timer: clocks, uncertainty, numeric port delays as the block was closed, drivers and loads, case analysis, the exceptions with their reasons, and the derates
@@ -1294,12 +1401,14 @@ The memories have typical-only timing views, and their power is the specificatio
 Open items
 ----------
 
-* The register skew at SS is 54.1 ps against the 52.7 ps of release 1.2 (66.0 ps in release 2.2). The early end of release 2.2 is gone, and the spread now comes from the branches behind the small tables' two gates (Braniewo BPU design review, Release 3.0, Y7). The item stands in the pending list. Every register and memory clock pin lies within the windows of release 2.0 at SS, TT and FF, and the skew at FF (35.7 ps) and TT (41.3 ps) is within its bounds.
-* Every skew figure holds a gap of about 20 ps at SS between the early and the late arrival at a single register clock pin, from the capacitance ranges of the cell libraries (Clock insertion delay and skew). The bound of 52.7 ps at SS was taken from a figure of the same check and holds the gap too.
-* At 1 GHz the worst setup (+31.9 ps) and hold (+13.9 ps) lie on the read address of ``u_snapshot.u_rf_0.u_rf`` from ``res_tag``. The memory's timing view is typical-only, so both are estimates. At 1 GHz the branch unit must deliver a resolve by 544 ps after the clock edge (Port timing).
+* At 1.1 GHz every stage keeps at least +20 ps of setup at SS (least +27.9 ps), which is less than a metal-only change of the size of release 2.2 takes, so such a change may move parts out of the 1.1 GHz bin until the next base layers (Release 4.0 and its speed bins). The input budgets at SS move by a few ps with any change of the layout, since about 1,000 registers lie within 0.5 ps of the mean clock arrival that sets them.
+* At all three grades the worst setup and the worst hold lie on the read enable and address of ``u_snapshot.u_rf_0.u_rf`` from the resolve pins (+27.9 ps of setup at 1.1 GHz, +9.0 ps of hold at FF). The memory's timing view is typical-only, so both are estimates. The branch unit must deliver a resolve by 494.5 ps after the clock edge at 1.1 GHz and by 544 ps at 1 GHz (Port timing).
+* Every skew figure holds a gap of about 22 ps at SS between the early and the late arrival at a single register clock pin, from the capacitance ranges of the cell libraries (Clock insertion delay and skew). The bound of 52.7 ps at SS was taken from a figure of the same check and holds the gap too.
 * The gate on the update queue leaves the fields of free queue slots as they were, so the address at a disabled large-table bank differs from release 2.2 in cycles without an access. No read or write sees it, and the bench agrees, but the equivalence checker proves the block equal to release 2.2 only with that gate held open.
-* The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. The feed and reset-walk studies were run again on release 3.0 (Supply connection, Drop during the reset walk), with the feed study's ``VDD`` figures scaled as before.
+* The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. The feed and reset-walk studies were run again on release 4.0 at 1.1 GHz (Supply connection, Drop during the reset walk), with the feed study's ``VDD`` figures scaled as before, and not at its two slower grades, whose power is lower.
 * The drop during the reset walk rests on a reading of the planned power as one lookup a cycle and on a bound for the write energy, since the memory views give neither.
 * The scan shift check is a zero-delay simulation, and no capture cycle is timed.
+
+Release 3.0 left the register skew at SS open (54.1 ps against 52.7 ps), and release 4.0 closed it with trims of the clock tree's tails, the last of them on the extracted block (48.6 ps).
 
 Release 2.2 left these open, and release 3.0 closed them: the early end of the tree, the reach of ``u_regs.threshold[0]`` and of the prediction output registers from their doubled clusters (8 doubled clusters now stand at the interface groups, every register within 20.0 um of one of its group), the spare kinds used by the change of 2.2 (the provision of 2.1 is placed again whole), and the two-step proof of the changed RTL (the final netlist of 3.0 is proved against its own RTL by sign-off's equivalence checks).

@@ -495,6 +495,8 @@ SLVT may take at most 32% of the cells, and LVT and RVT are free. Synthesis and 
 
 The 20 ps margin covers the difference between the flow's extraction and sign-off's. A cell with less than 20 ps of hold slack at its outputs keeps its flavour, because a faster cell also shortens the hold paths through it. Without this guard the stage took the hold buffers on the paths from the resolve pins to LVT, and the flow's hold slack fell from +12.1 to +2.6 ps. The clock tree stays RVT, and an LVT tree was not needed. The flavours of a cell share its footprint and pins, so no cell moves, and the layout reads the LVT and SLVT flip-flop libraries for the stage. The stage lists every cell that it changes, with the leakage added at TT estimated from the Liberty values.
 
+Release 4.0 changes the stage in three ways (Speed grade at 1.1 GHz). Its margin is 30 ps, the floor of the 1.1 GHz grade and about 10 ps for the extraction. A first step takes the hold buffers on the worst path of every endpoint under the margin to SLVT, whatever their hold slack, and the ECO stage then gives back the hold with whole buffers. Registers have a hold guard of 10 ps, since a flip-flop's flavour moves only its clock to output.
+
 .. list-table::
    :header-rows: 1
 
@@ -1251,6 +1253,338 @@ Stage reserve
 
 Each row of the stage report at 1 GHz keeps at least the smaller of +60 ps and its release 2.2 slack less 8 ps, and never less than +20 ps, so that a metal-only change on release 3.0 finds reserve in every stage and not only at the block's worst path. The repairs after the tree and on the global routes aim for +60 ps of setup, the largest floor. On the final layout every row lies at or above its floor, and all but the lookup input registers (+277.3 ps) at or above their release 2.2 slack: the resolve side at +31.9 to +46.6 ps, the trainer at +83.3 ps, cycle 5 at +91.9 ps and the adder tree at +65.4 ps (``runs/stages_r36.txt``).
 
+Speed grade at 1.1 GHz (release 4.0)
+------------------------------------
+
+Release 4.0 adds a third speed grade. The block is built once, to the constraints of 0.909 ns, and the same layout is signed off three times: as level ``bpu_1100`` with ``clk`` at 0.909 ns, as ``bpu_1000`` at 1.0 ns and as ``bpu`` at 1.25 ns. The corners, derates, uncertainty, function, ID (0x42505503), six-cycle latency, outline, pins, LEF abstract and testbench are those of release 3.0.1. The budgets keep their shares of the period (Speed grades, Budgets): at 0.909 ns the lookup input delay is 363.6 ps, the resolve input delay 494.5 ps, the prediction output delay 450.9 ps and the scan ports of ``clk`` 363.6 ps, and the crossings and resets are bounded by 909 ps. The memories' planned power scales to 2.75 mW for each 256x64 RAM and 1.1 mW for each 64x64 register file. The RTL, the reference model and the testbench are those of release 3.0.1.
+
+Floors
+~~~~~~
+
+At 1.1 GHz every row of the stage report keeps at least +20 ps of setup at SS. At 1 GHz the floors of release 3.0 hold (Stage reserve), and at 800 MHz no floor applies. The stage report fails a row below its floor at either grade, and it was seen to fail at 1.1 GHz on the layout of release 3.0 (run r39) and on the final layout with the floor raised to +70 ps (``make test-report-stages GRADE=bpu_1100``). A floor of +20 ps is less than a metal-only change of the size of release 2.2 takes (32 ps from the cycle-5 flag path and 49 ps from the CONTROL load path), so such a change on release 4.0 may move parts out of the 1.1 GHz bin until the next base layers.
+
+The gap
+~~~~~~~
+
+The final layout of release 3.0 (DEF SHA-256 e1d4c69d...) timed at 0.909 ns with sign-off's extraction gave -25.6 ps of setup at SS, with 22 of 28,591 endpoints failing, and +13.9 ps of hold at FF (run r39). An internal path loses 91 ps against 1 GHz, and a path from the resolve pins 41.5 ps. Twelve rows lay under the floor:
+
+.. list-table:: Rows under +20 ps at 0.909 ns on the layout of release 3.0, run r39
+   :header-rows: 1
+
+   * - Row
+     - Slack at SS
+     - Worst path
+   * - Cycle 4, the rest of the adder tree
+     - -25.6 ps
+     - ``u_sum.partial[12]`` to ``u_sum.sum[11]``
+   * - Other paths (event counter carry)
+     - -12.3 ps
+     - ``u_regs.counter[3].count[3]`` to ``count[31]``
+   * - Resolve pins to the snapshot read address
+     - -9.6 ps (estimate)
+     - ``res_tag[3]`` to ``u_snapshot.u_rf_0.u_rf/raddr_in[3]``
+   * - Trainer, record and history window read
+     - -7.7 ps
+     - ``u_record.retire_pointer[2]`` to ``u_trainer.history_0[31]``
+   * - Resolve pins to the record read, and the recency stack's restore
+     - -3.3 ps
+     - ``res_tag[0]`` to ``u_record.restore_fields[0]``
+   * - Cycle 5 and the R + 1 reload
+     - +0.9 ps
+     - ``u_record.restore_fields[3]`` to ``u_history.path[16]``
+   * - Squash of the lookups in flight
+     - +5.1 ps
+     - ``res_tag[1]`` to ``u_lookup.live_3``
+   * - Cycle 3, the transfer function and first adder levels
+     - +7.4 ps
+     - ``small_table[14].u_small.weight[5]`` to ``u_sum.partial[47]``
+
+Cycle 1 had +46.0 ps and cycle 2 +88.6 ps. The plan's figures, derived from run r36 by arithmetic, agree with these row by row (``runs/stages_r39.txt``).
+
+Measures
+~~~~~~~~
+
+The measures were taken in the order of the plan, each on a whole layout timed with sign-off's extraction, and each trial is recorded in ``runs/r39.rst``.
+
+.. list-table:: Setup at SS at 0.909 ns of each row of the stage report (ps), sign-off's extraction
+   :header-rows: 1
+
+   * - Row
+     - Layout of 3.0 (r39)
+     - Built to 0.909 ns (r40)
+     - Flavour margin 30 ps (r41)
+     - Hold chains in SLVT (r42)
+     - Final (r45, r47)
+   * - risk: recency stack and its restore
+     - -3.3
+     - +23.5
+     - +32.4
+     - +33.0
+     - +29.3
+   * - risk: tables into the adder tree
+     - -25.6
+     - +37.4
+     - +37.4
+     - +37.4
+     - +30.6
+   * - risk: bank select in the RAM read cycle
+     - +261.5
+     - +217.1
+     - +217.1
+     - +217.1
+     - +209.8
+   * - cycle 0: lookup input registers
+     - +222.7
+     - +201.3
+     - +201.3
+     - +201.8
+     - +207.0
+   * - cycle 1: hash, recency stack, RAM inputs, indices
+     - +46.0
+     - +86.9
+     - +86.9
+     - +86.9
+     - +90.0
+   * - cycle 2: RAM read, column and bank select, snapshot write
+     - +88.6
+     - +120.2
+     - +120.2
+     - +120.2
+     - +112.8
+   * - cycle 3: transfer function, first adder levels
+     - +7.4
+     - +49.2
+     - +49.2
+     - +49.3
+     - +73.7
+   * - cycle 4: rest of the adder tree
+     - -25.6
+     - +37.4
+     - +37.4
+     - +37.4
+     - +30.6
+   * - cycle 5: threshold, prediction registers, history push
+     - +0.9
+     - +30.0
+     - +39.9
+     - +39.9
+     - +43.6
+   * - prediction outputs
+     - +176.7
+     - +167.9
+     - +167.9
+     - +167.3
+     - +160.6
+   * - squash of lookups in flight (live bits)
+     - +5.1
+     - +22.2
+     - +30.5
+     - +31.0
+     - +28.3
+   * - snapshot read from res_tag
+     - -9.6
+     - +15.9
+     - +15.9
+     - +35.5
+     - +29.9
+   * - repair cycle R: resolve pins to the record read
+     - -3.3
+     - +23.5
+     - +32.4
+     - +33.0
+     - +29.3
+   * - repair cycle R: resolve pins to the snapshot read address
+     - -9.6
+     - +8.5
+     - +8.5
+     - +35.5
+     - +27.9
+   * - repair cycle R+1: record read to history, stack and counters
+     - +0.9
+     - +30.0
+     - +39.9
+     - +39.9
+     - +43.6
+   * - repair cycle R+1: snapshot read data to the recency stack
+     - +514.9
+     - +486.3
+     - +486.3
+     - +486.6
+     - +487.8
+   * - trainer: record and history window read
+     - -7.7
+     - +29.7
+     - +42.6
+     - +42.6
+     - +40.7
+   * - register port, cfg_clk to clk
+     - +209.6
+     - +220.1
+     - +220.1
+     - +220.2
+     - +231.3
+   * - register port, clk to cfg_clk
+     - +735.3
+     - +713.4
+     - +713.4
+     - +713.4
+     - +713.5
+   * - scan chains (scan inputs)
+     - +238.2
+     - +240.3
+     - +240.3
+     - +240.9
+     - +232.1
+   * - CONTROL.PREDICT_DISABLE to prediction and history
+     - +232.0
+     - +366.7
+     - +366.7
+     - +366.5
+     - +368.9
+   * - other paths
+     - -12.3
+     - +8.5
+     - +8.5
+     - +33.5
+     - +27.9
+
+Built to 0.909 ns (run r40). Synthesis, the repairs after placement, after the tree and on the global routes, and the flavour stage aim at the shorter period. This alone closed the lookup pipeline and the trainer: cycle 4 rose from -25.6 to +37.4 ps, cycle 3 from +7.4 to +49.2 ps and the trainer from -7.7 to +29.7 ps. Its cost was 254 logic cells in SLVT (0.46%) and a hold at FF of +5.8 ps, against +13.9 ps.
+
+Flavour margin (run r41). The flavour stage's margin rose from 20 to 30 ps, the floor and about 10 ps for the difference between the flow's extraction and sign-off's. Cycle 5 gained 9.9 ps, the trainer 12.9 ps, the record read 8.9 ps and the squash 8.3 ps, for 185 more cells in SLVT (0.80% in all) and 1.7 ps of hold.
+
+Hold chains in SLVT (run r42). The snapshot read stayed at +8.5 ps, because the hold buffers on its path were guarded from a flavour change (see The snapshot register file). The flavour stage now takes those buffers to SLVT first, and the ECO stage restores the hold with whole buffers: the snapshot read address rose to +35.5 ps and every row to at least +31.0 ps, for 56 buffers in SLVT (0.92% in all) and a hold of +3.1 ps at FF. At 1.0 ns this layout met every floor of release 3.0 and drew 10.107 mW of standard-cell power, 1.6% more than release 3.0.
+
+Clock tree and register guard (runs r43 to r45). The tree's trims (Clock tree of release 4.0) moved the input budgets at SS by a few ps and left the squash at +19.8 ps (run r44). Its capture flip-flops, held in RVT by the flavour stage's hold guard, now go to LVT, and the final layout keeps every row at +27.9 ps or more, with a hold of +9.0 ps at FF and 0.53% of its cells in SLVT (302 cells, by the SLVT check on the final netlist).
+
+The placement of the adder tree's last levels, the trainer's window read and the resolve side by their data flow, the split of the ``res_tag`` fanout by destination and a stage boundary moved inside the lookup pipeline were held in reserve and not used, since every row met its floor without them. No register's clock was moved for useful skew, and the RTL is that of release 3.0.1.
+
+The snapshot register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resolve pins reach the read enable and address of ``u_snapshot.u_rf_0`` in cycle R, with a minimum input delay of 0 and the register file's hold time of 50 ps, so every bit carries a chain of hold buffers. On the layout built to 0.909 ns (run r40) the read enable and address bit 0 set the setup (+8.5 and +15.9 ps at SS, with +16.9 ps of hold at FF) and address bits 3 to 5 set the hold (+5.8 to +8.9 ps at FF, with about +60 ps of setup). A later clock on the register file would have moved every bit at once. The read enable's path was an input buffer, two inverters and eight ``BUFx2`` hold buffers in RVT of 28 ps each at SS, 230 ps of its 292 ps. A ``BUFx2`` takes 26.6 ps at SS and 11.8 ps at FF in RVT, 19.9 and 10.0 ps in LVT and 16.3 and 9.0 ps in SLVT (Liberty, a chain of three with a 0.6 fF load), so a hold chain in SLVT keeps 0.55 ps of hold at FF for each ps of setup at SS, against 0.44 in RVT. The flavour stage therefore takes the hold buffers on the failing paths to SLVT, and the ECO stage adds whole buffers where the hold then falls under its margin of 5 ps. The hold-bound bits keep their RVT chains and their setup room. The register file's tap stays where the tree stage sets it, within its window. Every figure through the register file rests on its typical-only timing view and is an estimate.
+
+Flavour mix
+~~~~~~~~~~~
+
+The final netlist holds 302 SLVT cells (0.53%), against at most 32%: 41 hold buffers and 261 logic cells on the worst paths of endpoints under the flavour stage's margin, and none in the clock tree, which stays RVT. Three launch or capture flip-flops are LVT. The leakage of the standard cells is 0.021 mW at TT, against 0.017 mW in release 3.0 (``make report-power``).
+
+Clock tree of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage of release 3.0 on the layout built to 0.909 ns gave a register skew of 59.6 ps at SS, 43.9 ps at TT and 37.8 ps at FF (run r40). The tree builder balances the branches behind gates coarsely: the outputs of the small tables' gates alone spread by 18 ps, the earliest registers were rows of small tables behind a row gate on a leaf that drives row gates, and the latest were history slots behind gates on leaves that drive only gates. Two steps now trim the tree's tails by size, without moving a cell or changing the tree's form.
+
+* In the tree stage, after the gates are sized, every tree buffer and clock gate below the first trunk level whose registers fall outside a window holding all but 5% of the registers at each end (late arrival at SS, early at FF, the FF error weighted 1.5, the ratio of the bounds) is sized level by level, with the buffers of the tree stage from ``BUFx2`` to ``BUFx24`` and the gates ``ICGx1`` to ``ICGx4``, at most two sizes down. On the layout built to 0.909 ns it resized 192 cells, and the skew fell to 55.4, 36.6 and 30.7 ps (run r43).
+* The tree stage judges its sizes on estimated wires, and those put the long trunk stages at levels 2 to 4 3 to 5.5 ps too slow each, so that whole branches read up to about 13 ps off against extraction. The ECO stage therefore trims the tails again on the extracted wires, with the derates off as the clock insertion check reads them: the tree buffers and gates from level 3 down that have no memory clock pin below them are sized within two steps, and a size is kept where it brings the registers of its driver's net at least 0.5 ps nearer a window 4 ps inside each end at SS and moves no memory clock pin by more than 1 ps. The ECO's repair and incremental route then follow. On the final layout it resized 18 cells, among them the level-4 drivers of the earliest leaves and nine history and record gates from ``ICGx1`` to ``ICGx2``.
+
+On the final layout (run r47) the register skew is 48.6 ps at SS, 34.4 ps at TT and 30.6 ps at FF, within the bounds of 52.7, 50 and 36.0 ps, and every register and memory clock pin lies within the windows of release 2.0. The registers are clocked from 308.6 to 357.2 ps at SS (release 3.0: 307.6 to 361.7 ps). The late arrivals alone spread by 32.8 ps at SS and the early ones by 31.2 ps (``make report-clock-gap``), under the aim of 35 ps, and the skew at FF is 30.6 ps. The median gap between early and late arrival at one pin is 22.3 ps at SS, as in release 3.0. Two other trims were built and dropped (``runs/r39.rst``): larger trunk buffers lowered insertion by 13 ps but made a late group and a ``cfg_clk`` skew of 5.9 ps, and a trim that counted the load on each cell's driver moved the snapshot register file's tap and failed hold.
+
+The memories keep their own taps, set in the tree stage before hold repair, and the ECO's trim leaves the cells above them alone. Each memory clock pin's offset from the port reference register (SS: the memory's early arrival less the register's late one; FF: the memory's late arrival less the register's early one):
+
+.. list-table:: Memory clock offsets (ps), release 4.0 (run r47) and release 3.0 (run r36)
+   :header-rows: 1
+
+   * - Memory clock pin
+     - SS, 4.0
+     - SS, 3.0
+     - FF, 4.0
+     - FF, 3.0
+   * - ``u_large_0.u_bank_0``
+     - +1.6
+     - -6.8
+     - +19.8
+     - +17.3
+   * - ``u_large_0.u_bank_1``
+     - -5.4
+     - -6.0
+     - +18.8
+     - +18.0
+   * - ``u_large_1.u_bank_0``
+     - -96.4
+     - -87.8
+     - -33.7
+     - -30.3
+   * - ``u_large_1.u_bank_1``
+     - -98.7
+     - -92.5
+     - -34.9
+     - -33.1
+   * - ``u_large_2.u_bank_0``
+     - -12.1
+     - -14.2
+     - +13.5
+     - +9.1
+   * - ``u_large_2.u_bank_1``
+     - -16.4
+     - -15.2
+     - +5.6
+     - +13.3
+   * - ``u_large_3.u_bank_0``
+     - -84.4
+     - -87.1
+     - -29.3
+     - -32.6
+   * - ``u_large_3.u_bank_1``
+     - -31.0
+     - -18.5
+     - -1.3
+     - +4.5
+   * - ``u_snapshot.u_rf_0``, read and write clock
+     - +2.4, +3.0
+     - +2.6, +3.3
+     - +20.1, +20.7
+     - +23.1, +23.7
+   * - ``u_snapshot.u_rf_1``, read and write clock
+     - -67.4, -66.8
+     - -55.0, -54.3
+     - -18.7, -18.1
+     - -13.2, -12.7
+
+The snapshot register file ``rf_0``, whose pins carry the paths from the resolve pins, stays within 0.3 ps of its offset of release 3.0 at SS and is 3.0 ps earlier at FF, which gives its hold-bound address bits 3 ps more hold.
+
+Sign-off of three grades
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Mode ``func`` on the final layout (level ``bpu_1100`` run r46, the others run r47; run r48 repeated them)
+   :header-rows: 1
+
+   * - Figure
+     - ``bpu_1100``, 0.909 ns
+     - ``bpu_1000``, 1.0 ns
+     - ``bpu``, 1.25 ns
+   * - Setup at SS
+     - +27.9 ps (``res_valid`` to ``u_snapshot.u_rf_0.u_rf/ren_in``)
+     - +69.4 ps (the same path)
+     - +183.4 ps
+   * - Setup at TT and FF
+     - +123.1 and +172.2 ps
+     - +164.6 and +213.7 ps
+     - +278.6 and +327.7 ps
+   * - Hold at FF, TT and SS
+     - +9.0, +24.2 and +35.1 ps
+     - +9.0, +24.2 and +35.1 ps
+     - +9.0, +24.2 and +35.1 ps
+   * - Least row of the stage report at SS, and its floor
+     - +27.9 ps, floor +20.0 ps
+     - +69.4 ps, floor +20.0 ps
+     - no floor
+
+Mode ``shift`` gives +5.52 ns of setup at SS and the hold slacks of mode ``func``. At 1 GHz every row lies above the floor of release 3.0 and above its slack in release 3.0, the lookup input registers aside (+261.6 against +277.3 ps); the resolve side stands at +69.4 to +71.4 ps, cycle 4 at +121.6 ps and the trainer at +131.7 ps (``runs/stages_r47.txt``). The worst hold lies on ``res_tag[3]`` to ``u_snapshot.u_rf_0.u_rf/raddr_in[3]``, 4.9 ps less than in release 3.0.
+
+Power
+~~~~~
+
+Over the workload's sustained window the block draws 72.23 mW at 1.1 GHz, 65.78 mW at 1 GHz and 52.89 mW at 800 MHz, of which the standard cells with their wires and the clock tree draw 11.166, 10.154 and 8.131 mW (``make report-power``, ``runs/power_40_*.txt``). At 1 GHz and 800 MHz that is 2.1% above release 3.0 (9.950 and 7.967 mW), within the 5% that the grade allows. The clock network and the registers draw what they drew in release 3.0 (2.858 against 2.909 mW and 2.915 against 2.916 mW at 1 GHz), since the clock gates of release 3.0 stay. The rise lies in the combinational cells (4.120 against 3.869 mW): the repair buffers of the shorter period (1.586 against 1.425 mW), the hold buffers (0.262 against 0.208 mW) and the repair gates (0.073 against 0.040 mW). The leakage is 0.021 mW at TT, with 302 SLVT cells. The memories draw 61.06 mW at 1.1 GHz with their planned power of 2.75 and 1.1 mW.
+
+Supply
+~~~~~~
+
+The sign-off drop analysis at the planned power of 1.1 GHz gives 2.09% on ``VDD`` and 1.71% on ``VSS`` (run r46), within 3% per rail, with the feed points and grid of release 3.0. At 1 GHz it reads 1.91% and 1.56%, and at 800 MHz 1.53% and 1.25% (run r48). The feed study at 1.1 GHz (``make ir-feeds GRADE=bpu_1100``, 72.2 mW in all) reads 1.64% on both rails on the signed-off pattern (2.08% on ``VDD`` scaled by 1.27), 1.84% and 1.82% with every fourth strap fed twice (2.34% scaled), 2.57% and 2.46% with one feed per strap (3.26% scaled) and 5.77% and 6.11% with the two end straps alone. At 1.1 GHz the chip therefore keeps two feeds on each fed strap, as at 1 GHz. The reset-walk study at 1.1 GHz (``make ir-reset-walk-study GRADE=bpu_1100``) reads 1.64% on ``VDD`` for the workload (2.08% scaled), 1.76% for the walk with every RAM at twice its planned power (2.24% scaled) and 1.91% at the write bound of four times (2.43% scaled), the worst point at ``u_snapshot.u_rf_1.u_rf`` and, at the bound, at ``u_large_0.u_bank_1.u_sram``.
+
+Spare cells
+~~~~~~~~~~~
+
+The provision of release 3.0 is placed again by the same rules after global placement. On the new placement the rules give 68 clusters and 1,460 spare cells (release 3.0: 67 and 1,465), 7 of the clusters doubled at the interface groups (3 lookup, 2 prediction, 1 register port, 1 CONTROL and ID; release 3.0 had 4 lookup clusters). ``make check-spares`` passes on the final layout: every interface register lies within 17.6 um of a doubled cluster of its group (``u_sum.prd_valid``), within the reach of 25 um.
+
 RTL freeze
 ----------
 
@@ -1269,3 +1603,5 @@ Release 2.2 changed the function again after freeze, as a metal-only change on t
 Release 3.0 takes the change of release 2.2 into the RTL, the model and the testbench, and builds the base layers again. Its RTL changes after freeze each name their reason: the clock gates of the power recovery, from the rows of the power breakdown of release 2.2 (see Power recovery), and the test-mode bypass of the reset synchronizers, whose two terms are kept apart because sign-off's crossings check found ``rst_n`` reaching 10,280 pins through a consensus term that synthesis had formed.
 
 Release 3.0.1 changes no synthesized RTL, so the netlist and the layout are those of release 3.0. It adds a simulation-only model of the synchronizer wrapper, ``models/bpu_sync_settle.v``, which the testbench's register-port runs use in place of ``rtl/bpu_sync.v`` and synthesis never reads. Sign-off's rules allow no system task in the RTL, so the model is a file of its own rather than a part of the wrapper. With ``+sync_settle=SEED``, a first stage whose input changed within 5 ps before a clock edge keeps its old value on about half such edges, so the new value reaches the output one cycle later, as a metastable first stage can. The reason for the change is that the register port had never been run with a ``cfg_clk`` edge near a ``clk`` edge nor with a synchronizer that settles a cycle late.
+
+Release 4.0 changes no RTL. It builds the RTL of release 3.0.1 to the constraints of 0.909 ns, with the floorplan, pins, outline and clock insertion windows of release 3.0, and its layout is signed off at three grades. No stage boundary moved, since every row of the stage report met its floor with the cells, flavours and tree of the layout.

@@ -53,6 +53,16 @@ r35    529bb1b   trials, sign-off     +27.8     0           +6.8       0        
 r36    7e6353a   sign-off (recorded)  +31.9     0           +13.9      0         0      15,642      58%
 r37    20722e0   release sign-off     +31.9     0           +13.9      0         0      15,642      58%
 r38    bb58ba8   release sign-off     +31.9     0           +13.9      0         0      15,642      58%
+r39    39ab352   sign-off at 0.909    -25.6     -132        +13.9      0         0      15,642      58%
+r40    39ab352   trial, sign-off      +8.5      0           +5.8       0         0      15,811      58%
+r41    d01c242   trial, sign-off      +8.5      0           +4.1       0         0      -           -
+r42    d01c242   trial, sign-off      +31.0     0           +3.1       0         0      15,852      58%
+r43    a03f282   trials, sign-off     +21.7     0           +9.4       0         0      15,850      58%
+r44    785c083   trial, sign-off      +19.8     0           +8.3       0         0      -           -
+r45    2f0bcb0   trial, sign-off      +27.9     0           +9.0       0         0      15,857      58%
+r46    10a94b6   release sign-off     +27.9     0           +9.0       0         0      15,857      58%
+r47    10a94b6   sign-off (recorded)  +27.9     0           +9.0       0         0      15,857      58%
+r48    f217350   release sign-off     +27.9     0           +9.0       0         0      15,857      58%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -104,7 +114,15 @@ sign-off of the final layout at both grades with the project's checks, and r37 t
 a clean checkout. Their record is ``r35.rst``, with the power breakdown of the final layout in
 ``power_30_bpu_1000.txt`` and ``power_30_bpu.txt``, the stage report with its floors in ``stages_r36.txt``, the clock
 insertion with the memory offsets in ``clock_r36.txt`` and the release verdicts in ``signoff_r37.txt``.
-``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 3.0.
+Runs r39 to r48 are release 4.0, the 1.1 GHz grade. Their WNS, TNS and hold are sign-off's at 0.909 ns. r39 timed
+the final layout of release 3.0 at 0.909 ns, r40 to r45 are the trial layouts of the grade (r41 had the flavour margin of
+d01c242 without its first step, r43 gives trial a1 with the flavour stage of r42, and r45 is the final layout), r46
+the first release run of commit 10a94b6, whose level ``bpu_1100`` failed only sign-off's record check, r47 the
+recorded runs of the checks that give the record's figures at the three levels on that layout, and r48 the release
+run of commit f217350 on a clean checkout. Their records are ``r39.rst`` and ``r48.rst``, with the stage report of the
+gap in ``stages_r39.txt``, that of the final layout in ``stages_r47.txt``, the clock insertion in ``clock_r47.txt``,
+the power breakdowns in ``power_40_bpu_1100.txt``, ``power_40_bpu_1000.txt`` and ``power_40_bpu.txt``, and the
+release verdicts in ``signoff_r48.txt``. ``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 4.0.
 
 Run r38 is release 3.0.1, the release run of commit bb58ba8 on a clean checkout. The netlist and layout are those of release 3.0 (the same final DEF), and the release changes the testbench and its models. Its record is ``r38.rst``, with the release verdicts in ``signoff_r38.txt`` and the clock gap report of the layout of r36 in ``clock_gap_r36.txt``.
 
@@ -123,7 +141,7 @@ M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``sig
 ``bpu_layout.png`` shows the final block at 0.5 um a pixel, drawn by ``make runs/bpu_layout.png`` from the final
 DEF.
 
-``signoff.csv`` holds the main figures as the sign-off command recorded them, written by ``make signoff
-SIGNOFF_FLAGS=--record``: those of ``bpu_1000`` and ``bpu`` from r36 (release 3.0, r29 before), and those of ``bpu_1000-eco`` and
+``signoff.csv`` holds the main figures as the sign-off command recorded them, written by ``signoff run --record``:
+those of ``bpu_1100``, ``bpu_1000`` and ``bpu`` from r47 (release 4.0; r36 and r29 before), and those of ``bpu_1000-eco`` and
 ``bpu-eco``, the configurations of release 2.2, from r32 and r33 (``bpu-eco`` held release 1.1's from r16
 before). Later whole runs are held to them within 2%.
