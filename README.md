@@ -32,7 +32,7 @@ Figures of the layout come from the final layout of release 4.0 (final DEF SHA-2
 | DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | the same | clean | r48 |
 | Coverage, mutants, faults | 90% lines and branches; 26 of 30, 14 of 20; each fault caught | 100% lines, 98.3% branches; 30 of 30 and 20 of 20 in control; 18 of 18 faults | the same | the same | 100%, 98.3%; 30 of 30, 20 of 20; 18 of 18 | r48 |
 | Timing models | agree with the signed-off block | at most 0.53 ps optimistic on any arc at SS and FF, standalone SDC within 0.01 ps, at each grade | | | at most 0.22 ps | `make check-views` |
-| CI | about 20 minutes | 28 passed, 0 failed in 15 min 56 s on a clean clone of commit 10a94b6 with an empty HOME and 4 threads, beside the release run; the lock, design and bench run at every level, coverage and mutants at 1.1 GHz, and the early sign-off at every level | | | 21 min 48 s | `.ci/run` trials |
+| CI | about 20 minutes | 28 passed, 0 failed in 17 min 38 s on a clean clone of commit f772e4c with an empty HOME and 4 threads, beside the release run's last checks (15 min 56 s on 10a94b6); the lock, design and bench run at every level, coverage and mutants at 1.1 GHz, and the early sign-off at every level | | | 21 min 48 s | `.ci/run` trials |
 
 ## Building and sign-off
 
