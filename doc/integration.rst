@@ -1,9 +1,9 @@
 Braniewo BPU integration notes
 ==============================
 
-The Braniewo BPU is the conditional branch direction predictor of one core, a flat ASAP7 block with top module ``bpu``. One layout is signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz, level ``bpu_1000``) and at 1.25 ns (800 MHz, level ``bpu``). It takes lookups from the fetch unit and resolves from the branch unit on its west edge, and gives its predictions to the fetch target queue on its east edge. A register port on its own clock and the test pins enter from the north. The outline is 2:1 with the long side from west to east. Port behaviour is given in the Braniewo BPU interface and is not repeated here.
+The Braniewo BPU is the conditional branch direction predictor of one core, a flat ASAP7 block with top module ``bpu``. One layout is signed off at three speed grades, ``clk`` at 0.909 ns (1.1 GHz, level ``bpu_1100``), at 1.0 ns (1 GHz, level ``bpu_1000``) and at 1.25 ns (800 MHz, level ``bpu``). It takes lookups from the fetch unit and resolves from the branch unit on its west edge, and gives its predictions to the fetch target queue on its east edge. A register port on its own clock and the test pins enter from the north. The outline is 2:1 with the long side from west to east. Port behaviour is given in the Braniewo BPU interface and is not repeated here.
 
-These notes describe release 3.0, a respin of the base layers that carries the function of release 2.2 and draws less power (Release 3.0 and its masks). Its figures come from run r36, the sign-off of the final layout at both grades, and run r37, its release run from a clean checkout, unless a figure names another run. Sections that give a figure of an earlier release say so, and such a figure was not measured again on release 3.0.
+These notes describe release 4.0.1, which hands the layout of release 4.0 (commit f217350, final DEF SHA-256 04b2a552...) to chip integration and test, with the test mode ``capture`` added to its constraints and views (Release 4.0.1). Its figures come from run r47, the recorded sign-off of the final layout at the three grades, and run r48, the release run of commit f217350 from a clean checkout, unless a figure names another run. Sections that give a figure of an earlier release say so, and such a figure was not measured again on release 4.0.
 
 Releases
 --------
@@ -51,13 +51,24 @@ Releases
      - f217350
      - r48
      - The 1.1 GHz speed grade: one new layout, built to 0.909 ns, signed off at 1.1 GHz, 1 GHz and 800 MHz with the function, outline and pins of 3.0
+   * - 4.0.1
+     - The release commit of 4.0.1
+     - The release run of 4.0.1
+     - Hand-off of the layout of 4.0 with the test mode ``capture`` timed and handed off
 
 Each release builds from its own commit with ``make signoff`` in a clean clone.
+
+Release 4.0.1
+-------------
+
+Release 4.0.1 changes no synthesized RTL, and its netlist, layout, LEF abstract and timing models are those of release 4.0, so a chip of 4.0.1 is a chip of 4.0. It adds the test mode ``capture`` to the constraints of every grade, with ``scan_en`` timed against its budget, and hands off its standalone constraints with the views (Modes and scan, Hand-off views).
+
+CAPTURE FIGURES: the result of mode ``capture`` at the three grades, and whether any mask changes, from the release run of 4.0.1.
 
 Release 4.0 and its speed bins
 ------------------------------
 
-Release 4.0 has the function of release 3.0 cycle for cycle at every pin, and ID stays 0x42505503, since the grade is a test result and not a function. The block is built again by the whole flow to ``clk`` at 0.909 ns, so every mask changes, front-end layers included. The outline, the 185 pins of the LEF abstract and their places, and the clock insertion windows are those of release 3.0, and the LEF abstract is byte for byte that of release 3.0, so a chip takes the new views without a change of floorplan. One mask set serves three bins: parts that pass at 0.909 ns run at 1.1 GHz, and the others at 1 GHz or at 800 MHz, with the budgets of Port timing at each.
+Release 4.0 has the function of release 3.0 cycle for cycle at every pin, and ID stays 0x42505503, since the grade is a test result and not a function. The block is built again by the whole flow to ``clk`` at 0.909 ns, so every mask changes, front-end layers included. The outline, the 185 pins of the LEF abstract (183 signal pins and the supply pins ``VDD`` and ``VSS``) and their places, and the clock insertion windows are those of release 3.0, and the LEF abstract is byte for byte that of release 3.0, so a chip takes the new views without a change of floorplan. One mask set serves three bins: parts that pass at 0.909 ns run at 1.1 GHz, and the others at 1 GHz or at 800 MHz, with the budgets of Port timing at each.
 
 At 1.1 GHz the branch unit must deliver a resolve by 494.5 ps after the ``clk`` edge, as it must by 544 ps at 1 GHz. A chip whose branch unit cannot do so runs the block at a slower bin.
 
@@ -117,7 +128,7 @@ Release 3.0.1 changes no mask. Its netlist, layout, GDS and hand-off views are t
 Release 3.0 and its masks
 -------------------------
 
-Release 3.0 has the function of release 2.2 cycle for cycle at every pin, and ID stays 0x42505503, so software cannot tell a chip of 3.0 from one of 2.2. The block is built again by the whole flow, so every mask changes, front-end layers included. The outline, the 185 pins of the LEF abstract and their places are those of release 2.2, so a chip takes the new abstract and views without a change of floorplan.
+Release 3.0 has the function of release 2.2 cycle for cycle at every pin, and ID stays 0x42505503, so software cannot tell a chip of 3.0 from one of 2.2. The block is built again by the whole flow, so every mask changes, front-end layers included. The outline, the 185 pins of the LEF abstract (183 signal pins, ``VDD`` and ``VSS``) and their places are those of release 2.2, so a chip takes the new abstract and views without a change of floorplan.
 
 .. list-table:: Release 3.0 (run r36) against release 2.2 (runs r32 and r34)
    :header-rows: 1
@@ -213,7 +224,7 @@ The worst hold is still on the read address of a register file from ``res_tag`` 
 Placement and pins
 ------------------
 
-The die is 237.6 x 120.96 um and the core 233.3 x 116.6 um. The block has no pins on its south edge. Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are pin centres in um from the die's south-west corner, measured along the edge (y on the west and east edges, x on the north edge).
+The die is 237.6 x 120.96 um and the core 233.3 x 116.6 um. The block has 185 pins in the LEF abstract and in the final DEF: 183 signal pins, one for each bit of the ports below, and the two supply pins ``VDD`` and ``VSS``, each a set of M9 straps (Supply connection). The Liberty models hold the same 183 signal pins and give ``VDD`` and ``VSS`` as supply pins. The block has no pins on its south edge. Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are pin centres in um from the die's south-west corner, measured along the edge (y on the west and east edges, x on the north edge).
 
 The table below is generated by ``make pin-table`` (script ``flow/pin_table.tcl``) from the final DEF of r14, and is copied here unchanged. Every later release keeps these pins. The floorplan places them from a pin plan written from the final DEF of release 1.0, and ``make check-pin-plan``, which ``make signoff`` runs, fails when a pin of the final layout differs from the plan.
 
@@ -366,10 +377,10 @@ Clocks and resets
 
    * - Clock
      - Mode ``func``
-     - Mode ``shift``
+     - Modes ``shift`` and ``capture``
      - Domain
    * - ``clk``
-     - 1.0 ns at 1 GHz, 1.25 ns at 800 MHz
+     - 0.909 ns at 1.1 GHz, 1.0 ns at 1 GHz, 1.25 ns at 800 MHz
      - 10 ns
      - Predictor, tables, registers
    * - ``cfg_clk``
@@ -395,7 +406,7 @@ The two clocks are asynchronous to each other, and the block needs no phase rela
      - 4 ``cfg_clk`` cycles
      - Sampled at the third ``cfg_clk`` edge that samples ``cfg_rst_n`` high
 
-Both resets are active low and may be driven asynchronously. Each passes a two-flop synchronizer in its own domain on assertion and on release, so both clocks must run while their reset is low, and the minimum lengths count cycles of a running clock. ``cfg_rst_n`` in particular relies on ``clk`` running, so that the ``clk`` side can drop an acknowledge in flight. The ``rst_n`` length covers a walk that writes zero into every row of the eight SRAMs, every small-table entry and every history entry, one row per cycle for 256 cycles, with all eight RAMs enabled in every cycle of the walk. Either reset may be applied alone, and the interface states what each does to the other domain. In mode ``shift`` the synchronizers are bypassed and both reset pins act directly.
+Both resets are active low and may be driven asynchronously. Each passes a two-flop synchronizer in its own domain on assertion and on release, so both clocks must run while their reset is low, and the minimum lengths count cycles of a running clock. ``cfg_rst_n`` in particular relies on ``clk`` running, so that the ``clk`` side can drop an acknowledge in flight. The ``rst_n`` length covers a walk that writes zero into every row of the eight SRAMs, every small-table entry and every history entry, one row per cycle for 256 cycles, with all eight RAMs enabled in every cycle of the walk. Either reset may be applied alone, and the interface states what each does to the other domain. In modes ``shift`` and ``capture`` the synchronizers are bypassed and both reset pins act directly.
 
 Reset sequence
 --------------
@@ -435,7 +446,7 @@ The outputs of a domain are 0 from edge 3 of its reset until its first response 
 Revision and bring-up
 ---------------------
 
-Bits 7:0 of the ID register give the block's revision: ID reads 0x42505501 in release 1.0 and 0x42505502 in releases 1.1, 1.2, 2.0 and 2.1. Releases 1.2, 2.0 and 2.1 change no function, so they keep the revision of 1.1, and software can tell neither the speed grade nor the release of the base layers from ID. Software reads ID before it uses a register or a bit that only a later revision has. Release 1.0 reads CONTROL bit 1 as 0 and ignores a write to it.
+Bits 7:0 of the ID register give the block's revision: ID reads 0x42505501 in release 1.0, 0x42505502 in releases 1.1, 1.2, 2.0 and 2.1, and 0x42505503 from release 2.2 on, release 4.0.1 included. Releases 1.2, 2.0 and 2.1 change no function, so they keep the revision of 1.1, as releases 3.0 to 4.0.1 keep that of 2.2, and software can tell neither the speed grade nor the release of the base layers from ID. Software reads ID before it uses a register or a bit that only a later revision has. Release 1.0 reads CONTROL bit 1 as 0 and ignores a write to it.
 
 From release 1.1, CONTROL.PREDICT_DISABLE (bit 1) makes every prediction not taken, for bringing up the core without the predictor's direction. The table below gives the usual writes. Each is a single write of CONTROL through the register port, which takes effect for the prediction delivered two ``clk`` cycles after the write's access cycle, and may be made in traffic. ``prd_conf`` still gives the magnitude of the sum, the history follows the not-taken path that the core fetches, and each accepted mispredicting resolve repairs it as with prediction enabled. The block needs no reset or drain around the change.
 
@@ -465,7 +476,7 @@ A reset of the ``clk`` domain clears the bit, and it also zeroes every weight, s
 Clock insertion delay and skew
 ------------------------------
 
-The figures below are measured by ``make check-clock-insertion``, which ``make signoff`` runs at each grade on the sign-off netlist and extraction of the final layout, one corner a session. Insertion delay runs from an ideal edge at the clock pin to the clock pins of the registers and, separately, of the memories, without derates. The input driver of the constraints (``BUFx2_ASAP7_75t_R``) adds about 8 to 11 ps at the slow corner. Each ``fakeregfile_64x64`` has a read and a write clock, so the ten memories have twelve clock pins. The check fails when a figure leaves the bounds in ``flow/settings.tcl`` (given in the last column), which the chip may rely on. These bounds are those of release 2.0, and none was raised for release 2.1. The tree does not depend on the period, and the check gives the same figures at 1 GHz and at 800 MHz.
+The figures below are measured by ``make check-clock-insertion``, which ``make signoff`` runs at each grade on the sign-off netlist and extraction of the final layout, one corner a session. Insertion delay runs from an ideal edge at the clock pin to the clock pins of the registers and, separately, of the memories, without derates. The input driver of the constraints (``BUFx2_ASAP7_75t_R``) adds about 8 to 11 ps at the slow corner. Each ``fakeregfile_64x64`` has a read and a write clock, so the ten memories have twelve clock pins. The check fails when a figure leaves the bounds in ``flow/settings.tcl`` (given in the last column), which the chip may rely on. These bounds are those of release 2.0, and none was raised for release 2.1. The tree does not depend on the period, and the check gives the same figures at every grade.
 
 Release 4.0 (run r47, the same figures at all three grades; ``runs/clock_r47.txt``):
 
@@ -769,38 +780,43 @@ Each spread is the skew of the tree within one analysis, between the latest and 
 
 The ``cfg_clk`` tree of release 2.1 first came out with four leaves of about twenty registers each, and its skew reached 5.0 to 5.1 ps at SS against its bound of 5 ps. Every ``cfg_clk`` leaf of more than 12 registers is therefore split in two by location, which gives the 4.7 ps above.
 
-``clk`` reaches 13,152 registers, of which 71 are spare flip-flops (Spare cells), and ``cfg_clk`` 79. Each memory has a clock buffer of its own at its pin edge, fed from the register leaf nearest that buffer. The port budgets are held against the clock arrival at a register near the mean of the tree. Sign-off finds every port register within 20.9 ps of that mean at SS in run r28 (19.6 ps in release 2.0), against its bar of 50 ps at 1 GHz. A chip that balances its own registers to the block's mean register insertion therefore keeps the budgets of the port timing table. The figures are identical in modes ``func`` and ``shift``, since the trees do not change with the mode.
+On the layout of release 2.1 (run r28) ``clk`` reaches 13,152 registers, of which 71 are spare flip-flops (Spare cells), and ``cfg_clk`` 79. Each memory has a clock buffer of its own at its pin edge, fed from the register leaf nearest that buffer. The port budgets are held against the clock arrival at a register near the mean of the tree. Sign-off finds every port register within 20.9 ps of that mean at SS in run r28 (19.6 ps in release 2.0), against its bar of 50 ps at 1 GHz. A chip that balances its own registers to the block's mean register insertion therefore keeps the budgets of the port timing table. The figures are identical in modes ``func``, ``shift`` and ``capture``, since the trees do not change with the mode.
 
 Port timing
 -----------
 
-The budgets below are the specification's and are held by the constraints of each mode. The ``clk`` budgets of mode ``func`` keep their share of the period at each grade. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Minimum input and output delays are 0 at both grades, the resolve inputs included, so the block needs no minimum delay from the chip.
+The budgets below are the specification's and are held by the constraints of each mode. The ``clk`` budgets of mode ``func`` keep their share of the period at each grade. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. Minimum input and output delays are 0 at every grade, the resolve inputs included, so the block needs no minimum delay from the chip.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
+     - 1.1 GHz (0.909 ns)
      - 1 GHz (1.0 ns)
      - 800 MHz (1.25 ns)
      - Edge
    * - ``lkp_valid``, ``lkp_pc[47:0]``, ``lkp_type[1:0]``, ``lkp_tag[5:0]``
      - ``clk``
+     - 363.6 ps input delay
      - 400 ps input delay
      - 500 ps input delay
      - West
    * - ``res_valid``, ``res_tag[5:0]``, ``res_taken``, ``res_mispredict``
      - ``clk``
+     - 494.5 ps input delay
      - 544 ps input delay
      - 680 ps input delay
      - West
    * - ``prd_valid``, ``prd_taken``, ``prd_conf[9:0]``, ``prd_tag[5:0]``
      - ``clk``
+     - 450.9 ps output delay
      - 496 ps output delay
      - 620 ps output delay
      - East
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` in mode ``func``
      - ``clk``
+     - 363.6 ps in and out
      - 400 ps in and out
      - 500 ps in and out
      - North
@@ -808,34 +824,48 @@ The budgets below are the specification's and are held by the constraints of eac
      - ``cfg_clk``
      - 4 ns input delay
      - 4 ns input delay
+     - 4 ns input delay
      - North
    * - ``cfg_ack``, ``cfg_rdata[31:0]``
      - ``cfg_clk``
      - 4 ns output delay
      - 4 ns output delay
+     - 4 ns output delay
      - North
-   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in mode ``shift``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in modes ``shift`` and ``capture``
      - ``clk``
      - 2.5 ns in and out
      - 2.5 ns in and out
+     - 2.5 ns in and out
      - North
-   * - ``scan_in[8]``, ``scan_out[8]`` in mode ``shift``
+   * - ``scan_in[8]``, ``scan_out[8]`` in modes ``shift`` and ``capture``
      - ``cfg_clk``
      - 2.5 ns in and out
      - 2.5 ns in and out
+     - 2.5 ns in and out
+     - North
+   * - ``scan_en`` in mode ``capture``
+     - ``clk`` and ``cfg_clk``
+     - 0 to 2.5 ns input delay against each
+     - 0 to 2.5 ns input delay against each
+     - 0 to 2.5 ns input delay against each
      - North
    * - ``rst_n``, ``cfg_rst_n``
      - Asynchronous
+     - 909 ps to the synchronizer in mode ``func``
      - 1,000 ps to the synchronizer in mode ``func``
      - 1,250 ps to the synchronizer in mode ``func``
      - North
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en`` in modes ``func`` and ``shift``, ``test_mode``
      - Static
+     - Held for the mode
      - Held for the mode
      - Held for the mode
      - North
 
-The register-port crossing inside the block is bounded by one ``clk`` period in each direction, 1,000 ps at 1 GHz and 1,250 ps at 800 MHz. At 1 GHz the resolve budget is a requirement on the branch unit, which must deliver a resolve by 544 ps after the clock edge, 136 ps earlier than at 800 MHz, because at 680 ps the repair cycle of the block cannot close (Braniewo BPU interface, Port timing).
+In modes ``shift`` and ``capture`` the lookup, resolve and prediction ports keep the budgets of the 800 MHz column, and the register port its 4 ns.
+
+The register-port crossing inside the block is bounded by one ``clk`` period in each direction, 909 ps at 1.1 GHz, 1,000 ps at 1 GHz and 1,250 ps at 800 MHz. At 1 GHz the resolve budget is a requirement on the branch unit, which must deliver a resolve by 544 ps after the clock edge, 136 ps earlier than at 800 MHz, because at 680 ps the repair cycle of the block cannot close (Braniewo BPU interface, Port timing).
 
 Every output leaves a register. The prediction registers stand at the east edge, except those of ``prd_tag`` near x = 93 um and that of ``prd_taken`` near x = 140 um. The resolve pins are grouped on the west edge at the height of the snapshot register files, with the lookup pins above them.
 
@@ -1069,17 +1099,39 @@ Modes and scan
    * - Mode
      - ``scan_en``
      - ``test_mode``
+     - ``clk`` and ``cfg_clk``
      - Use
    * - ``func``
      - 0
      - 0
+     - The grade's period, 10 ns
      - Normal operation
    * - ``shift``
      - 1
      - 1
+     - 10 ns, 10 ns
      - Scan shift at 100 MHz on both clocks
+   * - ``capture``
+     - Free, input delay 0 to 2.5 ns against each clock
+     - 1
+     - 10 ns, 10 ns
+     - Stuck-at capture cycle, and ``scan_en`` switching between shift and capture
 
 Scan is full, with eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``cfg_clk`` (``scan_in[8]`` to ``scan_out[8]``). No chain crosses between the clocks. ``scan_en`` is the test enable of every integrated clock gate, and ``test_mode`` takes the reset pins around their synchronizers. In functional mode both pins are held at 0 and ``scan_in`` is ignored.
+
+Test modes
+~~~~~~~~~~
+
+In both test modes both clocks run at 10 ns at every grade, and the scan ports take 2.5 ns of the period at each end. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1. Mode ``capture`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, since the tester switches it between shift and capture. ``scan_en`` drives the select pin of every scan flip-flop, the test enable of every clock gate and the gates in front of ``scan_out`` in both clock domains, so in mode ``capture`` it must arrive no earlier than 0 and no later than 2.5 ns after each of the two clocks. Both bounds are measured from the clock's arrival at a register near the mean of its tree, as the other port budgets are (Port timing).
+
+The tester holds ``rst_n`` and ``cfg_rst_n`` steady in shift and in capture. ``test_mode`` takes each reset pin around its synchronizer to every register with a reset, to the clock gate enables and to the memory ports, so a reset edge during a test cycle reaches those pins at once. The test constraints bound each reset by one test period (10 ns) and give it no hold check.
+
+The two clocks stay asynchronous in mode ``capture``. Its constraints time each domain on its own, with the register-port crossings bounded as in shift and no hold check between the clocks. A capture cycle must therefore pulse only one of the two clocks, or else the ``clk`` registers that are loaded from the ``cfg_clk`` registers ``u_cfg_port.request``, ``hold_we``, ``hold_addr`` and ``hold_wdata`` must be masked. At FF the ``cfg_clk`` registers are clocked 130 to 163 ps before the ``clk`` registers (run r47, Clock insertion delay and skew), so in a capture cycle that pulses both clocks on one edge those ``clk`` registers can take the new value instead of the old one, and a good part would fail its pattern (Braniewo BPU design review, Release 4.0.1).
+
+CAPTURE FIGURES: setup at SS and hold at FF of mode ``capture`` at each grade, the worst ``scan_en`` paths, and the slew and load of the ``scan_en`` net.
+
+Chains
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1145,14 +1197,16 @@ Scan is full, with eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]`
      - 79
      - Complement
 
-The lengths were counted by the chain trace of ``make check-scan`` on the final netlist of run r28, which follows each chain from its output back to its input, and the shift simulation of the same target passed through all nine chains. The chains are stitched by location after placement, so their members and lengths change with each layout. Each scan flop inverts, so a chain of an odd length (chains 3, 4 and 8) gives at its ``scan_out`` the complement of the bit shifted in at its ``scan_in``, and every other chain passes it unchanged. The block holds 13,231 scan flops in all, the 13,160 functional registers and 71 spare flip-flops. A full load of the ``clk`` chains takes 1,645 shift cycles, 16.45 us at 100 MHz, and the ``cfg_clk`` chain, shifted at the same time, takes 79.
+The lengths were counted on the final netlist of release 2.1 (run r28) by the chain trace of ``make check-scan``, which follows each chain from its output back to its input, and the shift simulation of the same target passed through all nine chains. The chains are stitched by location after placement, so their members and lengths change with each layout. Each scan flop inverts, so a chain of an odd length (chains 3, 4 and 8) gives at its ``scan_out`` the complement of the bit shifted in at its ``scan_in``, and every other chain passes it unchanged. The block of release 2.1 held 13,231 scan flops in all, the 13,160 functional registers and 71 spare flip-flops. On the layout of release 4.0 the chains were stitched again, and ``make check-scan`` passed its chain trace and its shift simulation through all nine chains (run r48). Its chain lengths were not copied into these notes. A full load of the ``clk`` chains takes 1,645 shift cycles, 16.45 us at 100 MHz, and the ``cfg_clk`` chain, shifted at the same time, takes 79.
 
 The spare flip-flops are members of the ``clk`` chains like every other register, with their data input tied low (Spare cells). A metal-only change that uses one rewires only its data input and its output, so it changes neither the length nor the polarity of any chain.
 
-During shift, ``scan_en`` and ``test_mode`` are held at 1, ``rst_n`` and ``cfg_rst_n`` are held steady, and both clocks run at 10 ns. The scan ports take 2.5 ns of the period at each end, at either grade. Mode ``shift`` met setup with +5,553 ps at the slow corner and hold with +9.9 ps at the fast corner in run r28 (+5,550.1 and +12.2 ps in release 2.0). A capture cycle, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the timed modes.
+Mode ``shift`` meets setup with +5.52 ns at the slow corner and hold with +9.0 ps at the fast corner at every grade (run r47). It met them with +5,553 ps and +9.9 ps in release 2.1 (run r28) and with +5,550.1 and +12.2 ps in release 2.0.
 
 Spare cells
 -----------
+
+Release 4.0 places the provision of release 3.0 again by the same rules. Its final layout holds 68 clusters and 1,460 spare cells, 7 of the clusters doubled at the interface groups (3 at the lookup input registers, 2 at the prediction output registers, 1 at the register port decode and 1 at CONTROL and ID), and every interface register lies within 17.6 um of a doubled cluster of its group (``u_sum.prd_valid``). ``make check-spares`` passes on it (run r48). The figures of release 3.0 follow.
 
 Release 3.0 places the provision of release 2.1 again: the same kinds in each cluster, the same rules of connection, the flip-flops clocked and in the scan chains, and every gate and tie cell dont_touch. Each interface group now has enough doubled clusters that every one of its registers lies within 25 um of one, so the final layout of run r36 holds 67 clusters, 59 full ones on the grid and for reach and 8 doubled (four at the lookup input registers, two at the prediction output registers, one at the register port decode and one at CONTROL and ID), with 1,465 spare cells, 2.67% of the 54,803 cells. The farthest interface register stands 20.0 um from a doubled cluster of its group (``u_sum.prd_tag[1]``), and the farthest CONTROL register 4.2 um. ``make check-spares`` passes on it. The figures that follow in this section are those of release 2.1.
 
@@ -1301,13 +1355,17 @@ A later metal-only change of the block uses these cells by rewiring metal and vi
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database of the block alone into ``build/bpu/views``. One session extracts the block and writes the LEF, the netlist and the SPEF, one session for each grade, mode and corner writes a standalone SDC, and one session for each corner writes its timing model. With several corners loaded in one session, a timing model would take the slow corner's clock to output into the fast view. The layout, the netlist, the parasitics and the timing models are the same at both grades, and only the SDC files differ.
+``make views`` writes every view from the routed database of the block alone into ``build/bpu/views``. One session extracts the block and writes the LEF, the netlist and the SPEF, one session for each grade, mode and corner writes a standalone SDC, and one session for each corner writes its timing model. With several corners loaded in one session, a timing model would take the slow corner's clock to output into the fast view. The layout, the netlist, the parasitics and the timing models are the same at every grade and in every mode, and only the SDC files differ.
 
 The views of release 4.0 (``make views`` and ``make check-views`` on the final layout with the extraction of run r47) add the standalone constraints of the 1.1 GHz grade. The LEF is byte for byte that of release 3.0. The Liberty models keep the 183 pins and the 340 timing arcs at each corner of release 3.0, and their values are those of the new layout, whose registers are clocked from 308.6 to 357.2 ps at SS (release 3.0: 307.6 to 361.7 ps). ``make check-views`` finds the models at most 0.53 ps optimistic on any arc against the routed block at each of the three grades (the setup of ``res_tag[4]`` at the slow corner), and the standalone constraints within 0.01 ps of the sources.
 
+The views of release 4.0.1 add the standalone constraints of mode ``capture`` for each grade and corner, written like those of the other modes. The LEF, the netlist, the SPEF and the timing models are those of release 4.0. The timing models are written from the constraints of mode ``func``, which hold ``scan_en`` and ``test_mode`` at 0, so the models of release 4.0 carry no timing arc at either pin. In mode ``capture`` the chip and the tester hold ``scan_en`` to the budget of Port timing.
+
+CAPTURE FIGURES: the capture timing model with its ``scan_en`` arcs, or the statement that ``scan_en`` is held to its budget in the capture constraints only, and the figures of ``make check-views`` for mode ``capture`` at the three grades.
+
 The views of release 3.0 (run r37) keep the outline of 237.6 x 120.96 um and the 185 pins of release 2.2 in the LEF, whose 183 signal pins stand where the pin plan of release 2.2 puts them, and the same pins in the Liberty models, with 340 timing arcs at each corner. Their values are those of the new layout. Its registers are clocked 22 to 34 ps later at SS, so the clock-to-output and the setup and hold arcs at the ports move by up to that much against release 2.2. The models of the two releases were not compared arc by arc. The models carry no power groups, as before, so the block's power is given under Power and in the Braniewo BPU design specification (Power recovery). ``make check-views`` finds the models at most 0.22 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction, and the standalone constraints within 0.00 ps of the source constraints, at both grades.
 
-The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstructions of release 2.1 in the LEF, and the pins and arcs of release 2.1 in the Liberty models. Their values moved by at most 0.76 ps at the slow corner and 0.33 ps at the fast one, the largest on the clock-to-output of ``cfg_rdata``. ``make check-views`` finds the models at most 0.15 ps optimistic on any arc against the routed block and the standalone SDC within 0.00 ps of the source constraints at both grades.
+The views of release 2.2 (run r34) keep the outline, the 185 pins (183 signal pins, ``VDD`` and ``VSS``) and the obstructions of release 2.1 in the LEF, and the pins and arcs of release 2.1 in the Liberty models. Their values moved by at most 0.76 ps at the slow corner and 0.33 ps at the fast one, the largest on the clock-to-output of ``cfg_rdata``. ``make check-views`` finds the models at most 0.15 ps optimistic on any arc against the routed block and the standalone SDC within 0.00 ps of the source constraints at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1323,7 +1381,7 @@ The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstru
      - Abstract of the block for the chip floorplan, pins on M4 and M5, supply pins on M9
    * - Liberty, slow corner
      - ``bpu_slow.lib``
-     - Timing model at SS, written from the standalone SDC of mode ``func`` of the 1 GHz grade without its ``set_driving_cell`` lines, so that no outside driver is counted into the arcs. The arcs do not depend on the period, so the model serves every grade. ``rst_n`` and ``cfg_rst_n`` carry no timing arc
+     - Timing model at SS, written from the standalone SDC of mode ``func`` of the 1 GHz grade without its ``set_driving_cell`` lines, so that no outside driver is counted into the arcs. The arcs do not depend on the period, so the model serves every grade. ``rst_n`` and ``cfg_rst_n`` carry no timing arc, and neither do ``scan_en`` and ``test_mode``, which that mode holds at 0
    * - Liberty, fast corner
      - ``bpu_fast.lib``
      - As the slow corner, at FF
@@ -1334,13 +1392,13 @@ The views of release 2.2 (run r34) keep the outline, the 185 pins and the obstru
      - ``bpu.spef``
      - Parasitics of the routed block, extracted from the final DEF with the rules, model and via resistance of sign-off. On the layout of run r25 it equals the SPEF of the sign-off run of each grade past its date line, which ``make check-views`` checks
    * - SDC, 1.1 GHz
-     - ``bpu_1100_func_slow.sdc``, ``bpu_1100_func_fast.sdc``, ``bpu_1100_shift_slow.sdc``, ``bpu_1100_shift_fast.sdc``
+     - ``bpu_1100_func_slow.sdc``, ``bpu_1100_func_fast.sdc``, ``bpu_1100_shift_slow.sdc``, ``bpu_1100_shift_fast.sdc``, ``bpu_1100_capture_slow.sdc``, ``bpu_1100_capture_fast.sdc``
      - As the 1 GHz files, with ``clk`` at 0.909 ns in mode ``func`` and the budgets of that grade
    * - SDC, 1 GHz
-     - ``bpu_1000_func_slow.sdc``, ``bpu_1000_func_fast.sdc``, ``bpu_1000_shift_slow.sdc``, ``bpu_1000_shift_fast.sdc``
-     - Standalone constraints for a plain timer: clocks, uncertainty, numeric port delays as the block was closed, drivers and loads, case analysis, the exceptions with their reasons, and the derates
+     - ``bpu_1000_func_slow.sdc``, ``bpu_1000_func_fast.sdc``, ``bpu_1000_shift_slow.sdc``, ``bpu_1000_shift_fast.sdc``, ``bpu_1000_capture_slow.sdc``, ``bpu_1000_capture_fast.sdc``
+     - Standalone constraints for a plain timer: clocks, uncertainty, numeric port delays as the block was closed, drivers and loads, case analysis, the exceptions with their reasons, and the derates. The files of mode ``capture`` also give ``scan_en`` its input delay against each clock
    * - SDC, 800 MHz
-     - ``bpu_func_slow.sdc``, ``bpu_func_fast.sdc``, ``bpu_shift_slow.sdc``, ``bpu_shift_fast.sdc``
+     - ``bpu_func_slow.sdc``, ``bpu_func_fast.sdc``, ``bpu_shift_slow.sdc``, ``bpu_shift_fast.sdc``, ``bpu_capture_slow.sdc``, ``bpu_capture_fast.sdc``
      - As the 1 GHz files, with ``clk`` at 1.25 ns in mode ``func`` and the budgets of that grade
 
 The LEF view of release 2.1 keeps the outline and every pin of release 2.0, with the same layers and shapes, so a chip floorplan made with the LEF view of release 2.0 still holds. The timing models of release 2.1 are written from the layout of release 2.1. They hold the same pins and arcs as those of release 2.0, and only the values follow the new layout: at the slow corner the table entries move by up to 44 ps on setup, 38 ps on hold and 93 ps on clock to output (``prd_taken``), and the clock tree paths by up to 23 ps, and at the fast corner by up to 21, 18, 28 and 6 ps. A chip that timed its top with the models of release 2.0 must time it again with those of release 2.1.
@@ -1356,7 +1414,7 @@ The routed block is also written as DEF by ``make final``, and the SDC sources o
 Estimates
 ---------
 
-The memories have typical-only timing views, and their power is the specification's planned power. Every figure below rests on one of these, so each is an estimate.
+The memories have typical-only timing views, and their power is the specification's planned power. Every figure below rests on one of these, so each is an estimate. Figures of earlier releases in these notes rest on the same views and are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -1364,16 +1422,19 @@ The memories have typical-only timing views, and their power is the specificatio
    * - Figure
      - Where
      - Rests on
-   * - Setup slack at the slow corner, mode ``func`` (r28): +26.8 ps at 1 GHz, +140.8 ps at 800 MHz
-     - Open items, Liberty views
+   * - Setup slack at the slow corner, mode ``func`` (r47): +27.9 ps at 1.1 GHz, +69.4 ps at 1 GHz, +183.4 ps at 800 MHz
+     - Release 4.0 and its speed bins, Open items
      - Memory timing views: every path into and out of the SRAMs and register files
-   * - Setup slack at the typical and fast corners, mode ``func`` (r28): +141.7 and +204.5 ps at 1 GHz, +255.7 and +318.5 ps at 800 MHz
-     - Open items
+   * - Setup slack at the typical and fast corners, mode ``func`` (r47): +123.1 and +172.2 ps at 1.1 GHz, +164.6 and +213.7 ps at 1 GHz, +278.6 and +327.7 ps at 800 MHz
+     - Release 4.0 and its speed bins
      - Memory timing views
-   * - Hold slack +9.9 ps at the fast corner, +21.6 ps at TT and +32.9 ps at SS, at both grades (r28)
-     - Open items, mode ``shift``
+   * - Hold slack +9.0 ps at the fast corner, +24.2 ps at TT and +35.1 ps at SS, at every grade (r47)
+     - Release 4.0 and its speed bins, Modes and scan, Open items
      - Memory timing views, on the paths into the memories
-   * - Setup slack +5,553 ps at the slow corner, mode ``shift`` (r28)
+   * - Setup slack +5.52 ns at the slow corner, mode ``shift`` (r47)
+     - Modes and scan
+     - Memory timing views
+   * - CAPTURE FIGURES: setup and hold of mode ``capture``
      - Modes and scan
      - Memory timing views
    * - Clock insertion delay and skew at every corner
@@ -1382,19 +1443,19 @@ The memories have typical-only timing views, and their power is the specificatio
    * - Liberty views at the slow and fast corners
      - Hand-off views
      - Memory timing views, on every arc through a memory
-   * - Power on the workload, 68.27 mW at 1 GHz and 54.88 mW at 800 MHz (r28)
-     - Power
+   * - Power on the workload, 72.23 mW at 1.1 GHz, 65.78 mW at 1 GHz and 52.89 mW at 800 MHz (r47)
+     - Release 4.0 and its speed bins, Power
      - Planned power of the memories
-   * - Static drop ``VDD`` 1.921% and ``VSS`` 1.565% at 1 GHz, 1.544% and 1.257% at 800 MHz (r28)
-     - Power, Supply connection
+   * - Static drop ``VDD`` 2.09% and ``VSS`` 1.71% at 1.1 GHz (r46), 1.91% and 1.56% at 1 GHz, 1.53% and 1.25% at 800 MHz (r48)
+     - Release 4.0 and its speed bins, Power
      - Planned power of the memories
-   * - Reserve for a metal-only change, +26.8 ps of setup at 1 GHz and +9.9 ps of hold at FF (r28)
-     - Spare cells
+   * - Reserve for a metal-only change, at least +27.9 ps of setup at 1.1 GHz and +69.4 ps at 1 GHz on every stage, +9.0 ps of hold at FF (r47)
+     - Release 4.0 and its speed bins, Open items
      - Memory timing views, on the read inputs of ``u_snapshot.u_rf_0.u_rf``
-   * - Every drop of the feed-pattern table and of the calibration table
+   * - Every drop of the feed-pattern table and of the calibration table, and the feed study at 1.1 GHz
      - Supply connection
      - Planned power of the memories, as the sign-off analysis counts it
-   * - Drop during the reset walk, at most ``VDD`` 2.37% and ``VSS`` 1.76% at 1 GHz (r25)
+   * - Drop during the reset walk at 1.1 GHz, at most ``VDD`` 1.91% (2.43% scaled) and ``VSS`` 1.84% with the bound (r46)
      - Drop during the reset walk
      - Planned power of the memories, scaled by the walk's activity with a bound on the write energy
 
@@ -1407,7 +1468,8 @@ Open items
 * The gate on the update queue leaves the fields of free queue slots as they were, so the address at a disabled large-table bank differs from release 2.2 in cycles without an access. No read or write sees it, and the bench agrees, but the equivalence checker proves the block equal to release 2.2 only with that gate held open.
 * The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. The feed and reset-walk studies were run again on release 4.0 at 1.1 GHz (Supply connection, Drop during the reset walk), with the feed study's ``VDD`` figures scaled as before, and not at its two slower grades, whose power is lower.
 * The drop during the reset walk rests on a reading of the planned power as one lookup a cycle and on a bound for the write energy, since the memory views give neither.
-* The scan shift check is a zero-delay simulation, and no capture cycle is timed.
+* The scan shift check is a zero-delay simulation. The capture cycle is timed as mode ``capture`` from release 4.0.1 on, with the clocks asynchronous, so the test rule on pulsing the two clocks (Modes and scan) is the tester's to keep and no check of the block covers it.
+* CAPTURE FIGURES: what mode ``capture`` leaves open at each grade, if anything.
 
 Release 3.0 left the register skew at SS open (54.1 ps against 52.7 ps), and release 4.0 closed it with trims of the clock tree's tails, the last of them on the extracted block (48.6 ps).
 

@@ -1,6 +1,8 @@
 Braniewo BPU rebank note
 ========================
 
+The released Braniewo BPU is release 4.0.1, the layout of release 4.0 (commit f217350, final DEF SHA-256 04b2a552...) signed off at three speed grades, 1.1 GHz, 1 GHz and 800 MHz, with its figures from runs r47 and r48. Its four large weight tables are banked as this note gives, and the map and the access rules have not changed since release 1.0. The results at the end of the note are those of release 1.0 (the bench of commit 985dd5b on the RTL of commit c279f55). The same bank and workload runs pass in the sign-off of every later release, at the three grades of release 4.0 in run r48.
+
 Each of the four large weight tables holds 4096 signed 8-bit weights, arranged as 256 rows of 16 weights. The table was planned as one 256x128 single-port macro, one row per word. That shape is withdrawn, and each table now stands on two ``fakeram_256x64`` macros, bank 0 and bank 1, which together keep the capacity, the single port per table and the lookup latency. The 256x128 macro is removed from the flow's macro list when the technology is set up, so any stray instance fails the build (``make test-stray-macro`` shows the refusal on a netlist that contains one). Synthesis also starts with the macro list check, which elaborates the RTL and refuses every memory instance whose shape is not in the flow's macro list, naming the instance (``make test-macro-list`` shows it on the large tables put back on ``fakeram_256x128``).
 
 Map
