@@ -16,6 +16,10 @@ vars = { CLK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/bpu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/bpu_capture.sdc"]
+
 # Power is taken over the 2,000 cycles of the workload's sustained window, the same cycles at both grades, since
 # the later register traffic runs on the 10 ns cfg_clk and takes more clk cycles at 1 GHz. The times are those
 # that make power-window prints for this grade's period.

@@ -16,15 +16,16 @@ modes = ["func"]
 period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
+# Scan shift and the stuck-at capture cycle run both clocks at the tester's 100 MHz.
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "cfg_clk"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 

@@ -16,6 +16,10 @@ vars = { CLK_PERIOD_PS = "909" }
 name = "shift"
 sdc = ["constraints/bpu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/bpu_capture.sdc"]
+
 # Power is taken over the 2,000 cycles of the workload's sustained window, the same cycles at every grade. The
 # times are those that make power-window prints for this grade's period.
 [power]

@@ -27,6 +27,20 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 reason = "assertion and release both pass the two flops of the cfg_clk reset synchronizer"
 
+# In capture, test_mode takes each reset around its synchronizer to every register with a reset, and the tester
+# holds both resets steady.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "the tester holds rst_n steady through shift and capture, and test_mode takes it around the clk reset synchronizer to every register with a reset"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+modes = ["capture"]
+reason = "the tester holds cfg_rst_n steady through shift and capture, and test_mode takes it around the cfg_clk reset synchronizer to every register with a reset"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request*"]
@@ -47,14 +61,22 @@ scheme = "qualified"
 from = ["u_regs.read_data*"]
 reason = "held in clk while the acknowledge is up; cfg_clk loads it when the synchronized acknowledge rises"
 
+# In capture scan_en switches between shift and capture, and takes a quarter of the 10 ns test period against
+# each clock, as the scan ports do.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["clk", "cfg_clk", "rst_n", "cfg_rst_n", "scan_en", "test_mode"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # The scan budgets are the project's own. In func the clk chains' ports take the lookup's share of the period
-# (500 ps at 800 MHz, 400 ps at 1 GHz). In shift, and on the cfg_clk chain, every scan port takes a quarter of
-# the 10 ns shift period.
+# (500 ps at 800 MHz, 400 ps at 1 GHz). In shift and capture, and on the cfg_clk chain, every scan port takes a
+# quarter of the 10 ns test period.
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 modes = ["func"]
@@ -72,28 +94,28 @@ load_ff = 5
 
 [[timing.port]]
 name = "lkp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "res_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "prd_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
