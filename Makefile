@@ -15,7 +15,8 @@ export THREADS SYNTH_EFFORT RTL_FILES SIGNOFF_SDC_DIR CLK_PERIOD_PS
 
 .PHONY: all synth floorplan place cts route flavours eco final gds views ir ci-flow check-floorplan early FORCE \
         test-floorplan-check test-stray-macro signoff check-slvt check-floorplan-final test-slvt-check \
-        test-floorplan-start power-sources
+        test-floorplan-start power-sources report-scan-enable \
+        test-report-scan-enable
 .DELETE_ON_ERROR:
 
 all: place
@@ -223,6 +224,7 @@ signoff: $(BUILD)/6_final.gds
 	echo "power window of each grade"; $(MAKE) --no-print-directory check-power-window || status=1; \
 	echo "register port with the synchronizers' settle model"; $(MAKE) --no-print-directory bench-sync-settle || status=1; \
 	echo "clock gap at each corner"; $(MAKE) --no-print-directory report-clock-gap GRADE=bpu_1100 || status=1; \
+	echo "scan_en in mode capture"; $(MAKE) --no-print-directory report-scan-enable GRADE=bpu_1100 || status=1; \
 	for grade in $(GRADES); do \
 	  echo "$$grade: clock insertion and skew at each corner"; \
 	  $(MAKE) --no-print-directory check-clock-insertion GRADE=$$grade || status=1; \
@@ -230,6 +232,32 @@ signoff: $(BUILD)/6_final.gds
 	  echo "$$grade: slack of each risk and stage"; $(MAKE) --no-print-directory report-stages GRADE=$$grade || status=1; \
 	done; \
 	exit $$status
+
+# scan_en paths of mode capture by endpoint kind, at the slow and the fast corner
+report-scan-enable:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = FF ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  REPORT_CORNER=$$corner REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/$$corner.spef \
+	    REPORT_LIBS="$$libs" REPORT_OUT=$(REPORT_DIR)/scan_enable_$(GRADE)_$$corner.txt \
+	    $(REPORT_STA) flow/report_scan_enable.tcl > $(REPORT_DIR)/scan_enable_$(GRADE)_$$corner.log 2>&1 \
+	    && cat $(REPORT_DIR)/scan_enable_$(GRADE)_$$corner.txt \
+	    || { grep -v '^Warning' $(REPORT_DIR)/scan_enable_$(GRADE)_$$corner.log | tail -5; status=1; }; \
+	done; \
+	exit $$status
+
+# the report must refuse the functional constraints, which hold scan_en at 0
+test-report-scan-enable:
+	@mkdir -p $(REPORT_DIR)
+	@if REPORT_CORNER=SS REPORT_SDC=constraints/bpu_func.sdc REPORT_NETLIST=$(REPORT_NETLIST) \
+	    REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	    REPORT_OUT=$(REPORT_DIR)/test_scan_enable_$(GRADE).txt \
+	    $(REPORT_STA) flow/report_scan_enable.tcl > $(REPORT_DIR)/test_scan_enable_$(GRADE).log 2>&1; then \
+	  echo "scan enable report passed constraints that hold scan_en at 0"; exit 1; fi
+	@grep -qx 'FAIL no timed path from scan_en (max)' $(REPORT_DIR)/test_scan_enable_$(GRADE).log \
+	  || { echo "scan enable report failed for another reason"; grep -v '^Warning' $(REPORT_DIR)/test_scan_enable_$(GRADE).log | tail -5; exit 1; }
+	@echo "scan enable report refuses constraints that hold scan_en at 0"
 
 # the feed points of the sign-off drop analysis, in the configuration's form
 power-sources: $(BUILD)/6_final.odb
