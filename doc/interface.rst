@@ -1,7 +1,9 @@
 Braniewo BPU interface
 ======================
 
-The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 2.2, the current revision, whose ID reads 0x42505503 (revision 3). Release 2.2 adds CONTROL bit 2, TRAIN_MISPREDICT_ONLY, to the function of releases 1.1 to 2.1 and raises the revision. Nothing else changes at the pins, cycle for cycle. Releases 1.1 to 2.1 read 0x42505502 in ID and 0 in CONTROL bit 2, and ignore a write to that bit. The revision in ID counts changes of function. Release 1.2, a new layout of the same design, has none, and neither have release 2.0, which is one layout signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz) and at 1.25 ns (800 MHz), nor release 2.1, which adds spare cells to that layout. The two grades differ only in the ``clk`` period and the port timing that follows it. Releases 3.0 and 3.0.1 have the function of release 2.2, and release 4.0 has it too, on one layout signed off at three grades, ``clk`` at 0.909 ns (1.1 GHz), 1.0 ns and 1.25 ns. Release 1.0 differs from release 1.1 only in the ID register and in CONTROL bit 1, as the register table states.
+The block predicts the direction of conditional branches for one core. The fetch unit presents one lookup per ``clk`` cycle and receives its prediction exactly six cycles later. The branch unit later resolves each predicted branch, which repairs the speculative history on a mispredict and trains the weights. A register port on its own clock gives access to the control, threshold, identification and event-counter registers. This document gives everything that is visible at the ports, and it is the reference from which the testbench and the reference model are written. It describes release 4.0.1, the released design: one layout signed off at three speed grades, ``clk`` at 0.909 ns (1.1 GHz), 1.0 ns (1 GHz) and 1.25 ns (800 MHz), whose ID reads 0x42505503 (revision 3). Release 4.0.1 hands the layout of release 4.0 to chip integration and test, and adds the timing of the capture cycle in test mode (Modes). Nothing changes at the pins, cycle for cycle. The grades differ only in the ``clk`` period and the port timing that follows it.
+
+Release 2.2 added CONTROL bit 2, TRAIN_MISPREDICT_ONLY, to the function of releases 1.1 to 2.1 and raised the revision. Releases 1.1 to 2.1 read 0x42505502 in ID and 0 in CONTROL bit 2, and ignore a write to that bit. The revision in ID counts changes of function. Release 1.2, a new layout of the same design, has none, and neither have release 2.0, which is one layout signed off at two speed grades, ``clk`` at 1.0 ns (1 GHz) and at 1.25 ns (800 MHz), nor release 2.1, which adds spare cells to that layout. Releases 3.0, 3.0.1 and 4.0 have the function of release 2.2, and release 4.0 is the first signed off at 1.1 GHz. Release 1.0 differs from release 1.1 only in the ID register and in CONTROL bit 1, as the register table states.
 
 Ports
 -----
@@ -127,8 +129,8 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - static
-     - Scan shift enable, 0 in functional mode
+     - ``clk`` and ``cfg_clk`` in mode ``capture``, else static
+     - Scan shift enable, 0 in functional mode and 1 in mode ``shift``. In mode ``capture`` it switches between shift and capture cycles, with an input delay of 0 to 2.5 ns against each clock
    * - ``test_mode``
      - in
      - 1
@@ -198,7 +200,7 @@ The ``clk`` budgets of mode ``func`` are shares of the period, and the table giv
      - 4 ns
      - 4 ns
 
-In mode ``shift`` both clocks run at 10 ns at either grade, and the scan ports take 2.5 ns at each end.
+In modes ``shift`` and ``capture`` both clocks run at 10 ns at every grade, and the scan ports take 2.5 ns at each end. In mode ``capture`` ``scan_en`` takes 2.5 ns as well, as an input delay from 0 to 2.5 ns against ``clk`` and against ``cfg_clk``, counted like the other budgets from the clock's arrival at a register near the mean of its tree. The other ports keep in both test modes the budgets of the 800 MHz grade (500 ps for ``lkp_*``, 680 ps for ``res_*``, 620 ps for ``prd_*``) and 4 ns on the register port, and the resets are held steady by the tester.
 
 At 1 GHz the branch unit must deliver a resolve by 544 ps after the ``clk`` edge, 136 ps earlier than at 800 MHz. This is a requirement on the branch unit, because at 680 ps the block's repair cycle cannot close. In cycle *R* the resolve pins drive the record read, the squash of the lookups in flight and the snapshot read address, and with the resolve inputs at 680 ps no choice of cell flavours, clock skew or placement closes that cycle at 1.0 ns (Braniewo BPU design specification, Speed grades). A chip whose branch unit cannot deliver a resolve by 544 ps runs the block at the 800 MHz grade. At 1.1 GHz the branch unit must deliver a resolve by 494.5 ps after the edge, the same 54.4% of the period, and a chip whose branch unit cannot do so runs the block at a slower grade.
 
@@ -430,5 +432,14 @@ Modes
      - 10 ns
      - 10 ns
      - 10 ns
+   * - ``capture``
+     - Switches
+     - 1
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 10 ns
 
-Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. The design specification gives the chains.
+Scan is full, with eight chains on ``clk`` and one on ``cfg_clk``. The design specification gives the chains. Mode ``shift`` loads and unloads the chains with ``scan_en`` at 1. Mode ``capture`` is the stuck-at test cycle between two shifts: ``scan_en`` falls after the last shift edge, one capture edge loads every scan flop from its functional input, and ``scan_en`` rises again before the next shift edge. In both test modes ``test_mode`` is 1, which takes each reset around its synchronizer, and the tester holds ``rst_n`` and ``cfg_rst_n`` steady.
+
+The two clocks stay asynchronous in test. Each domain is timed on its own, and the paths from ``cfg_clk`` registers into the ``clk`` domain (the register-port request, write enable, address and write data) keep their asynchronous bound and have no hold check. A capture cycle must therefore pulse only one of the two clocks, or mask the ``clk`` registers loaded from ``cfg_clk`` (``u_cfg_port.request``, ``hold_we``, ``hold_addr`` and ``hold_wdata`` feed the request synchronizer and the register write logic), because at the fast corner (run r47) the ``cfg_clk`` registers are clocked 130 to 163 ps before the ``clk`` registers and a shared capture edge would let those ``clk`` registers take the new value.
