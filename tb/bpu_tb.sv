@@ -156,6 +156,7 @@ module bpu_tb;
   bit [31:0] rng_fetch = 32'h1;
   bit [31:0] rng_main = 32'h2;
   bit [31:0] rng_cfg = 32'h3;
+  bit [31:0] rng_scan = 32'h4;
 
   function automatic bit [31:0] next_random(inout bit [31:0] state);
     state = state ^ (state << 13);
@@ -338,6 +339,33 @@ module bpu_tb;
   always @(negedge cfg_clk)
     if (setup_done)
       compare_outputs("cfg_clk");
+
+  // scan_in at random on each clock, from a stream of its own so that no other draw moves
+  // The interface ignores scan_in in functional mode, and scan_out stays at 0 there, as the RTL ties it and the
+  // chains reach it through a gate with scan_en.
+  task automatic drive_scan_in(input bit cfg_side);
+    bit [31:0] value;
+    value = next_random(rng_scan);
+    if (cfg_side)
+      scan_in[8] = value[8];
+    else
+      scan_in[7:0] = value[7:0];
+  endtask
+
+  task automatic check_scan_out(input bit cfg_side);
+    if (test_mode || scan_en)
+      return;
+    if (!cfg_side && compare_clk_on && ref_scan_out[7:0] !== 8'd0)
+      fail($sformatf("scan_out[7:0] is %b in functional mode, scan_in[7:0] %b", ref_scan_out[7:0], scan_in[7:0]));
+    if (cfg_side && compare_cfg_on && ref_scan_out[8] !== 1'b0)
+      fail($sformatf("scan_out[8] is %b in functional mode, scan_in[8] %b", ref_scan_out[8], scan_in[8]));
+  endtask
+
+  always @(negedge cfg_clk)
+    if (setup_done) begin
+      check_scan_out(1'b1);
+      drive_scan_in(1'b1);
+    end
 
   // large-table RAM pins against the model's access at each clk edge
   bit memories_found = 1'b0;
@@ -615,6 +643,17 @@ module bpu_tb;
   int late_check_tag = 0;
   longint late_ignored = 0;
   bit [7:0] late_distances = '0;
+
+  // the model's retire pointer and its tag's state at the last step, and the tags that a repair must clear
+  bit retire_sampled = 1'b0;
+  logic [5:0] retire_last = '0;
+  bit retire_last_resolved = 1'b0;
+  bit retire_last_reused = 1'b0;
+  bit squash_check = 1'b0;
+  bit [63:0] squash_tags = '0;
+  int squash_repair_tag = 0;
+  longint squash_checks = 0;
+  longint retire_steps = 0;
 
   // trainer starts seen in the model
   bit started_watch = 1'b0;
@@ -944,7 +983,10 @@ module bpu_tb;
     int free_slot;
     int site;
     old_seq = branch_seq[tag];
+    squash_tags = '0;
     for (int t = 0; t < 64; t++) begin
+      if ((busy[t] && branch_seq[t] > old_seq) || (candidate[t] && candidate_seq[t] > old_seq))
+        squash_tags[t] = 1'b1;
       if (busy[t] && branch_seq[t] > old_seq) begin
         busy[t] = 1'b0;
         free_cycle[t] = cycle + 1;
@@ -1007,6 +1049,8 @@ module bpu_tb;
 
     cycle++;
     compare_outputs("clk");
+    check_scan_out(1'b0);
+    drive_scan_in(1'b0);
     check_memories();
 
     // a clk reset ends every branch in flight, and resolves go only where the domain is surely in reset
@@ -1015,6 +1059,8 @@ module bpu_tb;
       if (!rst_n && models_live)
         reset_models();
       reset_disable_checks();
+      retire_sampled = 1'b0;
+      squash_check = 1'b0;
       if (!rst_n)
         expect_on = (rst_low_edges >= (test_mode ? 1 : 3));
       if (expect_on && (ref_prd_valid !== 1'b0 || ref_prd_conf !== 10'd0 || ref_prd_tag !== 6'd0 || ref_prd_taken !== 1'b0))
@@ -1028,6 +1074,34 @@ module bpu_tb;
       return;
     end
     models_live = 1'b1;
+
+    // C4 and N1 in every cycle: the retire pointer leaves a tag only once it is resolved or reused
+    if (retire_sampled && ref_model.retire_pointer !== retire_last) begin
+      if (!retire_last_resolved && !retire_last_reused)
+        fail($sformatf("retire pointer passed tag %0d, which is not resolved", retire_last));
+      retire_steps++;
+    end
+    retire_sampled = 1'b1;
+    retire_last = ref_model.retire_pointer;
+    retire_last_resolved = ref_model.tag_resolved[retire_last] === 1'b1;
+    retire_last_reused = ref_model.s1_valid === 1'b1 && ref_model.s1_live === 1'b1 && ref_model.s1_tag === retire_last;
+
+    // C4 at every repair: no younger tag keeps a predicted, resolved or pending state
+    if (squash_check) begin
+      squash_check = 1'b0;
+      for (int t = 0; t < 64; t++)
+        if (squash_tags[t] && (ref_model.tag_predicted[t] !== 1'b0 || ref_model.tag_resolved[t] !== 1'b0
+                               || ref_model.tag_pending[t] !== 1'b0))
+          fail($sformatf("the repair of tag %0d left younger tag %0d predicted %b resolved %b pending %b",
+                         squash_repair_tag, t, ref_model.tag_predicted[t], ref_model.tag_resolved[t],
+                         ref_model.tag_pending[t]));
+      squash_checks++;
+    end
+
+    // the trainer's indices, computed again from the history window, equal those recorded at the lookup
+    if (ref_model.train_index_mismatch !== 32'd0)
+      fail($sformatf("the model's trainer recomputed %0d indices that differ from the lookup's",
+                     ref_model.train_index_mismatch));
 
     // the model's head follows the bench's own count of pushes
     if (ref_model.head !== head[7:0])
@@ -1312,6 +1386,11 @@ module bpu_tb;
         disabled_repairs++;
       rule_tag = (resolve_tag + 1) % 64;
       squash_younger(resolve_tag, taken);
+      squash_check = 1'b1;
+      squash_repair_tag = resolve_tag;
+      // a lookup sampled in the repair cycle is squashed before its cycle 1, so its tag keeps its older state
+      if (do_lookup)
+        squash_tags[lookup_tag] = 1'b0;
     end
     if (do_lookup)
       branch_hash_head[lookup_tag] = head;
@@ -1430,8 +1509,12 @@ module bpu_tb;
     cfg_lock = 1'b0;
   endtask
 
+  bit threshold_written = 1'b0;
+
   task automatic cfg_write(input bit [7:0] address, input bit [31:0] data);
     bit [31:0] unused;
+    if (address == 8'h02)
+      threshold_written = 1'b1;
     cfg_access(1'b1, address, data, unused);
     if (cfg_aborted)
       return;
@@ -1480,6 +1563,19 @@ module bpu_tb;
     end
     $display("%s: lookups %0d repairs %0d trained %0d dropped %0d large writes %0d %0d %0d %0d large skipped %0d",
              label, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6], counts[7], counts[8]);
+  endtask
+
+  // a run that writes THRESHOLD ends with a write of 256 or more, so that every one of its ten bits is read back
+  task automatic threshold_high_read_back();
+    bit [31:0] data;
+    bit [31:0] value;
+    if (!threshold_written)
+      return;
+    data = 32'h100 + 32'(main_range(0, 767));
+    cfg_write(8'h02, data);
+    cfg_read(8'h02, value);
+    if (value !== data)
+      fail($sformatf("THRESHOLD reads %h after a write of %h", value, data));
   endtask
 
   // waiting
@@ -1665,6 +1761,7 @@ module bpu_tb;
   // workload: sustained lookups for throughput and latency, then a mixed phase that trains the large tables
   task automatic test_workload();
     longint window_start;
+    longint throughput;
     bit [31:0] value;
     longint large_writes;
     build_program(PROGRAM_MIXED);
@@ -1680,10 +1777,16 @@ module bpu_tb;
     window_on = 1'b0;
     if (window_stalls != 0)
       fail($sformatf("the fetch model stalled %0d times in the sustained window", window_stalls));
-    $display("FIGURE predictions_per_kcycle %0d", window_predictions * 1000 / window_cycles);
+    throughput = window_cycles == 0 ? 0 : window_predictions * 1000 / window_cycles;
+    $display("FIGURE predictions_per_kcycle %0d", throughput);
     $display("FIGURE lookup_latency_cycles %0d", latency_max);
     if (latency_max != 6 || latency_min != 6)
       fail($sformatf("lookup latency from %0d to %0d cycles", latency_min, latency_max));
+
+    // one prediction in every cycle of the window, so the figure is exactly 1000
+    if (window_cycles != 2000 || window_predictions != window_cycles || throughput != 1000)
+      fail($sformatf("throughput %0d predictions per 1000 cycles, %0d predictions in %0d window cycles",
+                     throughput, window_predictions, window_cycles));
 
     traffic_profile(35, 0, 30, 5, 25);
     background_cfg_on = 1'b1;
@@ -1886,6 +1989,37 @@ module bpu_tb;
     bank_stream(1);
   endtask
 
+  // update counters read through the port against the model's own totals of the same events, with the trainer
+  // and the large-table queues idle; no counter is written and no reset comes between
+  task automatic check_update_counters(input string label);
+    bit [31:0] value [7];
+    bit [31:0] total [7];
+    string names [7] = '{"TRAINED", "DROPPED", "LARGE_WRITES_0", "LARGE_WRITES_1", "LARGE_WRITES_2",
+                         "LARGE_WRITES_3", "LARGE_SKIPPED"};
+    int waited;
+    wait_trainer_idle();
+    waited = 0;
+    while (ref_model.queue_count[0] !== 3'd0 || ref_model.queue_count[1] !== 3'd0
+           || ref_model.queue_count[2] !== 3'd0 || ref_model.queue_count[3] !== 3'd0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000)
+        fail("the large-table queues did not empty");
+    end
+    for (int i = 0; i < 7; i++)
+      cfg_read(8'h12 + 8'(i), value[i]);
+    total[0] = ref_model.updates_started;
+    total[1] = ref_model.updates_dropped;
+    for (int t = 0; t < 4; t++)
+      total[2 + t] = ref_model.large_completed[t];
+    total[6] = ref_model.large_skipped;
+    for (int i = 0; i < 7; i++)
+      if (value[i] !== total[i])
+        fail($sformatf("%s: %s reads %0d, the model counted %0d", label, names[i], value[i], total[i]));
+    $display("%s: TRAINED %0d DROPPED %0d LARGE_WRITES %0d %0d %0d %0d LARGE_SKIPPED %0d equal to the model's totals",
+             label, value[0], value[1], value[2], value[3], value[4], value[5], value[6]);
+  endtask
+
   // R3: a long single-PC loop under full traffic, then a mix with bubbles
   task automatic test_starve();
     build_program(PROGRAM_SINGLE);
@@ -1893,11 +2027,13 @@ module bpu_tb;
     traffic_profile(0, 0, 3, 0, 0);
     wait_cycles(2000);
     drain(40);
+    check_update_counters("single-PC loop");
     dump_registers("update counters after the single-PC loop");
     build_program(PROGRAM_MIXED);
     traffic_profile(30, 0, 20, 5, 20);
     wait_cycles(1500);
     drain(300);
+    check_update_counters("mix with bubbles");
     dump_registers("update counters after the mix with bubbles");
   endtask
 
@@ -2185,6 +2321,7 @@ module bpu_tb;
   task automatic test_regport();
     bit [31:0] value;
     bit [31:0] data;
+    bit [31:0] earlier;
     build_program(PROGRAM_MIXED);
     force_mode = NATURAL;
     traffic_profile(25, 0, 10, 0, 20);
@@ -2258,10 +2395,13 @@ module bpu_tb;
           side_done = 1'b1;
         end
       join_none
+      earlier = shadow_threshold;
       cfg_write(8'h02, 32'(100 + offset));
       wait (side_done);
+      read_back_after_reset($sformatf("cfg_rst_n %0d cfg_clk cycles into a write", offset), 32'(100 + offset),
+                            cfg_drop_on_reset ? earlier : 32'(100 + offset), value);
       cfg_drop_on_reset = 1'b0;
-      cfg_read(8'h02, value);
+      shadow_threshold = value;
     end
     cfg_write(8'h02, 32'h18);
     cfg_write(8'h01, 32'h1);
@@ -2507,13 +2647,31 @@ module bpu_tb;
     wait_cycles(200);
   endtask
 
+  // After a reset that met a transfer, ID and then THRESHOLD are read. A transfer performed twice, or a request kept
+  // through cfg_rst_n, moves every later acknowledge by one transfer, so the ID read returns another register.
+  task automatic read_back_after_reset(input string label, input bit [31:0] first, input bit [31:0] second,
+                                       output bit [31:0] value);
+    cfg_read(8'h00, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("%s: ID reads %h", label, value));
+    cfg_read(8'h02, value);
+    if (value !== first && value !== second)
+      fail($sformatf("%s: THRESHOLD reads %h, where only %s can be", label, value,
+                     first == second ? $sformatf("%h", first) : $sformatf("%h or %h", first, second)));
+  endtask
+
   // a reset in each cycle of a register transfer
   task automatic test_transfer_reset();
+    localparam bit [31:0] RESET_THRESHOLD = 32'h18;
     bit [31:0] value;
+    bit [31:0] earlier;
+    bit [31:0] written;
     build_program(PROGRAM_MIXED);
     force_mode = NATURAL;
     traffic_profile(30, 0, 10, 0, 10);
     wait_cycles(100);
+
+    // rst_n leaves a write hit by it at its reset value or performs it again, and THRESHOLD is reset under a read
     for (int offset = 0; offset < transfer_cycles; offset++) begin
       fork
         if (offset % 2 == 0)
@@ -2531,11 +2689,16 @@ module bpu_tb;
       wait_clk_out_of_reset();
       traffic_profile(30, 0, 10, 0, 10);
       wait_cycles(6);
+      written = offset % 2 == 0 ? 32'(offset * 7) : RESET_THRESHOLD;
+      read_back_after_reset($sformatf("rst_n %0d cycles into a transfer", offset), RESET_THRESHOLD, written, earlier);
     end
+
+    // a write that the master keeps up through cfg_rst_n is performed, and one that it drops may be lost
     for (int offset = 0; offset < 8; offset++) begin
       cfg_drop_on_reset = offset % 3 == 2;
+      written = 32'(offset + 300);
       fork
-        cfg_write(8'h02, 32'(offset + 300));
+        cfg_write(8'h02, written);
         begin
           @(cfg_raised);
           repeat (offset) @(posedge cfg_clk);
@@ -2544,6 +2707,8 @@ module bpu_tb;
           cfg_reset_release(4);
         end
       join
+      if (!cfg_drop_on_reset)
+        earlier = written;
       cfg_drop_on_reset = 1'b0;
       fork
         cfg_read(8'h02, value);
@@ -2562,6 +2727,13 @@ module bpu_tb;
       wait_clk_out_of_reset();
       traffic_profile(30, 0, 10, 0, 10);
       wait_cycles(6);
+
+      // the read met by both resets returns the value before them or is performed again after rst_n
+      if (value !== earlier && value !== written && value !== RESET_THRESHOLD)
+        fail($sformatf("both resets %0d cfg_clk cycles into a read: THRESHOLD reads %h, where only %h, %h or %h can be",
+                       offset, value, earlier, written, RESET_THRESHOLD));
+      read_back_after_reset($sformatf("both resets %0d cfg_clk cycles into a read", offset), RESET_THRESHOLD,
+                            RESET_THRESHOLD, earlier);
     end
     edge_reset_writes();
     reset_drops_waiting_write();
@@ -3212,6 +3384,9 @@ module bpu_tb;
     rng_fetch = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
     rng_main = 32'h85eb_ca6b ^ (32'(seed) * 32'h0001_0001);
     rng_cfg = 32'hc2b2_ae35 ^ 32'(seed);
+    rng_scan = 32'h27d4_eb2f ^ (32'(seed) * 32'h0100_0001);
+    if (rng_scan == 0)
+      rng_scan = 1;
     if (rng_fetch == 0)
       rng_fetch = 1;
     set_run_phase();
@@ -3256,6 +3431,7 @@ module bpu_tb;
     late_resolves = 0;
     repairs_seen = 0;
     cfg_requests = 0;
+    threshold_written = 1'b0;
     start_cycle = cycle;
   endtask
 
@@ -3289,6 +3465,7 @@ module bpu_tb;
     for (int part = 0; part < seeds; part++) begin
       if (part > 0) begin
         drain(100);
+        threshold_high_read_back();
         dump_registers($sformatf("end of seed %0d", seed));
         run_summary();
         wait (!background_busy);
@@ -3334,12 +3511,15 @@ module bpu_tb;
     endcase
 
     drain(100);
+    threshold_high_read_back();
     dump_registers("end of run");
     run_summary();
     if (ref_model.settle_on)
       $display("sync settle: the model took %0d extra cycles", ref_model.settle_count);
     $display("RAM pins: %0d lookup reads, %0d training reads, %0d training writes and %0d reset walk writes checked",
              lookup_reads_checked, train_reads_checked, train_writes_checked, walk_writes_checked);
+    $display("model state: %0d retire pointer steps and %0d repairs checked, every recomputed index equal",
+             retire_steps, squash_checks);
     if (walk_lookup_rows != 0)
       $display("RAM pins: in %0d first reset cycles the walk wrote the row of a lookup in its cycle 1, not its own",
                walk_lookup_rows);
