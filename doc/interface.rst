@@ -147,7 +147,7 @@ Ports
      - ``clk`` (bits 0 to 7), ``cfg_clk`` (bit 8)
      - Scan chain outputs
 
-Every output is driven by a register. Outputs are 0 while their domain is in reset. In functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is ignored.
+Every output is driven by a register, except ``scan_out``, which passes the last flip-flop of each chain through an AND with ``scan_en``. Outputs are 0 while their domain is in reset. In functional mode ``scan_en`` and ``test_mode`` are held at 0, ``scan_in`` is ignored and ``scan_out`` is 0.
 
 Port timing
 -----------
