@@ -5,7 +5,7 @@
 COMPARE_BEFORE ?= build/signoff/$(GRADE)
 COMPARE_AFTER ?= build/signoff/$(GRADE)-change
 COMPARE_NETS ?= $(BUILD)/reports/change_nets.txt
-COMPARE_MODES ?= func shift
+COMPARE_MODES ?= func shift capture
 COMPARE_BOUND_PS ?= 1.0
 COMPARE_JOBS ?= 4
 COMPARE_DIR ?= $(REPORT_DIR)/slack_compare_$(GRADE)
@@ -39,7 +39,7 @@ $(COMPARE_DIR)/$(1)_$(2)_$(3).paths: FORCE
 	@rm -f $$@
 	@$$(call compare_session,paths,$(1),$(2),$(3),$$@)
 endef
-$(foreach side,before after,$(foreach mode,func shift,$(foreach corner,$(COMPARE_CORNERS),\
+$(foreach side,before after,$(foreach mode,func shift capture,$(foreach corner,$(COMPARE_CORNERS),\
   $(eval $(call compare_targets,$(side),$(mode),$(corner))))))
 
 # Slacks of every endpoint first, then the worst paths of the endpoints that moved and through the change nets,

@@ -141,7 +141,7 @@ class Comparison:
         self.layouts = {"before": options.before, "after": options.after}
         self.modes = options.modes.split()
         for mode in self.modes:
-            if mode not in ("func", "shift"):
+            if mode not in ("func", "shift", "capture"):
                 fail(f"unknown mode {mode}")
         if not self.modes:
             fail("no mode given")

@@ -30,7 +30,7 @@ set period_ps [format %.0f $::env(CLK_PERIOD_PS)]
 if {$step ni {ends paths}} {
   fail "unknown step $step"
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
   fail "unknown mode $mode"
 }
 switch -- $corner {

@@ -193,9 +193,18 @@ if {$step eq "slack"} {
     cfg_out -to {cfg_ack cfg_rdata*}
     scan_in -from {scan_in*}
     scan_out -to {scan_out*}
+    scan_en_clk -from scan_en
+    scan_en_cfg_clk -from scan_en
   } {
+    # scan_en has an input delay against each clock, so its paths are split by capture clock, and a delay lost on
+    # one clock cannot hide behind the other
+    set capture {}
+    if {[regexp {^scan_en_(.+)$} $group -> clock]} {
+      set capture [list -to [get_clocks $clock]]
+    }
     foreach side {max min} {
-      set ends [find_timing_paths $direction [get_ports $pattern] -path_delay $side -sort_by_slack -group_path_count 1]
+      set ends [find_timing_paths $direction [get_ports $pattern] {*}$capture -path_delay $side -sort_by_slack \
+        -group_path_count 1]
       if {[llength $ends]} {
         puts $channel "$group\t$side\t[ps [[lindex $ends 0] slack]]"
       } else {
@@ -245,9 +254,9 @@ if {$step eq "table"} {
     return [list $rows $notes]
   }
 
-  # arcs that mode func leaves untimed
+  # arcs that the model leaves untimed, since it is written from the constraints of mode func
   # lkp_pc[1:0] are not used, since every hash starts at bit 2 of the branch PC.
-  # scan_en and test_mode are held at 0 by case analysis.
+  # scan_en and test_mode are held at 0 by case analysis. The budget of scan_en is in the capture constraints.
   # Each scan output passes an AND with scan_en, so it stays at 0.
   # The resets are asynchronous and have no hold relation.
   set untimed {
@@ -422,12 +431,19 @@ if {$step eq "table"} {
   }
 
   # standalone constraints against the source constraints
-  set slack_pattern {^(lkp|res|prd|cfg_in|cfg_out|scan_in|scan_out)\t(max|min)\t(none|-?[0-9]+\.[0-9]+)$}
+  set slack_pattern {^(lkp|res|prd|cfg_in|cfg_out|scan_in|scan_out|scan_en_clk|scan_en_cfg_clk)\t(max|min)\t(none|-?[0-9]+\.[0-9]+)$}
+
+  # port groups that case analysis holds still in a mode
+  # Each scan output passes an AND with scan_en, so it stays at 0 in func.
+  set held {func {scan_out scan_en_clk scan_en_cfg_clk} shift {scan_en_clk scan_en_cfg_clk} capture {}}
   set largest {}
   if {[llength $::env(VIEWS_SDC_MODES)]} {
-    lappend summary "" [format "%-6s %-6s %-34s %s" mode corner "ports" "standalone minus source, worst slack, ps"]
+    lappend summary "" [format "%-8s %-6s %-34s %s" mode corner "ports" "standalone minus source, worst slack, ps"]
   }
   foreach mode $::env(VIEWS_SDC_MODES) {
+    if {![dict exists $held $mode]} {
+      fail "unknown mode $mode"
+    }
     foreach corner $::env(VIEWS_CORNERS) {
       lassign [read_rows $directory/slack_${mode}_${corner}_source.tsv $slack_pattern] source_rows source_notes
       lassign [read_rows $directory/slack_${mode}_${corner}_standalone.tsv $slack_pattern] standalone_rows standalone_notes
@@ -447,16 +463,17 @@ if {$step eq "table"} {
         lassign $source_row group side source_slack
         set standalone_slack [lindex $standalone_row 2]
         if {$source_slack eq "none" || $standalone_slack eq "none"} {
-          if {$source_slack ne $standalone_slack || $mode ne "func" || $group ne "scan_out"} {
+          if {$source_slack ne $standalone_slack || $group ni [dict get $held $mode]} {
             lappend failures "$mode $corner: $group $side has no path under [expr {$source_slack eq "none" ? "the source" : "the standalone"}] constraints"
           }
-          lappend report [format "%-8s %-4s %10s %10s" $group $side $source_slack $standalone_slack]
+          lappend report [format "%-16s %-4s %10s %10s" $group $side $source_slack $standalone_slack]
           continue
         }
         set difference [expr {$standalone_slack - $source_slack}]
-        lappend report [format "%-8s %-4s %10.2f %10.2f %+8.2f" $group $side $source_slack $standalone_slack $difference]
+        lappend report [format "%-16s %-4s %10.2f %10.2f %+8.2f" $group $side $source_slack $standalone_slack $difference]
         set span [dict get {lkp "lookup, resolve, prediction" res "lookup, resolve, prediction" prd "lookup, resolve, prediction"
-          cfg_in "register port" cfg_out "register port" scan_in "scan ports" scan_out "scan ports"} $group]
+          cfg_in "register port" cfg_out "register port" scan_in "scan ports" scan_out "scan ports"
+          scan_en_clk "scan enable" scan_en_cfg_clk "scan enable"} $group]
         dict lappend spans $span $difference
         if {![llength $largest] || abs($difference) > abs([lindex $largest 0])} {
           set largest [list $difference $mode $corner $group $side]
@@ -468,7 +485,7 @@ if {$step eq "table"} {
       }
       dict for {span differences} $spans {
         set differences [lsort -real $differences]
-        lappend summary [format "%-6s %-6s %-34s %+.2f to %+.2f" $mode $corner $span [lindex $differences 0] [lindex $differences end]]
+        lappend summary [format "%-8s %-6s %-34s %+.2f to %+.2f" $mode $corner $span [lindex $differences 0] [lindex $differences end]]
       }
     }
   }

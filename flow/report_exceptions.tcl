@@ -210,9 +210,10 @@ foreach row $rows {
 puts $out ""
 puts $out "$mode: [dict size $covered_all] distinct excepted endpoints of [dict size $timed] timed endpoints"
 
-# In func no exception may touch a path launched and captured by the same clock. Every exception's own paths
-# must show another launch clock or none, and lifting all of them must leave each same-clock endpoint's worst slack as it was.
-if {$mode eq "func"} {
+# In func and capture no exception may touch a path launched and captured by the same clock, since capture times
+# the functional paths again with scan_en free. Every exception's own paths must show another launch clock or
+# none, and lifting all of them must leave each same-clock endpoint's worst slack as it was.
+if {$mode in {func capture}} {
   set same {}
   foreach row $rows {
     foreach pair [lindex $row 5] {
@@ -251,10 +252,10 @@ if {$mode eq "func"} {
     lappend endpoint_counts [llength [lsort -unique [lmap key [dict keys $after] {lindex $key 0}]]]
   }
   if {[llength $same]} {
-    puts $out "func: FAIL an exception covers a same-clock path: [join $same {; }]"
+    puts $out "$mode: FAIL an exception covers a same-clock path: [join $same {; }]"
     close $out
-    fail "an exception covers a same-clock path in mode func"
+    fail "an exception covers a same-clock path in mode $mode"
   }
-  puts $out "func: no exception covers a path launched and captured by clk ([lindex $endpoint_counts 0] endpoints) or by cfg_clk ([lindex $endpoint_counts 1] endpoints)"
+  puts $out "$mode: no exception covers a path launched and captured by clk ([lindex $endpoint_counts 0] endpoints) or by cfg_clk ([lindex $endpoint_counts 1] endpoints)"
 }
 close $out

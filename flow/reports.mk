@@ -23,18 +23,24 @@ $(REPORT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new && mv $@.new $@
 
 # exception coverage per mode at the slow corner
+REPORT_MODES = func shift capture
+
 report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	@mkdir -p $(REPORT_DIR)
-	@for mode in func shift; do \
+	@for mode in $(REPORT_MODES); do \
 	  REPORT_MODE=$$mode REPORT_NETLIST=$(REPORT_NETLIST) REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef \
 	    REPORT_LIBS="$(REPORT_SLOW_LIBS)" REPORT_OUT=$(REPORT_DIR)/exceptions_$(GRADE)_$$mode.txt \
 	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/exceptions_$(GRADE)_$$mode.log 2>&1 \
 	    || { grep -v '^Warning' $(REPORT_DIR)/exceptions_$(GRADE)_$$mode.log | tail -5; exit 1; }; \
 	done
-	@cat $(REPORT_DIR)/exceptions_$(GRADE)_func.txt > $(REPORT_DIR)/exceptions_$(GRADE).txt
-	@echo >> $(REPORT_DIR)/exceptions_$(GRADE).txt
-	@cat $(REPORT_DIR)/exceptions_$(GRADE)_shift.txt >> $(REPORT_DIR)/exceptions_$(GRADE).txt
-	@grep -E '^(func|shift):' $(REPORT_DIR)/exceptions_$(GRADE).txt
+	@rm -f $(REPORT_DIR)/exceptions_$(GRADE).txt
+	@for mode in $(REPORT_MODES); do \
+	  test -s $(REPORT_DIR)/exceptions_$(GRADE).txt && echo >> $(REPORT_DIR)/exceptions_$(GRADE).txt; \
+	  cat $(REPORT_DIR)/exceptions_$(GRADE)_$$mode.txt >> $(REPORT_DIR)/exceptions_$(GRADE).txt; \
+	  grep -q "^$$mode: [0-9]* distinct excepted endpoints of [0-9]* timed endpoints$$" $(REPORT_DIR)/exceptions_$(GRADE)_$$mode.txt \
+	    || { echo "exception report of mode $$mode has no count line"; exit 1; }; \
+	done
+	@grep -E "^($$(echo $(REPORT_MODES) | tr ' ' '|')):" $(REPORT_DIR)/exceptions_$(GRADE).txt
 
 # stage report at corner $(1) with libraries $(2), reference $(3) and the settings $(5) or the flow's own, written to
 # $(4).txt, $(4).rows and $(4).log
@@ -66,18 +72,20 @@ report-stages: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS) $(REPORT_FAST_LI
 	if [ $$status = 0 ]; then echo "stage report $(GRADE): pass"; else echo "stage report $(GRADE): FAIL"; fi; \
 	exit $$status
 
-# a false path between two registers of clk must fail the exception report
+# a false path between two registers of clk must fail the exception report in modes func and capture
 test-report-exceptions: $(filter $(REPORT_LIB_DIR)/%,$(REPORT_SLOW_LIBS))
 	@mkdir -p $(REPORT_DIR)
-	@if REPORT_MODE=func REPORT_SDC=tests/cases/exception_same_clock/bpu_func.sdc REPORT_NETLIST=$(REPORT_NETLIST) \
-	    REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LIBS="$(REPORT_SLOW_LIBS)" \
-	    REPORT_OUT=$(REPORT_DIR)/test_exceptions_$(GRADE).txt \
-	    $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/test_exceptions_$(GRADE).log 2>&1; then \
-	  echo "exception report passed a false path inside clk"; exit 1; fi
-	@grep -q '^func: FAIL an exception covers a same-clock path: lifting the exceptions changes the clk to clk path ends' \
-	    $(REPORT_DIR)/test_exceptions_$(GRADE).txt \
-	  || { echo "exception report failed for another reason"; tail -5 $(REPORT_DIR)/test_exceptions_$(GRADE).log; exit 1; }
-	@echo "exception report refuses a false path inside clk"
+	@for mode in func capture; do \
+	  if REPORT_MODE=$$mode REPORT_SDC=tests/cases/exception_same_clock/bpu_$$mode.sdc REPORT_NETLIST=$(REPORT_NETLIST) \
+	      REPORT_SPEF=$(REPORT_SPEF_DIR)/SS.spef REPORT_LIBS="$(REPORT_SLOW_LIBS)" \
+	      REPORT_OUT=$(REPORT_DIR)/test_exceptions_$(GRADE)_$$mode.txt \
+	      $(REPORT_STA) flow/report_exceptions.tcl > $(REPORT_DIR)/test_exceptions_$(GRADE)_$$mode.log 2>&1; then \
+	    echo "exception report passed a false path inside clk in mode $$mode"; exit 1; fi; \
+	  grep -q "^$$mode: FAIL an exception covers a same-clock path: lifting the exceptions changes the clk to clk path ends" \
+	      $(REPORT_DIR)/test_exceptions_$(GRADE)_$$mode.txt \
+	    || { echo "exception report failed for another reason in mode $$mode"; tail -5 $(REPORT_DIR)/test_exceptions_$(GRADE)_$$mode.log; exit 1; }; \
+	  echo "exception report refuses a false path inside clk in mode $$mode"; \
+	done
 
 # a sign-off report with its setup slack 2 ps above the real one, one without the hold figure and one of another
 # clk period must each fail the stage report

@@ -1,16 +1,18 @@
 .PHONY: views view-sessions check-views test-check-views
 
-# hand-off views: GDS, abstract, netlist, parasitics, timing models at both corners, and standalone constraints
-# of each grade, mode and corner
+# hand-off views: GDS, abstract, netlist, parasitics, timing models of mode func at both corners, and standalone
+# constraints of each grade, mode and corner
 # Each session is a target of its own and takes one thread, so that make -j 4 views runs four at once.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(BUILD)/views_work
 VIEWS_CORNERS = slow fast
-VIEWS_SDC_MODES = func shift
+VIEWS_SDC_MODES = func shift capture
 VIEWS_TIMER = openroad -no_splash -no_init -threads 1 -exit
 
 # The arcs of a model do not depend on the clk period, so both models are written from the constraints of the
 # 1 GHz grade, and check-views compares them with the routed block at each grade.
+# No model is written for mode capture. Its only arcs beyond those of func and shift start at scan_en, whose
+# budget the capture constraints carry.
 VIEWS_MODEL_GRADE = bpu_1000
 
 views_period = $(let GRADE,$(1),$(GRADE_PERIOD_PS))
@@ -32,14 +34,14 @@ view-sessions: $(VIEWS_SDC_FILES) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)
 
 $(VIEWS_WORK)/bpu.spef $(VIEWS_DIR)/bpu.spef $(VIEWS_DIR)/bpu.lef $(VIEWS_DIR)/bpu.v &:
 	@echo "views: extraction, abstract and netlist"
-	@BUILD_DIR=$(BUILD) VIEW_STEP=layout $(call PNR,$(LOGS)/7_views_layout) flow/views.tcl > /dev/null 2>&1 \
+	@BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_STEP=layout $(call PNR,$(LOGS)/7_views_layout) flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/7_views_layout.log; exit 1; }
 
 # The 800 MHz files take the clk period from the recipe, which overrides the flow's.
 define views_constraints
 $(VIEWS_DIR)/$(1)_$(2)_$(3).sdc: $(VIEWS_WORK)/bpu.spef $(filter $(REPORT_LIB_DIR)/%,$(views_report_libs_$(3)))
 	@echo "views: constraints of $(1), mode $(2), $(3) corner"
-	@BUILD_DIR=$(BUILD) VIEW_STEP=constraints VIEW_GRADE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) \
+	@BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_STEP=constraints VIEW_GRADE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) \
 	  CLK_PERIOD_PS=$(call views_period,$(1)) VIEW_LIBS="$(views_report_libs_$(3))" VIEW_LEFS="$(REPORT_LEFS)" \
 	  $(VIEWS_TIMER) flow/views.tcl > $(LOGS)/7_views_$(1)_$(2)_$(3).log 2>&1 \
 	  || { grep -E '^Error' $(LOGS)/7_views_$(1)_$(2)_$(3).log || tail -30 $(LOGS)/7_views_$(1)_$(2)_$(3).log; exit 1; }
@@ -49,7 +51,7 @@ $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(V
 
 $(VIEWS_DIR)/bpu_%.lib: $(VIEWS_DIR)/$(VIEWS_MODEL_GRADE)_func_%.sdc
 	@echo "views: model at the $* corner"
-	@BUILD_DIR=$(BUILD) VIEW_STEP=model VIEW_CORNER=$* VIEW_GRADE=$(VIEWS_MODEL_GRADE) \
+	@BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_STEP=model VIEW_CORNER=$* VIEW_GRADE=$(VIEWS_MODEL_GRADE) \
 	  $(call PNR,$(LOGS)/7_views_model_$*) flow/views.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/7_views_model_$*.log; exit 1; }
 
 # hand-off views against the routed block, at each grade
@@ -133,8 +135,9 @@ check-views: $(VIEWS_CHECK_SESSIONS)
 	exit $$status
 
 # The check must refuse a slow model whose hold arc at lkp_valid reads 0 ps, a model without that arc, a model
-# that keeps a setup arc at rst_n, a figure that does not parse, a missing session, and a standalone file whose
-# setup uncertainty at clk is 1.5 ps over that of the source constraints.
+# that keeps a setup arc at rst_n, a figure that does not parse, a missing session, a standalone file whose
+# setup uncertainty at clk is 1.5 ps over that of the source constraints, and standalone capture files that
+# have lost the input delays of scan_en against cfg_clk or the crossing bounds to the scan outputs.
 VIEWS_TEST_DIR = $(VIEWS_CHECK_DIR)/test
 VIEWS_TEST_CASE = tests/cases/views_model_arcs
 VIEWS_TEST_SDC_CASE = tests/cases/views_standalone_sdc
@@ -150,8 +153,10 @@ define views_expect_fail
 	@echo "views check refuses $(1): $$(grep -F '$(2)' $(VIEWS_TEST_DIR)/$(1).log)"
 endef
 
-test-check-views: $(addprefix $(VIEWS_TEST_GRADE_DIR)/,arcs_block_slow.tsv arcs_model_slow.tsv slack_func_slow_source.tsv)
-	@rm -rf $(VIEWS_TEST_DIR) && mkdir -p $(addprefix $(VIEWS_TEST_DIR)/,faster no_arc reset_arc unparsed missing uncertainty)
+test-check-views: $(addprefix $(VIEWS_TEST_GRADE_DIR)/,arcs_block_slow.tsv arcs_model_slow.tsv slack_func_slow_source.tsv \
+  slack_capture_slow_source.tsv)
+	@rm -rf $(VIEWS_TEST_DIR)
+	@mkdir -p $(addprefix $(VIEWS_TEST_DIR)/,faster no_arc reset_arc unparsed missing uncertainty scan_en_one_clock crossing_bound)
 	@sed -f $(VIEWS_TEST_CASE)/faster.sed $(VIEWS_DIR)/bpu_slow.lib > $(VIEWS_TEST_DIR)/bpu_slow.lib
 	@! cmp -s $(VIEWS_DIR)/bpu_slow.lib $(VIEWS_TEST_DIR)/bpu_slow.lib \
 	  || { echo "$(VIEWS_TEST_CASE)/faster.sed changed nothing"; exit 1; }
@@ -160,7 +165,8 @@ test-check-views: $(addprefix $(VIEWS_TEST_GRADE_DIR)/,arcs_block_slow.tsv arcs_
 	@! cmp -s $(VIEWS_DIR)/bpu_slow.lib $(VIEWS_TEST_DIR)/reset_arc/bpu_slow.lib \
 	  || { echo "$(VIEWS_TEST_CASE)/reset_arc.sed changed nothing"; exit 1; }
 	@$(call views_arcs,$(VIEWS_TEST_DIR)/reset_arc/arcs_model_slow.tsv,slow,$(GRADE),$(VIEWS_TEST_DIR)/reset_arc/bpu_slow.lib)
-	@for case in faster no_arc reset_arc unparsed missing uncertainty; do cp $< $(VIEWS_TEST_DIR)/$$case/; done
+	@for case in faster no_arc reset_arc unparsed missing uncertainty scan_en_one_clock crossing_bound; do \
+	  cp $< $(VIEWS_TEST_DIR)/$$case/; done
 	@sed -f $(VIEWS_TEST_CASE)/no_arc.sed $(VIEWS_TEST_DIR)/faster/arcs_model_slow.tsv > $(VIEWS_TEST_DIR)/no_arc/arcs_model_slow.tsv
 	@sed -f $(VIEWS_TEST_CASE)/unparsed.sed $(VIEWS_TEST_DIR)/faster/arcs_model_slow.tsv > $(VIEWS_TEST_DIR)/unparsed/arcs_model_slow.tsv
 	@cp $(VIEWS_TEST_GRADE_DIR)/arcs_model_slow.tsv $(VIEWS_TEST_GRADE_DIR)/slack_func_slow_source.tsv $(VIEWS_TEST_DIR)/uncertainty/
@@ -168,9 +174,19 @@ test-check-views: $(addprefix $(VIEWS_TEST_GRADE_DIR)/,arcs_block_slow.tsv arcs_
 	@! cmp -s $(VIEWS_DIR)/$(GRADE)_func_slow.sdc $(VIEWS_TEST_DIR)/uncertainty/func_slow.sdc \
 	  || { echo "$(VIEWS_TEST_SDC_CASE)/uncertainty.sed changed nothing"; exit 1; }
 	@$(call views_slack,$(VIEWS_TEST_DIR)/uncertainty/slack_func_slow_standalone.tsv,$(GRADE),func,slow,$(VIEWS_TEST_DIR)/uncertainty/func_slow.sdc)
+	@for case in scan_en_one_clock crossing_bound; do \
+	  cp $(VIEWS_TEST_GRADE_DIR)/arcs_model_slow.tsv $(VIEWS_TEST_GRADE_DIR)/slack_capture_slow_source.tsv $(VIEWS_TEST_DIR)/$$case/; \
+	  sed -f $(VIEWS_TEST_SDC_CASE)/$$case.sed $(VIEWS_DIR)/$(GRADE)_capture_slow.sdc > $(VIEWS_TEST_DIR)/$$case/capture_slow.sdc; \
+	  ! cmp -s $(VIEWS_DIR)/$(GRADE)_capture_slow.sdc $(VIEWS_TEST_DIR)/$$case/capture_slow.sdc \
+	    || { echo "$(VIEWS_TEST_SDC_CASE)/$$case.sed changed nothing"; exit 1; }; \
+	done
+	@$(call views_slack,$(VIEWS_TEST_DIR)/scan_en_one_clock/slack_capture_slow_standalone.tsv,$(GRADE),capture,slow,$(VIEWS_TEST_DIR)/scan_en_one_clock/capture_slow.sdc)
+	@$(call views_slack,$(VIEWS_TEST_DIR)/crossing_bound/slack_capture_slow_standalone.tsv,$(GRADE),capture,slow,$(VIEWS_TEST_DIR)/crossing_bound/capture_slow.sdc)
 	$(call views_expect_fail,faster,FAIL slow: hold of lkp_valid$(comma) the model is optimistic by,)
 	$(call views_expect_fail,no_arc,FAIL slow: hold of lkp_valid has no arc in the model,)
 	$(call views_expect_fail,reset_arc,FAIL slow: the model times the asynchronous reset rst_n,)
 	$(call views_expect_fail,unparsed,arcs_model_slow.tsv: unparsed line,)
 	$(call views_expect_fail,missing,FAIL missing input $(VIEWS_TEST_DIR)/missing/arcs_model_slow.tsv,)
 	$(call views_expect_fail,uncertainty,FAIL func slow: lkp max$(comma) the standalone constraints move the worst slack by -1.,func)
+	$(call views_expect_fail,scan_en_one_clock,FAIL capture slow: scan_en_cfg_clk min has no path under the standalone constraints,capture)
+	$(call views_expect_fail,crossing_bound,FAIL capture slow: scan_out max$(comma) the standalone constraints move the worst slack by +,capture)

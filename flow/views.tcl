@@ -161,8 +161,8 @@ if {$step eq "layout"} {
   set corners {slow}
   set start_db $::env(BUILD_DIR)/6_final.odb
   source flow/setup.tcl
-  set views_dir $build_dir/views
-  set work_dir $build_dir/views_work
+  set views_dir $::env(VIEW_DIR)
+  set work_dir $::env(VIEW_WORK)
   file mkdir $views_dir $work_dir
 
   # parasitics as sign-off extracts them
@@ -205,8 +205,8 @@ if {$step eq "constraints"} {
   set grade $::env(VIEW_GRADE)
   set mode $::env(VIEW_MODE)
   set corner $::env(VIEW_CORNER)
-  set views_dir $build_dir/views
-  set work_dir $build_dir/views_work
+  set views_dir $::env(VIEW_DIR)
+  set work_dir $::env(VIEW_WORK)
 
   foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
@@ -243,6 +243,8 @@ if {$step eq "constraints"} {
   # so one file would shift the fast corner's setup budgets and the slow corner's hold budgets by that much.
   set sections [dict create clocks {} ports {} environment {} cases {} exceptions {} derates {}]
   set references {}
+  set output_clocks {}
+  set referenced_outputs {}
   foreach entry [sdc_commands $written] {
     set command [lindex $entry 0]
     set name [lindex [regexp -inline {^\S+} $command] 0]
@@ -265,6 +267,19 @@ if {$step eq "constraints"} {
           dict set references $pin $bound $arrival
           set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
           set command [format "%s %.4f %s%s" $name [expr {$value + $sign * $arrival}] $before $after]
+          if {$name eq "set_output_delay" && $bound eq "max"} {
+            set late_output $arrival
+          }
+        }
+        if {$name eq "set_output_delay"} {
+          if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\] .*\[get_ports \{([^\}]+)\}\]$} $command -> clock port]} {
+            error "$written: no clock or port in: $command"
+          }
+          dict lappend output_clocks $port $clock
+          if {[info exists late_output]} {
+            dict set referenced_outputs $clock $port $late_output
+            unset late_output
+          }
         }
         dict lappend sections ports $command
       }
@@ -285,6 +300,32 @@ if {$step eq "constraints"} {
         }
         dict lappend sections [expr {$name eq "set_case_analysis" ? "cases" : "exceptions"}] $command
       }
+    }
+  }
+
+  # A bound between two clocks that ignores clock latency also drops the reference arrival from the output
+  # delays of the capturing clock, which this file holds in their numbers. So each such bound gets one of its
+  # own to the outputs that its paths reach, shorter by that arrival. In mode capture these are the paths from
+  # scan_en to the scan outputs of the other clock.
+  set output_bounds {}
+  foreach command [dict get $sections exceptions] {
+    if {![regexp {^set_max_delay -ignore_clock_latency -from \[get_clocks \{([^\}]+)\}\] -to \[get_clocks \{([^\}]+)\}\] (\S+)$} \
+        $command -> from to value] || ![dict exists $referenced_outputs $to]} {
+      continue
+    }
+    set reached {}
+    dict for {port arrival} [dict get $referenced_outputs $to] {
+      if {![llength [find_timing_paths -from [get_clocks $from] -to [get_ports $port] -path_delay max]]} {
+        continue
+      }
+      if {$from in [dict get $output_clocks $port]} {
+        error "output $port has delays against $from and $to, so a bound from $from to it would take its own clock's paths"
+      }
+      dict lappend reached [format %.4f [expr {$value - $arrival}]] $port
+    }
+    dict for {bound ports} $reached {
+      lappend output_bounds [list $command [format "set_max_delay %s -ignore_clock_latency -from \[get_clocks {%s}\] -to \[get_ports {%s}\]" \
+        $bound $from [join [lsort -dictionary $ports]]]]
     }
   }
 
@@ -313,6 +354,17 @@ if {$step eq "constraints"} {
   puts $channel [join [with_reasons [dict get $sections cases] $source_keys 1] \n]
   puts $channel "\n# exceptions"
   puts $channel [join [with_reasons [dict get $sections exceptions] $source_keys 1] \n]
+  if {[llength $output_bounds]} {
+    puts $channel "\n# crossing bounds to outputs"
+    foreach pair $output_bounds {
+      lassign $pair crossing command
+      puts $channel [join [lrange [with_reasons [list $crossing] $source_keys 1] 0 end-1] \n]
+      puts $channel "# The crossing's bound ignores clock latency, which in the source constraints also takes the reference"
+      puts $channel "# arrival out of these outputs' delays. Their numbers here hold that arrival, so the bound to them is"
+      puts $channel "# shorter by it."
+      puts $channel $command
+    }
+  }
   puts $channel "\n# derates"
   puts $channel [join [with_reasons [dict get $sections derates] $source_keys 0] \n]
   close $channel
@@ -339,8 +391,8 @@ if {$step eq "model"} {
   set corners [list $corner]
   set start_db $::env(BUILD_DIR)/6_final.odb
   source flow/setup.tcl
-  set views_dir $build_dir/views
-  set work_dir $build_dir/views_work
+  set views_dir $::env(VIEW_DIR)
+  set work_dir $::env(VIEW_WORK)
   read_spef $work_dir/bpu.spef
   read_constraints $work_dir/$::env(VIEW_GRADE)_func_$corner.model.sdc
   set liberty $views_dir/bpu_$corner.lib
