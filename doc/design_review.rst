@@ -1,6 +1,8 @@
 Braniewo BPU design review
 ==========================
 
+The Braniewo BPU is released as version 4.0.1: the layout of release 4.0 (commit f217350), signed off at 1.1 GHz (level ``bpu_1100``), 1 GHz (``bpu_1000``) and 800 MHz (``bpu``), with the stuck-at capture cycle timed as a third mode, the testbench's listed weaknesses closed and the hand-off documents. Its figures come from runs r49 and r50 and the release run r51, and those of the layout from runs r47 and r48 of release 4.0. This document lists the findings of the review of each release's plan and those found while each release was built, with the fix and the test of each.
+
 The architecture plan was reviewed against the requirements before design work began, and the specification was reviewed again after the trainer, the resets and the interface rules changed. Each finding below is a case that fails on the text as it then stood. Rows R1 to R10 and S1 to S9 come from the review of the plan of release 1.0. Rows C1 to C4 were found by reading the plan and the requirements, and rows N1 to N8 by working cases cycle by cycle through the Braniewo BPU design specification and the Braniewo BPU interface. These two documents are cited below as the specification and the interface. None of the cases was simulated. The last column names the testbench run that covers a finding by its plusargs, or the check that does, and says "planned" where that test does not yet exist. The findings of later releases follow in a section for each release.
 
 .. list-table::
@@ -523,3 +525,50 @@ The plan of the 1.1 GHz grade was reviewed before any layout was built, by a rea
      - Low
      - None beyond the build to 0.909 ns, which took the row to +8.5 ps (r40) and, once the read enable had left it, to +33.5 ps (r42).
      - Stage report at 1.1 GHz, r39 and r46
+
+Release 4.0.1
+-------------
+
+Release 4.0.1 hands the layout of release 4.0 to chip integration and test. It changes no mask and no synthesized RTL. The plan of the release was reviewed against the requirements, the constraints of modes ``func`` and ``shift``, the sign-off configurations and limits, the interface, the integration notes on modes and scan, the testbench's list of weaknesses, the flow's scan and settings files, the views and reports makefiles and runs r47 and r48, by a reader who ran no flow. Rows C1 to C4 below are its findings, and are not those of the same names in the review of release 1.0. Rows K1 to K4 were found while the release was built. Run r49 timed mode ``capture`` at the three levels, r50 recorded the figures again, and r51 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1. Mode ``capture`` keeps the clocks asynchronous, yet a ``scan_en`` window against both clocks implies a tester that may pulse them on one edge. At FF the ``cfg_clk`` registers are clocked 130 to 163 ps before the ``clk`` registers (r47), so in a capture cycle that pulses both, the ``clk`` registers loaded from ``u_cfg_port.request``, ``hold_we``, ``hold_addr`` and ``hold_wdata`` take the new value, and good parts fail their patterns while the mode passes.
+     - Medium
+     - The crossings keep their asynchronous bounds of mode ``shift``, each domain is timed on its own, and the interface (Modes) and the integration notes (Modes and scan) state the test rule: a capture cycle pulses one of the two clocks, or the ``clk`` registers loaded from ``cfg_clk`` are masked.
+     - Sign-off's crossings and slack in mode ``capture`` at the three levels, r49 and r51
+   * - C2. The flow reads the functional constraints, which hold ``scan_en`` at 0, so its net to every scan flip-flop's select pin, every clock gate's test enable and the ``scan_out`` gates had never been timed from the port or repaired for hold. Flip-flop to flip-flop paths in capture are those of ``func`` and the chains those of ``shift``, so a capture failure would be ``scan_en`` hold at FF with a minimum input delay of 0, or its slew.
+     - High
+     - Mode ``capture`` times ``scan_en`` with an input delay of 0 to 2.5 ns against each clock. On the layout of release 4.0 it passes without a change: worst ``scan_en`` hold +9.9 ps at FF (select pin of ``small_table[3].u_small.row[28].value[5]``), +15.5 ps at TT and +22.1 ps at SS; worst setup +3,542.9 ps at SS (to ``scan_out[8]``); no slew or load over its limit. The net is buffered as repair left it for the functional and shift paths, with its own input buffer. No metal-only change and no requirement on the test program's ``scan_en`` timing were needed, so no mask changes.
+     - Setup at SS and hold at FF on the ``scan_en`` paths in mode ``capture`` at the three levels, r49 and r51; ``make report-scan-enable`` (``runs/capture_r49.txt``)
+   * - C3. The reset crossing entries carried no modes, so in capture, with ``test_mode`` at 1 and the scan multiplexers free, ``rst_n`` reaches about 10,000 register and gate pins around its synchronizer and the reset scheme would fail at every level. The recorded figures sum endpoints and exceptions over the modes, so a third mode fails the record check by far more than 2%. The port entries of mode ``shift`` and the ``scan_en`` entry did not name capture.
+     - Medium
+     - Capture-only crossing entries of scheme ``other`` for both resets, with the tester's hold as reason (10,298 crossings from ``rst_n`` and 35 from ``cfg_rst_n`` in r49); the shift port entries extended to capture and ``scan_en`` given its budget; the locked capture clock entries landed with the mode. The figures were recorded again at the three levels (r50): timed endpoints 57,291 to 100,620, exceptions 20 to 29 and excepted endpoints 22,182 to 72,980, the same at every level; the power rose by 0.04% with the bench's random ``scan_in`` (72.257 mW at 1.1 GHz), and setup, hold and the other figures did not move.
+     - Sign-off's crossings, sdc and record checks at the three levels, r49 to r51
+   * - C4. The hand-off views and the project's per-mode reports stayed at two modes: the views were made for ``func`` and ``shift``, the view comparison treated ``scan_en`` as untimed, and the exception report looped over two modes, so the hand-off to test carried no capture constraints and no ``scan_en`` timing.
+     - Medium
+     - Standalone constraints of mode ``capture`` for each grade and corner, compared with the source constraints by ``make check-views``; the exception report over three modes. The timing model stays that of mode ``func``, and the integration notes (Hand-off views) state that ``scan_en`` is held to its budget in the capture constraints only.
+     - ``make views`` and ``make check-views`` at the three grades, and ``make report-exceptions`` at each grade, r51
+   * - K1. The crossing bounds of mode ``capture`` ignore clock latency, so on the paths from ``scan_en`` to ``scan_out`` between the two clocks the timer drops the reference register's clock arrival from the output delay, while a standalone file holds that arrival in the number. The first capture files were optimistic by 88.78 ps at the slow corner and 48.53 ps at the fast corner on those paths.
+     - Medium
+     - Each such bound gets, in the standalone capture files, an extra bound of its own to the outputs that its paths reach, shortened by that arrival and written with its reason. The func and shift files, the models, the LEF and the netlist did not change.
+     - ``make check-views`` at the three grades, and ``make test-check-views`` with the case ``crossing_bound`` (r49)
+   * - K2. With ``scan_en`` compared as one port group, a standalone file that lost its delay against ``cfg_clk`` left both worst slacks as they were, so the view check could not see it.
+     - Low
+     - ``scan_en`` is compared as two groups, by capture clock, and a group that has no path fails unless its mode lists it.
+     - ``make test-check-views`` with the case ``scan_en_one_clock`` (r49)
+   * - K3. The interface gave no value for ``scan_out`` in functional mode, so the bench, which now drives ``scan_in`` with random values, had nothing to hold ``scan_out`` to.
+     - Low
+     - The interface (Ports) states that ``scan_out`` is 0 in functional mode, since each chain reaches it through an AND with ``scan_en``, and the bench checks it in every functional run.
+     - Model copy ``scan_in_passed`` (testbench document, Checks)
+   * - K4. The figures of the layout of release 4.0 had not been carried into every document: the integration notes' estimates showed release 2.1 figures as current, and the exception endpoint counts of the 4.0 layout were in no run record.
+     - Low
+     - The documents open on the released design and label each earlier figure with its release. The exception report of each grade, over the three modes, is kept in the run record of r49.
+     - Run records r49 to r51
+

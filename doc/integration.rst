@@ -63,7 +63,7 @@ Release 4.0.1
 
 Release 4.0.1 changes no synthesized RTL, and its netlist, layout, LEF abstract and timing models are those of release 4.0, so a chip of 4.0.1 is a chip of 4.0. It adds the test mode ``capture`` to the constraints of every grade, with ``scan_en`` timed against its budget, and hands off its standalone constraints with the views (Modes and scan, Hand-off views).
 
-CAPTURE FIGURES: the result of mode ``capture`` at the three grades, and whether any mask changes, from the release run of 4.0.1.
+Mode ``capture`` passes at the three grades on the layout of release 4.0 without a change (run r49), with +9.9 ps of ``scan_en`` hold at FF, so no mask changes. The release run r51 signs off the three grades with the third mode from a clean checkout of the release commit.
 
 Release 4.0 and its speed bins
 ------------------------------
@@ -1128,7 +1128,7 @@ The tester holds ``rst_n`` and ``cfg_rst_n`` steady in shift and in capture. ``t
 
 The two clocks stay asynchronous in mode ``capture``. Its constraints time each domain on its own, with the register-port crossings bounded as in shift and no hold check between the clocks. A capture cycle must therefore pulse only one of the two clocks, or else the ``clk`` registers that are loaded from the ``cfg_clk`` registers ``u_cfg_port.request``, ``hold_we``, ``hold_addr`` and ``hold_wdata`` must be masked. At FF the ``cfg_clk`` registers are clocked 130 to 163 ps before the ``clk`` registers (run r47, Clock insertion delay and skew), so in a capture cycle that pulses both clocks on one edge those ``clk`` registers can take the new value instead of the old one, and a good part would fail its pattern (Braniewo BPU design review, Release 4.0.1).
 
-CAPTURE FIGURES: setup at SS and hold at FF of mode ``capture`` at each grade, the worst ``scan_en`` paths, and the slew and load of the ``scan_en`` net.
+Mode ``capture`` gives the same figures at every grade (run r49). Its worst setup is +3,542.9 ps at SS, from ``scan_en`` to ``scan_out[8]``, and its worst hold +9.0 ps at FF, the functional path from ``res_tag[3]`` to the snapshot register file, as in mode ``func``. Flip-flop to flip-flop paths in capture are those of mode ``func`` and the chain paths those of mode ``shift``. The ``scan_en`` paths alone hold +9.9 ps at FF, +15.5 ps at TT and +22.1 ps at SS, at select pins of ``small_table[3]`` row flip-flops, and their worst setup into a register is +5,455.8 ps at SS, at the test enable of a record row's clock gate. The net reaches 13,236 select pins, 1,444 clock gate test enables and the 9 ``scan_out`` gates through its input buffer and the buffers that the flow's repair placed on it, and no pin on it is over its slew or capacitance limit. ``make report-scan-enable`` lists the worst path of each kind.
 
 Chains
 ~~~~~~
@@ -1361,7 +1361,7 @@ The views of release 4.0 (``make views`` and ``make check-views`` on the final l
 
 The views of release 4.0.1 add the standalone constraints of mode ``capture`` for each grade and corner, written like those of the other modes. The LEF, the netlist, the SPEF and the timing models are those of release 4.0. The timing models are written from the constraints of mode ``func``, which hold ``scan_en`` and ``test_mode`` at 0, so the models of release 4.0 carry no timing arc at either pin. In mode ``capture`` the chip and the tester hold ``scan_en`` to the budget of Port timing.
 
-CAPTURE FIGURES: the capture timing model with its ``scan_en`` arcs, or the statement that ``scan_en`` is held to its budget in the capture constraints only, and the figures of ``make check-views`` for mode ``capture`` at the three grades.
+There is no timing model of mode ``capture``: ``scan_en`` is held to its budget in the capture constraints only, and the chip's test timing takes it from the standalone capture files. Those files also bound the paths from ``scan_en`` to ``scan_out`` between the two clocks by an extra maximum delay to the outputs, shortened by the reference register's clock arrival and written with its reason, because the source constraints' crossing bounds ignore clock latency and a standalone file that holds the arrival in its output delay would otherwise be optimistic (by 88.78 ps at the slow corner on this layout). ``make check-views`` (run r49) compares ``scan_en`` as two port groups, against ``clk`` and against ``cfg_clk``, and finds the capture files equal to the source constraints (0.00 ps in every group) at the three grades, with the worst ``scan_en`` hold at +22.07 ps at the slow corner and +9.91 ps at the fast corner against ``clk``. Over all modes the standalone files lie within 0.01 ps of the sources.
 
 The views of release 3.0 (run r37) keep the outline of 237.6 x 120.96 um and the 185 pins of release 2.2 in the LEF, whose 183 signal pins stand where the pin plan of release 2.2 puts them, and the same pins in the Liberty models, with 340 timing arcs at each corner. Their values are those of the new layout. Its registers are clocked 22 to 34 ps later at SS, so the clock-to-output and the setup and hold arcs at the ports move by up to that much against release 2.2. The models of the two releases were not compared arc by arc. The models carry no power groups, as before, so the block's power is given under Power and in the Braniewo BPU design specification (Power recovery). ``make check-views`` finds the models at most 0.22 ps optimistic on any arc at SS and FF against the routed block with the sign-off extraction, and the standalone constraints within 0.00 ps of the source constraints, at both grades.
 
@@ -1434,7 +1434,7 @@ The memories have typical-only timing views, and their power is the specificatio
    * - Setup slack +5.52 ns at the slow corner, mode ``shift`` (r47)
      - Modes and scan
      - Memory timing views
-   * - CAPTURE FIGURES: setup and hold of mode ``capture``
+   * - Setup slack +3.54 ns at the slow corner and hold +9.0 ps at the fast corner, mode ``capture``; ``scan_en`` hold +9.9 ps at FF (r49)
      - Modes and scan
      - Memory timing views
    * - Clock insertion delay and skew at every corner
@@ -1469,7 +1469,7 @@ Open items
 * The static drop was judged with the project's own feed points on the M9 straps, not with the chip's bump map. The feed and reset-walk studies were run again on release 4.0 at 1.1 GHz (Supply connection, Drop during the reset walk), with the feed study's ``VDD`` figures scaled as before, and not at its two slower grades, whose power is lower.
 * The drop during the reset walk rests on a reading of the planned power as one lookup a cycle and on a bound for the write energy, since the memory views give neither.
 * The scan shift check is a zero-delay simulation. The capture cycle is timed as mode ``capture`` from release 4.0.1 on, with the clocks asynchronous, so the test rule on pulsing the two clocks (Modes and scan) is the tester's to keep and no check of the block covers it.
-* CAPTURE FIGURES: what mode ``capture`` leaves open at each grade, if anything.
+* Mode ``capture`` passes at every grade with +9.9 ps of ``scan_en`` hold at FF, the least margin of a test path. The flow still repairs the ``scan_en`` paths only as the functional and shift constraints see them, so a later layout or metal-only change must be timed in mode ``capture`` before it is released.
 
 Release 3.0 left the register skew at SS open (54.1 ps against 52.7 ps), and release 4.0 closed it with trims of the clock tree's tails, the last of them on the extracted block (48.6 ps).
 

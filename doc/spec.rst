@@ -5,7 +5,7 @@ The Braniewo BPU is the conditional branch direction predictor of one server cor
 
 This document describes release 4.0.1, which hands the layout of release 4.0 (commit f217350, final DEF SHA-256 04b2a552...) to chip integration and test. Release 4.0.1 changes no synthesized RTL, and it adds the test mode ``capture`` to the constraints of every level and to the hand-off views. Figures of the layout come from run r47, the recorded sign-off of the final layout at the three levels, and from run r48, the release run of commit f217350 from a clean checkout, unless a figure names another run. The trials, measures and figures of earlier layouts are given under Release history, each with its release.
 
-CAPTURE FIGURES: whether the timing of mode ``capture`` on the layout of release 4.0 leaves every mask as it is, as the release run of 4.0.1 shows it.
+Mode ``capture`` passes at every level on the layout of release 4.0 as it stands (run r49), so every mask is that of release 4.0, and the release run r51 signs off the three levels with it.
 
 N is the parameter ``SMALL_TABLES`` of the top module, 12 by plan and allowed from 8 to 16. It is fixed at the first synthesis to come nearest 50,000 cells, and the value chosen is recorded in the run records and in the CONFIG register.
 
@@ -293,7 +293,7 @@ Clock gates are the ASAP7 integrated clock gate with its test enable on ``scan_e
 
 In both test modes the reset synchronizers are bypassed, and the tester holds ``rst_n`` and ``cfg_rst_n`` steady. The flop-to-flop paths of mode ``capture`` are those of mode ``func`` and its chain paths those of mode ``shift``, so what the mode adds is the net of ``scan_en`` to every scan flip-flop's select pin, to every clock gate's test enable and to the ``scan_out`` gates, with its setup at SS, its hold at FF, and its slew and load. Its input delay of at most 2.5 ns and at least 0 is taken against each clock that ``scan_en`` reaches, from that clock's arrival at a register near the mean of its tree, as the other port budgets are. The clocks stay asynchronous in mode ``capture`` and each domain is timed on its own, so a capture cycle must pulse only one of the two clocks, or the ``clk`` registers loaded from ``cfg_clk`` must be masked (Braniewo BPU integration notes, Modes and scan).
 
-CAPTURE FIGURES: worst setup at SS and worst hold at FF of mode ``capture`` at each level, and the worst ``scan_en`` path of each.
+Mode ``capture`` gives the same figures at the three levels, since both clocks run at 10 ns in it (run r49). Its worst setup is +3,542.9 ps at SS, from ``scan_en`` to ``scan_out[8]``, and its worst hold +9.0 ps at FF, the functional path from ``res_tag[3]`` to the read address of ``u_snapshot.u_rf_0``. The ``scan_en`` paths alone hold +22.1 ps at SS, +15.5 ps at TT and +9.9 ps at FF, all at select pins of ``small_table[3]`` row flip-flops, and the worst setup into a register is +5,455.8 ps at SS, at the test enable of a record row's clock gate. The project's own report of ``scan_en`` by endpoint kind (``make report-scan-enable``) reaches 13,236 select pins, 1,444 clock gate test enables and 9 scan outputs, with the worst hold at FF +9.4 ps at the select pins, +62.4 ps at the test enables and +330.3 ps at the scan outputs. Its own timer session reads 0.5 ps less than sign-off at the worst select pin. No slew or capacitance of the ``scan_en`` net is over its limit.
 
 Timing exceptions
 -----------------
@@ -391,42 +391,42 @@ Every mode carries the same eight exceptions, on the two reset pins and on the c
    * - ``set_max_delay -ignore_clock_latency -from rst_n``
      - ``capture``
      - 10,000 ps
-     - CAPTURE FIGURES
+     - 10,298
      - The tester holds ``rst_n`` steady through shift and capture, and ``test_mode`` takes it around the synchronizer, so one test period bounds it
    * - ``set_false_path -hold -from rst_n``
      - ``capture``
      - Hold check lifted
-     - CAPTURE FIGURES
+     - 10,298
      - Held steady through the capture cycle
    * - ``set_max_delay -ignore_clock_latency -from cfg_rst_n``
      - ``capture``
      - 10,000 ps
-     - CAPTURE FIGURES
+     - 35
      - As ``rst_n``, for the registers of the ``cfg_clk`` domain with a reset
    * - ``set_false_path -hold -from cfg_rst_n``
      - ``capture``
      - Hold check lifted
-     - CAPTURE FIGURES
+     - 35
      - Held steady through the capture cycle
    * - ``set_max_delay -ignore_clock_latency -from cfg_clk -to clk``
      - ``capture``
      - 10,000 ps
-     - CAPTURE FIGURES
+     - 14,953
      - The clocks stay asynchronous and a capture cycle pulses one of them, so each domain is timed on its own
    * - ``set_false_path -hold -from cfg_clk -to clk``
      - ``capture``
      - Hold check lifted
-     - CAPTURE FIGURES
+     - 14,953
      - Asynchronous clocks
    * - ``set_max_delay -ignore_clock_latency -from clk -to cfg_clk``
      - ``capture``
      - 10,000 ps
-     - CAPTURE FIGURES
+     - 113
      - As above
    * - ``set_false_path -hold -from clk -to cfg_clk``
      - ``capture``
      - Hold check lifted
-     - CAPTURE FIGURES
+     - 113
      - Asynchronous clocks
 
 Mode ``capture`` has the exceptions of mode ``shift``, and ``scan_en`` takes an input budget there instead of a constant. The resets and crossings of mode ``capture`` reach the same endpoints as in mode ``shift``, since ``test_mode`` is 1 in both, and ``scan_en`` has no exception.
@@ -435,7 +435,7 @@ On the final layout of release 2.0, in mode ``func`` 368 of 28,278 timed endpoin
 
 On the layout of release 4.0 the sign-off command counts 20 exceptions and 22,182 excepted endpoints of 57,291 timed endpoints over modes ``func`` and ``shift`` at each level (run r47), summed in the same way.
 
-CAPTURE FIGURES: the exceptions, excepted endpoints and timed endpoints that sign-off records over the three modes at each level.
+Over the three modes the sign-off command counts 29 exceptions and 72,980 excepted endpoints of 100,620 timed endpoints at each level (run r49, recorded in run r50). The crossing exceptions of mode ``capture`` cover many more endpoints than those of mode ``shift`` (14,953 and 113 against 344 and 33), because ``scan_en`` is timed against both clocks: its delay against ``cfg_clk`` reaches every ``clk`` select pin and test enable, and its delay against ``clk`` every ``cfg_clk`` select pin, and those paths fall under the bounds between the two clocks. Each domain's select pins are thus timed against their own clock, with a hold check, and against the other clock only within the asynchronous bound. The exception report of mode ``capture`` counts 25,055 distinct excepted endpoints of 43,329 timed endpoints, and no exception covers a path launched and captured by the same clock (43,056 ``clk`` and 269 ``cfg_clk`` endpoints).
 
 The two reset exceptions of mode ``shift`` cover far more endpoints than those of mode ``func``, because ``test_mode`` takes the reset pins around their synchronizers. The wide form is kept on purpose. A maximum delay from a pin with no clock relaxes no clocked check and only adds a bound, and narrowing it to some of the pins would leave the paths to the others with no bound at all. The same holds in mode ``capture``.
 
@@ -572,7 +572,7 @@ Sign-off of three grades
 
 Mode ``shift`` gives +5.52 ns of setup at SS and the hold slacks of mode ``func``. At 1 GHz every row lies above the floor of release 3.0 and above its slack in release 3.0, the lookup input registers aside (+261.6 against +277.3 ps); the resolve side stands at +69.4 to +71.4 ps, cycle 4 at +121.6 ps and the trainer at +131.7 ps (``runs/stages_r47.txt``). The worst hold lies on ``res_tag[3]`` to ``u_snapshot.u_rf_0.u_rf/raddr_in[3]``, 4.9 ps less than in release 3.0.
 
-CAPTURE FIGURES: setup at SS and hold at FF of mode ``capture`` at each grade, beside those of mode ``shift``.
+Mode ``capture`` gives +3.54 ns of setup at SS (``scan_en`` to ``scan_out[8]``) and the hold slack of mode ``func`` at FF (+9.0 ps) at every grade, and its ``scan_en`` paths alone hold +9.9 ps at FF (run r49).
 
 Slack of each risk and stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1909,4 +1909,4 @@ Release 4.0.1
 
 Release 4.0.1 hands the layout of release 4.0 to chip integration and test. It changes no synthesized RTL, so the netlist and the layout are those of release 4.0. Sign-off had timed modes ``func`` and ``shift`` only, so the stuck-at capture cycle and ``scan_en`` itself, which switches between shift and capture, were timed in no mode, and the flow, which reads the functional constraints, never gave ``scan_en`` an input delay or a hold repair. Every level gains mode ``capture`` (Clocks and modes, Timing exceptions), with its clocks in the locked limits, its crossing entries for both resets and its port budgets. The hand-off views take the third mode (Braniewo BPU integration notes, Hand-off views). The testbench of release 4.0.1 is described in the Braniewo BPU testbench.
 
-CAPTURE FIGURES: the worst ``scan_en`` setup at SS and hold at FF at each level, the fix if any, and the release run of 4.0.1.
+On the layout of release 4.0 the ``scan_en`` paths give +3,542.9 ps of setup at SS and +9.9 ps of hold at FF at each level (run r49), so no metal-only change was needed and no requirement was placed on the test program's ``scan_en`` timing. The figures were recorded again at the three levels in run r50, and the release run r51 signs off the three levels from a clean checkout of the release commit.

@@ -8,15 +8,15 @@ Run r49
 
 ``signoff run --only slack,electrical,sdc,constrained,exceptions,crossings,clocks,corners,parasitics`` at each level on commit 9318c88, each in its own folder, then ``make report-scan-enable``, ``make report-exceptions`` at each grade and ``make views`` with ``make check-views`` (commits 15c857e to 5af0542). Every check passed at the three levels, and mode ``capture`` gives the same figures at each, since both clocks run at 10 ns in it.
 
-========================  ===========  ==========  ===========
-Worst slack, ps           func         shift       capture
-========================  ===========  ==========  ===========
-Setup SS, ``bpu_1100``    +27.9        +5,524.2    +3,542.9
-Setup SS, ``bpu_1000``    +69.4        +5,524.2    +3,542.9
-Setup SS, ``bpu``         +183.4       +5,524.2    +3,542.9
-Setup TT / FF             by grade     +5,672.3 / +5,757.1   +4,016.0 / +4,273.6
-Hold SS / TT / FF         +35.1 / +24.2 / +9.0    the same    +22.1 / +15.5 / +9.0
-========================  ===========  ==========  ===========
+======================  ======================  ===================  ======================
+Worst slack, ps         func                    shift                capture
+======================  ======================  ===================  ======================
+Setup SS, ``bpu_1100``  +27.9                   +5,524.2             +3,542.9
+Setup SS, ``bpu_1000``  +69.4                   +5,524.2             +3,542.9
+Setup SS, ``bpu``       +183.4                  +5,524.2             +3,542.9
+Setup TT / FF           by grade                +5,672.3 / +5,757.1  +4,016.0 / +4,273.6
+Hold SS / TT / FF       +35.1 / +24.2 / +9.0    the same             +22.1 / +15.5 / +9.0
+======================  ======================  ===================  ======================
 
 The worst setup of mode ``capture`` runs from ``scan_en`` through the gate of ``scan_out[8]``, with 2.5 ns at each end. Its worst hold at FF is the functional path from ``res_tag[3]`` to the read address of ``u_snapshot.u_rf_0``, that of mode ``func``. The ``scan_en`` paths alone, from sign-off's path reports:
 
@@ -62,7 +62,7 @@ exceptions                  20          29
 excepted_endpoints          22,182      72,980
 power_mw ``bpu_1100``       72.228      72.257
 power_mw ``bpu_1000``       65.778      65.805
-power_mw ``bpu``            52.888      POWER800
+power_mw ``bpu``            52.888      52.909
 ==========================  ==========  ==========
 
 The sign-off command sums endpoints and exceptions over the modes, so the third mode adds its 43,329 timed endpoints and nine exceptions (eight exception lines and the case analysis on ``test_mode``). The power moves by 0.04% with the toggling of ``scan_in`` in the workload's window. Setup and hold, the bench figures, the longest bound and the areas did not move.
