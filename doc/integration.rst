@@ -3,7 +3,7 @@ Braniewo BPU integration notes
 
 The Braniewo BPU is the conditional branch direction predictor of one core, a flat ASAP7 block with top module ``bpu``. One layout is signed off at three speed grades, ``clk`` at 0.909 ns (1.1 GHz, level ``bpu_1100``), at 1.0 ns (1 GHz, level ``bpu_1000``) and at 1.25 ns (800 MHz, level ``bpu``). It takes lookups from the fetch unit and resolves from the branch unit on its west edge, and gives its predictions to the fetch target queue on its east edge. A register port on its own clock and the test pins enter from the north. The outline is 2:1 with the long side from west to east. Port behaviour is given in the Braniewo BPU interface and is not repeated here.
 
-These notes describe release 4.0.1, which hands the layout of release 4.0 (commit f217350, final DEF SHA-256 04b2a552...) to chip integration and test, with the test mode ``capture`` added to its constraints and views (Release 4.0.1). Its figures come from run r47, the recorded sign-off of the final layout at the three grades, and run r48, the release run of commit f217350 from a clean checkout, unless a figure names another run. Sections that give a figure of an earlier release say so, and such a figure was not measured again on release 4.0.
+These notes describe release 4.0.1, which hands the layout of release 4.0 (commit f217350, final DEF SHA-256 04b2a552...) to chip integration and test, with the test mode ``capture`` added to its constraints and views (Release 4.0.1). Its figures come from run r47, the recorded sign-off of the final layout at the three grades, and run r48, the release run of commit f217350 from a clean checkout, unless a figure names another run. The figures of mode ``capture`` come from run r49, the recorded figures from run r50, and the verdicts from run r51, the release run of commit 7c51832. Sections that give a figure of an earlier release say so, and such a figure was not measured again on release 4.0.
 
 Releases
 --------
@@ -52,8 +52,8 @@ Releases
      - r48
      - The 1.1 GHz speed grade: one new layout, built to 0.909 ns, signed off at 1.1 GHz, 1 GHz and 800 MHz with the function, outline and pins of 3.0
    * - 4.0.1
-     - The release commit of 4.0.1
-     - The release run of 4.0.1
+     - 7c51832
+     - r51
      - Hand-off of the layout of 4.0 with the test mode ``capture`` timed and handed off
 
 Each release builds from its own commit with ``make signoff`` in a clean clone.

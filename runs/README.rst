@@ -63,6 +63,9 @@ r45    2f0bcb0   trial, sign-off      +27.9     0           +9.0       0        
 r46    10a94b6   release sign-off     +27.9     0           +9.0       0         0      15,857      58%
 r47    10a94b6   sign-off (recorded)  +27.9     0           +9.0       0         0      15,857      58%
 r48    f217350   release sign-off     +27.9     0           +9.0       0         0      15,857      58%
+r49    9318c88   capture, sign-off    +27.9     0           +9.0       0         0      15,857      58%
+r50    17554d7   sign-off (recorded)  +27.9     0           +9.0       0         0      15,857      58%
+r51    7c51832   release sign-off     +27.9     0           +9.0       0         0      15,857      58%
 =====  ========  ===================  ========  ==========  =========  ========  =====  ==========  ===========
 
 After r14 the whole sign-off was run once more on the same layout with the final testbench, whose directed checks for the review cases and the test-mode resets had landed meanwhile. It gave SIGNOFF PASS with 29 checks passed, the record among them, and one surviving mutant that no test at the pins can see (the walk counter stepping by 3, which still visits all 256 rows). Its lines are in ``signoff_final.txt``.
@@ -124,6 +127,14 @@ gap in ``stages_r39.txt``, that of the final layout in ``stages_r47.txt``, the c
 the power breakdowns in ``power_40_bpu_1100.txt``, ``power_40_bpu_1000.txt`` and ``power_40_bpu.txt``, and the
 release verdicts in ``signoff_r48.txt``. ``bpu_layout.png`` and ``bpu_units.png`` show the final block of release 4.0.
 
+Runs r49 to r51 are release 4.0.1, the hand-off of the layout of release 4.0 with mode ``capture``. r49 timed the
+layout in the new mode at the three levels (commit 9318c88) and ran the ``scan_en`` report, the exception report over
+three modes and the view check (up to commit 5af0542), r50 recorded again the figures that the third mode and the
+new bench moved (committed in 17554d7), and r51 is the release run of commit 7c51832 on a clean checkout. Their
+record is ``r49.rst`` (r49 and r50) and ``r51.rst``, with the capture slack and the ``scan_en`` report in
+``capture_r49.txt``, the exception report in ``exceptions_r49.txt``, the view check in ``views_r49.txt`` and the
+release verdicts in ``signoff_r51.txt``.
+
 Run r38 is release 3.0.1, the release run of commit bb58ba8 on a clean checkout. The netlist and layout are those of release 3.0 (the same final DEF), and the release changes the testbench and its models. Its record is ``r38.rst``, with the release verdicts in ``signoff_r38.txt`` and the clock gap report of the layout of r36 in ``clock_gap_r36.txt``.
 
 ``power_22_bpu_1000.txt`` and ``power_22_bpu.txt`` hold the power breakdown of the release 2.2 layout at each grade,
@@ -142,6 +153,6 @@ M8 and M9). The sign-off verdicts are excerpted in ``signoff_r10.txt`` and ``sig
 DEF.
 
 ``signoff.csv`` holds the main figures as the sign-off command recorded them, written by ``signoff run --record``:
-those of ``bpu_1100``, ``bpu_1000`` and ``bpu`` from r47 (release 4.0; r36 and r29 before), and those of ``bpu_1000-eco`` and
+those of ``bpu_1100``, ``bpu_1000`` and ``bpu`` from r50 (release 4.0.1; r47, r36 and r29 before), and those of ``bpu_1000-eco`` and
 ``bpu-eco``, the configurations of release 2.2, from r32 and r33 (``bpu-eco`` held release 1.1's from r16
 before). Later whole runs are held to them within 2%.
