@@ -317,6 +317,8 @@ The request is captured in ``cfg_clk`` registers and passed to the ``clk`` domai
 
 The two clocks are asynchronous, so a synchronizer may take a request whose capture falls close to a ``clk`` edge one edge later. *W* is therefore not fixed by the ``cfg_clk`` edge that captured the request, and every outcome given relative to *W* moves with it. Likewise the acknowledge may reach the ``cfg_clk`` domain one edge later, which delays ``cfg_ack`` by one ``cfg_clk`` cycle. The order of a register access against the lookups and resolves around it is free within that cycle.
 
+Outside the resets, ``cfg_clk`` may stop while no request is outstanding, that is, from the edge at which the master samples ``cfg_ack`` high until it raises ``cfg_req`` again. Lookups, resolves, predictions and training need no ``cfg_clk`` edge.
+
 Registers
 ---------
 

@@ -163,9 +163,9 @@ The buffer is read through two rotators, each of which selects the 64 entries be
 Recency stack and counters
 --------------------------
 
-The recency stack holds 16 stack hashes, entry 0 the most recent. In its cycle 1 every valid lookup compares its ``sh`` with all 16 entries. ``pos`` is the lowest matching entry, or 16 if none matches. The lookup then moves its hash to the front. On a hit at ``pos`` the entries above ``pos`` move down by one, and on a miss every entry moves down and the last one is lost. A lookup in the next cycle sees the updated stack.
+The recency stack holds 16 stack hashes, entry 0 the most recent. In its cycle 1 every valid lookup compares its ``sh`` with all 16 entries. ``pos`` is the lowest matching entry, or 16 if none matches. The lookup then moves its hash to the front. On a hit at ``pos`` the entries above ``pos`` move down by one, and on a miss every entry moves down and the last one is lost. A lookup in the next cycle sees the updated stack. Reset sets every entry to 0, which matches a ``sh`` of 0 like any other entry.
 
-Two 6-bit saturating counters and an 8-bit loop hash are updated in cycle 1 from the PC and type alone, so they need no direction and no correction at a repair beyond restoring them.
+Two 6-bit saturating counters and an 8-bit loop hash, all 0 after reset, are updated in cycle 1 from the PC and type alone, so they need no direction and no correction at a repair beyond restoring them.
 
 * For a backward branch (``lkp_type[0] = 1``): if ``sh`` equals the loop hash, the loop count increments up to 63, otherwise it becomes 0 and the loop hash becomes ``sh``. The backward-branch count becomes 0.
 * For a forward branch: the backward-branch count, which is the number of lookups since the last backward branch, increments up to 63. The loop count and hash are unchanged.
